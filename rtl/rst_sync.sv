@@ -1,0 +1,29 @@
+// ============================================================================
+// rst_sync.sv    Reset synchronizer with test-mode bypass
+// ============================================================================
+
+module rst_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asynchronous assertion, release on the second clock edge
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // The pin drives the reset directly in test mode, so scan controls it.
+  assign rst_out_n = test_mode ? rst_in_n : stage2;
+
+endmodule
