@@ -327,7 +327,7 @@ Port               Dir    Width  Function
 ``so_valid``       out    1      ``so_data`` holds a word
 ``so_data``        out    32     Status or LLR word
 ``so_last``        out    1      Last word of a burst's soft output
-``so_ready``       in     1      Top accepts the word
+``so_ready``       in     1      Top has room for further words
 ``bank_free``      out    1      High for one cycle when a bank is released
 ``bist_start``     in     1      High for one cycle to start BIST
 ``bist_busy``      out    1      BIST running
@@ -347,10 +347,18 @@ starts when the despreader is free.
 The soft output of each burst is one status word followed by the LLR words,
 laid out as on the decoder link (section 6), with ``so_last`` on the last LLR
 word. Bits 11:0 of the status word are the header's status field, and its
-other bits are zero. ``so_valid`` and ``so_data`` hold until the word is
-taken.
+other bits are zero.
+
+``so_valid`` is high for one cycle for each word, and the top takes every
+word that arrives. Because ``so_ready`` is registered at the partition's pin,
+a word sampled at edge *n* is sent only if ``so_ready`` was high at edge
+*n* - 2. The top therefore lowers ``so_ready`` while it has room for fewer
+than three words from that partition. The partition holds four words, enough
+for ``so_ready`` to stay low for about 110 cycles at SF 16.
 
 ``bist_start`` drops the bursts in flight and the soft output not yet sent,
 leaves both banks free without a ``bank_free`` pulse, and runs March C- on the
-four macros. ``bist_busy`` is high from the edge after ``bist_start`` until
-``bist_done``, and ``wr_valid`` is ignored during that time.
+four macros. If ``bist_start`` is sampled at edge *S*, ``bist_busy`` is
+sampled high from edge *S* + 2 until ``bist_done``, words sampled from edge
+*S* on are ignored, and one more soft-output word can arrive at edge *S* + 1.
+A run takes 5,126 cycles.
