@@ -130,16 +130,20 @@ so its table update is one cycle late.
 whether or not a write met the read. It is otherwise high, except in reset and
 while memory BIST is pending or running.
 
-A burst whose ``ch_start`` is accepted at edge *S* uses the descriptor as
-follows:
+A burst whose ``ch_start`` is accepted at edge *S* reads its descriptor from
+the table at edge *S* + 2. The outcome of a write presented in each cycle
+around *S* is given in the following table. A write presented at *S* + 2 is
+held off by ``desc_ready`` and accepted at the next edge.
 
-===========================  ====================================
-Write accepted at edge       Burst at edge *S* uses
-===========================  ====================================
-*S* - 1 or earlier           the new descriptor
-*S*                          the previous descriptor
-*S* + 1 or later             the previous descriptor
-===========================  ====================================
+==================  ===============  ======================  =======================
+Write presented at  Accepted at      Table written at edge   Burst at *S* uses
+==================  ===============  ======================  =======================
+*S* - 1 or earlier  same edge        acceptance + 2          the new descriptor
+*S*                 *S*              *S* + 3                 the previous descriptor
+*S* + 1             *S* + 1          *S* + 3                 the previous descriptor
+*S* + 2             *S* + 3          *S* + 5                 the previous descriptor
+*S* + 3 or later    same edge        acceptance + 2          the previous descriptor
+==================  ===============  ======================  =======================
 
 6. Decoder link
 ===============
@@ -191,10 +195,13 @@ After release:
 ====================  ======================================================
 Edge                  Event
 ====================  ======================================================
-*R* + 1               ``desc_ready`` high; first write accepted at *R* + 2
-*R* + 1 to *R* + 8    ``ch_credit`` high, eight credits
-*R* + 2               first edge at which ``ch_start`` can be accepted
+*R* + 2               ``desc_ready`` sampled high, first write accepted
+*R* + 2 to *R* + 9    ``ch_credit`` sampled high, eight credits
+*R* + 2               first edge at which a ``ch_start`` can be accepted
 ====================  ======================================================
+
+A ``ch_start`` sampled before the channelizer holds a credit is discarded and
+spends none.
 
 7.2 Ring reset
 --------------

@@ -42,8 +42,8 @@ module bdm_tb;
   localparam real RING_PERIOD_NS  = 50.0;
 
   // Edges after R at which each event is sampled
-  localparam int DESC_READY_FIRST = 1;
-  localparam int CREDIT_FIRST     = 1;
+  localparam int DESC_READY_FIRST = 2;
+  localparam int CREDIT_FIRST     = 2;
   localparam int START_FIRST      = 2;
 
   // ==========================================================================

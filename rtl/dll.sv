@@ -1,0 +1,102 @@
+// ============================================================================
+// dll.sv    Early-late code tracking loop
+// ============================================================================
+
+module dll (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        nx_first,
+
+  // early and late dumps, from corr_array
+  input  logic        el_valid,
+  input  logic        el_loop,
+  input  logic [17:0] early_i,
+  input  logic [17:0] early_q,
+  input  logic [17:0] late_i,
+  input  logic [17:0] late_q,
+
+  // burst settings
+  input  logic [2:0]  dm_sf,
+  input  logic [3:0]  dm_dll_gain,
+  input  logic [7:0]  dm_amplitude,
+
+  // half-chip slip, to rd_sched
+  output logic        slip_valid,
+  output logic        slip_dir
+);
+
+  // --------------------------------------------------------------------------
+  // Symbol magnitude
+  // --------------------------------------------------------------------------
+
+  // |sat(sum >>> (log2 SF + 1), 127)|
+  function automatic logic [6:0] magnitude(input logic signed [17:0] sum,
+                                           input logic [2:0]         sf_code);
+    logic signed [17:0] scaled;
+    logic signed [17:0] absolute;
+    scaled   = sum >>> ({1'b0, sf_code} + 4'd5);
+    absolute = scaled[17] ? -scaled : scaled;
+    magnitude = (absolute > 18'sd127) ? 7'd127 : absolute[6:0];
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Discriminator
+  // --------------------------------------------------------------------------
+
+  logic signed [9:0] disc;
+  logic              disc_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      disc_valid <= 1'b0;
+    end else begin
+      disc_valid <= el_valid & el_loop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    disc <= $signed({3'd0, magnitude(early_i, dm_sf)})
+          + $signed({3'd0, magnitude(early_q, dm_sf)})
+          - $signed({3'd0, magnitude(late_i, dm_sf)})
+          - $signed({3'd0, magnitude(late_q, dm_sf)});
+  end
+
+  // --------------------------------------------------------------------------
+  // Accumulator and slip decision
+  // --------------------------------------------------------------------------
+
+  logic signed [10:0] acc;
+  logic signed [10:0] acc_next;
+  logic signed [10:0] threshold;
+  logic               repeat_sample;
+  logic               skip_sample;
+
+  assign acc_next      = acc + (11'(disc) >>> dm_dll_gain);
+  assign threshold     = $signed({3'd0, dm_amplitude});
+  assign repeat_sample = acc_next > threshold;
+  assign skip_sample   = acc_next < -threshold;
+
+  // A positive sum means the early arm is stronger, so a sample is repeated
+  // (slip -1). Both directions clear the accumulator.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc        <= '0;
+      slip_valid <= 1'b0;
+      slip_dir   <= 1'b0;
+    end else begin
+      slip_valid <= 1'b0;
+      if (nx_first) begin
+        acc <= '0;
+      end else if (disc_valid) begin
+        slip_valid <= repeat_sample | skip_sample;
+        slip_dir   <= repeat_sample;
+        if (repeat_sample || skip_sample) begin
+          acc <= '0;
+        end else begin
+          acc <= acc_next;
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,301 @@
+// ============================================================================
+// freq_seed.sv    Carrier frequency and phase seeds by CORDIC
+// ============================================================================
+
+module freq_seed #(
+  parameter int N_LAGS = 8
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               clear,
+
+  // acquisition result
+  input  logic               acq_done,
+  input  logic [3:0]         acq_lag,
+  input  logic [7:0]         acq_amplitude,
+  input  logic [1:0]         acq_norm_shift,
+  input  logic signed [7:0]  ref_i,
+  input  logic signed [7:0]  ref_q,
+  input  logic               prod_done,
+  input  logic signed [25:0] prod_re,
+  input  logic signed [25:0] prod_im,
+
+  // burst context and pass control at the issue stage
+  input  logic [2:0]         acq_sf,
+  input  logic [23:0]        acq_freq,
+  input  logic               issue_valid,
+  input  logic               issue_first,
+  input  logic               issue_pass,
+  input  logic               issue_switch,
+
+  // seeds
+  output logic [23:0]        base_freq,
+  output logic [15:0]        theta_seed,
+  output logic signed [3:0]  align_shift,
+  output logic               seed_ready,
+
+  // demodulation context and status
+  output logic [7:0]         dm_amplitude,
+  output logic [1:0]         dm_norm_shift,
+  output logic               status_valid,
+  output logic [11:0]        status
+);
+
+  localparam int PROMPT = 2 * (N_LAGS / 4);
+
+  localparam logic [15:0] ATAN [14] = '{
+    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
+    16'd81,   16'd41,   16'd20,   16'd10,   16'd5,   16'd3,   16'd1
+  };
+
+  // ---------------------------------------------------------------------------
+  // Burst values latched at the decision
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]  sf;
+  logic [23:0] nominal;
+  logic [23:0] shift_term;
+  logic [3:0]  shift_size;
+  logic [23:0] shift_sum;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_valid <= 1'b0;
+    end else begin
+      status_valid <= acq_done && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (acq_done) begin
+      sf            <= acq_sf;
+      nominal       <= acq_freq;
+      align_shift   <= 4'(PROMPT) - 4'(acq_lag);
+      dm_amplitude  <= acq_amplitude;
+      dm_norm_shift <= acq_norm_shift;
+      status        <= {acq_amplitude, acq_lag};
+    end
+  end
+
+  // alignment step times the nominal frequency, |step| <= 6
+  assign shift_size = align_shift[3] ? 4'(-align_shift) : 4'(align_shift);
+  assign shift_sum  = (shift_size[2] ? nominal << 2 : 24'd0)
+                    + (shift_size[1] ? nominal << 1 : 24'd0)
+                    + (shift_size[0] ? nominal : 24'd0);
+
+  always_ff @(posedge clk) begin
+    shift_term <= align_shift[3] ? -shift_sum : shift_sum;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Job sequence: phase reference first, then the product sum
+  // ---------------------------------------------------------------------------
+
+  typedef enum logic [2:0] {
+    IDLE,
+    WAIT_PRODUCTS,
+    ROTATE,
+    ITERATE,
+    FINISH
+  } state_t;
+
+  state_t             state;
+  logic               job_freq;
+  logic               products_ready;
+  logic               load;
+  logic [2:0]         count;
+  logic signed [25:0] in_x;
+  logic signed [25:0] in_y;
+  logic signed [16:0] x;
+  logic signed [16:0] y;
+  logic [15:0]        angle;
+  logic [15:0]        ref_angle;
+
+  assign in_x = job_freq ? prod_re : 26'(ref_i);
+  assign in_y = job_freq ? prod_im : 26'(ref_q);
+
+  // ---------------------------------------------------------------------------
+  // Normalization to 14 significant bits
+  // ---------------------------------------------------------------------------
+
+  logic [25:0]        magnitude_or;
+  logic [4:0]         length;
+  logic signed [25:0] norm_x;
+  logic signed [25:0] norm_y;
+
+  always_comb begin
+    logic [25:0] abs_x;
+    logic [25:0] abs_y;
+    abs_x        = in_x[25] ? -in_x : in_x;
+    abs_y        = in_y[25] ? -in_y : in_y;
+    magnitude_or = abs_x | abs_y;
+    length       = '0;
+    for (int b = 0; b < 26; b++) begin
+      if (magnitude_or[b]) begin
+        length = 5'(b + 1);
+      end
+    end
+    if (length > 5'd14) begin
+      norm_x = in_x >>> (length - 5'd14);
+      norm_y = in_y >>> (length - 5'd14);
+    end else begin
+      norm_x = in_x <<< (5'd14 - length);
+      norm_y = in_y <<< (5'd14 - length);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Two vectoring steps a cycle
+  // ---------------------------------------------------------------------------
+
+  logic signed [16:0] x1;
+  logic signed [16:0] y1;
+  logic [15:0]        angle1;
+  logic signed [16:0] x2;
+  logic signed [16:0] y2;
+  logic [15:0]        angle2;
+  logic [3:0]         step0;
+  logic [3:0]         step1;
+
+  assign step0 = {count, 1'b0};
+  assign step1 = {count, 1'b1};
+
+  always_comb begin
+    if (!y[16]) begin
+      x1     = x + (y >>> step0);
+      y1     = y - (x >>> step0);
+      angle1 = angle + ATAN[step0];
+    end else begin
+      x1     = x - (y >>> step0);
+      y1     = y + (x >>> step0);
+      angle1 = angle - ATAN[step0];
+    end
+    if (!y1[16]) begin
+      x2     = x1 + (y1 >>> step1);
+      y2     = y1 - (x1 >>> step1);
+      angle2 = angle1 + ATAN[step1];
+    end else begin
+      x2     = x1 - (y1 >>> step1);
+      y2     = y1 + (x1 >>> step1);
+      angle2 = angle1 - ATAN[step1];
+    end
+  end
+
+  // The vector is normalized in the cycle that starts a job, so a job takes
+  // nine cycles from its start to the angle.
+  assign load = (state == IDLE && acq_done)
+             || (state == WAIT_PRODUCTS && (products_ready || prod_done));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state          <= IDLE;
+      job_freq       <= 1'b0;
+      products_ready <= 1'b0;
+      count          <= '0;
+    end else if (clear) begin
+      state          <= IDLE;
+      job_freq       <= 1'b0;
+      products_ready <= 1'b0;
+      count          <= '0;
+    end else begin
+      if (prod_done) begin
+        products_ready <= 1'b1;
+      end
+      case (state)
+        IDLE: begin
+          if (acq_done) begin
+            state <= ROTATE;
+          end
+        end
+        WAIT_PRODUCTS: begin
+          if (load) begin
+            products_ready <= 1'b0;
+            state          <= ROTATE;
+          end
+        end
+        ROTATE: begin
+          count <= '0;
+          state <= ITERATE;
+        end
+        ITERATE: begin
+          count <= count + 3'd1;
+          if (count == 3'd6) begin
+            state    <= job_freq ? FINISH : WAIT_PRODUCTS;
+            job_freq <= !job_freq;
+          end
+        end
+        FINISH: begin
+          state <= IDLE;
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      x <= 17'(norm_x);
+      y <= 17'(norm_y);
+    end else if (state == ROTATE) begin
+      if (x[16]) begin
+        x     <= -x;
+        y     <= -y;
+        angle <= 16'h8000;
+      end else begin
+        angle <= 16'h0000;
+      end
+    end else if (state == ITERATE) begin
+      x     <= x2;
+      y     <= y2;
+      angle <= angle2;
+      if (count == 3'd6 && !job_freq) begin
+        ref_angle <= angle2;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Seeds
+  // ---------------------------------------------------------------------------
+
+  logic signed [23:0] freq_offset;
+  logic [23:0]        phase_seed;
+
+  assign freq_offset = 24'(signed'({angle, 8'd0}) >>> (5 + sf));
+  assign phase_seed  = {ref_angle, 8'd0} - 24'h200000 + shift_term
+                     - 24'(freq_offset <<< (4 + sf)) + 24'(freq_offset >>> 1);
+
+  logic [23:0] seed_freq;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_ready <= 1'b0;
+    end else if (clear || (issue_valid && issue_first && !issue_pass)) begin
+      seed_ready <= 1'b0;
+    end else if (state == FINISH) begin
+      seed_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == FINISH) begin
+      seed_freq  <= freq_offset;
+      theta_seed <= phase_seed[23:8];
+    end
+  end
+
+  // The base frequency changes two edges before the pair that uses it, because
+  // the NCO registers base plus integral before its lookup cycle.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_freq <= '0;
+    end else if (issue_valid && issue_first && !issue_pass) begin
+      base_freq <= acq_freq;
+    end else if (issue_valid && issue_switch) begin
+      base_freq <= nominal + seed_freq;
+    end
+  end
+
+endmodule
