@@ -92,12 +92,14 @@ module costas (
   // --------------------------------------------------------------------------
 
   logic signed [17:0] theta_scaled;
-  logic signed [25:0] freq_scaled;
+  logic signed [20:0] freq_scaled;
   logic        [4:0]  freq_shift;
 
-  assign freq_shift   = 5'(dm_ki) + 5'(dm_sf) + 5'd5;
+  // (err << 17) >>> (ki + log2 SF + 1) is formed as (err << 12) >>> (ki + sf
+  // code), which floors the same and keeps the shift amount to one small add.
+  assign freq_shift   = 5'(dm_ki) + 5'(dm_sf);
   assign theta_scaled = $signed({err, 9'd0}) >>> dm_kp;
-  assign freq_scaled  = $signed({err, 17'd0}) >>> freq_shift;
+  assign freq_scaled  = $signed({err, 12'd0}) >>> freq_shift;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,7 +112,7 @@ module costas (
       theta    <= theta_seed;
     end else if (err_valid) begin
       theta    <= theta + theta_scaled[15:0];
-      freq_int <= freq_int + freq_scaled[23:0];
+      freq_int <= freq_int + 24'(freq_scaled);
     end
   end
 

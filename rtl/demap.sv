@@ -49,7 +49,7 @@ module demap (
     if (value > 8'sd31) begin
       soft_value = 6'd31;
     end else if (value < -8'sd31) begin
-      soft_value = 6'h21;
+      soft_value = 6'(-31);
     end else begin
       soft_value = value[5:0];
     end

@@ -34,8 +34,8 @@ module dll (
                                            input logic [2:0]         sf_code);
     logic signed [17:0] scaled;
     logic signed [17:0] absolute;
-    scaled   = sum >>> ({1'b0, sf_code} + 4'd5);
-    absolute = scaled[17] ? -scaled : scaled;
+    scaled    = sum >>> ({1'b0, sf_code} + 4'd5);
+    absolute  = scaled[17] ? -scaled : scaled;
     magnitude = (absolute > 18'sd127) ? 7'd127 : absolute[6:0];
   endfunction
 
@@ -76,8 +76,8 @@ module dll (
   assign repeat_sample = acc_next > threshold;
   assign skip_sample   = acc_next < -threshold;
 
-  // A positive sum means the early arm is stronger, so a sample is repeated
-  // (slip -1). Both directions clear the accumulator.
+  // A positive sum means that the early arm is the stronger one, and a sample
+  // is then repeated (slip -1). Either slip clears the accumulator.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc        <= '0;

@@ -68,11 +68,12 @@ module nco (
   logic        cur_valid;
   logic [23:0] freq;
   logic [23:0] acc;
-  logic [23:0] acc1;
+  logic [9:0]  acc1;
   logic        restart;
   logic [23:0] freq_next;
   logic [23:0] step;
   logic [23:0] acc_next;
+  logic [23:0] acc1_next;
 
   assign restart   = !nx_valid || nx_first;
   assign freq_next = base_freq + (nx_first ? 24'd0 : freq_int);
@@ -86,9 +87,11 @@ module nco (
     endcase
   end
 
-  assign acc_next = restart ? 24'd0 : acc + step;
+  assign acc_next  = restart ? 24'd0 : acc + step;
+  assign acc1_next = acc_next + freq_next;
 
-  // acc1 holds the phase of sample 1, so the lookup cycle only adds theta.
+  // acc1 holds the address bits of sample 1, so that the lookup cycle only
+  // adds theta.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cur_valid <= 1'b0;
@@ -99,7 +102,7 @@ module nco (
       cur_valid <= nx_valid;
       freq      <= freq_next;
       acc       <= acc_next;
-      acc1      <= acc_next + freq_next;
+      acc1      <= acc1_next[23:14];
     end
   end
 
@@ -111,7 +114,7 @@ module nco (
   logic [9:0] address1;
 
   assign address0 = acc[23:14] + theta[15:6];
-  assign address1 = acc1[23:14] + theta[15:6];
+  assign address1 = acc1 + theta[15:6];
 
   always_ff @(posedge clk) begin
     if (cur_valid) begin
