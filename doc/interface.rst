@@ -197,7 +197,7 @@ Edge                  Event
 ====================  ======================================================
 *R* + 2               ``desc_ready`` sampled high, first write accepted
 *R* + 2 to *R* + 9    ``ch_credit`` sampled high, eight credits
-*R* + 2               first edge at which a ``ch_start`` can be accepted
+*R* + 3               first ``ch_start``, on the credit sampled at *R* + 2
 ====================  ======================================================
 
 A ``ch_start`` sampled before the channelizer holds a credit is discarded and

@@ -277,9 +277,9 @@ def prompt_lag(n_lags):
 
 
 def switch_symbol(desc):
-    # The seeds are ready about 25 cycles into the demodulation pass, which is
-    # after the start of the second symbol at SF 16.
-    return 2 if desc.sf == 16 else 1
+    # The seeds are ready 43 cycles into the demodulation pass, so the
+    # switch waits for the first symbol that starts 64 chips in.
+    return max(1, 64 // desc.sf)
 
 
 def normalize_symbol(total, desc):

@@ -395,7 +395,7 @@ def sign_words(case, set_id):
     desc = case.descs[sample['desc']]
     loop_gain, track_gain = case.settings[0]
     settings = top_model.settings_from_registers(loop_gain, track_gain)
-    status, llrs = bdm_model.demodulate(desc, sample['words'], settings)
+    status, llrs = bdm_model.demodulate(desc, sample['words'], settings, N_LAGS)
 
     # Pilot symbols ahead of the loop switch carry zero LLRs and are not checked
     head = 0
@@ -484,7 +484,7 @@ def write_case(case, out_dir):
                              % (case.name, set_id))
         loop_gain, track_gain = case.settings[settings_id]
         frame = top_model.frame_words(desc, sample['words'], loop_gain,
-                                      track_gain, tag)
+                                      track_gain, tag, N_LAGS)
         if len(frame) > SLOT_WORDS:
             raise ValueError('%s: frame of %d words' % (case.name, len(frame)))
         frames[key] = frame

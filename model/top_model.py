@@ -31,9 +31,9 @@ def header_word(status_word, length, tag):
     return ((status_word & 0xfff) << 20) | ((length & 0xfff) << 8) | (tag & 0xff)
 
 
-def frame_words(desc, words, loop_gain, track_gain, tag):
+def frame_words(desc, words, loop_gain, track_gain, tag, n_lags):
     settings = settings_from_registers(loop_gain, track_gain)
-    status, llrs = bdm_model.demodulate(desc, words, settings)
+    status, llrs = bdm_model.demodulate(desc, words, settings, n_lags)
     soft = bdm_model.soft_output_words(status, llrs)
     return [header_word(soft[0], desc.length, tag)] + soft[1:]
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module bdm_part #(
-  parameter int N_LAGS = 8
+  parameter int N_LAGS = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -62,7 +62,6 @@ module bdm_part #(
   logic [8:0]          bank_waddr;
   logic [127:0]        bank_wdata;
   logic [1:0]          bank_full;
-  logic                read_bank;
   logic                bank_release;
   logic [1:0][10:0]    bank_seed;
   logic [1:0][2:0]     bank_sf;
@@ -181,7 +180,7 @@ module bdm_part #(
     .bank_waddr     (bank_waddr),
     .bank_wdata     (bank_wdata),
     .bank_full      (bank_full),
-    .read_bank      (read_bank),
+    .read_bank      (),
     .bank_release   (bank_release),
     .bank_seed      (bank_seed),
     .bank_sf        (bank_sf),

@@ -98,7 +98,6 @@ module corr_array #(
   logic        c3_valid;
   logic        c3_first;
   logic        c3_pass;
-  logic [11:0] c3_pair;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -119,7 +118,64 @@ module corr_array #(
     c2_pair  <= chip_pair;
     c3_first <= c2_first;
     c3_pass  <= c2_pass;
-    c3_pair  <= c2_pair;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Symbol ends, decided one cycle ahead of the accumulators
+  // ---------------------------------------------------------------------------
+
+  logic [2:0]            sf;
+  logic [7:0]            sf_mask;
+  logic [11:0]           chip [HALF];
+  logic [HALF-1:0]       ends;
+  logic                  any_end;
+  logic [3:0]            end_k;
+  logic [11:0]           end_symbol;
+  logic [2:0]            n_switch;
+  logic [5:0]            n_pilots;
+  logic [8:0]            n_last;
+
+  assign sf       = c2_pass ? dm_sf : acq_sf;
+  assign sf_mask  = 8'((16 << sf) - 1);
+  assign n_switch = (dm_sf < 3'd2) ? 3'(4 >> dm_sf) : 3'd1;
+  assign n_pilots = 6'(32 >> dm_sf);
+  assign n_last   = 9'((dm_len >> (4'd4 + 4'(dm_sf))) - 12'd1);
+
+  always_comb begin
+    any_end    = 1'b0;
+    end_k      = '0;
+    end_symbol = '0;
+    for (int k = 0; k < HALF; k++) begin
+      chip[k] = c2_pair + 12'(k);
+      ends[k] = (chip[k][7:0] & sf_mask) == sf_mask;
+      if (ends[k]) begin
+        any_end    = 1'b1;
+        end_k      = 4'(k);
+        end_symbol = chip[k] >> (4 + sf);
+      end
+    end
+  end
+
+  logic [HALF-1:0] dump;
+  logic            c3_end;
+  logic            c3_dump;
+  logic [3:0]      c3_k;
+  logic [8:0]      c3_symbol;
+  logic            c3_pilot;
+  logic            c3_zero;
+  logic            c3_loop;
+  logic            c3_last;
+
+  always_ff @(posedge clk) begin
+    c3_end    <= c2_pair == (c2_pass ? 12'(dm_len - 12'd1) : 12'd511);
+    dump      <= ends;
+    c3_dump   <= any_end;
+    c3_k      <= end_k;
+    c3_symbol <= end_symbol[8:0];
+    c3_pilot  <= end_symbol < 12'(n_pilots);
+    c3_zero   <= end_symbol < 12'(n_switch);
+    c3_loop   <= end_symbol >= 12'(n_switch) && end_symbol < 12'(n_last);
+    c3_last   <= end_symbol == 12'(n_last);
   end
 
   // ---------------------------------------------------------------------------
@@ -127,6 +183,7 @@ module corr_array #(
   // ---------------------------------------------------------------------------
 
   logic [WIDTH-1:0] window;
+  logic [WIDTH-2:0] change;
 
   code_gen #(
     .WIDTH (WIDTH)
@@ -136,22 +193,19 @@ module corr_array #(
     .step   (c2_valid),
     .first  (c2_first),
     .seed   (c2_pass ? dm_seed : acq_seed),
-    .window (window)
+    .window (window),
+    .change (change)
   );
 
   // ---------------------------------------------------------------------------
   // Lag accumulators
   // ---------------------------------------------------------------------------
 
-  logic [2:0]         sf;
-  logic [7:0]         sf_mask;
   logic signed [9:0]  pair_sum_i;
   logic signed [9:0]  pair_sum_q;
   logic signed [9:0]  pair_diff_i;
   logic signed [9:0]  pair_diff_q;
 
-  assign sf          = c3_pass ? dm_sf : acq_sf;
-  assign sf_mask     = 8'((16 << sf) - 1);
   assign pair_sum_i  = dr_i0 + dr_i1;
   assign pair_sum_q  = dr_q0 + dr_q1;
   assign pair_diff_i = dr_i0 - dr_i1;
@@ -164,22 +218,15 @@ module corr_array #(
   logic signed [17:0]        total_q [N_LAGS];
   logic signed [17:0]        next_i  [N_LAGS];
   logic signed [17:0]        next_q  [N_LAGS];
-  logic [HALF-1:0]           dump;
-  logic [HALF-1:0][11:0]     chip;
 
   // The accumulators change only with a derotated pair, so they are gated off
   // between passes.
   cg_cell u_cg_lags (
     .clk     (clk),
-    .enable  (c3_valid),
+    .enable  (c3_valid || clear),
     .scan_en (scan_en),
     .gclk    (gclk)
   );
-
-  for (genvar k = 0; k < HALF; k++) begin : g_dump
-    assign chip[k] = c3_pair + 12'(k);
-    assign dump[k] = (chip[k][7:0] & sf_mask) == sf_mask;
-  end
 
   for (genvar lag = 0; lag < N_LAGS; lag++) begin : g_lag
     localparam int K   = lag / 2;
@@ -187,39 +234,40 @@ module corr_array #(
 
     logic               g0;
     logic               g1;
-    logic signed [17:0] base_i;
-    logic signed [17:0] base_q;
-    logic signed [9:0]  add_i;
-    logic signed [9:0]  add_q;
+    logic signed [9:0]  operand_i;
+    logic signed [9:0]  operand_q;
     logic signed [9:0]  carry_i;
     logic signed [9:0]  carry_q;
 
-    assign g0     = window[K];
-    assign g1     = window[K + ODD];
-    assign base_i = c3_first ? 18'sd0 : acc_i[lag];
-    assign base_q = c3_first ? 18'sd0 : acc_q[lag];
+    assign g0 = window[K];
+    assign g1 = window[K + ODD];
 
     // chip bit 1 stands for -1
     always_comb begin
       if (ODD == 1 && dump[K]) begin
-        add_i = g0 ? -10'(dr_i0) : 10'(dr_i0);
-        add_q = g0 ? -10'(dr_q0) : 10'(dr_q0);
-      end else if (g0 == g1) begin
-        add_i = g0 ? -pair_sum_i : pair_sum_i;
-        add_q = g0 ? -pair_sum_q : pair_sum_q;
+        operand_i = 10'(dr_i0);
+        operand_q = 10'(dr_q0);
+      end else if (ODD == 0 || !change[K]) begin
+        operand_i = pair_sum_i;
+        operand_q = pair_sum_q;
       end else begin
-        add_i = g0 ? -pair_diff_i : pair_diff_i;
-        add_q = g0 ? -pair_diff_q : pair_diff_q;
+        operand_i = pair_diff_i;
+        operand_q = pair_diff_q;
       end
       carry_i = g1 ? -10'(dr_i1) : 10'(dr_i1);
       carry_q = g1 ? -10'(dr_q1) : 10'(dr_q1);
     end
 
-    assign total_i[lag] = base_i + 18'(add_i);
-    assign total_q[lag] = base_q + 18'(add_q);
+    assign total_i[lag] = g0 ? acc_i[lag] - 18'(operand_i) : acc_i[lag] + 18'(operand_i);
+    assign total_q[lag] = g0 ? acc_q[lag] - 18'(operand_q) : acc_q[lag] + 18'(operand_q);
 
+    // Every pass ends with the accumulators cleared, so its first pair needs
+    // no clear of its own in the adder path.
     always_comb begin
-      if (!dump[K]) begin
+      if (clear || c3_end) begin
+        next_i[lag] = '0;
+        next_q[lag] = '0;
+      end else if (!dump[K]) begin
         next_i[lag] = total_i[lag];
         next_q[lag] = total_q[lag];
       end else if (ODD == 1) begin
@@ -231,9 +279,14 @@ module corr_array #(
       end
     end
 
-    always_ff @(posedge gclk) begin
-      acc_i[lag] <= next_i[lag];
-      acc_q[lag] <= next_q[lag];
+    always_ff @(posedge gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_i[lag] <= '0;
+        acc_q[lag] <= '0;
+      end else begin
+        acc_i[lag] <= next_i[lag];
+        acc_q[lag] <= next_q[lag];
+      end
     end
   end
 
@@ -241,30 +294,18 @@ module corr_array #(
   // Dump register: the one lag pair that closes a symbol in this cycle
   // ---------------------------------------------------------------------------
 
-  logic [2:0]          n_switch;
-  logic [5:0]          n_pilots;
-  logic [8:0]          n_last;
-  logic                any_dump;
-  logic [3:0]          sel_k;
-  logic [11:0]         sel_symbol;
   logic signed [17:0]  sel_even_i;
   logic signed [17:0]  sel_even_q;
   logic signed [17:0]  sel_odd_i;
   logic signed [17:0]  sel_odd_q;
 
   always_comb begin
-    any_dump   = 1'b0;
-    sel_k      = '0;
-    sel_symbol = '0;
     sel_even_i = '0;
     sel_even_q = '0;
     sel_odd_i  = '0;
     sel_odd_q  = '0;
     for (int k = 0; k < HALF; k++) begin
       if (dump[k]) begin
-        any_dump   = 1'b1;
-        sel_k      = 4'(k);
-        sel_symbol = chip[k] >> (4 + sf);
         sel_even_i = total_i[2 * k];
         sel_even_q = total_q[2 * k];
         sel_odd_i  = total_i[2 * k + 1];
@@ -272,10 +313,6 @@ module corr_array #(
       end
     end
   end
-
-  assign n_switch = (dm_sf == 3'd0) ? 3'd2 : 3'd1;
-  assign n_pilots = 6'(32 >> dm_sf);
-  assign n_last   = 9'((dm_len >> (4'd4 + 4'(dm_sf))) - 12'd1);
 
   logic               dump_valid;
   logic               dump_pass;
@@ -294,18 +331,18 @@ module corr_array #(
     if (!rst_n) begin
       dump_valid <= 1'b0;
     end else begin
-      dump_valid <= c3_valid && any_dump && !clear;
+      dump_valid <= c3_valid && c3_dump && !clear;
     end
   end
 
   always_ff @(posedge gclk) begin
     dump_pass   <= c3_pass;
-    dump_k      <= sel_k;
-    dump_symbol <= sel_symbol[8:0];
-    dump_pilot  <= sel_symbol < 12'(n_pilots);
-    dump_zero   <= sel_symbol < 12'(n_switch);
-    dump_loop   <= sel_symbol >= 12'(n_switch) && sel_symbol < 12'(n_last);
-    dump_last   <= sel_symbol == 12'(n_last);
+    dump_k      <= c3_k;
+    dump_symbol <= c3_symbol;
+    dump_pilot  <= c3_pilot;
+    dump_zero   <= c3_zero;
+    dump_loop   <= c3_loop;
+    dump_last   <= c3_last;
     dump_even_i <= sel_even_i;
     dump_even_q <= sel_even_q;
     dump_odd_i  <= sel_odd_i;
@@ -363,7 +400,7 @@ module corr_array #(
 
   assign acq_dump   = dump_valid && dump_pass == ACQ;
   assign acq_start  = c3_valid && c3_first && c3_pass == ACQ;
-  assign acq_switch = (acq_sf == 3'd0) ? 3'd2 : 3'd1;
+  assign acq_switch = (acq_sf < 3'd2) ? 3'(4 >> acq_sf) : 3'd1;
   assign hat_even_i = normalize(dump_even_i, acq_sf);
   assign hat_even_q = normalize(dump_even_q, acq_sf);
   assign hat_odd_i  = normalize(dump_odd_i, acq_sf);
@@ -555,8 +592,10 @@ module corr_array #(
 
   always_ff @(posedge clk) begin
     if (energy_final) begin
-      stage_value <= level2_value;
-      stage_index <= level2_index;
+      for (int i = 0; i < TREE / 4; i++) begin
+        stage_value[i] <= level2_value[i];
+        stage_index[i] <= level2_index[i];
+      end
     end
     if (tree_valid) begin
       best_value <= (level3_value[1] > level3_value[0]) ? level3_value[1] : level3_value[0];

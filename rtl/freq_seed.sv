@@ -43,10 +43,25 @@ module freq_seed #(
 
   localparam int PROMPT = 2 * (N_LAGS / 4);
 
-  localparam logic [15:0] ATAN [14] = '{
-    16'd8192, 16'd4836, 16'd2555, 16'd1297, 16'd651, 16'd326, 16'd163,
-    16'd81,   16'd41,   16'd20,   16'd10,   16'd5,   16'd3,   16'd1
-  };
+  // atan(2^-step) in units of 2^-16 cycle
+  function automatic logic [15:0] arctangent(input logic [3:0] step);
+    case (step)
+      4'd0:    return 16'd8192;
+      4'd1:    return 16'd4836;
+      4'd2:    return 16'd2555;
+      4'd3:    return 16'd1297;
+      4'd4:    return 16'd651;
+      4'd5:    return 16'd326;
+      4'd6:    return 16'd163;
+      4'd7:    return 16'd81;
+      4'd8:    return 16'd41;
+      4'd9:    return 16'd20;
+      4'd10:   return 16'd10;
+      4'd11:   return 16'd5;
+      4'd12:   return 16'd3;
+      default: return 16'd1;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------------
   // Burst values latched at the decision
@@ -94,6 +109,8 @@ module freq_seed #(
   typedef enum logic [2:0] {
     IDLE,
     WAIT_PRODUCTS,
+    MEASURE,
+    LOAD,
     ROTATE,
     ITERATE,
     FINISH
@@ -102,8 +119,8 @@ module freq_seed #(
   state_t             state;
   logic               job_freq;
   logic               products_ready;
-  logic               load;
-  logic [2:0]         count;
+  logic               start;
+  logic [3:0]         count;
   logic signed [25:0] in_x;
   logic signed [25:0] in_y;
   logic signed [16:0] x;
@@ -120,6 +137,7 @@ module freq_seed #(
 
   logic [25:0]        magnitude_or;
   logic [4:0]         length;
+  logic [4:0]         norm_length;
   logic signed [25:0] norm_x;
   logic signed [25:0] norm_y;
 
@@ -135,56 +153,39 @@ module freq_seed #(
         length = 5'(b + 1);
       end
     end
-    if (length > 5'd14) begin
-      norm_x = in_x >>> (length - 5'd14);
-      norm_y = in_y >>> (length - 5'd14);
+    if (norm_length > 5'd14) begin
+      norm_x = in_x >>> (norm_length - 5'd14);
+      norm_y = in_y >>> (norm_length - 5'd14);
     end else begin
-      norm_x = in_x <<< (5'd14 - length);
-      norm_y = in_y <<< (5'd14 - length);
+      norm_x = in_x <<< (5'd14 - norm_length);
+      norm_y = in_y <<< (5'd14 - norm_length);
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Two vectoring steps a cycle
+  // One vectoring step a cycle
   // ---------------------------------------------------------------------------
 
-  logic signed [16:0] x1;
-  logic signed [16:0] y1;
-  logic [15:0]        angle1;
-  logic signed [16:0] x2;
-  logic signed [16:0] y2;
-  logic [15:0]        angle2;
-  logic [3:0]         step0;
-  logic [3:0]         step1;
-
-  assign step0 = {count, 1'b0};
-  assign step1 = {count, 1'b1};
+  logic signed [16:0] x_next;
+  logic signed [16:0] y_next;
+  logic [15:0]        angle_next;
 
   always_comb begin
     if (!y[16]) begin
-      x1     = x + (y >>> step0);
-      y1     = y - (x >>> step0);
-      angle1 = angle + ATAN[step0];
+      x_next     = x + (y >>> count);
+      y_next     = y - (x >>> count);
+      angle_next = angle + arctangent(count);
     end else begin
-      x1     = x - (y >>> step0);
-      y1     = y + (x >>> step0);
-      angle1 = angle - ATAN[step0];
-    end
-    if (!y1[16]) begin
-      x2     = x1 + (y1 >>> step1);
-      y2     = y1 - (x1 >>> step1);
-      angle2 = angle1 + ATAN[step1];
-    end else begin
-      x2     = x1 - (y1 >>> step1);
-      y2     = y1 + (x1 >>> step1);
-      angle2 = angle1 - ATAN[step1];
+      x_next     = x - (y >>> count);
+      y_next     = y + (x >>> count);
+      angle_next = angle - arctangent(count);
     end
   end
 
-  // The vector is normalized in the cycle that starts a job, so a job takes
-  // nine cycles from its start to the angle.
-  assign load = (state == IDLE && acq_done)
-             || (state == WAIT_PRODUCTS && (products_ready || prod_done));
+  // The inputs of a job hold still while it runs, so the bit length and the
+  // shift of the normalization take a cycle each. A job takes 17 cycles.
+  assign start = (state == IDLE && acq_done)
+              || (state == WAIT_PRODUCTS && (products_ready || prod_done));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -203,25 +204,34 @@ module freq_seed #(
       end
       case (state)
         IDLE: begin
-          if (acq_done) begin
-            state <= ROTATE;
+          if (start) begin
+            state <= MEASURE;
           end
         end
         WAIT_PRODUCTS: begin
-          if (load) begin
+          if (start) begin
             products_ready <= 1'b0;
-            state          <= ROTATE;
+            state          <= MEASURE;
           end
+        end
+        MEASURE: begin
+          state <= LOAD;
+        end
+        LOAD: begin
+          state <= ROTATE;
         end
         ROTATE: begin
           count <= '0;
           state <= ITERATE;
         end
         ITERATE: begin
-          count <= count + 3'd1;
-          if (count == 3'd6) begin
-            state    <= job_freq ? FINISH : WAIT_PRODUCTS;
-            job_freq <= !job_freq;
+          count <= count + 4'd1;
+          if (count == 4'd13 && job_freq) begin
+            state    <= FINISH;
+            job_freq <= 1'b0;
+          end else if (count == 4'd13) begin
+            state    <= WAIT_PRODUCTS;
+            job_freq <= 1'b1;
           end
         end
         FINISH: begin
@@ -235,7 +245,10 @@ module freq_seed #(
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
+    if (state == MEASURE) begin
+      norm_length <= length;
+    end
+    if (state == LOAD) begin
       x <= 17'(norm_x);
       y <= 17'(norm_y);
     end else if (state == ROTATE) begin
@@ -247,11 +260,11 @@ module freq_seed #(
         angle <= 16'h0000;
       end
     end else if (state == ITERATE) begin
-      x     <= x2;
-      y     <= y2;
-      angle <= angle2;
-      if (count == 3'd6 && !job_freq) begin
-        ref_angle <= angle2;
+      x     <= x_next;
+      y     <= y_next;
+      angle <= angle_next;
+      if (count == 4'd13 && !job_freq) begin
+        ref_angle <= angle_next;
       end
     end
   end

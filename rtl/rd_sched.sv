@@ -136,10 +136,8 @@ module rd_sched #(
   // ---------------------------------------------------------------------------
 
   logic load_bank;
-  logic issue_bank;
 
-  assign issue_bank = bank;
-  assign load_bank  = running ? !bank : bank;
+  assign load_bank = running ? !bank : bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -148,7 +146,7 @@ module rd_sched #(
       acq_freq     <= '0;
       dm_seed      <= '0;
       dm_sf        <= '0;
-      dm_len       <= 12'd768;
+      dm_len       <= '0;
       dm_kp        <= '0;
       dm_ki        <= '0;
       dm_dll_gain  <= '0;
@@ -175,7 +173,6 @@ module rd_sched #(
   // Alignment: zero until the switch, then the decision and the slips
   // ---------------------------------------------------------------------------
 
-  logic [2:0]        sf;
   logic [7:0]        sf_mask;
   logic [11:0]       switch_pair;
   logic              at_switch;
@@ -187,9 +184,8 @@ module rd_sched #(
   logic signed [5:0] align_next;
   logic [1:0]        slip_code;
 
-  assign sf          = (pass == ACQ) ? acq_sf : dm_sf;
-  assign sf_mask     = 8'((16 << sf) - 1);
-  assign switch_pair = ((dm_sf == 3'd0) ? 12'd32 : (12'd16 << dm_sf)) - 12'(PROMPT / 2);
+  assign sf_mask     = 8'((16 << dm_sf) - 1);
+  assign switch_pair = ((dm_sf < 3'd2) ? 12'd64 : (12'd16 << dm_sf)) - 12'(PROMPT / 2);
   assign at_switch   = running && pass == DEMOD && pair == switch_pair;
   assign at_reread   = running && pass == DEMOD
                     && ((pair[7:0] + 8'(PROMPT / 2 + 1)) & sf_mask) == 8'd0;
@@ -336,14 +332,13 @@ module rd_sched #(
       issue_first  <= running && pair == '0;
       issue_pass   <= pass;
       issue_switch <= at_switch;
-      rd_en        <= {read_hi && issue_bank, read_lo && issue_bank,
-                       read_hi && !issue_bank, read_lo && !issue_bank};
+      rd_en        <= {read_hi && bank, read_lo && bank, read_hi && !bank, read_lo && !bank};
     end
   end
 
   always_ff @(posedge clk) begin
     rd_addr   <= {word_hi, word_lo, word_hi, word_lo};
-    s2_bank   <= issue_bank;
+    s2_bank   <= bank;
     s2_pair   <= pair;
     s2_slip   <= slip_code;
     s2_select <= sample0[2:0];

@@ -200,10 +200,24 @@ module ring_node
     .data     (settings_data)
   );
 
-  assign cfg_costas_kp = settings_data[3:0];
-  assign cfg_costas_ki = settings_data[7:4];
-  assign cfg_dll_gain  = settings_data[11:8];
-  assign cfg_llr_shift = settings_data[15:12];
+  // The core's copy starts at the defaults, so a burst that starts before
+  // the first transfer after a core reset uses defined settings. Its reset
+  // is asserted and released on clk edges, so it never cuts a capture.
+  logic [15:0] cfg_q;
+
+  always_ff @(posedge clk or negedge core_rst_retimed_n) begin
+    if (!core_rst_retimed_n) begin
+      cfg_q <= {bdm_pkg::LLR_SHIFT_DEFAULT, bdm_pkg::DLL_GAIN_DEFAULT,
+                bdm_pkg::COSTAS_KI_DEFAULT, bdm_pkg::COSTAS_KP_DEFAULT};
+    end else if (settings_captured) begin
+      cfg_q <= settings_data[15:0];
+    end
+  end
+
+  assign cfg_costas_kp = cfg_q[3:0];
+  assign cfg_costas_ki = cfg_q[7:4];
+  assign cfg_dll_gain  = cfg_q[11:8];
+  assign cfg_llr_shift = cfg_q[15:12];
 
   logic              core_restart;
   logic              status_resend;

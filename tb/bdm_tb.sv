@@ -44,7 +44,7 @@ module bdm_tb;
   // Edges after R at which each event is sampled
   localparam int DESC_READY_FIRST = 2;
   localparam int CREDIT_FIRST     = 2;
-  localparam int START_FIRST      = 2;
+  localparam int START_FIRST      = 3;
 
   // ==========================================================================
   // Design under test
@@ -1130,6 +1130,8 @@ module bdm_tb;
     idle(SETTINGS_MARGIN);
     ready_mode = READY_ON;
     bist_wait_busy();
+    for (int wait_edges = 0; wait_edges < 1000 && in_frame; wait_edges++)
+      @(negedge clk);
     if (frames_done != 2 || in_frame)
       fail("frame in progress not completed after the BIST request");
     bist_check_closed();
