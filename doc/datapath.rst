@@ -1,6 +1,6 @@
-==========================
+=============================
 Bowral-BDM partition datapath
-==========================
+=============================
 
 1. Pipeline
 ===========
@@ -36,6 +36,10 @@ A pass has *M* pairs (512 for acquisition, *L* for demodulation), numbered
 burst read as zero. The alignment is zero in the acquisition pass and until
 the switch of the demodulation pass (section 4).
 
+The lag accumulators are clocked through a clock gate that is enabled only
+while a derotated pair is being accumulated, so the array holds still between
+passes. ``scan_en`` forces the gate open.
+
 2. Code and lags
 ================
 
@@ -54,14 +58,15 @@ chip of a symbol. An odd lag then closes its sum with sample 0 and opens the
 next with sample 1. Chips before the first stored sample are absent, so only
 the first pilot symbol can be partial.
 
-The prompt is lag *P* = 2·⌊\ ``N_LAGS``/4⌋ (4 at eight lags), with the early
-lag *P* + 1 and the late lag *P* - 1 beside it. The prompt's symbol *n* ends
-at pair *j*\ :sub:`n` = (*n* + 1)·SF - *P*/2 - 1.
+``N_LAGS`` is even, from 6 to 12, because the lags work in pairs that share a
+code chip and a symbol end. The prompt is lag *P* = 2·⌊\ ``N_LAGS``/4⌋ (4 at
+eight lags), with the early lag *P* + 1 and the late lag *P* - 1 beside it.
+The prompt's symbol *n* ends at pair *j*\ :sub:`n` = (*n* + 1)·SF - *P*/2 - 1.
 
 3. Acquisition
 ==============
 
-Every lag keeps the normalized sum Ŝ of each pilot symbol (section 7). The
+Each pilot symbol sum of every lag is normalized to Ŝ (section 7). The
 energy of a lag is the sum of \|Ŝ\ :sub:`I`\| + \|Ŝ\ :sub:`Q`\| over the 512/SF
 pilot symbols, and the chosen lag is the first lag of highest energy. The
 pilot amplitude *A* is that energy divided by the number of pilot symbols.
@@ -95,10 +100,11 @@ no phase correction, while the decision and the seeds are still being
 computed. At the switch pair *j*\ :sub:`sw` = *n*\ :sub:`sw`·SF - *P*/2 the
 alignment becomes *P* - *lag*, so that the chosen lag is the prompt, the NCO
 frequency becomes the nominal frequency plus the seed, and the phase
-correction is loaded with the phase seed. The switch symbol *n*\ :sub:`sw` is
-the second symbol (1) at SF 32 and above and the third (2) at SF 16, where
-the second symbol starts 14 cycles into the pass and the seeds are ready only
-after about 25.
+correction is loaded with the phase seed. The switch symbol is
+*n*\ :sub:`sw` = max(1, 64/SF), the first symbol that starts at least 64
+chips into the pass. It is the second symbol at SF 64 and above, the third at
+SF 32 and the fifth at SF 16, because the seeds are ready only 43 cycles into
+the pass (section 8).
 
 Symbols before the switch symbol drive no loop, and their LLRs are zero.
 From the switch symbol on, every prompt symbol drives the Costas loop and the
@@ -196,9 +202,10 @@ CORDIC input           s17       common shift to 14 significant bits
 CORDIC angle           u16       14 vectoring steps, 2\ :sup:`-16` cycle
 Frequency seed         s24       (angle·2\ :sup:`8`) >> (log2 SF + 1)
 Demapper input *y*     s8        Ŝ >> *sh*, *sh* = max(bit length of *A* - 6, 0)
-Costas error *e*       s9        pilot: *y*\ :sub:`Q` - *y*\ :sub:`I`; data:
+Costas error *e*       s9        *y*\ :sub:`Q` - *y*\ :sub:`I` on pilots,
                                  sgn(*y*\ :sub:`I`)\ *y*\ :sub:`Q` -
-                                 sgn(*y*\ :sub:`Q`)\ *y*\ :sub:`I`, sgn(0) = +1
+                                 sgn(*y*\ :sub:`Q`)\ *y*\ :sub:`I` on data,
+                                 with sgn(0) = +1
 DLL accumulator        s11       cleared at a slip and at the pass start
 LLR                    s6        (*y* >> ``llr_shift``) saturated to ±31
 =====================  ========  =============================================
@@ -209,8 +216,47 @@ range at ``llr_shift`` 0. The CORDIC rotates the vector into the right half
 plane first and then applies 14 steps with the arctangent table
 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1.
 
-8. Throughput
-=============
+8. Seed timing
+==============
+
+The seeds are computed while the demodulation pass runs. The following table
+gives the cycle of each event in simulation, counted from the edge at which
+pair 0 of the demodulation pass is unpacked, for ``N_LAGS`` = 12 (the slowest
+case) and 8.
+
+=================================================  ========  =======
+Event                                              12 lags   8 lags
+=================================================  ========  =======
+Last pilot dump of the acquisition pass            2         2
+Lag decision, amplitude and status                 6         6
+Pilot products complete                            13        11
+Phase reference angle (17-cycle CORDIC job)        25        25
+Frequency and phase seeds ready                    43        43
+Switch pair issued                                 58        59
+=================================================  ========  =======
+
+The base frequency is loaded one edge after the switch pair is issued. The
+CORDIC takes one vectoring step a cycle, because two steps in series do not
+fit the slow corner, so the switch cannot come before chip 64 of the pass.
+The margin is 15 cycles, and ``rd_sched`` asserts in simulation that the
+seeds are ready at the switch.
+
+9. Reads
+========
+
+Each macro has a read register that takes its output at every edge with no
+logic in front. A half-word (four samples) is read once, in the cycle before
+the first pair that needs it is unpacked, and a hold register keeps it for the
+following pairs. The half-word that holds the last sample of a prompt symbol
+in the demodulation pass is read again, so that the read register captures it
+in the cycle before that pair is unpacked, which is cycle 0 of the carrier
+loop. A pair that straddles two words takes one sample from each half, from
+two different macros. Samples outside the stored burst read as zero and are
+not fetched. The bank is released at the issue of the last pair of its
+demodulation pass.
+
+10. Throughput
+==============
 
 A burst of *L* chips costs 512 + *L* despreader cycles, so a full burst takes
 2,560 cycles and four partitions sustain
@@ -218,8 +264,8 @@ A burst of *L* chips costs 512 + *L* despreader cycles, so a full burst takes
 cycles. A bank is written at up to four chips a cycle, so a full bank fills
 in 512 cycles, within the 2,560 that the other bank is read.
 
-9. Reference model
-==================
+11. Reference model
+===================
 
 ``model/bdm_model.py`` is the bit-exact model of this datapath and
 ``model/test_model.py`` its self-test. The model's ``dump_trace`` writes the
