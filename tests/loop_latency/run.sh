@@ -8,7 +8,7 @@ set -e
 HERE=$(cd "$(dirname "$0")" && pwd)
 ROOT=$(cd "$HERE/../.." && pwd)
 RTL=${RTL:-$ROOT/rtl}
-WORK=${WORK:-$ROOT/build/loop_latency}
+WORK=${1:-${WORK:-$ROOT/build/loop_latency}}
 PDK=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref
 SRAM=$PDK/sg13g2_sram/verilog
 CELLS=$PDK/sg13g2_stdcell/verilog
@@ -16,7 +16,7 @@ CELLS=$PDK/sg13g2_stdcell/verilog
 mkdir -p "$WORK"
 
 # Vectors
-python3 "$HERE/make_cases.py" "$WORK/cases.hex"
+python3 "$HERE/make_cases.py" "$WORK/cases.hex" "$RTL" || { echo "LOOP_LATENCY FAIL: vectors"; exit 1; }
 
 # Build
 verilator --binary --timing --assert -DFUNCTIONAL --timescale 1ns/1ps \

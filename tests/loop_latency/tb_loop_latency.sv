@@ -7,6 +7,12 @@
 // symbol's own pairs and then again from the first pair derotated with the
 // changed correction. The latency is counted from the edge at which the read
 // register captures the re-read word that holds the symbol's last sample.
+//
+// A burst whose code phase steps by a half-chip after the preamble makes the
+// DLL slip once before the measured symbol. Both partitions must slip alike,
+// and the slip moves the last sample to word positions that no lag reaches.
+// The copies may differ in at most one symbol's pairs before the correction
+// arrives, which rejects a pair of partitions that parted earlier.
 
 module tb_loop_latency;
 
@@ -29,6 +35,7 @@ module tb_loop_latency;
   logic [2:0]   bd_sf = '0;
   logic [11:0]  bd_len = '0;
   logic [23:0]  bd_freq = '0;
+  logic [3:0]   dll_gain = 4'd3;
   logic [1:0]   so_valid;
   logic [1:0]   so_last;
   logic [1:0]   bank_free;
@@ -57,7 +64,7 @@ module tb_loop_latency;
     .bd_freq       (bd_freq),
     .cfg_costas_kp (4'd2),
     .cfg_costas_ki (4'd6),
-    .cfg_dll_gain  (4'd3),
+    .cfg_dll_gain  (dll_gain),
     .cfg_llr_shift (4'd0),
     .so_valid      (so_valid[0]),
     .so_data       (so_data_a),
@@ -86,7 +93,7 @@ module tb_loop_latency;
     .bd_freq       (bd_freq),
     .cfg_costas_kp (4'd2),
     .cfg_costas_ki (4'd6),
-    .cfg_dll_gain  (4'd3),
+    .cfg_dll_gain  (dll_gain),
     .cfg_llr_shift (4'd0),
     .so_valid      (so_valid[1]),
     .so_data       (so_data_b),
@@ -111,6 +118,9 @@ module tb_loop_latency;
   int          latency;
   int          position;
   bit          reread;
+  int          slips_a;
+  int          slips_b;
+  int          turned;
   logic [11:0] last_pair;
   logic [2:0]  select_b;
   logic        differ;
@@ -124,7 +134,10 @@ module tb_loop_latency;
     cycle <= cycle + 1;
     case (phase)
       SEEK_EQUAL: begin
+        turned <= turned + int'(differ);
         if (capture_cycle < 0) begin
+          slips_a <= slips_a + int'(dut_a.u_rd_sched.slip_now);
+          slips_b <= slips_b + int'(dut_b.u_rd_sched.slip_now);
           if (dut_a.u_rd_sched.s0_valid && dut_a.u_rd_sched.s0_pass
               && dut_a.u_rd_sched.s0_pair == last_pair) begin
             capture_cycle <= cycle;
@@ -182,17 +195,24 @@ module tb_loop_latency;
       int           words;
       int           lag;
       int           sf_index;
+      int           step;
+      int           sf;
       int           wait_cycles;
 
       header   = vectors[p];
       words    = int'(header[25:14]) / 4;
       lag      = int'(header[67:64]);
       sf_index = (header[13:11] == 3'd0) ? 0 : 1;
+      step     = int'($signed(header[93:92]));
+      sf       = 16 << header[13:11];
 
       last_pair     = header[83:72];
       capture_cycle = -1;
       latency       = -1;
       reread        = 1'b0;
+      slips_a       = 0;
+      slips_b       = 0;
+      turned        = 0;
       phase         = SEEK_EQUAL;
 
       for (int w = 0; w < words; w++) begin
@@ -204,6 +224,7 @@ module tb_loop_latency;
         bd_sf    <= header[13:11];
         bd_len   <= header[25:14];
         bd_freq  <= header[49:26];
+        dll_gain <= header[91:88];
         @(posedge clk);
       end
       wr_valid <= 1'b0;
@@ -217,9 +238,10 @@ module tb_loop_latency;
       end
       repeat (20) @(posedge clk);
 
-      $display("SF %0d lag %0d last sample at position %0d of its word, re-read %0d: %0d cycles",
-               header[13:11] == 3'd0 ? 16 : 256, lag, position, reread, latency);
-      if (phase != DONE || latency < 0 || latency > LIMIT || !reread) begin
+      $display("SF %0d lag %0d step %0d slips %0d/%0d turned %0d, last sample at position %0d, re-read %0d: %0d cycles",
+               sf, lag, step, slips_a, slips_b, turned, position, reread, latency);
+      if (phase != DONE || latency < 0 || latency > LIMIT || !reread || turned > sf
+          || slips_a != slips_b || slips_a != (step != 0 ? 1 : 0)) begin
         failures++;
       end else begin
         seen[sf_index][position] = 1'b1;
