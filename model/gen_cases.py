@@ -65,6 +65,29 @@ class Case:
         self.descs.append(bdm_model.Descriptor(seed, sf_code, length, freq))
         return len(self.descs) - 1
 
+    def stepped_set(self, desc_id, offset, step):
+        """Code phase steps by one half-chip right after the preamble."""
+        desc = self.descs[desc_id]
+        phase = self.rng.uniform(0.0, 2.0 * math.pi)
+        residual = self.rng.randrange(-300, 301)
+        seed = self.rng.randrange(1 << 30)
+        parts = []
+        for part_offset in (offset, offset + step):
+            # An offset of -1 is offset 0 one sample later, with the carrier
+            # phase advanced by that sample
+            delay = max(-part_offset, 0)
+            freq = bdm_model.signed(desc.freq, 24) + residual
+            start_phase = phase + delay * 2.0 * math.pi * freq / 2 ** 24
+            words, bits = bdm_model.make_burst(desc, part_offset + delay, start_phase,
+                                               residual, AMPLITUDE, 3.0, seed, N_LAGS)
+            samples = bdm_model.unpack_words(words)
+            parts.append(([(0, 0)] * delay + samples)[:len(samples)])
+        cut = 2 * PILOT_CHIPS
+        words = bdm_model.pack_words(parts[0][:cut] + parts[1][cut:])
+        self.sets.append(dict(desc=desc_id, words=words, bits=bits,
+                              check_signs=False))
+        return len(self.sets) - 1
+
     def sample_set(self, desc_id, offset=None, phase=None, residual=None,
                    noise=3.0, check_signs=False):
         if offset is None:
@@ -172,11 +195,24 @@ def case_mixed():
 
 def case_lags():
     case = Case('lags', 105)
-    plan = [(0, offset) for offset in range(N_LAGS)] + [(4, N_LAGS - 1), (2, 0)]
+    # Four full-length bursts at every lag, each with its own frequency and
+    # phase, so the far lags' phase seed is exercised over many nominal
+    # frequencies
+    plan = [(0, offset) for _ in range(4) for offset in range(N_LAGS)]
+    plan += [(4, N_LAGS - 1), (2, 0)]
     sets = []
     for index, (sf_code, offset) in enumerate(plan):
         desc = case.descriptor(sf_code, 2048)
         sets.append(case.sample_set(desc, offset=offset, check_signs=True))
+        case.write(0x40 + index, desc)
+
+    # Code phase steps after the preamble, so the DLL slips both ways. The
+    # last one drifts past lag 0, so the end of the bank is read beyond the
+    # last stored sample.
+    steps = [(0, 2, 1), (0, 3, -1), (2, 1, 1), (1, 4, -1), (0, 0, -1)]
+    for index, (sf_code, offset, step) in enumerate(steps, start=len(plan)):
+        desc = case.descriptor(sf_code, 2048)
+        sets.append(case.stepped_set(desc, offset, step))
         case.write(0x40 + index, desc)
     case.load()
     for index, set_id in enumerate(sets):
@@ -245,10 +281,16 @@ def case_ring():
     sets = []
     for index, (sf_code, length) in enumerate(shapes):
         desc = case.descriptor(sf_code, length)
-        sets.append(case.sample_set(desc))
+        if index == 2:
+            sets.append(case.stepped_set(desc, 2, 1))
+        else:
+            sets.append(case.sample_set(desc))
         case.write(0x70 + index, desc)
     case.load()
-    first = case.add_settings(0x73, 0x12)
+
+    # The first write runs the DLL at full gain on a burst whose code phase
+    # steps, so the slip follows the written gain
+    first = case.add_settings(0x73, 0x10)
     second = case.add_settings(0x51, 0x24)
 
     # Ring write while the second burst is sent
