@@ -1,0 +1,128 @@
+# ============================================================================
+# bdm_top.flow.sdc    Top constraints for the flow, scan free
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk      -period 8.333 [get_ports clk]
+create_clock -name ring_clk -period 50.0  [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# The settings and status buses are held while a toggle crosses through a
+# two-flop synchronizer, so each bus needs only to settle within one core
+# period of its launch. Both directions keep that bound.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The two clocks have no phase relation, so no hold check applies between them.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asynchronous and reach only their two-stage synchronizers
+# in the north strip. Assertion is bounded to half the period of the clock
+# that the synchronizer runs on.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 25.0 -ignore_clock_latency -from [get_ports ring_rst_n]
+# Release is resynchronized, so the raw pins have no hold relation to a clock.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Channelizer port
+# ----------------------------------------------------------------------------
+
+set channel_in [get_ports {ch_data* ch_valid ch_start ch_tag*}]
+
+set_input_delay  {*}$core -max 5.4 $channel_in
+set_input_delay  {*}$core -min 0.0 $channel_in
+set_output_delay {*}$core -max 5.4 [get_ports ch_credit]
+set_output_delay {*}$core -min 0.0 [get_ports ch_credit]
+
+# ----------------------------------------------------------------------------
+# Decoder link
+# ----------------------------------------------------------------------------
+
+set decoder_out [get_ports {dec_data* dec_valid dec_last}]
+
+set_input_delay  {*}$core -max 3.7 [get_ports dec_ready]
+set_input_delay  {*}$core -min 0.0 [get_ports dec_ready]
+set_output_delay {*}$core -max 3.7 $decoder_out
+set_output_delay {*}$core -min 0.0 $decoder_out
+
+# ----------------------------------------------------------------------------
+# Descriptor port
+# ----------------------------------------------------------------------------
+
+set descriptor_in [get_ports {desc_valid desc_addr* desc_data*}]
+
+set_input_delay  {*}$core -max 3.3 $descriptor_in
+set_input_delay  {*}$core -min 0.0 $descriptor_in
+set_output_delay {*}$core -max 3.3 [get_ports desc_ready]
+set_output_delay {*}$core -min 0.0 [get_ports desc_ready]
+
+# ----------------------------------------------------------------------------
+# Register ring
+# ----------------------------------------------------------------------------
+
+set ring_in [get_ports {ring_rx_data* ring_rx_valid}]
+set ring_out [get_ports {ring_tx_data* ring_tx_valid}]
+
+set_input_delay  {*}$ring -max 25.0 $ring_in
+set_input_delay  {*}$ring -min 0.0  $ring_in
+set_output_delay {*}$ring -max 25.0 $ring_out
+set_output_delay {*}$ring -min 0.0  $ring_out
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Chains 0 to 35 run on clk and chain 36 on ring_clk. The scan pins are
+# static in functional operation, so they get a quarter of the period of
+# their clock, which leaves a partition its own 4.0 ns at its scan pins.
+set scan_core_in [get_ports {scan_en test_mode}]
+set scan_core_out {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend scan_core_in [get_ports "scan_in\[$chain\]"]
+  lappend scan_core_out [get_ports "scan_out\[$chain\]"]
+}
+set scan_ring_in [get_ports {scan_in[36]}]
+set scan_ring_out [get_ports {scan_out[36]}]
+
+set_input_delay  {*}$core -max 2.0 $scan_core_in
+set_input_delay  {*}$core -min 0.0 $scan_core_in
+set_output_delay {*}$core -max 2.0 $scan_core_out
+set_output_delay {*}$core -min 0.0 $scan_core_out
+set_input_delay  {*}$ring -max 12.5 $scan_ring_in
+set_input_delay  {*}$ring -min 0.0  $scan_ring_in
+set_output_delay {*}$ring -max 12.5 $scan_ring_out
+set_output_delay {*}$ring -min 0.0  $scan_ring_out

@@ -1,0 +1,78 @@
+# ============================================================================
+# bdm_top.shift.sdc    Top constraints, scan shift mode
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk      -period 40.0 [get_ports clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# On-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# ----------------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------------
+
+# Shift holds scan enable high on every scan flop and clock gate.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode high passes both reset pins straight to the registers.
+set_case_analysis 1 [get_ports test_mode]
+
+# ----------------------------------------------------------------------------
+# Clock crossings
+# ----------------------------------------------------------------------------
+
+# No chain crosses between the two clock trees, and the tester may pulse
+# them apart, so the functional crossing bound is kept in shift as well.
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay 8.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The trees are not balanced against each other, so no hold check applies between them.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+
+# ----------------------------------------------------------------------------
+# Port drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+
+# The tester drives every pin from the shift clock of its domain, with half
+# the period on each side of the pin.
+set core_in [get_ports {rst_n scan_en test_mode ch_data* ch_valid ch_start ch_tag* desc_valid desc_addr* desc_data* dec_ready}]
+set core_out [get_ports {ch_credit dec_data* dec_valid dec_last desc_ready}]
+set ring_in [get_ports {ring_rst_n ring_rx_data* ring_rx_valid scan_in[36]}]
+set ring_out [get_ports {ring_tx_data* ring_tx_valid scan_out[36]}]
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_in [get_ports "scan_in\[$chain\]"]
+  lappend core_out [get_ports "scan_out\[$chain\]"]
+}
+
+set_input_delay  {*}$core -max 20.0 $core_in
+set_input_delay  {*}$core -min 0.0  $core_in
+set_output_delay {*}$core -max 20.0 $core_out
+set_output_delay {*}$core -min 0.0  $core_out
+set_input_delay  {*}$ring -max 20.0 $ring_in
+set_input_delay  {*}$ring -min 0.0  $ring_in
+set_output_delay {*}$ring -max 20.0 $ring_out
+set_output_delay {*}$ring -min 0.0  $ring_out

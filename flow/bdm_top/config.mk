@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk    ORFS settings of the bdm_top level
+# ============================================================================
+
+BDM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export BDM_FLOW := $(BDM_ROOT)/flow
+SRAM_DIR := /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# Placed partition, as written by the part-abstract target of flow.mk
+BDM_PART_RESULTS ?= $(BDM_ROOT)/build/bdm_part/results
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = bdm_top
+export DESIGN_NICKNAME = bdm_top
+
+export VERILOG_FILES ?= $(BDM_ROOT)/rtl/bdm_pkg.sv \
+  $(filter-out $(BDM_ROOT)/rtl/bdm_pkg.sv,$(wildcard $(BDM_ROOT)/rtl/*.sv))
+export SDC_FILE        = $(BDM_ROOT)/constraints/bdm_top.flow.sdc
+
+# ----------------------------------------------------------------------------
+# Macros and corners
+# ----------------------------------------------------------------------------
+
+DESC_MACRO  = RM_IHPSG13_1P_256x64_c2_bm_bist
+SOBUF_MACRO = RM_IHPSG13_1P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DESC_MACRO).lef \
+                         $(SRAM_DIR)/lef/$(SOBUF_MACRO).lef \
+                         $(BDM_PART_RESULTS)/bdm_part.lef
+export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(DESC_MACRO).gds \
+                         $(SRAM_DIR)/gds/$(SOBUF_MACRO).gds
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(DESC_MACRO)_typ_1p20V_25C.lib \
+                         $(SRAM_DIR)/lib/$(SOBUF_MACRO)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DESC_MACRO)_slow_1p08V_125C.lib \
+                              $(SRAM_DIR)/lib/$(SOBUF_MACRO)_slow_1p08V_125C.lib \
+                              $(BDM_PART_RESULTS)/bdm_part_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(DESC_MACRO)_fast_1p32V_m55C.lib \
+                              $(SRAM_DIR)/lib/$(SOBUF_MACRO)_fast_1p32V_m55C.lib \
+                              $(BDM_PART_RESULTS)/bdm_part_fast.lib
+export CORNERS = slow fast
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The partition is hardened on its own and stands here as a black box.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_BLACKBOXES   = bdm_part
+export SYNTH_CANONICALIZE_TCL = $(BDM_FLOW)/bdm_top/synth_blackbox.tcl
+export ABC_AREA           = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is derived in floorplan.tcl from the partition abstract.
+export BDM_MAX_ASPECT   = 1.5
+export BDM_DIE_MARGIN   = 20
+export BDM_CHANNEL      = 20
+export BDM_CHANNEL_MAX  = 30
+export BDM_SPINE_WIDTH  = 280
+export BDM_STRIP_HEIGHT = 280
+export BDM_MACRO_HALO   = 20
+
+export PRE_FLOORPLAN_TCL   = $(BDM_FLOW)/bdm_top/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BDM_FLOW)/bdm_top/macros.tcl
+export MACRO_PLACE_HALO    = $(BDM_MACRO_HALO) $(BDM_MACRO_HALO)
+export TAPCELL_TCL         = $(BDM_FLOW)/bdm_top/tapcell.tcl
+export PDN_TCL             = $(BDM_FLOW)/bdm_top/pdn.tcl
+export POST_PDN_TCL        = $(BDM_FLOW)/bdm_top/taps.tcl
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal2
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export BDM_SCAN_PLAN = clk 32 4 ring_clk 36 1
+
+export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_top/pins.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
+export PLACE_DENSITY                 = 0.60
+
+export NUM_CORES = 4
