@@ -80,3 +80,11 @@ all: cases-check check place early part-check
 .PHONY: macro-drivers
 macro-drivers:
 	$(PYTHON) scripts/check_macro_drivers.py --work $(BUILD_DIR)/macro_drivers
+
+# ----------------------------------------------------------------------------
+# Four-state reset simulation
+# ----------------------------------------------------------------------------
+
+.PHONY: reset-x
+reset-x:
+	bash tests/reset_x/run.sh $(BUILD_DIR)/reset_x

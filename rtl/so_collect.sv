@@ -98,11 +98,13 @@ module so_collect (
       ready_history <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
+        logic [1:0] history;
+        history = ready_history[p];
         count[p]         <= count_next[p];
-        ready_history[p] <= {ready_history[p][0], so_ready[p]};
+        ready_history[p] <= {history[0], so_ready[p]};
         so_ready[p]      <= ({1'b0, count_next[p]} + {3'b0, so_ready[p]}
-                             + {3'b0, ready_history[p][0]}
-                             + {3'b0, ready_history[p][1]}) <= 4'd3;
+                             + {3'b0, history[0]}
+                             + {3'b0, history[1]}) <= 4'd3;
         if (pop[p]) begin
           head[p] <= head[p] + 2'd1;
         end

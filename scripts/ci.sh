@@ -43,6 +43,7 @@ step signoff_part     signoff run signoff/bdm_part.toml --only lock,design,bench
 step signoff_top      signoff run signoff/bdm_top.toml --only lock,design,bench,mutants --out build/signoff/bdm_top.ci
 step loop_latency     make --no-print-directory loop-latency
 step macro_drivers    make --no-print-directory macro-drivers
+step reset_x          make --no-print-directory reset-x
 
 # Flow through global placement of the partition, and the top's synthesis
 step part_place       make --no-print-directory part-place
