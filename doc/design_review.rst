@@ -4,7 +4,7 @@ Bowral-BDM design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added four cases (R16 to R19). Each finding below gives the failing case,
+plan added four cases (R16 to R19), and R20 records a change made during the design. Each finding below gives the failing case,
 its severity, the fix taken into the design or the reason for none, and the
 test or run that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -74,6 +74,10 @@ R19    An asynchronous core reset cleared the descriptor   Serious   The table's
        table's read request inside the macro's hold                  only from flip-flops without asynchronous reset, and new  netlist check of the table's
        window, so the waiting write could overwrite                  reads stop on a reset synchronized to ``clk`` on          pin drivers
        another entry.                                                assertion.
+R20    At SF 16 the frequency and phase seeds are ready    Minor     The switch of alignment and seeds moves to symbol max(1,  ``sf``, ``lags``, ``phase``,
+       43 cycles into the demodulation pass, after the               64/SF), the fifth symbol at SF 16 and the second at SF    carrier-loop latency test
+       second symbol has started, because a CORDIC of two            64 and above. The pilot symbols before it drive no loop
+       steps a cycle misses 120 MHz at the slow corner.              and carry zero LLRs. Throughput is unchanged.
 =====  ==================================================  ========  ========================================================  ============================
 
 2. Checked and found sound

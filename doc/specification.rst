@@ -1,0 +1,240 @@
+=============================
+Bowral-BDM specification
+=============================
+
+1. Design
+=========
+
+Bowral-BDM is the burst synchronizer and coherent demodulator of a satellite
+return-link gateway. It takes sample bursts from the channelizer, demodulates
+each burst in one of four identical partitions, and returns 6-bit soft
+decisions to the decoder in the order in which the bursts arrived. It is
+built in IHP SG13G2 with the kit's standard cells and single-port SRAM
+macros.
+
+The design has two levels. The partition ``bdm_part`` is hardened once and
+placed four times as ``u_part0`` to ``u_part3``. The top ``bdm_top`` holds the
+shared logic, the burst descriptor table and the soft-output buffer. The main
+figures are given in the following table.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Core clock ``clk``             120 MHz (8.333 ns)
+Register-ring clock            20 MHz, asynchronous to the core
+Scan shift                     25 MHz on both clock ports
+Spreading factors              16, 32, 64, 128, 256
+Burst length                   768 to 2,048 chips, in steps of 256
+Sustained throughput           384 Mchip/s (four partitions)
+Carrier-loop latency           9 cycles
+SRAM macros                    18 (16 of 512x64, one 256x64, one 512x32)
+=============================  ===============================================
+
+The ports, registers and the cycle-level behaviour at every port are
+specified in *Bowral-BDM interface*. The partition's datapath, its pass
+schedule and the throughput derivation are specified in *Bowral-BDM partition
+datapath*.
+
+2. Clocks, resets and modes
+===========================
+
+The clocks and modes are listed in the following table. Every clock has a
+setup uncertainty of 0.25 ns and a hold uncertainty of 0.05 ns in every mode.
+
+==============  ==========  =========  ===============================================
+Clock           Mode        Period     Domain
+==============  ==========  =========  ===============================================
+``clk``         ``func``    8.333 ns   partitions, top data path, BIST
+``ring_clk``    ``func``    50 ns      ring node registers, top only
+``clk``         ``shift``   40 ns      scan chains of the ``clk`` domain
+``ring_clk``    ``shift``   40 ns      scan chain of the ``ring_clk`` domain
+==============  ==========  =========  ===============================================
+
+Mode ``shift`` holds ``scan_en`` and ``test_mode`` at 1. ``test_mode``
+bypasses every reset synchronizer, so that the reset pins control the
+registers directly during scan.
+
+The core reset ``rst_n`` and the ring reset ``ring_rst_n`` are asserted
+asynchronously and released through two-stage synchronizers in their own
+domains. The partitions receive the top's synchronized core reset. A reset of
+one domain leaves the other running. The only signals that cross between the
+domains are the settings bus from the ring registers to the core and the
+status bus back, each in a four-phase request and acknowledge handshake whose
+request and acknowledge pass through two-stage synchronizers. The bus itself
+is held in registers without reset on the sending side and is taken on the
+receiving side only on a synchronized request, so its capture is timed as a
+data path of one destination period.
+
+3. Partition
+============
+
+3.1 Organization
+----------------
+
+Each partition holds two banks. A bank is two 512x64 macros side by side, the
+low and high halves of a 128-bit sample word, and holds one burst of up to
+2,048 chips. One bank is filled while the other is demodulated. The units are
+listed in data-flow order in the following table.
+
+==============  ===============================================================
+Unit            Function
+==============  ===============================================================
+``wr_ctrl``     Pin registers of the write port, bank choice, write addresses,
+                bank state, ``bank_free``
+``rd_sched``    Pass scheduler, read addresses, read registers, chip unpacking
+``code_gen``    Gold code of period 2,047
+``nco``         Phase accumulator, sine and cosine lookup
+``derot``       Two complex multipliers
+``corr_array``  ``N_LAGS`` half-chip correlator lags, acquisition decision
+``freq_seed``   Frequency and phase seeds
+``dll``         Early-late code tracking
+``costas``      Carrier phase tracking
+``demap``       Soft demapping to 6-bit LLRs
+``so_pack``     Five LLRs a word, four-word output queue
+``mbist``       March C- through the four macros' BIST ports
+==============  ===============================================================
+
+3.2 Operation
+-------------
+
+The top sends a burst to a partition only while one of its banks is free. The
+partition writes the burst into its next bank, one 128-bit word a cycle, and
+marks the bank full after ``bd_len``/4 words. The descriptor fields and the
+loop settings that arrive with the first word are stored with the bank, so a
+later ring write never changes a burst already started.
+
+A full bank is read twice. The acquisition pass reads its 512-chip preamble
+and the demodulation pass reads the whole burst, with no idle cycle between
+passes or between bursts. The bank is released after its last read, and
+``bank_free`` pulses once. The partition then sends the burst's status word
+and LLR words on ``so_*``.
+
+3.3 Memory BIST
+---------------
+
+``bist_start`` clears every burst in flight and the output queue, holds the
+macros' functional ports disabled, and runs March C- on the four macros in
+parallel (5,120 accesses). ``A_BIST_EN`` rises one cycle after the functional
+ports are disabled and falls one cycle after the last BIST access, so it
+never changes in a cycle in which a port of the macro is enabled. Read data is
+registered at the macro's pins and compared one cycle later.
+
+4. Top
+======
+
+4.1 Units
+---------
+
+The top's units are listed in the following table.
+
+===============  ===============================================================
+Unit             Function
+===============  ===============================================================
+``ch_rx``        West-edge input registers, framing, dispatch, credits
+``sample_pipe``  Pipeline of the 128-bit bus to the partitions
+``desc_table``   256x64 descriptor table (macro 16) and its holding register
+``so_collect``   LLR words from the four partitions into the buffer's slots
+``so_buffer``    512x32 soft-output buffer (macro 17), eight slots of 64 words
+``dec_tx``       Arrival-order queue of slots and the decoder link
+``ring_node``    Ring endpoint, ring registers, settings and status crossing
+``mbist_top``    BIST of the two top macros, collection of all 18 results
+===============  ===============================================================
+
+4.2 Burst path
+--------------
+
+A sample word is captured at the west-edge registers and crosses the strip
+and the spine in the sample pipeline, whose last stage has one copy for each
+pair of partitions. A burst's first word reaches the partition five edges
+after the pins, together with the descriptor read from the table and the
+settings held at its start. ``ch_rx`` writes each burst into the next
+partition, in round-robin order, that has a bank whose credit has been
+returned. It mirrors each partition's bank order, so bank *b* of partition *p*
+always writes its soft output into slot 2\ *p* + *b*.
+
+``so_collect`` takes every word that a partition sends into a four-word queue
+for that partition and writes one word a cycle into the buffer, the header
+into word 0 of the slot and the LLR words after it. ``dec_tx`` sends the slot
+at the head of its arrival-order queue once the slot is complete. A slot of
+a 2,048-chip burst at SF 16 holds 53 words (a header and 52 LLR words).
+
+4.3 Single-port macros
+----------------------
+
+In the descriptor table the read at a burst's start wins over a write, and a
+write that meets it waits in a holding register. The table's enable, write
+and address pins are driven only from registers without asynchronous reset,
+and new read requests are stopped by a copy of the core reset that is both
+asserted and released on ``clk`` edges. An asynchronous core reset therefore
+never changes those pins inside the macro's hold window (over 1 ns at the
+slow corner), and a write already accepted always completes. In the
+soft-output buffer the writes of ``so_collect`` win over the reads of
+``dec_tx``, which keeps a two-word skid buffer in front of the link.
+
+4.4 Credits and BIST
+--------------------
+
+The block counts the credits that the channelizer holds. A credit is returned
+when a bank has been released by its partition and its slot has been sent.
+After a BIST run the block returns the difference between eight and the
+credits that the channelizer still holds, so the channelizer again holds
+exactly eight.
+
+A BIST request closes the ports, lets ``dec_tx`` finish the frame in
+progress, and then starts all four partitions and the two top macros
+together. The run ends when every macro has finished, and the results are
+sent to the ring registers.
+
+5. Test
+=======
+
+Every flip-flop is on a scan chain, and every chain stays within one clock
+domain. Each partition has eight chains, which the top brings out to its own
+scan ports (chains 0 to 31). The top adds four chains for its ``clk`` domain
+and one for its ``ring_clk`` domain. Scan flip-flops are inserted and stitched
+by the flow, and no chain ends on a synchronizer's first stage. Clock gates
+are the kit's ``sg13g2_slgcp_1``, behind the ``cg_cell`` wrapper, with
+``scan_en`` on the gate's test enable.
+
+Memory BIST covers all 18 macros through their BIST ports. It is started by a
+ring write, runs at the core clock, and reports done, busy, aborted and one
+pass/fail flag for each macro in the ring registers.
+
+6. Verification
+===============
+
+The bit-exact model of the partition datapath (``model/bdm_model.py``) and the
+model of the decoder stream (``model/top_model.py``) produce the expected
+output of every test burst. ``model/gen_cases.py`` writes the testbench's
+vectors into ``tests/cases``.
+
+The self-checking top-level testbench (``tb/bdm_tb.sv``) compares every word
+on the decoder link with the expected stream, and checks credits, descriptor
+races, resets and BIST at the ports. Its runs are listed in the following
+table. The partition is tested where it stands, inside the top.
+
+===================  ==========================================================
+Run                  Content
+===================  ==========================================================
+``workload``         Peak workload, four partitions at SF 16, full-length
+                     bursts, input at one word a cycle; prints the figure
+                     ``sustained_mchip_s``
+``sf``               Every spreading factor, several lengths
+``backpressure``     Decoder stalls of over 3,000 cycles and random toggling
+``mixed``            A short burst finishing before an earlier long one
+``lags``             Code phases at every lag, window edges included
+``phase``            Carrier phases of 0, 90, 180 and 270 degrees and random
+                     phases, with residual frequency offsets
+``core_reset``       Core reset in mid-burst on both links, access in the first
+                     cycle after release, descriptor writes just before reset
+``ring``             Ring registers, ring writes and a ring reset in mid-burst,
+                     each reset alone after two writes
+``desc_race``        Descriptor writes in each cycle around a ``ch_start``
+``bist``             BIST from idle, all 18 results read over the ring
+``bist_abort``       BIST aborted by a core reset
+``bist_traffic``     BIST started in mid-traffic with a frame in progress
+===================  ==========================================================
+
+The carrier-loop latency is measured by its own test (``tests/loop_latency``)
+inside the partition, at every position of a symbol's last sample in its
+word, at SF 16 and SF 256.
