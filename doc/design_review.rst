@@ -4,9 +4,10 @@ Bowral-BDM design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
-plan added four cases (R16 to R19), and R20 records a change made during the design. Each finding below gives the failing case,
-its severity, the fix taken into the design or the reason for none, and the
-test or run that covers it. Bench runs are named by their ``+test`` argument.
+plan added four cases (R16 to R19), and R20 records a change made during the
+design. Each finding below gives the failing case, its severity, the fix taken
+into the design or the reason for none, and the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
 
 1. Findings
 ===========
