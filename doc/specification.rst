@@ -185,7 +185,40 @@ progress, and then starts all four partitions and the two top macros
 together. The run ends when every macro has finished, and the results are
 sent to the ring registers.
 
-5. Test
+5. Partition floorplan
+======================
+
+The partition's core width is set by its two bank macros side by side
+(2 x 784.48 um with a 10 um gap, rounded to the 0.48 um site), and its height
+follows from the utilization of 53%. The cell area is counted on the
+scan-replaced netlist without ABC's buffers, each tie cell once for each of
+its loads, and 4% is added for the buffers that placement inserts. With the
+design at ``N_LAGS`` = 6 this gives the outline in the following table, with
+a core margin of 10 um on every side.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Cell area, counted             402,802 um2
+Macro area                     600,410 um2 (four 784.48 x 191.34 um macros)
+Core                           1,579.20 x 1,217.16 um
+Die                            1,599.20 x 1,237.16 um (1.978 mm2)
+Aspect                         1.29
+Logic band between the rows    814.5 um, after 10 um halos
+Utilization, placed            53.7% (57% expected after the clock tree and
+                               repair)
+=============================  ==============================================
+
+The north macro row is placed R0, with its pins facing south, and the south
+row MX, with its pins facing north, so both rows face the logic band. The
+low half of each bank sits next to the pin edge. The signal pins are placed
+on the west edge of the band in the R0 orientation, grouped by interface
+from south to north: memory BIST, scan, soft output, clock and reset, loop
+settings, burst start and descriptor fields, and the sample words. Each group
+takes a share of the band's edge in proportion to its pin count. A partition placed MY west of the spine therefore has its pins on its
+east edge, against the spine. Signals route on Metal2 to Metal5 only.
+
+6. Test
 =======
 
 Every flip-flop is on a scan chain, and every chain stays within one clock
@@ -200,7 +233,7 @@ Memory BIST covers all 18 macros through their BIST ports. It is started by a
 ring write, runs at the core clock, and reports done, busy, aborted and one
 pass/fail flag for each macro in the ring registers.
 
-6. Verification
+7. Verification
 ===============
 
 The bit-exact model of the partition datapath (``model/bdm_model.py``) and the
