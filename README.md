@@ -97,4 +97,4 @@ PDK under `/opt/pdk`.
 | `designs/`, `signoff/` | Sign-off configuration, locked limits, pending list  |
 | `doc/`        | Specification, interface, datapath and design review         |
 | `runs/`       | Run table, run records and layout pictures                   |
-| `scripts/`    | Own checks and helpers                                       |
+| `scripts/`    | Own checks, CI steps and the layout picture                  |
