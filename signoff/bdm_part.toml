@@ -15,3 +15,34 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdm_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdm_part.shift.sdc"]
+
+# Port budgets of the partition, the project's own split of the period
+[[timing.port]]
+name      = ["*"]
+modes     = ["func"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops replace plain ones at the floorplan and the chains are stitched after global placement"

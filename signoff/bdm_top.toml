@@ -1,6 +1,9 @@
 include = "signoff/bdm_top.limits.toml"
 design  = "designs/bdm_top.json"
 
+[vars]
+part = "build/bdm_part/results"
+
 [files]
 synth = "build/bdm_top/results/1_2_yosys.v"
 odb   = "build/bdm_top/results/6_final.odb"
@@ -14,3 +17,65 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# The hardened partition, from its own build
+[[macro]]
+name = "bdm_part"
+lef  = "$part/bdm_part.lef"
+gds  = "$part/6_final.gds"
+lib  = { slow = "$part/bdm_part_slow.lib", typical = "$part/bdm_part_typ.lib", fast = "$part/bdm_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/bdm_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bdm_top.shift.sdc"]
+
+# Drivers and loads of every port; the budgets are the locked ones
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# Scan ports in functional mode, the project's own budget
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift mode, so scan controls the resets directly from the pins"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func"]
+from   = ["rst_n", "ring_rst_n"]
+reason = "Asynchronous resets, asserted at once and released through the two-stage synchronizers u_rst_core (clk) and u_ring.u_ring_rst_sync (ring_clk)"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_settings_send.req", "u_ring.u_settings_receive.ack", "u_ring.u_status_send.req", "u_ring.u_status_receive.ack"]
+reason = "Request and acknowledge of the four-phase settings and status handshakes between ring_clk and clk, each into a sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_settings_send.bus", "u_ring.u_status_send.bus"]
+reason = "Held buses of the two handshakes, captured only on the synchronized request and unchanged until its acknowledge returns"
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "Scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
