@@ -35,6 +35,15 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
+# Partition boundary
+# ----------------------------------------------------------------------------
+
+# Bits 31:30 of so_data are tied low inside the partition, so its timing
+# model has no arc to them. The constant is stated here, because the
+# so_collect registers that capture them would otherwise be unconstrained.
+set_case_analysis 0 [get_pins {u_part*/so_data[30] u_part*/so_data[31]}]
+
+# ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
 

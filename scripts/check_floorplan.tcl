@@ -179,6 +179,8 @@ proc clock_source {net} {
 }
 
 # Every chain is walked back from its scan_out port to its scan_in port.
+# The flop that drives scan_out must not be the first stage of a
+# synchronizer, whose output may still be settling when it is captured.
 set chains 0
 set chain_faults {}
 set expected 0
@@ -188,6 +190,7 @@ foreach {clock first count} [setting BDM_SCAN_PLAN] {
     set net [[$block findBTerm "scan_out\[$index\]"] getNet]
     set length 0
     set domains {}
+    set last ""
     set reached 0
     while {$net ne "NULL" && $length < 100000} {
       if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$index\]"] >= 0} {
@@ -218,13 +221,18 @@ foreach {clock first count} [setting BDM_SCAN_PLAN] {
       }
 
       incr length
+      if {$last eq ""} {
+        set last [$driver getName]
+      }
       set domain [clock_source [[$driver findITerm CLK] getNet]]
       if {$domain ni $domains} {
         lappend domains $domain
       }
       set net [[$driver findITerm SCD] getNet]
     }
-    if {$reached && $domains eq [list $clock]} {
+    if {[string match *stage1* $last]} {
+      lappend chain_faults "$index (ends on $last)"
+    } elseif {$reached && $domains eq [list $clock]} {
       incr chains
     } else {
       lappend chain_faults "$index ($length flops, clocks $domains)"

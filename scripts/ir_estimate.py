@@ -2,13 +2,14 @@
 # ir_estimate.py    Static drop and current density of the top grid
 # ============================================================================
 
-# Usage: openroad -python -exit -no_splash scripts/ir_estimate.py FLOORPLAN.odb PART.lef
+# Usage: openroad -python -exit -no_splash scripts/ir_estimate.py FLOORPLAN.odb PART.lef [POWER_MW]
 #
 # Only the top's own TopMetal1 and TopMetal2 straps and the TopVia2 cuts
 # between them are solved. Each partition draws its current at the points
 # where the TopMetal2 straps cross its TopMetal1 pins, and the top logic
 # draws its share at the crossings in the strip and the spine. Supply taps
-# are ideal sources.
+# are ideal sources. The partition's own straps are left out, so the
+# figures are an upper bound for the top's share.
 
 import re
 import sys
@@ -21,16 +22,28 @@ import odb
 # ----------------------------------------------------------------------------
 
 SUPPLY_V      = 1.2
-DROP_LIMIT_MV = 14.4      # top share, 1.2% of the supply
-RAIL_CURRENT  = 0.190     # 180 mW peak at 1.2 V, times 1.25
-TOP_SHARE     = 12.0 / 84.0   # top cells against all cells
+POWER_MW      = float(sys.argv[3]) if len(sys.argv) > 3 else 180.0
+RAIL_CURRENT  = POWER_MW / 1000.0 / SUPPLY_V
+DENSITY_SCALE = 1.25
+DROP_LIMIT_MV = 14.4    # top share, 1.2% at the workload power
 
-OHM_PER_SQUARE = {"TopMetal1": 0.021, "TopMetal2": 0.0145}
+# Current is shared out by the logic cells of the first synthesis, 8,296 at
+# the top and 25,295 in each partition. This puts more current through the
+# spine than the planned 12,000 against 18,000 cells.
+TOP_SHARE = 8296.0 / (8296 + 4 * 25295)
+
+# Sheet resistance and DCCURRENTDENSITY of the technology LEF, the density
+# limits taken at 70%. The cut limit is given per square micron of cut.
+OHM_PER_SQUARE  = {"TopMetal1": 0.021, "TopMetal2": 0.0145}
 LIMIT_MA_PER_UM = {"TopMetal1": 0.7 * 15.0, "TopMetal2": 0.7 * 16.0}
-VIA_OHM        = 2.2      # one TopVia2 cut
-VIA_LIMIT_MA   = 0.7 * 10.0
-VIA_PITCH      = 0.9 + 1.06
-VIA_ENCLOSURE  = 0.5
+VIA_OHM         = 2.2
+VIA_SIZE        = 0.9
+VIA_PITCH       = 1.96
+VIA_ENCLOSURE   = 0.55
+VIA_LIMIT_MA    = 0.7 * 10.0 * VIA_SIZE * VIA_SIZE
+
+MAP_COLUMNS = 12
+MAP_ROWS    = 10
 
 odb_path, lef_path = sys.argv[1], sys.argv[2]
 db = odb.dbDatabase.create()
@@ -42,6 +55,13 @@ dbu = block.getDbUnitsPerMicron()
 def um(value):
     return value / dbu
 
+
+die_width = um(block.getDieArea().xMax())
+die_height = um(block.getDieArea().yMax())
+
+# ----------------------------------------------------------------------------
+# Partitions and regions
+# ----------------------------------------------------------------------------
 
 # Partition supply pins on TopMetal1, as x ranges in the partition's own frame
 def partition_pins(path):
@@ -62,6 +82,16 @@ for inst in block.getInsts():
         box = inst.getBBox()
         partitions.append((inst.getName(), um(box.xMin()), um(box.yMin()), um(box.xMax()),
                            um(box.yMax()), inst.getOrient()))
+if len(partitions) != 4:
+    sys.exit("FAIL: %d partitions placed, expected 4" % len(partitions))
+
+spine_left = max(part[3] for part in partitions if part[5] == "MY")
+spine_right = min(part[1] for part in partitions if part[5] == "R0")
+strip_bottom = max(part[4] for part in partitions)
+
+
+def in_top_logic(x, y):
+    return y >= strip_bottom or spine_left <= x <= spine_right
 
 
 def pin_centres(net, part):
@@ -72,6 +102,10 @@ def pin_centres(net, part):
         centre = (a + b) / 2
         centres.append(x0 + (width - centre if orient == "MY" else centre))
     return centres
+
+
+def cuts_across(width):
+    return max(1, int((width - 2 * VIA_ENCLOSURE - VIA_SIZE) / VIA_PITCH) + 1)
 
 
 # ----------------------------------------------------------------------------
@@ -103,6 +137,10 @@ def taps(net):
     return found
 
 
+# ----------------------------------------------------------------------------
+# Solve
+# ----------------------------------------------------------------------------
+
 def solve(net):
     horizontal = straps(net, "TopMetal2", False)
     vertical = straps(net, "TopMetal1", True)
@@ -111,11 +149,13 @@ def solve(net):
         sys.exit("FAIL %s: no TopMetal2 straps or no taps" % net)
 
     nodes = {}
+    places = []
     edges = []
 
-    def node(key):
+    def node(key, x, y):
         if key not in nodes:
             nodes[key] = len(nodes)
+            places.append((x, y))
         return nodes[key]
 
     loads = {}
@@ -123,20 +163,21 @@ def solve(net):
 
     # TopMetal1 straps of the top, joined to each TopMetal2 strap they cross
     for v, (vx0, vx1, vy0, vy1) in enumerate(vertical):
+        x = round((vx0 + vx1) / 2, 3)
         crossings = []
         for h, (hy0, hy1, hx0, hx1) in enumerate(horizontal):
-            if hx0 <= (vx0 + vx1) / 2 <= hx1 and vy0 <= (hy0 + hy1) / 2 <= vy1:
-                x = round((vx0 + vx1) / 2, 3)
+            y = (hy0 + hy1) / 2
+            if hx0 <= x <= hx1 and vy0 <= y <= vy1:
                 stops[h].add(x)
-                crossings.append(((hy0 + hy1) / 2, h, x))
-                cuts = max(1, int((vx1 - vx0 - 2 * VIA_ENCLOSURE) / VIA_PITCH)) * \
-                    max(1, int((hy1 - hy0 - 2 * VIA_ENCLOSURE) / VIA_PITCH))
-                edges.append((node(("v", v, h)), node(("h", h, x)), VIA_OHM / cuts, "TopVia2", cuts))
-                loads[("v", v, h)] = "top"
+                crossings.append((y, h))
+                cuts = cuts_across(vx1 - vx0) * cuts_across(hy1 - hy0)
+                edges.append((node(("v", v, h), x, y), node(("h", h, x), x, y), VIA_OHM / cuts, "TopVia2", cuts))
+                if in_top_logic(x, y):
+                    loads[("v", v, h)] = "top"
         crossings.sort()
-        for (ya, ha, xa), (yb, hb, xb) in zip(crossings, crossings[1:]):
+        for (ya, ha), (yb, hb) in zip(crossings, crossings[1:]):
             resistance = OHM_PER_SQUARE["TopMetal1"] * (yb - ya) / (vx1 - vx0)
-            edges.append((node(("v", v, ha)), node(("v", v, hb)), resistance, "TopMetal1", vx1 - vx0))
+            edges.append((nodes[("v", v, ha)], nodes[("v", v, hb)], resistance, "TopMetal1", vx1 - vx0))
 
     # Partition pins under each TopMetal2 strap
     for h, (hy0, hy1, hx0, hx1) in enumerate(horizontal):
@@ -154,13 +195,16 @@ def solve(net):
         for h, (hy0, hy1, hx0, hx1) in enumerate(horizontal):
             if hy0 <= ty <= hy1 and hx0 <= tx <= hx1:
                 stops[h].add(round(tx, 3))
-                fixed.add(node(("h", h, round(tx, 3))))
+                fixed.add(node(("h", h, round(tx, 3)), tx, (hy0 + hy1) / 2))
+    if len(fixed) != len(sources):
+        sys.exit("FAIL %s: %d of %d taps lie on no TopMetal2 strap" % (net, len(sources) - len(fixed), len(sources)))
 
     for h, (hy0, hy1, hx0, hx1) in enumerate(horizontal):
+        y = (hy0 + hy1) / 2
         xs = sorted(stops[h])
         for xa, xb in zip(xs, xs[1:]):
             resistance = OHM_PER_SQUARE["TopMetal2"] * (xb - xa) / (hy1 - hy0)
-            edges.append((node(("h", h, xa)), node(("h", h, xb)), resistance, "TopMetal2", hy1 - hy0))
+            edges.append((node(("h", h, xa), xa, y), node(("h", h, xb), xb, y), resistance, "TopMetal2", hy1 - hy0))
 
     # Currents, one share for each partition and one for the top logic
     current = numpy.zeros(len(nodes))
@@ -184,33 +228,54 @@ def solve(net):
     drop = numpy.zeros(len(nodes))
     drop[free] = numpy.linalg.solve(conductance[numpy.ix_(free, free)], current[free])
 
+    # Density at 1.25 times the workload current, against 70% of the limit
     worst = {}
     for a, b, resistance, layer, size in edges:
-        amps = abs(drop[a] - drop[b]) / resistance
+        milliamps = DENSITY_SCALE * abs(drop[a] - drop[b]) / resistance * 1000
         if layer == "TopVia2":
-            ratio = amps * 1000 / size / VIA_LIMIT_MA
+            ratio = milliamps / size / VIA_LIMIT_MA
         else:
-            ratio = amps * 1000 / size / LIMIT_MA_PER_UM[layer]
+            ratio = milliamps / size / LIMIT_MA_PER_UM[layer]
         worst[layer] = max(worst.get(layer, 0.0), ratio)
 
     spine = sum(vx1 - vx0 for vx0, vx1, vy0, vy1 in vertical
-                if vy1 - vy0 > 1000 and abs((vx0 + vx1) / 2 - (block.getDieArea().xMax() / dbu) / 2) < 140)
-    return drop.max() * 1000, worst, spine, len(nodes), len(sources)
+                if spine_left <= (vx0 + vx1) / 2 <= spine_right and vy1 - vy0 > (strip_bottom / 2))
+    return drop * 1000, places, worst, spine, len(sources)
 
 
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 
+def drop_map(drop_mv, places):
+    cells = numpy.zeros((MAP_ROWS, MAP_COLUMNS))
+    for value, (x, y) in zip(drop_mv, places):
+        column = min(MAP_COLUMNS - 1, max(0, int(x / die_width * MAP_COLUMNS)))
+        row = min(MAP_ROWS - 1, max(0, int((die_height - y) / die_height * MAP_ROWS)))
+        cells[row, column] = max(cells[row, column], value)
+    lines = []
+    for row in range(MAP_ROWS):
+        top = die_height * (1 - row / MAP_ROWS)
+        lines.append("  %7.0f  " % top + " ".join("%5.1f" % value for value in cells[row]))
+    return "\n".join(lines)
+
+
+print("Workload %.0f mW, %.1f mA a rail for the drop, %.1f mA for current density"
+      % (POWER_MW, RAIL_CURRENT * 1000, DENSITY_SCALE * RAIL_CURRENT * 1000))
+print("Spine from x %.1f to %.1f um, strip above y %.1f um" % (spine_left, spine_right, strip_bottom))
+
 failed = False
 for net in ("VDD", "VSS"):
-    drop_mv, worst, spine, count, tap_count = solve(net)
-    passed = drop_mv <= DROP_LIMIT_MV and all(ratio <= 1.0 for ratio in worst.values())
+    drop_mv, places, worst, spine, tap_count = solve(net)
+    peak = int(numpy.argmax(drop_mv))
+    passed = drop_mv[peak] <= DROP_LIMIT_MV and all(ratio <= 1.0 for ratio in worst.values())
     failed |= not passed
     density = ", ".join("%s %.0f%%" % (layer, 100 * ratio) for layer, ratio in sorted(worst.items()))
-    print("%s %-3s drop %.2f mV (%.2f%%) against %.1f mV, spine TopMetal1 %.0f um, "
-          "%d nodes, %d taps, worst density of 70%% limit: %s"
-          % ("PASS" if passed else "FAIL", net, drop_mv, drop_mv / SUPPLY_V / 10, DROP_LIMIT_MV,
-             spine, count, tap_count, density))
+    print("%s %-3s drop %.2f mV (%.2f%%) against %.1f mV at x %.0f y %.0f um, spine TopMetal1 %.0f um, "
+          "%d nodes, %d taps, density of the 70%% limit: %s"
+          % ("PASS" if passed else "FAIL", net, drop_mv[peak], drop_mv[peak] / SUPPLY_V / 10, DROP_LIMIT_MV,
+             places[peak][0], places[peak][1], spine, len(places), tap_count, density))
+    print("%s drop in mV, north at the top, worst in each of %d x %d tiles" % (net, MAP_COLUMNS, MAP_ROWS))
+    print(drop_map(drop_mv, places))
 
 sys.exit(1 if failed else 0)

@@ -35,7 +35,11 @@ export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(DESC_MACRO).gds \
                          $(SRAM_DIR)/gds/$(SOBUF_MACRO).gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(DESC_MACRO)_typ_1p20V_25C.lib \
                          $(SRAM_DIR)/lib/$(SOBUF_MACRO)_typ_1p20V_25C.lib
-export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+# slang checks every module in the source list, the partition's bank wrapper
+# included, so the bank macro must be known to synthesis. Only the typical
+# view is given, which synthesis alone reads.
+BANK_MACRO = RM_IHPSG13_1P_512x64_c2_bm_bist
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS) $(SRAM_DIR)/lib/$(BANK_MACRO)_typ_1p20V_25C.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(DESC_MACRO)_slow_1p08V_125C.lib \
                               $(SRAM_DIR)/lib/$(SOBUF_MACRO)_slow_1p08V_125C.lib \
                               $(BDM_PART_RESULTS)/bdm_part_slow.lib

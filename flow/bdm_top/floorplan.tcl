@@ -19,8 +19,9 @@ set part_height [expr {double([$partition getHeight]) / $dbu}]
 # ----------------------------------------------------------------------------
 
 # Two partitions stand on each side of the spine with a channel between
-# them, under the north strip. The die margins carry the TopMetal1 straps of
-# the west, east and south edges.
+# them, under the north strip. The west and east die margins carry a
+# TopMetal1 strap of each rail, and the south margin the edge strap of
+# TopMetal2.
 set margin $::env(BDM_DIE_MARGIN)
 set die_width [expr {2 * $margin + 2 * $part_width + $::env(BDM_SPINE_WIDTH)}]
 set die_height [expr {$margin + 2 * $part_height + $::env(BDM_CHANNEL) + $::env(BDM_STRIP_HEIGHT)}]

@@ -13,9 +13,8 @@ set spine_left [expr {$::env(BDM_DIE_MARGIN) + double([$partition getWidth]) / $
 set spine_right [expr {$spine_left + $::env(BDM_SPINE_WIDTH)}]
 
 proc pins_matching {patterns} {
-  global block
   set names {}
-  foreach bterm [$block getBTerms] {
+  foreach bterm [[ord::get_db_block] getBTerms] {
     foreach pattern $patterns {
       if {[string match $pattern [$bterm getName]]} {
         lappend names [$bterm getName]
