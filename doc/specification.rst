@@ -218,7 +218,77 @@ settings, burst start and descriptor fields, and the sample words. Each group
 takes a share of the band's edge in proportion to its pin count. A partition placed MY west of the spine therefore has its pins on its
 east edge, against the spine. Signals route on Metal2 to Metal5 only.
 
-6. Test
+6. Power grid
+=============
+
+6.1 Budget
+----------
+
+Peak power is estimated at 180 mW at the typical corner, the repeated reads
+included, so each rail carries about 150 mA at the workload and 190 mA at
+1.25 times it. The static drop at 1.25 times the workload must stay within
+24 mV (2%) on each rail. Because the drops of the levels add, the limit is
+shared out at the workload power as 1.2% (14.4 mV) for the top and 0.4%
+(4.8 mV) for the partition, which sum to 2.0% at 1.25 times. Current density
+is held under 70% of the DCCURRENTDENSITY of the kit's technology LEF in
+every strap, rail and via at 1.25 times the workload. The power figure is an
+estimate from the kit's Liberty until the sign-off run measures the
+workload.
+
+6.2 Partition grid
+------------------
+
+The partition grid is listed in the following table.
+
+==============  ======================  =====================================
+Layer           Straps                  Purpose
+==============  ======================  =====================================
+Metal1          0.44 um rails           Standard-cell rows
+Metal5          4 um at a 20 um pitch   Over the macro rows only, crossing the
+                                        macros' Metal4 supply pins
+TopMetal1       10 um at a 60 um pitch  Vertical over the whole partition,
+                                        the partition's supply pins
+==============  ======================  =====================================
+
+The logic band has no Metal5 straps, so Metal5 stays free for signals there.
+The partition's own analysis is fed at the points where the top's TopMetal2
+straps cross its TopMetal1 pins.
+
+6.3 Top grid
+------------
+
+The top's TopMetal2 straps run east-west over the whole die, 20 um wide at a
+60 um pitch (67% of the layer), and cross the partitions' TopMetal1 pins.
+TopMetal1 straps run north-south in the strip, the spine and the die
+margins. A partition is fed only where TopMetal2 crosses its pins, so the
+current of all four partitions (139 mA a rail at the workload) runs
+north-south in TopMetal1 outside them, mostly in the spine.
+
+The spine's 2,514 um from the south edge to the strip carry a load spread
+along them and are fed from both ends, so the drop at mid-height is
+139 mA x 0.021 ohm/sq x 2,514 um / (8 W) = 917/W mV for W um of TopMetal1 a
+rail. Three straps of 30 um a rail (W = 90 um) give 10.2 mV, about 12.2 mV
+with the drop at the ends, and fill 64% of the spine, below the layer's
+density limit. The 18 um gaps between them are left for signals. Each 20 um
+die margin holds one 7 um strap of each rail. The grid-only estimate
+(``scripts/ir_estimate.py``, at the floorplan) reads 11.9 mV on VDD and
+12.4 mV on VSS at 150 mA a rail, and at most 22% of the density limit at
+190 mA. These figures rest on the estimated power and leave out the
+partitions' own straps, so they are estimates.
+
+Supply enters only at five VDD and five VSS taps on TopMetal2, 30 um wide,
+which are the top's only supply pins. The taps are placed as in the
+following table, on the outermost TopMetal2 strap of their rail.
+
+=========  ===========  ====================================================
+Edge       Taps a rail  Positions
+=========  ===========  ====================================================
+North      3            Above the spine and above the middle of each north
+                        partition
+South      2            Either side of the spine's foot
+=========  ===========  ====================================================
+
+7. Test
 =======
 
 Every flip-flop is on a scan chain, and every chain stays within one clock
@@ -233,7 +303,7 @@ Memory BIST covers all 18 macros through their BIST ports. It is started by a
 ring write, runs at the core clock, and reports done, busy, aborted and one
 pass/fail flag for each macro in the ring registers.
 
-7. Verification
+8. Verification
 ===============
 
 The bit-exact model of the partition datapath (``model/bdm_model.py``) and the
