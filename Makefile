@@ -13,6 +13,7 @@ export TMPDIR := /tmp
 .DEFAULT_GOAL := all
 
 include flow/flow.mk
+include flow/scan.mk
 
 # ----------------------------------------------------------------------------
 # Test vectors
