@@ -103,7 +103,7 @@ frequency becomes the nominal frequency plus the seed, and the phase
 correction is loaded with the phase seed. The switch symbol is
 *n*\ :sub:`sw` = max(1, 64/SF), the first symbol that starts at least 64
 chips into the pass. It is the second symbol at SF 64 and above, the third at
-SF 32 and the fifth at SF 16, because the seeds are ready only 43 cycles into
+SF 32 and the fifth at SF 16, because the seeds are ready only 44 cycles into
 the pass (section 8).
 
 Symbols before the switch symbol drive no loop, and their LLRs are zero.
@@ -228,17 +228,17 @@ case) and 8.
 Event                                              12 lags   8 lags
 =================================================  ========  =======
 Last pilot dump of the acquisition pass            2         2
-Lag decision, amplitude and status                 6         6
-Pilot products complete                            13        11
-Phase reference angle (17-cycle CORDIC job)        25        25
-Frequency and phase seeds ready                    43        43
+Lag decision, amplitude and status                 7         7
+Pilot products complete                            14        12
+Phase reference angle (17-cycle CORDIC job)        26        26
+Frequency and phase seeds ready                    44        44
 Switch pair issued                                 58        59
 =================================================  ========  =======
 
 The base frequency is loaded one edge after the switch pair is issued. The
 CORDIC takes one vectoring step a cycle, because two steps in series do not
 fit the slow corner, so the switch cannot come before chip 64 of the pass.
-The margin is 15 cycles, and ``rd_sched`` asserts in simulation that the
+The margin is 14 cycles, and ``rd_sched`` asserts in simulation that the
 seeds are ready at the switch.
 
 9. Reads

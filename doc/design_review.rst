@@ -76,7 +76,7 @@ R19    An asynchronous core reset cleared the descriptor   Serious   The table's
        window, so the waiting write could overwrite                  reads stop on a reset synchronized to ``clk`` on          pin drivers
        another entry.                                                assertion.
 R20    At SF 16 the frequency and phase seeds are ready    Minor     The switch of alignment and seeds moves to symbol max(1,  ``sf``, ``lags``, ``phase``,
-       43 cycles into the demodulation pass, after the               64/SF), the fifth symbol at SF 16 and the second at SF    carrier-loop latency test
+       44 cycles into the demodulation pass, after the               64/SF), the fifth symbol at SF 16 and the second at SF    carrier-loop latency test
        second symbol has started, because a CORDIC of two            64 and above. The pilot symbols before it drive no loop
        steps a cycle misses 120 MHz at the slow corner.              and carry zero LLRs. Throughput is unchanged.
 =====  ==================================================  ========  ========================================================  ============================

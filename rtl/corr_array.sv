@@ -73,7 +73,7 @@ module corr_array #(
   function automatic logic signed [7:0] normalize(input logic signed [17:0] total,
                                                   input logic [2:0] sf);
     logic signed [17:0] shifted;
-    shifted = total >>> (5 + sf);
+    shifted = (total >>> 5) >>> sf;
     if (shifted > 18'sd127) begin
       return 8'sd127;
     end else if (shifted < -18'sd127) begin
@@ -378,15 +378,65 @@ module corr_array #(
   end
 
   // ---------------------------------------------------------------------------
+  // Normalized pilot symbols
+  // ---------------------------------------------------------------------------
+
+  // The normalizers take a local copy of acq_sf, which is static through a
+  // pass, to keep its fanout off the shift and saturation path.
+  logic [2:0]        norm_sf;
+  logic              acq_dump;
+  logic              acq_start;
+  logic [2:0]        acq_switch;
+  logic              last_pilot;
+  logic              hat_valid;
+  logic [3:0]        hat_k;
+  logic              hat_later;
+  logic              hat_switch;
+  logic              hat_last;
+  logic signed [7:0] hat_even_i;
+  logic signed [7:0] hat_even_q;
+  logic signed [7:0] hat_odd_i;
+  logic signed [7:0] hat_odd_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      norm_sf <= '0;
+    end else begin
+      norm_sf <= acq_sf;
+    end
+  end
+
+  assign acq_dump   = dump_valid && dump_pass == ACQ;
+  assign acq_start  = c3_valid && c3_first && c3_pass == ACQ;
+  assign acq_switch = (norm_sf < 3'd2) ? 3'(4 >> norm_sf) : 3'd1;
+
+  // The last pilot dump of an acquisition pass is lag pair 0 closing symbol
+  // 512/SF - 1.
+  assign last_pilot = acq_dump && dump_k == 4'd0 && dump_symbol == 9'((32 >> norm_sf) - 1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hat_valid <= 1'b0;
+    end else begin
+      hat_valid <= acq_dump && !clear;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hat_k      <= dump_k;
+    hat_later  <= dump_symbol != 9'd0;
+    hat_switch <= dump_symbol == 9'(acq_switch);
+    hat_last   <= last_pilot;
+    hat_even_i <= normalize(dump_even_i, norm_sf);
+    hat_even_q <= normalize(dump_even_q, norm_sf);
+    hat_odd_i  <= normalize(dump_odd_i, norm_sf);
+    hat_odd_q  <= normalize(dump_odd_q, norm_sf);
+  end
+
+  // ---------------------------------------------------------------------------
   // Pilot energy, symbols for the products and the phase reference
   // ---------------------------------------------------------------------------
 
-  logic                      acq_dump;
-  logic                      acq_start;
-  logic signed [7:0]         hat_even_i;
-  logic signed [7:0]         hat_even_q;
-  logic signed [7:0]         hat_odd_i;
-  logic signed [7:0]         hat_odd_q;
   logic [12:0]               energy   [N_LAGS];
   logic signed [7:0]         cur_i    [N_LAGS];
   logic signed [7:0]         cur_q    [N_LAGS];
@@ -396,15 +446,6 @@ module corr_array #(
   logic signed [7:0]         stored_q [N_LAGS];
   logic [N_LAGS-1:0]         pending;
   logic [N_LAGS-1:0]         taken;
-  logic [2:0]                acq_switch;
-
-  assign acq_dump   = dump_valid && dump_pass == ACQ;
-  assign acq_start  = c3_valid && c3_first && c3_pass == ACQ;
-  assign acq_switch = (acq_sf < 3'd2) ? 3'(4 >> acq_sf) : 3'd1;
-  assign hat_even_i = normalize(dump_even_i, acq_sf);
-  assign hat_even_q = normalize(dump_even_q, acq_sf);
-  assign hat_odd_i  = normalize(dump_odd_i, acq_sf);
-  assign hat_odd_q  = normalize(dump_odd_q, acq_sf);
 
   for (genvar lag = 0; lag < N_LAGS; lag++) begin : g_pilot
     localparam int K = lag / 2;
@@ -415,7 +456,7 @@ module corr_array #(
 
     assign hat_i = (lag % 2 == 1) ? hat_odd_i : hat_even_i;
     assign hat_q = (lag % 2 == 1) ? hat_odd_q : hat_even_q;
-    assign mine  = acq_dump && dump_k == 4'(K);
+    assign mine  = hat_valid && hat_k == 4'(K);
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -426,7 +467,7 @@ module corr_array #(
         pending[lag] <= 1'b0;
       end else if (mine) begin
         energy[lag]  <= energy[lag] + 13'(magnitude(hat_i)) + 13'(magnitude(hat_q));
-        pending[lag] <= dump_symbol != 9'd0;
+        pending[lag] <= hat_later;
       end else if (taken[lag]) begin
         pending[lag] <= 1'b0;
       end
@@ -438,7 +479,7 @@ module corr_array #(
         cur_q[lag]  <= hat_q;
         prev_i[lag] <= cur_i[lag];
         prev_q[lag] <= cur_q[lag];
-        if (dump_symbol == 9'(acq_switch)) begin
+        if (hat_switch) begin
           stored_i[lag] <= hat_i;
           stored_q[lag] <= hat_q;
         end
@@ -519,13 +560,9 @@ module corr_array #(
   // End of the preamble
   // ---------------------------------------------------------------------------
 
-  // The last pilot dump of an acquisition pass is lag pair 0 closing symbol
-  // 512/SF - 1. The energies are final one edge later.
-  logic last_pilot;
+  // The energies are final one edge after the last pilot's normalized sums.
   logic energy_final;
   logic prod_armed;
-
-  assign last_pilot = acq_dump && dump_k == 4'd0 && dump_symbol == 9'((32 >> acq_sf) - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -537,9 +574,9 @@ module corr_array #(
       prod_armed   <= 1'b0;
       prod_done    <= 1'b0;
     end else begin
-      energy_final <= last_pilot;
+      energy_final <= hat_valid && hat_last;
       prod_done    <= 1'b0;
-      if (last_pilot) begin
+      if (hat_valid && hat_last) begin
         prod_armed <= 1'b1;
       end else if (prod_armed && !energy_final && pending == '0 && !op_valid && !mul_valid) begin
         prod_armed <= 1'b0;
@@ -610,7 +647,7 @@ module corr_array #(
   logic [7:0] amplitude;
   logic [1:0] norm_shift;
 
-  assign amplitude = 8'(best_value >> (5 - acq_sf));
+  assign amplitude = 8'(best_value >> (5 - norm_sf));
 
   always_comb begin
     if (amplitude[7]) begin

@@ -38,7 +38,7 @@ module costas (
                                                   input logic [1:0]         norm_shift);
     logic signed [17:0] scaled;
     logic signed [7:0]  limited;
-    scaled = sum >>> ({1'b0, sf_code} + 4'd5);
+    scaled = (sum >>> 5) >>> sf_code;
     if (scaled > 18'sd127) begin
       limited = 8'sd127;
     end else if (scaled < -18'sd127) begin
@@ -53,6 +53,10 @@ module costas (
   // Discriminator
   // --------------------------------------------------------------------------
 
+  // Local copies of the pass settings, which are static through a
+  // demodulation pass, with the integral shift summed in advance
+  logic [2:0]        loop_sf;
+  logic [4:0]        freq_shift;
   logic signed [7:0] y_i;
   logic signed [7:0] y_q;
   logic signed [8:0] term_i;
@@ -60,8 +64,18 @@ module costas (
   logic signed [8:0] err;
   logic              err_valid;
 
-  assign y_i = normalize(prompt_i, dm_sf, dm_norm_shift);
-  assign y_q = normalize(prompt_q, dm_sf, dm_norm_shift);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loop_sf    <= '0;
+      freq_shift <= '0;
+    end else begin
+      loop_sf    <= dm_sf;
+      freq_shift <= 5'(dm_ki) + 5'(dm_sf);
+    end
+  end
+
+  assign y_i = normalize(prompt_i, loop_sf, dm_norm_shift);
+  assign y_q = normalize(prompt_q, loop_sf, dm_norm_shift);
 
   // Pilots are 1+j, so their error is y_q - y_i. Data symbols are decided
   // on the sign of the raw sums, which is the sign of y with sgn(0) = +1.
@@ -93,11 +107,9 @@ module costas (
 
   logic signed [17:0] theta_scaled;
   logic signed [20:0] freq_scaled;
-  logic        [4:0]  freq_shift;
 
   // (err << 17) >>> (ki + log2 SF + 1) is formed as (err << 12) >>> (ki + sf
-  // code), which floors the same and keeps the shift amount to one small add.
-  assign freq_shift   = 5'(dm_ki) + 5'(dm_sf);
+  // code), which floors the same.
   assign theta_scaled = $signed({err, 9'd0}) >>> dm_kp;
   assign freq_scaled  = $signed({err, 12'd0}) >>> freq_shift;
 

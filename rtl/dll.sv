@@ -29,36 +29,50 @@ module dll (
   // Symbol magnitude
   // --------------------------------------------------------------------------
 
-  // |sat(sum >>> (log2 SF + 1), 127)|
+  // |sat(sum >>> (log2 SF + 1), 127)|, with the saturation taken from the
+  // upper bits so that only the low seven bits are negated
   function automatic logic [6:0] magnitude(input logic signed [17:0] sum,
                                            input logic [2:0]         sf_code);
     logic signed [17:0] scaled;
-    logic signed [17:0] absolute;
-    scaled    = sum >>> ({1'b0, sf_code} + 4'd5);
-    absolute  = scaled[17] ? -scaled : scaled;
-    magnitude = (absolute > 18'sd127) ? 7'd127 : absolute[6:0];
+    scaled = (sum >>> 5) >>> sf_code;
+    if (!scaled[17]) begin
+      magnitude = (scaled[16:7] != '0) ? 7'd127 : scaled[6:0];
+    end else if (scaled[16:7] != '1 || scaled[6:0] == '0) begin
+      magnitude = 7'd127;
+    end else begin
+      magnitude = 7'(-scaled[6:0]);
+    end
   endfunction
 
   // --------------------------------------------------------------------------
   // Discriminator
   // --------------------------------------------------------------------------
 
+  // The magnitudes and the early and late sums take a cycle of their own.
+  // rd_sched delays the slip one edge less to keep the slip at pair j + 12.
+  logic [2:0]        track_sf;
+  logic [7:0]        early_sum;
+  logic [7:0]        late_sum;
+  logic              sum_valid;
   logic signed [9:0] disc;
   logic              disc_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      track_sf   <= '0;
+      sum_valid  <= 1'b0;
       disc_valid <= 1'b0;
     end else begin
-      disc_valid <= el_valid & el_loop;
+      track_sf   <= dm_sf;
+      sum_valid  <= el_valid & el_loop;
+      disc_valid <= sum_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    disc <= $signed({3'd0, magnitude(early_i, dm_sf)})
-          + $signed({3'd0, magnitude(early_q, dm_sf)})
-          - $signed({3'd0, magnitude(late_i, dm_sf)})
-          - $signed({3'd0, magnitude(late_q, dm_sf)});
+    early_sum <= 8'(magnitude(early_i, track_sf)) + 8'(magnitude(early_q, track_sf));
+    late_sum  <= 8'(magnitude(late_i, track_sf)) + 8'(magnitude(late_q, track_sf));
+    disc      <= $signed({2'd0, early_sum}) - $signed({2'd0, late_sum});
   end
 
   // --------------------------------------------------------------------------

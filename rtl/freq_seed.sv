@@ -125,11 +125,19 @@ module freq_seed #(
   logic signed [25:0] in_y;
   logic signed [16:0] x;
   logic signed [16:0] y;
+  logic signed [16:0] x_scaled;
+  logic signed [16:0] y_scaled;
   logic [15:0]        angle;
   logic [15:0]        ref_angle;
 
-  assign in_x = job_freq ? prod_re : 26'(ref_i);
-  assign in_y = job_freq ? prod_im : 26'(ref_q);
+  // The job operands are registered at the start, which keeps the select
+  // and its fanout off the bit length and the normalization.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      in_x <= job_freq ? prod_re : 26'(ref_i);
+      in_y <= job_freq ? prod_im : 26'(ref_q);
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Normalization to 14 significant bits
@@ -138,8 +146,10 @@ module freq_seed #(
   logic [25:0]        magnitude_or;
   logic [4:0]         length;
   logic [4:0]         norm_length;
-  logic signed [25:0] norm_x;
-  logic signed [25:0] norm_y;
+  logic signed [39:0] wide_x;
+  logic signed [39:0] wide_y;
+  logic signed [16:0] norm_x;
+  logic signed [16:0] norm_y;
 
   always_comb begin
     logic [25:0] abs_x;
@@ -153,13 +163,21 @@ module freq_seed #(
         length = 5'(b + 1);
       end
     end
-    if (norm_length > 5'd14) begin
-      norm_x = in_x >>> (norm_length - 5'd14);
-      norm_y = in_y >>> (norm_length - 5'd14);
-    end else begin
-      norm_x = in_x <<< (5'd14 - norm_length);
-      norm_y = in_y <<< (5'd14 - norm_length);
+
+    // (in << 14) >>> length equals the left shift by 14 - length and floors
+    // as the right shift by length - 14, so one shift serves both. It is
+    // written as fixed stages because synthesis would otherwise share one
+    // shifter with the vectoring step and put the state decode in its path.
+    wide_x = {in_x, 14'd0};
+    wide_y = {in_y, 14'd0};
+    for (int b = 4; b >= 0; b--) begin
+      if (norm_length[b]) begin
+        wide_x = wide_x >>> (1 << b);
+        wide_y = wide_y >>> (1 << b);
+      end
     end
+    norm_x = wide_x[16:0];
+    norm_y = wide_y[16:0];
   end
 
   // ---------------------------------------------------------------------------
@@ -170,20 +188,18 @@ module freq_seed #(
   logic signed [16:0] y_next;
   logic [15:0]        angle_next;
 
+  // x_scaled and y_scaled hold x and y shifted right by count. They are
+  // shifted behind the previous step's sums, which keeps the step count and
+  // its fanout out of the adder path. The sign of y_scaled equals that of y
+  // and steers the x sum, to split the fanout of the direction.
   always_comb begin
-    if (!y[16]) begin
-      x_next     = x + (y >>> count);
-      y_next     = y - (x >>> count);
-      angle_next = angle + arctangent(count);
-    end else begin
-      x_next     = x - (y >>> count);
-      y_next     = y + (x >>> count);
-      angle_next = angle - arctangent(count);
-    end
+    x_next     = y_scaled[16] ? x - y_scaled : x + y_scaled;
+    y_next     = y[16] ? y + x_scaled : y - x_scaled;
+    angle_next = y[16] ? angle - arctangent(count) : angle + arctangent(count);
   end
 
-  // The inputs of a job hold still while it runs, so the bit length and the
-  // shift of the normalization take a cycle each. A job takes 17 cycles.
+  // The bit length and the normalization shift take a cycle each, so a job
+  // takes 17 cycles.
   assign start = (state == IDLE && acq_done)
               || (state == WAIT_PRODUCTS && (products_ready || prod_done));
 
@@ -248,23 +264,31 @@ module freq_seed #(
     if (state == MEASURE) begin
       norm_length <= length;
     end
-    if (state == LOAD) begin
-      x <= 17'(norm_x);
-      y <= 17'(norm_y);
-    end else if (state == ROTATE) begin
-      if (x[16]) begin
-        x     <= -x;
-        y     <= -y;
-        angle <= 16'h8000;
-      end else begin
-        angle <= 16'h0000;
-      end
-    end else if (state == ITERATE) begin
-      x     <= x_next;
-      y     <= y_next;
-      angle <= angle_next;
+    // The vectoring step is tested first so that its sums pass through one
+    // multiplexer only.
+    if (state == ITERATE) begin
+      x        <= x_next;
+      y        <= y_next;
+      x_scaled <= (x_next >>> 1) >>> count;
+      y_scaled <= (y_next >>> 1) >>> count;
+      angle    <= angle_next;
       if (count == 4'd13 && !job_freq) begin
         ref_angle <= angle_next;
+      end
+    end else if (state == LOAD) begin
+      x <= norm_x;
+      y <= norm_y;
+    end else if (state == ROTATE) begin
+      if (x[16]) begin
+        x        <= -x;
+        y        <= -y;
+        x_scaled <= -x;
+        y_scaled <= -y;
+        angle    <= 16'h8000;
+      end else begin
+        x_scaled <= x;
+        y_scaled <= y;
+        angle    <= 16'h0000;
       end
     end
   end

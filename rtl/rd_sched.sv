@@ -79,12 +79,12 @@ module rd_sched #(
   logic        pass;
   logic        bank;
   logic [11:0] pair;
+  logic        pair_zero;
   logic [11:0] pair_count;
   logic        at_last;
   logic        start_acq;
   logic        other_full;
 
-  assign pair_count = (pass == ACQ) ? 12'd511 : 12'(dm_len - 12'd1);
   assign at_last    = running && pair == pair_count;
   assign other_full = bank_full[!bank];
 
@@ -131,13 +131,60 @@ module rd_sched #(
     end
   end
 
+  // Registered pair == 0. The pair only counts up while running and short of
+  // the last pair.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_zero <= 1'b1;
+    end else begin
+      pair_zero <= clear || !running || at_last;
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Burst context
   // ---------------------------------------------------------------------------
 
-  logic load_bank;
+  logic               load_bank;
+  logic [2:0]         next_sf;
+  logic [11:0]        next_len;
+  logic signed [13:0] room;
+  logic [7:0]         symbol_mask;
+  logic [11:0]        switch_ahead;
 
   assign load_bank = running ? !bank : bank;
+  assign next_sf   = bank_sf[bank];
+  assign next_len  = bank_len[bank];
+
+  // Pass length, symbol mask and switch pair follow pass and dm_sf exactly,
+  // but come from registers to keep them off the read path. room is the
+  // sample limit of the pass (1,024 or 2*dm_len) less 2*pair.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_count <= 12'd511;
+      room       <= 14'sd1024;
+    end else if (clear || start_acq) begin
+      pair_count <= 12'd511;
+      room       <= 14'sd1024;
+    end else if (at_last && pass == ACQ) begin
+      pair_count <= next_len - 12'd1;
+      room       <= {1'b0, next_len, 1'b0};
+    end else if (at_last) begin
+      room <= {1'b0, dm_len, 1'b0};
+    end else if (running) begin
+      room <= room - 14'sd2;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      symbol_mask  <= 8'd15;
+      switch_ahead <= 12'd63 - 12'(PROMPT / 2);
+    end else if (at_last && pass == ACQ) begin
+      symbol_mask  <= 8'((16 << next_sf) - 1);
+      switch_ahead <= ((next_sf < 3'd2) ? 12'd64 : (12'd16 << next_sf)) - 12'(PROMPT / 2 + 1);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,8 +206,8 @@ module rd_sched #(
       end
       if (at_last && pass == ACQ) begin
         dm_seed      <= bank_seed[bank];
-        dm_sf        <= bank_sf[bank];
-        dm_len       <= bank_len[bank];
+        dm_sf        <= next_sf;
+        dm_len       <= next_len;
         dm_kp        <= bank_costas_kp[bank];
         dm_ki        <= bank_costas_ki[bank];
         dm_dll_gain  <= bank_dll_gain[bank];
@@ -173,45 +220,43 @@ module rd_sched #(
   // Alignment: zero until the switch, then the decision and the slips
   // ---------------------------------------------------------------------------
 
-  logic [7:0]        sf_mask;
-  logic [11:0]       switch_pair;
   logic              at_switch;
   logic              at_reread;
-  logic [1:0]        slip_delay;
   logic              slip_sign;
   logic              slip_now;
   logic signed [5:0] align;
   logic signed [5:0] align_next;
   logic [1:0]        slip_code;
 
-  assign sf_mask     = 8'((16 << dm_sf) - 1);
-  assign switch_pair = ((dm_sf < 3'd2) ? 12'd64 : (12'd16 << dm_sf)) - 12'(PROMPT / 2);
-  assign at_switch   = running && pass == DEMOD && pair == switch_pair;
-  assign at_reread   = running && pass == DEMOD
-                    && ((pair[7:0] + 8'(PROMPT / 2 + 1)) & sf_mask) == 8'd0;
-
-  // A slip from the DLL reaches the issue stage three edges after slip_valid,
-  // which is the pair twelve after the symbol's last pair.
+  // The switch and the slip are registered a pair ahead, because they select
+  // the alignment at the head of the read address path. A slip from the DLL
+  // reaches the issue stage two edges after slip_valid, which is the pair
+  // twelve after the symbol's last pair.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slip_delay <= '0;
-      slip_sign  <= 1'b0;
+      at_switch <= 1'b0;
+      slip_now  <= 1'b0;
+      slip_sign <= 1'b0;
     end else if (clear) begin
-      slip_delay <= '0;
+      at_switch <= 1'b0;
+      slip_now  <= 1'b0;
     end else begin
-      slip_delay <= {slip_delay[0], slip_valid};
+      at_switch <= running && !at_last && pass == DEMOD && pair == switch_ahead;
+      slip_now  <= running && !at_last && pass == DEMOD && slip_valid;
       if (slip_valid) begin
         slip_sign <= slip_dir;
       end
     end
   end
 
-  assign slip_now = slip_delay[1] && running && pass == DEMOD && pair != '0;
+  // pair + PROMPT/2 + 1 is a multiple of SF
+  assign at_reread = running && pass == DEMOD
+                  && ((pair[7:0] ^ 8'(-(PROMPT / 2 + 1))) & symbol_mask) == 8'd0;
 
   always_comb begin
     align_next = align;
     slip_code  = 2'b00;
-    if (!running || pair == '0) begin
+    if (pair_zero) begin
       align_next = '0;
     end
     if (at_switch) begin
@@ -243,13 +288,17 @@ module rd_sched #(
   // Samples of the pair and the halves to read
   // ---------------------------------------------------------------------------
 
+  logic signed [7:0]  near_start;
+  logic signed [7:0]  near_end;
+  logic signed [7:0]  align_wide;
   logic signed [13:0] sample0;
   logic signed [13:0] sample1;
-  logic [12:0]        limit;
   logic               inside0;
   logic               inside1;
   logic               need_lo;
   logic               need_hi;
+  logic [8:0]         word0;
+  logic [8:0]         word1;
   logic [8:0]         word_lo;
   logic [8:0]         word_hi;
   logic [8:0]         tag_lo;
@@ -259,25 +308,47 @@ module rd_sched #(
   logic               read_lo;
   logic               read_hi;
 
-  assign sample0 = 14'({pair, 1'b0}) + 14'(align_next);
-  assign sample1 = sample0 + 14'sd1;
-  assign limit   = (pass == ACQ) ? 13'd1024 : 13'({dm_len, 1'b0});
-  assign inside0 = !sample0[13] && sample0[12:0] < limit;
-  assign inside1 = !sample1[13] && sample1[12:0] < limit;
+  // The samples lie inside the burst when 0 <= 2*pair + align < limit. The
+  // alignment is within +-32, so 2*pair and room are clipped to 8 bits and
+  // the tests do not wait for the address adders.
+  always_comb begin
+    if (pair[11:4] != '0) begin
+      near_start = 8'sd32;
+    end else begin
+      near_start = 8'({pair[3:0], 1'b0});
+    end
+    if (!room[13] && room[12:6] != '0) begin
+      near_end = 8'sd64;
+    end else if (room[13] && room[12:6] != '1) begin
+      near_end = -8'sd64;
+    end else begin
+      near_end = room[7:0];
+    end
+  end
+
+  assign align_wide = 8'(align_next);
+  assign sample0    = 14'({pair, 1'b0}) + 14'(align_next);
+  assign sample1    = 14'({pair, 1'b1}) + 14'(align_next);
+  assign inside0    = near_start + align_wide >= 8'sd0 && align_wide < near_end;
+  assign inside1    = near_start + align_wide >= -8'sd1 && align_wide + 8'sd1 < near_end;
+  assign word0      = sample0[11:3];
+  assign word1      = sample1[11:3];
 
   always_comb begin
     need_lo = (inside0 && !sample0[2]) || (inside1 && !sample1[2]);
     need_hi = (inside0 && sample0[2]) || (inside1 && sample1[2]);
-    word_lo = (inside0 && !sample0[2]) ? sample0[11:3] : sample1[11:3];
-    word_hi = (inside0 && sample0[2]) ? sample0[11:3] : sample1[11:3];
+    word_lo = sample0[2] ? word1 : word0;
+    word_hi = (inside0 && sample0[2]) ? word0 : word1;
   end
 
   // The word that holds a prompt symbol's last sample is read again, so the
   // read register captures it in the cycle before the chip is unpacked.
+  // A high half that is needed always lies in word0, so its tag is compared
+  // with word0 and not with word_hi, which waits for inside0.
   assign read_lo = running && need_lo
-                && (pair == '0 || !tag_lo_valid || tag_lo != word_lo || at_reread);
+                && (pair_zero || !tag_lo_valid || tag_lo != word_lo || at_reread);
   assign read_hi = running && need_hi
-                && (pair == '0 || !tag_hi_valid || tag_hi != word_hi || at_reread);
+                && (pair_zero || !tag_hi_valid || tag_hi != word0 || at_reread);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -286,7 +357,7 @@ module rd_sched #(
     end else if (clear) begin
       tag_lo_valid <= 1'b0;
       tag_hi_valid <= 1'b0;
-    end else if (running && pair == '0) begin
+    end else if (running && pair_zero) begin
       tag_lo_valid <= read_lo;
       tag_hi_valid <= read_hi;
     end else begin
@@ -295,12 +366,14 @@ module rd_sched #(
     end
   end
 
+  // A half that is needed but not read already holds its word, so the tags
+  // are written without waiting for the compare.
   always_ff @(posedge clk) begin
-    if (read_lo) begin
+    if (running && need_lo) begin
       tag_lo <= word_lo;
     end
-    if (read_hi) begin
-      tag_hi <= word_hi;
+    if (running && need_hi) begin
+      tag_hi <= word0;
     end
   end
 
@@ -329,7 +402,7 @@ module rd_sched #(
       rd_en        <= '0;
     end else begin
       issue_valid  <= running;
-      issue_first  <= running && pair == '0;
+      issue_first  <= running && pair_zero;
       issue_pass   <= pass;
       issue_switch <= at_switch;
       rd_en        <= {read_hi && bank, read_lo && bank, read_hi && !bank, read_lo && !bank};
