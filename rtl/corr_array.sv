@@ -220,10 +220,12 @@ module corr_array #(
   logic signed [17:0]        next_q  [N_LAGS];
 
   // The accumulators change only with a derotated pair, so they are gated off
-  // between passes.
+  // between passes. The gate is also open in reset, so that the accumulators
+  // are cleared at a clock edge even when the reset was low from power-up and
+  // never fell, as in a simulation that starts from a random state.
   cg_cell u_cg_lags (
     .clk     (clk),
-    .enable  (c3_valid || clear),
+    .enable  (c3_valid || clear || !rst_n),
     .scan_en (scan_en),
     .gclk    (gclk)
   );

@@ -269,7 +269,7 @@ module rd_sched #(
 
   // The seeds must be ready three edges before the switch pair is unpacked.
   always_ff @(posedge clk) begin
-    if (at_switch) begin
+    if (rst_n && at_switch) begin
       assert (seed_ready) else $error("rd_sched: switch before the seeds are ready");
     end
   end

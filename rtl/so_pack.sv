@@ -181,7 +181,7 @@ module so_pack (
   // --------------------------------------------------------------------------
 
   always @(posedge clk) begin
-    if (!clear) begin
+    if (rst_n && !clear) begin
       assert (!push || store)
         else $error("so_pack: FIFO overflow, word dropped");
       assert (!(status_valid && llr_valid))

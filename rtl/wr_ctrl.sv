@@ -191,12 +191,12 @@ module wr_ctrl (
 
   // The top sends a word only into a started burst with a free bank.
   always @(posedge clk) begin
-    if (valid_q && !bist_hold) begin
+    if (rst_n && valid_q && !bist_hold) begin
       assert (write)
         else $error("wr_ctrl: word ignored (start %0b, filling %0b, full %b)",
                     start_q, filling_q, bank_full);
     end
-    if (bank_release && !bist_hold) begin
+    if (rst_n && bank_release && !bist_hold) begin
       assert (bank_full[read_bank])
         else $error("wr_ctrl: release of bank %0d, which is not full", read_bank);
     end
