@@ -89,3 +89,14 @@ macro-drivers:
 .PHONY: reset-x
 reset-x:
 	bash tests/reset_x/run.sh $(BUILD_DIR)/reset_x
+
+# ----------------------------------------------------------------------------
+# Partition feed points for its own IR analysis, from the top floorplan
+# ----------------------------------------------------------------------------
+
+.PHONY: part-power-sources
+part-power-sources:
+	TOP_ODB=$(BUILD_DIR)/bdm_top/results/2_floorplan.odb \
+	PART_ODB=$(BUILD_DIR)/bdm_part/results/6_final.odb \
+	OUT=signoff/bdm_part.power.toml \
+	  openroad -exit -no_init -no_splash scripts/part_power_sources.tcl

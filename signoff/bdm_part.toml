@@ -1,4 +1,4 @@
-include = "signoff/bdm_part.limits.toml"
+include = ["signoff/bdm_part.limits.toml", "signoff/bdm_part.power.toml"]
 design  = "designs/bdm_part.json"
 
 [files]
@@ -46,3 +46,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what   = "constant_output"
+names  = ["so_data[30]", "so_data[31]"]
+reason = "Status and LLR words use bits 29:0 of the 32-bit soft-output word, and the top two bits are zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["test_mode"]
+reason = "The partition has no reset synchronizer of its own to bypass; the port keeps the partition's test interface equal to the top's"
