@@ -1,17 +1,22 @@
 # ============================================================================
-# flow.mk    Synthesis, floorplan and placement of both levels
+# flow.mk    Flow of both levels, synthesis to GDS
 # ============================================================================
 
 BDM_ROOT  ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD_DIR ?= $(BDM_ROOT)/build
 
-# Each OpenROAD run is pinned to four cores. Two runs may share the machine
-# when the second is given its own set (FLOW_CPUS=4-7).
+# Each OpenROAD run is pinned to FLOW_THREADS cores. Two runs may share the
+# machine when the second is given its own set (FLOW_CPUS=4-7).
 FLOW_CPUS ?= 0-3
+FLOW_THREADS ?= 4
+
+# Placed partition as the top reads it. Another build's results may be
+# named here, so that the top runs without rebuilding the partition.
+BDM_PART_RESULTS ?= $(BUILD_DIR)/bdm_part/results
 
 # ORFS for one level, with every output under build/LEVEL
-orfs = BDM_PART_RESULTS=$(BUILD_DIR)/bdm_part/results taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = BDM_PART_RESULTS=$(BDM_PART_RESULTS) taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BDM_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD_DIR)/$(1) \
@@ -19,13 +24,14 @@ orfs = BDM_PART_RESULTS=$(BUILD_DIR)/bdm_part/results taskset -c $(FLOW_CPUS) $(
   LOG_DIR=$(BUILD_DIR)/$(1)/logs \
   REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
   OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects \
-  NUM_CORES=4
+  NUM_CORES=$(FLOW_THREADS)
 
 # ----------------------------------------------------------------------------
 # Partition
 # ----------------------------------------------------------------------------
 
-.PHONY: part-synth part-floorplan part-place part-abstract part-check
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route \
+  part-final part-gds part-abstract part-check
 part-synth:
 	$(call orfs,bdm_part) synth
 
@@ -35,11 +41,50 @@ part-floorplan:
 part-place:
 	$(call orfs,bdm_part) place
 
-# Timing views are written one corner a session, because with both corners
-# loaded the fast view takes the slow clock-to-output.
-part-abstract: part-place
-	$(call orfs,bdm_part) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call orfs,bdm_part) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+part-cts: part-place
+	$(call orfs,bdm_part) cts
+
+# Global route stops on overflow by itself. Detailed routing is most of the
+# run, so it starts only when setup at global route is within
+# PART_GRT_WNS_FLOOR of being met.
+PART_GRT_WNS_FLOOR ?= -0.10
+
+part-grt: part-cts
+	$(call orfs,bdm_part) grt
+
+part-route: part-grt
+	python3 -c 'import json, sys; wns = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
+	  print(f"Global route setup WNS {wns:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(wns < float(sys.argv[2]))' \
+	  $(BUILD_DIR)/bdm_part/logs/5_1_grt.json $(PART_GRT_WNS_FLOOR)
+	$(call orfs,bdm_part) route
+
+part-final: part-route
+	$(call orfs,bdm_part) finish
+
+part-gds: part-final
+	$(call orfs,bdm_part) gds
+
+# Views are written one corner a session, because with both corners loaded
+# the fast view takes the slow clock-to-output. They are written from a copy
+# of the SDC without set_driving_cell, which write_timing_model would count
+# into every arc. The top may start from the placed partition with
+# PART_ABSTRACT_SOURCE=3_place.
+PART_ABSTRACT_SOURCE ?= 6_final
+
+part_results  = $(BUILD_DIR)/bdm_part/results
+part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
+
+define part_view
+	ln -sf $(2) $(part_results)/$(part_abstract).spef
+	$(call orfs,bdm_part) do-generate_abstract ABSTRACT_SOURCE=$(part_abstract) CORNERS=$(1)
+endef
+
+part-abstract: $(if $(filter 3_place,$(PART_ABSTRACT_SOURCE)),part-place,part-final)
+	sed '/^set_driving_cell/d' $(part_results)/$(PART_ABSTRACT_SOURCE).sdc > $(part_results)/$(part_abstract).sdc
+	ln -sf $(PART_ABSTRACT_SOURCE).odb $(part_results)/$(part_abstract).odb
+	$(call part_view,slow,6_final_slow.spef)
+	$(call part_view,fast,6_final_fast.spef)
+	$(call part_view,typ,6_final.spef)
 
 part-check: part-place
 	BDM_LEVEL=bdm_part BDM_ODB=$(BUILD_DIR)/bdm_part/results/3_place.odb \
@@ -51,14 +96,20 @@ part-check: part-place
 
 .PHONY: top-synth top-floorplan top-place top-check top-ir
 # The synth step of ORFS ends by loading the netlist with every LEF, the
-# partition abstract included.
-top-synth: part-abstract
+# partition abstract included. An abstract that exists is taken as it is,
+# so run part-abstract after the partition changes.
+part_lef = $(BDM_PART_RESULTS)/bdm_part.lef
+
+$(BUILD_DIR)/bdm_part/results/bdm_part.lef:
+	$(MAKE) --no-print-directory part-abstract
+
+top-synth: $(part_lef)
 	$(call orfs,bdm_top) synth
 
-top-floorplan: part-abstract
+top-floorplan: $(part_lef)
 	$(call orfs,bdm_top) floorplan
 
-top-place: part-abstract
+top-place: $(part_lef)
 	$(call orfs,bdm_top) place
 
 top-check: top-place
@@ -67,7 +118,36 @@ top-check: top-place
 
 top-ir: top-floorplan
 	openroad -python -exit -no_splash $(BDM_ROOT)/scripts/ir_estimate.py \
-	  $(BUILD_DIR)/bdm_top/results/2_floorplan.odb $(BUILD_DIR)/bdm_part/results/bdm_part.lef
+	  $(BUILD_DIR)/bdm_top/results/2_floorplan.odb $(part_lef)
+
+# Interface registers against their pins, and setup by path class, with
+# ideal clocks in functional mode at each corner
+platform_dir = $(FLOW_HOME)/platforms/ihp-sg13g2
+sram_dir     = /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram
+top_libs     = $(platform_dir)/lib/sg13g2_stdcell_$(1).lib \
+  $(sram_dir)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_$(2).lib \
+  $(sram_dir)/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_$(2).lib \
+  $(BDM_PART_RESULTS)/bdm_part_$(3).lib
+
+define top_report
+	BDM_ODB=$(BUILD_DIR)/bdm_top/results/3_place.odb \
+	  BDM_SDC=$(BDM_ROOT)/constraints/bdm_top.func.sdc \
+	  BDM_PLATFORM_DIR=$(platform_dir) BDM_CORNER=$(1) BDM_LIBS="$(2)" \
+	  openroad -exit -no_init -no_splash $(BDM_ROOT)/flow/bdm_top/place_report.tcl
+endef
+
+.PHONY: top-report top-picture
+top-report: top-place
+	$(call top_report,slow,$(call top_libs,slow_1p08V_125C,slow_1p08V_125C,slow))
+	$(call top_report,fast,$(call top_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast))
+
+top-picture: top-place
+	echo "read_db $(BUILD_DIR)/bdm_top/results/3_place.odb; write_def $(BUILD_DIR)/bdm_top/results/3_place.def" > $(BUILD_DIR)/bdm_top/write_def.tcl
+	openroad -exit -no_init -no_splash $(BUILD_DIR)/bdm_top/write_def.tcl
+	python3 $(BDM_ROOT)/scripts/layout_png.py $(BUILD_DIR)/bdm_top/results/3_place.def \
+	  $(BUILD_DIR)/bdm_top/reports/3_place.png $(platform_dir)/lef/sg13g2_stdcell.lef \
+	  $(sram_dir)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(sram_dir)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(part_lef)
 
 # ----------------------------------------------------------------------------
 # Both levels

@@ -62,6 +62,8 @@ export MACRO_PLACE_HALO    = $(BDM_MACRO_HALO) $(BDM_MACRO_HALO)
 export TAPCELL_TCL         = $(BDM_FLOW)/bdm_part/tapcell.tcl
 export PDN_TCL             = $(BDM_FLOW)/bdm_part/pdn.tcl
 
+export MAKE_TRACKS         = $(BDM_FLOW)/bdm_part/tracks.tcl
+
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -74,5 +76,63 @@ export BDM_SCAN_PLAN = clk 0 8
 export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_part/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# The bank macros are clocked ahead of the registers. At the branch's clock
+# slew of about 0.06 ns (slow corner), the macro Liberty gives a hold of
+# 0.85 to 0.88 ns on A_ADDR and 1.02 to 1.05 ns on A_DIN for data slews of
+# 0.06 and 0.03 ns. The advance is the address hold plus the 0.05 ns hold
+# uncertainty, 0.90 ns. The launching registers' clock-to-output of at least
+# 0.27 ns (early derate included) covers the 0.15 ns more that A_DIN needs,
+# so no delay cells are needed in front of the macros. The advance also
+# adds to the read path, whose 6.6 ns clock-to-output binds the period. The
+# tolerance is about half a level of the register tree.
+export BDM_MACRO_CLOCK_ADVANCE   = 0.90
+export BDM_MACRO_CLOCK_TOLERANCE = 0.06
+export BDM_MACRO_CLOCK_TRUNK     = sg13g2_buf_16
+export BDM_MACRO_CLOCK_LEAF      = sg13g2_buf_8
+
+export PRE_CTS_TCL            = $(BDM_FLOW)/bdm_part/cts_pre.tcl
+export POST_CTS_TCL           = $(BDM_FLOW)/bdm_part/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ORFS unsets SDC_FILE before the tree step, and the port budgets must be
+# read again against the built tree.
+export BDM_SDC_FILE := $(SDC_FILE)
+
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN  = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_part/global_route.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The platform's fill list holds decap cells, which are left out here.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The kit's nominal extraction rules, as sign-off uses them. The platform
+# sets its own rules unconditionally, hence the override.
+override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Capacitance scale of the slow and fast parasitics against nominal
+export BDM_RC_SCALE = slow 1.12 fast 0.88
+
+export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/bdm_part/final_report.tcl
 
 export NUM_CORES = 4
