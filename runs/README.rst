@@ -3,8 +3,9 @@ Bowral-BDM runs
 ===============
 
 Each run that decided something has a record in this folder. The table
-gives the stage that each run reached and its figures at the slow corner.
-A dash marks a figure that the stage does not have.
+gives the stage that each run reached and its figures at the slow corner,
+with hold taken at the worse corner. A dash marks a figure that the stage
+does not have. The DRC count is that of the router's own check.
 
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC   Die (mm2)
@@ -12,4 +13,6 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 01    bdm_part  synthesis     15515c4   \-        \-        \-         \-        \-    \-
 02    bdm_part  placement     6d6b02a   +0.43     0         \-         \-        \-    1.978
 03    bdm_part  global route  6d6b02a   -0.56     -11.9     -0.13      0         \-    1.978
+04    bdm_part  GDS           6b9c7a3   +0.332    0         +0.035     0         0     1.978
+05    bdm_top   placement     5e9ba6e   -6.7      \-        \-         \-        \-    9.831
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
