@@ -218,10 +218,35 @@ settings, burst start and descriptor fields, and the sample words. Each group
 takes a share of the band's edge in proportion to its pin count. A partition placed MY west of the spine therefore has its pins on its
 east edge, against the spine. Signals route on Metal2 to Metal5 only.
 
-6. Power grid
+6. Clocking
+===========
+
+The core clock enters the top at the north edge and runs down the spine to
+the four partitions, whose clock pins lie on their pin edges against the
+spine. Each partition builds its own tree below its clock pin, with at most
+eight loads a buffer as the kit's fanout limit requires.
+
+The 512x64 macros have a clock-to-output of 6.4 to 6.6 ns at the slow
+corner, so their read data is registered at their pins with no logic in
+between. Their input hold is large: at the tree's clock slew of about
+0.06 ns, the macro Liberty gives 0.85 to 0.88 ns on ``A_ADDR`` and 1.02 to
+1.05 ns on ``A_DIN`` at the slow corner. The macros' clock pins are
+therefore taken off the register tree and driven from a branch of their own,
+tapped from the tree and clocked ahead of the registers by a designed
+advance. The advance is the address hold plus the 0.05 ns hold uncertainty,
+0.90 ns, held within 0.06 ns. The launching registers' clock-to-output of at
+least 0.27 ns covers the further 0.15 ns that ``A_DIN`` needs, so no delay
+cells are placed in front of the macros. The advance also lengthens the
+time that the read data has to reach its registers.
+
+The register-ring clock drives only the ring node's registers. It is
+asynchronous to the core clock, and the two domains meet only in the
+settings and status handshakes of section 2.
+
+7. Power grid
 =============
 
-6.1 Budget
+7.1 Budget
 ----------
 
 Peak power is estimated at 180 mW at the typical corner, the repeated reads
@@ -235,7 +260,7 @@ every strap, rail and via at 1.25 times the workload. The power figure is an
 estimate from the kit's Liberty until the sign-off run measures the
 workload.
 
-6.2 Partition grid
+7.2 Partition grid
 ------------------
 
 The partition grid is listed in the following table.
@@ -254,7 +279,7 @@ The logic band has no Metal5 straps, so Metal5 stays free for signals there.
 The partition's own analysis is fed at the points where the top's TopMetal2
 straps cross its TopMetal1 pins.
 
-6.3 Top grid
+7.3 Top grid
 ------------
 
 The top's TopMetal2 straps run east-west over the whole die, 20 um wide at a
@@ -288,7 +313,7 @@ North      3            Above the spine and above the middle of each north
 South      2            Either side of the spine's foot
 =========  ===========  ====================================================
 
-7. Test
+8. Test
 =======
 
 Every flip-flop is on a scan chain, and every chain stays within one clock
@@ -303,7 +328,7 @@ Memory BIST covers all 18 macros through their BIST ports. It is started by a
 ring write, runs at the core clock, and reports done, busy, aborted and one
 pass/fail flag for each macro in the ring registers.
 
-8. Verification
+9. Verification
 ===============
 
 The bit-exact model of the partition datapath (``model/bdm_model.py``) and the
