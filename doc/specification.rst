@@ -185,8 +185,11 @@ progress, and then starts all four partitions and the two top macros
 together. The run ends when every macro has finished, and the results are
 sent to the ring registers.
 
-5. Partition floorplan
-======================
+5. Floorplan
+============
+
+5.1 Partition
+-------------
 
 The partition's core width is set by its two bank macros side by side
 (2 x 784.48 um with a 10 um gap, rounded to the 0.48 um site), and its height
@@ -217,6 +220,34 @@ from south to north: memory BIST, scan, soft output, clock and reset, loop
 settings, burst start and descriptor fields, and the sample words. Each group
 takes a share of the band's edge in proportion to its pin count. A partition placed MY west of the spine therefore has its pins on its
 east edge, against the spine. Signals route on Metal2 to Metal5 only.
+
+5.2 Top
+-------
+
+The top's die is derived from the partition abstract: four partitions, two
+on each side of a 280 um spine, a north strip of 280 um across the die that
+holds every interface of the block, and 20 um die margins. The partitions
+west of the spine are placed MY and those east of it R0, so every partition
+has its pin edge against the spine. The channels between the two west and
+between the two east partitions are 20 um wide and hold no logic. The sizes
+are given in the following table.
+
+=============================  ==============================================
+Item                           Value
+=============================  ==============================================
+Die                            3,518.40 x 2,794.32 um (9.83 mm2), aspect 1.26
+Partitions                     4 x 1,599.20 x 1,237.16 um
+North strip                    3,518.40 x 280 um
+Spine                          280 um wide, from the strip to the south edge
+Channels                       19.96 um
+=============================  ==============================================
+
+The channelizer pins are on the west edge of the strip and the decoder
+link on its east edge. The descriptor table and the soft-output buffer are
+placed against the north edge, with the descriptor-port, ring, clock and
+reset pins between them. The scan pins are on the south edge. The sample
+pipeline runs from the west-edge registers along the strip and down the
+spine, with its last stage beside each pair of partitions.
 
 6. Clocking
 ===========
