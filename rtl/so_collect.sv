@@ -169,17 +169,44 @@ module so_collect (
   assign write_word  = word_index[grant];
   assign write_entry = front[grant];
 
-  assign write_req  = grant_valid & !bist_hold;
-  assign write_addr = {write_slot, write_word};
-  assign write_data = (write_word == 6'd0)
-                    ? {write_entry[11:0], slot_len[write_slot], slot_tag[write_slot]}
-                    : write_entry[31:0];
+  logic        issue;
+  logic        issue_last;
+
+  assign issue      = grant_valid & !bist_hold;
+  assign issue_last = issue & write_entry[32];
+
+  // The buffer write leaves from registers, because the arbitration and the
+  // header assembly take most of the cycle on their own and the buffer sits
+  // down the spine.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_req <= 1'b0;
+    end else begin
+      write_req <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_addr <= {write_slot, write_word};
+    write_data <= (write_word == 6'd0)
+                ? {write_entry[11:0], slot_len[write_slot], slot_tag[write_slot]}
+                : write_entry[31:0];
+  end
+
+  // A slot is complete one edge after its last word has left the write
+  // registers, when the buffer has taken it.
+  logic       last_sent;
+  logic [2:0] last_slot;
+  logic [5:0] last_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
       out_bank   <= 4'd0;
       word_index <= '0;
+      last_sent  <= 1'b0;
+      last_slot  <= 3'd0;
+      last_word  <= 6'd0;
       done_valid <= 1'b0;
       done_slot  <= 3'd0;
       done_last  <= 6'd0;
@@ -187,13 +214,17 @@ module so_collect (
       last_grant <= 2'd3;
       out_bank   <= 4'd0;
       word_index <= '0;
+      last_sent  <= 1'b0;
       done_valid <= 1'b0;
     end else begin
-      done_valid <= write_req & write_entry[32];
-      if (write_req) begin
+      last_sent  <= issue_last;
+      done_valid <= last_sent;
+      done_slot  <= last_slot;
+      done_last  <= last_word;
+      if (issue) begin
         last_grant <= grant;
-        done_slot  <= write_slot;
-        done_last  <= write_word;
+        last_slot  <= write_slot;
+        last_word  <= write_word;
         if (write_entry[32]) begin
           out_bank[grant]   <= !out_bank[grant];
           word_index[grant] <= 6'd0;

@@ -89,6 +89,20 @@ export MAX_ROUTING_LAYER = TopMetal2
 
 export BDM_SCAN_PLAN = clk 32 4 ring_clk 36 1
 
+# Interface registers are fenced at their pins before the first placement,
+# so that the pins are then placed next to them. The registers fill 35% of
+# a fence. Padding and routability inflation add about a third to their
+# area in the placer, and a fence filled to half came out above the target
+# density and did not spread.
+export BDM_FENCE_FILL = 0.35
+
+# Timing-driven placement repairs nets from an overflow of 0.30 on, by which
+# point the fenced registers have spread. From the default of 0.64 they were
+# still stacked in a few bins, and rebuffering a net with many loads among
+# them (scan_en, the ring reset) stopped on RSZ-2008.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {30 20}
+
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BDM_FLOW)/bdm_top/fences.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_top/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
