@@ -89,7 +89,7 @@ class Case:
         return len(self.sets) - 1
 
     def sample_set(self, desc_id, offset=None, phase=None, residual=None,
-                   noise=3.0, check_signs=False):
+                   noise=3.0, check_signs=False, amplitude=AMPLITUDE):
         if offset is None:
             offset = self.rng.randrange(N_LAGS)
         if phase is None:
@@ -97,7 +97,7 @@ class Case:
         if residual is None:
             residual = self.rng.randrange(-300, 301)
         words, bits = bdm_model.make_burst(self.descs[desc_id], offset, phase,
-                                           residual, AMPLITUDE, noise,
+                                           residual, amplitude, noise,
                                            self.rng.randrange(1 << 30), N_LAGS)
         self.sets.append(dict(desc=desc_id, words=words, bits=bits,
                               check_signs=check_signs))
@@ -148,6 +148,13 @@ def case_sf():
     for index, (sf_code, length) in enumerate(shapes):
         desc = case.descriptor(sf_code, length)
         sets.append(case.sample_set(desc, check_signs=True))
+        case.write(0x10 + index, desc)
+
+    # One burst near full scale in each partition, so the pilot sums
+    # saturate in the normalization
+    for index in range(len(shapes), len(shapes) + 4):
+        desc = case.descriptor(0, 768)
+        sets.append(case.sample_set(desc, check_signs=True, amplitude=120))
         case.write(0x10 + index, desc)
     case.load()
     for index, set_id in enumerate(sets):
@@ -207,9 +214,10 @@ def case_lags():
         case.write(0x40 + index, desc)
 
     # Code phase steps after the preamble, so the DLL slips both ways. The
-    # last one drifts past lag 0, so the end of the bank is read beyond the
-    # last stored sample.
-    steps = [(0, 2, 1), (0, 3, -1), (2, 1, 1), (1, 4, -1), (0, 0, -1)]
+    # last four, one in each partition, drift past lag 0, so the end of the
+    # bank is read beyond the last stored sample.
+    steps = [(0, 2, 1), (0, 3, -1), (2, 1, 1), (1, 4, -1)]
+    steps += [(0, 0, -1)] * 4
     for index, (sf_code, offset, step) in enumerate(steps, start=len(plan)):
         desc = case.descriptor(sf_code, 2048)
         sets.append(case.stepped_set(desc, offset, step))

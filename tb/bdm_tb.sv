@@ -10,7 +10,7 @@ module bdm_tb;
   // Sizes, register map and limits
   // ==========================================================================
 
-  localparam int MAX_WORDS    = 16384;
+  localparam int MAX_WORDS    = 32768;
   localparam int MAX_SETS     = 64;
   localparam int MAX_DESCS    = 64;
   localparam int MAX_SETTINGS = 8;
