@@ -170,43 +170,55 @@ module so_collect (
   assign write_entry = front[grant];
 
   logic        issue;
-  logic        issue_last;
 
-  assign issue      = grant_valid & !bist_hold;
-  assign issue_last = issue & write_entry[32];
+  assign issue = grant_valid & !bist_hold;
 
-  // The buffer write leaves from registers, because the arbitration and the
-  // header assembly take most of the cycle on their own and the buffer sits
-  // down the spine.
+  // The buffer write takes two register stages: the granted word is taken
+  // from its queue first, and the header is assembled after that. The four
+  // queues sit by their partitions along the spine, so the arbitration and
+  // the header assembly cannot share one cycle.
+  logic        taken_valid;
+  logic [2:0]  taken_slot;
+  logic [5:0]  taken_word;
+  logic [32:0] taken_entry;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_req <= 1'b0;
+      taken_valid <= 1'b0;
+      write_req   <= 1'b0;
     end else begin
-      write_req <= issue;
+      taken_valid <= issue;
+      write_req   <= taken_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    write_addr <= {write_slot, write_word};
-    write_data <= (write_word == 6'd0)
-                ? {write_entry[11:0], slot_len[write_slot], slot_tag[write_slot]}
-                : write_entry[31:0];
+    taken_slot  <= write_slot;
+    taken_word  <= write_word;
+    taken_entry <= write_entry;
+    write_addr  <= {taken_slot, taken_word};
+    write_data  <= (taken_word == 6'd0)
+                 ? {taken_entry[11:0], slot_len[taken_slot], slot_tag[taken_slot]}
+                 : taken_entry[31:0];
   end
 
   // A slot is complete one edge after its last word has left the write
   // registers, when the buffer has taken it.
-  logic       last_sent;
-  logic [2:0] last_slot;
-  logic [5:0] last_word;
+  logic       sent_last;
+  logic [2:0] sent_slot;
+  logic [5:0] sent_word;
+
+  always_ff @(posedge clk) begin
+    sent_slot <= taken_slot;
+    sent_word <= taken_word;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
       out_bank   <= 4'd0;
       word_index <= '0;
-      last_sent  <= 1'b0;
-      last_slot  <= 3'd0;
-      last_word  <= 6'd0;
+      sent_last  <= 1'b0;
       done_valid <= 1'b0;
       done_slot  <= 3'd0;
       done_last  <= 6'd0;
@@ -214,17 +226,15 @@ module so_collect (
       last_grant <= 2'd3;
       out_bank   <= 4'd0;
       word_index <= '0;
-      last_sent  <= 1'b0;
+      sent_last  <= 1'b0;
       done_valid <= 1'b0;
     end else begin
-      last_sent  <= issue_last;
-      done_valid <= last_sent;
-      done_slot  <= last_slot;
-      done_last  <= last_word;
+      sent_last  <= taken_valid & taken_entry[32];
+      done_valid <= sent_last;
+      done_slot  <= sent_slot;
+      done_last  <= sent_word;
       if (issue) begin
         last_grant <= grant;
-        last_slot  <= write_slot;
-        last_word  <= write_word;
         if (write_entry[32]) begin
           out_bank[grant]   <= !out_bank[grant];
           word_index[grant] <= 6'd0;
