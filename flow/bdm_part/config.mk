@@ -16,9 +16,10 @@ export DESIGN_NICKNAME = bdm_part
 
 # Every module file except the top's own. Units of the top that are not
 # reached from bdm_part are dropped by elaboration.
-BDM_TOP_ONLY       = bdm_top.sv sram_256x64.sv sram_512x32.sv
-export VERILOG_FILES ?= $(BDM_ROOT)/rtl/bdm_pkg.sv \
-  $(filter-out $(addprefix $(BDM_ROOT)/rtl/,bdm_pkg.sv $(BDM_TOP_ONLY)),$(wildcard $(BDM_ROOT)/rtl/*.sv))
+# The partition's own files, as its design description lists them, so that
+# an edit of a top unit does not rebuild the partition.
+BDM_PART_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BDM_ROOT)/designs/bdm_part.json'))['files']))")
+export VERILOG_FILES ?= $(addprefix $(BDM_ROOT)/,$(BDM_PART_FILES))
 export SDC_FILE        = $(BDM_ROOT)/constraints/bdm_part.flow.sdc
 
 # ----------------------------------------------------------------------------
