@@ -15,4 +15,5 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 03    bdm_part  global route  6d6b02a   -0.56     -11.9     -0.13      0         \-    1.978
 04    bdm_part  GDS           6b9c7a3   +0.332    0         +0.035     0         0     1.978
 05    bdm_top   placement     5e9ba6e   -6.7      \-        \-         \-        \-    9.831
+06    bdm_top   placement     8f843a7   -0.133    -0.13     \-         \-        \-    9.831
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
