@@ -49,6 +49,8 @@ step reset_x          make --no-print-directory reset-x
 step part_place       make --no-print-directory part-place
 step floorplan_check  make --no-print-directory part-check
 step scan_flush_part  make --no-print-directory scan-flush-part
+# The top reads an abstract of the placed partition here, so CI routes nothing.
+step part_abstract    make --no-print-directory part-abstract PART_ABSTRACT_SOURCE=3_place
 step top_synth        make --no-print-directory top-synth
 step early_part       signoff run signoff/bdm_part.toml --early build/bdm_part/results/3_place.odb --out build/signoff/bdm_part.early
 step early_top        signoff run signoff/bdm_top.toml --early build/bdm_top/results/1_2_yosys.v --out build/signoff/bdm_top.early
