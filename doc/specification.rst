@@ -394,6 +394,31 @@ Run                  Content
 ``bist_traffic``     BIST started in mid-traffic with a frame in progress
 ===================  ==========================================================
 
-The carrier-loop latency is measured by its own test (``tests/loop_latency``)
-inside the partition, at every position of a symbol's last sample in its
-word, at SF 16 and SF 256.
+The project's own checks cover what the sign-off command does not measure.
+They are listed in the following table.
+
+=========================  ===================================================
+Check                      Content
+=========================  ===================================================
+Carrier-loop latency       Cycles from the read register's capture of a
+                           symbol's last sample to the first sample derotated
+                           with its correction, at all 8 word positions, SF 16
+                           and SF 256 (``tests/loop_latency``)
+Four-state reset           No control output unknown from the first edge in
+                           reset, for each reset alone and both (Icarus,
+                           ``tests/reset_x``)
+Scan flush                 A walking one, the chain number and a 0011 sequence
+                           through every chain of a level's netlist, chain
+                           lengths adding up to the scan flops of each clock
+                           (``scripts/scan_flush.py``)
+Descriptor table pins      Enable, write and address pins of the table reached
+                           only from registers without asynchronous reset
+                           (``scripts/check_macro_drivers.py``)
+Floorplan rules            Utilization, aspect, halos, pin sides, macro
+                           orientations, channel widths, routing layers, scan
+                           chains and supply pins (``scripts/check_floorplan.tcl``)
+Grid estimate              Grid-only static drop and current density of the
+                           top at the floorplan (``scripts/ir_estimate.py``)
+=========================  ===================================================
+
+Each was seen to fail once on a deliberately broken input.
