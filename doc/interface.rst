@@ -116,7 +116,8 @@ memory BIST was pending or running (section 9).
 
 The block writes each burst into the next partition, in round-robin order,
 that has a bank for which a credit was returned. The first stored sample lies
-0 to ``N_LAGS``/2 chips after the burst's first chip.
+0 to ``N_LAGS`` - 1 half-chips after the burst's first chip, the code-phase
+window of one preamble pass (three chips at ``N_LAGS`` = 6).
 
 5. Descriptor port
 ==================
@@ -170,7 +171,18 @@ even when it is stored partly. Each symbol gives two 6-bit LLRs, I then Q, in
 two's complement, where a positive value stands for the bit 0 (a positive
 component). LLR *k* of the burst is placed in word 1 + floor(*k*/5) after the
 header, in bits 6j+5:6j with j = *k* mod 5. Bits 31:30 and the unused fields of
-the last word are zero.
+the last word are zero. The pilot symbols before the demodulation pass's
+switch symbol, max(1, 64/SF), carry zero LLRs.
+
+The status field is laid out as in the following table.
+
+=======  ==========  ==========================================================
+Bits     Field       Meaning
+=======  ==========  ==========================================================
+3:0      lag         Chosen lag, the code offset in half-chips
+11:4     amplitude   Pilot amplitude, the mean of \|I\| + \|Q\| of the
+                     normalized pilot sums at the chosen lag
+=======  ==========  ==========================================================
 
 7. Resets
 =========
