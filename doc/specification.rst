@@ -202,14 +202,13 @@ a core margin of 10 um on every side.
 =============================  ==============================================
 Item                           Value
 =============================  ==============================================
-Cell area, counted             402,802 um2
+Cell area, counted             410,597 um2
 Macro area                     600,410 um2 (four 784.48 x 191.34 um macros)
-Core                           1,579.20 x 1,217.16 um
-Die                            1,599.20 x 1,237.16 um (1.978 mm2)
-Aspect                         1.29
-Logic band between the rows    814.5 um, after 10 um halos
-Utilization, placed            53.7% (57% expected after the clock tree and
-                               repair)
+Core                           1,579.20 x 1,228.50 um
+Die                            1,599.20 x 1,248.50 um (1.997 mm2)
+Aspect                         1.28
+Logic band between the rows    825.8 um, after 10 um halos
+Utilization                    53.5% placed, 55.3% routed
 =============================  ==============================================
 
 The north macro row is placed R0, with its pins facing south, and the south
@@ -224,7 +223,10 @@ east edge, against the spine. Signals route on Metal2 to Metal5 only.
 5.2 Top
 -------
 
-The top's die is derived from the partition abstract: four partitions, two
+The top's die is derived from the partition abstract, so it follows the
+partition's outline. The figures below come from the top placed around the
+previous partition outline (1,599.20 x 1,237.16 um), and the die grows by
+twice the partition's height change. It holds four partitions, two
 on each side of a 280 um spine, a north strip of 280 um across the die that
 holds every interface of the block, and 20 um die margins. The partitions
 west of the spine are placed MY and those east of it R0, so every partition

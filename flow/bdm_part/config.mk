@@ -14,8 +14,6 @@ export PLATFORM        = ihp-sg13g2
 export DESIGN_NAME     = bdm_part
 export DESIGN_NICKNAME = bdm_part
 
-# Every module file except the top's own. Units of the top that are not
-# reached from bdm_part are dropped by elaboration.
 # The partition's own files, as its design description lists them, so that
 # an edit of a top unit does not rebuild the partition.
 BDM_PART_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(BDM_ROOT)/designs/bdm_part.json'))['files']))")
