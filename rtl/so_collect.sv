@@ -63,6 +63,7 @@ module so_collect (
   logic [3:0][1:0]       head;
   logic [3:0]            pop;
   logic [3:0][32:0]      front;
+  logic [3:0][32:0]      popped;
   logic [3:0][2:0]       count_next;
   logic [3:0][1:0]       ready_history;
 
@@ -85,6 +86,14 @@ module so_collect (
     end
 
     assign front[p] = entry[head[p]];
+
+    // The word leaving the queue is held here, beside its queue, and read
+    // by the take stage one edge later.
+    always_ff @(posedge clk) begin
+      if (pop[p]) begin
+        popped[p] <= front[p];
+      end
+    end
   end
 
   // A partition sends a word two edges after it samples so_ready high, so
@@ -116,10 +125,29 @@ module so_collect (
   // Write arbitration
   // ==========================================================================
 
+  // The four queues lie by their partitions along the spine, so the arbiter
+  // works from registered occupancy flags and grants only in every other
+  // cycle. No word leaves in the cycle before a grant, so the flags can only
+  // under-state a queue. One word every two cycles is five times the
+  // partitions' combined rate.
+  logic       grant_phase;
+  logic [3:0] occupied;
   logic [1:0] last_grant;
   logic [1:0] grant;
   logic       grant_valid;
   logic [1:0] candidate;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grant_phase <= 1'b0;
+      occupied    <= 4'd0;
+    end else begin
+      grant_phase <= !grant_phase;
+      for (int p = 0; p < 4; p++) begin
+        occupied[p] <= count_next[p] != 3'd0;
+      end
+    end
+  end
 
   always_comb begin
     grant       = last_grant;
@@ -127,7 +155,7 @@ module so_collect (
     candidate   = last_grant;
     for (int step = 1; step <= 4; step++) begin
       candidate = last_grant + 2'(step);
-      if (!grant_valid && count[candidate] != 3'd0) begin
+      if (grant_phase && !grant_valid && occupied[candidate]) begin
         grant       = candidate;
         grant_valid = 1'b1;
       end
@@ -161,22 +189,18 @@ module so_collect (
 
   logic [3:0]      out_bank;
   logic [3:0][5:0] word_index;
-  logic [2:0]      write_slot;
-  logic [5:0]      write_word;
-  logic [32:0]     write_entry;
+  logic            issue;
+  logic            granted_valid;
+  logic [1:0]      granted;
+  logic [2:0]      granted_slot;
+  logic [5:0]      granted_word;
+  logic [32:0]     granted_entry;
 
-  assign write_slot  = {grant, out_bank[grant]};
-  assign write_word  = word_index[grant];
-  assign write_entry = front[grant];
+  assign issue         = grant_valid & !bist_hold;
+  assign granted_entry = popped[granted];
 
-  logic        issue;
-
-  assign issue = grant_valid & !bist_hold;
-
-  // The buffer write takes two register stages: the granted word is taken
-  // from its queue first, and the header is assembled after that. The four
-  // queues sit by their partitions along the spine, so the arbitration and
-  // the header assembly cannot share one cycle.
+  // The buffer write takes three register stages: the grant, the word taken
+  // from beside its queue, and the header assembly.
   logic        taken_valid;
   logic [2:0]  taken_slot;
   logic [5:0]  taken_word;
@@ -184,18 +208,26 @@ module so_collect (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      taken_valid <= 1'b0;
-      write_req   <= 1'b0;
+      granted_valid <= 1'b0;
+      taken_valid   <= 1'b0;
+      write_req     <= 1'b0;
     end else begin
-      taken_valid <= issue;
-      write_req   <= taken_valid;
+      granted_valid <= issue;
+      taken_valid   <= granted_valid & !bist_hold;
+      write_req     <= taken_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    taken_slot  <= write_slot;
-    taken_word  <= write_word;
-    taken_entry <= write_entry;
+    granted      <= grant;
+    granted_slot <= {grant, out_bank[grant]};
+    granted_word <= word_index[grant];
+  end
+
+  always_ff @(posedge clk) begin
+    taken_slot  <= granted_slot;
+    taken_word  <= granted_word;
+    taken_entry <= granted_entry;
     write_addr  <= {taken_slot, taken_word};
     write_data  <= (taken_word == 6'd0)
                  ? {taken_entry[11:0], slot_len[taken_slot], slot_tag[taken_slot]}
@@ -235,11 +267,16 @@ module so_collect (
       done_last  <= sent_word;
       if (issue) begin
         last_grant <= grant;
-        if (write_entry[32]) begin
-          out_bank[grant]   <= !out_bank[grant];
-          word_index[grant] <= 6'd0;
+      end
+
+      // The slot pointers move one edge after the grant, before the next
+      // grant can come.
+      if (granted_valid) begin
+        if (granted_entry[32]) begin
+          out_bank[granted]   <= !out_bank[granted];
+          word_index[granted] <= 6'd0;
         end else begin
-          word_index[grant] <= write_word + 6'd1;
+          word_index[granted] <= granted_word + 6'd1;
         end
       end
     end
