@@ -5,7 +5,9 @@ Bowral-BDM runs
 Each run that decided something has a record in this folder. The table
 gives the stage that each run reached and its figures at the slow corner,
 with hold taken at the worse corner. A dash marks a figure that the stage
-does not have. The DRC count is that of the router's own check.
+does not have. The DRC count is that of the router's own check, and of
+the kit's deck in a sign-off run. Figures of a sign-off run are the sign-off
+command's own.
 
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC   Die (mm2)
@@ -16,4 +18,6 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 04    bdm_part  GDS           6b9c7a3   +0.332    0         +0.035     0         0     1.978
 05    bdm_top   placement     5e9ba6e   -6.7      \-        \-         \-        \-    9.831
 06    bdm_top   placement     8f843a7   -0.133    -0.13     \-         \-        \-    9.831
+07    bdm_part  sign-off      28084c0   +0.656    0         +0.039     0         0     1.997
+08    bdm_top   placement     41a6c0e   +0.934    0         \-         \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
