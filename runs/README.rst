@@ -20,4 +20,5 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 06    bdm_top   placement     8f843a7   -0.133    -0.13     \-         \-        \-    9.831
 07    bdm_part  sign-off      28084c0   +0.656    0         +0.039     0         0     1.997
 08    bdm_top   placement     41a6c0e   +0.934    0         \-         \-        \-    9.911
+09    bdm_top   scan flush    0dbc3be   \-        \-        \-         \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

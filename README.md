@@ -45,7 +45,7 @@ are estimates.
 | Partition size                  | about 18,000 cells (estimate) | 25,404 logic cells at `N_LAGS` = 6          | run 01                    |
 | Top size                        | about 12,000 cells (estimate) | 8,796 logic cells                           | run 08                    |
 | Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus)          | `make reset-x`            |
-| Scan                            | every flop on a chain         | 8 partition chains (2,794 flops) flushed    | `make scan-flush-part`    |
+| Scan                            | every flop on a chain         | all 37 top chains flushed: 32 partition chains (11,808 flops), 4 clk (2,940), 1 ring_clk (103) | `make scan-flush-top`, run 09 |
 | Sign-off                        | SIGNOFF PASS at both levels   | partition: 27 checks pass, 1 open; top: not run | run 07                |
 
 ## Status
@@ -55,7 +55,7 @@ The design is not signed off.
 Closed: the full-size RTL of both levels, the bit-exact model, the
 testbench with its twelve runs (coverage and mutants pass at both levels),
 the carrier-loop latency test, the four-state reset test, the scan flush of
-the partition's chains, the netlist check of the descriptor table's pin
+all 37 chains of the placed top with its gate-level partitions, the netlist check of the descriptor table's pin
 drivers, the constraints of both modes at both levels, the partition from
 RTL to GDS, and the top through placement on its designed floorplan with
 its grid.
