@@ -52,13 +52,13 @@ are estimates.
 
 The design is not signed off.
 
-Closed: the full-size RTL of both levels, the bit-exact model, the
-testbench with its twelve runs (coverage and mutants pass at both levels),
-the carrier-loop latency test, the four-state reset test, the scan flush of
-all 37 chains of the placed top with its gate-level partitions, the netlist check of the descriptor table's pin
-drivers, the constraints of both modes at both levels, the partition from
-RTL to GDS, and the top through placement on its designed floorplan with
-its grid.
+Closed: the full-size RTL of both levels, the bit-exact model, the testbench
+with its twelve runs (coverage and mutants pass at both levels), the
+carrier-loop latency test, the four-state reset test, the scan flush of all
+37 chains of the placed top with its gate-level partitions, the netlist
+check of the descriptor table's pin drivers, the constraints of both modes
+at both levels, the partition from RTL to GDS, and the top through placement
+on its designed floorplan with its grid.
 
 Open:
 
