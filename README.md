@@ -62,9 +62,10 @@ on its designed floorplan with its grid.
 
 Open:
 
-- the top's clock tree, routing and GDS, and so the top's sign-off run, the
-  flat timing across the hierarchy, the static IR of both levels from the
-  sign-off command and the BIST run on the final netlist;
+- the top's clock tree, routing and GDS, and so the top's sign-off run
+  (with its static IR from the sign-off command), the flat timing across the
+  hierarchy, the current-density report and the BIST run on the final
+  netlist;
 - the partition's one electrical item: a macro output drives 65.09 fF
   against its 64 fF limit (listed in `signoff/pending`);
 - the partition exceeds its estimate of 18,000 cells by 41% at the smallest
