@@ -100,3 +100,15 @@ part-power-sources:
 	PART_ODB=$(BUILD_DIR)/bdm_part/results/6_final.odb \
 	OUT=signoff/bdm_part.power.toml \
 	  openroad -exit -no_init -no_splash scripts/part_power_sources.tcl
+
+# ----------------------------------------------------------------------------
+# Current density of the partition grid, from a full sign-off run's currents
+# ----------------------------------------------------------------------------
+
+PART_IR_DIR ?= $(SIGNOFF_OUT)/bdm_part/ir
+
+.PHONY: part-current-density
+part-current-density:
+	openroad -python -exit -no_splash scripts/current_density.py \
+	  $(BUILD_DIR)/bdm_part/results/6_final.odb $(PART_IR_DIR) \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef

@@ -44,3 +44,27 @@ at global route reduced it but does not hold it under the limit, because
 the read registers stand a full macro width from the pins at the far end of
 the row. It stands open with its figure, to be fixed by a buffer at the pin
 in a scripted ECO on the routed database. The figures of this run are recorded in ``runs/signoff.csv``.
+
+The current density of every segment and via of the partition grid in the
+sign-off run's ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, scaled to
+1.25 times the workload, was held to 70% of the technology LEF's
+DCCURRENTDENSITY by ``scripts/current_density.py``
+(``make part-current-density``). Every segment matched a shape of the
+database.
+
+.. code-block:: text
+
+   layer       segments        worst      limit    of it  where
+   Metal1        322336    0.1556 mA/um   0.700    22.2%  VDD at 284.38 982.80
+   Metal2         17253    0.0307 mA/um   1.400     2.2%  VDD at 950.37 839.16
+   Via1           57877    0.0008 mA/cut   0.280     0.3%  VDD at 290.77 982.80
+   TopVia1        29913    0.0019 mA/cut   0.980     0.2%  VSS at 1107.34 903.42
+   TopMetal1       8189    0.0177 mA/um  10.500     0.2%  VDD at 775.08 626.12
+   CURRENT_DENSITY PASS
+
+The check failed, as it must, on the same currents scaled by 10 (130
+segments over) and on a current file with a segment on a layer that the
+database does not have. The power behind these currents is the sign-off
+command's typical-corner figure from a zero-delay simulation, so glitch
+power is left out.
+

@@ -37,6 +37,7 @@ are estimates.
 | Partition hold, both corners    | met                           | +0.039 ns                                   | run 07 (sign-off)         |
 | Partition IR drop, workload     | at most 0.4%                  | 0.026% (0.31 mV)                            | run 07 (sign-off)         |
 | Partition DRC and LVS           | clean                         | 0 DRC violations, LVS matched               | run 07 (sign-off)         |
+| Partition current density       | under 70% of the LEF limit at 1.25 times | at most 22.2% of the 70% (Metal1 rails) | run 07, `make part-current-density` |
 | Peak power, workload            | about 180 mW in all (plan)    | 40.6 mW a partition, typical; top not run   | run 07 (sign-off)         |
 | Top setup at placement          | within 5% of the period       | +0.934 ns internal, +1.77 ns ports          | run 08                    |
 | Channels between partitions     | at most 30 um                 | 19.66 um                                    | run 08                    |
@@ -63,9 +64,8 @@ on its designed floorplan with its grid.
 Open:
 
 - the top's clock tree, routing and GDS, and so the top's sign-off run
-  (with its static IR from the sign-off command), the flat timing across the
-  hierarchy, the current-density report and the BIST run on the final
-  netlist;
+  (with its static IR and current density), the flat timing across the
+  hierarchy and the BIST run on the final netlist;
 - the partition's one electrical item: a macro output drives 65.09 fF
   against its 64 fF limit (listed in `signoff/pending`);
 - the partition exceeds its estimate of 18,000 cells by 41% at the smallest
