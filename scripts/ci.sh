@@ -5,42 +5,14 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-missed=0
-summary=()
-
-# A step whose key stands in signoff/pending is a listed miss when it fails.
-pending_key() {
-  grep -q "^$1[[:space:]]" signoff/pending 2>/dev/null
-}
-
-step() {
-  local key=$1
-  shift
-  local log=build/ci/$key.log
-  local start=$SECONDS
-  echo "=== $key: $*"
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    summary+=("PASS  $key  $((SECONDS - start)) s")
-  elif pending_key "$key"; then
-    missed=$((missed + 1))
-    summary+=("MISS  $key  (listed in signoff/pending)")
-  else
-    failed=$((failed + 1))
-    summary+=("FAIL  $key  see $log")
-  fi
-  tail -n 15 "$log"
-}
-
-mkdir -p build/ci
+step_logs=build/ci
+source scripts/steps.sh
 
 # Front end
 step cases_check      make --no-print-directory cases-check
 step model_test       make --no-print-directory model-test
-step signoff_part     signoff run signoff/bdm_part.toml --only lock,design,bench,mutants --out build/signoff/bdm_part.ci
-step signoff_top      signoff run signoff/bdm_top.toml --only lock,design,bench,mutants --out build/signoff/bdm_top.ci
+step signoff_part     signoff run signoff/bdm_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_part.ci
+step signoff_top      signoff run signoff/bdm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_top.ci
 step loop_latency     make --no-print-directory loop-latency
 step macro_drivers    make --no-print-directory macro-drivers
 step reset_x          make --no-print-directory reset-x
@@ -55,7 +27,4 @@ step top_synth        make --no-print-directory top-synth
 step early_part       signoff run signoff/bdm_part.toml --early build/bdm_part/results/3_place.odb --out build/signoff/bdm_part.early
 step early_top        signoff run signoff/bdm_top.toml --early build/bdm_top/results/1_2_yosys.v --out build/signoff/bdm_top.early
 
-echo
-printf '%s\n' "${summary[@]}"
-echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+tally ci
