@@ -61,7 +61,7 @@ export MACRO_PLACE_HALO    = $(BDM_MACRO_HALO) $(BDM_MACRO_HALO)
 export TAPCELL_TCL         = $(BDM_FLOW)/bdm_part/tapcell.tcl
 export PDN_TCL             = $(BDM_FLOW)/bdm_part/pdn.tcl
 
-export MAKE_TRACKS         = $(BDM_FLOW)/bdm_part/tracks.tcl
+export MAKE_TRACKS         = $(BDM_FLOW)/common/tracks.tcl
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -132,6 +132,6 @@ override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.r
 # Capacitance scale of the slow and fast parasitics against nominal
 export BDM_RC_SCALE = slow 1.12 fast 0.88
 
-export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/bdm_part/final_report.tcl
+export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/common/final_report.tcl
 
 export NUM_CORES = 4

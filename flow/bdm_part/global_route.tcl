@@ -11,6 +11,8 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
 # Routed read data nets of the macros came out above the 64 fF limit of
-# A_DOUT, so repair at global route keeps a fifth of every capacitance limit
-# in reserve. It is set here to leave placement as it was.
-set ::env(CAP_MARGIN) 20
+# A_DOUT. With a margin of 20% one net still reached 65.09 fF at the slow
+# corner, 1.27 times the global-route estimate, so repair at global route
+# keeps 35% of every capacitance limit in reserve. It is set here to leave
+# placement as it was.
+set ::env(CAP_MARGIN) 35
