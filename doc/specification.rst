@@ -272,6 +272,32 @@ least 0.27 ns covers the further 0.15 ns that ``A_DIN`` needs, so no delay
 cells are placed in front of the macros. The advance also lengthens the
 time that the read data has to reach its registers.
 
+At the top, the tree is built over the top's own registers, and the two
+top macros and the four partition clock pins are taken off it and driven
+from branches of their own, as in the partition. The top macros have the
+same address hold tables as the bank macros and take the same advance of
+0.90 ns. A partition's registers are clocked about 2.04 ns after its clock
+pin at the slow corner, so its views ask for up to 1.21 ns of input hold
+(0.57 ns fast) and give at least 2.03 ns from the pin's clock edge to an
+output (0.91 ns fast). The partition clock pins therefore lead the top's
+registers, so that both directions of the boundary meet hold without
+delay cells. The limits are given in the following table, for a top
+register clock-to-output of 0.33 ns (0.14 ns fast) and the 0.05 ns hold
+uncertainty.
+
+==========================  ==================  ==================
+Boundary direction          Slow corner         Fast corner
+==========================  ==================  ==================
+Top to partition inputs     lead of 0.93 ns     lead of 0.48 ns
+                            or more             or more
+Partition outputs to top    lead of 1.98 ns     lead of 0.86 ns
+                            or less             or less
+==========================  ==================  ==================
+
+The lead is set to 1.10 ns at the slow corner, held within 0.10 ns, which
+comes to about 0.55 ns at the fast corner because the branch's delay scales
+with the corner.
+
 The register-ring clock drives only the ring node's registers. It is
 asynchronous to the core clock, and the two domains meet only in the
 settings and status handshakes of section 2.

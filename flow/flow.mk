@@ -94,7 +94,8 @@ part-check: part-place
 # Top
 # ----------------------------------------------------------------------------
 
-.PHONY: top-synth top-floorplan top-place top-check top-ir
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final \
+  top-gds top-check top-ir
 # The synth step of ORFS ends by loading the netlist with every LEF, the
 # partition abstract included. An abstract that exists is taken as it is,
 # so run part-abstract after the partition changes.
@@ -111,6 +112,26 @@ top-floorplan: $(part_lef)
 
 top-place: $(part_lef)
 	$(call orfs,bdm_top) place
+
+top-cts: top-place
+	$(call orfs,bdm_top) cts
+
+TOP_GRT_WNS_FLOOR ?= -0.10
+
+top-grt: top-cts
+	$(call orfs,bdm_top) grt
+
+top-route: top-grt
+	python3 -c 'import json, sys; wns = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
+	  print(f"Global route setup WNS {wns:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(wns < float(sys.argv[2]))' \
+	  $(BUILD_DIR)/bdm_top/logs/5_1_grt.json $(TOP_GRT_WNS_FLOOR)
+	$(call orfs,bdm_top) route
+
+top-final: top-route
+	$(call orfs,bdm_top) finish
+
+top-gds: top-final
+	$(call orfs,bdm_top) gds
 
 top-check: top-place
 	BDM_LEVEL=bdm_top BDM_ODB=$(BUILD_DIR)/bdm_top/results/3_place.odb \

@@ -32,7 +32,8 @@ export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(DESC_MACRO).lef \
                          $(SRAM_DIR)/lef/$(SOBUF_MACRO).lef \
                          $(BDM_PART_RESULTS)/bdm_part.lef
 export ADDITIONAL_GDS  = $(SRAM_DIR)/gds/$(DESC_MACRO).gds \
-                         $(SRAM_DIR)/gds/$(SOBUF_MACRO).gds
+                         $(SRAM_DIR)/gds/$(SOBUF_MACRO).gds \
+                         $(BDM_PART_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(DESC_MACRO)_typ_1p20V_25C.lib \
                          $(SRAM_DIR)/lib/$(SOBUF_MACRO)_typ_1p20V_25C.lib
 # slang checks every module in the source list, the partition's bank wrapper
@@ -106,5 +107,61 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BDM_FLOW)/bdm_top/fences.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_top/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# The memories take the partition's advance of 0.90 ns: their address hold
+# tables at the slow corner are the same as the bank macro's (0.85 to
+# 0.88 ns at the tree's slew).
+#
+# The partition clock pins lead the top's registers too. The partition views
+# ask for up to 1.21 ns of input hold (0.57 ns fast), since a partition's
+# registers are clocked 2.04 ns after its pin, and give at least 2.03 ns
+# from the pin's clock to an output (0.91 ns fast). Against a top register's
+# clock-to-output of 0.33 ns (0.14 ns fast), the inputs meet hold without
+# delay cells from a lead of 0.93 ns at the slow corner, and the outputs
+# until 1.98 ns (0.86 ns fast). A lead of 1.10 ns at the slow corner comes
+# to about 0.55 ns at the fast one, which is inside both windows.
+export BDM_MACRO_CLOCK_ADVANCE   = 0.90
+export BDM_MACRO_CLOCK_TOLERANCE = 0.06
+export BDM_PART_CLOCK_ADVANCE    = 1.10
+export BDM_PART_CLOCK_TOLERANCE  = 0.10
+export BDM_BRANCH_TRUNK          = sg13g2_buf_16
+export BDM_BRANCH_LEAF           = sg13g2_buf_8
+
+export PRE_CTS_TCL            = $(BDM_FLOW)/bdm_top/cts_pre.tcl
+export POST_CTS_TCL           = $(BDM_FLOW)/bdm_top/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BDM_SDC_FILE          := $(SDC_FILE)
+
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN  = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Tracks on the cell grid, as in the partition
+export MAKE_TRACKS          = $(BDM_FLOW)/common/tracks.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_top/global_route.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+export BDM_RC_SCALE = slow 1.12 fast 0.88
+
+export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/common/final_report.tcl
 
 export NUM_CORES = 4

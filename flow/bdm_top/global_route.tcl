@@ -1,0 +1,72 @@
+# ============================================================================
+# global_route.tcl    Settings and partition-edge diodes ahead of routing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Layer capacity
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# The long spine and strip nets are estimated low at global route, as in the
+# partition, so repair keeps the same reserve on capacitance.
+set ::env(CAP_MARGIN) 35
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the partition edges
+# ----------------------------------------------------------------------------
+
+# The partition abstract carries no antenna areas, so neither the router
+# nor the antenna repair sees the gates behind its inputs or the top gates
+# that only its outputs drive. Each such net gets a diode: beside the
+# partition pin for an input, beside the top gate for an output.
+source $::env(BDM_FLOW)/common/clock_branch.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set clearance [expr {round($::env(BDM_MACRO_HALO) * $dbu) + [$diode_master getWidth]}]
+set diodes 0
+
+proc ::bdm_add_diode {block master net x y} {
+  set name "partition_diode_$::bdm_diode_count"
+  incr ::bdm_diode_count
+  set diode [odb::dbInst_create $block $master $name]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+set ::bdm_diode_count 0
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "bdm_part"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal]} {
+      lassign [::bdm_outside_pin $inst $pin $clearance] x y
+      ::bdm_add_diode $block $diode_master $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+          lassign [$gate getLocation] x y
+          ::bdm_add_diode $block $diode_master $net $x $y
+        }
+      }
+    }
+  }
+}
+puts "Antenna diodes at the partition edges: $::bdm_diode_count"
+
+global_connect
+detailed_placement
+check_placement -verbose
