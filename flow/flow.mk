@@ -52,10 +52,12 @@ PART_GRT_WNS_FLOOR ?= -0.10
 part-grt: part-cts
 	$(call orfs,bdm_part) grt
 
+grt_floor = python3 -c 'import json, sys; wns = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
+  print(f"Global route setup WNS {wns:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(wns < float(sys.argv[2]))' \
+  $(BUILD_DIR)/$(1)/logs/5_1_grt.json $(2)
+
 part-route: part-grt
-	python3 -c 'import json, sys; wns = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
-	  print(f"Global route setup WNS {wns:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(wns < float(sys.argv[2]))' \
-	  $(BUILD_DIR)/bdm_part/logs/5_1_grt.json $(PART_GRT_WNS_FLOOR)
+	$(call grt_floor,bdm_part,$(PART_GRT_WNS_FLOOR))
 	$(call orfs,bdm_part) route
 
 part-final: part-route
@@ -122,9 +124,7 @@ top-grt: top-cts
 	$(call orfs,bdm_top) grt
 
 top-route: top-grt
-	python3 -c 'import json, sys; wns = json.load(open(sys.argv[1]))["globalroute__timing__setup__ws"]; \
-	  print(f"Global route setup WNS {wns:.3f} ns, floor {sys.argv[2]} ns"); sys.exit(wns < float(sys.argv[2]))' \
-	  $(BUILD_DIR)/bdm_top/logs/5_1_grt.json $(TOP_GRT_WNS_FLOOR)
+	$(call grt_floor,bdm_top,$(TOP_GRT_WNS_FLOOR))
 	$(call orfs,bdm_top) route
 
 top-final: top-route

@@ -61,8 +61,6 @@ export MACRO_PLACE_HALO    = $(BDM_MACRO_HALO) $(BDM_MACRO_HALO)
 export TAPCELL_TCL         = $(BDM_FLOW)/bdm_part/tapcell.tcl
 export PDN_TCL             = $(BDM_FLOW)/bdm_part/pdn.tcl
 
-export MAKE_TRACKS         = $(BDM_FLOW)/common/tracks.tcl
-
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -80,10 +78,6 @@ export PLACE_DENSITY                 = 0.60
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# The kit's fanout limit of 8 holds on clock nets too.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
 # The bank macros are clocked ahead of the registers. At the branch's clock
 # slew of about 0.06 ns (slow corner), the macro Liberty gives a hold of
 # 0.85 to 0.88 ns on A_ADDR and 1.02 to 1.05 ns on A_DIN for data slews of
@@ -95,19 +89,9 @@ export CTS_BUF_DISTANCE = 100
 # tolerance is about half a level of the register tree.
 export BDM_MACRO_CLOCK_ADVANCE   = 0.90
 export BDM_MACRO_CLOCK_TOLERANCE = 0.06
-export BDM_MACRO_CLOCK_TRUNK     = sg13g2_buf_16
-export BDM_MACRO_CLOCK_LEAF      = sg13g2_buf_8
 
-export PRE_CTS_TCL            = $(BDM_FLOW)/bdm_part/cts_pre.tcl
-export POST_CTS_TCL           = $(BDM_FLOW)/bdm_part/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-
-# ORFS unsets SDC_FILE before the tree step, and the port budgets must be
-# read again against the built tree.
-export BDM_SDC_FILE := $(SDC_FILE)
-
-export SETUP_SLACK_MARGIN = 0.10
-export HOLD_SLACK_MARGIN  = 0.05
+export PRE_CTS_TCL  = $(BDM_FLOW)/bdm_part/cts_pre.tcl
+export POST_CTS_TCL = $(BDM_FLOW)/bdm_part/cts_post.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -115,23 +99,6 @@ export HOLD_SLACK_MARGIN  = 0.05
 
 export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_part/global_route.tcl
 
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-# The platform's fill list holds decap cells, which are left out here.
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-
-# ----------------------------------------------------------------------------
-# Final report
-# ----------------------------------------------------------------------------
-
-# The kit's nominal extraction rules, as sign-off uses them. The platform
-# sets its own rules unconditionally, hence the override.
-override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
-# Capacitance scale of the slow and fast parasitics against nominal
-export BDM_RC_SCALE = slow 1.12 fast 0.88
-
-export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/common/final_report.tcl
+include $(BDM_FLOW)/common/back_end.mk
 
 export NUM_CORES = 4

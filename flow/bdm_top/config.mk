@@ -112,9 +112,6 @@ export PLACE_DENSITY                 = 0.60
 # Clock tree
 # ----------------------------------------------------------------------------
 
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-
 # The memories take the partition's advance of 0.90 ns: their address hold
 # tables at the slow corner are the same as the bank macro's (0.85 to
 # 0.88 ns at the tree's slew).
@@ -131,37 +128,16 @@ export BDM_MACRO_CLOCK_ADVANCE   = 0.90
 export BDM_MACRO_CLOCK_TOLERANCE = 0.06
 export BDM_PART_CLOCK_ADVANCE    = 1.10
 export BDM_PART_CLOCK_TOLERANCE  = 0.10
-export BDM_BRANCH_TRUNK          = sg13g2_buf_16
-export BDM_BRANCH_LEAF           = sg13g2_buf_8
 
-export PRE_CTS_TCL            = $(BDM_FLOW)/bdm_top/cts_pre.tcl
-export POST_CTS_TCL           = $(BDM_FLOW)/bdm_top/cts_post.tcl
-export SKIP_CTS_REPAIR_TIMING = 1
-export BDM_SDC_FILE          := $(SDC_FILE)
-
-export SETUP_SLACK_MARGIN = 0.10
-export HOLD_SLACK_MARGIN  = 0.05
+export PRE_CTS_TCL  = $(BDM_FLOW)/bdm_top/cts_pre.tcl
+export POST_CTS_TCL = $(BDM_FLOW)/bdm_top/cts_post.tcl
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Tracks on the cell grid, as in the partition
-export MAKE_TRACKS          = $(BDM_FLOW)/common/tracks.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_top/global_route.tcl
 
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-
-# ----------------------------------------------------------------------------
-# Final report
-# ----------------------------------------------------------------------------
-
-override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-export BDM_RC_SCALE = slow 1.12 fast 0.88
-
-export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/common/final_report.tcl
+include $(BDM_FLOW)/common/back_end.mk
 
 export NUM_CORES = 4

@@ -27,22 +27,20 @@ set clearance [expr {round($::env(BDM_MACRO_HALO) * $dbu) + $leaf_height}]
 
 set branches {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
+  if {![[$inst getMaster] isBlock]} {
     continue
   }
-  if {[$master getName] eq "bdm_part"} {
-    set pins {clk}
+  if {[[$inst getMaster] getName] eq "bdm_part"} {
     set advance $::env(BDM_PART_CLOCK_ADVANCE)
     set tolerance $::env(BDM_PART_CLOCK_TOLERANCE)
   } else {
-    set pins {A_CLK A_BIST_CLK}
     set advance $::env(BDM_MACRO_CLOCK_ADVANCE)
     set tolerance $::env(BDM_MACRO_CLOCK_TOLERANCE)
   }
-  lassign [::bdm_outside_pin $inst [lindex $pins 0] $clearance] x y
-  set trunk [::bdm_clock_branch $inst $pins $x $y $taps]
-  lappend branches [list $inst [lindex $pins 0] $trunk $x $y $advance $tolerance]
+  set pin [lindex [::bdm_branch_pins $inst] 0]
+  lassign [::bdm_outside_pin $inst $pin $clearance] x y
+  set trunk [::bdm_clock_branch $inst $x $y $taps branch]
+  lappend branches [list [$inst getName]/$pin $trunk $x $y $advance $tolerance]
 }
 
 # Each branch is tapped, then all are checked again once every trunk stub
@@ -50,36 +48,17 @@ foreach inst [$block getInsts] {
 foreach pass {first second} {
   set register_latency [mean_clock_arrival clk slow]
   foreach branch $branches {
-    lassign $branch inst pin trunk x y advance tolerance
-    set pin_name [$inst getName]/$pin
+    lassign $branch pin trunk x y advance tolerance
     set target [expr {$register_latency - $advance}]
-    if {$pass eq "first" || abs([::bdm_pin_latency $pin_name] - $target) > $tolerance} {
-      ::bdm_choose_tap $pin_name $trunk $x $y $taps $target $tolerance
+    if {$pass eq "first" || abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
+      ::bdm_choose_tap $pin $trunk $x $y $taps $target $tolerance
     }
   }
 }
 
 detailed_placement
 estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Advance achieved
-# ----------------------------------------------------------------------------
-
-set register_latency [mean_clock_arrival clk slow]
-puts [format "Register clock latency %.3f ns (slow)" $register_latency]
-foreach branch $branches {
-  lassign $branch inst pin trunk x y advance tolerance
-  set pin_name [$inst getName]/$pin
-  set latency [get_property [get_pins $pin_name] arrival_max_rise]
-  set slew [get_property [get_pins $pin_name] slew_max_rise]
-  set achieved [expr {$register_latency - $latency}]
-  puts [format "Branch %-28s latency %.3f ns  slew %.3f ns  advance %.3f ns (target %.2f)" \
-    $pin_name $latency $slew $achieved $advance]
-  if {abs($achieved - $advance) > $tolerance} {
-    utl::warn FLW 921 [format "%s is advanced by %.3f ns, not %.2f ns" $pin_name $achieved $advance]
-  }
-}
+::bdm_report_branches [lmap branch $branches {lreplace $branch 2 3}]
 
 # ----------------------------------------------------------------------------
 # Timing repair, both corners

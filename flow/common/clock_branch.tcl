@@ -107,23 +107,68 @@ proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
   $trunk setLocation $tap_x $tap_y
 }
 
-# Leaf buffer at (x, y) driving the named pins of one instance, and a trunk
+# Clock pins of a macro or partition that take a branch
+proc ::bdm_branch_pins {inst} {
+  if {[[$inst getMaster] getName] eq "bdm_part"} {
+    return {clk}
+  }
+  return {A_CLK A_BIST_CLK}
+}
+
+# Takes the branch pins off the clock net ahead of the tree, so that the
+# tree builder does not balance them against the registers
+proc ::bdm_detach_branch_pins {block} {
+  set detached 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [::bdm_branch_pins $inst] {
+      set iterm [$inst findITerm $pin]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        incr detached
+      }
+    }
+  }
+  puts "Clock pins detached before the tree: $detached"
+}
+
+# Leaf buffer at (x, y) driving the branch pins of one instance, and a trunk
 # on the first tap. Returns the trunk.
-proc ::bdm_clock_branch {inst pins x y taps} {
+proc ::bdm_clock_branch {inst x y taps kind} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set name [string map {. _ / _} [$inst getName]]
-  set trunk_net [odb::dbNet_create $block "clk_branch_trunk_$name"]
-  set leaf_net [odb::dbNet_create $block "clk_branch_$name"]
+  set trunk_net [odb::dbNet_create $block "clk_${kind}_trunk_$name"]
+  set leaf_net [odb::dbNet_create $block "clk_${kind}_$name"]
   $trunk_net setSigType CLOCK
   $leaf_net setSigType CLOCK
-  foreach pin $pins {
+  foreach pin [::bdm_branch_pins $inst] {
     [$inst findITerm $pin] connect $leaf_net
   }
   ::bdm_clock_buffer $block [$db findMaster $::env(BDM_BRANCH_LEAF)] \
-    "clkbuf_branch_leaf_$name" $x $y $trunk_net $leaf_net
+    "clkbuf_${kind}_leaf_$name" $x $y $trunk_net $leaf_net
   return [::bdm_clock_buffer $block [$db findMaster $::env(BDM_BRANCH_TRUNK)] \
-    "clkbuf_branch_trunk_$name" $x $y [lindex $taps 0 0] $trunk_net]
+    "clkbuf_${kind}_trunk_$name" $x $y [lindex $taps 0 0] $trunk_net]
+}
+
+# Each branch is a list of its first pin, trunk, advance and tolerance.
+proc ::bdm_report_branches {branches} {
+  set register_latency [mean_clock_arrival clk slow]
+  puts [format "Register clock latency %.3f ns (slow)" $register_latency]
+  foreach branch $branches {
+    lassign $branch pin trunk advance tolerance
+    set latency [get_property [get_pins $pin] arrival_max_rise]
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    set tap [[[$trunk findITerm A] getNet] getName]
+    set achieved [expr {$register_latency - $latency}]
+    puts [format "Branch %-28s tap %-28s latency %.3f ns  slew %.3f ns  advance %.3f ns (target %.2f)" \
+      $pin $tap $latency $slew $achieved $advance]
+    if {abs($achieved - $advance) > $tolerance} {
+      utl::warn FLW 921 [format "%s is advanced by %.3f ns, not %.2f ns" $pin $achieved $advance]
+    }
+  }
 }
 
 # Point just outside the instance's edge nearest to one of its pins

@@ -1,0 +1,48 @@
+# ============================================================================
+# back_end.mk    Settings shared by both levels, tree to final report
+# ============================================================================
+
+export MAKE_TRACKS = $(BDM_FLOW)/common/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 holds on clock nets too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+export BDM_BRANCH_TRUNK = sg13g2_buf_16
+export BDM_BRANCH_LEAF  = sg13g2_buf_8
+
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# ORFS unsets SDC_FILE before the tree step, and the port budgets must be
+# read again against the built tree.
+export BDM_SDC_FILE := $(SDC_FILE)
+
+export SETUP_SLACK_MARGIN = 0.10
+export HOLD_SLACK_MARGIN  = 0.05
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The platform's fill list holds decap cells, which are left out here.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+# The kit's nominal extraction rules, as sign-off uses them. The platform
+# sets its own rules unconditionally, hence the override.
+override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Capacitance scale of the slow and fast parasitics against nominal
+export BDM_RC_SCALE = slow 1.12 fast 0.88
+
+export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/common/final_report.tcl
