@@ -47,7 +47,7 @@ loop-latency:
 
 LEVELS := bdm_part bdm_top
 
-.PHONY: lock check early signoff
+.PHONY: lock check early
 lock:
 	signoff lock
 
@@ -94,21 +94,87 @@ reset-x:
 # Partition feed points for its own IR analysis, from the top floorplan
 # ----------------------------------------------------------------------------
 
-.PHONY: part-power-sources
+POWER_SOURCES ?= signoff/bdm_part.power.toml
+
+.PHONY: part-power-sources part-power-sources-check
 part-power-sources:
 	TOP_ODB=$(BUILD_DIR)/bdm_top/results/2_floorplan.odb \
 	PART_ODB=$(BUILD_DIR)/bdm_part/results/6_final.odb \
-	OUT=signoff/bdm_part.power.toml \
+	OUT=$(POWER_SOURCES) \
 	  openroad -exit -no_init -no_splash scripts/part_power_sources.tcl
 
+# The committed feed points must be those of the current top floorplan.
+part-power-sources-check:
+	$(MAKE) --no-print-directory part-power-sources POWER_SOURCES=$(BUILD_DIR)/bdm_part.power.toml
+	diff -q signoff/bdm_part.power.toml $(BUILD_DIR)/bdm_part.power.toml
+
 # ----------------------------------------------------------------------------
-# Current density of the partition grid, from a full sign-off run's currents
+# Current density of each grid, from a full sign-off run's currents
 # ----------------------------------------------------------------------------
 
 PART_IR_DIR ?= $(SIGNOFF_OUT)/bdm_part/ir
+TOP_IR_DIR  ?= $(SIGNOFF_OUT)/bdm_top/ir
+tech_lef    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
-.PHONY: part-current-density
+.PHONY: part-current-density top-current-density
 part-current-density:
 	openroad -python -exit -no_splash scripts/current_density.py \
-	  $(BUILD_DIR)/bdm_part/results/6_final.odb $(PART_IR_DIR) \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+	  $(BUILD_DIR)/bdm_part/results/6_final.odb $(PART_IR_DIR) $(tech_lef)
+
+top-current-density:
+	openroad -python -exit -no_splash scripts/current_density.py \
+	  $(BUILD_DIR)/bdm_top/results/6_final.odb $(TOP_IR_DIR) $(tech_lef)
+
+# ----------------------------------------------------------------------------
+# Flat timing across the partition boundary
+# ----------------------------------------------------------------------------
+
+FLAT_PART_DIR ?= $(SIGNOFF_OUT)/bdm_part
+FLAT_TOP_DIR  ?= $(SIGNOFF_OUT)/bdm_top
+FLAT_WORK     ?= $(BUILD_DIR)/flat_timing
+
+.PHONY: flat-timing
+flat-timing:
+	rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	for mode in func shift; do \
+	  BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_PART_DIR=$(FLAT_PART_DIR) \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_REPORT=$(FLAT_WORK)/$$mode.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(FLAT_WORK)/$$mode.log; \
+	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.log || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Hand-off views of both levels
+# ----------------------------------------------------------------------------
+
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+part_out    := $(BUILD_DIR)/bdm_part/results
+top_out     := $(BUILD_DIR)/bdm_top/results
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/bdm_part $(HANDOFF_DIR)/bdm_top
+	cp $(part_out)/6_final.gds $(HANDOFF_DIR)/bdm_part/bdm_part.gds
+	cp $(part_out)/bdm_part.lef $(HANDOFF_DIR)/bdm_part/bdm_part.lef
+	for corner in slow typ fast; do \
+	  cp $(part_out)/bdm_part_$$corner.lib $(HANDOFF_DIR)/bdm_part/bdm_part_$$corner.lib; done
+	cp $(part_out)/6_final.v $(HANDOFF_DIR)/bdm_part/bdm_part.v
+	cp constraints/bdm_part.*.sdc $(HANDOFF_DIR)/bdm_part/
+	for corner in slow fast; do \
+	  cp $(part_out)/6_final_$$corner.spef $(HANDOFF_DIR)/bdm_part/bdm_part_$$corner.spef; done
+	cp $(part_out)/6_final.spef $(HANDOFF_DIR)/bdm_part/bdm_part_typ.spef
+	cp $(top_out)/6_final.gds $(HANDOFF_DIR)/bdm_top/bdm_top.gds
+	cp $(top_out)/6_final.v $(HANDOFF_DIR)/bdm_top/bdm_top.v
+	cp constraints/bdm_top.*.sdc $(HANDOFF_DIR)/bdm_top/
+	for corner in slow fast; do \
+	  cp $(top_out)/6_final_$$corner.spef $(HANDOFF_DIR)/bdm_top/bdm_top_$$corner.spef; done
+	cp $(top_out)/6_final.spef $(HANDOFF_DIR)/bdm_top/bdm_top_typ.spef
+	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+
+# ----------------------------------------------------------------------------
+# Complete build and sign-off of both levels, from a clean checkout
+# ----------------------------------------------------------------------------
+
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

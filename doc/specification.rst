@@ -224,32 +224,44 @@ east edge, against the spine. Signals route on Metal2 to Metal5 only.
 -------
 
 The top's die is derived from the partition abstract, so it follows the
-partition's outline. The figures below come from the top placed around the
-previous partition outline (1,599.20 x 1,237.16 um), and the die grows by
-twice the partition's height change. It holds four partitions, two
-on each side of a 280 um spine, a north strip of 280 um across the die that
-holds every interface of the block, and 20 um die margins. The partitions
-west of the spine are placed MY and those east of it R0, so every partition
-has its pin edge against the spine. The channels between the two west and
-between the two east partitions are 20 um wide and hold no logic. The sizes
-are given in the following table.
+partition's outline. It holds four partitions, two on each side of a
+280 um spine, a north strip of 280 um across the die that holds every
+interface of the block, and 20 um die margins. The partitions west of the
+spine are placed MY and those east of it R0, so every partition has its pin
+edge against the spine. The channels between the two west and between the
+two east partitions are 20 um wide and hold no logic. The sizes are given
+in the following table.
 
 =============================  ==============================================
 Item                           Value
 =============================  ==============================================
-Die                            3,518.40 x 2,794.32 um (9.83 mm2), aspect 1.26
-Partitions                     4 x 1,599.20 x 1,237.16 um
+Die                            3,518.40 x 2,817.00 um (9.911 mm2), aspect 1.25
+Partitions                     4 x 1,599.20 x 1,248.50 um
 North strip                    3,518.40 x 280 um
 Spine                          280 um wide, from the strip to the south edge
-Channels                       19.96 um
+Channels                       19.66 um
 =============================  ==============================================
 
 The channelizer pins are on the west edge of the strip and the decoder
 link on its east edge. The descriptor table and the soft-output buffer are
 placed against the north edge, with the descriptor-port, ring, clock and
-reset pins between them. The scan pins are on the south edge. The sample
-pipeline runs from the west-edge registers along the strip and down the
-spine, with its last stage beside each pair of partitions.
+reset pins between them, in the gaps between the spine's TopMetal1 straps,
+a routing track apart. The scan pins are on the south edge, in the same
+gaps. The sample pipeline runs from the west-edge registers along the strip
+and down the spine, with its last stage beside each pair of partitions.
+
+5.3 Outlines at RTL freeze
+--------------------------
+
+The outlines that the utilization of 53% gives on the frozen RTL are the
+following. They are fixed from RTL freeze on.
+
+=============================  ==============================================
+Level                          Die area
+=============================  ==============================================
+``bdm_part``                   1,996,601 um2 (1,599.20 x 1,248.50 um)
+``bdm_top``                    9,911,333 um2 (3,518.40 x 2,817.00 um)
+=============================  ==============================================
 
 6. Clocking
 ===========

@@ -105,6 +105,7 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {30 20}
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BDM_FLOW)/bdm_top/fences.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_top/pins.tcl
+export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
 

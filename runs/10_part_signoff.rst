@@ -1,0 +1,58 @@
+=====================================================
+Run 10: partition rebuilt and signed off
+=====================================================
+
+The partition was rebuilt from a clean build folder on commit 787c227,
+whose only change to the partition since run 07 is the capacitance
+reserve of repair at global route, raised from 20% to 35%. In run 07 one
+read-data net reached 65.09 fF against the macro's 64 fF limit, 1.27 times
+its global-route estimate, so a 20% reserve could not hold it. The flow ran
+on 8 threads and took 66 minutes from synthesis to GDS, of which detailed
+routing took 39.
+
+========================  ============  ============  ===========================
+Stage                     Setup (ns)    Hold (ns)     Notes
+========================  ============  ============  ===========================
+Clock tree and repair     +0.35         +0.05         107 hold buffers
+Global route              +0.205        +0.053        no overflow
+Detailed route            \-            \-            8,970 violations to 0
+Final, slow corner        +0.659        +0.216        TNS 0
+Final, fast corner        +2.719        +0.037        TNS 0
+========================  ============  ============  ===========================
+
+The worst macro output load at the final report is 38.4 fF, 25.6 fF inside
+the limit. The first sign-off run then failed only on the stale pending row
+for that load, and on the three figures that the command now records and
+``runs/signoff.csv`` did not yet hold:
+
+.. code-block:: text
+
+   FAIL  electrical   fail pending/capacitance/*: nothing fails under the
+                      pending row bdm_part:electrical:capacitance/*: remove the row
+   FAIL  record       3 figures are not in runs/signoff.csv (--record writes
+                      them): excepted_endpoints, exceptions, timed_endpoints
+
+The row was removed. A check of the partition's feed points against the
+top floorplan then showed that the committed points came from an earlier
+top floorplan: the top's TopMetal2 straps now cross the partition pins at
+other heights (``make part-power-sources-check`` failed on the committed
+file). The points were generated again, and the partition was run again
+with ``--record``. The figures of the first run are given in the following
+table.
+
+==========================  ==============  ===========================
+Figure                      Value           Limit or target
+==========================  ==============  ===========================
+Setup slack, slow corner    +0.659 ns       met
+Hold slack, fast corner     +0.037 ns       met
+Macro output load           within limits   64 fF
+Power, workload, typical    40.64 mW        \-
+IR drop                     0.31 mV         0.4% (4.8 mV)
+DRC, LVS                    0, matched      clean
+Coverage, lines/branches    98.85%/97.83%   90%
+Utilization, routed         55.34%          \-
+==========================  ==============  ===========================
+
+The grid's current density over that run's currents, scaled to 1.25 times
+the workload, is at most 22.3% of 70% of DCCURRENTDENSITY, on a Metal1
+rail (``make part-current-density``).

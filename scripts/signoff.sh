@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff.sh    Both levels to GDS, sign-off runs and the own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+step_logs=build/signoff_steps
+source scripts/steps.sh
+
+# Results repeat only at the same thread count: the partition is built on
+# 8 threads and the top on 4.
+part_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
+top_flow=(make --no-print-directory FLOW_CPUS=0-3 FLOW_THREADS=4)
+
+# Partition, then the top around it. The partition's feed points come from
+# the top floorplan, so the top is built before the partition's run.
+step part_gds            "${part_flow[@]}" part-gds
+step part_views          "${part_flow[@]}" part-abstract
+step top_gds             "${top_flow[@]}" top-gds
+step power_sources       make --no-print-directory part-power-sources-check
+step bdm_part            signoff run signoff/bdm_part.toml --out build/signoff/bdm_part
+step part_current        make --no-print-directory part-current-density
+step bdm_top             signoff run signoff/bdm_top.toml --out build/signoff/bdm_top
+step top_current         make --no-print-directory top-current-density
+
+# Own checks on the final netlists
+step flat_timing         make --no-print-directory flat-timing
+step scan_flush_part     make --no-print-directory scan-flush-part
+step scan_flush_top      make --no-print-directory scan-flush-top
+step bist_gate           make --no-print-directory bist-gate
+step reset_x             make --no-print-directory reset-x
+step loop_latency        make --no-print-directory loop-latency
+step macro_drivers       make --no-print-directory macro-drivers
+
+# Hand-off views
+step handoff             make --no-print-directory handoff
+
+tally signoff
