@@ -98,9 +98,8 @@ POWER_SOURCES ?= signoff/bdm_part.power.toml
 
 .PHONY: part-power-sources part-power-sources-check
 part-power-sources:
-	TOP_ODB=$(BUILD_DIR)/bdm_top/results/2_floorplan.odb \
+	TOP_ODB=$(BUILD_DIR)/bdm_top/results/2_floorplan.odb OUT=$(POWER_SOURCES) \
 	PART_ODB=$(BUILD_DIR)/bdm_part/results/6_final.odb \
-	OUT=$(POWER_SOURCES) \
 	  openroad -exit -no_init -no_splash scripts/part_power_sources.tcl
 
 # The committed feed points must be those of the current top floorplan.
@@ -119,7 +118,8 @@ tech_lef    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 .PHONY: part-current-density top-current-density
 part-current-density:
 	openroad -python -exit -no_splash scripts/current_density.py \
-	  $(BUILD_DIR)/bdm_part/results/6_final.odb $(PART_IR_DIR) $(tech_lef)
+	  $(BUILD_DIR)/bdm_part/results/6_final.odb $(PART_IR_DIR) $(tech_lef) \
+	  --sources signoff/bdm_part.power.toml
 
 top-current-density:
 	openroad -python -exit -no_splash scripts/current_density.py \
@@ -142,6 +142,14 @@ flat-timing:
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(FLAT_WORK)/$$mode.log; \
 	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.log || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Memory BIST runs on the flat gate-level design
+# ----------------------------------------------------------------------------
+
+.PHONY: bist-gate
+bist-gate:
+	$(PYTHON) tests/bist_gate/run.py --work $(BUILD_DIR)/bist_gate
 
 # ----------------------------------------------------------------------------
 # Hand-off views of both levels

@@ -157,7 +157,7 @@ define top_report
 	  openroad -exit -no_init -no_splash $(BDM_ROOT)/flow/bdm_top/place_report.tcl
 endef
 
-.PHONY: top-report top-picture
+.PHONY: top-report top-picture route-pictures
 top-report: top-place
 	$(call top_report,slow,$(call top_libs,slow_1p08V_125C,slow_1p08V_125C,slow))
 	$(call top_report,fast,$(call top_libs,fast_1p32V_m40C,fast_1p32V_m55C,fast))
@@ -169,6 +169,11 @@ top-picture: top-place
 	  $(BUILD_DIR)/bdm_top/reports/3_place.png $(platform_dir)/lef/sg13g2_stdcell.lef \
 	  $(sram_dir)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
 	  $(sram_dir)/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef $(part_lef)
+
+# Routed layouts as the flow's final report draws them, scaled for runs/
+route-pictures:
+	convert $(BUILD_DIR)/bdm_part/reports/final_routing.webp.png -resize 600x -colors 48 PNG8:$(BDM_ROOT)/runs/bdm_part_route.png
+	convert $(BUILD_DIR)/bdm_top/reports/final_routing.webp.png -resize 600x -colors 48 PNG8:$(BDM_ROOT)/runs/bdm_top_route.png
 
 # ----------------------------------------------------------------------------
 # Both levels

@@ -37,7 +37,25 @@ top floorplan then showed that the committed points came from an earlier
 top floorplan: the top's TopMetal2 straps now cross the partition pins at
 other heights (``make part-power-sources-check`` failed on the committed
 file). The points were generated again, and the partition was run again
-with ``--record``. The figures of the first run are given in the following
+with ``--record``. That run failed on one feed point:
+
+.. code-block:: text
+
+   ERROR ir           1 of 2 items passed, 752 s
+           error drop/VSS: power.sources: ['TopMetal1', 25.08, 1245.96] lies on no wire of VSS
+
+The generator took the centre line of every TopMetal2 strap over the
+partition, and the north strap's centre line passes above the end of the
+partition's TopMetal1 straps, which it overlaps only at their ends. Taking
+the centre of every TopVia2 array over the partition instead still failed
+on two points (``['TopMetal1', 29.4, 1247.76]`` on VSS, ``['TopMetal1',
+77.8, 6.29]`` on VDD), arrays of the top's own grid in the channels whose
+centres fall just inside the partition's outline. The generator now keeps
+only the via arrays whose centre lies on a TopMetal1 pin of their net in the
+partition's database (546 VDD and 540 VSS), and the partition was run once
+more.
+
+The figures of the first run are given in the following
 table.
 
 ==========================  ==============  ===========================

@@ -1,11 +1,14 @@
 name,figure,value
 bdm_part,bench_sustained_mchip_s,384
-bdm_part,cell_area_um2,469643
+bdm_part,cell_area_um2,469654
 bdm_part,core_area_um2,1.93349e+06
 bdm_part,die_area_um2,1.9966e+06
-bdm_part,hold_slack_ns,0.038621
+bdm_part,excepted_endpoints,0
+bdm_part,exceptions,4
+bdm_part,hold_slack_ns,0.037412
 bdm_part,period_ns,8.333
-bdm_part,power_mw,40.6277
-bdm_part,setup_slack_ns,0.655842
+bdm_part,power_mw,40.6355
+bdm_part,setup_slack_ns,0.659385
 bdm_part,synth_cells,32770
-bdm_part,wire_length_um,1.53402e+06
+bdm_part,timed_endpoints,14738
+bdm_part,wire_length_um,1.53418e+06

@@ -2,7 +2,7 @@
 # current_density.py    Grid current density against the LEF limits
 # ============================================================================
 # Run as: openroad -python -exit scripts/current_density.py ODB IR_DIR TECH_LEF
-#         [--scale 1.25] [--share 0.70]
+#         [--scale 1.25] [--share 0.70] [--sources TOML]
 #
 # The sign-off command's ir folder holds each supply net's segments and
 # currents (NET.current.csv, amperes). Each segment is matched with the
@@ -26,6 +26,8 @@ parser.add_argument("tech_lef")
 parser.add_argument("--scale", type=float, default=1.25)
 parser.add_argument("--share", type=float, default=0.70)
 parser.add_argument("--nets", default="VDD VSS")
+parser.add_argument("--sources", help="power.sources TOML of the sign-off run, else the block pins")
+parser.add_argument("--volts", type=float, default=1.2)
 args = parser.parse_args()
 
 # ----------------------------------------------------------------------------
@@ -200,6 +202,61 @@ for net_name in args.nets.split():
                 worst[key] = (ratio, density, net_name, x0, y0)
             if ratio > 1.0:
                 failures += 1
+
+# ----------------------------------------------------------------------------
+# Feed points and drop
+# ----------------------------------------------------------------------------
+
+feeds = defaultdict(list)
+if args.sources:
+    import tomllib
+    with open(args.sources, "rb") as handle:
+        sources = tomllib.load(handle)["power"]["sources"]
+    for net_name, points in sources.items():
+        feeds[net_name] = [tuple(point) for point in points]
+else:
+    for net_name in args.nets.split():
+        bterm = block.findBTerm(net_name)
+        for bpin in (bterm.getBPins() if bterm is not None else []):
+            for box in bpin.getBoxes():
+                feeds[net_name].append((box.getTechLayer().getName(),
+                                        (box.xMin() + box.xMax()) / 2 / dbu,
+                                        (box.yMin() + box.yMax()) / 2 / dbu))
+
+print("Feed points")
+for net_name in args.nets.split():
+    points = feeds.get(net_name, [])
+    if not points:
+        sys.exit("FAIL no feed point of %s" % net_name)
+    if len(points) <= 12:
+        for layer_name, x, y in points:
+            print("  %-4s %-10s %9.2f %9.2f" % (net_name, layer_name, x, y))
+    else:
+        xs = [point[1] for point in points]
+        ys = [point[2] for point in points]
+        print("  %-4s %d points on %s, x %.2f to %.2f, y %.2f to %.2f"
+              % (net_name, len(points), points[0][0], min(xs), max(xs), min(ys), max(ys)))
+
+print("Static drop at the workload and at %.2f times it" % args.scale)
+for net_name in args.nets.split():
+    path = os.path.join(args.ir_dir, net_name + ".voltage.csv")
+    if not os.path.exists(path):
+        sys.exit("FAIL no %s" % path)
+    with open(path) as handle:
+        reader = csv.reader(handle)
+        header = next(reader)
+        if "Voltage" not in header[-1]:
+            sys.exit("FAIL unexpected header in %s: %s" % (path, header))
+        voltages = [(float(row[-1]), row[0]) for row in reader]
+    if not voltages:
+        sys.exit("FAIL no voltage in %s" % path)
+    if net_name == "VSS":
+        drop, where = max(voltages)
+    else:
+        low, where = min(voltages)
+        drop = args.volts - low
+    print("  %-4s %7.2f mV, %7.2f mV (%.3f%%), worst at %s"
+          % (net_name, 1000 * drop, 1000 * drop * args.scale, 100 * drop * args.scale / args.volts, where))
 
 # ----------------------------------------------------------------------------
 # Report

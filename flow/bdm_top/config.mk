@@ -105,7 +105,10 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {30 20}
 
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(BDM_FLOW)/bdm_top/fences.tcl
 export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_top/pins.tcl
-export PLACE_PINS_ARGS               = -min_distance 1 -min_distance_in_tracks
+# Pins above the spine stand in the strap gaps on Metal2 and Metal4, two
+# tracks apart on each layer: a track apart on Metal2 alone, three pins
+# broke the Metal2 spacing after detailed routing.
+export IO_PLACER_V                   = Metal2 Metal4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
 

@@ -46,8 +46,8 @@ set_io_pin_constraint -pin_names [pins_matching {scan_* test_mode}] \
 
 # The spine's TopMetal1 straps reach down to the rails through via stacks in
 # every row. A pin above a strap met a stack's Metal2 pad in the top row
-# (seven shorts after detailed routing), so pins stand only in the gaps, a
-# track apart (PLACE_PINS_ARGS).
+# (seven shorts after detailed routing), so pins stand only in the gaps, on
+# two layers (IO_PLACER_V).
 set topmetal1 [[[ord::get_db] getTech] findLayer TopMetal1]
 set clearance 2.0
 foreach name {VDD VSS} {
