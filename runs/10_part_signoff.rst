@@ -55,22 +55,30 @@ only the via arrays whose centre lies on a TopMetal1 pin of their net in the
 partition's database (546 VDD and 540 VSS), and the partition was run once
 more.
 
-The figures of the first run are given in the following
-table.
+That run, with ``--record``, gave SIGNOFF PASS with 28 checks passed and
+none open (frozen, rebuilt, levels, goals and faults not applicable). Its
+figures are given in the following table.
+
+.. code-block:: text
+
+   SIGNOFF PASS bdm_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
 ==========================  ==============  ===========================
 Figure                      Value           Limit or target
 ==========================  ==============  ===========================
 Setup slack, slow corner    +0.659 ns       met
 Hold slack, fast corner     +0.037 ns       met
-Macro output load           within limits   64 fF
 Power, workload, typical    40.64 mW        \-
 IR drop                     0.31 mV         0.4% (4.8 mV)
 DRC, LVS                    0, matched      clean
 Coverage, lines/branches    98.85%/97.83%   90%
+Mutants caught              90%             85%
 Utilization, routed         55.34%          \-
+Clock skew, slew            0.238 ns, 96 ps 150 ps slew
 ==========================  ==============  ===========================
 
 The grid's current density over that run's currents, scaled to 1.25 times
-the workload, is at most 22.3% of 70% of DCCURRENTDENSITY, on a Metal1
-rail (``make part-current-density``).
+the workload, is at most 22.3% of 70% of DCCURRENTDENSITY, on a Metal1 rail
+(``make part-current-density``). The static drop at 1.25 times the workload
+is 0.39 mV on VDD and 0.38 mV on VSS. The scan flush of the final netlist
+shifted all 2,952 flops of the eight chains (``make scan-flush-part``).
