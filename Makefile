@@ -136,12 +136,12 @@ FLAT_WORK     ?= $(BUILD_DIR)/flat_timing
 .PHONY: flat-timing
 flat-timing:
 	rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
-	for mode in func shift; do \
+	status=0; for mode in func shift; do \
 	  BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_PART_DIR=$(FLAT_PART_DIR) \
 	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_REPORT=$(FLAT_WORK)/$$mode.rpt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(FLAT_WORK)/$$mode.log; \
-	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.log || exit 1; \
-	done
+	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.log || status=1; \
+	done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Memory BIST runs on the flat gate-level design

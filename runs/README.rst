@@ -21,4 +21,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 07    bdm_part  sign-off      28084c0   +0.656    0         +0.039     0         0     1.997
 08    bdm_top   placement     41a6c0e   +0.934    0         \-         \-        \-    9.911
 09    bdm_top   scan flush    0dbc3be   \-        \-        \-         \-        \-    9.911
+10    bdm_part  sign-off      1aea736   +0.659    0         +0.037     0         0     1.997
+11    bdm_top   global route  02a0872   +0.031    0         -0.002     0         \-    9.911
+12    bdm_top   GDS           1aea736   -0.034    -0.263    -0.234     0         0     9.911
+12    bdm_top   sign-off      1aea736   +0.529    0         -0.238     0         \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

@@ -1,0 +1,127 @@
+# ============================================================================
+# flat_timing.tcl    Setup and hold across the partition boundary, flat
+# ============================================================================
+
+# Reads the final netlists and parasitics of both levels as the sign-off
+# runs wrote them, links the top with the four partitions as gates, and
+# times each mode at each corner through every partition pin. Port paths are
+# included. Their delays refer to the register nearest the mean clock
+# arrival, which flat takes in the partitions' registers and so lies later
+# than in the top's own sign-off.
+
+set part_dir $::env(FLAT_PART_DIR)
+set top_dir  $::env(FLAT_TOP_DIR)
+set root     $::env(BDM_ROOT)
+set report   $::env(FLAT_REPORT)
+
+set cell_lib  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+set sram_lib  /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+  RM_IHPSG13_1P_512x32_c2_bm_bist}
+# Corner: cell library, memory library, parasitics as the sign-off runs name them
+set corners {
+  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
+  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
+}
+set partitions {u_part0 u_part1 u_part2 u_part3}
+
+proc require {path} {
+  if {![file exists $path]} {
+    puts "FLAT_TIMING FAIL: missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# ----------------------------------------------------------------------------
+# Libraries and netlists
+# ----------------------------------------------------------------------------
+
+define_corners {*}[dict keys $corners]
+dict for {corner names} $corners {
+  lassign $names cell_name sram_name
+  read_liberty -corner $corner [require ${cell_lib}_$cell_name.lib]
+  foreach memory $memories {
+    read_liberty -corner $corner [require $sram_lib/${memory}_$sram_name.lib]
+  }
+}
+
+read_verilog [require $part_dir/layout/final.v]
+read_verilog [require $top_dir/layout/final.v]
+link_design bdm_top
+
+dict for {corner names} $corners {
+  set spef [lindex $names 2].spef
+  read_spef -corner $corner [require $top_dir/parasitics/$spef]
+  foreach partition $partitions {
+    read_spef -corner $corner -path $partition [require $part_dir/parasitics/$spef]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Setup and hold through the partition pins
+# ----------------------------------------------------------------------------
+
+# One mode a session, since a mode's case analysis and exceptions would
+# stay behind for the next.
+set mode $::env(FLAT_MODE)
+set ::clock_tree_built 1
+source [require $root/constraints/bdm_top.$mode.sdc]
+
+set boundary [get_pins -quiet [lmap partition $partitions {string cat $partition /*}]]
+if {[llength $boundary] == 0} {
+  puts "FLAT_TIMING FAIL: no partition pins in the linked design"
+  exit 1
+}
+
+# The worst path of each check is read back from its report, which holds
+# the worst path of every path group.
+proc worst_path {file} {
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set worst {}
+  foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    if {![regexp {Endpoint: (\S+)} $path -> endpoint]
+        || ![regexp {\n\s*(-?[0-9.]+)\s+slack \((MET|VIOLATED)\)} $path -> slack]} {
+      return {}
+    }
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack $endpoint]
+    }
+  }
+  return $worst
+}
+
+set failures 0
+set figures {}
+foreach corner [dict keys $corners] {
+  foreach {side check} {max setup min hold} {
+    set worst_file $report.$corner.$check
+    report_checks -path_delay $side -through $boundary -scenes $corner \
+      -group_path_count 1 -format full > $worst_file
+    report_checks -path_delay $side -through $boundary -scenes $corner \
+      -group_path_count 3 -format full_clock_expanded >> $report
+    set worst [worst_path $worst_file]
+    if {![llength $worst]} {
+      puts "FLAT_TIMING FAIL: no $check path through a partition pin at $corner"
+      incr failures
+      continue
+    }
+    lassign $worst slack endpoint
+    lappend figures [format "%-6s %-5s %-6s %8.3f  %s" $mode $corner $check $slack $endpoint]
+    if {$slack < 0} {
+      incr failures
+    }
+  }
+}
+
+puts [format "%-6s %-5s %-6s %8s  %s" Mode Corner Check "Slack/ns" Endpoint]
+foreach line $figures {
+  puts $line
+}
+if {$failures} {
+  puts "FLAT_TIMING FAIL: $failures of 4 figures in $mode negative or missing"
+  exit 1
+}
+puts "FLAT_TIMING PASS $mode"
