@@ -177,7 +177,7 @@ handoff:
 	for corner in slow fast; do \
 	  cp $(top_out)/6_final_$$corner.spef $(HANDOFF_DIR)/bdm_top/bdm_top_$$corner.spef; done
 	cp $(top_out)/6_final.spef $(HANDOFF_DIR)/bdm_top/bdm_top_typ.spef
-	cd $(HANDOFF_DIR) && find . -type f | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 
 # ----------------------------------------------------------------------------
 # Complete build and sign-off of both levels, from a clean checkout

@@ -127,7 +127,9 @@ after it:
    make bist-gate             bist, bist_traffic, bist_abort on both final
                               netlists, all 18 macros pass; PASS (1,248 s)
    make flat-timing           func: setup +3.700 ns, hold -0.290 ns (slow);
-                              setup +5.160 ns, hold -0.170 ns (fast); FAIL
+                              setup +5.160 ns, hold -0.170 ns (fast)
+                              shift: setup +15.070 ns, hold -0.290 ns (slow);
+                              setup +17.860 ns, hold -0.170 ns (fast); FAIL
 
 The flat hold miss is the same kind of path as the top's: ``scan_in[1]``
 to the first flop of a partition chain, with the port's input delay taken
