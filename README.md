@@ -83,6 +83,11 @@ Open:
   points over the partitions are legalized into the spine. Hold repair
   covers it, and a tree along the spine and the strip is the better cure.
 
+- Flat timing through the partition pins misses hold by 0.290 ns on the
+  same scan-input paths (listed in `signoff/pending` as `flat_timing`).
+- `make signoff` has not yet run end to end from a clean checkout. Its
+  steps were run one at a time in this session, on the commits named in
+  the run records.
 - The partition exceeds its estimate of 18,000 cells by 41% at the smallest
   accepted lag count (6), which the specification's size limit allows.
 
