@@ -123,7 +123,7 @@ part-current-density:
 
 top-current-density:
 	openroad -python -exit -no_splash scripts/current_density.py \
-	  $(BUILD_DIR)/bdm_top/results/6_final.odb $(TOP_IR_DIR) $(tech_lef)
+	  $(BUILD_DIR)/bdm_top_eco/results/6_final.odb $(TOP_IR_DIR) $(tech_lef)
 
 # ----------------------------------------------------------------------------
 # Flat timing across the partition boundary
@@ -133,12 +133,21 @@ FLAT_PART_DIR ?= $(SIGNOFF_OUT)/bdm_part
 FLAT_TOP_DIR  ?= $(SIGNOFF_OUT)/bdm_top
 FLAT_WORK     ?= $(BUILD_DIR)/flat_timing
 
+# The SPEF join on a small case, with two bad inputs that must fail
+.PHONY: flat-spef-test
+flat-spef-test:
+	$(PYTHON) tests/flat_spef/run.py
+
 .PHONY: flat-timing
 flat-timing:
-	rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)
+	rm -rf $(FLAT_WORK) && mkdir -p $(FLAT_WORK)/spef
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  $(PYTHON) scripts/flat_spef.py $(FLAT_TOP_DIR)/parasitics/$$corner.spef \
+	    $(FLAT_PART_DIR)/parasitics/$$corner.spef $(FLAT_WORK)/spef/$$corner.spef \
+	    u_part0 u_part1 u_part2 u_part3 || exit 1; done
 	status=0; for mode in func shift; do \
 	  BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_PART_DIR=$(FLAT_PART_DIR) \
-	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_REPORT=$(FLAT_WORK)/$$mode.rpt \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SPEF_DIR=$(FLAT_WORK)/spef FLAT_REPORT=$(FLAT_WORK)/$$mode.rpt \
 	    sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(FLAT_WORK)/$$mode.log; \
 	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.log || status=1; \
 	done; exit $$status
@@ -157,7 +166,8 @@ bist-gate:
 
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
 part_out    := $(BUILD_DIR)/bdm_part/results
-top_out     := $(BUILD_DIR)/bdm_top/results
+# The top's sign-off layout is the closure ECO's (top-eco in flow/flow.mk)
+top_out     := $(BUILD_DIR)/bdm_top_eco/results
 
 .PHONY: handoff
 handoff:

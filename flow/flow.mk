@@ -15,16 +15,18 @@ FLOW_THREADS ?= 4
 # named here, so that the top runs without rebuilding the partition.
 BDM_PART_RESULTS ?= $(BUILD_DIR)/bdm_part/results
 
-# ORFS for one level, with every output under build/LEVEL
-orfs = BDM_PART_RESULTS=$(BDM_PART_RESULTS) taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS for one level with the settings of flow/LEVEL and every output under
+# build/FOLDER (orfs_in), or under build/LEVEL (orfs)
+orfs_in = BDM_PART_RESULTS=$(BDM_PART_RESULTS) taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BDM_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD_DIR)/$(1) \
-  RESULTS_DIR=$(BUILD_DIR)/$(1)/results \
-  LOG_DIR=$(BUILD_DIR)/$(1)/logs \
-  REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
-  OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects \
+  WORK_HOME=$(BUILD_DIR)/$(2) \
+  RESULTS_DIR=$(BUILD_DIR)/$(2)/results \
+  LOG_DIR=$(BUILD_DIR)/$(2)/logs \
+  REPORTS_DIR=$(BUILD_DIR)/$(2)/reports \
+  OBJECTS_DIR=$(BUILD_DIR)/$(2)/objects \
   NUM_CORES=$(FLOW_THREADS)
+orfs = $(call orfs_in,$(1),$(1))
 
 # ----------------------------------------------------------------------------
 # Partition
@@ -132,6 +134,26 @@ top-final: top-route
 
 top-gds: top-final
 	$(call orfs,bdm_top) gds
+
+# Closure ECO on the routed top (flow/bdm_top/eco.tcl), as a variant of its
+# own under build/bdm_top_eco: it starts from the main build's 6_final.odb
+# and parasitics, and ends in the stock final report and GDS steps. Its
+# results are the top's sign-off files. BDM_ECO_DRY=1 stops the ECO before
+# detailed routing and reports timing on global-route estimates.
+top_eco      = $(BUILD_DIR)/bdm_top_eco
+BDM_ECO_DRY ?= 0
+eco_flow = $(call orfs_in,bdm_top,bdm_top_eco) KEEP_VARS=1 \
+  POST_DENSITY_FILL_TCL=$(BDM_ROOT)/flow/bdm_top/eco.tcl \
+  BDM_ECO_BASE=$(BUILD_DIR)/bdm_top/results BDM_ECO_DRY=$(BDM_ECO_DRY)
+
+.PHONY: top-eco
+top-eco: top-gds
+	rm -rf $(top_eco)
+	mkdir -p $(top_eco)/results
+	cp $(BUILD_DIR)/bdm_top/results/6_final.odb $(top_eco)/results/5_route.odb
+	cp $(BUILD_DIR)/bdm_top/results/6_final.sdc $(top_eco)/results/5_route.sdc
+	$(eco_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(eco_flow) do-gds
 
 top-check: top-place
 	BDM_LEVEL=bdm_top BDM_ODB=$(BUILD_DIR)/bdm_top/results/3_place.odb \

@@ -11,7 +11,8 @@ SCAN_WORK ?= $(BUILD_DIR)/scan
 scan_odb = $(firstword $(wildcard $(BUILD_DIR)/$(1)/results/6_final.odb) $(BUILD_DIR)/$(1)/results/3_place.odb)
 
 SCAN_PART_ODB ?= $(call scan_odb,bdm_part)
-SCAN_TOP_ODB  ?= $(call scan_odb,bdm_top)
+# The top's closure ECO, when it has run, gives its final database
+SCAN_TOP_ODB  ?= $(firstword $(wildcard $(BUILD_DIR)/bdm_top_eco/results/6_final.odb) $(call scan_odb,bdm_top))
 
 .PHONY: scan-flush-part scan-flush-top
 scan-flush-part:

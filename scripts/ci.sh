@@ -16,6 +16,7 @@ step signoff_top      signoff run signoff/bdm_top.toml --only lock,design,bench,
 step loop_latency     make --no-print-directory loop-latency
 step macro_drivers    make --no-print-directory macro-drivers
 step reset_x          make --no-print-directory reset-x
+step flat_spef       make --no-print-directory flat-spef-test
 
 # Flow through global placement of the partition, and the top's synthesis
 step part_place       make --no-print-directory part-place

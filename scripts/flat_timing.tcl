@@ -2,8 +2,9 @@
 # flat_timing.tcl    Setup and hold across the partition boundary, flat
 # ============================================================================
 
-# Reads the final netlists and parasitics of both levels as the sign-off
-# runs wrote them, links the top with the four partitions as gates, and
+# Reads the final netlists of both levels as the sign-off runs wrote them,
+# and their parasitics joined into one file a corner, links the top with the
+# four partitions as gates, and
 # times each mode at each corner through every partition pin. Port paths are
 # included. Their delays refer to the register nearest the mean clock
 # arrival, which flat takes in the partitions' registers and so lies later
@@ -50,12 +51,13 @@ read_verilog [require $part_dir/layout/final.v]
 read_verilog [require $top_dir/layout/final.v]
 link_design bdm_top
 
+# One SPEF a corner for the whole die (scripts/flat_spef.py): the top's and
+# the partition's files joined at the partition pins. Read one file a level,
+# a net that crosses a partition pin would keep the parasitics of only the
+# file read last, and lose the other side's wire.
+set spef_dir $::env(FLAT_SPEF_DIR)
 dict for {corner names} $corners {
-  set spef [lindex $names 2].spef
-  read_spef -corner $corner [require $top_dir/parasitics/$spef]
-  foreach partition $partitions {
-    read_spef -corner $corner -path $partition [require $part_dir/parasitics/$spef]
-  }
+  read_spef -corner $corner [require $spef_dir/[lindex $names 2].spef]
 }
 
 # ----------------------------------------------------------------------------

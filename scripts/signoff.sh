@@ -18,6 +18,7 @@ top_flow=(make --no-print-directory FLOW_CPUS=0-3 FLOW_THREADS=4)
 step part_gds            "${part_flow[@]}" part-gds
 step part_views          "${part_flow[@]}" part-abstract
 step top_gds             "${top_flow[@]}" top-gds
+step top_eco             "${top_flow[@]}" top-eco
 step power_sources       make --no-print-directory part-power-sources-check
 step bdm_part            signoff run signoff/bdm_part.toml --out build/signoff/bdm_part
 step part_current        make --no-print-directory part-current-density

@@ -1,13 +1,18 @@
 include = "signoff/bdm_top.limits.toml"
 design  = "designs/bdm_top.json"
 
+# The top is checked flat, four partitions included: its DRC runs about five
+# times as long as the partition's, so every time-out is multiplied.
+patience = 4
+
 [vars]
 part = "build/bdm_part/results"
 
+# The layout is the closure ECO's, made from the main build's routed top
 [files]
 synth = "build/bdm_top/results/1_2_yosys.v"
-odb   = "build/bdm_top/results/6_final.odb"
-gds   = "build/bdm_top/results/6_final.gds"
+odb   = "build/bdm_top_eco/results/6_final.odb"
+gds   = "build/bdm_top_eco/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

@@ -30,9 +30,13 @@ class BistError(Exception):
 
 
 def newest(level):
+    """Final netlist of a level (the top's closure ECO first), else synthesis"""
     results = os.path.join(ROOT, "build", level, "results")
-    final = os.path.join(results, "6_final.v")
-    return final if os.path.isfile(final) else os.path.join(results, "1_2_yosys.v")
+    for final in (os.path.join(ROOT, "build", level + "_eco", "results", "6_final.v"),
+                  os.path.join(results, "6_final.v")):
+        if os.path.isfile(final):
+            return final
+    return os.path.join(results, "1_2_yosys.v")
 
 
 def tool(command, log, cwd=None):

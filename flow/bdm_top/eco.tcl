@@ -1,0 +1,313 @@
+# ============================================================================
+# eco.tcl    Closure ECO on the routed top (POST_DENSITY_FILL_TCL of the eco
+#            variant)
+# ============================================================================
+#
+# The eco variant's 5_route.odb is the routed and filled top of the main
+# build (its 6_final.odb), so this hook runs on a finished layout. It mends
+# what extraction shows and global routing did not:
+#
+#   - clock sink slew: a clock net whose register or memory clock pins see
+#     more than BDM_ECO_CLOCK_SLEW at the slow corner gets a leaf buffer at
+#     the centre of its loads;
+#   - slew and capacitance: repair_design, then a buffer on each net whose
+#     pins come within the margins of their limits on the extracted
+#     parasitics;
+#   - hold: repair_timing -hold on the extracted parasitics.
+#
+# Cells that were there before keep their place: they are locked around the
+# legalization, so only new and resized cells move. The nets of every new,
+# resized or moved cell lose their wires and are routed again
+# incrementally; antenna repair and fill follow as in the main flow. The
+# result is written as 6_1_fill.odb, from which the stock final report and
+# GDS steps run.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc ::bdm_eco_log {text} {
+  puts "ECO: $text"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and parasitics of the routed top
+# ----------------------------------------------------------------------------
+
+# Parasitics of the main build's final report, one scaled copy a corner
+foreach {corner scale} $::env(BDM_RC_SCALE) {
+  read_spef -corner $corner $::env(BDM_ECO_BASE)/6_final_$corner.spef
+}
+
+# The flow SDC again, so that the port budgets follow the mean register
+# arrival on the extracted parasitics, as sign-off takes it.
+set ::clock_tree_built 1
+source $::env(BDM_SDC_FILE)
+
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+proc ::bdm_eco_report {label} {
+  foreach corner {slow fast} {
+    set setup [expr {[sta::worst_slack_scene $corner max] * 1e9}]
+    set hold  [expr {[sta::worst_slack_scene $corner min] * 1e9}]
+    ::bdm_eco_log [format "%-12s %-5s setup %7.3f ns  hold %7.3f ns" $label $corner $setup $hold]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+::bdm_eco_report before
+
+# Cells and their masters and places before the ECO
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# ----------------------------------------------------------------------------
+# Incremental routing starts from the stored guides
+# ----------------------------------------------------------------------------
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Clock sinks
+# ----------------------------------------------------------------------------
+
+# Clock pins are judged at the typical corner, where their slew is about
+# 0.85 times the slow corner's on this tree. The threshold is taken at the
+# slow corner, which is the one loaded here.
+set clock_eco 0
+foreach net [get_nets *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {[$db_net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set sinks 0
+  set worst 0.0
+  set sx 0
+  set sy 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    lappend loads $pin
+    if {![regexp {^sg13g2_(buf|inv|clkbuf)} [$master getName]]} {
+      incr sinks
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+      }
+    }
+    lassign [$iterm getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+  }
+  if {$sinks == 0 || $worst <= $::env(BDM_ECO_CLOCK_SLEW)} {
+    continue
+  }
+  set n [llength $loads]
+  set x [expr {double($sx) / $n / $dbu}]
+  set y [expr {double($sy) / $n / $dbu}]
+  set name eco_clkbuf_$clock_eco
+  ::bdm_eco_log [format "clock net %s: %d loads, sink slew %.3f ns, buffer %s at (%.1f, %.1f)" \
+    [get_full_name $net] $n $worst $name $x $y]
+  insert_buffer -buffer_cell $::env(BDM_BRANCH_LEAF) -net $net -load_pins $loads \
+    -location [list $x $y] -buffer_name $name -net_name eco_clknet_$clock_eco
+  # The new net's name carries a number that insert_buffer appends
+  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
+  incr clock_eco
+}
+::bdm_eco_log "clock buffers: $clock_eco"
+
+# ----------------------------------------------------------------------------
+# Slew, capacitance and hold on the extracted parasitics
+# ----------------------------------------------------------------------------
+
+# repair_design sizes with its own estimates, which it has none of here
+# (EST-0027, wire-load models): it still mends fanout and the plainest
+# misses.
+repair_design -slew_margin $::env(BDM_ECO_SLEW_MARGIN) -cap_margin $::env(BDM_ECO_CAP_MARGIN)
+
+# Pins within the margins of their slew or capacitance limit on the
+# extracted parasitics, from the timer's own report. Each such net gets a
+# buffer: half-way to its loads' centre where a cell drives it, so that
+# each half carries half the wire, and at the pin where a partition or a
+# memory drives it, so that the buffer drives the whole wire.
+proc ::bdm_eco_limit_nets {} {
+  set file $::env(REPORTS_DIR)/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -max_count 200 > $file
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  set nets [dict create]
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} \
+      $line -> name limit value slack]} {
+      continue
+    }
+    set margin [expr {$kind eq "slew" ? $::env(BDM_ECO_SLEW_MARGIN) : $::env(BDM_ECO_CAP_MARGIN)}]
+    if {$limit <= 0 || $slack / $limit > $margin / 100.0} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      error "ECO: pin $name of the limit report is not in the design"
+    }
+    set net [get_nets -of_objects $pin]
+    dict set nets [get_full_name $net] $net
+    ::bdm_eco_log [format "%s %s: %s against %s" $kind $name $value $limit]
+  }
+  return [dict values $nets]
+}
+
+set limit_eco 0
+foreach net [::bdm_eco_limit_nets] {
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    ::bdm_eco_log "net [get_full_name $net] has no single driving pin, left as it is"
+    continue
+  }
+  set driver_iterm [sta::sta_to_db_pin $driver]
+  lassign [$driver_iterm getAvgXY] ok dx dy
+  set sx 0
+  set sy 0
+  set n 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    incr sx $x
+    incr sy $y
+    incr n
+  }
+  if {$n == 0} {
+    continue
+  }
+  if {[[[$driver_iterm getInst] getMaster] isBlock]} {
+    set x [expr {double($dx) / $dbu}]
+    set y [expr {double($dy) / $dbu}]
+  } else {
+    set x [expr {($dx + double($sx) / $n) / 2.0 / $dbu}]
+    set y [expr {($dy + double($sy) / $n) / 2.0 / $dbu}]
+  }
+  ::bdm_eco_log [format "net %s: %d loads, buffer eco_limbuf_%d at (%.1f, %.1f)" \
+    [get_full_name $net] $n $limit_eco $x $y]
+  insert_buffer -buffer_cell $::env(BDM_ECO_LIMIT_BUFFER) -net $net -location [list $x $y] \
+    -buffer_name eco_limbuf_$limit_eco -net_name eco_limnet_$limit_eco
+  incr limit_eco
+}
+::bdm_eco_log "slew and capacitance buffers: $limit_eco"
+
+repair_timing -hold -hold_margin $::env(BDM_ECO_HOLD_MARGIN) -verbose
+
+# ----------------------------------------------------------------------------
+# Legalize the new and resized cells only
+# ----------------------------------------------------------------------------
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] master
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+::bdm_eco_log "new or resized cells: [llength $changed]"
+
+if {[info exists ::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)]} {
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells that the legalizer moved after all
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master x y
+    if {[list $x $y] ne [$inst getLocation] && [lsearch -exact $changed $inst] < 0} {
+      lappend changed $inst
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route the touched nets again
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+::bdm_eco_log "nets routed again: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+if {[info exists ::env(BDM_ECO_DRY)] && $::env(BDM_ECO_DRY)} {
+  # Trial: judge the edits on global-route estimates, without routing
+  estimate_parasitics -global_routing
+  ::bdm_eco_report dry
+  error "BDM_ECO_DRY: stopped before detailed routing"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+set iteration 0
+while {[check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr iteration
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
