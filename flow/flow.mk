@@ -140,16 +140,43 @@ top-gds: top-final
 # and parasitics, and ends in the stock final report and GDS steps. Its
 # results are the top's sign-off files. BDM_ECO_DRY=1 stops the ECO before
 # detailed routing and reports timing on global-route estimates.
-top_eco      = $(BUILD_DIR)/bdm_top_eco
+ECO_NAME    ?= bdm_top_eco
+top_eco      = $(BUILD_DIR)/$(ECO_NAME)
 BDM_ECO_DRY ?= 0
-eco_flow = $(call orfs_in,bdm_top,bdm_top_eco) KEEP_VARS=1 \
+eco_flat = $(top_eco)/flat
+eco_flow = $(call orfs_in,bdm_top,$(ECO_NAME)) KEEP_VARS=1 \
   POST_DENSITY_FILL_TCL=$(BDM_ROOT)/flow/bdm_top/eco.tcl \
-  BDM_ECO_BASE=$(BUILD_DIR)/bdm_top/results BDM_ECO_DRY=$(BDM_ECO_DRY)
+  BDM_ECO_BASE=$(BUILD_DIR)/bdm_top/results BDM_ECO_DRY=$(BDM_ECO_DRY) \
+  BDM_ECO_FLAT_HOLD=$(eco_flat)/hold_pins.tsv
+
+# Flat hold slack of the partition inputs on the main build, both netlists
+# and both levels' parasitics joined, for the ECO's hold repair. Each mode
+# runs in a session of its own, the two side by side.
+ECO_FLAT_HOLD_LIMIT ?= 0.20
+eco_flat_mode = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$(1) \
+  FLAT_PART_DIR=$(BUILD_DIR)/bdm_part FLAT_TOP_DIR=$(BUILD_DIR)/bdm_top \
+  FLAT_PART_NETLIST=$(BUILD_DIR)/bdm_part/results/6_final.v \
+  FLAT_TOP_NETLIST=$(BUILD_DIR)/bdm_top/results/6_final.v \
+  FLAT_SPEF_DIR=$(eco_flat)/spef FLAT_REPORT=$(eco_flat)/$(1).rpt \
+  FLAT_HOLD_PINS=$(eco_flat)/$(1).tsv FLAT_HOLD_LIMIT=$(ECO_FLAT_HOLD_LIMIT) \
+  taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit $(BDM_ROOT)/scripts/flat_timing.tcl \
+  > $(eco_flat)/$(1).log 2>&1
 
 .PHONY: top-eco
 top-eco: top-gds
 	rm -rf $(top_eco)
-	mkdir -p $(top_eco)/results
+	mkdir -p $(top_eco)/results $(eco_flat)/spef
+	python3 $(BDM_ROOT)/scripts/flat_spef.py $(BUILD_DIR)/bdm_top/results/6_final_slow.spef \
+	  $(BUILD_DIR)/bdm_part/results/6_final_slow.spef $(eco_flat)/spef/slow_1p08V_125C.spef \
+	  u_part0 u_part1 u_part2 u_part3
+	python3 $(BDM_ROOT)/scripts/flat_spef.py $(BUILD_DIR)/bdm_top/results/6_final_fast.spef \
+	  $(BUILD_DIR)/bdm_part/results/6_final_fast.spef $(eco_flat)/spef/fast_1p32V_m40C.spef \
+	  u_part0 u_part1 u_part2 u_part3
+	($(call eco_flat_mode,func)) & ($(call eco_flat_mode,shift)); wait $$!; \
+	  wait; grep -h "^FLAT_HOLD_PINS" $(eco_flat)/func.log $(eco_flat)/shift.log
+	grep -q "^FLAT_HOLD_PINS func" $(eco_flat)/func.log
+	grep -q "^FLAT_HOLD_PINS shift" $(eco_flat)/shift.log
+	cat $(eco_flat)/func.tsv $(eco_flat)/shift.tsv > $(eco_flat)/hold_pins.tsv
 	cp $(BUILD_DIR)/bdm_top/results/6_final.odb $(top_eco)/results/5_route.odb
 	cp $(BUILD_DIR)/bdm_top/results/6_final.sdc $(top_eco)/results/5_route.sdc
 	$(eco_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

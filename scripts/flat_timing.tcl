@@ -47,8 +47,12 @@ dict for {corner names} $corners {
   }
 }
 
-read_verilog [require $part_dir/layout/final.v]
-read_verilog [require $top_dir/layout/final.v]
+# Netlists as the sign-off runs wrote them, unless named (the top's ECO
+# stage reads the flow's own)
+set part_netlist [expr {[info exists ::env(FLAT_PART_NETLIST)] ? $::env(FLAT_PART_NETLIST) : "$part_dir/layout/final.v"}]
+set top_netlist  [expr {[info exists ::env(FLAT_TOP_NETLIST)] ? $::env(FLAT_TOP_NETLIST) : "$top_dir/layout/final.v"}]
+read_verilog [require $part_netlist]
+read_verilog [require $top_netlist]
 link_design bdm_top
 
 # One SPEF a corner for the whole die (scripts/flat_spef.py): the top's and
@@ -74,6 +78,61 @@ set boundary [get_pins -quiet [lmap partition $partitions {string cat $partition
 if {[llength $boundary] == 0} {
   puts "FLAT_TIMING FAIL: no partition pins in the linked design"
   exit 1
+}
+
+# ----------------------------------------------------------------------------
+# Hold slack of each partition input, for the top's ECO stage
+# ----------------------------------------------------------------------------
+
+# With FLAT_HOLD_PINS set, the script writes the worst flat hold slack through
+# each partition input whose paths come within FLAT_HOLD_LIMIT ns, one line
+# a mode, corner and pin, and stops. A path's partition input is the port
+# whose net inside the partition carries the path's first partition pin.
+if {[info exists ::env(FLAT_HOLD_PINS)]} {
+  set inputs [get_pins -quiet [lmap partition $partitions {string cat $partition /*}] \
+    -filter "direction == input"]
+  set handle [open $::env(FLAT_HOLD_PINS) w]
+  set count 0
+  foreach corner [dict keys $corners] {
+    set worst [dict create]
+    set ends [find_timing_paths -path_delay min -through $inputs -scenes $corner \
+      -group_path_count 100000 -endpoint_path_count 4 -slack_max $::env(FLAT_HOLD_LIMIT)]
+    foreach end $ends {
+      set slack [expr {[$end slack] * 1e9}]
+      set crossing ""
+      # from the start point on
+      set pins [[$end path] pins]
+      if {[get_full_name [lindex $pins 0]] eq [get_full_name [$end pin]]} {
+        set pins [lreverse $pins]
+      }
+      foreach pin $pins {
+        set name [get_full_name $pin]
+        if {[regexp {^(u_part[0-9]+)/} $name -> partition]} {
+          set net [get_full_name [get_nets -of_objects $pin]]
+          set port [sta::find_pin $net]
+          if {$port eq "NULL" || [get_property $port direction] ne "input"} {
+            puts "FLAT_TIMING FAIL: path into $name has no partition input named after its net $net"
+            exit 1
+          }
+          set crossing $net
+          break
+        }
+      }
+      if {$crossing eq ""} {
+        continue
+      }
+      if {![dict exists $worst $crossing] || $slack < [dict get $worst $crossing]} {
+        dict set worst $crossing $slack
+      }
+    }
+    dict for {name slack} $worst {
+      puts $handle [format "%s\t%s\t%s\t%.4f" $mode $corner $name $slack]
+      incr count
+    }
+  }
+  close $handle
+  puts "FLAT_HOLD_PINS $mode: $count pins within $::env(FLAT_HOLD_LIMIT) ns"
+  exit 0
 }
 
 # The worst path of each check is read back from its report, which holds

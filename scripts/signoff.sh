@@ -14,25 +14,32 @@ part_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
 top_flow=(make --no-print-directory FLOW_CPUS=0-3 FLOW_THREADS=4)
 
 # Partition, then the top around it. The partition's feed points come from
-# the top floorplan, so the top is built before the partition's run.
+# the top floorplan, and its sign-off run and own checks go on beside the
+# top's build and sign-off run, on the CPUs that these leave free.
+part_checks() {
+  step power_sources     make --no-print-directory part-power-sources-check
+  step bdm_part          taskset -c 8-15 signoff run signoff/bdm_part.toml --out build/signoff/bdm_part
+  step part_current      make --no-print-directory part-current-density
+  step scan_flush_part   make --no-print-directory scan-flush-part
+}
+
 step part_gds            "${part_flow[@]}" part-gds
 step part_views          "${part_flow[@]}" part-abstract
 step top_gds             "${top_flow[@]}" top-gds
+group part part_checks
 step top_eco             "${top_flow[@]}" top-eco
-step power_sources       make --no-print-directory part-power-sources-check
-step bdm_part            signoff run signoff/bdm_part.toml --out build/signoff/bdm_part
-step part_current        make --no-print-directory part-current-density
-step bdm_top             signoff run signoff/bdm_top.toml --out build/signoff/bdm_top
+step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
+join_groups
 
-# Own checks on the final netlists
+# Own checks on the final netlists, with both sign-off runs' parasitics
 step flat_timing         make --no-print-directory flat-timing
-step scan_flush_part     make --no-print-directory scan-flush-part
 step scan_flush_top      make --no-print-directory scan-flush-top
 step bist_gate           make --no-print-directory bist-gate
 step reset_x             make --no-print-directory reset-x
 step loop_latency        make --no-print-directory loop-latency
 step macro_drivers       make --no-print-directory macro-drivers
+step flat_spef           make --no-print-directory flat-spef-test
 
 # Hand-off views
 step handoff             make --no-print-directory handoff

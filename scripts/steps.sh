@@ -39,3 +39,45 @@ tally() {
   echo "$1: $passed passed, $failed failed, $missed listed misses"
   [ "$failed" -eq 0 ]
 }
+
+# A group of steps in the background: FUNCTION runs its steps in a subshell,
+# which leaves its tally in step_logs; join_groups waits for every group and
+# adds their tallies. A group that leaves no tally counts as one failure.
+group_names=()
+
+group() {
+  local name=$1
+  shift
+  mkdir -p "$step_logs"
+  rm -f "$step_logs/group_$name".*
+  (
+    passed=0
+    failed=0
+    missed=0
+    summary=()
+    "$@"
+    printf '%s\n' "${summary[@]}" >"$step_logs/group_$name.summary"
+    echo "$passed $failed $missed" >"$step_logs/group_$name.counts"
+  ) >"$step_logs/group_$name.out" 2>&1 &
+  group_names+=("$name")
+}
+
+join_groups() {
+  wait
+  local name counts
+  for name in "${group_names[@]}"; do
+    counts=$step_logs/group_$name.counts
+    if [ -s "$counts" ]; then
+      read -r p f m <"$counts"
+      passed=$((passed + p))
+      failed=$((failed + f))
+      missed=$((missed + m))
+      mapfile -t lines <"$step_logs/group_$name.summary"
+      summary+=("${lines[@]}")
+    else
+      failed=$((failed + 1))
+      summary+=("FAIL  group $name left no tally, see $step_logs/group_$name.out")
+    fi
+  done
+  group_names=()
+}

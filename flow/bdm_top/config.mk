@@ -146,13 +146,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_top/global_route.tcl
 # Closure ECO (eco.tcl, the top-eco target of flow.mk)
 # ----------------------------------------------------------------------------
 
-# Clock pins are judged against 150 ps at the typical corner. On this tree
-# a sink's slew there is 0.85 times the slow corner's (283.5 ps against
-# 333 ps on the worst net of run 12), so the limit maps to 0.176 ns at the
-# slow corner. The next net below it reads 0.172 ns (about 146 ps typical)
-# and feeds two clock gates and the partition delay chain, each above a
-# subtree that a buffer there would delay.
-export BDM_ECO_CLOCK_SLEW  = 0.175
+# Register clock pins are judged against 150 ps at the typical corner. On
+# this tree a sink's slew there is 0.85 times the slow corner's (283.5 ps
+# against 333 ps on the worst net of run 12), so the limit maps to 0.176 ns
+# at the slow corner. The ECO's own rerouting moved a leaf net from 0.167 to
+# 0.184 ns (run 14), so the threshold keeps 15% in hand.
+export BDM_ECO_CLOCK_SLEW  = 0.150
 # Margins in percent of the kit's limits, and hold in ns as in the main
 # flow, on extracted parasitics. New wires are estimated only until the
 # final report extracts them.
@@ -160,6 +159,9 @@ export BDM_ECO_SLEW_MARGIN = 5
 export BDM_ECO_CAP_MARGIN  = 10
 export BDM_ECO_LIMIT_BUFFER = sg13g2_buf_8
 export BDM_ECO_HOLD_MARGIN = 0.05
+# Layer and distance of the kit's wide-metal spacing rules that the LEF
+# lacks (TM2.bR: 5 um beside lines wider than 2.5 um)
+export BDM_ECO_KEEPOUT     = TopMetal2 5.0
 
 include $(BDM_FLOW)/common/back_end.mk
 

@@ -10,10 +10,10 @@
 #   - clock sink slew: a clock net whose register or memory clock pins see
 #     more than BDM_ECO_CLOCK_SLEW at the slow corner gets a leaf buffer at
 #     the centre of its loads;
-#   - slew and capacitance: repair_design, then a buffer on each net whose
-#     pins come within the margins of their limits on the extracted
-#     parasitics;
-#   - hold: repair_timing -hold on the extracted parasitics.
+#   - slew and capacitance: a buffer on each net whose pins come within
+#     the margins of their limits on the extracted parasitics;
+#   - hold: repair_timing -hold on the extracted parasitics, with the
+#     partition inputs' hold checks raised to what flat timing reads.
 #
 # Cells that were there before keep their place: they are locked around the
 # legalization, so only new and resized cells move. The nets of every new,
@@ -69,6 +69,86 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# ----------------------------------------------------------------------------
+# Keep-out beside wide supply straps
+# ----------------------------------------------------------------------------
+
+# The kit asks for 5 um beside a line wider than 2.5 um over a parallel run of
+# 50 um (TM2.bR), which the technology LEF does not carry, so the router kept
+# only the plain spacing: signal wires ran 2.4 to 4.5 um from the 20 um
+# TopMetal2 straps (sign-off DRC of run 14). Each wide supply shape on the
+# layers named in BDM_ECO_KEEPOUT gets a routing obstruction along both long
+# sides, as wide as the rule's distance, so that a wire keeps it whether or
+# not the router adds its own spacing to the obstruction. Nets with wires on
+# such a layer are routed again.
+set tech [ord::get_db_tech]
+set keepout_layers {}
+foreach {layer_name rule_distance} $::env(BDM_ECO_KEEPOUT) {
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "ECO: no layer $layer_name"
+  }
+  lappend keepout_layers $layer
+  set band [expr {round($rule_distance * $dbu)}]
+  set wide [expr {round(2.5 * $dbu)}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box isVia]} {
+          continue
+        }
+        set xl [$box xMin]
+        set yl [$box yMin]
+        set xh [$box xMax]
+        set yh [$box yMax]
+        if {min($xh - $xl, $yh - $yl) <= $wide} {
+          continue
+        }
+        if {$xh - $xl >= $yh - $yl} {
+          odb::dbObstruction_create $block $layer $xl $yh $xh [expr {$yh + $band}]
+          odb::dbObstruction_create $block $layer $xl [expr {$yl - $band}] $xh $yl
+        } else {
+          odb::dbObstruction_create $block $layer $xh $yl [expr {$xh + $band}] $yh
+          odb::dbObstruction_create $block $layer [expr {$xl - $band}] $yl $xl $yh
+        }
+        incr count
+      }
+    }
+  }
+  ::bdm_eco_log [format "keep-out of %.2f um on %s beside %d wide supply shapes" \
+    [expr {double($band) / $dbu}] $layer_name $count]
+}
+
+# Signal nets with wires on a keep-out layer
+proc ::bdm_eco_nets_on_layers {block layers} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {1} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+          $odb::dbWireDecoder_SHORT] && [$decoder getLayer] in $layers} {
+        lappend nets $net
+        break
+      }
+    }
+  }
+  return $nets
+}
+set keepout_nets [::bdm_eco_nets_on_layers $block $keepout_layers]
+::bdm_eco_log "signal nets on the keep-out layers: [llength $keepout_nets]"
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
 set_global_routing_layer_adjustment Metal2 0.65
@@ -77,6 +157,18 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
+# The nets on a keep-out layer get new guides: unhooking and hooking one pin
+# again marks each net changed for the incremental router.
+foreach net $keepout_nets {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $net
+      break
+    }
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Clock sinks
 # ----------------------------------------------------------------------------
@@ -84,6 +176,14 @@ global_route -start_incremental
 # Clock pins are judged at the typical corner, where their slew is about
 # 0.85 times the slow corner's on this tree. The threshold is taken at the
 # slow corner, which is the one loaded here.
+# Register clock pins, as sign-off counts clock sinks; clock gates and
+# buffers pass the edge on and are judged at their own sinks. The memories'
+# and partitions' clock pins hang on branches of designed lead (cts_post.tcl)
+# and are left to them.
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
 set clock_eco 0
 foreach net [get_nets *] {
   set db_net [sta::sta_to_db_net $net]
@@ -102,7 +202,7 @@ foreach net [get_nets *] {
       continue
     }
     lappend loads $pin
-    if {![regexp {^sg13g2_(buf|inv|clkbuf)} [$master getName]]} {
+    if {[dict exists $register_clock_pins [get_full_name $pin]] && ![$master isBlock]} {
       incr sinks
       set slew [get_property $pin slew_max]
       if {$slew > $worst} {
@@ -134,10 +234,9 @@ foreach net [get_nets *] {
 # Slew, capacitance and hold on the extracted parasitics
 # ----------------------------------------------------------------------------
 
-# repair_design sizes with its own estimates, which it has none of here
-# (EST-0027, wire-load models): it still mends fanout and the plainest
-# misses.
-repair_design -slew_margin $::env(BDM_ECO_SLEW_MARGIN) -cap_margin $::env(BDM_ECO_CAP_MARGIN)
+# repair_design is not used: it has no parasitics here (EST-0027, wire-load
+# models), and in a trial (run 14) it hung a memory address pin on a
+# 1x repeater 257 um away, 0.67 ns against the pin's 0.60 ns limit.
 
 # Pins within the margins of their slew or capacitance limit on the
 # extracted parasitics, from the timer's own report. Each such net gets a
@@ -211,6 +310,83 @@ foreach net [::bdm_eco_limit_nets] {
 }
 ::bdm_eco_log "slew and capacitance buffers: $limit_eco"
 
+# The partition views hold each input's hold check as one number, found
+# with an ideal clock edge at the partition's clock pin and the inner wire
+# lumped on the pin, so that a view can read a partition input's hold some
+# tenths of a nanosecond better than the partition's own gates do. Flat
+# timing of the main build (flat_timing.tcl with FLAT_HOLD_PINS, the
+# top-eco target) gives the worst hold slack through each partition input
+# that comes near its limit. Where the view reads better, the input's hold
+# check is raised by the difference, at that corner only (SDF annotation of
+# the partition instance), so that the repair below works to the flat slack.
+proc ::bdm_eco_flat_hold {file} {
+  set flat [dict create]
+  set handle [open $file]
+  foreach line [split [read $handle] \n] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength [split $line \t]] != 4} {
+      error "ECO: unreadable line in $file: $line"
+    }
+    lassign [split $line \t] mode corner pin slack
+    set key [list $corner $pin]
+    if {![dict exists $flat $key] || $slack < [dict get $flat $key]} {
+      dict set flat $key $slack
+    }
+  }
+  close $handle
+  set raised 0
+  foreach corner {slow fast} {
+    set checks [dict create]
+    dict for {key flat_slack} $flat {
+      lassign $key flat_corner name
+      if {$flat_corner ne $corner} {
+        continue
+      }
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL"} {
+        error "ECO: flat timing names $name, which the top does not have"
+      }
+      set end [lindex [find_timing_paths -path_delay min -to $pin -corner $corner \
+        -group_path_count 1 -endpoint_path_count 1] 0]
+      if {$end eq ""} {
+        error "ECO: no hold check at $name in the top, which flat timing has"
+      }
+      set view_slack [expr {[$end slack] * 1e9}]
+      set raise [expr {$view_slack - $flat_slack}]
+      if {$raise <= 0} {
+        continue
+      }
+      lassign [split $name /] instance port
+      set hold [expr {[$end margin] * 1e9 + $raise}]
+      dict lappend checks $instance [format "    (HOLD %s (posedge clk) (%.4f::%.4f))" $port $hold $hold]
+      ::bdm_eco_log [format "flat hold %s %s: view %.3f ns, flat %.3f ns, check raised to %.3f ns" \
+        $corner $name $view_slack $flat_slack $hold]
+      incr raised
+    }
+    if {[dict size $checks] == 0} {
+      continue
+    }
+    set sdf $::env(RESULTS_DIR)/eco_flat_hold_$corner.sdf
+    set out [open $sdf w]
+    puts $out "(DELAYFILE\n(SDFVERSION \"3.0\")\n(DESIGN \"bdm_top\")\n(TIMESCALE 1ns)"
+    dict for {instance lines} $checks {
+      puts $out "(CELL (CELLTYPE \"bdm_part\") (INSTANCE $instance)\n  (TIMINGCHECK"
+      puts $out [join $lines \n]
+      puts $out "  )\n)"
+    }
+    puts $out ")"
+    close $out
+    read_sdf -corner $corner $sdf
+  }
+  ::bdm_eco_log "partition input hold checks raised to flat timing: $raised"
+}
+
+if {[info exists ::env(BDM_ECO_FLAT_HOLD)] && $::env(BDM_ECO_FLAT_HOLD) ne ""} {
+  ::bdm_eco_flat_hold $::env(BDM_ECO_FLAT_HOLD)
+}
+
 repair_timing -hold -hold_margin $::env(BDM_ECO_HOLD_MARGIN) -verbose
 
 # ----------------------------------------------------------------------------
@@ -262,6 +438,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
+foreach net $keepout_nets {
+  dict set touched [$net getName] $net
+}
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
