@@ -222,7 +222,7 @@ top-picture: top-place
 # Routed layouts as the flow's final report draws them, scaled for runs/
 route-pictures:
 	convert $(BUILD_DIR)/bdm_part/reports/final_routing.webp.png -resize 600x -colors 48 PNG8:$(BDM_ROOT)/runs/bdm_part_route.png
-	convert $(BUILD_DIR)/bdm_top/reports/final_routing.webp.png -resize 600x -colors 48 PNG8:$(BDM_ROOT)/runs/bdm_top_route.png
+	convert $(BUILD_DIR)/bdm_top_eco/reports/final_routing.webp.png -resize 600x -colors 48 PNG8:$(BDM_ROOT)/runs/bdm_top_route.png
 
 # ----------------------------------------------------------------------------
 # Both levels
