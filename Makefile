@@ -23,11 +23,12 @@ include flow/scan.mk
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# The committed vectors must equal a fresh run of their generator.
+# The committed vectors must equal a fresh run of their generator; the
+# SPEF join's small case (tests/cases/flat_spef) is written by hand.
 cases-check:
 	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD_DIR)/cases
-	diff -r -q tests/cases $(BUILD_DIR)/cases
+	diff -r -q -x flat_spef tests/cases $(BUILD_DIR)/cases
 
 .PHONY: model-test
 model-test:
