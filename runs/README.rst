@@ -25,4 +25,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 11    bdm_top   global route  02a0872   +0.031    0         -0.002     0         \-    9.911
 12    bdm_top   GDS           1aea736   -0.034    -0.263    -0.234     0         0     9.911
 12    bdm_top   sign-off      1aea736   +0.529    0         -0.238     0         \-    9.911
+14    bdm_top   ECO trial 2   44e5b22   +0.535    0         +0.030     0         6     9.911
+14    bdm_top   ECO, GDS      1487b0d   -0.033    -0.258    +0.023     0         0     9.911
+14    bdm_top   sign-off      a73609b   +0.544    0         +0.023     0         0     9.911
+15    both      rebuild       b13f91a   \-        \-        \-         \-        \-    \-
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
