@@ -58,13 +58,14 @@ power.
 ## Status
 
 Both levels are signed off: the partition gives SIGNOFF PASS in run 10
-and the top in run 14. The top was taken to GDS (run 12) and closed by a scripted ECO stage on its routed
-database (`make top-eco`, run 14), which mends what extraction shows and
-global routing did not: port hold, one clock leaf's slew, slew and load
-near their limits, the hold of the partition inputs as flat timing reads
-it, and the TopMetal2 wide-line spacing that the technology LEF lacks. The
-RTL is frozen at commit 41a6c0e (run records, RTL freeze), and the outlines
-at freeze are stated in the specification (section 5.3).
+and the top in run 14. The top was taken to GDS (run 12) and closed by a
+scripted ECO stage on its routed database (`make top-eco`, run 14), which
+mends what extraction shows and global routing did not: port hold, one
+clock leaf's slew, slew and load near their limits, the hold of the
+partition inputs as flat timing reads it, and the TopMetal2 wide-line
+spacing that the technology LEF lacks. The RTL is frozen at commit
+41a6c0e (run records, RTL freeze), and the outlines at freeze are stated
+in the specification (section 5.3).
 
 Closed: the full-size RTL of both levels, the bit-exact model, the testbench
 with its twelve runs, both levels from RTL to GDS and through a complete
@@ -94,7 +95,8 @@ Open:
   The top's tree has long branches where the tree builder's branch points
   over the partitions are legalized into the spine: port skew on clk is
   0.476 ns against 0.5 ns, and some trunk nets reach 0.40 ns of slew at
-  the slow corner (their sinks are within the limit). Fast-corner hold at
+  the slow corner on the flow's parasitics (their sinks are within the
+  limit). Fast-corner hold at
   the top is small (+0.023 ns).
 - The partition exceeds its estimate of 18,000 cells by 41% at the smallest
   accepted lag count (6), which the specification's size limit allows.
