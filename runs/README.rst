@@ -29,4 +29,5 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 14    bdm_top   ECO, GDS      1487b0d   -0.033    -0.258    +0.023     0         0     9.911
 14    bdm_top   sign-off      a73609b   +0.544    0         +0.023     0         0     9.911
 15    both      rebuild       b13f91a   \-        \-        \-         \-        \-    \-
+17    bdm_top   route trial   52ee870   +0.09     0         -0.26      0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
