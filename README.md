@@ -87,7 +87,10 @@ Open:
   sign-off beside the top's); the whole is estimated at five hours.
 - The main flow's global route does not yet keep the 5 um beside the
   TopMetal2 straps; only the ECO stage does, and the layout of run 14
-  has it from there. The keep-out belongs ahead of the first routing.
+  has it from there. The keep-out belongs ahead of the first routing. A
+  trial with it in the top's global route (run 17) left no signal wire on
+  TopMetal2, routed clean in the same time and cost 0.04 ns of setup in
+  the flow's final report; it is not yet adopted.
 - Weaknesses found: the partition views read input hold up to 0.55 ns
   better than the partition's gates do (ideal clock edge at the clock pin,
   inner wire lumped on the pin); the ECO corrects the top against flat
