@@ -14,11 +14,14 @@ part_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
 top_flow=(make --no-print-directory FLOW_CPUS=0-3 FLOW_THREADS=4)
 
 # Partition, then the top around it. The partition's feed points come from
-# the top floorplan, and its sign-off run and own checks go on beside the
-# top's build and sign-off run, on the CPUs that these leave free.
-part_checks() {
+# the top floorplan. Its sign-off run goes on beside the top's closure ECO,
+# on the CPUs that this leaves free.
+part_signoff() {
   step power_sources     make --no-print-directory part-power-sources-check
   step bdm_part          taskset -c 8-15 signoff run signoff/bdm_part.toml --out build/signoff/bdm_part
+}
+
+part_checks() {
   step part_current      make --no-print-directory part-current-density
   step scan_flush_part   make --no-print-directory scan-flush-part
 }
@@ -26,8 +29,13 @@ part_checks() {
 step part_gds            "${part_flow[@]}" part-gds
 step part_views          "${part_flow[@]}" part-abstract
 step top_gds             "${top_flow[@]}" top-gds
-group part part_checks
+group part part_signoff
 step top_eco             "${top_flow[@]}" top-eco
+
+# The top's sign-off run reads the partition's report for its power and its
+# levels, LVS and DRC checks, so it starts only once that report is written.
+join_groups
+group part_checks part_checks
 step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
 join_groups

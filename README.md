@@ -117,8 +117,8 @@ synthesis, the SPEF join's test, and the early sign-off check of both
 levels. `make` builds every result from the committed files into `build/`,
 and `make signoff` builds both levels from a clean checkout to GDS with the
 top's closure ECO, runs both sign-off runs (the partition's beside the
-top's), the project's own checks and the hand-off views (an estimated
-five hours).
+top's ECO, the top's once the partition's report is written), the
+project's own checks and the hand-off views (about five hours).
 
 | Target                       | What it does                                                  |
 |------------------------------|---------------------------------------------------------------|
