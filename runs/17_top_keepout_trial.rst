@@ -56,9 +56,41 @@ worst hold path of the final report is the port-hold miss on a scan input
 (scan_in[8]), and the slew misses are on the soft-output buffer's macro
 pins; the closure ECO mends both kinds in either case. Detailed routing took the same time and ended clean.
 
-Not run: the closure ECO, DRC and the sign-off run on this layout. The
-keep-out was not adopted into the main flow in this session, because the
-run of ``make signoff`` from a clean checkout (run 16) was made on the flow
-without it, and changing the flow would leave that run's layout without a
-commit that builds it. The figures say that it can move to the global
-route with little cost to timing.
+Closure ECO and sign-off
+========================
+
+The closure ECO (the stage of ``make top-eco``, unchanged) was then run on
+the trial's routed top. It found no signal net on TopMetal2 to route again,
+and needed 2 clock buffers, 16 slew and capacitance buffers, 147 raised
+partition input checks and 75 hold buffers (run 14: 3, 16, 155 and 85); its
+detailed route ended with 0 markers in 13 minutes (run 14: 18).
+
+The sign-off command was run on that layout in the scratch clone, where no
+sign-off report of the partition existed. The checks that do not depend on
+that report passed, among them slack, clocks, electrical, IR and routing:
+
+===============================  ==================  ==================
+Figure (sign-off)                Run 14              Trial
+===============================  ==================  ==================
+Setup, func, slow                +0.544 ns           +0.293 ns
+Hold, worst corner               +0.023 ns (fast)    +0.049 ns (fast)
+Clock slew, worst register       106.5 ps            99.0 ps
+Port skew on clk                 0.476 ns            0.468 ns
+TopMetal2 signal wire            0 um                0 um
+TopMetal1 signal wire            18,163 um           16,131 um
+===============================  ==================  ==================
+
+The worst setup path is the same in both, u_dec_tx.head[0] to
+u_dec_tx.read_end[2], 0.25 ns worse in the trial. LVS and levels failed
+because no partition report existed, and without it the partitions were
+checked flat, so the DRC ran for over three hours and one of its decks was
+killed (klayout exited with -9); DRC of the trial is therefore not known.
+The power figure (39.8 mW) leaves out the partitions for the same reason.
+
+The keep-out was not adopted into the main flow in this session, because
+the run of ``make signoff`` from a clean checkout (run 16) was made on the
+flow without it, and changing the flow would leave that run's layout
+without a commit that builds it. The figures say that the keep-out can move
+to the global route with clean routing, a smaller ECO and better hold, but
+at 0.25 ns of the setup margin on the decoder-link read path; that path
+needs a look before adoption.

@@ -29,5 +29,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 14    bdm_top   ECO, GDS      1487b0d   -0.033    -0.258    +0.023     0         0     9.911
 14    bdm_top   sign-off      a73609b   +0.544    0         +0.023     0         0     9.911
 15    both      rebuild       b13f91a   \-        \-        \-         \-        \-    \-
+16    bdm_part  sign-off      52ee870   +0.659    0         +0.037     0         0     1.997
+16    bdm_top   sign-off      52ee870   +0.544    0         +0.023     0         0     9.911
 17    bdm_top   route trial   52ee870   +0.09     0         -0.26      0         0     9.911
+17    bdm_top   ECO trial     52ee870   +0.293    0         +0.049     0         \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

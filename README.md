@@ -23,7 +23,9 @@ in `runs/`. The partition's figures come from its sign-off run on commit
 1aea736 (run 10). The top's come from its closure-ECO layout, made on
 commit 1487b0d from the routed top of run 12, and its sign-off run on
 commit a73609b (run 14), which differs from 1487b0d only in the target
-that draws the layout pictures.
+that draws the layout pictures. `make signoff` from a clean checkout of
+commit 52ee870 (run 16) rebuilt both layouts identically and gave the same
+sign-off figures.
 Figures marked as estimates rest on placement parasitics or the planned
 power.
 
@@ -34,14 +36,14 @@ power.
 | Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off runs 10, 14 |
 | Coverage, lines and branches    | 90%                           | 98.85% and 97.83% (partition); 98.97% and 97.64% (top) | runs 10, 14 |
 | Mutants caught                  | 85% of 30, 70% of 20          | 90% and 85% (partition); 86.7% and 80% (top) | runs 10, 14            |
-| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS, 28 checks                     | run 10                    |
+| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS, 28 checks (29 in run 16)      | runs 10, 16               |
 | Partition setup / hold          | met at both corners           | +0.659 ns / +0.037 ns                       | run 10                    |
 | Partition IR drop, workload     | at most 0.4% (4.8 mV)         | 0.31 mV                                     | run 10                    |
 | Partition current density       | under 70% of the LEF limit at 1.25 times | at most 22.3% of the 70% (Metal1 rail) | run 10, `make part-current-density` |
 | Partition DRC and LVS           | clean                         | 0 violations, matched                       | run 10                    |
 | Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 53.5% placed, 55.3% routed, 1.28           | runs 02, 10               |
 | Power, workload                 | about 180 mW in all (plan)    | 202.3 mW in all, 40.64 mW a partition, typical | runs 10, 14            |
-| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks                                  | run 14                    |
+| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks (31 in run 16, with the partition's report) | runs 14, 16 |
 | Top setup / hold                | met at both corners           | +0.544 ns / +0.023 ns (fast corner)          | run 14                    |
 | Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 106.5 ps; 0.476 ns                     | run 14                    |
 | Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.54 mV (0.545%), fed at its ten taps only            | run 14                    |
@@ -58,7 +60,7 @@ power.
 ## Status
 
 Both levels are signed off: the partition gives SIGNOFF PASS in run 10
-and the top in run 14. The top was taken to GDS (run 12) and closed by a
+and the top in run 14, and both again from a clean checkout in run 16. The top was taken to GDS (run 12) and closed by a
 scripted ECO stage on its routed database (`make top-eco`, run 14), which
 mends what extraction shows and global routing did not: port hold, one
 clock leaf's slew, slew and load near their limits, the hold of the
@@ -75,22 +77,26 @@ partition pins in both modes at both corners, the scan flush of all 37
 chains of the final netlists, the BIST runs on the final netlists, the
 carrier-loop latency test, the four-state reset test and the netlist check
 of the descriptor table's pin drivers. CI runs coverage at both levels.
-A clean clone rebuilt both routed layouts exactly (run 15).
+`make signoff` ran from a clean checkout of commit 52ee870 (run 16,
+4 h 46 min): both levels to GDS, the ECO, both sign-off runs, every own
+check and the hand-off views, with every database identical to the
+working build's. Its top sign-off started before the partition's report
+was written and failed on the two checks that read it (levels, and the
+power recorded as 39.8 mW); the script now waits for that report
+(commit 4acef12), and the top's sign-off, run again on the same build in
+that order, gives SIGNOFF PASS with the figures above.
 
 Open:
 
-- `make signoff` has not yet run end to end from a clean checkout. Its
-  build steps did (run 15, on commit b13f91a, before the ECO stage
-  existed); the ECO stage, both sign-off runs and the project's checks
-  were run one at a time on the working build, on the commits named in
-  the run records. Its steps now run in two streams (the partition's
-  sign-off beside the top's); the whole is estimated at five hours.
+- The corrected order of `make signoff` has been run only in its changed
+  part, the top's sign-off after the partition's, on the build of run 16.
 - The main flow's global route does not yet keep the 5 um beside the
   TopMetal2 straps; only the ECO stage does, and the layout of run 14
   has it from there. The keep-out belongs ahead of the first routing. A
   trial with it in the top's global route (run 17) left no signal wire on
-  TopMetal2, routed clean in the same time and cost 0.04 ns of setup in
-  the flow's final report; it is not yet adopted.
+  TopMetal2, routed clean in the same time and needed a smaller ECO, but
+  its sign-off setup was +0.293 ns against +0.544 ns (the decoder-link
+  read path) and its DRC did not complete; it is not yet adopted.
 - Weaknesses found: the partition views read input hold up to 0.55 ns
   better than the partition's gates do (ideal clock edge at the clock pin,
   inner wire lumped on the pin); the ECO corrects the top against flat
