@@ -38,4 +38,4 @@ So the committed files rebuild both routed layouts exactly. What this run
 did not cover: the closure ECO of the top (added after b13f91a, run 14),
 the sign-off runs and the project's own checks, that is the rest of
 ``make signoff``, which has not yet been run end to end from a clean
-checkout.
+checkout. Run 16 later ran all of it.
