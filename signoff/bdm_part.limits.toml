@@ -20,3 +20,8 @@ name           = ["*"]
 modes          = ["shift"]
 period_ns      = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline at RTL freeze: 1,599.20 x 1,248.50 um at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 1997000

@@ -50,3 +50,8 @@ output_pct = [0.0, 50.0]
 [[goal]]
 figure = "bench_sustained_mchip_s"
 min    = 384
+
+# Outline at RTL freeze: 3,518.40 x 2,817.00 um around four partitions
+[[goal]]
+figure = "die_area_um2"
+max    = 9912000
