@@ -115,17 +115,17 @@ set_output_delay {*}$ring -min 0.0  $ring_out
 # Scan
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 35 run on clk and chain 36 on ring_clk. The scan pins are
+# Chains 0 to 39 run on clk and chain 40 on ring_clk. The scan pins are
 # static in functional operation, so they get a quarter of the period of
 # their clock, which leaves a partition its own 4.0 ns at its scan pins.
 set scan_core_in [get_ports {scan_en test_mode}]
 set scan_core_out {}
-for {set chain 0} {$chain < 36} {incr chain} {
+for {set chain 0} {$chain < 40} {incr chain} {
   lappend scan_core_in [get_ports "scan_in\[$chain\]"]
   lappend scan_core_out [get_ports "scan_out\[$chain\]"]
 }
-set scan_ring_in [get_ports {scan_in[36]}]
-set scan_ring_out [get_ports {scan_out[36]}]
+set scan_ring_in [get_ports {scan_in[40]}]
+set scan_ring_out [get_ports {scan_out[40]}]
 
 set_input_delay  {*}$core -max 2.0 $scan_core_in
 set_input_delay  {*}$core -min 0.0 $scan_core_in

@@ -70,9 +70,9 @@ set ring [at_mean_arrival ring_clk]
 # the period on each side of the pin.
 set core_in [get_ports {rst_n scan_en test_mode ch_data* ch_valid ch_start ch_tag* desc_valid desc_addr* desc_data* dec_ready}]
 set core_out [get_ports {ch_credit dec_data* dec_valid dec_last desc_ready}]
-set ring_in [get_ports {ring_rst_n ring_rx_data* ring_rx_valid scan_in[36]}]
-set ring_out [get_ports {ring_tx_data* ring_tx_valid scan_out[36]}]
-for {set chain 0} {$chain < 36} {incr chain} {
+set ring_in [get_ports {ring_rst_n ring_rx_data* ring_rx_valid scan_in[40]}]
+set ring_out [get_ports {ring_tx_data* ring_tx_valid scan_out[40]}]
+for {set chain 0} {$chain < 40} {incr chain} {
   lappend core_in [get_ports "scan_in\[$chain\]"]
   lappend core_out [get_ports "scan_out\[$chain\]"]
 }

@@ -44,12 +44,12 @@ Port               Dir    Width  Clock     Function
 ``ring_tx_valid``  out    1      ring_clk  ``ring_tx_data`` holds a byte
 ``scan_en``        in     1      \-        Scan shift enable
 ``test_mode``      in     1      \-        Test mode, bypasses the reset synchronizers
-``scan_in``        in     37     \-        Scan chain inputs
-``scan_out``       out    37     \-        Scan chain outputs
+``scan_in``        in     41     \-        Scan chain inputs
+``scan_out``       out    41     \-        Scan chain outputs
 =================  =====  =====  ========  ================================================
 
 Scan chain *8p + c* (0 to 31) is chain *c* of partition ``u_part``\ *p*.
-Chains 32 to 35 are the top's ``clk`` chains and chain 36 is its ``ring_clk``
+Chains 32 to 39 are the top's ``clk`` chains and chain 40 is its ``ring_clk``
 chain. In functional mode ``scan_en`` and ``test_mode`` are low.
 
 3. Sample words and descriptors

@@ -389,11 +389,23 @@ South      2            Either side of the spine's foot
 
 Every flip-flop is on a scan chain, and every chain stays within one clock
 domain. Each partition has eight chains, which the top brings out to its own
-scan ports (chains 0 to 31). The top adds four chains for its ``clk`` domain
-and one for its ``ring_clk`` domain. Scan flip-flops are inserted and stitched
-by the flow, and no chain ends on a synchronizer's first stage. Clock gates
-are the kit's ``sg13g2_slgcp_1``, behind the ``cg_cell`` wrapper, with
-``scan_en`` on the gate's test enable.
+scan ports (chains 0 to 31). The top adds eight chains for its ``clk`` domain
+(chains 32 to 39) and one for its ``ring_clk`` domain (chain 40). A pattern's
+shift time is set by the longest chain, so the top's ``clk`` chains are kept
+within 10% of a partition chain. The chain lengths are given in the following
+table, from the placed design of run 18.
+
+==================  ======  ===========  ======================
+Chains              Clock   Flip-flops   Flip-flops a chain
+==================  ======  ===========  ======================
+0 to 31             clk     11,808       369
+32 to 39            clk     2,940        367 or 368
+40                  ring    103          103
+==================  ======  ===========  ======================
+
+Scan flip-flops are inserted and stitched by the flow, and no chain ends on a
+synchronizer's first stage. Clock gates are the kit's ``sg13g2_slgcp_1``,
+behind the ``cg_cell`` wrapper, with ``scan_en`` on the gate's test enable.
 
 Memory BIST covers all 18 macros through their BIST ports. It is started by a
 ring write, runs at the core clock, and reports done, busy, aborted and one

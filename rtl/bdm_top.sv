@@ -37,8 +37,8 @@ module bdm_top (
   // scan
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [36:0]  scan_in,
-  output logic [36:0]  scan_out
+  input  logic [40:0]  scan_in,
+  output logic [40:0]  scan_out
 );
 
   // ==========================================================================
@@ -488,6 +488,6 @@ module bdm_top (
   // ==========================================================================
 
   // Chains are stitched by the flow, so the top's own chains are tied off here.
-  assign scan_out = {5'd0, part_scan_out};
+  assign scan_out = {9'd0, part_scan_out};
 
 endmodule

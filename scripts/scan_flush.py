@@ -22,8 +22,8 @@ SRAM_CORE = os.path.join(SRAM_DIR, "RM_IHPSG13_1P_core_behavioral_bm_bist.v")
 PLANS = {
     "bdm_part": [("clk",      0,  8, "bdm_part")],
     "bdm_top":  [("clk",      0, 32, "bdm_part"),
-                 ("clk",     32,  4, "bdm_top"),
-                 ("ring_clk", 36, 1, "bdm_top")],
+                 ("clk",     32,  8, "bdm_top"),
+                 ("ring_clk", 40, 1, "bdm_top")],
 }
 PARTITION_CHAINS = 8
 PERIOD = 40

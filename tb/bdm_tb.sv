@@ -71,7 +71,7 @@ module bdm_tb;
   logic         ring_rx_valid = 1'b0;
   logic [7:0]   ring_tx_data;
   logic         ring_tx_valid;
-  logic [36:0]  scan_out;
+  logic [40:0]  scan_out;
 
   bdm_top dut (
     .clk           (clk),
@@ -97,7 +97,7 @@ module bdm_tb;
     .ring_tx_valid (ring_tx_valid),
     .scan_en       (1'b0),
     .test_mode     (1'b0),
-    .scan_in       (37'd0),
+    .scan_in       (41'd0),
     .scan_out      (scan_out)
   );
 

@@ -46,8 +46,8 @@ module tb_reset_x;
   logic         ring_tx_valid;
   logic         scan_en;
   logic         test_mode;
-  logic [36:0]  scan_in;
-  logic [36:0]  scan_out;
+  logic [40:0]  scan_in;
+  logic [40:0]  scan_out;
 
   bdm_top dut (
     .clk           (clk),
@@ -132,7 +132,7 @@ module tb_reset_x;
       known(dec_last, "dec_last");
       known(desc_ready, "desc_ready");
       known(scan_out[31:0], "scan_out[31:0]");
-      known(scan_out[36:32], "scan_out[36:32]");
+      known(scan_out[40:32], "scan_out[40:32]");
       if (dec_valid === 1'b1) begin
         known(dec_data, "dec_data with dec_valid");
       end
