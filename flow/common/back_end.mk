@@ -45,4 +45,8 @@ override export RCX_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.r
 # Capacitance scale of the slow and fast parasitics against nominal
 export BDM_RC_SCALE = slow 1.12 fast 0.88
 
+# Each mode is timed on its own SDC, one corner a session, as sign-off does.
+export BDM_MODES       = func shift
+export BDM_CONSTRAINTS = $(BDM_ROOT)/constraints
+
 export POST_FINAL_REPORT_TCL = $(BDM_FLOW)/common/final_report.tcl
