@@ -284,11 +284,30 @@ least 0.27 ns covers the further 0.15 ns that ``A_DIN`` needs, so no delay
 cells are placed in front of the macros. The advance also lengthens the
 time that the read data has to reach its registers.
 
-At the top, the tree is built over the top's own registers, and the two
-top macros and the four partition clock pins are taken off it and driven
-from branches of their own, as in the partition. The top macros have the
-same address hold tables as the bank macros and take the same advance of
-0.90 ns. A partition's registers are clocked about 2.04 ns after its clock
+At the top, the core clock is distributed by a designed trunk. A buffer
+at the ``clk`` port drives five legs, one to each register region: the
+west, centre and east parts of the north strip, and the north and south
+halves of the spine, split at the channel between the partition rows. Each
+leg has the same number of buffers, at most 900 um apart, and ends in a
+region driver at the centre of its registers, below which the tree builder
+builds the region's subtree. The seven clock gates of the sample pipeline
+are moved to the centre of their registers before the tree is built, so
+that their size-1 output drives a short root wire and the long wire is
+their enable. Once the subtrees are built, each region whose mean arrival
+is more than 30 ps ahead of the latest region gets buffers in front of its
+driver, sized one at a time, so that the regions, and with them the port
+registers at the west, north and east edges, meet the mean. The regions
+are found from the partitions' outlines, so the scripts need no
+coordinates.
+
+The two partitions of a row face each other across the spine with their
+clock pins at one height. Each pair is fed by a leg of its own down the
+spine, which ends in a buffer midway between the two pins and drives both.
+The leg taps the trunk at the point, and gets the buffers, that bring the
+pins to their designed lead. The two top macros are taken off the tree as
+in the partition and driven from branches tapped within 400 um of their
+pins. They have the same address hold tables as the bank macros and take
+the same advance of 0.90 ns. A partition's registers are clocked about 2.04 ns after its clock
 pin at the slow corner, so its views ask for up to 1.21 ns of input hold
 (0.57 ns fast) and give at least 2.03 ns from the pin's clock edge to an
 output (0.91 ns fast). The partition clock pins therefore lead the top's

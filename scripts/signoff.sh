@@ -9,9 +9,9 @@ step_logs=build/signoff_steps
 source scripts/steps.sh
 
 # Results repeat only at the same thread count: the partition is built on
-# 8 threads and the top on 4.
+# 8 threads, and so is the top.
 part_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
-top_flow=(make --no-print-directory FLOW_CPUS=0-3 FLOW_THREADS=4)
+top_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
 
 # Partition, then the top around it. The partition's feed points come from
 # the top floorplan. Its sign-off run goes on beside the top's closure ECO,

@@ -88,7 +88,7 @@ export MAX_ROUTING_LAYER = TopMetal2
 # Placement
 # ----------------------------------------------------------------------------
 
-export BDM_SCAN_PLAN = clk 32 4 ring_clk 36 1
+export BDM_SCAN_PLAN = clk 32 8 ring_clk 40 1
 
 # Interface registers are fenced at their pins before the first placement,
 # so that the pins are then placed next to them. The registers fill 35% of
@@ -133,6 +133,18 @@ export BDM_MACRO_CLOCK_TOLERANCE = 0.06
 export BDM_PART_CLOCK_ADVANCE    = 1.10
 export BDM_PART_CLOCK_TOLERANCE  = 0.10
 
+# The core clock trunk (clock_trunk.tcl) has a buffer at least every
+# 900 um, which keeps its slew near that of the tree's own nets at the slow
+# corner. Regions are evened out to 30 ps by buffers in front of their
+# drivers, the smallest step that the buffer sizes give.
+export BDM_CLOCK_TRUNK_SPAN       = 900
+export BDM_CLOCK_REGION_TOLERANCE = 0.03
+export BDM_CLOCK_DELAY_BUFFERS    = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export BDM_CLOCK_DELAY_STAGES     = 12
+
+# A memory branch taps the tree within 400 um of its leaf buffer.
+export BDM_BRANCH_REACH = 400
+
 export PRE_CTS_TCL  = $(BDM_FLOW)/bdm_top/cts_pre.tcl
 export POST_CTS_TCL = $(BDM_FLOW)/bdm_top/cts_post.tcl
 
@@ -141,6 +153,10 @@ export POST_CTS_TCL = $(BDM_FLOW)/bdm_top/cts_post.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_top/global_route.tcl
+# Layer and distance of the kit's wide-metal spacing rules that the LEF
+# lacks (TM2.bR: 5 um beside lines wider than 2.5 um), kept by obstructions
+# from global route on
+export BDM_KEEPOUT = TopMetal2 5.0
 
 # ----------------------------------------------------------------------------
 # Closure ECO (eco.tcl, the top-eco target of flow.mk)
@@ -152,17 +168,15 @@ export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_top/global_route.tcl
 # at the slow corner. The ECO's own rerouting moved a leaf net from 0.167 to
 # 0.184 ns (run 14), so the threshold keeps 15% in hand.
 export BDM_ECO_CLOCK_SLEW  = 0.150
-# Margins in percent of the kit's limits, and hold in ns as in the main
-# flow, on extracted parasitics. New wires are estimated only until the
-# final report extracts them.
+# Margins in percent of the kit's limits, and hold in ns, on extracted
+# parasitics. New wires are estimated only until the final report extracts
+# them. The hold margin is 30 ps above the main flow's, because sign-off read
+# fast hold at +0.023 ns after an ECO that repaired to 0.05 ns (run 14).
 export BDM_ECO_SLEW_MARGIN = 5
 export BDM_ECO_CAP_MARGIN  = 10
 export BDM_ECO_LIMIT_BUFFER = sg13g2_buf_8
-export BDM_ECO_HOLD_MARGIN = 0.05
-# Layer and distance of the kit's wide-metal spacing rules that the LEF
-# lacks (TM2.bR: 5 um beside lines wider than 2.5 um)
-export BDM_ECO_KEEPOUT     = TopMetal2 5.0
+export BDM_ECO_HOLD_MARGIN = 0.08
 
 include $(BDM_FLOW)/common/back_end.mk
 
-export NUM_CORES = 4
+export NUM_CORES = 8

@@ -16,31 +16,39 @@ source $::env(BDM_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+source $::env(BDM_FLOW)/bdm_top/clock_trunk.tcl
+::bdm_balance_regions $block $::env(BDM_CLOCK_REGION_TOLERANCE)
+
+# ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------
 
-# Memories lead the registers by the address hold, as in the partition, and
-# partitions by the lead that centres their pins' hold windows (config.mk).
+# Partitions lead the registers by the lead that centres their pins' hold
+# windows, and memories by the address hold, as in the partition
+# (config.mk).
+set register_latency [mean_clock_arrival clk slow]
+set pairs [::bdm_build_pair_legs $block $::env(BDM_CLOCK_TRUNK_SPAN)]
+foreach pair $pairs {
+  ::bdm_tune_pair $block $pair [expr {$register_latency - $::env(BDM_PART_CLOCK_ADVANCE)}] \
+    $::env(BDM_PART_CLOCK_TOLERANCE)
+}
+
 set taps [::bdm_clock_taps $block clk]
 set leaf_height [[[ord::get_db] findMaster $::env(BDM_BRANCH_LEAF)] getHeight]
 set clearance [expr {round($::env(BDM_MACRO_HALO) * $dbu) + $leaf_height}]
 
 set branches {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "bdm_part"} {
     continue
-  }
-  if {[[$inst getMaster] getName] eq "bdm_part"} {
-    set advance $::env(BDM_PART_CLOCK_ADVANCE)
-    set tolerance $::env(BDM_PART_CLOCK_TOLERANCE)
-  } else {
-    set advance $::env(BDM_MACRO_CLOCK_ADVANCE)
-    set tolerance $::env(BDM_MACRO_CLOCK_TOLERANCE)
   }
   set pin [lindex [::bdm_branch_pins $inst] 0]
   lassign [::bdm_outside_pin $inst $pin $clearance] x y
   set trunk [::bdm_clock_branch $inst $x $y $taps branch]
-  lappend branches [list [$inst getName]/$pin $trunk $x $y $advance $tolerance]
+  lappend branches [list [$inst getName]/$pin $trunk $x $y $::env(BDM_MACRO_CLOCK_ADVANCE) $::env(BDM_MACRO_CLOCK_TOLERANCE)]
 }
 
 # Each branch is tapped, then all are checked again once every trunk stub
@@ -59,6 +67,13 @@ foreach pass {first second} {
 detailed_placement
 estimate_parasitics -placement
 ::bdm_report_branches [lmap branch $branches {lreplace $branch 2 3}]
+foreach pair $pairs {
+  foreach pin [lindex $pair 2] {
+    puts [format "Pair %-28s latency %.3f ns  slew %.3f ns  lead %.3f ns (target %.2f)" $pin \
+      [get_property [get_pins $pin] arrival_max_rise] [get_property [get_pins $pin] slew_max_rise] \
+      [expr {[mean_clock_arrival clk slow] - [get_property [get_pins $pin] arrival_max_rise]}] $::env(BDM_PART_CLOCK_ADVANCE)]
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Timing repair, both corners

@@ -78,13 +78,13 @@ remove_fillers
 # 50 um (TM2.bR), which the technology LEF does not carry, so the router kept
 # only the plain spacing: signal wires ran 2.4 to 4.5 um from the 20 um
 # TopMetal2 straps (sign-off DRC of run 14). Each wide supply shape on the
-# layers named in BDM_ECO_KEEPOUT gets a routing obstruction along both long
+# layers named in BDM_KEEPOUT gets a routing obstruction along both long
 # sides, as wide as the rule's distance, so that a wire keeps it whether or
 # not the router adds its own spacing to the obstruction. Nets with wires on
 # such a layer are routed again.
 set tech [ord::get_db_tech]
 set keepout_layers {}
-foreach {layer_name rule_distance} $::env(BDM_ECO_KEEPOUT) {
+foreach {layer_name rule_distance} $::env(BDM_KEEPOUT) {
   set layer [$tech findLayer $layer_name]
   if {$layer eq "NULL"} {
     error "ECO: no layer $layer_name"

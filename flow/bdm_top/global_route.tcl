@@ -70,3 +70,49 @@ puts "Antenna diodes at the partition edges: $::bdm_diode_count"
 global_connect
 detailed_placement
 check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# TopMetal2 keep-out
+# ----------------------------------------------------------------------------
+
+# The technology LEF lacks the kit's wide-metal spacing on TopMetal2 (TM2.bR:
+# 5 um beside lines wider than 2.5 um), so each wide supply shape gets a
+# routing obstruction of that width along both long sides. The gaps between
+# the straps are then too narrow for a wire, and no signal routes on the
+# layer.
+set tech [ord::get_db_tech]
+foreach {layer_name rule_distance} $::env(BDM_KEEPOUT) {
+  set layer [$tech findLayer $layer_name]
+  set band [expr {round($rule_distance * $dbu)}]
+  set wide [expr {round(2.5 * $dbu)}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $layer || [$box isVia]} {
+          continue
+        }
+        set xl [$box xMin]
+        set yl [$box yMin]
+        set xh [$box xMax]
+        set yh [$box yMax]
+        if {min($xh - $xl, $yh - $yl) <= $wide} {
+          continue
+        }
+        if {$xh - $xl >= $yh - $yl} {
+          odb::dbObstruction_create $block $layer $xl $yh $xh [expr {$yh + $band}]
+          odb::dbObstruction_create $block $layer $xl [expr {$yl - $band}] $xh $yl
+        } else {
+          odb::dbObstruction_create $block $layer $xh $yl [expr {$xh + $band}] $yh
+          odb::dbObstruction_create $block $layer [expr {$xl - $band}] $yl $xl $yh
+        }
+        incr count
+      }
+    }
+  }
+  puts [format "Keep-out of %.2f um on %s beside %d wide supply shapes" \
+    [expr {double($band) / $dbu}] $layer_name $count]
+}

@@ -76,10 +76,19 @@ proc ::bdm_pin_latency {pin} {
 
 # Taps are ranked by a rough branch delay of 0.25 ns plus the wire, then
 # tried in that order with placement parasitics until one comes within the
-# tolerance. The trunk buffer moves with its tap.
+# tolerance. The trunk buffer moves with its tap. Where BDM_BRANCH_REACH is
+# set, only taps within that distance of the leaf are taken, if any are.
 proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ranked {}
+  set reach [expr {[info exists ::env(BDM_BRANCH_REACH)] ? $::env(BDM_BRANCH_REACH) : 1e9}]
+  set near [lmap tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    expr {(abs($tap_x - $x) + abs($tap_y - $y)) <= $reach * $dbu ? $tap : [continue]}
+  }]
+  if {[llength $near]} {
+    set taps $near
+  }
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
     set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]

@@ -1,0 +1,390 @@
+# ============================================================================
+# clock_trunk.tcl    Core clock trunk from the port to five regions
+# ============================================================================
+
+# The core clock reaches the top's registers through a trunk laid by this
+# script, and the tree builder then builds one subtree under each region's
+# driver. Regions are the west, centre and east parts of the north strip and
+# the north and south halves of the spine, found from the partitions'
+# outlines. Every leg has the same number of buffers, so that the regions
+# start out close in latency. cts_post.tcl then evens out what is left.
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+# Strip above the partitions, spine between their inner edges, and the
+# channel between the two partition rows
+proc ::bdm_clock_regions {block} {
+  set strip_y 0
+  set spine_x0 0
+  set spine_x1 [[$block getDieArea] xMax]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "bdm_part"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set strip_y [expr {max($strip_y, [$box yMax])}]
+    if {[$inst getOrient] eq "MY"} {
+      set spine_x0 [expr {max($spine_x0, [$box xMax])}]
+    } else {
+      set spine_x1 [expr {min($spine_x1, [$box xMin])}]
+    }
+    lappend rows [$box yMin] [$box yMax]
+  }
+  set rows [lsort -integer -unique $rows]
+  if {[llength $rows] != 4} {
+    utl::error FLW 930 "Expected two partition rows, found edges $rows"
+  }
+  set channel_y [expr {([lindex $rows 1] + [lindex $rows 2]) / 2}]
+  return [list $strip_y $spine_x0 $spine_x1 $channel_y]
+}
+
+proc ::bdm_clock_region {x y bounds} {
+  lassign $bounds strip_y spine_x0 spine_x1 channel_y
+  if {$y >= $strip_y} {
+    if {$x < $spine_x0} {
+      return strip_west
+    } elseif {$x > $spine_x1} {
+      return strip_east
+    }
+    return strip_centre
+  }
+  if {$y >= $channel_y} {
+    return spine_north
+  }
+  return spine_south
+}
+
+# ----------------------------------------------------------------------------
+# Trunk
+# ----------------------------------------------------------------------------
+
+# Point at a fraction of the Manhattan path from (x0, y0) to (x1, y1). The
+# path runs first along the strip or the spine, whichever is longer.
+proc ::bdm_path_point {x0 y0 x1 y1 fraction} {
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set along [expr {$fraction * ($dx + $dy)}]
+  if {$dx >= $dy} {
+    if {$along <= $dx} {
+      return [list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * $along)}] $y0]
+    }
+    return [list $x1 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * ($along - $dx))}]]
+  }
+  if {$along <= $dy} {
+    return [list $x0 [expr {round($y0 + ($y1 > $y0 ? 1 : -1) * $along)}]]
+  }
+  return [list [expr {round($x0 + ($x1 > $x0 ? 1 : -1) * ($along - $dy))}] $y1]
+}
+
+proc ::bdm_build_clock_trunk {block port span} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $::env(BDM_BRANCH_TRUNK)]
+  set bounds [::bdm_clock_regions $block]
+
+  set port_term [$block findBTerm $port]
+  set port_net [$port_term getNet]
+  set port_box [$port_term getBBox]
+  set root_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set root_y [expr {[$port_box yMin] - round(10 * $dbu)}]
+
+  # Sinks by region, at their instance's location
+  set sinks [dict create]
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    dict lappend sinks [::bdm_clock_region $x $y $bounds] [list $iterm $x $y]
+  }
+
+  # The port drives the root buffer alone.
+  set root_net [odb::dbNet_create $block clk_trunk_root]
+  $root_net setSigType CLOCK
+  ::bdm_clock_buffer $block $master clkbuf_trunk_root $root_x $root_y $port_net $root_net
+
+  # Region drivers at the centroid of their sinks
+  set legs {}
+  set longest 0
+  dict for {region members} $sinks {
+    set sum_x 0
+    set sum_y 0
+    foreach member $members {
+      lassign $member iterm x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $members]}]
+    set y [expr {$sum_y / [llength $members]}]
+    set length [expr {abs($x - $root_x) + abs($y - $root_y)}]
+    set longest [expr {max($longest, $length)}]
+    lappend legs [list $region $x $y $length]
+  }
+  set stages [expr {max(1, int(ceil(double($longest) / ($span * $dbu))))}]
+
+  # Each leg: stages - 1 repeaters evenly along its path, then the driver
+  foreach leg $legs {
+    lassign $leg region x y length
+    set input $root_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lassign [::bdm_path_point $root_x $root_y $x $y [expr {double($stage) / $stages}]] stage_x stage_y
+      if {$stage < $stages} {
+        set net [odb::dbNet_create $block "clk_trunk_${region}_$stage"]
+        set name "clkbuf_trunk_${region}_$stage"
+      } else {
+        set net [odb::dbNet_create $block "clk_$region"]
+        set name "clkbuf_region_$region"
+      }
+      $net setSigType CLOCK
+      ::bdm_clock_buffer $block $master $name $stage_x $stage_y $input $net
+      set input $net
+    }
+    foreach member [dict get $sinks $region] {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts [format "Clock leg %-12s %4d sinks, driver at (%.0f, %.0f) um, %.0f um from the root, %d buffers" \
+      $region [llength [dict get $sinks $region]] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [expr {double($length) / $dbu}] $stages]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates
+# ----------------------------------------------------------------------------
+
+# The kit's only clock gate is of size 1, and the placer puts it near its
+# enable logic, up to a millimetre from its registers. Each gate is moved to
+# the centre of its registers, so that the long wire is its enable and the
+# gated net's root wire stays short.
+proc ::bdm_place_clock_gates {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    lassign [$inst getLocation] x0 y0
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    puts [format "Clock gate %-48s %4d registers, moved %.0f um" [$inst getName] $count \
+      [expr {double(abs($x - $x0) + abs($y - $y0)) / $dbu}]]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Region driver above a clock net, through the tree's buffers and the clock
+# gates, or "" for a net that no region drives
+proc ::bdm_net_region {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[regexp {^clkbuf_region_(.*)$} [$driver getName] -> region]} {
+      return $region
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Mean late arrival of the core clock at the registers below each region's
+# driver
+proc ::bdm_region_means {block} {
+  set regions [dict create]
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $regions [$net getName]]} {
+      dict set regions [$net getName] [::bdm_net_region $net]
+    }
+    set region [dict get $regions [$net getName]]
+    if {$region ne ""} {
+      dict lappend arrivals $region [get_property $pin arrival_max_rise]
+    }
+  }
+  set means [dict create]
+  dict for {region times} $arrivals {
+    dict set means $region [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  return $means
+}
+
+# Buffers in front of a driver until the figure that measure returns comes
+# within tolerance of the target, each of the size that brings it closest
+proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
+  set db [ord::get_db]
+  set value [{*}$measure]
+  for {set stage 1} {$stage <= $::env(BDM_CLOCK_DELAY_STAGES) && $target - $value > $tolerance} {incr stage} {
+    set input [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "${prefix}_delay_$stage"]
+    $net setSigType CLOCK
+    lassign [$driver getLocation] x y
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+    set delay [::bdm_clock_buffer $block [$db findMaster $::env(BDM_BRANCH_TRUNK)] \
+      "clkbuf_[string range $prefix 4 end]_delay_$stage" $x $y $input $net]
+
+    set best {}
+    foreach size $::env(BDM_CLOCK_DELAY_BUFFERS) {
+      $delay swapMaster [$db findMaster $size]
+      estimate_parasitics -placement
+      set trial [{*}$measure]
+      set error [expr {abs($trial - $target)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $size $trial]
+      }
+    }
+    lassign $best error size value
+    $delay swapMaster [$db findMaster $size]
+    puts [format "Clock %-22s delay buffer %d %-14s %.3f ns, target %.3f ns" $prefix $stage $size $value $target]
+  }
+  estimate_parasitics -placement
+  return [{*}$measure]
+}
+
+proc ::bdm_region_mean {block region} {
+  return [dict get [::bdm_region_means $block] $region]
+}
+
+# A region that comes out early gets buffers in front of its driver, up to
+# the latest region's mean.
+proc ::bdm_balance_regions {block tolerance} {
+  estimate_parasitics -placement
+  set means [::bdm_region_means $block]
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {region mean} $means {
+    ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
+      [list ::bdm_region_mean $block $region] $target $tolerance
+  }
+  dict for {region mean} [::bdm_region_means $block] {
+    puts [format "Clock region %-12s mean arrival %.3f ns (slow)" $region $mean]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Partition pairs
+# ----------------------------------------------------------------------------
+
+# The two partitions of a row face each other across the spine with their
+# clock pins at one height. A leg from the spine region's driver runs down
+# the spine to a buffer midway between the pins, which drives both.
+proc ::bdm_pair_latency {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc ::bdm_build_pair_legs {block span} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $::env(BDM_BRANCH_TRUNK)]
+  set bounds [::bdm_clock_regions $block]
+  lassign $bounds strip_y spine_x0 spine_x1 channel_y
+  set spine_x [expr {($spine_x0 + $spine_x1) / 2}]
+
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bdm_part"} {
+      set box [[$inst findITerm clk] getBBox]
+      dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] $inst
+    }
+  }
+
+  set pairs {}
+  dict for {pin_y members} $rows {
+    set region [::bdm_clock_region $spine_x $pin_y $bounds]
+    set source [$block findInst "clkbuf_region_$region"]
+    set input [[$source findITerm X] getNet]
+    lassign [$source getLocation] x0 y0
+    set length [expr {abs($spine_x - $x0) + abs($pin_y - $y0)}]
+    set stages [expr {max(1, int(ceil(double($length) / ($span * $dbu))))}]
+    set name "pair_[lsort [lmap inst $members {$inst getName}]]"
+    set name [string map {" " _} $name]
+
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+      lassign [::bdm_path_point $x0 $y0 $spine_x $pin_y [expr {double($stage) / $stages}]] x y
+      set suffix [expr {$stage < $stages ? "_$stage" : ""}]
+      set net [odb::dbNet_create $block "clk_${name}$suffix"]
+      $net setSigType CLOCK
+      set driver [::bdm_clock_buffer $block $master "clkbuf_${name}$suffix" $x $y $input $net]
+      if {$stage == 1} {
+        set first $driver
+      }
+      set input $net
+    }
+    set pins {}
+    foreach inst $members {
+      [$inst findITerm clk] connect $input
+      lappend pins [$inst getName]/clk
+    }
+    puts [format "Clock leg %-20s from %-12s %.0f um, %d buffers" $name $region [expr {double($length) / $dbu}] $stages]
+    lappend pairs [list $name $driver $pins $first]
+  }
+  return $pairs
+}
+
+# A pair whose pins come out later than the target moves its leg's input
+# up the trunk, one buffer at a time, and the leg then gets buffers in
+# front of its last buffer up to the target.
+proc ::bdm_tune_pair {block pair target tolerance} {
+  lassign $pair name driver pins first
+  estimate_parasitics -placement
+  while {[::bdm_pair_latency $pins] > $target + $tolerance} {
+    set net [[$first findITerm A] getNet]
+    set upstream ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
+      }
+    }
+    if {$upstream eq "" || [$upstream findITerm A] eq "NULL"} {
+      break
+    }
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect [[$upstream findITerm A] getNet]
+    estimate_parasitics -placement
+    puts [format "Clock leg %-20s tapped at %s" $name [[[$first findITerm A] getNet] getName]]
+  }
+  ::bdm_delay_to_target $block $driver "clk_$name" [list ::bdm_pair_latency $pins] $target $tolerance
+}
