@@ -182,6 +182,33 @@ top-eco: top-gds
 	$(eco_flow) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(eco_flow) do-gds
 
+# Top views from the closure ECO's layout, in functional mode, written as the
+# partition's are: one corner a session, from the final SDC without
+# set_driving_cell. The typical session is given the partition's typical
+# view, which the top's settings leave to synthesis otherwise. The abstract's
+# obstructions are clipped to the outline, because the grid's edge shapes
+# and the TopMetal2 keep-out reach a few microns past the die.
+top_results  = $(top_eco)/results
+TOP_ABSTRACT_SIZE ?= 3518.4 2817.0
+
+define top_view
+	ln -sf $(2) $(top_results)/6_abstract.spef
+	$(call orfs_in,bdm_top,$(ECO_NAME)) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=$(1) $(3)
+endef
+
+.PHONY: top-abstract
+top-abstract: $(top_results)/6_final.odb $(top_results)/6_final.sdc
+	sed '/^set_driving_cell/d' $(top_results)/6_final.sdc > $(top_results)/6_abstract.sdc
+	sed '1,/^source /d' $(BDM_ROOT)/constraints/bdm_top.func.sdc >> $(top_results)/6_abstract.sdc
+	grep -q "^set_case_analysis 0 \[get_ports scan_en\]" $(top_results)/6_abstract.sdc
+	ln -sf 6_final.odb $(top_results)/6_abstract.odb
+	$(call top_view,slow,6_final_slow.spef)
+	$(call top_view,fast,6_final_fast.spef)
+	$(call top_view,typ,6_final.spef,TYP_LIB_FILES="$(call top_libs,typ_1p20V_25C,typ_1p20V_25C,typ)")
+	python3 $(BDM_ROOT)/scripts/abstract_check.py $(top_results)/bdm_top.lef \
+	  --clip --size $(TOP_ABSTRACT_SIZE) --supply-layer TopMetal2 --supply-pins 10 \
+	  --ports $(top_results)/6_final.v --libs $(foreach corner,slow typ fast,$(top_results)/bdm_top_$(corner).lib)
+
 top-check: top-place
 	BDM_LEVEL=bdm_top BDM_ODB=$(BUILD_DIR)/bdm_top/results/3_place.odb \
 	  openroad -exit -no_init -no_splash $(BDM_ROOT)/scripts/check_floorplan.tcl
