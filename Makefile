@@ -116,15 +116,21 @@ PART_IR_DIR ?= $(SIGNOFF_OUT)/bdm_part/ir
 TOP_IR_DIR  ?= $(SIGNOFF_OUT)/bdm_top/ir
 tech_lef    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 
+# Each report is kept under CURRENT_DENSITY_DIR for the hand-off.
+CURRENT_DENSITY_DIR ?= $(BUILD_DIR)/current_density
+
 .PHONY: part-current-density top-current-density
 part-current-density:
+	mkdir -p $(CURRENT_DENSITY_DIR)
 	openroad -python -exit -no_splash scripts/current_density.py \
 	  $(BUILD_DIR)/bdm_part/results/6_final.odb $(PART_IR_DIR) $(tech_lef) \
-	  --sources signoff/bdm_part.power.toml
+	  --sources signoff/bdm_part.power.toml | tee $(CURRENT_DENSITY_DIR)/bdm_part.rpt
 
 top-current-density:
+	mkdir -p $(CURRENT_DENSITY_DIR)
 	openroad -python -exit -no_splash scripts/current_density.py \
-	  $(BUILD_DIR)/bdm_top_eco/results/6_final.odb $(TOP_IR_DIR) $(tech_lef)
+	  $(BUILD_DIR)/bdm_top_eco/results/6_final.odb $(TOP_IR_DIR) $(tech_lef) \
+	  | tee $(CURRENT_DENSITY_DIR)/bdm_top.rpt
 
 # ----------------------------------------------------------------------------
 # Flat timing across the partition boundary
@@ -162,33 +168,87 @@ bist-gate:
 	$(PYTHON) tests/bist_gate/run.py --work $(BUILD_DIR)/bist_gate
 
 # ----------------------------------------------------------------------------
+# Pin orders and supply grids of both levels
+# ----------------------------------------------------------------------------
+
+part_out        := $(BUILD_DIR)/bdm_part/results
+# The top's sign-off layout is the closure ECO's (top-eco in flow/flow.mk)
+top_out         := $(BUILD_DIR)/bdm_top_eco/results
+INTEGRATION_DIR ?= $(BUILD_DIR)/integration
+
+define integration_view
+	mkdir -p $(INTEGRATION_DIR)
+	BDM_ODB=$(2) $(3)=$(INTEGRATION_DIR)/$(4) \
+	  openroad -exit -no_init -no_splash $(BDM_ROOT)/scripts/$(1)
+endef
+
+.PHONY: part-pin-order top-pin-order part-grid top-grid pin-orders grids
+part-pin-order:
+	$(call integration_view,pin_order.tcl,$(part_out)/6_final.odb,BDM_PIN_ORDER,bdm_part_pins.csv)
+
+top-pin-order:
+	$(call integration_view,pin_order.tcl,$(top_out)/6_final.odb,BDM_PIN_ORDER,bdm_top_pins.csv)
+
+part-grid:
+	$(call integration_view,grid_description.tcl,$(part_out)/6_final.odb,BDM_GRID,bdm_part_grid.txt)
+
+top-grid:
+	$(call integration_view,grid_description.tcl,$(top_out)/6_final.odb,BDM_GRID,bdm_top_grid.txt)
+
+pin-orders: part-pin-order top-pin-order
+grids: part-grid top-grid
+
+# ----------------------------------------------------------------------------
 # Hand-off views of both levels
 # ----------------------------------------------------------------------------
 
+# The abstracts and Liberty views come from part-abstract and top-abstract,
+# the IR results from the sign-off runs and the current density reports
+# from part-current-density and top-current-density. None of them is
+# rebuilt here, and a missing file stops the target.
 HANDOFF_DIR ?= $(BUILD_DIR)/handoff
-part_out    := $(BUILD_DIR)/bdm_part/results
-# The top's sign-off layout is the closure ECO's (top-eco in flow/flow.mk)
-top_out     := $(BUILD_DIR)/bdm_top_eco/results
+supply_nets := VDD VSS
+ir_files     = $(foreach net,$(supply_nets),$(1)/$(net).log $(1)/$(net).voltage.csv $(1)/$(net).current.csv)
+
+# Every file the hand-off must hold, by level
+handoff_views = $(1).gds $(1).lef $(1).v $(1).flow.sdc $(1).func.sdc $(1).shift.sdc \
+  $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) \
+  $(1)_pins.csv $(1)_grid.txt $(call ir_files,ir) ir/current_density.rpt
+handoff_files = $(addprefix bdm_part/,$(call handoff_views,bdm_part)) \
+  $(addprefix bdm_top/,$(call handoff_views,bdm_top))
+
+define handoff_level
+	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp $(2)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
+	for corner in slow typ fast; do \
+	  cp $(2)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$corner.lib; done
+	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
+	cp constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	for corner in slow fast; do \
+	  cp $(2)/6_final_$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
+	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_typ.spef
+	cp $(INTEGRATION_DIR)/$(1)_pins.csv $(INTEGRATION_DIR)/$(1)_grid.txt $(HANDOFF_DIR)/$(1)/
+	cp $(call ir_files,$(3)) $(HANDOFF_DIR)/$(1)/ir/
+	grep -q "^CURRENT_DENSITY PASS" $(CURRENT_DENSITY_DIR)/$(1).rpt
+	cp $(CURRENT_DENSITY_DIR)/$(1).rpt $(HANDOFF_DIR)/$(1)/ir/current_density.rpt
+endef
 
 .PHONY: handoff
-handoff:
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/bdm_part $(HANDOFF_DIR)/bdm_top
-	cp $(part_out)/6_final.gds $(HANDOFF_DIR)/bdm_part/bdm_part.gds
-	cp $(part_out)/bdm_part.lef $(HANDOFF_DIR)/bdm_part/bdm_part.lef
-	for corner in slow typ fast; do \
-	  cp $(part_out)/bdm_part_$$corner.lib $(HANDOFF_DIR)/bdm_part/bdm_part_$$corner.lib; done
-	cp $(part_out)/6_final.v $(HANDOFF_DIR)/bdm_part/bdm_part.v
-	cp constraints/bdm_part.*.sdc $(HANDOFF_DIR)/bdm_part/
-	for corner in slow fast; do \
-	  cp $(part_out)/6_final_$$corner.spef $(HANDOFF_DIR)/bdm_part/bdm_part_$$corner.spef; done
-	cp $(part_out)/6_final.spef $(HANDOFF_DIR)/bdm_part/bdm_part_typ.spef
-	cp $(top_out)/6_final.gds $(HANDOFF_DIR)/bdm_top/bdm_top.gds
-	cp $(top_out)/6_final.v $(HANDOFF_DIR)/bdm_top/bdm_top.v
-	cp constraints/bdm_top.*.sdc $(HANDOFF_DIR)/bdm_top/
-	for corner in slow fast; do \
-	  cp $(top_out)/6_final_$$corner.spef $(HANDOFF_DIR)/bdm_top/bdm_top_$$corner.spef; done
-	cp $(top_out)/6_final.spef $(HANDOFF_DIR)/bdm_top/bdm_top_typ.spef
+handoff: pin-orders grids
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/bdm_part/ir $(HANDOFF_DIR)/bdm_top/ir
+	$(call handoff_level,bdm_part,$(part_out),$(PART_IR_DIR))
+	$(call handoff_level,bdm_top,$(top_out),$(TOP_IR_DIR))
+	cd $(HANDOFF_DIR) && for file in $(handoff_files); do \
+	  test -s $$file || { echo "missing from the hand-off: $$file"; exit 1; }; done
+	$(PYTHON) scripts/abstract_check.py $(HANDOFF_DIR)/bdm_part/bdm_part.lef \
+	  --size $(PART_ABSTRACT_SIZE) --supply-layer TopMetal1 --ports $(HANDOFF_DIR)/bdm_part/bdm_part.v \
+	  --libs $(foreach corner,slow typ fast,$(HANDOFF_DIR)/bdm_part/bdm_part_$(corner).lib)
+	$(PYTHON) scripts/abstract_check.py $(HANDOFF_DIR)/bdm_top/bdm_top.lef \
+	  --size $(TOP_ABSTRACT_SIZE) --supply-layer TopMetal2 --supply-pins 10 --ports $(HANDOFF_DIR)/bdm_top/bdm_top.v \
+	  --libs $(foreach corner,slow typ fast,$(HANDOFF_DIR)/bdm_top/bdm_top_$(corner).lib)
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	cd $(HANDOFF_DIR) && sha256sum --check --quiet SHA256SUMS
+	cd $(HANDOFF_DIR) && find . -type f -printf "%12s  %p\n" | sort -k2
 
 # ----------------------------------------------------------------------------
 # Complete build and sign-off of both levels, from a clean checkout

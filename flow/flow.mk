@@ -74,6 +74,7 @@ part-gds: part-final
 # into every arc. The top may start from the placed partition with
 # PART_ABSTRACT_SOURCE=3_place.
 PART_ABSTRACT_SOURCE ?= 6_final
+PART_ABSTRACT_SIZE   ?= 1599.2 1248.5
 
 part_results  = $(BUILD_DIR)/bdm_part/results
 part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract

@@ -113,8 +113,10 @@ for name, pin in pins.items():
 
 supply_ports = [(name, port) for name, pin in supply.items() for port in pin["ports"]]
 print("supply pins: %s, %d shapes" % (" ".join(sorted(supply)), len(supply_ports)))
-for name, (port_layer, rect) in supply_ports:
+for name, (port_layer, rect) in supply_ports[:12]:
     print("  %-4s %-10s %9.3f %9.3f %9.3f %9.3f" % (name, port_layer, *rect))
+if len(supply_ports) > 12:
+    print("  and %d more" % (len(supply_ports) - 12))
 if not supply_ports or (args.supply_pins is not None and len(supply_ports) != args.supply_pins):
     fail("%d supply pin shapes, expected %s" % (len(supply_ports), args.supply_pins or "some"))
 wrong = [name for name, (port_layer, rect) in supply_ports if port_layer != args.supply_layer]

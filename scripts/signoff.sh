@@ -31,6 +31,7 @@ step part_views          "${part_flow[@]}" part-abstract
 step top_gds             "${top_flow[@]}" top-gds
 group part part_signoff
 step top_eco             "${top_flow[@]}" top-eco
+step top_views           "${top_flow[@]}" top-abstract
 
 # The top's sign-off run reads the partition's report for its power and its
 # levels, LVS and DRC checks, so it starts only once that report is written.

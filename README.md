@@ -138,6 +138,7 @@ project's own checks and the hand-off views (about five hours).
 | `make top-place`             | Top: synthesis with the partition as a black box, placement   |
 | `make top-gds`               | Top: clock branches, routing, fill, GDS                       |
 | `make top-eco`               | Top: closure ECO on the routed database (`build/bdm_top_eco`), whose results sign-off reads |
+| `make top-abstract`          | Top LEF (supply pins the ten TopMetal2 taps) and a functional-mode Liberty view a corner, checked |
 | `make top-report`            | Top: pin distances and slack by path class at placement       |
 | `make part-power-sources`    | Partition feed points from the top floorplan (`-check` compares) |
 | `make part-current-density`, `make top-current-density` | Grid current density, feed points and drop from a sign-off run |
@@ -149,7 +150,9 @@ project's own checks and the hand-off views (about five hours).
 | `make loop-latency`          | Carrier-loop latency test                                     |
 | `make reset-x`               | Four-state reset simulation (Icarus)                          |
 | `make macro-drivers`         | Descriptor table pins driven only by registers without reset  |
-| `make handoff`               | GDS, LEF, Liberty, netlists, SPEF and SDC into `build/handoff` |
+| `make part-pin-order`, `make top-pin-order` | Signal pins in edge order, for the integrator's flow (`build/integration`) |
+| `make part-grid`, `make top-grid` | Supply straps, via arrays, supply pins and partition feeds, from the database |
+| `make handoff`               | GDS, LEF, Liberty, netlists, SPEF, SDC, pin orders, grids, IR and current density reports into `build/handoff`, checked and listed |
 | `make signoff`               | All of the above from a clean checkout, with a tally          |
 | `make route-pictures`        | Routed layout pictures for `runs/` (ImageMagick)              |
 
