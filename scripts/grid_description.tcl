@@ -388,8 +388,8 @@ foreach inst [$block getInsts] {
         incr vias $landed
       }
     }
-    if {$fed == 0} {
-      lappend errors "[$inst getName]/[$mterm getName] has no via from the level's grid"
+    if {$fed < [llength $pin_shapes]} {
+      lappend errors "[$inst getName]/[$mterm getName] has vias from the level's grid on $fed of [llength $pin_shapes] shapes"
     }
     lappend feeds [list [$inst getName] [$mterm getName] $net_name [join $pin_layers " "] [llength $pin_shapes] \
       $fed $vias $cuts [join [lsort -unique $cut_layers] " "] [join [lsort -unique $upper_layers] " "] \
