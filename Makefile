@@ -160,6 +160,42 @@ flat-timing:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Partition views against flat timing
+# ----------------------------------------------------------------------------
+
+# The views of VIEW_LIB_DIR in the top's final layout, against both levels'
+# gates, in functional mode. VIEW_SPEF_DIR names joined parasitics already
+# written (flat-timing's), otherwise they are joined here.
+VIEW_PART_DIR ?= $(SIGNOFF_OUT)/bdm_part
+VIEW_TOP_DIR  ?= $(SIGNOFF_OUT)/bdm_top
+VIEW_LIB_DIR  ?= $(BUILD_DIR)/bdm_part/results
+VIEW_WORK     ?= $(BUILD_DIR)/view_accuracy
+VIEW_SPEF_DIR ?=
+VIEW_OCV      ?= 1
+view_spef      = $(or $(VIEW_SPEF_DIR),$(VIEW_WORK)/spef)
+
+view_session = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_STEP=$(1) VIEW_CORNER=$(2) \
+  VIEW_WORK=$(VIEW_WORK)/sessions VIEW_LIB_DIR=$(VIEW_LIB_DIR) FLAT_PART_DIR=$(VIEW_PART_DIR) \
+  FLAT_TOP_DIR=$(VIEW_TOP_DIR) FLAT_SPEF_DIR=$(view_spef) VIEW_OCV=$(VIEW_OCV) \
+  taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit $(BDM_ROOT)/scripts/view_accuracy.tcl
+
+.PHONY: view-accuracy
+view-accuracy:
+	rm -rf $(VIEW_WORK)/sessions && mkdir -p $(VIEW_WORK)/sessions
+	if [ -z "$(VIEW_SPEF_DIR)" ]; then mkdir -p $(VIEW_WORK)/spef; \
+	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    $(PYTHON) scripts/flat_spef.py $(VIEW_TOP_DIR)/parasitics/$$corner.spef \
+	      $(VIEW_PART_DIR)/parasitics/$$corner.spef $(VIEW_WORK)/spef/$$corner.spef \
+	      u_part0 u_part1 u_part2 u_part3 || exit 1; done; fi
+	pids=""; for corner in slow fast; do for step in view flat; do \
+	  $(call view_session,$$step,$$corner) > $(VIEW_WORK)/sessions/$$step.$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; done; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^VIEW_ACCURACY" $(VIEW_WORK)/sessions/*.log; exit $$status
+	$(call view_session,compare,) | tee $(VIEW_WORK)/summary.txt
+	cp $(VIEW_WORK)/sessions/accuracy.tsv $(VIEW_WORK)/accuracy.tsv
+
+# ----------------------------------------------------------------------------
 # Memory BIST runs on the flat gate-level design
 # ----------------------------------------------------------------------------
 

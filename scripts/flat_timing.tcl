@@ -15,54 +15,17 @@ set top_dir  $::env(FLAT_TOP_DIR)
 set root     $::env(BDM_ROOT)
 set report   $::env(FLAT_REPORT)
 
-set cell_lib  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
-set sram_lib  /opt/pdk/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-set memories {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
-  RM_IHPSG13_1P_512x32_c2_bm_bist}
-# Corner: cell library, memory library, parasitics as the sign-off runs name them
-set corners {
-  slow {slow_1p08V_125C slow_1p08V_125C slow_1p08V_125C}
-  fast {fast_1p32V_m40C fast_1p32V_m55C fast_1p32V_m40C}
-}
-set partitions {u_part0 u_part1 u_part2 u_part3}
-
-proc require {path} {
-  if {![file exists $path]} {
-    puts "FLAT_TIMING FAIL: missing $path"
-    exit 1
-  }
-  return $path
-}
+set check_name FLAT_TIMING
+source [file join [file dirname [info script]] boundary_load.tcl]
 
 # ----------------------------------------------------------------------------
-# Libraries and netlists
+# Libraries, netlists and parasitics
 # ----------------------------------------------------------------------------
-
-define_corners {*}[dict keys $corners]
-dict for {corner names} $corners {
-  lassign $names cell_name sram_name
-  read_liberty -corner $corner [require ${cell_lib}_$cell_name.lib]
-  foreach memory $memories {
-    read_liberty -corner $corner [require $sram_lib/${memory}_$sram_name.lib]
-  }
-}
 
 # Netlists as the sign-off runs wrote them, unless named (the top's ECO
 # stage reads the flow's own)
-set part_netlist [expr {[info exists ::env(FLAT_PART_NETLIST)] ? $::env(FLAT_PART_NETLIST) : "$part_dir/layout/final.v"}]
-set top_netlist  [expr {[info exists ::env(FLAT_TOP_NETLIST)] ? $::env(FLAT_TOP_NETLIST) : "$top_dir/layout/final.v"}]
-read_verilog [require $part_netlist]
-read_verilog [require $top_netlist]
-link_design bdm_top
-
-# One SPEF a corner for the whole die (scripts/flat_spef.py): the top's and
-# the partition's files joined at the partition pins. Read one file a level,
-# a net that crosses a partition pin would keep the parasitics of only the
-# file read last, and lose the other side's wire.
-set spef_dir $::env(FLAT_SPEF_DIR)
-dict for {corner names} $corners {
-  read_spef -corner $corner [require $spef_dir/[lindex $names 2].spef]
-}
+read_libraries [dict keys $corners]
+read_flat_design $part_dir $top_dir $::env(FLAT_SPEF_DIR) [dict keys $corners]
 
 # ----------------------------------------------------------------------------
 # Setup and hold through the partition pins
