@@ -79,13 +79,35 @@ PART_ABSTRACT_SIZE   ?= 1599.2 1248.5
 part_results  = $(BUILD_DIR)/bdm_part/results
 part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
 
+# Each view session gives the partition's inputs the slews that the top
+# delivers to the partition pins at that corner (scripts/part_view_slew.tcl),
+# as the inner clock latency and the inner data delays, and with them every
+# check and clock-to-output of the view, depend on them. The slews are
+# measured on the top's closure ECO layout where that is built, and taken
+# from flow/bdm_part/view_clock.tcl otherwise. Only clk is given its slew
+# by default. The data inputs keep an ideal edge, which makes the view's
+# input hold checks pessimistic by about as much as the partition's own
+# on-chip variation, left out of every view, makes them optimistic.
+# PART_VIEW_DATA_SLEW=1 gives the data inputs their slews from the top.
+VIEW_TOP_RESULTS    ?= $(BUILD_DIR)/bdm_top_eco/results
+PART_VIEW_DATA_SLEW ?= 0
+view_slew = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \
+  VIEW_SLEW_SDC=$(part_results)/view_slew_$(1).sdc VIEW_TOP_RESULTS=$(VIEW_TOP_RESULTS) \
+  VIEW_PART_RESULTS=$(part_results) VIEW_DATA_SLEW=$(PART_VIEW_DATA_SLEW) \
+  taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit $(BDM_ROOT)/scripts/part_view_slew.tcl
+
 define part_view
+	$(call view_slew,$(1))
+	cat $(part_results)/view_$(part_abstract).sdc $(part_results)/view_slew_$(1).sdc \
+	  > $(part_results)/$(part_abstract).sdc
 	ln -sf $(2) $(part_results)/$(part_abstract).spef
 	$(call orfs,bdm_part) do-generate_abstract ABSTRACT_SOURCE=$(part_abstract) CORNERS=$(1)
 endef
 
+# The SDC copy is named outside the flow's stage pattern (6_*.sdc), which
+# the abstract session searches for its own file.
 part-abstract: $(if $(filter 3_place,$(PART_ABSTRACT_SOURCE)),part-place,part-final)
-	sed '/^set_driving_cell/d' $(part_results)/$(PART_ABSTRACT_SOURCE).sdc > $(part_results)/$(part_abstract).sdc
+	sed '/^set_driving_cell/d' $(part_results)/$(PART_ABSTRACT_SOURCE).sdc > $(part_results)/view_$(part_abstract).sdc
 	ln -sf $(PART_ABSTRACT_SOURCE).odb $(part_results)/$(part_abstract).odb
 	$(call part_view,slow,6_final_slow.spef)
 	$(call part_view,fast,6_final_fast.spef)

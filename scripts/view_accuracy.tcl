@@ -231,7 +231,7 @@ if {$compared != $expected} {
 
 # Difference is view slack less flat slack, so a positive figure is a view
 # that is optimistic against the gates.
-puts [format "%-6s %-6s %-6s %5s  %9s %9s  %8s %8s %8s  %s" Corner Pins Check Count \
+puts [format "%-6s %-6s %-6s %5s  %9s %9s  %8s %8s %8s  %s" Corner Side Check Count \
   "View/ns" "Flat/ns" "Min/ns" "Max/ns" "Mean/ns" "Most optimistic pin"]
 set optimistic 0
 dict for {key entries} $summary {
