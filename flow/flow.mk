@@ -85,10 +85,11 @@ part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
 # check and clock-to-output of the view, depend on them. The slews are
 # measured on the top's closure ECO layout where that is built, and taken
 # from flow/bdm_part/view_clock.tcl otherwise. Only clk is given its slew
-# by default. The data inputs keep an ideal edge, which makes the view's
-# input hold checks pessimistic by about as much as the partition's own
-# on-chip variation, left out of every view, makes them optimistic.
-# PART_VIEW_DATA_SLEW=1 gives the data inputs their slews from the top.
+# by default. The data inputs keep an ideal edge, which understates the
+# inner data delay, so the view's input hold checks come out pessimistic
+# on average. That covers most of the partition's own on-chip variation,
+# which write_timing_model leaves out of every view. PART_VIEW_DATA_SLEW=1
+# gives the data inputs their slews from the top as well.
 VIEW_TOP_RESULTS    ?= $(BUILD_DIR)/bdm_top_eco/results
 PART_VIEW_DATA_SLEW ?= 0
 view_slew = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \

@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Slew at the four partition clk pins in the top's sign-off layout of run
-# 16 (commit 52ee870), in ns, as scripts/part_view_clock.tcl measured it.
+# 16 (commit 52ee870), in ns, as scripts/part_view_slew.tcl measured it.
 # Each corner lists the smallest and largest rise, then the same for fall.
 set view_clock_slew {
   slow  {0.1493 0.1556 0.1317 0.1384}
