@@ -2,13 +2,10 @@
 # part_view_slew.tcl    Partition pin slews for its timing views
 # ============================================================================
 
-# Writes set_input_transition on the partition's inputs for one corner, as
-# the top delivers them to the four partition pins: the smallest of the
-# four as -min, the largest as -max. The figures are read from the top's
-# final netlist and parasitics with the partitions as their present views.
-# Without a top layout, clk takes the figures of flow/bdm_part/view_clock.tcl.
-# The data inputs are written with VIEW_DATA_SLEW=1 only, and keep an ideal
-# edge otherwise.
+# One view serves all four partitions, so each port gets the smallest slew
+# of the four pins as -min and the largest as -max. Without a top layout,
+# clk takes the figures of flow/bdm_part/view_clock.tcl. Data inputs are
+# written with VIEW_DATA_SLEW=1 only.
 
 set corner $::env(VIEW_CORNER)
 set output $::env(VIEW_SLEW_SDC)

@@ -2,12 +2,8 @@
 # view_accuracy.tcl    Partition views against flat timing, pin by pin
 # ============================================================================
 
-# Three steps, one session each (VIEW_STEP):
-#   view     the top's final netlist and SPEF, partitions as their views
-#   flat     both levels' final netlists and the joined SPEF
-#   compare  joins the two, writes the table and its summary
-# A corner is timed in its own session, since views read with several
-# corners loaded take the wrong corner's arcs.
+# Each corner is timed in a session of its own (VIEW_STEP view or flat),
+# since views read with several corners loaded take the wrong corner's arcs.
 
 set root  $::env(BDM_ROOT)
 set step  $::env(VIEW_STEP)
