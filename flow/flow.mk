@@ -80,17 +80,19 @@ part_results  = $(BUILD_DIR)/bdm_part/results
 part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
 
 # Each view session gives the partition's inputs the slews that the top
-# delivers to the partition pins at that corner (scripts/part_view_slew.tcl),
-# as the inner clock latency and the inner data delays, and with them every
-# check and clock-to-output of the view, depend on them. The slews are
-# measured on the top's closure ECO layout where that is built, and taken
-# from flow/bdm_part/view_clock.tcl otherwise. Only clk is given its slew
-# by default. The data inputs keep an ideal edge, which understates the
-# inner data delay, so the view's input hold checks come out pessimistic
-# on average. That covers most of the partition's own on-chip variation,
-# which write_timing_model leaves out of every view. PART_VIEW_DATA_SLEW=1
-# gives the data inputs their slews from the top as well.
-VIEW_TOP_RESULTS    ?= $(BUILD_DIR)/bdm_top_eco/results
+# delivers to the partition pins at that corner, as the inner clock latency
+# and the inner data delays, and with them every check and clock-to-output
+# of the view, depend on them. The clock slews are the committed figures of
+# flow/bdm_part/view_clock.tcl, measured on a named top layout, so that a
+# view does not depend on what else is built. VIEW_TOP_RESULTS names a top
+# layout to measure instead (scripts/part_view_slew.tcl), to compare or
+# renew the figures. Only clk is given its slew by default. The data inputs
+# keep an ideal edge, which understates the inner data delay, so the view's
+# input hold checks come out pessimistic on average. That covers most of
+# the partition's own on-chip variation, which write_timing_model leaves out
+# of every view. PART_VIEW_DATA_SLEW=1 gives the data inputs their slews
+# from the top as well.
+VIEW_TOP_RESULTS    ?=
 PART_VIEW_DATA_SLEW ?= 0
 view_slew = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \
   VIEW_SLEW_SDC=$(part_results)/view_slew_$(1).sdc VIEW_TOP_RESULTS=$(VIEW_TOP_RESULTS) \
