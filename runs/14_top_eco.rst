@@ -91,8 +91,10 @@ slow      -0.033        -0.258        +0.060       0
 fast      +1.945        0             +0.023       0
 ========  ============  ============  ===========  ===========
 
-The flow's setup figure carries the SDC's 5% derates, which sign-off's
-constraints do not.
+The flow's setup figure is on another path than sign-off's: the flow SDC
+sets no mode, so its final report timed the test-mode reset bypass against
+the functional reset bound (run 19). An earlier reading of this record put
+it down to derates, which both sides in fact carry.
 
 Sign-off (every check, commit a73609b, 62 minutes on 12 CPUs):
 SIGNOFF PASS, 30 checks passed, none pending.

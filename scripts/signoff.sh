@@ -43,6 +43,7 @@ join_groups
 
 # Own checks on the final netlists, with both sign-off runs' parasitics
 step flat_timing         make --no-print-directory flat-timing
+step view_accuracy       make --no-print-directory view-accuracy
 step scan_flush_top      make --no-print-directory scan-flush-top
 step bist_gate           make --no-print-directory bist-gate
 step reset_x             make --no-print-directory reset-x
