@@ -119,6 +119,53 @@ ports are disabled and falls one cycle after the last BIST access, so it
 never changes in a cycle in which a port of the macro is enabled. Read data is
 registered at the macro's pins and compared one cycle later.
 
+3.4 Size
+--------
+
+The requirements estimate the partition at about 18,000 cells. The
+synthesized partition holds 25,293 logic cells at ``N_LAGS`` = 6, counted
+as sign-off counts them with buffers and ties left out (figure
+``logic_cells`` of the partition's sign-off runs 10 and 16). This
+specification takes that figure in place of the estimate. The lag count is
+the partition's only sizing parameter, and it does not bring the partition
+to the estimate: the smallest accepted count (6) is already 41% above it,
+and each further pair of lags adds about 1,800 cells (run 01). The estimate
+is therefore corrected here, and the partition is not cut below six lags or
+stripped of function to meet it.
+
+The split by unit is given in the following table. It comes from a
+hierarchical synthesis of the same RTL with the flow's settings (Yosys with
+``read_slang``, ``synth`` without flattening, ``dfflibmap`` and ``abc``
+with the flow's area script against the kit's typical library) and is an
+estimate of the split. The units add up to 26,639 logic cells, 5.3% more
+than the flat synthesis of the flow, because the flat netlist is optimized
+across the unit boundaries (it has 2,952 flip-flops against 2,988 here).
+The measured size of the partition is the flat figure of 25,293.
+
+=============================  ============  =======
+Unit                           Logic cells   Share
+=============================  ============  =======
+``wr_ctrl``                    817           3.1%
+``rd_sched``                   2,588         9.7%
+``code_gen``                   173           0.6%
+``nco``                        1,885         7.1%
+``derot``                      4,074         15.3%
+``corr_array``                 9,325         35.0%
+``freq_seed``                  3,850         14.5%
+``dll``                        829           3.1%
+``costas``                     1,010         3.8%
+``demap``                      529           2.0%
+``so_pack``                    966           3.6%
+``mbist``                      487           1.8%
+Macro port selection           106           0.4%
+Total                          26,639        100%
+=============================  ============  =======
+
+The correlator array, the derotator and the frequency seed hold about two
+thirds of the logic. The macro port selection is
+the multiplexing of the four macros' ports in ``bdm_part`` itself, and the
+macro wrappers hold only their tie cells.
+
 4. Top
 ======
 
@@ -184,6 +231,26 @@ A BIST request closes the ports, lets ``dec_tx`` finish the frame in
 progress, and then starts all four partitions and the two top macros
 together. The run ends when every macro has finished, and the results are
 sent to the ring registers.
+
+4.5 Size
+--------
+
+The requirements estimate the top at about 12,000 cells. The synthesized
+top, with the partitions as black boxes, holds 8,796 logic cells and 3,043
+flip-flops (run 08 on the frozen RTL, and figure ``logic_cells`` of the
+top's sign-off runs 14 and 16), 27% below the estimate. This specification
+takes the measured figure in place of the estimate. The top has no sizing
+parameter and is not padded toward the estimate. The sizes of the block are
+given in the following table.
+
+=============================  ==============  ==============================
+Item                           Estimate        Measured (logic cells)
+=============================  ==============  ==============================
+Partition                      about 18,000    25,293 at ``N_LAGS`` = 6
+Top                            about 12,000    8,796
+Unique design                  about 30,000    34,089
+Placed, partitions and top     about 84,000    109,968
+=============================  ==============  ==============================
 
 5. Floorplan
 ============
@@ -339,16 +406,51 @@ settings and status handshakes of section 2.
 7.1 Budget
 ----------
 
-Peak power is estimated at 180 mW at the typical corner, the repeated reads
-included, so each rail carries about 150 mA at the workload and 190 mA at
-1.25 times it. The static drop at 1.25 times the workload must stay within
-24 mV (2%) on each rail. Because the drops of the levels add, the limit is
-shared out at the workload power as 1.2% (14.4 mV) for the top and 0.4%
-(4.8 mV) for the partition, which sum to 2.0% at 1.25 times. Current density
-is held under 70% of the DCCURRENTDENSITY of the kit's technology LEF in
-every strap, rail and via at 1.25 times the workload. The power figure is an
-estimate from the kit's Liberty until the sign-off run measures the
-workload.
+The power at the peak workload was measured by the sign-off runs at the
+typical corner, on the final netlist with its parasitics and the activity
+of the testbench's ``workload`` run, the repeated reads included (figure ``power_mw`` of runs 10 and 14, the
+same in run 16). It replaces the planned estimate of 180 mW. The top's run
+counts each partition at the figure of the partition's own run, so the
+top's own logic and macros take the difference. The currents are given in
+the following table for the 1.2 V supply, at the workload and at 1.25
+times it.
+
+=============================  ==========  ==============  ==============
+Consumer                       Power       Current a rail  At 1.25 times
+=============================  ==========  ==============  ==============
+One partition                  40.64 mW    33.9 mA         42.3 mA
+Four partitions                162.54 mW   135.5 mA        169.3 mA
+Top logic and top macros       39.77 mW    33.1 mA         41.4 mA
+Block                          202.31 mW   168.6 mA        210.7 mA
+=============================  ==========  ==============  ==============
+
+The static drop at 1.25 times the workload must stay within 24 mV (2%) on
+each rail. Because the drops of the levels add, the limit is shared out at
+the workload power as 1.2% (14.4 mV) for the top and 0.4% (4.8 mV) for the
+partition, which sum to 2.0% at 1.25 times. Current density is held under
+70% of the DCCURRENTDENSITY of the kit's technology LEF in every strap,
+rail and via at 1.25 times the workload. The measured drop and current
+density are given in the following table. The drop at 1.25 times and the
+current density come from the current-density check on each sign-off run's
+currents (``make part-current-density`` and ``make top-current-density``).
+
+==========  ==================  ============  ==================  ====================
+Level       Drop, workload      Share         Drop, 1.25 times    Current density,
+                                                                  1.25 times
+==========  ==================  ============  ==================  ====================
+Top         6.54 mV (VSS),      14.4 mV       8.17 mV (VSS),      at most 73.5% of the
+            6.43 mV (VDD)                     8.03 mV (VDD)       70% limit, Metal1
+                                                                  rail (runs 14, 16)
+Partition   0.31 mV             4.8 mV        0.38 mV (VSS),      at most 22.3% of the
+                                              0.39 mV (VDD)       70% limit, Metal1
+                                                                  rail (runs 10, 16)
+Sum         6.85 mV             19.2 mV       8.55 mV (VSS)       \-
+==========  ==================  ============  ==================  ====================
+
+The drops of both levels together use 36% of the 24 mV at 1.25 times the
+workload. The grids of sections 7.2 and 7.3 were sized on the planned
+180 mW and are not changed for the measured figure, which the sign-off
+limits and both current-density checks meet.
 
 7.2 Partition grid
 ------------------
@@ -376,8 +478,10 @@ The top's TopMetal2 straps run east-west over the whole die, 20 um wide at a
 60 um pitch (67% of the layer), and cross the partitions' TopMetal1 pins.
 TopMetal1 straps run north-south in the strip, the spine and the die
 margins. A partition is fed only where TopMetal2 crosses its pins, so the
-current of all four partitions (139 mA a rail at the workload) runs
-north-south in TopMetal1 outside them, mostly in the spine.
+current of all four partitions runs north-south in TopMetal1 outside them,
+mostly in the spine. The straps were sized for 139 mA a rail, the
+partitions' share of the planned 150 mA. The four partitions draw 135.5 mA
+a rail at the measured workload (section 7.1).
 
 The spine's 2,514 um from the south edge to the strip carry a load spread
 along them and are fed from both ends, so the drop at mid-height is
