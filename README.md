@@ -42,7 +42,7 @@ power.
 | Partition current density       | under 70% of the LEF limit at 1.25 times | at most 22.3% of the 70% (Metal1 rail) | run 10, `make part-current-density` |
 | Partition DRC and LVS           | clean                         | 0 violations, matched                       | run 10                    |
 | Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 53.5% placed, 55.3% routed, 1.28           | runs 02, 10               |
-| Power, workload                 | about 180 mW in all (plan)    | 202.3 mW in all, 40.64 mW a partition, typical | runs 10, 14            |
+| Power, workload                 | grid budget on the measured power (180 mW planned) | 202.3 mW in all, 40.64 mW a partition, typical | runs 10, 14, 16 |
 | Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks (31 in run 16, with the partition's report) | runs 14, 16 |
 | Top setup / hold                | met at both corners           | +0.544 ns / +0.023 ns (fast corner)          | run 14                    |
 | Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 106.5 ps; 0.476 ns                     | run 14                    |
@@ -50,8 +50,8 @@ power.
 | Top current density             | under 70% of the LEF limit at 1.25 times | at most 73.5% of the 70% (Metal1 rail)      | run 14, `make top-current-density` |
 | Top DRC and LVS                 | clean                         | 0 markers on 862 rules; LVS matched                                      | run 14                    |
 | Channels between partitions     | at most 30 um                 | 19.66 um                                    | run 08                    |
-| Partition size                  | about 18,000 cells (estimate) | 25,293 logic cells at `N_LAGS` = 6          | run 10                    |
-| Top size                        | about 12,000 cells (estimate) | 8,796 logic cells                           | run 08                    |
+| Partition size                  | 25,293 logic cells (estimate of 18,000 corrected) | 25,293 logic cells at `N_LAGS` = 6 | runs 10, 16        |
+| Top size                        | 8,796 logic cells (estimate of 12,000 corrected) | 8,796 logic cells         | runs 08, 16               |
 | Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus)          | `make reset-x`            |
 | Scan                            | every flop on a chain         | all 37 chains of the final netlists flushed: 11,808 partition, 2,940 clk and 103 ring_clk flops | `make scan-flush-top`, run 14 |
 | Memory BIST on the final netlists | all 18 macros pass          | all 18 pass, with the mid-traffic and aborted runs | `make bist-gate`, run 14  |
@@ -107,8 +107,12 @@ Open:
   the slow corner on the flow's parasitics (their sinks are within the
   limit). Fast-corner hold at
   the top is small (+0.023 ns).
-- The partition exceeds its estimate of 18,000 cells by 41% at the smallest
-  accepted lag count (6), which the specification's size limit allows.
+- The partition is 41% above the requirements' estimate of 18,000 cells at
+  the smallest accepted lag count (6), and the top 27% below its 12,000.
+  The specification now states the measured sizes in place of the
+  estimates (sections 3.4 and 4.5), with the partition's split by unit
+  from a hierarchical synthesis. Neither level was cut or padded toward
+  its estimate.
 
 ## Building and testing
 
