@@ -1,0 +1,340 @@
+=============================
+Bowral-BDM integration notes
+=============================
+
+1. Design
+=========
+
+Bowral-BDM is delivered as one hard block, ``bdm_top``, of
+3,518.40 x 2,817.00 um (9.911 mm2) in IHP SG13G2. It holds four copies of
+the partition ``bdm_part`` around a spine, under a north strip that holds
+the block's interfaces, and 18 SRAM macros in all. The block is routed on
+every layer from Metal1 to TopMetal2 and takes its supply only at ten taps
+on TopMetal2. Its function, ports and registers are specified in
+*Bowral-BDM specification* and *Bowral-BDM interface*.
+
+The signal pins are grouped by interface on the edges given in the
+following table (*Bowral-BDM specification*, section 5.2).
+
+=========  ==========================================================
+Edge       Pins
+=========  ==========================================================
+West       Channelizer port (``ch_*``), along the north strip
+East       Decoder link (``dec_*``), along the north strip
+North      ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, descriptor
+           port (``desc_*``) and register ring (``ring_*``), above the
+           spine
+South      ``scan_in``, ``scan_out``, ``scan_en`` and ``test_mode``, at
+           the foot of the spine
+=========  ==========================================================
+
+2. Clocks
+=========
+
+The block has two clock ports and builds its own trees below them. The
+chip must supply the clocks in the following table.
+
+==============  =========  ==========  ==================================================
+Clock           Mode       Frequency   Source and relation
+==============  =========  ==========  ==================================================
+``clk``         ``func``   120 MHz     The chip's core clock
+``ring_clk``    ``func``   20 MHz      The register ring's clock, asynchronous to
+                                       ``clk``
+``clk``         ``shift``  25 MHz      Tester shift clock of chains 0 to 39
+``ring_clk``    ``shift``  25 MHz      Tester shift clock of chain 40
+==============  =========  ==========  ==================================================
+
+The block is timed with a setup uncertainty of 0.25 ns and a hold
+uncertainty of 0.05 ns on each clock in each mode, so the jitter that the
+chip delivers at the clock pins must stay within them. The two clocks have
+no phase relation, and the block needs none. They meet only in the
+handshakes of the settings and status buses, which are synchronized inside
+the block. In mode ``shift`` the two clocks may be pulsed apart, because no
+scan chain crosses from one tree to the other.
+
+The clock reaches the block's registers some time after its pin. In the
+signed-off layout (run 16) the mean register arrival of ``clk`` is 2.94 ns
+after the pin at the slow corner, 1.88 ns at the typical and 1.31 ns at the
+fast corner. The top's Liberty views include these arrivals in their
+arcs.
+
+3. Resets
+=========
+
+Both resets are active low, asserted asynchronously and released through
+two-stage synchronizers on their own clocks (*Bowral-BDM specification*,
+section 2). A release therefore takes effect only while the clock of its
+domain runs, at the second rising edge at which the pin is seen high. The
+resets are listed in the following table.
+
+==============  ============  =====================================================
+Reset           Domain        Effect
+==============  ============  =====================================================
+``rst_n``       ``clk``       Drops every burst in flight and the soft output not
+                              yet sent, and clears the credit count. Keeps the ring
+                              registers and the descriptor table.
+``ring_rst_n``  ``ring_clk``  Returns the ring registers to their defaults. Bursts
+                              in flight keep running.
+==============  ============  =====================================================
+
+A reset of one domain leaves the other running, and the two may be asserted
+and released in any order. The release of either reset restarts the
+transfer of all settings to the core and of the BIST status to the ring
+(*Bowral-BDM interface*, section 8.3), so no order is needed for the
+settings to arrive. Inside the block, ``rst_n`` reaches its synchronizer
+within 4.0 ns and ``ring_rst_n`` within 25.0 ns, half the period of each
+domain's clock. Release has no timing relation to either clock at the pins.
+
+After power-up the chip should assert both resets while both clocks run,
+because the descriptor table's requests are stopped by a copy of the core
+reset that is asserted on ``clk`` edges (*Bowral-BDM specification*,
+section 4.3). Once the resets are released, every descriptor that the
+channelizer will use must be written, because the table has no reset. The
+ports then start as in the following table, where edge *R* is the second
+rising edge of ``clk`` at which ``rst_n`` is high and *Q* the same for
+``ring_clk`` and ``ring_rst_n`` (*Bowral-BDM interface*, section 7).
+
+==================  ======================================================
+Edge                Event
+==================  ======================================================
+*R* + 2             ``desc_ready`` high, first descriptor write accepted
+*R* + 2 to *R* + 9  Eight credits on ``ch_credit``
+*R* + 3             First ``ch_start`` accepted
+*Q* + 1             First request byte on the ring accepted
+==================  ======================================================
+
+Note that ``test_mode`` bypasses both synchronizers, and must be held low
+in functional operation.
+
+4. Ports and timing budgets
+===========================
+
+Every output of the block is driven from a register, and the inputs of
+the channelizer and descriptor ports are captured by registers at their
+pins. ``dec_ready`` enters the decoder link's handshake logic ahead of its
+registers. The port registers are placed at their pins by fences in the
+top's placement, and their clock arrivals are held within 0.5 ns of their
+mean (0.476 ns on ``clk`` in the sign-off of run 14). The time that the
+chip may use outside the block for each interface is given in the
+following table. Each budget applies to inputs and outputs alike and is
+counted from the clock edge at the block's port registers, taken as their
+mean clock arrival. For hold, the block assumes that an input changes no
+earlier than that edge (a minimum input delay of 0 ns).
+
+===================  =========  ========================================  ==============  ===================
+Interface            Edge       Ports                                     Clock           Budget outside
+===================  =========  ========================================  ==============  ===================
+Channelizer          West       ``ch_data``, ``ch_valid``, ``ch_start``,  ``clk``         5.4 ns (65% of the
+                                ``ch_tag``, ``ch_credit``                                 period)
+Decoder link         East       ``dec_data``, ``dec_valid``,              ``clk``         3.7 ns
+                                ``dec_last``, ``dec_ready``
+Descriptor port      North      ``desc_valid``, ``desc_addr``,            ``clk``         3.3 ns
+                                ``desc_data``, ``desc_ready``
+Register ring        North      ``ring_rx_data``, ``ring_rx_valid``,      ``ring_clk``    25.0 ns (50% of
+                                ``ring_tx_data``, ``ring_tx_valid``                       the period)
+Scan (``clk``)       South      ``scan_in``/``scan_out`` 0 to 39,         ``clk``         2.0 ns
+                                ``scan_en``, ``test_mode``
+Scan (``ring_clk``)  South      ``scan_in``/``scan_out`` 40               ``ring_clk``    12.5 ns
+===================  =========  ========================================  ==============  ===================
+
+The scan budgets above hold in functional mode, where those pins are
+static. In mode ``shift`` every pin has 20 ns outside the block, half the
+40 ns shift period, counted from the shift clock of its domain.
+
+5. Supply
+=========
+
+Supply enters only at five VDD and five VSS taps on TopMetal2, which are
+the block's only supply pins. Each tap is a pin shape of 30 x 20 um on the
+outermost TopMetal2 strap of its rail, three on the north edge and two on
+the south edge, where the chip's pad-ring buses meet the block. Their
+positions are given in the following table, read from the grid description
+of the signed-off layout (runs 14 and 16), in um from the block's lower
+left corner.
+
+=====  =====  ================================  ======================
+Net    Edge   Tap centres, x                    Tap extent, y
+=====  =====  ================================  ======================
+VDD    North  819.60, 1,759.20, 2,698.80        2,794.79 to 2,814.79
+VSS    North  819.60, 1,759.20, 2,698.80        2,764.76 to 2,784.76
+VSS    South  1,589.20, 1,929.20                2.00 to 22.00
+VDD    South  1,589.20, 1,929.20                32.03 to 52.03
+=====  =====  ================================  ======================
+
+The north taps stand above the middle of each north partition and above
+the spine, and the south taps either side of the spine's foot. Each strap
+runs the whole width of the block. Note that at each edge the outermost
+strap belongs to one rail, VDD on the north edge and VSS on the south edge,
+and the taps of the other rail lie on the next strap inward, whose edge is
+10.03 um inside that of the outer strap.
+
+The currents that the chip must deliver are given in the following table
+for the 1.2 V supply (*Bowral-BDM specification*, section 7.1). They rest
+on the power measured at the typical corner on the peak workload.
+
+=======================  ====================  ====================
+Rail                     At the workload       At 1.25 times
+=======================  ====================  ====================
+VDD, all five taps       168.6 mA              210.7 mA
+VSS, all five taps       168.6 mA              210.7 mA
+=======================  ====================  ====================
+
+The block's own static drop is counted from the taps, which its analysis
+takes as ideal sources. At 1.25 times the workload the drops of the top and
+a partition together come to at most 8.55 mV (VSS) against the limit of
+24 mV, with current density in every strap, rail and via under 70% of the
+technology LEF's limit. The drop of the chip's buses up to the taps is not
+part of these figures.
+
+6. Routing over and beside the block
+====================================
+
+The block's TopMetal2 carries 47 VDD and 47 VSS straps, 20 um wide at a
+60.06 um pitch, across the whole outline. They fill 67% of the layer, at
+its density limit. No chip wire may cross the block on TopMetal2, nor on
+any lower layer, which the block's own routing and grid use.
+
+The kit's rule TM2.bR asks for 5 um of space beside a TopMetal2 line wider
+than 2.5 um over a parallel run of 50 um. The technology LEF lacks the
+rule, so a router keeps only the plain spacing unless told. The block keeps
+5 um between its own signal wires and its straps. A chip wire on TopMetal2
+that runs along the north or the south edge must keep the same 5 um from
+the outermost strap, whose edge lies 2.21 um inside the north edge and
+2.00 um inside the south edge. Such a wire must therefore stay 2.79 um
+clear of the north edge and 3.00 um clear of the south edge. The block's
+abstract has its obstructions clipped to the outline, so it does not show
+this keep-out, and the chip must add it as a routing blockage of its own.
+
+7. Scan
+=======
+
+Every flip-flop of the block is on a scan chain, and each chain stays in
+one clock domain. Each partition has eight chains, which the top brings out
+to its own scan pins. The chains are listed in the following table
+(*Bowral-BDM specification*, section 8). Chain *8p + c* (0 to 31) is chain
+*c* of partition ``u_part``\ *p*.
+
+================  =============  ===========  ===================
+Chains            Clock          Flip-flops   Flip-flops a chain
+================  =============  ===========  ===================
+0 to 31           ``clk``        11,808       369
+32 to 39          ``clk``        2,940        367 or 368
+40                ``ring_clk``   103          103
+================  =============  ===========  ===================
+
+The scan pins are ``scan_in`` and ``scan_out`` (41 bits each),
+``scan_en`` and ``test_mode``. Mode ``shift`` holds ``scan_en`` and
+``test_mode`` at 1 and runs both clocks at 25 MHz, so a pattern shifts in
+369 cycles of the longest chain. Because ``test_mode`` passes the reset pins
+straight to the registers, ``rst_n`` and ``ring_rst_n`` must be held high
+while the chains shift. Clock gates take ``scan_en`` on their test enable,
+so every gated register is clocked during shift. In functional operation
+``scan_en`` and ``test_mode`` must be held low.
+
+8. Memory BIST
+==============
+
+Memory BIST runs March C- on all 18 macros through their BIST ports at the
+core clock. It is started and read over the register ring (*Bowral-BDM
+interface*, sections 8 and 9). The registers involved are listed in the
+following table.
+
+=======  ===========  ======  ==================================================
+Addr     Name         Access  Fields
+=======  ===========  ======  ==================================================
+0x01     CONTROL      W       bit 0: write 1 to start a run
+0x02     BIST_STATUS  RO      bit 0 done, bit 1 busy, bit 2 aborted, bit 3 any
+                              macro failed
+0x03     BIST_FAIL0   RO      fail flags of macros 7 to 0
+0x04     BIST_FAIL1   RO      fail flags of macros 15 to 8
+0x05     BIST_FAIL2   RO      bits 1:0, fail flags of macros 17 and 16
+=======  ===========  ======  ==================================================
+
+Macro 4\ *p* + *k* is macro *k* of partition *p* (0 and 1 the low and high
+halves of bank 0, 2 and 3 those of bank 1). Macro 16 is the descriptor
+table and macro 17 the soft-output buffer.
+
+A run is made with the ring frames in the following table. A write frame
+has bit 7 of its command byte set, and the response's second byte holds the
+register's value after the request.
+
+======  ==========================  =========================================
+Step    Request (command, data)     Outcome
+======  ==========================  =========================================
+1       0x81, 0x01                  Run requested, ``desc_ready`` low, no
+                                    burst accepted
+2       0x02, any                   BIST_STATUS, repeated until bit 0 (done)
+                                    is set
+3       0x03, 0x04 and 0x05, any    One pass/fail flag for each macro
+======  ==========================  =========================================
+
+The block first completes the decoder frame already begun, drops the bursts
+in flight, and then runs all macros together. A partition's run takes 5,126
+core cycles. A core reset aborts a run, and BIST_STATUS then reads aborted
+with done low. After a run the block returns credits so that the
+channelizer again holds eight, and the descriptor table holds the March
+background, so every descriptor must be written again before it is used.
+
+9. Accuracy of the partition views
+==================================
+
+The top's timing uses the partition's abstract and its Liberty views, one a
+corner (slow, typical, fast). Each view is written from the partition's
+final database with that corner's extracted parasitics, in a session with
+only that corner loaded, because with both corners loaded the fast view had
+taken the slow clock-to-output. The views are written from the final SDC
+without its driving cell, which would otherwise be counted into every arc.
+
+A view holds one figure a corner for each partition pin and kind of check
+(the setup and hold of each input, the delay of each output), measured from
+the partition's clock pin through the partition's own tree. The clock pin
+is taken with an ideal edge, so the slew with which the top's tree delivers
+the clock at that pin is not in the view, and the wire inside the partition
+from a pin to its register is lumped on the pin. A view can therefore read
+an input's hold better than the partition's gates do. For that reason the
+top's closure ECO raised each partition input's hold check to the figure
+that flat timing reads through the gates of both levels, and flat timing of
+both netlists on one joined parasitics file a corner (``make flat-timing``)
+is the reference for paths across the partition pins.
+
+The top's own Liberty views are written in the same way from the top's
+database, in which each partition stands as its view. They carry the same
+approximation on any path that ends at a partition pin.
+
+10. Hand-off files
+==================
+
+``make handoff`` copies the files of both levels into ``build/handoff``,
+one folder a level, and stops on any missing file. It then checks each
+abstract against its outline, pins, supply pins and Liberty corners, and
+lists every file with its SHA-256 sum in ``SHA256SUMS``. The files of a
+level are given in the following table, with ``LEVEL`` standing for
+``bdm_top`` or ``bdm_part``.
+
+=============================  ==========================================================
+File                           Content
+=============================  ==========================================================
+``LEVEL.gds``                  Final layout
+``LEVEL.lef``                  Abstract with outline, pins, obstructions and supply pins
+                               (the ten TopMetal2 taps for ``bdm_top``)
+``LEVEL_CORNER.lib``           Liberty view of each corner (``bdm_top`` in functional
+                               mode)
+``LEVEL.v``                    Final netlist
+``LEVEL_CORNER.spef``          Extracted parasitics of each corner
+``LEVEL.MODE.sdc``             Constraints of mode ``func`` and ``shift``, and those of
+                               the flow (``flow``)
+``LEVEL_pins.csv``             Signal pins in edge order, with layer and centre
+``LEVEL_grid.txt``             Supply straps, via arrays, supply pins and the feeds of
+                               the partitions
+``ir/NET.log``                 Static drop of the rail in the sign-off run
+``ir/NET.voltage.csv``         Node voltages of the rail
+``ir/NET.current.csv``         Node currents of the rail
+``ir/current_density.rpt``     Feed points, drop and current density at 1.25 times the
+                               workload
+=============================  ==========================================================
+
+``CORNER`` is ``slow`` (slow_1p08V_125C), ``typ`` (typ_1p20V_25C) or
+``fast`` (fast_1p32V_m40C), and ``NET`` is ``VDD`` or ``VSS``.
+
+The top's views and grid come from the closure ECO's layout
+(``build/bdm_top_eco``), which is the one that was signed off.

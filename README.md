@@ -178,6 +178,6 @@ layout pictures, and the IHP SG13G2 PDK under `/opt/pdk`.
 | `constraints/`          | SDC by level and mode                                        |
 | `flow/`                 | ORFS configurations and Tcl hooks                            |
 | `designs/`, `signoff/`  | Sign-off configuration, locked limits, pending list          |
-| `doc/`                  | Specification, interface, datapath and design review         |
+| `doc/`                  | Specification, interface, datapath, [integration notes](doc/integration.rst) and design review |
 | `runs/`                 | Run table, run records and layout pictures                   |
 | `scripts/`              | Own checks, CI steps and the layout picture                  |
