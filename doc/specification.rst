@@ -522,7 +522,7 @@ table, from the placed design of run 18.
 Chains              Clock   Flip-flops   Flip-flops a chain
 ==================  ======  ===========  ======================
 0 to 31             clk     11,808       369
-32 to 39            clk     2,940        367 or 368
+32 to 39            clk     2,940        364 to 368
 40                  ring    103          103
 ==================  ======  ===========  ======================
 

@@ -253,15 +253,19 @@ proc ::bdm_region_means {block} {
 proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
   set db [ord::get_db]
   set value [{*}$measure]
+  set index 1
   for {set stage 1} {$stage <= $::env(BDM_CLOCK_DELAY_STAGES) && $target - $value > $tolerance} {incr stage} {
+    while {[$block findNet "${prefix}_delay_$index"] ne "NULL"} {
+      incr index
+    }
     set input [[$driver findITerm A] getNet]
-    set net [odb::dbNet_create $block "${prefix}_delay_$stage"]
+    set net [odb::dbNet_create $block "${prefix}_delay_$index"]
     $net setSigType CLOCK
     lassign [$driver getLocation] x y
     [$driver findITerm A] disconnect
     [$driver findITerm A] connect $net
     set delay [::bdm_clock_buffer $block [$db findMaster $::env(BDM_BRANCH_TRUNK)] \
-      "clkbuf_[string range $prefix 4 end]_delay_$stage" $x $y $input $net]
+      "clkbuf_[string range $prefix 4 end]_delay_$index" $x $y $input $net]
 
     set best {}
     foreach size $::env(BDM_CLOCK_DELAY_BUFFERS) {
@@ -275,7 +279,7 @@ proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
     }
     lassign $best error size value
     $delay swapMaster [$db findMaster $size]
-    puts [format "Clock %-22s delay buffer %d %-14s %.3f ns, target %.3f ns" $prefix $stage $size $value $target]
+    puts [format "Clock %-22s delay buffer %d %-14s %.3f ns, target %.3f ns" $prefix $index $size $value $target]
   }
   estimate_parasitics -placement
   return [{*}$measure]
@@ -305,8 +309,9 @@ proc ::bdm_balance_regions {block tolerance} {
 # ----------------------------------------------------------------------------
 
 # The two partitions of a row face each other across the spine with their
-# clock pins at one height. A leg from the spine region's driver runs down
-# the spine to a buffer midway between the pins, which drives both.
+# clock pins at one height. Each pair has a leg of its own, which ends in a
+# buffer in the spine midway between the pins and a leaf buffer beside each
+# pin.
 proc ::bdm_pair_latency {pins} {
   set sum 0.0
   foreach pin $pins {
@@ -315,14 +320,8 @@ proc ::bdm_pair_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
-proc ::bdm_build_pair_legs {block span} {
-  set db [ord::get_db]
-  set dbu [$block getDbUnitsPerMicron]
-  set master [$db findMaster $::env(BDM_BRANCH_TRUNK)]
-  set bounds [::bdm_clock_regions $block]
-  lassign $bounds strip_y spine_x0 spine_x1 channel_y
-  set spine_x [expr {($spine_x0 + $spine_x1) / 2}]
-
+# Partition rows, as {name members pin_y}
+proc ::bdm_partition_pairs {block} {
   set rows [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "bdm_part"} {
@@ -330,61 +329,99 @@ proc ::bdm_build_pair_legs {block span} {
       dict lappend rows [expr {([$box yMin] + [$box yMax]) / 2}] $inst
     }
   }
-
   set pairs {}
   dict for {pin_y members} $rows {
-    set region [::bdm_clock_region $spine_x $pin_y $bounds]
-    set source [$block findInst "clkbuf_region_$region"]
-    set input [[$source findITerm X] getNet]
-    lassign [$source getLocation] x0 y0
-    set length [expr {abs($spine_x - $x0) + abs($pin_y - $y0)}]
-    set stages [expr {max(1, int(ceil(double($length) / ($span * $dbu))))}]
-    set name "pair_[lsort [lmap inst $members {$inst getName}]]"
-    set name [string map {" " _} $name]
-
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-      lassign [::bdm_path_point $x0 $y0 $spine_x $pin_y [expr {double($stage) / $stages}]] x y
-      set suffix [expr {$stage < $stages ? "_$stage" : ""}]
-      set net [odb::dbNet_create $block "clk_${name}$suffix"]
-      $net setSigType CLOCK
-      set driver [::bdm_clock_buffer $block $master "clkbuf_${name}$suffix" $x $y $input $net]
-      if {$stage == 1} {
-        set first $driver
-      }
-      set input $net
-    }
-    set pins {}
-    foreach inst $members {
-      [$inst findITerm clk] connect $input
-      lappend pins [$inst getName]/clk
-    }
-    puts [format "Clock leg %-20s from %-12s %.0f um, %d buffers" $name $region [expr {double($length) / $dbu}] $stages]
-    lappend pairs [list $name $driver $pins $first]
+    set name [string map {" " _} "pair_[lsort [lmap inst $members {$inst getName}]]"]
+    lappend pairs [list $name $members $pin_y]
   }
   return $pairs
 }
 
-# A pair whose pins come out later than the target moves its leg's input
-# up the trunk, one buffer at a time, and the leg then gets buffers in
-# front of its last buffer up to the target.
-proc ::bdm_tune_pair {block pair target tolerance} {
-  lassign $pair name driver pins first
-  estimate_parasitics -placement
-  while {[::bdm_pair_latency $pins] > $target + $tolerance} {
-    set net [[$first findITerm A] getNet]
+proc ::bdm_net_driver_location {block net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  set box [[lindex [$net getBTerms] 0] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+# A leg from input, with a repeater at least every span um along its path.
+# Returns {driver pins instances nets}.
+proc ::bdm_build_pair_leg {block name members pin_y input span} {
+  set db [ord::get_db]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$db findMaster $::env(BDM_BRANCH_TRUNK)]
+  lassign [::bdm_clock_regions $block] strip_y spine_x0 spine_x1 channel_y
+  set spine_x [expr {($spine_x0 + $spine_x1) / 2}]
+  lassign [::bdm_net_driver_location $block $input] x0 y0
+  set length [expr {abs($spine_x - $x0) + abs($pin_y - $y0)}]
+  set stages [expr {max(1, int(ceil(double($length) / ($span * $dbu))))}]
+
+  set instances {}
+  set nets {}
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    lassign [::bdm_path_point $x0 $y0 $spine_x $pin_y [expr {double($stage) / $stages}]] x y
+    set suffix [expr {$stage < $stages ? "_$stage" : ""}]
+    set net [odb::dbNet_create $block "clk_${name}$suffix"]
+    $net setSigType CLOCK
+    lappend nets $net
+    set driver [::bdm_clock_buffer $block $master "clkbuf_${name}$suffix" $x $y $input $net]
+    lappend instances $driver
+    set input $net
+  }
+
+  set leaf_master [$db findMaster $::env(BDM_BRANCH_LEAF)]
+  set clearance [expr {round($::env(BDM_MACRO_HALO) * $dbu) + [$leaf_master getHeight]}]
+  set pins {}
+  foreach inst $members {
+    set leaf_net [odb::dbNet_create $block "clk_${name}_[$inst getName]"]
+    $leaf_net setSigType CLOCK
+    lappend nets $leaf_net
+    lassign [::bdm_outside_pin $inst clk $clearance] x y
+    lappend instances [::bdm_clock_buffer $block $leaf_master "clkbuf_${name}_[$inst getName]" $x $y $input $leaf_net]
+    [$inst findITerm clk] connect $leaf_net
+    lappend pins [$inst getName]/clk
+  }
+  return [list $driver $pins $instances $nets [expr {double($length) / $dbu}] $stages]
+}
+
+proc ::bdm_destroy_leg {instances nets} {
+  foreach inst $instances {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# The leg starts at its spine region's driver. While its pins come out
+# later than the target, it is built again one buffer further up the
+# trunk. Buffers in front of its spine buffer then bring it to the target.
+proc ::bdm_tune_pair {block pair target tolerance span} {
+  lassign $pair name members pin_y
+  lassign [::bdm_clock_regions $block] strip_y spine_x0 spine_x1 channel_y
+  set region [::bdm_clock_region [expr {($spine_x0 + $spine_x1) / 2}] $pin_y [::bdm_clock_regions $block]]
+  set input [[[$block findInst "clkbuf_region_$region"] findITerm X] getNet]
+  while 1 {
+    lassign [::bdm_build_pair_leg $block $name $members $pin_y $input $span] driver pins instances nets length stages
+    estimate_parasitics -placement
+    set latency [::bdm_pair_latency $pins]
     set upstream ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set upstream [$iterm getInst]
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+        set upstream [[[$iterm getInst] findITerm A] getNet]
       }
     }
-    if {$upstream eq "" || [$upstream findITerm A] eq "NULL"} {
+    if {$latency <= $target + $tolerance || $upstream eq ""} {
       break
     }
-    [$first findITerm A] disconnect
-    [$first findITerm A] connect [[$upstream findITerm A] getNet]
-    estimate_parasitics -placement
-    puts [format "Clock leg %-20s tapped at %s" $name [[[$first findITerm A] getNet] getName]]
+    ::bdm_destroy_leg $instances $nets
+    set input $upstream
   }
+  puts [format "Clock leg %-20s from %s, %.0f um, %d buffers, %.3f ns before delays" \
+    $name [$input getName] $length $stages $latency]
   ::bdm_delay_to_target $block $driver "clk_$name" [list ::bdm_pair_latency $pins] $target $tolerance
+  return [list $name $driver $pins]
 }

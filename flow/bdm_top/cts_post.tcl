@@ -16,24 +16,21 @@ source $::env(BDM_SDC_FILE)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Regions
-# ----------------------------------------------------------------------------
-
-source $::env(BDM_FLOW)/bdm_top/clock_trunk.tcl
-::bdm_balance_regions $block $::env(BDM_CLOCK_REGION_TOLERANCE)
-
-# ----------------------------------------------------------------------------
 # Branches
 # ----------------------------------------------------------------------------
 
 # Partitions lead the registers by the lead that centres their pins' hold
 # windows, and memories by the address hold, as in the partition
-# (config.mk).
+# (config.mk). Pairs and memories are tapped first, the regions are then
+# evened out with every tap in place, and the pairs and memories are brought
+# to the new mean.
+source $::env(BDM_FLOW)/bdm_top/clock_trunk.tcl
+
 set register_latency [mean_clock_arrival clk slow]
-set pairs [::bdm_build_pair_legs $block $::env(BDM_CLOCK_TRUNK_SPAN)]
-foreach pair $pairs {
-  ::bdm_tune_pair $block $pair [expr {$register_latency - $::env(BDM_PART_CLOCK_ADVANCE)}] \
-    $::env(BDM_PART_CLOCK_TOLERANCE)
+set pairs {}
+foreach pair [::bdm_partition_pairs $block] {
+  lappend pairs [::bdm_tune_pair $block $pair [expr {$register_latency - $::env(BDM_PART_CLOCK_ADVANCE)}] \
+    $::env(BDM_PART_CLOCK_TOLERANCE) $::env(BDM_CLOCK_TRUNK_SPAN)]
 }
 
 set taps [::bdm_clock_taps $block clk]
@@ -51,18 +48,31 @@ foreach inst [$block getInsts] {
   lappend branches [list [$inst getName]/$pin $trunk $x $y $::env(BDM_MACRO_CLOCK_ADVANCE) $::env(BDM_MACRO_CLOCK_TOLERANCE)]
 }
 
-# Each branch is tapped, then all are checked again once every trunk stub
-# loads the tree.
-foreach pass {first second} {
+proc ::bdm_tap_branches {branches taps first} {
   set register_latency [mean_clock_arrival clk slow]
   foreach branch $branches {
     lassign $branch pin trunk x y advance tolerance
     set target [expr {$register_latency - $advance}]
-    if {$pass eq "first" || abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
+    if {$first || abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
       ::bdm_choose_tap $pin $trunk $x $y $taps $target $tolerance
     }
   }
 }
+::bdm_tap_branches $branches $taps 1
+
+# ----------------------------------------------------------------------------
+# Regions
+# ----------------------------------------------------------------------------
+
+::bdm_balance_regions $block $::env(BDM_CLOCK_REGION_TOLERANCE)
+
+set register_latency [mean_clock_arrival clk slow]
+foreach pair $pairs {
+  lassign $pair name driver pins
+  ::bdm_delay_to_target $block $driver "clk_$name" [list ::bdm_pair_latency $pins] \
+    [expr {$register_latency - $::env(BDM_PART_CLOCK_ADVANCE)}] $::env(BDM_PART_CLOCK_TOLERANCE)
+}
+::bdm_tap_branches $branches $taps 0
 
 detailed_placement
 estimate_parasitics -placement
