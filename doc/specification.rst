@@ -355,9 +355,10 @@ At the top, the core clock is distributed by a designed trunk. A buffer
 at the ``clk`` port drives five legs, one to each register region: the
 west, centre and east parts of the north strip, and the north and south
 halves of the spine, split at the channel between the partition rows. Each
-leg has the same number of buffers, at most 900 um apart, and ends in a
-region driver at the centre of its registers, below which the tree builder
-builds the region's subtree. The seven clock gates of the sample pipeline
+leg is laid with the same number of buffers, at most 900 um apart, and ends
+in a region driver at the centre of its registers, below which the tree
+builder builds the region's subtree. The tree builder also buffers the
+longer legs again, so the legs end with different buffer counts. The seven clock gates of the sample pipeline
 are moved to the centre of their registers before the tree is built, so
 that their size-1 output drives a short root wire and the long wire is
 their enable. Once the subtrees are built, each region whose mean arrival
@@ -369,9 +370,13 @@ coordinates.
 
 The two partitions of a row face each other across the spine with their
 clock pins at one height. Each pair is fed by a leg of its own down the
-spine, which ends in a buffer midway between the two pins and drives both.
-The leg taps the trunk at the point, and gets the buffers, that bring the
-pins to their designed lead. The two top macros are taken off the tree as
+spine, with a repeater at most every 900 um, a buffer midway between the two
+pins and a leaf buffer beside each pin. The leg starts at its spine region's
+driver and is laid again from one buffer further up the trunk for as long as
+its pins come out later than the lead asks. Buffers in front of its spine
+buffer then bring the pins to the lead. The pairs and the memory branches
+are tapped before the regions are balanced and are brought to the new mean
+after it. The two top macros are taken off the tree as
 in the partition and driven from branches tapped within 400 um of their
 pins. They have the same address hold tables as the bank macros and take
 the same advance of 0.90 ns. A partition's registers are clocked about 2.04 ns after its clock
