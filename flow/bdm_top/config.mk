@@ -168,6 +168,8 @@ export BDM_KEEPOUT = TopMetal2 5.0
 # at the slow corner. The ECO's own rerouting moved a leaf net from 0.167 to
 # 0.184 ns (run 14), so the threshold keeps 15% in hand.
 export BDM_ECO_CLOCK_SLEW  = 0.150
+# The kit's fanout limit, which the tree builder can exceed at a root
+export BDM_ECO_CLOCK_FANOUT = 8
 # Margins in percent of the kit's limits, and hold in ns, on extracted
 # parasitics. New wires are estimated only until the final report extracts
 # them. The hold margin is 30 ps above the main flow's, because sign-off read

@@ -231,6 +231,54 @@ foreach net [get_nets *] {
 ::bdm_eco_log "clock buffers: $clock_eco"
 
 # ----------------------------------------------------------------------------
+# Clock fanout
+# ----------------------------------------------------------------------------
+
+# The tree builder left two subtree roots (ring_clk and one gated word
+# clock) with 16 loads against the kit's fanout limit of 8 in run 18. Such a
+# buffer gets a twin of the same size beside it, on the same input, which
+# takes the eastern half of its loads, so that both halves keep its delay.
+set split_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads [list $iterm [lindex [$iterm getAvgXY] 1]]
+    }
+  }
+  if {$driver eq "" || [llength $loads] <= $::env(BDM_ECO_CLOCK_FANOUT)} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[$inst findITerm A] eq "NULL"} {
+    error "ECO: clock driver [$inst getName] has [llength $loads] loads and no buffer input"
+  }
+  set index [llength $split_nets]
+  set twin [odb::dbInst_create $block [$inst getMaster] "eco_clktwin_$index"]
+  lassign [$inst getLocation] x y
+  $twin setLocation $x $y
+  $twin setPlacementStatus PLACED
+  set twin_net [odb::dbNet_create $block "eco_clktwin_net_$index"]
+  $twin_net setSigType CLOCK
+  [$twin findITerm A] connect [[$inst findITerm A] getNet]
+  [$twin findITerm X] connect $twin_net
+  set ordered [lsort -integer -index 1 $loads]
+  foreach load [lrange $ordered [expr {[llength $ordered] / 2}] end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $twin_net
+  }
+  lappend split_nets $net
+  ::bdm_eco_log [format "clock net %s: %d loads, half moved to twin %s" [$net getName] [llength $loads] [$twin getName]]
+}
+::bdm_eco_log "clock drivers split for fanout: [llength $split_nets]"
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and hold on the extracted parasitics
 # ----------------------------------------------------------------------------
 
@@ -438,7 +486,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
-foreach net $keepout_nets {
+foreach net [concat $keepout_nets $split_nets] {
   dict set touched [$net getName] $net
 }
 foreach inst $changed {
