@@ -288,14 +288,39 @@ without its driving cell, which would otherwise be counted into every arc.
 A view holds one figure a corner for each partition pin and kind of check
 (the setup and hold of each input, the delay of each output), measured from
 the partition's clock pin through the partition's own tree. The clock pin
-is taken with an ideal edge, so the slew with which the top's tree delivers
-the clock at that pin is not in the view, and the wire inside the partition
-from a pin to its register is lumped on the pin. A view can therefore read
-an input's hold better than the partition's gates do. For that reason the
-top's closure ECO raised each partition input's hold check to the figure
-that flat timing reads through the gates of both levels, and flat timing of
-both netlists on one joined parasitics file a corner (``make flat-timing``)
-is the reference for paths across the partition pins.
+is given the slew with which the top's tree delivers the clock there (0.149
+to 0.156 ns at the slow corner, 0.058 to 0.065 ns at the fast corner, from
+the layout of run 16). Three approximations remain. The timing-model writer
+leaves out every derate, so the partition's own 5% of on-chip variation is
+missing from the input checks. The data inputs are taken with an ideal
+edge, and the wire inside the partition from a pin to its register is
+lumped on the pin.
+
+``make view-accuracy`` times the top once with the partitions as their
+views and once flat, both netlists on one joined parasitics file a corner,
+and compares the worst slack through every partition pin. The difference,
+view minus flat, on the layouts of run 16 is given in the following table,
+in ns, for the functional pins (a positive figure means that the view is
+optimistic).
+
+=======  ======  =====  ===================
+Corner   Side    Check  Least to most
+=======  ======  =====  ===================
+slow     input   setup  +0.082 to +0.605
+slow     input   hold   -0.359 to +0.113
+slow     output  setup  -0.030 to +0.018
+slow     output  hold   -0.009 to +0.028
+fast     input   hold   -0.099 to +0.092
+fast     output  setup  -0.018 to +0.025
+=======  ======  =====  ===================
+
+An integrator who times the top with the views must therefore keep about
+0.12 ns of margin on the hold of the partition inputs at the slow corner
+and 0.10 ns at the fast corner, or time those paths flat. The top's closure
+ECO does the latter: it raises each partition input's hold check to the
+figure that flat timing reads through the gates of both levels, and flat
+timing (``make flat-timing``) is the reference for paths across the
+partition pins.
 
 The top's own Liberty views are written in the same way from the top's
 database, in which each partition stands as its view. They carry the same

@@ -66,13 +66,28 @@ optimism fell by 0.07 ns at slow and 0.02 ns at fast. Input setup moved
 0.07 ns further towards optimism, because the inner clock is now right and
 the derates are still missing.
 
+On the layout of run 18 the same measurement, all pins included, gives the
+following (ns).
+
+.. code-block:: text
+
+   Corner Side   Check  Count    View/ns   Flat/ns    Min/ns   Max/ns  Mean/ns
+   slow   input  setup    828      2.897     2.651     0.071    0.681    0.355
+   slow   input  hold     828      0.490     0.502    -0.391    0.116   -0.100
+   slow   output setup    188      2.357     2.397    -0.346    0.021   -0.079
+   slow   output hold     188      0.957     0.847    -0.017    0.313    0.072
+   fast   input  hold     828      0.108     0.118    -0.192    0.091   -0.021
+   fast   output setup    188      4.730     4.908    -0.181    0.045   -0.039
+   VIEW_ACCURACY func: 4064 pin checks compared, 298 hold checks optimistic by more than 20 ps
+
 What remains
 ============
 
 - The missing derates (0.13 ns slow, 0.05 ns fast on input setup and hold)
   cannot be set in the view session. The top's closure ECO still raises the
   partition input hold checks that flat timing reads within 0.20 ns of
-  failing, and that is the residue this leaves; run 18 gives its count.
+  failing, and that is the residue this leaves: 89 checks in run 18,
+  against 155 in run 14 with the old views and the old tree.
 - One view serves four placements, whose data slews at the same port differ
   by up to 1.3 ns.
 - Scan pins differ by 0.3 to 0.7 ns, because the view carries the scan
@@ -80,5 +95,7 @@ What remains
 - The typical corner was not compared, since flat timing has no typical
   session.
 - The views of run 18 carry run 16's clock slews. Run 18's tree delivers
-  its own (its record gives them), and the committed figures are to follow
-  the layout that is handed over.
+  0.149 to 0.150 ns rise at the slow corner, 0.057 to 0.061 ns at the fast
+  corner and 0.092 to 0.096 ns at the typical corner
+  (``scripts/part_view_slew.tcl`` on the ECO layout of run 18), inside run
+  16's ranges or within 6 ps of them, so the committed figures stand.
