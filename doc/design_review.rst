@@ -80,28 +80,28 @@ R20    At SF 16 the frequency and phase seeds are ready    Minor     The switch 
        44 cycles into the demodulation pass, after the               64/SF), the fifth symbol at SF 16 and the second at SF    carrier-loop latency test
        second symbol has started, because a CORDIC of two            64 and above. The pilot symbols before it drive no loop
        steps a cycle misses 120 MHz at the slow corner.              and carry zero LLRs. Throughput is unchanged.
-R21    Top clock trunk, first version: the south pair's   Serious   A pair leg is rebuilt with a repeater at most every       Run 18 (tree log, sign-off
-       leg was tuned by moving its input up the trunk                900 um each time its tap moves, and a leaf buffer         clock checks, flat timing)
-       while its one buffer stayed at the pins, a 2 mm               stands beside each pin.
+R21    Top clock trunk, first version: the south pair's    Serious   A pair leg is rebuilt with a repeater at most every 900   Run 18 (tree log, sign-off
+       leg was tuned by moving its input up the trunk                um each time its tap moves, and a leaf buffer stands      clock checks, flat timing)
+       while its one buffer stayed at the pins, a 2 mm               beside each pin.
        wire at 1.18 ns of slew. Its lead fell to 0.19 ns
        at the fast corner and 34 partition inputs failed
        hold before repair (``u_part2/scan_in[4]`` at
        -0.400 ns).
-R22    The regions were balanced before the pair legs      Minor     Pairs and memory branches are tapped first, the regions   Run 18 (tree log)
-       and memory branches loaded the trunk. One tap                 are balanced with every tap in place, and the pairs and
-       moved two regions by 0.10 ns against the 30 ps                memories are brought to the new mean after.
+R22    The regions were balanced before the pair legs and  Minor     Pairs and memory branches are tapped first, the regions   Run 18 (tree log)
+       memory branches loaded the trunk. One tap moved               are balanced with every tap in place, and the pairs and
+       two regions by 0.10 ns against the 30 ps                      memories are brought to the new mean after.
        tolerance.
-R23    The tree builder buffers the trunk's legs again,    Minor     Not adopted: with the tree builder kept off the trunk     Run 18 (port skew at both
-       so legs hold 8 to 20 buffers, and the regions,                (``-clk_nets``), the centre strip's subtree came out      corners in sign-off)
-       balanced at the slow corner, spread 0.16 ns at                0.8 ns shorter than the spine's and needed more than
-       the fast corner.                                              seven delay buffers. The fast spread is within the port
-                                                                     skew limit and is reported at every corner.
+R23    The tree builder buffers the trunk's legs again,    Minor     Not adopted: with the tree builder kept off the trunk     Run 18 (port skew at every
+       so legs hold 8 to 20 buffers, and the regions,                (``-clk_nets``), the centre strip's subtree came out 0.8  corner in sign-off)
+       balanced at the slow corner, spread 0.16 ns at the            ns shorter than the spine's and needed more than seven
+       fast corner.                                                  delay buffers. The fast spread is within the port skew
+                                                                     limit and is reported at every corner.
 R24    One pair buffer drove both partition pins 140 um    Minor     A leaf buffer beside each partition pin, as before the    Run 18 (tree log)
        away, at 0.175 ns of slew at the typical corner               trunk: 0.15 ns at the slow corner.
        against the 150 ps limit.
 R25    The lead and the advance compare the registers'     Minor     Not adopted: the pins' early-to-late spread is about      Flat timing and sign-off
-       mean of early and late arrival with the pins'                 0.075 ns, inside both tolerances, and the hold the        hold at both corners
-       late arrival.                                                 leads serve is checked directly.
+       mean of early and late arrival with the pins' late            0.075 ns, inside both tolerances, and the hold the leads  hold at both corners
+       arrival.                                                      serve is checked directly.
 R26    The top's ``clk`` chains were given as 367 or 368   Minor     The specification gives 364 to 368 flops, as stitched.    Floorplan check and scan
        flops, but the stitcher cuts bands of 368, so the                                                                       flush of run 18
        last chain has 364.

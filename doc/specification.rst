@@ -376,7 +376,19 @@ driver and is laid again from one buffer further up the trunk for as long as
 its pins come out later than the lead asks. Buffers in front of its spine
 buffer then bring the pins to the lead. The pairs and the memory branches
 are tapped before the regions are balanced and are brought to the new mean
-after it. The two top macros are taken off the tree as
+after it. The built distribution of run 18 is given in the following
+table, from the sign-off run on the routed layout (port skew is the largest
+distance of a port register's clock from the mean of all registers).
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Slow        Typical     Fast        Limit
+=================================  ==========  ==========  ==========  ==========
+Mean register clock latency        2.59 ns     1.64 ns     1.13 ns     \-
+Port skew on ``clk``               0.106 ns    0.061 ns    0.040 ns    0.5 ns
+Register clock-pin slew (worst)    \-          112.5 ps    \-          150 ps
+=================================  ==========  ==========  ==========  ==========
+
+The two top macros are taken off the tree as
 in the partition and driven from branches tapped within 400 um of their
 pins. They have the same address hold tables as the bank macros and take
 the same advance of 0.90 ns. A partition's registers are clocked about 2.04 ns after its clock

@@ -34,15 +34,15 @@ bypass gate's output is constant and ``rst_n`` reaches only the reset
 synchronizer. In shift mode the port has the tester's 20 ns budget. No mode
 of sign-off times this path against 4.0 ns, and none should.
 
-=============================================  ==================  ================
-Factor changed alone                           Slow setup (ns)     Share of gap
-=============================================  ==================  ================
+================================================  =================  ===============
+Factor changed alone                              Slow setup (ns)    Share of gap
+================================================  =================  ===============
 Mode case analysis on ``scan_en``, ``test_mode``  +0.5442 / -0.0332  0.577 ns
-Port reference pins chosen at the tree         +0.5442             0 (8.7 ps fast)
-Flow's scaled SPEF against sign-off's own      +0.5442             0
-Both corners in one session                    -0.0332             0
-Libraries, clock latency, CRPR, derates        same path           0
-=============================================  ==================  ================
+Port reference pins chosen at the tree            +0.5442            0 (8.7 ps fast)
+Flow's scaled SPEF against sign-off's own         +0.5442            0
+Both corners in one session                       -0.0332            0
+Libraries, clock latency, CRPR, derates           same path          0
+================================================  =================  ===============
 
 The flow's scaled SPEF and sign-off's extraction do not differ below their
 headers. The 8.7 ps at the fast corner come from the port budgets' reference
@@ -59,18 +59,18 @@ scaled SPEF copies that the ECO and the partition views read. A session
 that fails or prints no figures stops the step. On the layouts of run 16
 every figure agrees with sign-off's to under 1 ps:
 
-=========  ======  ======  ===============  ===============
-Level      Mode    Corner  Setup (ns)       Hold (ns)
-=========  ======  ======  ===============  ===============
-bdm_top    func    slow    +0.5442          +0.0599
-bdm_top    func    fast    +1.9360          +0.0230
-bdm_top    shift   slow    +6.5259          +0.0600
-bdm_top    shift   fast    +7.4610          +0.0230
-bdm_part   func    slow    +0.6594          +0.2154
-bdm_part   func    fast    +2.7184          +0.0374
-bdm_part   shift   slow    +16.3447         +0.2154
-bdm_part   shift   fast    +18.3854         +0.0374
-=========  ======  ======  ===============  ===============
+========  =====  ======  ==========  =========
+Level     Mode   Corner  Setup (ns)  Hold (ns)
+========  =====  ======  ==========  =========
+bdm_top   func   slow    +0.5442     +0.0599
+bdm_top   func   fast    +1.9360     +0.0230
+bdm_top   shift  slow    +6.5259     +0.0600
+bdm_top   shift  fast    +7.4610     +0.0230
+bdm_part  func   slow    +0.6594     +0.2154
+bdm_part  func   fast    +2.7184     +0.0374
+bdm_part  shift  slow    +16.3447    +0.2154
+bdm_part  shift  fast    +18.3854    +0.0374
+========  =====  ======  ==========  =========
 
 The tolerance stated for closure decisions is 20 ps on setup and hold WNS.
 The partition showed no gap before the change either (within 1 ps). The

@@ -1,6 +1,6 @@
-==========================================
+===========================================
 Run 20: partition views against flat timing
-==========================================
+===========================================
 
 The top is timed with Liberty views of the partition, one a corner, which
 ``write_timing_model`` writes in a session with that corner loaded. The

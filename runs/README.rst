@@ -33,4 +33,12 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 16    bdm_top   sign-off      52ee870   +0.544    0         +0.023     0         0     9.911
 17    bdm_top   route trial   52ee870   +0.09     0         -0.26      0         0     9.911
 17    bdm_top   ECO trial     52ee870   +0.293    0         +0.049     0         \-    9.911
+18    bdm_top   global route  ac2d541   +0.128    0         +0.050     0         \-    9.911
+18    bdm_top   GDS           ac2d541   +0.638    0         -0.077     0         0     9.911
+18    bdm_top   ECO, GDS      490cf64   +0.635    0         +0.078     0         0     9.911
+18    bdm_part  sign-off      5473279   +0.659    0         +0.037     0         0     1.997
+18    bdm_top   sign-off      ac2d541   +0.635    0         +0.077     0         0     9.911
+18    bdm_top   sign-off      490cf64   +0.635    0         +0.078     0         0     9.911
+19    both      final report  591f384   \-        \-        \-         \-         \-    \-
+20    bdm_part  views         d61dd15   \-        \-        \-         \-         \-    \-
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

@@ -12,20 +12,19 @@ BIST, and returns the bursts to the decoder in arrival order. The design has
 
 ![Routed top](runs/bdm_top_route.png)
 
-The routed top after its closure ECO (run 14): the four partitions around
+The routed top after its closure ECO (run 18): the four partitions around
 the spine, the north strip with the two top memories, and the TopMetal2
 supply mesh over the whole die.
 
 ## Targets and results
 
 The figures come from the runs named in the last column, whose records are
-in `runs/`. The partition's figures come from its sign-off run on commit
-1aea736 (run 10). The top's come from its closure-ECO layout, made on
-commit 1487b0d from the routed top of run 12, and its sign-off run on
-commit a73609b (run 14), which differs from 1487b0d only in the target
-that draws the layout pictures. `make signoff` from a clean checkout of
-commit 52ee870 (run 16) rebuilt both layouts identically and gave the same
-sign-off figures.
+in `runs/`. The top's figures come from run 18: the top built again on
+commit ac2d541 with the designed clock trunk, the TopMetal2 keep-out in
+its main route and eight `clk` scan chains, closed by the ECO of commit
+490cf64, and signed off on that commit. The partition's layout is that of
+run 10, rebuilt identically in run 16 and signed off again in run 18 on
+commit 5473279 against the locked limits with the outline goal.
 Figures marked as estimates rest on placement parasitics or the planned
 power.
 
@@ -33,86 +32,83 @@ power.
 |---------------------------------|-------------------------------|---------------------------------------------|---------------------------|
 | Sustained throughput            | at least 384 Mchip/s          | 384.0 Mchip/s                               | bench `workload`          |
 | Carrier-loop latency            | at most 9 cycles              | 9 cycles at all 8 word positions, SF 16 and SF 256 | `make loop-latency` |
-| Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off runs 10, 14 |
-| Coverage, lines and branches    | 90%                           | 98.85% and 97.83% (partition); 98.97% and 97.64% (top) | runs 10, 14 |
-| Mutants caught                  | 85% of 30, 70% of 20          | 90% and 85% (partition); 86.7% and 80% (top) | runs 10, 14            |
-| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS, 28 checks (29 in run 16)      | runs 10, 16               |
-| Partition setup / hold          | met at both corners           | +0.659 ns / +0.037 ns                       | run 10                    |
+| Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off run 18 |
+| Coverage, lines and branches    | 90%                           | 98.85% and 97.83% (partition); 98.97% and 97.64% (top) | run 18 |
+| Mutants caught                  | 85% of 30, 70% of 20          | 90% and 85% (partition); 86.7% and 80% (top) | run 18                 |
+| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks, die-area goal met  | run 18                    |
+| Partition setup / hold          | met at both corners           | +0.659 ns / +0.037 ns                       | runs 10, 18               |
 | Partition IR drop, workload     | at most 0.4% (4.8 mV)         | 0.31 mV                                     | run 10                    |
 | Partition current density       | under 70% of the LEF limit at 1.25 times | at most 22.3% of the 70% (Metal1 rail) | run 10, `make part-current-density` |
 | Partition DRC and LVS           | clean                         | 0 violations, matched                       | run 10                    |
 | Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 53.5% placed, 55.3% routed, 1.28           | runs 02, 10               |
-| Power, workload                 | grid budget on the measured power (180 mW planned) | 202.3 mW in all, 40.64 mW a partition, typical | runs 10, 14, 16 |
-| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks (31 in run 16, with the partition's report) | runs 14, 16 |
-| Top setup / hold                | met at both corners           | +0.544 ns / +0.023 ns (fast corner)          | run 14                    |
-| Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 106.5 ps; 0.476 ns                     | run 14                    |
-| Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.54 mV (0.545%), fed at its ten taps only            | run 14                    |
-| Top current density             | under 70% of the LEF limit at 1.25 times | at most 73.5% of the 70% (Metal1 rail)      | run 14, `make top-current-density` |
-| Top DRC and LVS                 | clean                         | 0 markers on 862 rules; LVS matched                                      | run 14                    |
+| Power, workload                 | grid budget on the measured power (180 mW planned) | 198.8 mW in all, 40.64 mW a partition, typical | runs 10, 18 |
+| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks, die-area goal met (run with `--record`) | run 18 |
+| Top setup / hold                | met at both corners           | +0.635 ns / +0.078 ns (fast corner) | run 18                    |
+| Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 112.5 ps; 0.106 ns (slow), 0.061 ns (typical), 0.040 ns (fast) | run 18                    |
+| Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.20 mV (0.516%), fed at its ten taps only | run 18                    |
+| Top current density             | under 70% of the LEF limit at 1.25 times | at most 52.3% of the 70% (Metal1 rail) | run 18, `make top-current-density` |
+| Top DRC and LVS                 | clean                         | 0 markers on 862 rules; LVS matched | run 18                    |
 | Channels between partitions     | at most 30 um                 | 19.66 um                                    | run 08                    |
 | Partition size                  | 25,293 logic cells (estimate of 18,000 corrected) | 25,293 logic cells at `N_LAGS` = 6 | runs 10, 16        |
 | Top size                        | 8,796 logic cells (estimate of 12,000 corrected) | 8,796 logic cells         | runs 08, 16               |
 | Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus)          | `make reset-x`            |
-| Scan                            | every flop on a chain         | all 37 chains of the final netlists flushed: 11,808 partition, 2,940 clk and 103 ring_clk flops | `make scan-flush-top`, run 14 |
-| Memory BIST on the final netlists | all 18 macros pass          | all 18 pass, with the mid-traffic and aborted runs | `make bist-gate`, run 14  |
-| Flat timing across the boundary | met in both modes and corners | PASS: hold +0.060 ns fast, +0.290 ns slow; setup +2.090 ns (func slow) | `make flat-timing`, run 14 |
+| Scan                            | every flop on a chain, top chains within 10% of a partition chain | all 41 chains of the final netlists flushed: 11,808 partition flops on 32 chains of 369, 2,940 clk flops on 8 chains of 364 to 368, 103 ring_clk flops | `make scan-flush-top`, run 18 |
+| Memory BIST on the final netlists | all 18 macros pass          | all 18 pass, with the mid-traffic and aborted runs | `make bist-gate`, run 18  |
+| Flat timing across the boundary | met in both modes and corners | PASS: hold +0.120 ns fast, +0.500 ns slow; setup +2.400 ns (func slow) | `make flat-timing`, run 18 |
 
 ## Status
 
-Both levels are signed off: the partition gives SIGNOFF PASS in run 10
-and the top in run 14, and both again from a clean checkout in run 16. The top was taken to GDS (run 12) and closed by a
-scripted ECO stage on its routed database (`make top-eco`, run 14), which
-mends what extraction shows and global routing did not: port hold, one
-clock leaf's slew, slew and load near their limits, the hold of the
-partition inputs as flat timing reads it, and the TopMetal2 wide-line
-spacing that the technology LEF lacks. The RTL is frozen at commit
-41a6c0e (run records, RTL freeze), and the outlines at freeze are stated
-in the specification (section 5.3).
+Both levels are signed off on the working build of the changed flow: the
+partition gives SIGNOFF PASS in run 18 (its layout of run 10) and the top
+gives SIGNOFF PASS in run 18. The top is now built with a designed clock
+trunk (five register regions balanced against each other, a leg of its own
+to each partition pair at the designed lead, the clock gates moved to their
+registers), with the TopMetal2 keep-out in its main global route, and with
+eight scan chains on `clk` instead of four. Its closure ECO
+(`make top-eco`) repairs no DRC class: it mends hold on the extracted
+parasitics, a few slew and load margins, the partition input hold that
+flat timing reads, and two clock roots that the tree builder left over the
+fanout limit. The RTL is frozen at commit 41a6c0e; the top's scan ports
+were widened after freeze for the eight chains (commit 119d15d). The
+outlines at freeze are stated in the specification (section 5.3) and met
+(die-area goals of both levels).
 
 Closed: the full-size RTL of both levels, the bit-exact model, the testbench
 with its twelve runs, both levels from RTL to GDS and through a complete
-sign-off run, the top's clock tree (memory and partition branches with
-designed leads), the current density of both grids, flat timing through the
-partition pins in both modes at both corners, the scan flush of all 37
-chains of the final netlists, the BIST runs on the final netlists, the
-carrier-loop latency test, the four-state reset test and the netlist check
-of the descriptor table's pin drivers. CI runs coverage at both levels.
-`make signoff` ran from a clean checkout of commit 52ee870 (run 16,
-4 h 46 min): both levels to GDS, the ECO, both sign-off runs, every own
-check and the hand-off views, with every database identical to the
-working build's. Its top sign-off started before the partition's report
-was written and failed on the two checks that read it (levels, and the
-power recorded as 39.8 mW); the script now waits for that report
-(commit 4acef12), and the top's sign-off, run again on the same build in
-that order, gives SIGNOFF PASS with the figures above.
+sign-off run, the top's designed clock distribution (port skew 0.106 ns, 21% of
+the 0.5 ns limit at the slow corner), the flow's final report in agreement
+with sign-off (run 19), partition views with the top's clock slew and their
+accuracy against flat timing measured pin by pin (run 20), the current
+density of both grids, flat timing through the partition pins in both modes
+at both corners, the scan flush of all 41 chains of the final netlists, the
+BIST runs on the final netlists, the carrier-loop latency test, the
+four-state reset test, the netlist check of the descriptor table's pin
+drivers, the top's abstract and Liberty views, the pin orders and grid
+descriptions of both levels, and CI in about 17 minutes (run of commit
+aa51907: 15 passed).
 
 Open:
 
-- The corrected order of `make signoff` has been run only in its changed
-  part, the top's sign-off after the partition's, on the build of run 16.
-- The main flow's global route does not yet keep the 5 um beside the
-  TopMetal2 straps; only the ECO stage does, and the layout of run 14
-  has it from there. The keep-out belongs ahead of the first routing. A
-  trial with it in the top's global route (run 17) left no signal wire on
-  TopMetal2, routed clean in the same time and needed a smaller ECO, but
-  its sign-off setup was +0.293 ns against +0.544 ns (the decoder-link
-  read path) and its DRC did not complete; it is not yet adopted.
-- Weaknesses found: the partition views read input hold up to 0.55 ns
-  better than the partition's gates do (ideal clock edge at the clock pin,
-  inner wire lumped on the pin); the ECO corrects the top against flat
-  timing, and views with the real clock slew would be the better cure.
-  The top's tree has long branches where the tree builder's branch points
-  over the partitions are legalized into the spine: port skew on clk is
-  0.476 ns against 0.5 ns, and some trunk nets reach 0.40 ns of slew at
-  the slow corner on the flow's parasitics (their sinks are within the
-  limit). Fast-corner hold at
-  the top is small (+0.023 ns).
-- The partition is 41% above the requirements' estimate of 18,000 cells at
-  the smallest accepted lag count (6), and the top 27% below its 12,000.
-  The specification now states the measured sizes in place of the
-  estimates (sections 3.4 and 4.5), with the partition's split by unit
-  from a hierarchical synthesis. Neither level was cut or padded toward
-  its estimate.
+- `make signoff` has not been run end to end on this flow. Run 16 ran it on
+  commit 52ee870; here each stage was run on its own on the working build,
+  in the script's order. The release from one clean run is the next work.
+- The partition views still lack the partition's own on-chip variation,
+  which the timing-model writer leaves out: their input checks read up to
+  0.113 ns (slow) and 0.092 ns (fast) better than flat timing (run 20). The
+  closure ECO raises 89 partition input hold checks to what flat timing
+  reads to cover it.
+- The regions of the clock trunk are balanced at the slow corner on
+  placement parasitics. After routing they spread 0.21 ns at the slow
+  corner, the south partition pair leads by 1.43 ns against its designed
+  1.10 ns (inside the window of 0.93 to 1.98 ns), and the memories' advance
+  reads 1.02 and 1.06 ns against 0.90 ns; sign-off's hold passes at both
+  corners (run 18). Balancing on routed parasitics, or at both corners, is
+  not done.
+- The tree builder left two clock roots over the fanout limit, which the ECO
+  splits; the split belongs in the tree step.
+- The partition exceeds the plan's first estimate of 18,000 cells by 41% at
+  the smallest accepted lag count (6); the specification's estimate is
+  corrected to the measured 25,293 cells, and the top's to 8,796.
 
 ## Building and testing
 
@@ -147,6 +143,7 @@ project's own checks and the hand-off views (about five hours).
 | `make part-power-sources`    | Partition feed points from the top floorplan (`-check` compares) |
 | `make part-current-density`, `make top-current-density` | Grid current density, feed points and drop from a sign-off run |
 | `make flat-timing`           | Setup and hold through the partition pins, both netlists flat, one joined SPEF a corner |
+| `make view-accuracy`         | Partition views against flat timing, pin by pin, at both corners |
 | `make flat-spef-test`        | The SPEF join on a small case, and two bad inputs that must fail |
 | `make bist-gate`             | The three BIST runs on the top and partition netlists together |
 | `make scan-flush-part`, `make scan-flush-top` | Scan flush through every chain              |
