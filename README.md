@@ -106,6 +106,11 @@ Open:
   not done.
 - The tree builder left two clock roots over the fanout limit, which the ECO
   splits; the split belongs in the tree step.
+- Global route sees no coupling. When the keep-out first moved into the main
+  route (run 17), three size-1 gates on the decoder-link read path lost
+  0.25 ns to new neighbours after detailed routing; on run 18's layout that
+  path has +2.55 ns, but no step of the flow sizes for coupling, and the
+  sign-off setup margin (+0.635 ns) is what covers it.
 - The partition exceeds the plan's first estimate of 18,000 cells by 41% at
   the smallest accepted lag count (6); the specification's estimate is
   corrected to the measured 25,293 cells, and the top's to 8,796.
