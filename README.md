@@ -85,7 +85,7 @@ BIST runs on the final netlists, the carrier-loop latency test, the
 four-state reset test, the netlist check of the descriptor table's pin
 drivers, the top's abstract and Liberty views, the pin orders and grid
 descriptions of both levels, the hand-off of both levels collected by
-`make handoff` from this build (41 files and their checksums), and CI in about 17 minutes (run of commit
+`make handoff` from this build (42 files and their checksums), and CI in about 17 minutes (run of commit
 aa51907: 15 passed).
 
 Open:
