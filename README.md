@@ -85,8 +85,8 @@ BIST runs on the final netlists, the carrier-loop latency test, the
 four-state reset test, the netlist check of the descriptor table's pin
 drivers, the top's abstract and Liberty views, the pin orders and grid
 descriptions of both levels, the hand-off of both levels collected by
-`make handoff` from this build (42 files and their checksums), and CI in about 17 minutes (run of commit
-aa51907: 15 passed).
+`make handoff` from this build (42 files and their checksums), and CI in 17 to 20 minutes (commit aa51907: 15 passed in 17 min 10 s;
+commit da23d68: 15 passed in 19 min 37 s beside a sign-off run).
 
 Open:
 
