@@ -75,18 +75,19 @@ outlines at freeze are stated in the specification (section 5.3) and met
 
 Closed: the full-size RTL of both levels, the bit-exact model, the testbench
 with its twelve runs, both levels from RTL to GDS and through a complete
-sign-off run, the top's designed clock distribution (port skew 0.106 ns, 21% of
-the 0.5 ns limit at the slow corner), the flow's final report in agreement
-with sign-off (run 19), partition views with the top's clock slew and their
-accuracy against flat timing measured pin by pin (run 20), the current
-density of both grids, flat timing through the partition pins in both modes
-at both corners, the scan flush of all 41 chains of the final netlists, the
-BIST runs on the final netlists, the carrier-loop latency test, the
-four-state reset test, the netlist check of the descriptor table's pin
-drivers, the top's abstract and Liberty views, the pin orders and grid
-descriptions of both levels, the hand-off of both levels collected by
-`make handoff` from this build (42 files and their checksums), and CI in 17 to 20 minutes (commit aa51907: 15 passed in 17 min 10 s;
-commit da23d68: 15 passed in 19 min 37 s beside a sign-off run).
+sign-off run, the top's designed clock distribution (port skew 0.106 ns, 21%
+of the 0.5 ns limit at the slow corner), the flow's final report in
+agreement with sign-off (run 19), partition views with the top's clock slew
+and their accuracy against flat timing measured pin by pin (run 20), the
+current density of both grids, flat timing through the partition pins in
+both modes at both corners, the scan flush of all 41 chains of the final
+netlists, the BIST runs on the final netlists, the carrier-loop latency
+test, the four-state reset test, the netlist check of the descriptor table's
+pin drivers, the top's abstract and Liberty views, the pin orders and grid
+descriptions of both levels, the hand-off of both levels collected by `make
+handoff` from this build (42 files and their checksums), and CI in 17 to 20
+minutes (commit aa51907: 15 passed in 17 min 10 s; commit da23d68: 15 passed
+in 19 min 37 s beside a sign-off run).
 
 Open:
 
