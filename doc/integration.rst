@@ -53,8 +53,8 @@ the block. In mode ``shift`` the two clocks may be pulsed apart, because no
 scan chain crosses from one tree to the other.
 
 The clock reaches the block's registers some time after its pin. In the
-signed-off layout (run 16) the mean register arrival of ``clk`` is 2.94 ns
-after the pin at the slow corner, 1.88 ns at the typical and 1.31 ns at the
+signed-off layout (run 18) the mean register arrival of ``clk`` is 2.59 ns
+after the pin at the slow corner, 1.64 ns at the typical and 1.13 ns at the
 fast corner. The top's Liberty views include these arrivals in their
 arcs.
 
@@ -114,7 +114,7 @@ the channelizer and descriptor ports are captured by registers at their
 pins. ``dec_ready`` enters the decoder link's handshake logic ahead of its
 registers. The port registers are placed at their pins by fences in the
 top's placement, and their clock arrivals are held within 0.5 ns of their
-mean (0.476 ns on ``clk`` in the sign-off of run 14). The time that the
+mean (0.106 ns on ``clk`` in the sign-off of run 18). The time that the
 chip may use outside the block for each interface is given in the
 following table. Each budget applies to inputs and outputs alike and is
 counted from the clock edge at the block's port registers, taken as their
