@@ -98,7 +98,10 @@ Sign-off
 
 Sign-off on commit 490cf64, every check, on 16 CPUs, with ``--record``,
 which writes the run's figures to ``runs/signoff.csv`` instead of comparing
-them: SIGNOFF PASS, 30 checks passed, none pending. The first sign-off run,
+them: SIGNOFF PASS, 30 checks passed, none pending. A second run of every
+check on the same layout and commit, without ``--record``, compared the
+figures with that record: SIGNOFF PASS, 31 checks passed, record 16 of 16
+within 2%. The first sign-off run,
 on the ECO without the fanout split, had failed only on fanout and on the
 record of run 14's figures.
 

@@ -42,7 +42,7 @@ power.
 | Partition DRC and LVS           | clean                         | 0 violations, matched                       | run 10                    |
 | Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 53.5% placed, 55.3% routed, 1.28           | runs 02, 10               |
 | Power, workload                 | grid budget on the measured power (180 mW planned) | 198.8 mW in all, 40.64 mW a partition, typical | runs 10, 18 |
-| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks, die-area goal met (run with `--record`) | run 18 |
+| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 31 checks, die-area goal met, record 16 of 16 within 2% | run 18 |
 | Top setup / hold                | met at both corners           | +0.635 ns / +0.078 ns (fast corner) | run 18                    |
 | Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 112.5 ps; 0.106 ns (slow), 0.061 ns (typical), 0.040 ns (fast) | run 18                    |
 | Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.20 mV (0.516%), fed at its ten taps only | run 18                    |
@@ -60,7 +60,8 @@ power.
 
 Both levels are signed off on the working build of the changed flow: the
 partition gives SIGNOFF PASS in run 18 (its layout of run 10) and the top
-gives SIGNOFF PASS in run 18. The top is now built with a designed clock
+gives SIGNOFF PASS in run 18, 31 checks with its figures compared to the
+record. The top is now built with a designed clock
 trunk (five register regions balanced against each other, a leg of its own
 to each partition pair at the designed lead, the clock gates moved to their
 registers), with the TopMetal2 keep-out in its main global route, and with
