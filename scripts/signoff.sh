@@ -7,6 +7,7 @@ cd "$(dirname "$0")/.."
 
 step_logs=build/signoff_steps
 source scripts/steps.sh
+echo "make signoff: start $(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $(git rev-parse --short HEAD)"
 
 # Results repeat only at the same thread count: the partition is built on
 # 8 threads, and so is the top.
@@ -18,7 +19,7 @@ top_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
 # on the CPUs that this leaves free.
 part_signoff() {
   step power_sources     make --no-print-directory part-power-sources-check
-  step bdm_part          taskset -c 8-15 signoff run signoff/bdm_part.toml --out build/signoff/bdm_part
+  step bdm_part          taskset -c 8-15 signoff run signoff/bdm_part.toml --release --out build/signoff/bdm_part
 }
 
 part_checks() {
@@ -37,7 +38,7 @@ step top_views           "${top_flow[@]}" top-abstract
 # levels, LVS and DRC checks, so it starts only once that report is written.
 join_groups
 group part_checks part_checks
-step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --out build/signoff/bdm_top
+step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
 join_groups
 
@@ -54,4 +55,5 @@ step flat_spef           make --no-print-directory flat-spef-test
 # Hand-off views
 step handoff             make --no-print-directory handoff
 
+echo "make signoff: end $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 tally signoff
