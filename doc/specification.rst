@@ -575,7 +575,9 @@ Run                  Content
 ``mixed``            A short burst finishing before an earlier long one
 ``lags``             Code phases at every lag, window edges included
 ``phase``            Carrier phases of 0, 90, 180 and 270 degrees and random
-                     phases, with residual frequency offsets
+                     phases, with residual frequency offsets, then phase seeds
+                     one or two units from a lookup address step, at every lag
+                     past the prompt in every partition
 ``core_reset``       Core reset in mid-burst on both links, access in the first
                      cycle after release, descriptor writes just before reset
 ``ring``             Ring registers, ring writes and a ring reset in mid-burst,

@@ -539,6 +539,13 @@ def demodulate(desc, words, settings=Settings(), n_lags=8, trace_stream=None):
     return status, llrs
 
 
+def acquisition(desc, words, n_lags=8):
+    """Lag decision, amplitude and seeds of the acquisition pass alone."""
+    if len(words) != desc.length // 4:
+        raise ValueError("a burst is length/4 words")
+    return acquire(desc, unpack_words(words), n_lags, _Trace(None))
+
+
 def soft_output_words(status, llrs):
     words = [status & 0xFFF]
     for base in range(0, len(llrs), 5):

@@ -103,6 +103,35 @@ class Case:
                               check_signs=check_signs))
         return len(self.sets) - 1
 
+    def seed_edge_set(self, sf_code, length, offset, low_bits):
+        """Burst whose phase seed has bits 5:0 equal to low_bits.
+
+        The alignment term moves the seed by the alignment step times the
+        nominal frequency, so the frequency is nudged until the seed lands.
+        """
+        seed = self.rng.randrange(1, 2048)
+        freq = self.rng.randrange(-(1 << 16), 1 << 16)
+        phase = self.rng.uniform(0.0, 2.0 * math.pi)
+        residual = self.rng.randrange(-300, 301)
+        noise_seed = self.rng.randrange(1 << 30)
+        for attempt in range(200):
+            desc = bdm_model.Descriptor(seed, sf_code, length, freq)
+            words, bits = bdm_model.make_burst(desc, offset, phase, residual, AMPLITUDE,
+                                               3.0, noise_seed, N_LAGS)
+            acq = bdm_model.acquisition(desc, words, N_LAGS)
+            miss = (low_bits - acq['theta_seed'] + 32) % 64 - 32
+            if miss == 0:
+                self.descs.append(desc)
+                self.sets.append(dict(desc=len(self.descs) - 1, words=words, bits=bits,
+                                      check_signs=True))
+                return len(self.descs) - 1, len(self.sets) - 1
+            if attempt % 4 == 3 or acq['shift'] == 0:
+                freq = self.rng.randrange(-(1 << 16), 1 << 16)
+            else:
+                freq += round(miss * 256 / acq['shift'])
+        raise ValueError('%s: no phase seed with bits 5:0 at %d for offset %d'
+                         % (self.name, low_bits, offset))
+
     def add_settings(self, loop_gain, track_gain):
         self.settings.append((loop_gain, track_gain))
         return len(self.settings) - 1
@@ -243,9 +272,31 @@ def case_phase():
                                     residual=residual, noise=0.0,
                                     check_signs=True))
         case.write(0x50 + index, desc)
+
+    # Seed edges
+    # The lookup address takes bits 15:6 of the phase correction, and at the
+    # default loop gain the Costas loop moves it in steps of 128, so bits 5:0
+    # of the phase seed hold for the whole burst. With them at 62, 63, 0 or 1,
+    # a seed one or two units off moves every lookup address after the switch.
+    # Lags past the prompt subtract the alignment term.
+    far_lags = range(bdm_model.prompt_lag(N_LAGS) + 1, N_LAGS)
+    edge_plan = [(offset, low_bits) for low_bits in (62, 63, 0, 1) for offset in far_lags]
+
+    # Bursts of one length go round the partitions in turn after the bursts
+    # above, so the plan is rotated to give each partition every entry
+    edge_sets = []
+    for turn in range(len(edge_plan)):
+        for step in range(4):
+            partition = (len(sets) + step) % 4
+            offset, low_bits = edge_plan[(turn + partition) % len(edge_plan)]
+            desc, set_id = case.seed_edge_set(0, 768, offset, low_bits)
+            case.write(0xC0 + len(edge_sets), desc)
+            edge_sets.append(set_id)
     case.load()
     for index, set_id in enumerate(sets):
         case.burst(set_id, 0x50 + index)
+    for index, set_id in enumerate(edge_sets):
+        case.burst(set_id, 0xC0 + index)
     case.top.deliver()
     return case
 
