@@ -605,6 +605,15 @@ Scan flush                 A walking one, the chain number and a 0011 sequence
                            through every chain of a level's netlist, chain
                            lengths adding up to the scan flops of each clock
                            (``scripts/scan_flush.py``)
+Memory BIST on gates       The three BIST runs of the testbench on the final
+                           netlists of both levels, all 18 macros passing. A
+                           fourth ``bist`` run with three stuck cells, bit 63
+                           of word 511 in partition 0's ``u_bank0_hi`` at 1,
+                           bit 17 of word 300 in its ``u_bank1_lo`` at 0 and
+                           bit 0 of word 0 in partition 3's ``u_bank0_lo`` at
+                           0, must end with the ring's BIST status at 09 and
+                           only macros 1, 2 and 12 flagged at the partition
+                           pins (Verilator, ``tests/bist_gate/run.py``)
 Descriptor table pins      Enable, write and address pins of the table reached
                            only from registers without asynchronous reset
                            (``scripts/check_macro_drivers.py``)

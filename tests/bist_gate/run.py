@@ -17,12 +17,18 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from scan_flush import CELL_MODELS, SRAM_CORE, SRAM_DIR, recrem_binds  # noqa: E402
 
-RUNS = ["bist", "bist_traffic", "bist_abort"]
+RUNS = ["bist", "bist_traffic", "bist_abort", "bist_fault"]
 BANKS = ["u_bank0_lo", "u_bank0_hi", "u_bank1_lo", "u_bank1_hi"]
 MACROS = (["u_part%d.%s.u_macro" % (part, bank) for part in range(4) for bank in BANKS]
           + ["u_desc_table.u_desc.u_macro", "u_so_buffer.u_sobuf.u_macro"])
+REGISTERS = ("02", "03", "04", "05")
 WORDS = {"0": "PASS", "1": "FAIL", "-": "not read", None: ""}
 TIMEOUT = 2 * 3600
+
+# Fault run, the bench's bist run with the stuck cells of cell_fault.sv
+TESTS = {"bist_fault": "bist"}
+PLUSARGS = {"bist_fault": ["+cell_faults"]}
+FAULTY = {1, 2, 12}
 
 
 class BistError(Exception):
@@ -58,7 +64,8 @@ def build(args, work):
     bench = [os.path.join(ROOT, path) for path in design["bench"]["files"]]
     macros = [os.path.join(SRAM_DIR, name + ".v") for name in design["macros"]
               if name.startswith("RM_")]
-    cases = [os.path.join(ROOT, "tests", "cases", name, "meta.hex") for name in RUNS]
+    cases = [os.path.join(ROOT, "tests", "cases", TESTS.get(name, name), "meta.hex")
+             for name in RUNS]
     missing = [path for path in [args.part, args.top] + bench + macros + cases + CELL_MODELS
                + [SRAM_CORE] if not os.path.isfile(path)]
     if missing:
@@ -85,7 +92,8 @@ def build(args, work):
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "-fno-dfg", "-CFLAGS", "-O1", "-j", str(args.jobs),
                "--threads", "1", "--top-module", "bdm_tb", "-Mdir", objects,
-               os.path.join(HERE, "gate.vlt"), os.path.join(HERE, "gate_shim.sv"), binds]
+               os.path.join(HERE, "gate.vlt"), os.path.join(HERE, "gate_shim.sv"),
+               os.path.join(HERE, "cell_fault.sv"), binds]
     command += bench + [top, args.part] + macros + CELL_MODELS + [SRAM_CORE]
     log = os.path.join(work, "build.log")
     status = tool(command, log)
@@ -112,22 +120,67 @@ def simulate(binary, work, name):
 
     # Gate-level runs start from a random state
     log = os.path.join(folder, "sim.log")
-    status = tool([binary, "+test=" + name, "+verilator+rand+reset+2", "+verilator+seed+7"],
-                  log, cwd=folder)
+    command = [binary, "+test=" + TESTS.get(name, name), "+verilator+rand+reset+2",
+               "+verilator+seed+7"] + PLUSARGS.get(name, [])
+    status = tool(command, log, cwd=folder)
     text = open(log).read()
 
     # Last value read from each BIST register, and the last flags of each partition
     values = dict(re.findall(r"^RING READ (0[2-5]) ([0-9a-f]{2})", text, re.M))
     pins = dict(re.findall(r"^PART ([0-3]) FAIL ([01]{4})", text, re.M))
-    problems = [line.strip() for line in text.splitlines() if "BENCH FAIL" in line]
+    bench = [line.strip() for line in text.splitlines() if "BENCH FAIL" in line]
+    stuck = len(re.findall(r"^CELL FAULT ", text, re.M))
+    if name == "bist_fault":
+        return values, pins, fault_problems(status, text, values, bench, stuck), bench
+
+    problems = list(bench)
     if status != 0:
         problems.append("exit status %d" % status)
     if not re.search(r"^BENCH PASS", text, re.M):
         problems.append("no BENCH PASS line")
-    if name != "bist_abort" and [values.get(address) for address in ("02", "03", "04", "05")] \
+    if stuck:
+        problems.append("%d stuck cells without +cell_faults" % stuck)
+    if name != "bist_abort" and [values.get(address) for address in REGISTERS] \
             != ["01", "00", "00", "00"]:
         problems.append("BIST registers not read as done without failures")
-    return values, pins, problems
+    return values, pins, problems, []
+
+
+def fault_problems(status, text, values, bench, stuck):
+    """The bench expects every macro to pass and stops at its first mismatch.
+    That is the status read after the run, 09 for done with a failure, so the
+    three fail registers are never read and the partition pins name the macros."""
+    problems = []
+    if stuck != len(FAULTY):
+        problems.append("%d stuck cells, %d expected" % (stuck, len(FAULTY)))
+    if re.search(r"^BENCH PASS", text, re.M):
+        problems.append("bench passed")
+    if not bench:
+        problems.append("no BENCH FAIL line")
+    if status != 1 or not re.search(r"^\[\d+\] %Fatal: .*bench check failed", text, re.M):
+        problems.append("exit status %d, not the bench's stop" % status)
+    if values.get("02") != "09":
+        problems.append("BIST_STATUS not read as done with failures")
+    return problems
+
+
+def macro_table(name, values, pins, faulty):
+    """Macro 4p + k is macro k of partition p, 16 and 17 are the top's own.
+    Each flag read over the ring and each partition pin must match."""
+    ring = "".join(format(int(values[address], 16), "08b") if address in values else "-" * 8
+                   for address in ("05", "04", "03"))[::-1]
+    print()
+    print(name)
+    print("%-6s %-28s %-9s %-9s %s" % ("macro", "instance", "expected", "register", "pins"))
+    failures = 0
+    for index, macro in enumerate(MACROS):
+        wanted = "1" if index in faulty else "0"
+        flag = pins.get(str(index // 4), "----")[3 - index % 4] if index < 16 else None
+        wrong = ring[index] not in (wanted, "-") or flag not in (wanted, None)
+        failures += wrong
+        print(("%-6d %-28s %-9s %-9s %-5s %s" % (index, macro, WORDS[wanted], WORDS[ring[index]],
+                                                 WORDS[flag], "mismatch" if wrong else "")).rstrip())
+    return failures
 
 
 def main():
@@ -135,7 +188,7 @@ def main():
     parser.add_argument("--part", default=newest("bdm_part"), help="partition netlist")
     parser.add_argument("--top", default=newest("bdm_top"), help="top netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "bist_gate"))
-    parser.add_argument("--jobs", type=int, default=3)
+    parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
@@ -154,23 +207,16 @@ def main():
         print()
         print("%-13s %-6s %-6s %-6s %-6s %s" % ("run", "STATUS", "FAIL0", "FAIL1", "FAIL2", "result"))
         for name in RUNS:
-            values, _, problems = results[name]
+            values, _, problems, notes = results[name]
             failures += bool(problems)
             print("%-13s %-6s %-6s %-6s %-6s %s" % tuple(
-                [name] + [values.get(address, "--") for address in ("02", "03", "04", "05")]
-                + ["FAIL  " + "; ".join(problems) if problems else "PASS"]))
+                [name] + [values.get(address, "--") for address in REGISTERS]
+                + ["FAIL  " + "; ".join(problems) if problems else "  ".join(["PASS"] + notes)]))
 
-        # Macro 4p + k is macro k of partition p, 16 and 17 are the top's own.
-        # The ring flags decide, and the partition pins must agree.
-        values, pins, _ = results["bist"]
-        ring = "".join(format(int(values[address], 16), "08b") if address in values else "-" * 8
-                       for address in ("05", "04", "03"))[::-1]
-        print()
-        print("%-6s %-28s %-9s %s" % ("macro", "instance", "register", "pins"))
-        for index, macro in enumerate(MACROS):
-            flag = pins.get(str(index // 4), "----")[3 - index % 4] if index < 16 else None
-            failures += ring[index] != "0" or flag not in ("0", None)
-            print("%-6d %-28s %-9s %s" % (index, macro, WORDS[ring[index]], WORDS[flag]))
+        # A clean run must read every flag, the fault run only its status
+        failures += macro_table("bist", results["bist"][0], results["bist"][1], set())
+        failures += macro_table("bist_fault", results["bist_fault"][0], results["bist_fault"][1],
+                                FAULTY)
     except Exception as error:
         print("error: %s: %s" % (type(error).__name__, error))
         failures += 1

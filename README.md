@@ -153,7 +153,7 @@ project's own checks and the hand-off views (about five hours).
 | `make flat-timing`           | Setup and hold through the partition pins, both netlists flat, one joined SPEF a corner |
 | `make view-accuracy`         | Partition views against flat timing, pin by pin, at both corners |
 | `make flat-spef-test`        | The SPEF join on a small case, and two bad inputs that must fail |
-| `make bist-gate`             | The three BIST runs on the top and partition netlists together |
+| `make bist-gate`             | The three BIST runs on the top and partition netlists together, and one with three stuck cells that must be flagged |
 | `make scan-flush-part`, `make scan-flush-top` | Scan flush through every chain              |
 | `make early`                 | `signoff run --early` at both levels                          |
 | `make loop-latency`          | Carrier-loop latency test                                     |
