@@ -170,18 +170,19 @@ and the taps of the other rail lie on the next strap inward, whose edge is
 
 The currents that the chip must deliver are given in the following table
 for the 1.2 V supply (*Bowral-BDM specification*, section 7.1). They rest
-on the power measured at the typical corner on the peak workload.
+on the power measured at the typical corner on the peak workload in the
+release run (run 21).
 
 =======================  ====================  ====================
 Rail                     At the workload       At 1.25 times
 =======================  ====================  ====================
-VDD, all five taps       168.6 mA              210.7 mA
-VSS, all five taps       168.6 mA              210.7 mA
+VDD, all five taps       165.7 mA              207.1 mA
+VSS, all five taps       165.7 mA              207.1 mA
 =======================  ====================  ====================
 
 The block's own static drop is counted from the taps, which its analysis
 takes as ideal sources. At 1.25 times the workload the drops of the top and
-a partition together come to at most 8.55 mV (VSS) against the limit of
+a partition together come to at most 8.13 mV (VDD) against the limit of
 24 mV, with current density in every strap, rail and via under 70% of the
 technology LEF's limit. The drop of the chip's buses up to the taps is not
 part of these figures.
@@ -299,19 +300,19 @@ lumped on the pin.
 ``make view-accuracy`` times the top once with the partitions as their
 views and once flat, both netlists on one joined parasitics file a corner,
 and compares the worst slack through every partition pin. The difference,
-view minus flat, on the layouts of run 16 is given in the following table,
-in ns, for the functional pins (a positive figure means that the view is
-optimistic).
+view minus flat, on the layouts of the release run (run 21) is given in
+the following table, in ns, for the functional pins, which are all but the
+scan pins (a positive figure means that the view is optimistic).
 
 =======  ======  =====  ===================
 Corner   Side    Check  Least to most
 =======  ======  =====  ===================
-slow     input   setup  +0.082 to +0.605
-slow     input   hold   -0.359 to +0.113
-slow     output  setup  -0.030 to +0.018
-slow     output  hold   -0.009 to +0.028
-fast     input   hold   -0.099 to +0.092
-fast     output  setup  -0.018 to +0.025
+slow     input   setup  +0.071 to +0.605
+slow     input   hold   -0.374 to +0.117
+slow     output  setup  -0.031 to +0.021
+slow     output  hold   -0.017 to +0.028
+fast     input   hold   -0.106 to +0.091
+fast     output  setup  -0.018 to +0.045
 =======  ======  =====  ===================
 
 An integrator who times the top with the views must therefore keep about

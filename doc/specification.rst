@@ -424,21 +424,21 @@ settings and status handshakes of section 2.
 ----------
 
 The power at the peak workload was measured by the sign-off runs at the
-typical corner, on the final netlist with its parasitics and the activity
-of the testbench's ``workload`` run, the repeated reads included (figure ``power_mw`` of runs 10 and 14, the
-same in run 16). It replaces the planned estimate of 180 mW. The top's run
-counts each partition at the figure of the partition's own run, so the
-top's own logic and macros take the difference. The currents are given in
-the following table for the 1.2 V supply, at the workload and at 1.25
-times it.
+typical corner, on the final netlist with its parasitics and the activity of
+the testbench's ``workload`` run, the repeated reads included (figure
+``power_mw`` of the release run, run 21). It replaces the planned estimate
+of 180 mW. The top's run counts each partition at the figure of the
+partition's own run, so the top's own logic and macros take the difference.
+The currents are given in the following table for the 1.2 V supply, at the
+workload and at 1.25 times it.
 
 =============================  ==========  ==============  ==============
 Consumer                       Power       Current a rail  At 1.25 times
 =============================  ==========  ==============  ==============
 One partition                  40.64 mW    33.9 mA         42.3 mA
 Four partitions                162.54 mW   135.5 mA        169.3 mA
-Top logic and top macros       39.77 mW    33.1 mA         41.4 mA
-Block                          202.31 mW   168.6 mA        210.7 mA
+Top logic and top macros       36.30 mW    30.3 mA         37.8 mA
+Block                          198.84 mW   165.7 mA        207.1 mA
 =============================  ==========  ==============  ==============
 
 The static drop at 1.25 times the workload must stay within 24 mV (2%) on
@@ -455,16 +455,16 @@ currents (``make part-current-density`` and ``make top-current-density``).
 Level       Drop, workload      Share         Drop, 1.25 times    Current density,
                                                                   1.25 times
 ==========  ==================  ============  ==================  ====================
-Top         6.54 mV (VSS),      14.4 mV       8.17 mV (VSS),      at most 73.5% of the
-            6.43 mV (VDD)                     8.03 mV (VDD)       70% limit, Metal1
-                                                                  rail (runs 14, 16)
-Partition   0.31 mV             4.8 mV        0.38 mV (VSS),      at most 22.3% of the
-                                              0.39 mV (VDD)       70% limit, Metal1
-                                                                  rail (runs 10, 16)
-Sum         6.85 mV             19.2 mV       8.55 mV (VSS)       \-
+Top         6.06 mV (VSS),      14.4 mV       7.58 mV (VSS),      at most 52.3% of the
+            6.20 mV (VDD)                     7.74 mV (VDD)       70% limit, Metal1
+                                                                  rail (run 21)
+Partition   0.30 mV (VSS),      4.8 mV        0.38 mV (VSS),      at most 22.3% of the
+            0.31 mV (VDD)                     0.39 mV (VDD)       70% limit, Metal1
+                                                                  rail (run 21)
+Sum         6.51 mV (VDD)       19.2 mV       8.13 mV (VDD)       \-
 ==========  ==================  ============  ==================  ====================
 
-The drops of both levels together use 36% of the 24 mV at 1.25 times the
+The drops of both levels together use 34% of the 24 mV at 1.25 times the
 workload. The grids of sections 7.2 and 7.3 were sized on the planned
 180 mW and are not changed for the measured figure, which the sign-off
 limits and both current-density checks meet.

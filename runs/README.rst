@@ -41,4 +41,6 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 18    bdm_top   sign-off      490cf64   +0.635    0         +0.078     0         0     9.911
 19    both      final report  591f384   \-        \-        \-         \-         \-    \-
 20    bdm_part  views         d61dd15   \-        \-        \-         \-         \-    \-
+21    bdm_part  release       0e9e4e3   +0.659    0         +0.037     0         0     1.997
+21    bdm_top   release       0e9e4e3   +0.635    0         +0.078     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

@@ -12,92 +12,106 @@ BIST, and returns the bursts to the decoder in arrival order. The design has
 
 ![Routed top](runs/bdm_top_route.png)
 
-The routed top after its closure ECO (run 18): the four partitions around
-the spine, the north strip with the two top memories, and the TopMetal2
-supply mesh over the whole die.
+The routed top of release 1.0 after its closure ECO (run 21, the same
+layout as run 18): the four partitions around the spine, the north strip
+with the two top memories, and the TopMetal2 supply mesh over the whole
+die.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, whose records are
-in `runs/`. The top's figures come from run 18: the top built again on
-commit ac2d541 with the designed clock trunk, the TopMetal2 keep-out in
-its main route and eight `clk` scan chains, closed by the ECO of commit
-490cf64, and signed off on that commit. The partition's layout is that of
-run 10, rebuilt identically in run 16 and signed off again in run 18 on
-commit 5473279 against the locked limits with the outline goal.
-Figures marked as estimates rest on placement parasitics or the planned
-power.
+The figures come from run 21, the release run of version 1.0 at commit
+0e9e4e3: `make signoff` from a fresh clone with an empty `build/`, which
+built both levels to GDS, ran the top's closure ECO, gave SIGNOFF PASS at
+both levels with `--release` and passed every own check. Its layouts equal
+those of run 18 file for file, so the figures of earlier runs on the same
+layouts, named in the last column, still apply. Figures marked as estimates
+rest on placement parasitics or the planned power.
 
 | Target                          | Specification                 | Measured                                    | Source                    |
 |---------------------------------|-------------------------------|---------------------------------------------|---------------------------|
 | Sustained throughput            | at least 384 Mchip/s          | 384.0 Mchip/s                               | bench `workload`          |
-| Carrier-loop latency            | at most 9 cycles              | 9 cycles at all 8 word positions, SF 16 and SF 256 | `make loop-latency` |
-| Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off run 18 |
-| Coverage, lines and branches    | 90%                           | 98.85% and 97.83% (partition); 98.97% and 97.64% (top) | run 18 |
-| Mutants caught                  | 85% of 30, 70% of 20          | 90% and 85% (partition); 86.7% and 80% (top) | run 18                 |
-| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS, 30 checks, die-area goal met  | run 18                    |
-| Partition setup / hold          | met at both corners           | +0.659 ns / +0.037 ns                       | runs 10, 18               |
-| Partition IR drop, workload     | at most 0.4% (4.8 mV)         | 0.31 mV                                     | run 10                    |
-| Partition current density       | under 70% of the LEF limit at 1.25 times | at most 22.3% of the 70% (Metal1 rail) | run 10, `make part-current-density` |
-| Partition DRC and LVS           | clean                         | 0 violations, matched                       | run 10                    |
+| Carrier-loop latency            | at most 9 cycles              | 9 cycles at all 8 word positions, SF 16 and SF 256 | `make loop-latency`, run 21 |
+| Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off run 21 |
+| Coverage, lines and branches    | 90%                           | 98.85% and 97.83% (partition); 98.97% and 97.64% (top) | run 21 |
+| Mutants caught                  | 85% of 30, 70% of 20          | 93.3% and 85% (partition); 86.7% and 80% (top) | run 21                 |
+| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS at the release bars, 30 checks, die-area goal met, record 15 of 15 within 2% | run 21 |
+| Partition setup / hold          | met at both corners           | +0.659 ns / +0.037 ns (fast corner)         | run 21                    |
+| Partition IR drop, workload     | at most 0.4% (4.8 mV)         | 0.31 mV                                     | run 21                    |
+| Partition current density       | under 70% of the LEF limit at 1.25 times | at most 22.3% of the 70% (Metal1 rail) | run 21, `make part-current-density` |
+| Partition DRC and LVS           | clean                         | 0 markers on 590 rules; LVS matched         | run 21                    |
 | Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 53.5% placed, 55.3% routed, 1.28           | runs 02, 10               |
-| Power, workload                 | grid budget on the measured power (180 mW planned) | 198.8 mW in all, 40.64 mW a partition, typical | runs 10, 18 |
-| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS, 31 checks, die-area goal met, record 16 of 16 within 2% | run 18 |
-| Top setup / hold                | met at both corners           | +0.635 ns / +0.078 ns (fast corner) | run 18                    |
-| Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 112.5 ps; 0.106 ns (slow), 0.061 ns (typical), 0.040 ns (fast) | run 18                    |
-| Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.20 mV (0.516%), fed at its ten taps only | run 18                    |
-| Top current density             | under 70% of the LEF limit at 1.25 times | at most 52.3% of the 70% (Metal1 rail) | run 18, `make top-current-density` |
-| Top DRC and LVS                 | clean                         | 0 markers on 862 rules; LVS matched | run 18                    |
+| Power, workload                 | grid budget on the measured power (180 mW planned) | 198.8 mW in all, 40.64 mW a partition, typical | run 21 |
+| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS at the release bars, 31 checks, die-area goal met, record 16 of 16 within 2% | run 21 |
+| Top setup / hold                | met at both corners           | +0.635 ns / +0.078 ns (fast corner) | run 21                    |
+| Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 112.5 ps; 0.106 ns (slow), 0.061 ns (typical), 0.040 ns (fast) | run 21                    |
+| Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.20 mV (0.516%), fed at its ten taps only | run 21                    |
+| Top current density             | under 70% of the LEF limit at 1.25 times | at most 52.3% of the 70% (Metal1 rail) | run 21, `make top-current-density` |
+| Top DRC and LVS                 | clean                         | 0 markers on 590 rules at the release bars (0 on 862 with the kit's extra rules in run 18); LVS matched | runs 18, 21 |
 | Channels between partitions     | at most 30 um                 | 19.66 um                                    | run 08                    |
-| Partition size                  | 25,293 logic cells (estimate of 18,000 corrected) | 25,293 logic cells at `N_LAGS` = 6 | runs 10, 16        |
-| Top size                        | 8,796 logic cells (estimate of 12,000 corrected) | 8,796 logic cells         | runs 08, 16               |
-| Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus)          | `make reset-x`            |
-| Scan                            | every flop on a chain, top chains within 10% of a partition chain | all 41 chains of the final netlists flushed: 11,808 partition flops on 32 chains of 369, 2,940 clk flops on 8 chains of 364 to 368, 103 ring_clk flops | `make scan-flush-top`, run 18 |
-| Memory BIST on the final netlists | all 18 macros pass          | all 18 pass, with the mid-traffic and aborted runs | `make bist-gate`, run 18  |
-| Flat timing across the boundary | met in both modes and corners | PASS: hold +0.120 ns fast, +0.500 ns slow; setup +2.400 ns (func slow) | `make flat-timing`, run 18 |
+| Partition size                  | 25,293 logic cells (estimate of 18,000 corrected) | 25,293 logic cells at `N_LAGS` = 6 | run 21        |
+| Top size                        | 8,796 logic cells (estimate of 12,000 corrected) | 8,796 logic cells         | run 21               |
+| Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus)          | `make reset-x`, run 21    |
+| Scan                            | every flop on a chain, top chains within 10% of a partition chain | all 41 chains of the final netlists flushed: 11,808 partition flops on 32 chains of 369, 2,940 clk flops on 8 chains of 364 to 368, 103 ring_clk flops | `make scan-flush-top`, run 21 |
+| Memory BIST on the final netlists | all 18 macros pass          | all 18 pass, with the mid-traffic and aborted runs; three stuck cells flagged at exactly their macros | `make bist-gate`, run 21 (stuck cells: commit 882e66d on run 21's netlists) |
+| Flat timing across the boundary | met in both modes and corners | PASS: hold +0.120 ns fast, +0.500 ns slow; setup +2.400 ns (func slow) | `make flat-timing`, run 21 |
 
 ## Status
 
-Both levels are signed off on the working build of the changed flow: the
-partition gives SIGNOFF PASS in run 18 (its layout of run 10) and the top
-gives SIGNOFF PASS in run 18, 31 checks with its figures compared to the
-record. The top is now built with a designed clock
+Release 1.0 is commit 0e9e4e3. Run 21 built it from a fresh clone with
+`make signoff` in 3 h 24 min: both levels to GDS, the top's closure ECO, both
+sign-off runs with `--release` (SIGNOFF PASS, with nothing on the pending
+list), every own check and the hand-off of both levels. Its layouts equal
+those of run 18 file for file. The top is built with a designed clock
 trunk (five register regions balanced against each other, a leg of its own
 to each partition pair at the designed lead, the clock gates moved to their
 registers), with the TopMetal2 keep-out in its main global route, and with
-eight scan chains on `clk` instead of four. Its closure ECO
-(`make top-eco`) repairs no DRC class: it mends hold on the extracted
-parasitics, a few slew and load margins, the partition input hold that
-flat timing reads, and two clock roots that the tree builder left over the
-fanout limit. The RTL is frozen at commit 41a6c0e; the top's scan ports
-were widened after freeze for the eight chains (commit 119d15d). The
-outlines at freeze are stated in the specification (section 5.3) and met
-(die-area goals of both levels).
+eight scan chains on `clk`. Its closure ECO (`make top-eco`) repairs no DRC
+class: it mends hold on the extracted parasitics, a few slew and load
+margins, the partition input hold that flat timing reads, and two clock
+roots that the tree builder left over the fanout limit. The RTL is frozen
+at commit 41a6c0e; the top's scan ports were widened after freeze for the
+eight chains (commit 119d15d). The outlines at freeze are stated in the
+specification (section 5.3) and met (die-area goals of both levels).
+
+Commit 882e66d, after the release, adds a stuck-cell run to the BIST check
+on the final netlists. It was run on run 21's netlists and passes, but
+`make signoff` was not run again on it.
 
 Closed: the full-size RTL of both levels, the bit-exact model, the testbench
 with its twelve runs, both levels from RTL to GDS and through a complete
-sign-off run, the top's designed clock distribution (port skew 0.106 ns, 21%
-of the 0.5 ns limit at the slow corner), the flow's final report in
-agreement with sign-off (run 19), partition views with the top's clock slew
-and their accuracy against flat timing measured pin by pin (run 20), the
-current density of both grids, flat timing through the partition pins in
-both modes at both corners, the scan flush of all 41 chains of the final
-netlists, the BIST runs on the final netlists, the carrier-loop latency
-test, the four-state reset test, the netlist check of the descriptor table's
-pin drivers, the top's abstract and Liberty views, the pin orders and grid
-descriptions of both levels, the hand-off of both levels collected by `make
-handoff` from this build (42 files and their checksums), and CI in 17 to 20
-minutes (commit aa51907: 15 passed in 17 min 10 s; commit da23d68: 15 passed
-in 19 min 37 s beside a sign-off run).
+sign-off run at the release bars from one clean `make signoff` (run 21), the
+top's designed clock distribution (port skew 0.106 ns, 21% of the 0.5 ns
+limit at the slow corner), the flow's final report in agreement with
+sign-off (run 19), partition views with the top's clock slew and their
+accuracy against flat timing measured pin by pin (run 20), the current
+density of both grids, flat timing through the partition pins in both modes
+at both corners, the scan flush of all 41 chains of the final netlists, the
+BIST runs on the final netlists with a stuck-cell run, the carrier-loop
+latency test, the four-state reset test, the netlist check of the
+descriptor table's pin drivers, the top's abstract and Liberty views, the
+pin orders and grid descriptions of both levels, the hand-off of both
+levels collected by `make handoff` in run 21 (42 files and their checksums),
+and CI in 17 to 20 minutes (commit aa51907: 15 passed in 17 min 10 s;
+commit da23d68: 15 passed in 19 min 37 s beside a sign-off run).
 
 Open:
 
-- `make signoff` has not been run end to end on this flow. Run 16 ran it on
-  commit 52ee870; here each stage was run on its own on the working build,
-  in the script's order. The release from one clean run is the next work.
+- Thirteen mutants survive, five in the partition and eight in the top
+  (run 21), within the bars. The record of run 21 gives each one's change
+  and why no run catches it, where that was worked out. Two of the
+  partition's need a faulty memory cell, which the sign-off testbench cannot
+  place inside a macro. None of the reasons is proved.
+- At the release bars the sign-off command leaves out the kit's extra DRC
+  rules for a design of over 10,000 cells, so run 21 ran 590 rules at each
+  level (0 markers). The top's layout, the same file, gave 0 markers on all
+  862 rules in run 18. Neither run checks density.
+- The BIST check's stuck-cell run puts faults only into the partitions'
+  512x64 macros and reads the failing macros at the partition pins, because
+  the testbench stops at the BIST status before it reads the fail
+  registers. The top's two macros are checked only as passing.
 - The partition views still lack the partition's own on-chip variation,
   which the timing-model writer leaves out: their input checks read up to
-  0.113 ns (slow) and 0.092 ns (fast) better than flat timing (run 20). The
+  0.117 ns (slow) and 0.091 ns (fast) better than flat timing (run 21). The
   closure ECO raises 89 partition input hold checks to what flat timing
   reads to cover it.
 - The regions of the clock trunk are balanced at the slow corner on
@@ -132,7 +146,7 @@ levels. `make` builds every result from the committed files into `build/`,
 and `make signoff` builds both levels from a clean checkout to GDS with the
 top's closure ECO, runs both sign-off runs (the partition's beside the
 top's ECO, the top's once the partition's report is written), the
-project's own checks and the hand-off views (about five hours).
+project's own checks and the hand-off views (3 h 24 min in run 21).
 
 | Target                       | What it does                                                  |
 |------------------------------|---------------------------------------------------------------|
