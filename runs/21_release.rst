@@ -63,6 +63,21 @@ The layout pictures of run 18 in this folder are therefore those of the
 release. The partition took 54 minutes to GDS, the top 49 minutes and its
 ECO 18 minutes, each on 8 threads.
 
+The hand-off in ``build/handoff`` holds 42 files of both levels and their
+``SHA256SUMS`` list. The main files begin as follows (SHA-256, first 16
+digits):
+
+==========================  ==================
+File                        SHA-256
+==========================  ==================
+``bdm_part/bdm_part.gds``   dfdb55c52297eb3f
+``bdm_part/bdm_part.lef``   abf7ca19277ffcb1
+``bdm_part/bdm_part.v``     69f644ef6939be4e
+``bdm_top/bdm_top.gds``     677d42a324520412
+``bdm_top/bdm_top.lef``     35732711e8fd5d7a
+``bdm_top/bdm_top.v``       8b99e091401f4d46
+==========================  ==================
+
 Sign-off excerpts
 =================
 

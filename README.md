@@ -91,8 +91,9 @@ latency test, the four-state reset test, the netlist check of the
 descriptor table's pin drivers, the top's abstract and Liberty views, the
 pin orders and grid descriptions of both levels, the hand-off of both
 levels collected by `make handoff` in run 21 (42 files and their checksums),
-and CI in 17 to 20 minutes (commit aa51907: 15 passed in 17 min 10 s;
-commit da23d68: 15 passed in 19 min 37 s beside a sign-off run).
+and CI in 13 to 20 minutes (commit a399e92: 15 passed in 13 min 9 s on an
+otherwise idle machine; commit da23d68: 15 passed in 19 min 37 s beside a
+sign-off run).
 
 Open:
 
