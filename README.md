@@ -83,7 +83,7 @@ sign-off run at the release bars from one clean `make signoff` (run 21), the
 top's designed clock distribution (port skew 0.106 ns, 21% of the 0.5 ns
 limit at the slow corner), the flow's final report in agreement with
 sign-off (run 19), partition views with the top's clock slew and their
-accuracy against flat timing measured pin by pin (run 20), the current
+accuracy against flat timing measured pin by pin (runs 20, 21), the current
 density of both grids, flat timing through the partition pins in both modes
 at both corners, the scan flush of all 41 chains of the final netlists, the
 BIST runs on the final netlists with a stuck-cell run, the carrier-loop
