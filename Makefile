@@ -34,6 +34,11 @@ cases-check:
 model-test:
 	$(PYTHON) model/test_model.py
 
+# Every tracked reStructuredText file must parse without a warning
+.PHONY: rst-check
+rst-check:
+	$(PYTHON) scripts/rst_check.py
+
 # ----------------------------------------------------------------------------
 # Project's own tests
 # ----------------------------------------------------------------------------

@@ -63,19 +63,19 @@ figures are given in the following table.
 
    SIGNOFF PASS bdm_part: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
 
-==========================  ==============  ===========================
-Figure                      Value           Limit or target
-==========================  ==============  ===========================
-Setup slack, slow corner    +0.659 ns       met
-Hold slack, fast corner     +0.037 ns       met
-Power, workload, typical    40.64 mW        \-
-IR drop                     0.31 mV         0.4% (4.8 mV)
-DRC, LVS                    0, matched      clean
-Coverage, lines/branches    98.85%/97.83%   90%
-Mutants caught              90%             85%
-Utilization, routed         55.34%          \-
-Clock skew, slew            0.238 ns, 96 ps 150 ps slew
-==========================  ==============  ===========================
+==========================  ================  ===========================
+Figure                      Value             Limit or target
+==========================  ================  ===========================
+Setup slack, slow corner    +0.659 ns         met
+Hold slack, fast corner     +0.037 ns         met
+Power, workload, typical    40.64 mW          \-
+IR drop                     0.31 mV           0.4% (4.8 mV)
+DRC, LVS                    0, matched        clean
+Coverage, lines/branches    98.85%/97.83%     90%
+Mutants caught              90%               85%
+Utilization, routed         55.34%            \-
+Clock skew, slew            0.238 ns, 96 ps   150 ps slew
+==========================  ================  ===========================
 
 The grid's current density over that run's currents, scaled to 1.25 times
 the workload, is at most 22.3% of 70% of DCCURRENTDENSITY, on a Metal1 rail

@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run 14: closure ECO on the routed top, and its sign-off
-=====================================================
+=======================================================
 
 The top of run 12 missed sign-off on port hold (-0.238 ns), one clock
 leaf's slew (283.5 ps), one net's slew and one register's load. These are

@@ -13,6 +13,7 @@ source scripts/steps.sh
 front_end() {
   step cases_check      make --no-print-directory cases-check
   step model_test       make --no-print-directory model-test
+  step rst_check        make --no-print-directory rst-check
   step signoff_part     signoff run signoff/bdm_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_part.ci
   step signoff_top      signoff run signoff/bdm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_top.ci
   step loop_latency     make --no-print-directory loop-latency
