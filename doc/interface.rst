@@ -52,6 +52,10 @@ Scan chain *8p + c* (0 to 31) is chain *c* of partition ``u_part``\ *p*.
 Chains 32 to 39 are the top's ``clk`` chains and chain 40 is its ``ring_clk``
 chain. In functional mode ``scan_en`` and ``test_mode`` are low.
 
+With ``test_mode`` high, ``rst_n`` and ``ring_rst_n`` reach the registers
+directly. ``test_mode`` may therefore rise and fall while both resets are
+low, and the outputs then keep their reset values of section 7.
+
 3. Sample words and descriptors
 ===============================
 
@@ -307,6 +311,13 @@ block:
    credit that the channelizer spent or held at the request, and one for each
    burst started during the run. Bursts started while the run is pending or
    running are discarded.
+
+The request reaches the core through the settings crossing of section 8.3,
+so the edge at which the ports close is not fixed. A ``ch_start`` accepted
+shortly before that edge belongs to a burst in flight and is dropped by
+step 3, and one sampled after it is discarded. Which of the two happens is
+left free, and in both cases no frame is sent for the burst and its credit
+is returned by step 6.
 
 The descriptor table and the soft-output buffer hold the March background
 afterwards, so every descriptor must be written again before it is used.

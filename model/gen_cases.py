@@ -426,6 +426,13 @@ def case_bist():
     rewrite(case, 0x90, descs)
     for index in range(4):
         case.burst(sets[index], 0x90 + index)
+
+    # Second run, with a burst dropped that starts just before the request
+    case.top.bist(None)
+    case.discarded_burst(sets[0], 0x90)
+    rewrite(case, 0x90, descs)
+    for index in range(4):
+        case.burst(sets[index], 0x90 + index)
     case.top.deliver()
     return case
 

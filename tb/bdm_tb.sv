@@ -72,6 +72,7 @@ module bdm_tb;
   logic [7:0]   ring_tx_data;
   logic         ring_tx_valid;
   logic [40:0]  scan_out;
+  logic         test_mode     = 1'b0;
 
   bdm_top dut (
     .clk           (clk),
@@ -96,7 +97,7 @@ module bdm_tb;
     .ring_tx_data  (ring_tx_data),
     .ring_tx_valid (ring_tx_valid),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (41'd0),
     .scan_out      (scan_out)
   );
@@ -145,6 +146,8 @@ module bdm_tb;
   int refill_left       = CREDITS;
   int frames_unreturned = 0;
   bit bist_window       = 1'b0;
+  bit bist_watch        = 1'b0;
+  int bist_close_edge   = 0;
   bit start_gate        = 1'b0;
   bit ch_hold           = 1'b0;
   int drive_set         = 0;
@@ -207,6 +210,7 @@ module bdm_tb;
   logic [7:0] resp_command = '0;
   logic [7:0] resp_value   = '0;
   int ring_data_edge     = 0;
+  int ring_data_cycle    = 0;
 
   // Stimulus randomness, one stream for each user
   logic [31:0] random_gap   = 32'h1234_5679;
@@ -411,6 +415,10 @@ module bdm_tb;
       fail("desc_ready high two edges after ch_start");
     if (desc_ready && desc_closed)
       fail("desc_ready high during BIST");
+    if (bist_watch && !desc_ready) begin
+      bist_watch = 1'b0;
+      bist_close_edge = cycle;
+    end
     if (desc_valid && desc_ready) begin
       table_desc[desc_addr] = drive_desc_id;
       desc_accepts++;
@@ -463,6 +471,8 @@ module bdm_tb;
     if (ring_release_edges == 2)
       ring_q_edge = ring_cycle;
     ring_in_reset = !ring_rst_n || ring_release_edges <= 2;
+    if (ring_cycle == ring_data_edge)
+      ring_data_cycle = cycle;
 
     if (ring_in_reset) begin
       if (ring_armed && ring_tx_valid)
@@ -1062,6 +1072,10 @@ module bdm_tb;
   endtask
 
   task automatic run_bist();
+    int request_cycle;
+    int close_delay;
+    int start_edge;
+
     ready_mode = READY_ON;
     send_bursts(4, 0);
     drain(20000);
@@ -1070,8 +1084,14 @@ module bdm_tb;
       fail("credits missing before BIST");
     ring_expect(REG_BIST_STATUS, 8'h00);
 
+    // First run from idle, timing the close of the ports
+    bist_watch = 1'b1;
     bist_request();
+    request_cycle = ring_data_cycle;
     bist_wait_busy();
+    if (bist_watch)
+      fail("desc_ready still high with BIST busy");
+    close_delay = bist_close_edge - request_cycle;
     bist_check_closed();
     bist_wait_done();
     bist_results();
@@ -1079,6 +1099,36 @@ module bdm_tb;
     bist_close();
 
     desc_writes(initial_writes, 4);
+    send_bursts(4, 5);
+    drain(20000);
+    idle(20);
+
+    // Second run with a ch_start three edges before the ports closed in the
+    // first run. The burst is dropped, and its partition must take the first
+    // burst after the run as usual.
+    ring_data_cycle = -1;
+    fork
+      begin
+        while (ring_data_cycle < 0)
+          @(negedge clk);
+        start_edge = ring_data_cycle + close_delay - 3;
+        wait_until_edge(start_edge);
+        start_gate = 1'b0;
+        send_burst(0);
+      end
+    join_none
+    bist_request();
+    bist_wait_busy();
+    if (drive_start_edge != start_edge)
+      fail($sformatf("burst before the BIST request started at %0d, not %0d",
+                     drive_start_edge, start_edge));
+    if (starts_discarded != 1)
+      fail("burst before the BIST request not started");
+    bist_wait_done();
+    bist_results();
+    bist_close();
+
+    desc_writes(initial_writes + 4, 4);
     send_bursts(4, 5);
   endtask
 
@@ -1090,7 +1140,17 @@ module bdm_tb;
     send_bursts(2, 0);
     drain(20000);
 
+    // Request at Q + 1 of a ring reset, ahead of the status that the core
+    // sends again after the reset
+    @(negedge ring_clk);
+    #(RING_PERIOD_NS * 0.31) ring_rst_n = 1'b0;
+    repeat (3) @(negedge ring_clk);
+    #(RING_PERIOD_NS * 0.17) ring_rst_n = 1'b1;
+    while (ring_release_edges < 1)
+      @(negedge ring_clk);
     bist_request();
+    if (ring_data_edge != ring_q_edge + 2)
+      fail("BIST request not taken at Q + 1");
     bist_wait_busy();
     idle(1500);
     core_reset(5);
@@ -1241,6 +1301,19 @@ module bdm_tb;
         ring_armed = 1'b1;
       end
     join_none
+
+    // Test mode while both resets are low, so the reset pins reach the
+    // registers past the synchronizers
+    if (run_number == 6) begin
+      fork
+        begin
+          idle(3);
+          test_mode = 1'b1;
+          idle(3);
+          test_mode = 1'b0;
+        end
+      join_none
+    end
     #(7.0 * period_ns + 1.3);
     ring_rst_n = 1'b1;
     #(3.0 * period_ns + 2.9);
