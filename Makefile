@@ -43,6 +43,20 @@ rst-check:
 # Project's own tests
 # ----------------------------------------------------------------------------
 
+# Decided proofs of mutants and branches that no legal input reaches. Every
+# folder of tests/formal must hold a run.sh that ends in PROOF PASS.
+FORMAL_WORK ?= $(BUILD_DIR)/formal
+
+.PHONY: proofs
+proofs:
+	rm -rf $(FORMAL_WORK) && mkdir -p $(FORMAL_WORK)
+	status=0; for folder in tests/formal/*/; do \
+	  topic=$$(basename $$folder); \
+	  bash $$folder/run.sh $(FORMAL_WORK)/$$topic > $(FORMAL_WORK)/$$topic.log 2>&1 || status=1; \
+	  grep -q "^PROOF PASS $$topic$$" $(FORMAL_WORK)/$$topic.log || { status=1; echo "PROOF FAIL $$topic"; }; \
+	  grep "^PROOF" $(FORMAL_WORK)/$$topic.log; \
+	done; exit $$status
+
 .PHONY: loop-latency
 loop-latency:
 	bash tests/loop_latency/run.sh $(BUILD_DIR)/loop_latency
@@ -263,8 +277,10 @@ define handoff_level
 	cp $(2)/$(1).lef $(HANDOFF_DIR)/$(1)/$(1).lef
 	for corner in slow typ fast; do \
 	  cp $(2)/$(1)_$$corner.lib $(HANDOFF_DIR)/$(1)/$(1)_$$corner.lib; done
-	cp $(2)/6_final.v $(HANDOFF_DIR)/$(1)/$(1).v
-	cp constraints/$(1).flow.sdc constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF_DIR)/$(1)/
+	BDM_ODB=$(2)/6_final.odb BDM_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
+	  openroad -exit -no_init -no_splash $(BDM_ROOT)/scripts/handoff_netlist.tcl
+	cp $(HANDOFF_SDC_DIR)/$(1).flow.sdc $(HANDOFF_SDC_DIR)/$(1).func.sdc $(HANDOFF_SDC_DIR)/$(1).shift.sdc \
+	  $(HANDOFF_DIR)/$(1)/
 	for corner in slow fast; do \
 	  cp $(2)/6_final_$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
 	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_typ.spef
@@ -274,8 +290,20 @@ define handoff_level
 	cp $(CURRENT_DENSITY_DIR)/$(1).rpt $(HANDOFF_DIR)/$(1)/ir/current_density.rpt
 endef
 
+# The project's constraints, with the reference register of every port
+# budget resolved at each corner from the sign-off runs
+HANDOFF_SDC_DIR ?= $(BUILD_DIR)/handoff_sdc
+
+.PHONY: handoff-sdc
+handoff-sdc:
+	rm -rf $(HANDOFF_SDC_DIR) && mkdir -p $(HANDOFF_SDC_DIR)
+	$(PYTHON) scripts/handoff_sdc.py constraints $(SIGNOFF_OUT)/bdm_part $(part_out)/6_final.odb \
+	  $(HANDOFF_SDC_DIR) bdm_part
+	$(PYTHON) scripts/handoff_sdc.py constraints $(SIGNOFF_OUT)/bdm_top $(top_out)/6_final.odb \
+	  $(HANDOFF_SDC_DIR) bdm_top
+
 .PHONY: handoff
-handoff: pin-orders grids
+handoff: pin-orders grids handoff-sdc
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/bdm_part/ir $(HANDOFF_DIR)/bdm_top/ir
 	$(call handoff_level,bdm_part,$(part_out),$(PART_IR_DIR))
 	$(call handoff_level,bdm_top,$(top_out),$(TOP_IR_DIR))
@@ -290,6 +318,22 @@ handoff: pin-orders grids
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	cd $(HANDOFF_DIR) && sha256sum --check --quiet SHA256SUMS
 	cd $(HANDOFF_DIR) && find . -type f -printf "%12s  %p\n" | sort -k2
+
+# Each level, mode and corner of the hand-off timed in a session of its own
+# from the hand-off files alone, against the sign-off figures
+HANDOFF_CHECK_WORK ?= $(BUILD_DIR)/handoff_check
+HANDOFF_CPUS       ?= $(FLOW_CPUS)
+
+.PHONY: handoff-check handoff-check-test
+handoff-check:
+	rm -rf $(HANDOFF_CHECK_WORK) && mkdir -p $(HANDOFF_CHECK_WORK)
+	$(PYTHON) scripts/handoff_check.py $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) --work $(HANDOFF_CHECK_WORK) \
+	  --cpus $(HANDOFF_CPUS) --flow-home $(FLOW_HOME) | tee $(HANDOFF_CHECK_WORK)/summary.txt
+
+# The check on the hand-off and on bad copies of it, each of which must fail
+handoff-check-test:
+	$(PYTHON) tests/handoff_check/run.py $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
+	  --work $(BUILD_DIR)/handoff_check_test --cpus $(HANDOFF_CPUS)
 
 # ----------------------------------------------------------------------------
 # Complete build and sign-off of both levels, from a clean checkout

@@ -1,0 +1,122 @@
+# ============================================================================
+# handoff_check.tcl    One level, mode and corner of the hand-off, timed
+# ============================================================================
+
+set handoff $::env(HANDOFF_DIR)
+set level   $::env(HANDOFF_LEVEL)
+set mode    $::env(HANDOFF_MODE)
+set corner  $::env(HANDOFF_CORNER)
+set work    $::env(HANDOFF_WORK)
+
+set check_name HANDOFF_CHECK
+source [file join [file dirname [info script]] boundary_load.tcl]
+
+# ----------------------------------------------------------------------------
+# Libraries, netlist and parasitics
+# ----------------------------------------------------------------------------
+
+# The kit's cell and memory Liberty, and at the top the partition's own view
+read_libraries [list $corner]
+if {$level eq "bdm_top"} {
+  read_liberty [require $handoff/bdm_part/bdm_part_$corner.lib]
+}
+
+read_verilog [require $handoff/$level/$level.v]
+link_design $level
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The constraints may read only files of the hand-off itself, because the
+# integrator has nothing else. Every other path stops the session.
+set level_dir [file normalize $handoff/$level]
+proc inside {path} {
+  if {[file dirname [file normalize $path]] ne $::level_dir} {
+    error "the constraints read [file normalize $path], which is not in the hand-off"
+  }
+}
+foreach command {source open exec load} {
+  rename ::$command ::outside_$command
+}
+proc ::source {args} {
+  inside [lindex $args end]
+  uplevel 1 [list ::outside_source {*}$args]
+}
+proc ::open {path args} {
+  inside $path
+  ::outside_open $path {*}$args
+}
+proc ::exec {args} { error "the constraints call exec $args" }
+proc ::load {args} { error "the constraints call load $args" }
+
+set ::bdm_corner $corner
+read_sdc [require $handoff/$level/$level.$mode.sdc]
+
+foreach command {source open exec load} {
+  rename ::$command {}
+  rename ::outside_$command ::$command
+}
+
+# The sign-off run times recovery, removal and clock gating checks as well.
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+
+read_spef [require $handoff/$level/${level}_$corner.spef]
+
+# ----------------------------------------------------------------------------
+# Annotation and constrained endpoints
+# ----------------------------------------------------------------------------
+
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts "HANDOFF_CHECK FAIL: cannot read report_parasitic_annotation"
+  exit 1
+}
+puts "HANDOFF unannotated $unannotated $partial"
+
+# Every line check_setup writes names a problem.
+sta::redirect_string_begin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set problems [string trim [sta::redirect_string_end]]
+set count 0
+foreach line [split $problems \n] {
+  if {[string trim $line] ne ""} {
+    puts "HANDOFF check_setup $line"
+    incr count
+  }
+}
+
+# Both asynchronous resets of the top carry a maximum delay from the pin
+# and no input delay. An input without an input delay passes only if some
+# path from it is timed.
+sta::redirect_string_begin
+check_setup -verbose -no_input_delay
+set bare [string trim [sta::redirect_string_end]]
+foreach line [lrange [split $bare \n] 1 end] {
+  set port [string trim $line]
+  if {[llength [find_timing_paths -from [get_ports $port] -path_delay max]]} {
+    puts "HANDOFF bare_input $port"
+  } else {
+    puts "HANDOFF check_setup input $port has neither an input delay nor a timed path"
+    incr count
+  }
+}
+puts "HANDOFF check_setup_lines $count"
+
+# ----------------------------------------------------------------------------
+# Worst slack
+# ----------------------------------------------------------------------------
+
+# Setup and hold as the sign-off figures count them, recovery, removal and
+# gating included
+foreach {side check} {max setup min hold} {
+  set slack [expr {[sta::worst_slack_cmd $side] * 1e9}]
+  puts [format "HANDOFF slack %s %.6f" $check $slack]
+  report_checks -path_delay $side -group_path_count 3 -format full_clock_expanded \
+    -digits 4 > $work/$level.$mode.$corner.$check.rpt
+}
+puts "HANDOFF end"
