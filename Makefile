@@ -215,6 +215,45 @@ view-accuracy:
 	cp $(VIEW_WORK)/sessions/accuracy.tsv $(VIEW_WORK)/accuracy.tsv
 
 # ----------------------------------------------------------------------------
+# Top views against gate-level timing
+# ----------------------------------------------------------------------------
+
+# The top's views of TOP_VIEW_LIB_DIR against the top's sign-off netlist and
+# parasitics with the partitions as gates, at every corner the views are
+# written for. TOP_VIEW_SPEF_DIR names joined parasitics of all three corners
+# already written, otherwise they are joined here.
+TOP_VIEW_LIB_DIR  ?= $(BUILD_DIR)/bdm_top_eco/results
+TOP_VIEW_WORK     ?= $(BUILD_DIR)/top_view_accuracy
+TOP_VIEW_SPEF_DIR ?=
+TOP_VIEW_OCV      ?= 1
+top_view_spef      = $(or $(TOP_VIEW_SPEF_DIR),$(TOP_VIEW_WORK)/spef)
+top_view_corners  := slow typ fast
+
+top_view_session = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) TOP_VIEW_STEP=$(1) TOP_VIEW_CORNER=$(2) \
+  TOP_VIEW_CORNERS="$(top_view_corners)" TOP_VIEW_WORK=$(TOP_VIEW_WORK)/sessions \
+  TOP_VIEW_LIB_DIR=$(TOP_VIEW_LIB_DIR) TOP_VIEW_OCV=$(TOP_VIEW_OCV) FLAT_PART_DIR=$(VIEW_PART_DIR) \
+  FLAT_TOP_DIR=$(VIEW_TOP_DIR) FLAT_SPEF_DIR=$(top_view_spef) \
+  taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit $(BDM_ROOT)/scripts/top_view_accuracy.tcl
+
+.PHONY: top-view-accuracy
+top-view-accuracy:
+	rm -rf $(TOP_VIEW_WORK)/sessions && mkdir -p $(TOP_VIEW_WORK)/sessions
+	if [ -z "$(TOP_VIEW_SPEF_DIR)" ]; then mkdir -p $(TOP_VIEW_WORK)/spef; \
+	  pids=""; for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	    taskset -c $(FLOW_CPUS) $(PYTHON) scripts/flat_spef.py $(VIEW_TOP_DIR)/parasitics/$$corner.spef \
+	      $(VIEW_PART_DIR)/parasitics/$$corner.spef $(TOP_VIEW_WORK)/spef/$$corner.spef \
+	      u_part0 u_part1 u_part2 u_part3 & pids="$$pids $$!"; done; \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; exit $$status; fi
+	pids=""; for corner in $(top_view_corners); do \
+	  ( $(call top_view_session,gate,$$corner) > $(TOP_VIEW_WORK)/sessions/gate.$$corner.log 2>&1 && \
+	    $(call top_view_session,view,$$corner) > $(TOP_VIEW_WORK)/sessions/view.$$corner.log 2>&1 ) & \
+	  pids="$$pids $$!"; done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^TOP_VIEW_ACCURACY" $(TOP_VIEW_WORK)/sessions/*.log; exit $$status
+	$(call top_view_session,compare,) | tee $(TOP_VIEW_WORK)/summary.txt
+	cp $(TOP_VIEW_WORK)/sessions/accuracy.tsv $(TOP_VIEW_WORK)/accuracy.tsv
+
+# ----------------------------------------------------------------------------
 # Memory BIST runs on the flat gate-level design
 # ----------------------------------------------------------------------------
 

@@ -311,23 +311,134 @@ slow     input   setup  +0.071 to +0.605
 slow     input   hold   -0.374 to +0.117
 slow     output  setup  -0.031 to +0.021
 slow     output  hold   -0.017 to +0.028
+fast     input   setup  -0.005 to +0.199
 fast     input   hold   -0.106 to +0.091
 fast     output  setup  -0.018 to +0.045
 =======  ======  =====  ===================
 
-An integrator who times the top with the views must therefore keep about
-0.12 ns of margin on the hold of the partition inputs at the slow corner
-and 0.10 ns at the fast corner, or time those paths flat. The top's closure
-ECO does the latter: it raises each partition input's hold check to the
-figure that flat timing reads through the gates of both levels, and flat
-timing (``make flat-timing``) is the reference for paths across the
-partition pins.
+Input setup is the least accurate figure, and its error has two causes
+(run 22). The larger is the ideal edge at the data inputs. The slowest of
+the four partitions sees 0.24 to 1.63 ns of slew at a data pin at the slow
+corner (0.56 ns in the median), and many of those pins drive a delay cell
+of the partition's hold repair, whose delay grows steeply with its input
+slew. At ``u_part3/bd_freq[12]`` that cell takes 0.576 ns after an ideal
+edge and 1.062 ns after the 1.34 ns fall that the top delivers. The write
+data (``wr_data``) and the descriptor fields (``bd_freq``, ``bd_len``)
+carry the largest errors, since many of their nets reach the pins of two
+partitions from a single ``sg13g2_buf_1``. The smaller cause is the
+missing derate, 0.09 to 0.19 ns. The share of each is given in the
+following table, for the functional pins at the slow corner, in ns. The
+data slews in the last two rows are the largest of the four partitions,
+given to the view as the maximum slew only.
 
-The top's own Liberty views are written in the same way from the top's
-database, in which each partition stands as its view. They carry the same
-approximation on any path that ends at a partition pin.
+==================================  =================  ========
+Partition views                     Least to most      Mean
+==================================  =================  ========
+Release, with derates               +0.071 to +0.605   +0.346
+Release, derates left out           -0.018 to +0.470   +0.221
+Data slews, with derates            -0.164 to +0.208   +0.110
+Data slews, derates left out        -0.289 to +0.076   -0.015
+==================================  =================  ========
 
-10. Hand-off files
+An integrator who times the top with the release views must therefore keep
+0.61 ns of margin on the setup of the partition inputs at the slow corner
+and 0.20 ns at the fast corner (0.69 ns and 0.32 ns on the scan pins),
+0.12 ns on their hold at the slow corner and 0.10 ns at the fast corner,
+or time those paths flat. The release's sign-off still holds, because
+flat timing (``make flat-timing``) is the reference for paths across the
+partition pins and reads at least +2.400 ns of setup slack through them at
+the slow corner (run 21), well beyond the largest optimism. The top's
+closure ECO raises each partition input's hold check to the figure that
+flat timing reads through the gates of both levels.
+
+Views written with the data slews as the maximum slew alone, the minimum
+left ideal, bring the worst functional input setup error to +0.208 ns at
+the slow corner and +0.087 ns at the fast corner, and leave every hold and
+output figure as it is, because the hold checks are timed with the
+minimum slew. The pessimism of the ideal edge at hold then still covers
+most of the missing derate. The release keeps its views, since new views
+would change the top's layout.
+
+10. Accuracy of the top views
+=============================
+
+The block's own Liberty views (``bdm_top_CORNER.lib``) are written in the
+same way from the closure ECO's database, in functional mode, with each
+partition standing as its view. A view holds for each input a setup and a
+hold requirement against its clock at the block's clock pin, and for each
+output one clock-to-output table against load. The writer keeps the maximum
+clock-to-output only, which therefore stands for the minimum as well.
+``scan_en`` and ``test_mode`` carry no arcs, since they are held by case
+analysis, and the resets carry only the setup arc of their maximum delay
+(section 3).
+
+``make top-view-accuracy`` compares every figure of the views with the
+gates at each corner. The gate-level session takes the block's sign-off
+netlist with the partitions as gates, on one joined parasitics file a
+corner, and the view session places the view in a wrapper without wires.
+Both sessions time each port from the conditions with which the views were
+written (an ideal input edge, no source latency, zero port delays and no
+clock uncertainty) into the 0.010 pF output load of the constraints, and
+the gate-level session keeps the sign-off derates. The partitions are taken
+as gates because the top views carry whatever the partition views get
+wrong on paths through the partition pins. With the partitions as their
+views and the derates left out, the gates reproduce every figure of the
+slow view within 2 ps, so the writer itself adds no error.
+
+The difference on the release layouts (run 22) is given in the following
+table, in ns, with the scan ports apart from the functional ones. A
+positive figure means that the view is optimistic: it asks less of the
+chip at an input, or gives a shorter maximum or a longer minimum
+clock-to-output, than the gates.
+
+=======  ================  ==================  ==================
+Corner   Check             Functional ports    Scan ports
+=======  ================  ==================  ==================
+slow     input setup       +0.024 to +0.257    +0.061 to +0.443
+slow     input hold        +0.028 to +0.183    -0.028 to +0.233
+slow     output maximum    +0.046 to +0.165    +0.137 to +0.315
+slow     output minimum    +0.043 to +0.161    +0.126 to +0.310
+typ      input setup       +0.016 to +0.161    +0.040 to +0.274
+typ      input hold        +0.018 to +0.114    -0.006 to +0.143
+typ      output maximum    +0.029 to +0.103    +0.082 to +0.192
+typ      output minimum    +0.027 to +0.101    +0.074 to +0.190
+fast     input setup       +0.011 to +0.108    +0.027 to +0.193
+fast     input hold        +0.012 to +0.078    -0.003 to +0.097
+fast     output maximum    +0.020 to +0.070    +0.051 to +0.124
+fast     output minimum    +0.018 to +0.069    +0.047 to +0.127
+=======  ================  ==================  ==================
+
+On the functional ports the error is the block's own 5% of on-chip
+variation, which the writer leaves out. With the derates left out of the
+gate-level session as well, those ports agree within 2 ps at the slow
+corner. The error is largest on ``dec_ready``, which passes through the
+handshake logic ahead of its register, and smallest on the register ring,
+whose tree is short. The scan ports also carry the partition views' error
+at the partitions' scan pins (section 9).
+
+The chip must keep the margins of the following table, in ns, on the
+block's ports when it times the block through its views. Each margin is the
+largest optimism of its row, rounded up with at least 5 ps to spare, and
+``make top-view-accuracy`` fails when any port exceeds it.
+
+=======  ================  ==========  ====
+Corner   Check             Functional  Scan
+=======  ================  ==========  ====
+slow     input setup       0.27        0.45
+slow     input hold        0.19        0.24
+slow     output maximum    0.17        0.32
+slow     output minimum    0.17        0.32
+typ      input setup       0.17        0.28
+typ      input hold        0.12        0.15
+typ      output maximum    0.11        0.20
+typ      output minimum    0.11        0.20
+fast     input setup       0.12        0.20
+fast     input hold        0.09        0.11
+fast     output maximum    0.08        0.13
+fast     output minimum    0.08        0.14
+=======  ================  ==========  ====
+
+11. Hand-off files
 ==================
 
 ``make handoff`` copies the files of both levels into ``build/handoff``,
@@ -345,7 +456,7 @@ File                           Content
                                (the ten TopMetal2 taps for ``bdm_top``)
 ``LEVEL_CORNER.lib``           Liberty view of each corner (``bdm_top`` in functional
                                mode)
-``LEVEL.v``                    Final netlist
+``LEVEL.v``                    Final netlist, antenna diodes included
 ``LEVEL_CORNER.spef``          Extracted parasitics of each corner
 ``LEVEL.MODE.sdc``             Constraints of mode ``func`` and ``shift``, and those of
                                the flow (``flow``)
@@ -364,3 +475,15 @@ File                           Content
 
 The top's views and grid come from the closure ECO's layout
 (``build/bdm_top_eco``), which is the one that was signed off.
+
+The constraints read with the kit's and the macros' Liberty and the
+hand-off files alone. Their port budgets count from the clock pin of one
+register of the block, the one that the sign-off run found nearest the mean
+clock arrival of its clock, and that register differs by corner. The
+variable ``bdm_corner`` must therefore be set to ``slow``, ``typ`` or
+``fast`` before the constraints are read, in a session that loads that
+corner's Liberty and parasitics, and reading stops with an error otherwise.
+The sign-off figures also need recovery, removal and clock-gating checks
+switched on in the timer. ``make handoff-check`` reads each level, mode and
+corner so, and fails on any error, unmatched constraint, unconstrained
+endpoint or slack more than 25 ps from the sign-off run's.
