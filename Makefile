@@ -254,12 +254,19 @@ top-view-accuracy:
 	cp $(TOP_VIEW_WORK)/sessions/accuracy.tsv $(TOP_VIEW_WORK)/accuracy.tsv
 
 # ----------------------------------------------------------------------------
-# Memory BIST runs on the flat gate-level design
+# Memory BIST runs on the flat gate-level design, started and read over the
+# ring in two of them
 # ----------------------------------------------------------------------------
 
 .PHONY: bist-gate
 bist-gate:
 	$(PYTHON) tests/bist_gate/run.py --work $(BUILD_DIR)/bist_gate
+
+# Stuck-cell BIST over the ring on copies of the RTL with the three mbist
+# mutants that only a faulty cell can show
+.PHONY: bist-rtl
+bist-rtl:
+	$(PYTHON) tests/bist_rtl/run.py --work $(BUILD_DIR)/bist_rtl
 
 # ----------------------------------------------------------------------------
 # Pin orders and supply grids of both levels

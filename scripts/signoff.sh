@@ -34,26 +34,51 @@ group part part_signoff
 step top_eco             "${top_flow[@]}" top-eco
 step top_views           "${top_flow[@]}" top-abstract
 
+# Own checks on the final netlists that need no sign-off report. They run
+# on CPUs 0 to 3 beside the top's sign-off run, which takes the rest.
+gate_checks() {
+  step scan_flush_top    taskset -c 0-3 make --no-print-directory scan-flush-top
+  step bist_gate         taskset -c 0-3 make --no-print-directory bist-gate
+  step bist_rtl          taskset -c 0-3 make --no-print-directory bist-rtl
+  step proofs            taskset -c 0-3 make --no-print-directory proofs
+  step reset_x           taskset -c 0-3 make --no-print-directory reset-x
+  step loop_latency      taskset -c 0-3 make --no-print-directory loop-latency
+  step macro_drivers     taskset -c 0-3 make --no-print-directory macro-drivers
+  step flat_spef         taskset -c 0-3 make --no-print-directory flat-spef-test
+  step rst_check         make --no-print-directory rst-check
+}
+
 # The top's sign-off run reads the partition's report for its power and its
 # levels, LVS and DRC checks, so it starts only once that report is written.
 join_groups
 group part_checks part_checks
+group gate_checks gate_checks
 step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
 join_groups
 
-# Own checks on the final netlists, with both sign-off runs' parasitics
-step flat_timing         make --no-print-directory flat-timing
-step view_accuracy       make --no-print-directory view-accuracy
-step scan_flush_top      make --no-print-directory scan-flush-top
-step bist_gate           make --no-print-directory bist-gate
-step reset_x             make --no-print-directory reset-x
-step loop_latency        make --no-print-directory loop-latency
-step macro_drivers       make --no-print-directory macro-drivers
-step flat_spef           make --no-print-directory flat-spef-test
+# Own checks with both sign-off runs' parasitics, side by side
+flat_checks() {
+  step flat_timing       taskset -c 0-3 make --no-print-directory flat-timing
+}
 
-# Hand-off views
+view_checks() {
+  step view_accuracy     make --no-print-directory view-accuracy FLOW_CPUS=4-7
+}
+
+top_view_checks() {
+  step top_view_accuracy make --no-print-directory top-view-accuracy FLOW_CPUS=8-11
+}
+
+group flat flat_checks
+group views view_checks
+group top_views top_view_checks
+
+# Hand-off views, and their constraints read as an integrator reads them
 step handoff             make --no-print-directory handoff
+step handoff_check       make --no-print-directory handoff-check HANDOFF_CPUS=12,13,14
+step handoff_check_test  make --no-print-directory handoff-check-test HANDOFF_CPUS=12,13,14
+join_groups
 
 echo "make signoff: end $(date -u '+%Y-%m-%d %H:%M:%S') UTC"
 tally signoff

@@ -17,7 +17,7 @@ ROOT = os.path.dirname(os.path.dirname(HERE))
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 from scan_flush import CELL_MODELS, SRAM_CORE, SRAM_DIR, recrem_binds  # noqa: E402
 
-RUNS = ["bist", "bist_traffic", "bist_abort", "bist_fault"]
+RUNS = ["bist", "bist_traffic", "bist_abort", "bist_ring", "bist_fault"]
 BANKS = ["u_bank0_lo", "u_bank0_hi", "u_bank1_lo", "u_bank1_hi"]
 MACROS = (["u_part%d.%s.u_macro" % (part, bank) for part in range(4) for bank in BANKS]
           + ["u_desc_table.u_desc.u_macro", "u_so_buffer.u_sobuf.u_macro"])
@@ -25,20 +25,26 @@ REGISTERS = ("02", "03", "04", "05")
 WORDS = {"0": "PASS", "1": "FAIL", "-": "not read", None: ""}
 TIMEOUT = 2 * 3600
 
-# Fault run, the bench's bist run with the stuck cells of cell_fault.sv
-TESTS = {"bist_fault": "bist"}
-PLUSARGS = {"bist_fault": ["+cell_faults"]}
-FAULTY = {1, 2, 12}
+# The ring host runs the BIST over the ring ports while the bench waits in
+# reset on a core clock of a millisecond. The bench still loads the bist
+# vectors, so the case folder must be there.
+HOST = ["+ring_host", "+period_ns=1000000"]
+TESTS = {"bist_ring": "bist", "bist_fault": "bist"}
+PLUSARGS = {"bist_ring": HOST, "bist_fault": HOST + ["+cell_faults"]}
+
+# Stuck cells of cell_fault.sv, one macro in each partition and both top macros
+FAULTY = {0, 5, 10, 15, 16, 17}
+EXPECTED = {"bist": set(), "bist_traffic": set(), "bist_ring": set(), "bist_fault": FAULTY}
 
 
 class BistError(Exception):
     pass
 
 
-def newest(level):
+def newest(build, level):
     """Final netlist of a level (the top's closure ECO first), else synthesis"""
-    results = os.path.join(ROOT, "build", level, "results")
-    for final in (os.path.join(ROOT, "build", level + "_eco", "results", "6_final.v"),
+    results = os.path.join(build, level, "results")
+    for final in (os.path.join(build, level + "_eco", "results", "6_final.v"),
                   os.path.join(results, "6_final.v")):
         if os.path.isfile(final):
             return final
@@ -72,11 +78,16 @@ def build(args, work):
         raise BistError("missing input " + ", ".join(missing))
 
     # The top netlist may hold an empty bdm_part for the black box, which
-    # would stand in for the partition's gates, so it is cut out.
+    # would stand in for the partition's gates, so it is cut out. The top is
+    # renamed for the port switch of gate_shim.sv.
+    text = re.sub(r"^\s*module\s+bdm_part\b.*?^\s*endmodule", "", open(args.top).read(),
+                  flags=re.S | re.M)
+    text, count = re.subn(r"^(\s*module\s+)bdm_top\b", r"\1bdm_top_gates", text, flags=re.M)
+    if count != 1:
+        raise BistError("%d bdm_top modules in %s" % (count, args.top))
     top = os.path.join(work, "bdm_top.v")
     with open(top, "w") as handle:
-        handle.write(re.sub(r"^\s*module\s+bdm_part\b.*?^\s*endmodule", "",
-                            open(args.top).read(), flags=re.S | re.M))
+        handle.write(text)
 
     # Flops with a reset need their delayed nets driven
     cells = set()
@@ -93,7 +104,7 @@ def build(args, work):
                "-Wno-SPECIFYIGN", "-fno-dfg", "-CFLAGS", "-O1", "-j", str(args.jobs),
                "--threads", "1", "--top-module", "bdm_tb", "-Mdir", objects,
                os.path.join(HERE, "gate.vlt"), os.path.join(HERE, "gate_shim.sv"),
-               os.path.join(HERE, "cell_fault.sv"), binds]
+               os.path.join(HERE, "ring_host.sv"), os.path.join(HERE, "cell_fault.sv"), binds]
     command += bench + [top, args.part] + macros + CELL_MODELS + [SRAM_CORE]
     log = os.path.join(work, "build.log")
     status = tool(command, log)
@@ -126,70 +137,77 @@ def simulate(binary, work, name):
     text = open(log).read()
 
     # Last value read from each BIST register, and the last flags of each partition
-    values = dict(re.findall(r"^RING READ (0[2-5]) ([0-9a-f]{2})", text, re.M))
+    source = "HOST" if name in TESTS else "RING"
+    values = dict(re.findall(r"^%s READ (0[2-5]) ([0-9a-f]{2})" % source, text, re.M))
     pins = dict(re.findall(r"^PART ([0-3]) FAIL ([01]{4})", text, re.M))
     bench = [line.strip() for line in text.splitlines() if "BENCH FAIL" in line]
     stuck = len(re.findall(r"^CELL FAULT ", text, re.M))
-    if name == "bist_fault":
-        return values, pins, fault_problems(status, text, values, bench, stuck), bench
-
     problems = list(bench)
     if status != 0:
         problems.append("exit status %d" % status)
-    if not re.search(r"^BENCH PASS", text, re.M):
-        problems.append("no BENCH PASS line")
-    if stuck:
-        problems.append("%d stuck cells without +cell_faults" % stuck)
-    if name != "bist_abort" and [values.get(address) for address in REGISTERS] \
-            != ["01", "00", "00", "00"]:
-        problems.append("BIST registers not read as done without failures")
-    return values, pins, problems, []
+    wanted = len(FAULTY) if "+cell_faults" in PLUSARGS.get(name, []) else 0
+    if stuck != wanted:
+        problems.append("%d stuck cells, %d expected" % (stuck, wanted))
+    if name in TESTS:
+        problems += host_problems(text, values, EXPECTED[name])
+    else:
+        if not re.search(r"^BENCH PASS", text, re.M):
+            problems.append("no BENCH PASS line")
+        if name != "bist_abort" and [values.get(address) for address in REGISTERS] \
+                != ["01", "00", "00", "00"]:
+            problems.append("BIST registers not read as done without failures")
+    return values, pins, problems
 
 
-def fault_problems(status, text, values, bench, stuck):
-    """The bench expects every macro to pass and stops at its first mismatch.
-    That is the status read after the run, 09 for done with a failure, so the
-    three fail registers are never read and the partition pins name the macros."""
-    problems = []
-    if stuck != len(FAULTY):
-        problems.append("%d stuck cells, %d expected" % (stuck, len(FAULTY)))
+def host_problems(text, values, faulty):
+    """The host reads the status and all three fail registers after done"""
+    problems = [line.strip() for line in text.splitlines() if line.startswith("HOST FAIL")]
+    if not re.search(r"^HOST DONE", text, re.M):
+        problems.append("no HOST DONE line")
     if re.search(r"^BENCH PASS", text, re.M):
-        problems.append("bench passed")
-    if not bench:
-        problems.append("no BENCH FAIL line")
-    if status != 1 or not re.search(r"^\[\d+\] %Fatal: .*bench check failed", text, re.M):
-        problems.append("exit status %d, not the bench's stop" % status)
-    if values.get("02") != "09":
-        problems.append("BIST_STATUS not read as done with failures")
+        problems.append("bench ran during the host run")
+    missing = [address for address in REGISTERS if address not in values]
+    if missing:
+        problems.append("registers %s not read" % ", ".join(missing))
+    elif values["02"] != ("09" if faulty else "01"):
+        problems.append("BIST_STATUS reads %s" % values["02"])
     return problems
 
 
 def macro_table(name, values, pins, faulty):
     """Macro 4p + k is macro k of partition p, 16 and 17 are the top's own.
-    Each flag read over the ring and each partition pin must match."""
+    Each flag read over the ring and each partition pin must match, and a
+    flag that was never read is a mismatch."""
     ring = "".join(format(int(values[address], 16), "08b") if address in values else "-" * 8
                    for address in ("05", "04", "03"))[::-1]
-    print()
-    print(name)
-    print("%-6s %-28s %-9s %-9s %s" % ("macro", "instance", "expected", "register", "pins"))
+    lines = ["", name,
+             "%-6s %-28s %-9s %-9s %s" % ("macro", "instance", "expected", "register", "pins")]
     failures = 0
     for index, macro in enumerate(MACROS):
         wanted = "1" if index in faulty else "0"
         flag = pins.get(str(index // 4), "----")[3 - index % 4] if index < 16 else None
-        wrong = ring[index] not in (wanted, "-") or flag not in (wanted, None)
+        wrong = ring[index] != wanted or flag not in (wanted, None)
         failures += wrong
-        print(("%-6d %-28s %-9s %-9s %-5s %s" % (index, macro, WORDS[wanted], WORDS[ring[index]],
-                                                 WORDS[flag], "mismatch" if wrong else "")).rstrip())
-    return failures
+        lines.append(("%-6d %-28s %-9s %-9s %-5s %s" % (
+            index, macro, WORDS[wanted], WORDS[ring[index]], WORDS[flag],
+            "mismatch" if wrong else "")).rstrip())
+    return failures, lines
 
 
 def main():
     parser = argparse.ArgumentParser(description="BIST runs of the testbench on the gate-level top.")
-    parser.add_argument("--part", default=newest("bdm_part"), help="partition netlist")
-    parser.add_argument("--top", default=newest("bdm_top"), help="top netlist")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"),
+                        help="build folder that holds the netlists")
+    parser.add_argument("--part", help="partition netlist")
+    parser.add_argument("--top", help="top netlist")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "bist_gate"))
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--runs", nargs="+", choices=RUNS, default=RUNS)
+    parser.add_argument("--no-build", action="store_true",
+                        help="run the simulator already built in the work folder")
     args = parser.parse_args()
+    args.part = args.part or newest(args.build, "bdm_part")
+    args.top = args.top or newest(args.build, "bdm_top")
     work = os.path.abspath(args.work)
     os.makedirs(work, exist_ok=True)
     started = time.time()
@@ -199,24 +217,34 @@ def main():
     # Anything that stops the runs is a failure
     failures = 0
     try:
-        binary = build(args, work)
-        print("built in %.0f s" % (time.time() - started))
-        with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(RUNS)))) as pool:
-            results = dict(zip(RUNS, pool.map(lambda name: simulate(binary, work, name), RUNS)))
+        if args.no_build:
+            binary = os.path.join(work, "obj", "Vbdm_tb")
+            if not os.path.isfile(binary):
+                raise BistError("no simulator in %s" % work)
+        else:
+            binary = build(args, work)
+            print("built in %.0f s" % (time.time() - started))
+        with ThreadPoolExecutor(max_workers=max(1, min(args.jobs, len(args.runs)))) as pool:
+            results = dict(zip(args.runs,
+                               pool.map(lambda name: simulate(binary, work, name), args.runs)))
+
+        # Each row takes the mismatches of its own macro table
+        for name in args.runs:
+            values, pins, problems = results[name]
+            if name in EXPECTED:
+                mismatches, lines = macro_table(name, values, pins, EXPECTED[name])
+                print("\n".join(lines))
+                if mismatches:
+                    problems.append("%d macros mismatch" % mismatches)
 
         print()
         print("%-13s %-6s %-6s %-6s %-6s %s" % ("run", "STATUS", "FAIL0", "FAIL1", "FAIL2", "result"))
-        for name in RUNS:
-            values, _, problems, notes = results[name]
+        for name in args.runs:
+            values, _, problems = results[name]
             failures += bool(problems)
             print("%-13s %-6s %-6s %-6s %-6s %s" % tuple(
                 [name] + [values.get(address, "--") for address in REGISTERS]
-                + ["FAIL  " + "; ".join(problems) if problems else "  ".join(["PASS"] + notes)]))
-
-        # A clean run must read every flag, the fault run only its status
-        failures += macro_table("bist", results["bist"][0], results["bist"][1], set())
-        failures += macro_table("bist_fault", results["bist_fault"][0], results["bist_fault"][1],
-                                FAULTY)
+                + ["FAIL  " + "; ".join(problems) if problems else "PASS"]))
     except Exception as error:
         print("error: %s: %s" % (type(error).__name__, error))
         failures += 1
