@@ -52,7 +52,7 @@ proofs:
 	rm -rf $(FORMAL_WORK) && mkdir -p $(FORMAL_WORK)
 	status=0; for folder in tests/formal/*/; do \
 	  topic=$$(basename $$folder); \
-	  bash $$folder/run.sh $(FORMAL_WORK)/$$topic > $(FORMAL_WORK)/$$topic.log 2>&1 || status=1; \
+	  WORK=$(FORMAL_WORK)/$$topic bash $$folder/run.sh $(FORMAL_WORK)/$$topic > $(FORMAL_WORK)/$$topic.log 2>&1 || status=1; \
 	  grep -q "^PROOF PASS $$topic$$" $(FORMAL_WORK)/$$topic.log || { status=1; echo "PROOF FAIL $$topic"; }; \
 	  grep "^PROOF" $(FORMAL_WORK)/$$topic.log; \
 	done; exit $$status

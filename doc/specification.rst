@@ -606,14 +606,28 @@ Scan flush                 A walking one, the chain number and a 0011 sequence
                            lengths adding up to the scan flops of each clock
                            (``scripts/scan_flush.py``)
 Memory BIST on gates       The three BIST runs of the testbench on the final
-                           netlists of both levels, all 18 macros passing. A
-                           fourth ``bist`` run with three stuck cells, bit 63
-                           of word 511 in partition 0's ``u_bank0_hi`` at 1,
-                           bit 17 of word 300 in its ``u_bank1_lo`` at 0 and
-                           bit 0 of word 0 in partition 3's ``u_bank0_lo`` at
-                           0, must end with the ring's BIST status at 09 and
-                           only macros 1, 2 and 12 flagged at the partition
-                           pins (Verilator, ``tests/bist_gate/run.py``)
+                           netlists of both levels, all 18 macros passing, and
+                           two runs that start BIST and read every macro's
+                           result over the ring ports alone, one without a
+                           fault and one with stuck cells in macros 0, 5, 10,
+                           15, 16 and 17, of which exactly those six must read
+                           fail (Verilator, ``tests/bist_gate/run.py``)
+BIST mutants on RTL        Stuck-cell BIST over the ring on copies of the RTL
+                           with partition mutants 9, 92 and 106 applied
+                           (``tests/bist_rtl/run.py``)
+Proofs                     Decided k-induction proofs of the bounds and of the
+                           mutants that no legal input exposes, each ending in
+                           ``PROOF PASS`` (``tests/formal``)
+Hand-off constraints       Each level, mode and corner of the hand-off timed
+                           from its own files and the kit's Liberty, against
+                           the sign-off figures (``scripts/handoff_check.py``)
+Timing views               The partition views and the top views against
+                           gate-level timing, pin by pin
+                           (``scripts/view_accuracy.tcl``,
+                           ``scripts/top_view_accuracy.tcl``)
+Flat timing                Setup and hold through the partition pins with both
+                           levels' netlists and parasitics
+                           (``scripts/flat_timing.tcl``)
 Descriptor table pins      Enable, write and address pins of the table reached
                            only from registers without asynchronous reset
                            (``scripts/check_macro_drivers.py``)
@@ -625,3 +639,128 @@ Grid estimate              Grid-only static drop and current density of the
 =========================  ===================================================
 
 Each was seen to fail once on a deliberately broken input.
+
+9.1 Coverage exclusions and unreachable branches
+------------------------------------------------
+
+The datapath widths rest on two bounds. Every derotated sample of a valid
+pair lies within -180 to 180, because the samples lie within -128 to 127 and
+every cosine and sine pair of the NCO table has \|cos\| + \|sin\| <= 180. A
+symbol sum at spreading factor SF holds 2 SF samples, so a normalized sum
+(the symbol sum shifted right by log2 SF + 1) also lies within -180 to 180.
+This is more than the saturation at +-127, so the clips of the normalizer
+and of the demapper are reachable and are not excluded.
+
+Both bounds are proved by k-induction (SymbiYosys with Yices) on the RTL from
+the pass scheduler onwards, with the samples, the NCO controls and the bank
+contents left free and only the burst lengths held to the range of the
+interface. A surviving mutant that no legal input exposes is proved so by
+k-induction (Yosys's SAT solver) on a miter of the RTL and a copy with the
+mutant applied, both from the same state, with every input free that the
+cut-out does not constrain. Each proof prints ``PROOF PASS`` and its topic
+only on a decided pass, and fails on a wrong bound or a wrong property
+(``--wrong``). ``make proofs`` runs them all. They are listed in the
+following table.
+
+==================================  ==========================================
+Proof                               Content
+==================================  ==========================================
+``tests/formal/derot_range``        Scheduler, NCO and derotator: every
+                                    derotated sample of a valid pair within
+                                    -180 to 180
+``tests/formal/corr_range``         Scheduler and correlator, derotated
+                                    samples within -180 to 180: even-lag
+                                    accumulators within 360 times the pairs
+                                    already summed in their symbol, and every
+                                    acquisition dump of the even lags, I and
+                                    Q, normalized within -180 to 180
+``tests/formal/wr_valid_reset``     Top mutant 12: the write controller's
+                                    ``valid_q`` needs no reset
+``tests/formal/rd_tag_valid``       Top mutant 31: ``tag_lo_valid`` needs no
+                                    reload at the first pair, for burst
+                                    lengths of 768 to 2,048 chips
+``tests/formal/rd_issue_switch``    Top mutant 106: ``issue_switch`` may load
+                                    during a clear
+``tests/formal/rd_switch_ahead``    Top mutant 108: ``switch_ahead`` may load
+                                    in every cycle
+==================================  ==========================================
+
+Branches that no run reaches are given in the following table with their
+reasons. Where the reason is a parameter or a constant, the branch is left
+out of the coverage figure of both levels by an exclusion in the sign-off
+configuration. The others stay in the figure.
+
+=====================  ==================  ===================================================
+Place                  Item                Reason
+=====================  ==================  ===================================================
+``corr_array``,        True arm of the     With N_LAGS = 6 the upper half of the 16-entry
+lines 640 and 641      level-3 lag         compare tree holds lags 8 to 15, whose energies are
+                       compare             constant zero, so ``level3_value[1]`` never exceeds
+                                           ``level3_value[0]``. Excluded.
+``freq_seed``,         Default arm of the  Seven of the eight state codes are used, and the
+line 256               state machine       register is loaded only with those. Excluded.
+``mbist``, line 166    Default arm of the  Six of the eight state codes are used. Excluded.
+                       state machine
+``mbist_top``,         Default arm of the  Eleven of the sixteen state codes are used.
+line 167               run state machine   Excluded.
+``freq_seed``,         A phase job start   The pilot products are ready within ``N_LAGS`` + 3
+line 228               while waiting for   edges of the last pilot sums, and the phase job
+                       the products        ends 21 edges after them, so the frequency job
+                                           never waits for them for ``N_LAGS`` up to 16. Not
+                                           excluded, because an exclusion by this line's text
+                                           would also drop the reached lines 136 and 223.
+``rd_sched``,          Pass limit below    ``room`` is the pass limit less twice the pair and
+line 322               the pair            stays at 2 or more for every burst length of the
+                                           interface. It falls below -64 only for a length
+                                           of zero.
+``mbist``, line 206;   Compare mismatch    Only a faulty memory cell makes the BIST compare
+``mbist_top``, lines                       fail, and the testbench's memories hold none. The
+346 and 349                                stuck-cell run of the BIST check on gates reaches
+                                           all three, in macros 0, 5, 10 and 15 and in the
+                                           descriptor table and soft-output buffer.
+=====================  ==================  ===================================================
+
+Surviving mutants are answered by a test, a proof or a reason, as given in
+the following table. The sign-off command draws the same mutants as long as
+the RTL text is unchanged.
+
+========  ===========================  ===================================================
+Mutant    Change                       Answer
+========  ===========================  ===================================================
+top 2     ``corr_array`` line 77, bit  Differs only for a normalized sum of 256 to 383,
+          8 of the shifted sum stuck   and the even-lag pilot sums that feed
+          at 0 in the saturation       ``hat_even_q`` stay within -180 to 180 (proved by
+          compare                      ``corr_range`` on the bound of ``derot_range``).
+top 12    ``wr_ctrl`` line 62,         Proved to change no output (``wr_valid_reset``).
+          ``valid_q`` never reset
+top 31    ``rd_sched`` line 360,       Proved to change no output for the interface's
+          first-pair reload of         burst lengths (``rd_tag_valid``).
+          ``tag_lo_valid``
+top 106   ``rd_sched`` line 398,       Proved to change no output (``rd_issue_switch``).
+          clear left out of the
+          issue switch
+top 108   ``rd_sched`` line 183,       Proved to change no output (``rd_switch_ahead``).
+          switch point reloaded in
+          every cycle
+top 16    ``ch_rx`` line 114, bit 0    Partitions are taken in round-robin order and
+          of a later candidate in      credits return in arrival order, so the next
+          the partition pick           partition always has a free bank when any has one,
+                                       and the later candidates are never used. Not
+                                       proved.
+top 94,   ``freq_seed`` line 85,       ``sf`` and ``nominal`` then follow the scheduler's
+110       capture enable inverted      acquisition values, which change only at the next
+                                       burst's acquisition start, when the seed is no
+                                       longer read. Not proved.
+part 28   ``rd_sched`` line 398, read  Adds reads of bank 1's upper macro during a clear,
+          enable of the upper macro    whose data reach the chip registers only in cycles
+          held in a clear              without a valid chip. Not proved.
+part 93   ``wr_ctrl`` line 98,         The top closes the sample port before a partition's
+          ``bist_busy`` left out of    BIST starts and takes no word after it, so no
+          the write hold               write reaches a bank during BIST. Not proved.
+part 9,   ``mbist`` line 139, the      Need a faulty memory cell. The BIST check on RTL
+92        march's last access          catches both with a stuck cell (``make
+                                       bist-rtl``).
+part      ``mbist`` line 139, read     A read enable on a write returns the word being
+106       enable on write accesses     written in the kit's macro model, which compares
+                                       equal, so no cell fault can show it.
+========  ===========================  ===================================================

@@ -185,6 +185,14 @@ def case_sf():
         desc = case.descriptor(0, 768)
         sets.append(case.sample_set(desc, check_signs=True, amplitude=120))
         case.write(0x10 + index, desc)
+
+    # One burst above full scale in each partition at a carrier phase of 0,
+    # so the corners clip to 127 and a small phase error of the loop puts the
+    # prompt sums past +-127 in the demapper
+    for index in range(len(shapes) + 4, len(shapes) + 8):
+        desc = case.descriptor(0, 768)
+        sets.append(case.sample_set(desc, phase=0.0, check_signs=True, amplitude=150))
+        case.write(0x10 + index, desc)
     case.load()
     for index, set_id in enumerate(sets):
         case.burst(set_id, 0x10 + index)

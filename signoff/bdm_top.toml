@@ -84,3 +84,26 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "Scan flops replace plain ones at the floorplan and the chains are stitched after global placement"
+
+# Upper half of the 16-entry lag tree, lags 8 to 15, which N_LAGS = 6 leaves empty
+[[coverage.exclude]]
+module = "corr_array"
+text   = ["best_value <= (level3_value[1] > level3_value[0]) ? level3_value[1] : level3_value[0];",
+          "best_index <= (level3_value[1] > level3_value[0]) ? level3_index[1] : level3_index[0];"]
+reason = "With N_LAGS = 6 the upper half of the 16-entry compare tree holds lags 8 to 15, whose energies are constant zero, so level3_value[1] is zero and never exceeds level3_value[0]"
+
+# Default arms of state machines whose codes are all assigned by constants
+[[coverage.exclude]]
+module = "freq_seed"
+text   = ["default: begin"]
+reason = "state_t uses seven of the eight codes of its three bits, the register resets to IDLE and is only loaded with those seven, so no input leads to the eighth"
+
+[[coverage.exclude]]
+module = "mbist"
+text   = ["default: begin"]
+reason = "state_q uses six of the eight codes of its three bits, resets to IDLE and is only loaded with those six, so no input leads to codes 6 and 7"
+
+[[coverage.exclude]]
+module = "mbist_top"
+text   = ["default: begin"]
+reason = "run_state uses eleven of the sixteen codes of its four bits, resets to idle and is only loaded with those eleven, so no input leads to codes 11 to 15"
