@@ -20,6 +20,7 @@ front_end() {
   step macro_drivers    make --no-print-directory macro-drivers
   step reset_x          make --no-print-directory reset-x
   step flat_spef        make --no-print-directory flat-spef-test
+  step proofs           make --no-print-directory proofs
 }
 group front_end front_end
 
