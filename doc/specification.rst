@@ -683,6 +683,9 @@ Proof                               Content
                                     during a clear
 ``tests/formal/rd_switch_ahead``    Top mutant 108: ``switch_ahead`` may load
                                     in every cycle
+``tests/formal/rd_read_hi``         Partition mutant 28: the read enable of
+                                    bank 1's upper macro may stay on outside
+                                    a clear, with the macro read data free
 ==================================  ==========================================
 
 Branches that no run reaches are given in the following table with their
@@ -751,9 +754,9 @@ top 94,   ``freq_seed`` line 85,       ``sf`` and ``nominal`` then follow the sc
 110       capture enable inverted      acquisition values, which change only at the next
                                        burst's acquisition start, when the seed is no
                                        longer read. Not proved.
-part 28   ``rd_sched`` line 398, read  Adds reads of bank 1's upper macro during a clear,
-          enable of the upper macro    whose data reach the chip registers only in cycles
-          held in a clear              without a valid chip. Not proved.
+part 28   ``rd_sched`` line 398, read  Proved to change no output (``rd_read_hi``): the
+          enable of the upper macro    extra reads of bank 1's upper macro reach the chip
+          held outside a clear         registers only in cycles without a valid chip.
 part 93   ``wr_ctrl`` line 98,         The top closes the sample port before a partition's
           ``bist_busy`` left out of    BIST starts and takes no word after it, so no
           the write hold               write reaches a bank during BIST. Not proved.

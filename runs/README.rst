@@ -43,4 +43,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 20    bdm_part  views         d61dd15   \-        \-        \-         \-         \-    \-
 21    bdm_part  release       0e9e4e3   +0.659    0         +0.037     0         0     1.997
 21    bdm_top   release       0e9e4e3   +0.635    0         +0.078     0         0     9.911
+22    bdm_top   views         eb14579   \-        \-        \-         \-         \-    \-
+23    both      hand-off      f7b9738   +0.635    0         +0.078     \-         \-    \-
+24    both      BIST, gates   44202f6   \-        \-        \-         \-         \-    \-
+25    both      tests         1a0757c   \-        \-        \-         \-         \-    \-
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
