@@ -686,6 +686,10 @@ Proof                               Content
 ``tests/formal/rd_read_hi``         Partition mutant 28: the read enable of
                                     bank 1's upper macro may stay on outside
                                     a clear, with the macro read data free
+``tests/formal/freq_seed_capture``  Top mutants 94 and 110: ``sf`` and
+                                    ``nominal`` are read only in cycles where
+                                    the inverted capture enable holds the same
+                                    values, for the interface's burst lengths
 ==================================  ==========================================
 
 Branches that no run reaches are given in the following table with their
@@ -750,10 +754,10 @@ top 16    ``ch_rx`` line 114, bit 0    Partitions are taken in round-robin order
           the partition pick           partition always has a free bank when any has one,
                                        and the later candidates are never used. Not
                                        proved.
-top 94,   ``freq_seed`` line 85,       ``sf`` and ``nominal`` then follow the scheduler's
-110       capture enable inverted      acquisition values, which change only at the next
-                                       burst's acquisition start, when the seed is no
-                                       longer read. Not proved.
+top 94,   ``freq_seed`` line 85,       Proved to change no output
+110       capture enable inverted      (``freq_seed_capture``): every reader of ``sf``
+                                       and ``nominal`` sees the same values in both
+                                       copies.
 part 28   ``rd_sched`` line 398, read  Proved to change no output (``rd_read_hi``): the
           enable of the upper macro    extra reads of bank 1's upper macro reach the chip
           held outside a clear         registers only in cycles without a valid chip.

@@ -39,24 +39,26 @@ passed on each.
 Proofs
 ======
 
-``make proofs`` runs seven decided proofs (``tests/formal``), 0.4 s to 2 min
+``make proofs`` runs eight decided proofs (``tests/formal``), 0.4 s to 2 min
 each. Each prints ``PROOF PASS`` only when the induction step is proven,
 and each was seen to fail with a wrong bound or property.
 
-===================  =======  ======================================  ==========
-Proof                Mutant   Shown                                   Time
-===================  =======  ======================================  ==========
-``derot_range``      \-       derotated samples within -180 to 180    2 min 6 s
-``corr_range``       top 2    even-lag dumps normalize within -180    1 min 28 s
-                              to 180, so bit 8 never decides
-``wr_valid_reset``   top 12   ``valid_q`` needs no reset              0.4 s
-``rd_tag_valid``     top 31   no reload at the first pair, for        11 s
-                              lengths of 768 to 2,048 chips
-``rd_issue_switch``  top 106  ``issue_switch`` may load in a clear    9 s
-``rd_switch_ahead``  top 108  ``switch_ahead`` may load every cycle   23 s
-``rd_read_hi``       part 28  extra reads of bank 1's upper macro     52 s
-                              reach no valid chip
-===================  =======  ======================================  ==========
+=====================  ========  ======================================  ==========
+Proof                  Mutant    Shown                                   Time
+=====================  ========  ======================================  ==========
+``derot_range``        \-        derotated samples within -180 to 180    2 min 6 s
+``corr_range``         top 2     even-lag dumps normalize within -180    1 min 28 s
+                                 to 180, so bit 8 never decides
+``wr_valid_reset``     top 12    ``valid_q`` needs no reset              0.4 s
+``rd_tag_valid``       top 31    no reload at the first pair, for        11 s
+                                 lengths of 768 to 2,048 chips
+``rd_issue_switch``    top 106   ``issue_switch`` may load in a clear    9 s
+``rd_switch_ahead``    top 108   ``switch_ahead`` may load every cycle   23 s
+``rd_read_hi``         part 28   extra reads of bank 1's upper macro     52 s
+                                 reach no valid chip
+``freq_seed_capture``  top 94,   ``sf`` and ``nominal`` read only when   31 s
+                       110       both capture rules agree
+=====================  ========  ======================================  ==========
 
 The proofs of 106 and 108 cut the partition at the read scheduler and the
 loops, with the other inputs free, and the proof of 106 replaces the NCO by
@@ -64,8 +66,15 @@ the conditions under which it is used. The proof of 28 takes the write
 controller, the BIST controller, the read scheduler and a read model of the
 four macros whose data is a free input shared by both copies where they
 read the same address, and compares the chip samples only while they are
-valid, which is when the derotator and correlator use them. Every proof
-starts both copies from the all-zero state. The range proofs cover the even lags
+valid, which is when the derotator and correlator use them. The proof of
+94 and 110 takes the write controller, read scheduler, correlator control
+and frequency seed, with the correlator's datapath results as inputs shared
+by both copies, and tracks the last acquisition pair through the pipeline
+to show that every reader of ``sf`` and ``nominal`` (the seed job's finish,
+the cycle before it and the switch to demodulation) comes while both
+capture rules hold the live values. It assumes the interface's burst
+lengths and spreading factors. Every proof starts both copies from the
+all-zero state. The range proofs cover the even lags
 only, which is all that mutant 2 needs. A version that also asserted the
 odd lags was still undecided after 30 minutes.
 
@@ -76,15 +85,16 @@ shows why 106 cannot be caught in the kit's macro model.
 Open
 ====
 
-Four mutants keep a reason that is not proved. Each reason was checked
+Two mutants keep a reason that is not proved. Each reason was checked
 again against the RTL and the runs' monitors:
 
-- top 16: the later candidates of the partition pick are never used,
-  because banks free in arrival order.
-- top 94 and 110: the frequency seed's spreading factor and nominal
-  frequency differ only between the next burst's acquisition start and its
-  end, when they are not read. A scheduler assertion that this ordering
-  relies on passed in every run.
+- top 16: the mutant changes the pick only when ``last_part`` is odd, the
+  next partition has no free bank and the one after it has. It would then
+  pick a partition without a credit, which would show. That state needs
+  the free partitions to break the round-robin run from ``last_part`` + 1,
+  and they cannot while credits return in arrival order: ``dec_tx`` drains
+  slots in arrival order and a partition frees its bank before its slot is
+  drained. A proof needs that ordering across the top and was not written.
 - part 93: the top closes the sample port before a partition's BIST starts,
   so no write reaches a bank during BIST. A ``ch_start`` three edges before
   the close does not expose it.
