@@ -47,4 +47,6 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 23    both      hand-off      f7b9738   +0.635    0         +0.078     \-         \-    \-
 24    both      BIST, gates   44202f6   \-        \-        \-         \-         \-    \-
 25    both      tests         1a0757c   \-        \-        \-         \-         \-    \-
+26    bdm_part  release       04a0d07   +0.659    0         +0.037     0         0     1.997
+26    bdm_top   release       04a0d07   +0.635    0         +0.078     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
