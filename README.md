@@ -104,8 +104,9 @@ the carrier-loop latency test, the four-state reset test, the netlist check
 of the descriptor table's pin drivers, the top's abstract and Liberty
 views, the pin orders and grid descriptions of both levels, the hand-off of
 both levels with constraints that read on their own (`make handoff`,
-`make handoff-check`), and CI (commit 04a0d07: 17 passed in 17 min 49 s
-from a fresh clone with an empty HOME, beside the release run).
+`make handoff-check`), and CI (17 passed from a fresh clone with an empty
+HOME: on commit 04a0d07 in 17 min 49 s beside the release run, and on
+commit 08db1fb in 14 min 14 s on an otherwise idle machine).
 
 Open:
 
