@@ -202,11 +202,11 @@ view_session = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_STEP=$(1) VIEW_C
 view-accuracy:
 	rm -rf $(VIEW_WORK)/sessions && mkdir -p $(VIEW_WORK)/sessions
 	if [ -z "$(VIEW_SPEF_DIR)" ]; then mkdir -p $(VIEW_WORK)/spef; \
-	  for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    $(PYTHON) scripts/flat_spef.py $(VIEW_TOP_DIR)/parasitics/$$corner.spef \
 	      $(VIEW_PART_DIR)/parasitics/$$corner.spef $(VIEW_WORK)/spef/$$corner.spef \
 	      u_part0 u_part1 u_part2 u_part3 || exit 1; done; fi
-	pids=""; for corner in slow fast; do for step in view flat; do \
+	pids=""; for corner in slow typ fast; do for step in view flat; do \
 	  $(call view_session,$$step,$$corner) > $(VIEW_WORK)/sessions/$$step.$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -314,7 +314,7 @@ ir_files     = $(foreach net,$(supply_nets),$(1)/$(net).log $(1)/$(net).voltage.
 # Every file the hand-off must hold, by level
 handoff_views = $(1).gds $(1).lef $(1).v $(1).flow.sdc $(1).func.sdc $(1).shift.sdc \
   $(foreach corner,slow typ fast,$(1)_$(corner).lib $(1)_$(corner).spef) \
-  $(1)_pins.csv $(1)_grid.txt $(call ir_files,ir) ir/current_density.rpt
+  $(1)_pins.csv $(1)_grid.txt $(1)_spares.csv $(call ir_files,ir) ir/current_density.rpt
 handoff_files = $(addprefix bdm_part/,$(call handoff_views,bdm_part)) \
   $(addprefix bdm_top/,$(call handoff_views,bdm_top))
 
@@ -331,6 +331,8 @@ define handoff_level
 	  cp $(2)/6_final_$$corner.spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef; done
 	cp $(2)/6_final.spef $(HANDOFF_DIR)/$(1)/$(1)_typ.spef
 	cp $(INTEGRATION_DIR)/$(1)_pins.csv $(INTEGRATION_DIR)/$(1)_grid.txt $(HANDOFF_DIR)/$(1)/
+	BDM_ODB=$(2)/6_final.odb BDM_SPARE_TABLE=$(HANDOFF_DIR)/$(1)/$(1)_spares.csv \
+	  openroad -exit -no_init -no_splash $(BDM_ROOT)/scripts/spare_table.tcl
 	cp $(call ir_files,$(3)) $(HANDOFF_DIR)/$(1)/ir/
 	grep -q "^CURRENT_DENSITY PASS" $(CURRENT_DENSITY_DIR)/$(1).rpt
 	cp $(CURRENT_DENSITY_DIR)/$(1).rpt $(HANDOFF_DIR)/$(1)/ir/current_density.rpt

@@ -209,8 +209,9 @@ this keep-out, and the chip must add it as a routing blockage of its own.
 7. Scan
 =======
 
-Every flip-flop of the block is on a scan chain, and each chain stays in
-one clock domain. Each partition has eight chains, which the top brings out
+Every functional flip-flop of the block is on a scan chain, and each chain
+stays in one clock domain. The spare flip-flops are off the chains, with
+every input tied (section 12). Each partition has eight chains, which the top brings out
 to its own scan pins. The chains are listed in the following table
 (*Bowral-BDM specification*, section 8). Chain *8p + c* (0 to 31) is chain
 *c* of partition ``u_part``\ *p*.
@@ -288,76 +289,99 @@ without its driving cell, which would otherwise be counted into every arc.
 
 A view holds one figure a corner for each partition pin and kind of check
 (the setup and hold of each input, the delay of each output), measured from
-the partition's clock pin through the partition's own tree. The clock pin
-is given the slew with which the top's tree delivers the clock there (0.149
-to 0.156 ns at the slow corner, 0.058 to 0.065 ns at the fast corner, from
-the layout of run 16). Three approximations remain. The timing-model writer
-leaves out every derate, so the partition's own 5% of on-chip variation is
-missing from the input checks. The data inputs are taken with an ideal
-edge, and the wire inside the partition from a pin to its register is
-lumped on the pin.
+the partition's clock pin through the partition's own tree. Every input,
+the clock included, is given the slew with which the top delivers it to the
+four partition pins: the largest of the four as the maximum, for setup and
+clock-to-output, and the smallest as the minimum, for hold. The slew
+matters most at the data pins that drive a delay cell of the partition's
+hold repair, whose delay grows steeply with its input slew. The figures are
+committed, one file a corner, and were measured on the top's sign-off
+layout of release 1.1, where the slowest partition sees 0.32 to 1.65 ns at
+a data pin at the slow corner (0.64 ns in the median).
+
+The timing-model writer sets every derate aside while it times the block,
+so a view written from the SDC with its 5% derates and one written with
+none are identical. Each view is therefore timed again after it is written,
+in the same session conditions, with the derates and without them, and the
+difference is added to each setup and hold figure of each input edge. The
+timing without derates reproduces every check figure that the writer
+wrote, and the correction stops on any figure that differs by more than
+2 ps from it. The clock-to-output figures are left as written, because
+the top derates them as cell delays of the view, early and late, which
+gives the partition's own derated delay on both sides.
 
 ``make view-accuracy`` times the top once with the partitions as their
 views and once flat, both netlists on one joined parasitics file a corner,
 and compares the worst slack through every partition pin. The difference,
-view minus flat, on the layouts of the release run (run 21) is given in
-the following table, in ns, for the functional pins, which are all but the
-scan pins (a positive figure means that the view is optimistic).
+view minus flat, on the release 1.1 layouts with views written in this way
+(run 28) is given in the following table, in ns, for the functional pins,
+which are all but the scan pins (a positive figure means that the view is
+optimistic).
 
 =======  ======  =====  ===================
 Corner   Side    Check  Least to most
 =======  ======  =====  ===================
-slow     input   setup  +0.071 to +0.605
-slow     input   hold   -0.374 to +0.117
-slow     output  setup  -0.031 to +0.021
-slow     output  hold   -0.017 to +0.028
-fast     input   setup  -0.005 to +0.199
-fast     input   hold   -0.106 to +0.091
-fast     output  setup  -0.018 to +0.045
+slow     input   setup  -0.307 to +0.026
+slow     input   hold   -0.322 to +0.107
+slow     output  setup  -0.029 to +0.023
+slow     output  hold   -0.019 to +0.026
+typ      input   setup  -0.166 to +0.022
+typ      input   hold   -0.188 to +0.095
+typ      output  setup  -0.025 to +0.027
+typ      output  hold   -0.036 to +0.023
+fast     input   setup  -0.095 to +0.015
+fast     input   hold   -0.105 to +0.074
+fast     output  setup  -0.016 to +0.046
+fast     output  hold   -0.049 to +0.015
 =======  ======  =====  ===================
 
-Input setup is the least accurate figure, and its error has two causes
-(run 22). The larger is the ideal edge at the data inputs. The slowest of
-the four partitions sees 0.24 to 1.63 ns of slew at a data pin at the slow
-corner (0.56 ns in the median), and many of those pins drive a delay cell
-of the partition's hold repair, whose delay grows steeply with its input
-slew. At ``u_part3/bd_freq[12]`` that cell takes 0.576 ns after an ideal
-edge and 1.062 ns after the 1.34 ns fall that the top delivers. The write
-data (``wr_data``) and the descriptor fields (``bd_freq``, ``bd_len``)
-carry the largest errors, since many of their nets reach the pins of two
-partitions from a single ``sg13g2_buf_1``. The smaller cause is the
-missing derate, 0.09 to 0.19 ns. The share of each is given in the
-following table, for the functional pins at the slow corner, in ns. The
-data slews in the last two rows are the largest of the four partitions,
-given to the view as the maximum slew only.
+Input setup is within 0.03 ns at every corner, where the release views
+with an ideal data edge and no derate read up to 0.605 ns. Input hold is
+optimistic by more than 0.05 ns on 14 write-data pins at the slow corner,
+11 at the typical and 8 at the fast corner (``wr_data`` bits 77 to 100, up
+to 0.107 ns on ``u_part1/wr_data[97]``). That error lies in the top's
+delays, not in the view's figures. A view gives each pin the whole load of
+the partition's inner wire as a pin capacitance, where flat timing sees
+the wire's resistance (535 Ohm behind ``u_part0/wr_data[97]``, for
+example) shield part of it. The top's drivers of these nets, which reach
+two partitions each, are therefore slower in the view session, by 0.15 ns
+from the launch register of ``wr_data[97]`` to ``u_part1``, and the data
+arrives later than through the gates. The release views read the same
+pins up to 0.116 ns optimistic.
 
-==================================  =================  ========
-Partition views                     Least to most      Mean
-==================================  =================  ========
-Release, with derates               +0.071 to +0.605   +0.346
-Release, derates left out           -0.018 to +0.470   +0.221
-Data slews, with derates            -0.164 to +0.208   +0.110
-Data slews, derates left out        -0.289 to +0.076   -0.015
-==================================  =================  ========
+The scan pins are timed by the views as ordinary data inputs and outputs.
+In functional mode their input setup reads up to 0.342 ns optimistic and
+their output hold up to 0.311 ns at the slow corner (0.178 and 0.163 ns at
+the fast corner), and the cause has not been traced. The top views, whose
+scan ports pass through these pins, agree with the gates within 0.026 ns
+(section 10).
 
-An integrator who times the top with the release views must therefore keep
-0.61 ns of margin on the setup of the partition inputs at the slow corner
-and 0.20 ns at the fast corner (0.69 ns and 0.32 ns on the scan pins),
-0.12 ns on their hold at the slow corner and 0.10 ns at the fast corner,
-or time those paths flat. The release's sign-off still holds, because
-flat timing (``make flat-timing``) is the reference for paths across the
-partition pins and reads at least +2.400 ns of setup slack through them at
-the slow corner (run 21), well beyond the largest optimism. The top's
-closure ECO raises each partition input's hold check to the figure that
-flat timing reads through the gates of both levels.
+An integrator who times the top with these views must keep the margins of
+the following table, in ns, on the partition pins, or time those paths
+flat. Each margin is the largest optimism of its row, rounded up with at
+least 5 ps to spare.
 
-Views written with the data slews as the maximum slew alone, the minimum
-left ideal, bring the worst functional input setup error to +0.208 ns at
-the slow corner and +0.087 ns at the fast corner, and leave every hold and
-output figure as it is, because the hold checks are timed with the
-minimum slew. The pessimism of the ideal edge at hold then still covers
-most of the missing derate. The release keeps its views, since new views
-would change the top's layout.
+=======  ======  =====  ==========  ====
+Corner   Side    Check  Functional  Scan
+=======  ======  =====  ==========  ====
+slow     input   setup  0.04        0.35
+slow     input   hold   0.12        0.01
+slow     output  setup  0.03        0.01
+slow     output  hold   0.04        0.32
+typ      input   setup  0.03        0.25
+typ      input   hold   0.10        0.01
+typ      output  setup  0.04        0.01
+typ      output  hold   0.03        0.23
+fast     input   setup  0.02        0.19
+fast     input   hold   0.08        0.01
+fast     output  setup  0.06        0.01
+fast     output  hold   0.02        0.17
+=======  ======  =====  ==========  ====
+
+Flat timing (``make flat-timing``) remains the reference for paths across
+the partition pins, and the top's closure ECO raises each partition input's
+hold check to the figure that flat timing reads through the gates of both
+levels.
 
 10. Accuracy of the top views
 =============================
@@ -372,49 +396,50 @@ clock-to-output only, which therefore stands for the minimum as well.
 analysis, and the resets carry only the setup arc of their maximum delay
 (section 3).
 
+As for the partition (section 9), each setup and hold figure is timed again
+with the block's derates and without them after the view is written, and
+the difference is added to it (0.024 to 0.257 ns at the slow corner). The
+clock-to-output tables carry no derate. The chip must derate them as cell
+delays with the block's own factors (0.95 early, 1.05 late), which
+reproduces the block's derated clock-to-output on both sides, and must
+apply no derate to the check arcs.
+
 ``make top-view-accuracy`` compares every figure of the views with the
 gates at each corner. The gate-level session takes the block's sign-off
 netlist with the partitions as gates, on one joined parasitics file a
-corner, and the view session places the view in a wrapper without wires.
-Both sessions time each port from the conditions with which the views were
-written (an ideal input edge, no source latency, zero port delays and no
-clock uncertainty) into the 0.010 pF output load of the constraints, and
-the gate-level session keeps the sign-off derates. The partitions are taken
-as gates because the top views carry whatever the partition views get
-wrong on paths through the partition pins. With the partitions as their
-views and the derates left out, the gates reproduce every figure of the
-slow view within 2 ps, so the writer itself adds no error.
+corner, and keeps the sign-off derates. The view session places the view in
+a wrapper without wires and derates its cell delays as above. Both sessions
+time each port from the conditions with which the views were written (an
+ideal input edge, no source latency, zero port delays and no clock
+uncertainty) into the 0.010 pF output load of the constraints. The
+partitions are taken as gates because the top views carry whatever the
+partition views get wrong on paths through the partition pins.
 
-The difference on the release layouts (run 22) is given in the following
-table, in ns, with the scan ports apart from the functional ones. A
-positive figure means that the view is optimistic: it asks less of the
-chip at an input, or gives a shorter maximum or a longer minimum
-clock-to-output, than the gates.
+The difference on the release 1.1 layouts, with views written as above
+(run 28), is given in the following table, in ns, with the scan ports apart
+from the functional ones. A positive figure means that the view is
+optimistic: it asks less of the chip at an input, or gives a shorter
+maximum or a longer minimum clock-to-output, than the gates.
 
 =======  ================  ==================  ==================
 Corner   Check             Functional ports    Scan ports
 =======  ================  ==================  ==================
-slow     input setup       +0.024 to +0.257    +0.061 to +0.443
-slow     input hold        +0.028 to +0.183    -0.028 to +0.233
-slow     output maximum    +0.046 to +0.165    +0.137 to +0.315
-slow     output minimum    +0.043 to +0.161    +0.126 to +0.310
-typ      input setup       +0.016 to +0.161    +0.040 to +0.274
-typ      input hold        +0.018 to +0.114    -0.006 to +0.143
-typ      output maximum    +0.029 to +0.103    +0.082 to +0.192
-typ      output minimum    +0.027 to +0.101    +0.074 to +0.190
-fast     input setup       +0.011 to +0.108    +0.027 to +0.193
-fast     input hold        +0.012 to +0.078    -0.003 to +0.097
-fast     output maximum    +0.020 to +0.070    +0.051 to +0.124
-fast     output minimum    +0.018 to +0.069    +0.047 to +0.127
+slow     input setup       0.000 to 0.000      -0.098 to +0.026
+slow     input hold        0.000 to 0.000      -0.140 to 0.000
+slow     output maximum    0.000 to +0.001     -0.028 to +0.002
+slow     output minimum    -0.001 to 0.000     -0.001 to +0.025
+typ      input setup       0.000 to 0.000      -0.066 to +0.022
+typ      input hold        0.000 to 0.000      -0.100 to 0.000
+typ      output maximum    0.000 to +0.001     -0.025 to +0.002
+typ      output minimum    -0.001 to 0.000     -0.002 to +0.023
+fast     input setup       0.000 to 0.000      -0.050 to +0.014
+fast     input hold        0.000 to 0.000      -0.065 to 0.000
+fast     output maximum    0.000 to +0.001     -0.015 to +0.003
+fast     output minimum    -0.001 to 0.000     -0.003 to +0.014
 =======  ================  ==================  ==================
 
-On the functional ports the error is the block's own 5% of on-chip
-variation, which the writer leaves out. With the derates left out of the
-gate-level session as well, those ports agree within 2 ps at the slow
-corner. The error is largest on ``dec_ready``, which passes through the
-handshake logic ahead of its register, and smallest on the register ring,
-whose tree is short. The scan ports also carry the partition views' error
-at the partitions' scan pins (section 9).
+The functional ports agree within 1 ps at every corner, and the scan ports
+are at most 0.026 ns optimistic.
 
 The chip must keep the margins of the following table, in ns, on the
 block's ports when it times the block through its views. Each margin is the
@@ -424,18 +449,18 @@ largest optimism of its row, rounded up with at least 5 ps to spare, and
 =======  ================  ==========  ====
 Corner   Check             Functional  Scan
 =======  ================  ==========  ====
-slow     input setup       0.27        0.45
-slow     input hold        0.19        0.24
-slow     output maximum    0.17        0.32
-slow     output minimum    0.17        0.32
-typ      input setup       0.17        0.28
-typ      input hold        0.12        0.15
-typ      output maximum    0.11        0.20
-typ      output minimum    0.11        0.20
-fast     input setup       0.12        0.20
-fast     input hold        0.09        0.11
-fast     output maximum    0.08        0.13
-fast     output minimum    0.08        0.14
+slow     input setup       0.01        0.04
+slow     input hold        0.01        0.01
+slow     output maximum    0.01        0.01
+slow     output minimum    0.01        0.03
+typ      input setup       0.01        0.03
+typ      input hold        0.01        0.01
+typ      output maximum    0.01        0.01
+typ      output minimum    0.01        0.03
+fast     input setup       0.01        0.02
+fast     input hold        0.01        0.01
+fast     output maximum    0.01        0.01
+fast     output minimum    0.01        0.02
 =======  ================  ==========  ====
 
 11. Hand-off files
@@ -463,6 +488,7 @@ File                           Content
 ``LEVEL_pins.csv``             Signal pins in edge order, with layer and centre
 ``LEVEL_grid.txt``             Supply straps, via arrays, supply pins and the feeds of
                                the partitions
+``LEVEL_spares.csv``           Spare cells with type, location in um and orientation
 ``ir/NET.log``                 Static drop of the rail in the sign-off run
 ``ir/NET.voltage.csv``         Node voltages of the rail
 ``ir/NET.current.csv``         Node currents of the rail
@@ -487,3 +513,24 @@ The sign-off figures also need recovery, removal and clock-gating checks
 switched on in the timer. ``make handoff-check`` reads each level, mode and
 corner so, and fails on any error, unmatched constraint, unconstrained
 endpoint or slack more than 25 ps from the sign-off run's.
+
+12. Spare cells
+===============
+
+Both levels carry clusters of spare cells for metal-only fixes
+(*Bowral-BDM specification*, section 5.4). ``LEVEL_spares.csv`` lists each
+spare with its type and location, and the tie cells are named
+``spare_tie_*``. Every spare input sits on a tie net, ``RESET_B`` on a high
+tie and every other input on a low tie, and every output is open. A fix
+lifts the inputs it needs from their tie nets and routes the outputs. The
+netlist and parasitics of the hand-off already hold the tie nets, so the
+block times as delivered.
+
+The spare flip-flops are the only registers without a clock. A timer lists
+their clock pins as unclocked, and ``make handoff-check`` accepts exactly the
+flip-flops of the spare table there. A fix that clocks a spare flip-flop
+splits the nearest clock leaf with the cluster's ``sg13g2_buf_8``, because
+every leaf already drives the kit's fanout limit of eight sinks. The spare
+flip-flops are scan flip-flops off the chains, with ``SCD`` and ``SCE``
+tied low, so a fix that needs the flip-flop under scan joins it to a chain
+by metal.

@@ -284,8 +284,19 @@ low half of each bank sits next to the pin edge. The signal pins are placed
 on the west edge of the band in the R0 orientation, grouped by interface
 from south to north: memory BIST, scan, soft output, clock and reset, loop
 settings, burst start and descriptor fields, and the sample words. Each group
-takes a share of the band's edge in proportion to its pin count. A partition placed MY west of the spine therefore has its pins on its
-east edge, against the spine. Signals route on Metal2 to Metal5 only.
+takes a share of the band's edge in proportion to its pin count. A
+partition placed MY west of the spine therefore has its pins on its east
+edge, against the spine. Signals route on Metal2 to Metal5 only.
+
+The placement density is 0.60. The band is 1,578.7 x 825.8 um (1.304 mm2)
+and the placed cells, spares included, take 445,477 um2 of it, 34% on
+average. At 0.60 the placer packs them, with its routability inflation,
+into about three quarters of the band toward the pins, and the east part
+holds only the registers at the macro pins and spare clusters. Spread over
+the whole band at 0.45, the same netlist routed globally with 7% more wire,
+setup 24 ps and hold 30 ps worse, and no overflow at either density, the
+correlator array included (run 28). Neither the congestion map nor the
+paths therefore ask for a lower density.
 
 5.2 Top
 -------
@@ -329,6 +340,81 @@ Level                          Die area
 ``bdm_part``                   1,996,601 um2 (1,599.20 x 1,248.50 um)
 ``bdm_top``                    9,911,333 um2 (3,518.40 x 2,817.00 um)
 =============================  ==============================================
+
+5.4 Spare cells
+---------------
+
+Both levels carry spare cells, so that a functional fix after tape-out can
+be made in the metal layers alone. They are placed after global placement in
+clusters of 13 cells, from which the usual fixes can be built. The mix of a
+cluster is given in the following table.
+
+====================  =====  ================================================
+Cell                  Count  Typical use
+====================  =====  ================================================
+``sg13g2_inv_2``      2      Polarity
+``sg13g2_nand2_1``    2      Gating and decoding
+``sg13g2_nor2_1``     2      Gating and decoding
+``sg13g2_a21oi_1``    1      AND-OR term
+``sg13g2_o21ai_1``    1      OR-AND term
+``sg13g2_mux2_1``     1      Select or hold
+``sg13g2_buf_2``      1      Small buffer or delay
+``sg13g2_buf_8``      1      Strong buffer, or a split of a clock leaf
+``sg13g2_sdfrbp_1``   1      Flip-flop with reset, Q and Q_N
+``sg13g2_sdfrbpq_1``  1      Flip-flop used without reset, Q only
+====================  =====  ================================================
+
+Every flip-flop of the kit has a reset pin, so a spare used without reset
+keeps its ``RESET_B`` tied high. The spares are scan flip-flops, so that a
+fix can put one on a chain by metal. Every spare input is tied: ``RESET_B``
+to a ``sg13g2_tiehi`` and every other input, the clock included, to a
+``sg13g2_tielo`` of the cluster, with at most eight inputs on a tie, the
+kit's fanout limit. A fix lifts an input from its tie net. The outputs are
+left open. The spares and their ties are kept through sizing, repair and
+the closure ECO, and they never join the clock tree. The spare flip-flops
+are left off the scan chains. With their clock and data tied, a chain
+through them would test nothing that a fix relies on, and a fix that takes
+one into use would have to cut the chain. They are the only unclocked
+registers of the design.
+
+The number of clusters follows from the logic of each level and the reach
+asked of them, at 1.5% to 2% of its logic cells (counted on the layouts of
+release 1.1, without fill, tap and antenna cells). Clusters are spread
+evenly over the logic, with more beside the units where a late fix is
+likeliest. In the partition, 32 clusters stand on an 8 x 4 grid over the
+logic band and three each beside the read scheduler and the demapper. At
+the top, 16 stand at equal steps along the middle of the north strip and
+down the spine, moved below a macro where they would fall on it, and two
+each beside the partition pick's registers, the decoder link's output
+registers and the ring node. The top's logic lies along a strip and a spine
+that are 280 um wide, so it needs more clusters for a given reach than the
+partition's band. The floorplan check fails when any logic cell lies
+farther than the bound of the following table from the nearest spare of a
+type. The figures of each level are given in that table, from the placed
+layouts of run 27.
+
+================================  ================  ================
+Item                              ``bdm_part``      ``bdm_top``
+================================  ================  ================
+Clusters                          38                22
+Spare cells                       494               286
+Share of the logic cells          1.5% of 31,995    1.9% of 15,291
+Spare cell area                   9,308 um2         5,389 um2
+Tie cells                         190               110
+Utilization with spares           54.09%            85.25%
+Utilization without spares        53.61%            85.19%
+Farthest logic cell from a spare  219 um            328 um
+of each type (Manhattan)
+Bound of the floorplan check      260 um            350 um
+================================  ================  ================
+
+The top's utilization counts the four partitions and two memories as
+macro area in its core.
+
+A spare flip-flop that a fix clocks needs a clock leaf. The tree's leaves
+drive eight sinks each, the kit's fanout limit, so the fix splits the
+nearest leaf with the cluster's ``sg13g2_buf_8`` and accepts the latency of
+that buffer.
 
 6. Clocking
 ===========
@@ -527,8 +613,8 @@ South      2            Either side of the spine's foot
 8. Test
 =======
 
-Every flip-flop is on a scan chain, and every chain stays within one clock
-domain. Each partition has eight chains, which the top brings out to its own
+Every functional flip-flop is on a scan chain, and every chain stays within
+one clock domain. The spare flip-flops of section 5.4 are off the chains. Each partition has eight chains, which the top brings out to its own
 scan ports (chains 0 to 31). The top adds eight chains for its ``clk`` domain
 (chains 32 to 39) and one for its ``ring_clk`` domain (chain 40). A pattern's
 shift time is set by the longest chain, so the top's ``clk`` chains are kept

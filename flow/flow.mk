@@ -82,22 +82,36 @@ part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
 # Each view session gives the partition's inputs the slews that the top
 # delivers to the partition pins at that corner, as the inner clock latency
 # and the inner data delays, and with them every check and clock-to-output
-# of the view, depend on them. The clock slews are the committed figures of
-# flow/bdm_part/view_clock.tcl, measured on a named top layout, so that a
-# view does not depend on what else is built. VIEW_TOP_RESULTS names a top
-# layout to measure instead (scripts/part_view_slew.tcl), to compare or
-# renew the figures. Only clk is given its slew by default. The data inputs
-# keep an ideal edge, which understates the inner data delay, so the view's
-# input hold checks come out pessimistic on average. That covers most of
-# the partition's own on-chip variation, which write_timing_model leaves out
-# of every view. PART_VIEW_DATA_SLEW=1 gives the data inputs their slews
-# from the top as well.
+# of the view, depend on them. Many data pins drive a hold-repair delay cell
+# whose delay grows steeply with its input slew. The slews are the committed
+# figures of flow/bdm_part/view_slew_CORNER.tcl, measured on a named top
+# layout, so that a view does not depend on what else is built. Each port
+# takes the largest slew of the four partitions as its maximum and the
+# smallest as its minimum, so both checks err on the safe side.
+# VIEW_TOP_RESULTS names a top layout to measure instead
+# (scripts/part_view_slew.tcl), and part-view-slew renews the figures from
+# it. PART_VIEW_DATA_SLEW=0 leaves the data inputs an ideal edge.
 VIEW_TOP_RESULTS    ?=
-PART_VIEW_DATA_SLEW ?= 0
+VIEW_TOP_NETLIST    ?= $(VIEW_TOP_RESULTS)/6_final.v
+PART_VIEW_DATA_SLEW ?= 1
 view_slew = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \
   VIEW_SLEW_SDC=$(part_results)/view_slew_$(1).sdc VIEW_TOP_RESULTS=$(VIEW_TOP_RESULTS) \
-  VIEW_PART_RESULTS=$(part_results) VIEW_DATA_SLEW=$(PART_VIEW_DATA_SLEW) \
+  VIEW_TOP_NETLIST=$(VIEW_TOP_NETLIST) VIEW_PART_RESULTS=$(part_results) \
+  VIEW_DATA_SLEW=$(PART_VIEW_DATA_SLEW) $(2) \
   taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit $(BDM_ROOT)/scripts/part_view_slew.tcl
+
+# write_timing_model moves every derate aside while it times the block, so
+# each view's setup and hold checks are timed again with the SDC's derates
+# and without them (scripts/view_derate.tcl), and the difference is added
+# to the view (scripts/view_derate.py). Clock-to-output stays as written,
+# since the timing that reads a view derates it as a cell delay.
+view_derate = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \
+  VIEW_DERATE_TSV=$(2)/view_derate_$(1).tsv VIEW_DERATE_ODB=$(2)/$(3).odb \
+  VIEW_DERATE_SDC=$(2)/$(3).sdc VIEW_DERATE_SPEF=$(2)/$(3).spef VIEW_DERATE_LIBS="$(5)" \
+  taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -exit -threads $(FLOW_THREADS) \
+  $(BDM_ROOT)/scripts/view_derate.tcl > $(2)/view_derate_$(1).log 2>&1 || \
+  { tail -n 5 $(2)/view_derate_$(1).log; exit 1; }; grep "^VIEW_DERATE" $(2)/view_derate_$(1).log; \
+  python3 $(BDM_ROOT)/scripts/view_derate.py $(2)/$(4)_$(1).lib $(2)/view_derate_$(1).tsv
 
 define part_view
 	$(call view_slew,$(1))
@@ -105,7 +119,19 @@ define part_view
 	  > $(part_results)/$(part_abstract).sdc
 	ln -sf $(2) $(part_results)/$(part_abstract).spef
 	$(call orfs,bdm_part) do-generate_abstract ABSTRACT_SOURCE=$(part_abstract) CORNERS=$(1)
+	$(call view_derate,$(1),$(part_results),$(part_abstract),bdm_part)
 endef
+
+# Committed slew figures, measured on the top layout of VIEW_TOP_RESULTS,
+# which VIEW_SLEW_LAYOUT describes in the files
+VIEW_SLEW_LAYOUT ?=
+
+.PHONY: part-view-slew
+part-view-slew:
+	test -n "$(VIEW_TOP_RESULTS)"
+	for corner in slow fast typ; do \
+	  $(call view_slew,$$corner,VIEW_SLEW_FIGURES=$(BDM_ROOT)/flow/bdm_part/view_slew_$$corner.tcl \
+	    VIEW_SLEW_LAYOUT="$(VIEW_SLEW_LAYOUT)") || exit 1; done
 
 # The SDC copy is named outside the flow's stage pattern (6_*.sdc), which
 # the abstract session searches for its own file.
@@ -210,16 +236,18 @@ top-eco: top-gds
 
 # Top views from the closure ECO's layout, in functional mode, written as the
 # partition's are: one corner a session, from the final SDC without
-# set_driving_cell. The typical session is given the partition's typical
-# view, which the top's settings leave to synthesis otherwise. The abstract's
-# obstructions are clipped to the outline, because the grid's edge shapes
-# and the TopMetal2 keep-out reach a few microns past the die.
+# set_driving_cell, with the derates added to their checks. The typical
+# session is given the partition's typical view, which the top's settings
+# leave to synthesis otherwise. The abstract's obstructions are clipped to
+# the outline, because the grid's edge shapes and the TopMetal2 keep-out
+# reach a few microns past the die.
 top_results  = $(top_eco)/results
 TOP_ABSTRACT_SIZE ?= 3518.4 2817.0
 
 define top_view
 	ln -sf $(2) $(top_results)/6_abstract.spef
 	$(call orfs_in,bdm_top,$(ECO_NAME)) do-generate_abstract ABSTRACT_SOURCE=6_abstract CORNERS=$(1) $(3)
+	$(call view_derate,$(1),$(top_results),6_abstract,bdm_top,$(BDM_PART_RESULTS)/bdm_part_$(1).lib)
 endef
 
 .PHONY: top-abstract

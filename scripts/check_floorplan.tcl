@@ -25,13 +25,18 @@ proc report {name passed detail} {
 
 # Only plain assignments are read. A setting that is missing fails its check.
 set settings [dict create]
-set file [open $config]
-foreach line [split [read $file] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+foreach path [list $config $root/flow/common/back_end.mk] {
+  set file [open $path]
+  set text [string map [list "\\\n" " "] [read $file]]
+  close $file
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$} $line -> name value]} {
+      if {![dict exists $settings $name]} {
+        dict set settings $name [regsub -all {\s+} $value " "]
+      }
+    }
   }
 }
-close $file
 
 proc setting {name} {
   global settings
@@ -148,6 +153,19 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Kind of tie cell (lo or hi) that alone drives a net, or empty
+proc tie_net {net} {
+  set kinds {sg13g2_tielo lo sg13g2_tiehi hi}
+  set kind ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      set kind [expr {[dict exists $kinds $master] ? [dict get $kinds $master] : ""}]
+    }
+  }
+  return $kind
+}
+
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
@@ -240,15 +258,128 @@ foreach {clock first count} [setting BDM_SCAN_PLAN] {
   }
 }
 
+# A scan flop whose SCD is open or tied is off every chain. Only spare
+# flops may be.
 set loose 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set data [$inst findITerm SCD]
-  if {$data ne "NULL" && [$data getNet] eq "NULL"} {
-    incr loose
+  if {$data eq "NULL"} {
+    continue
+  }
+  set tied [expr {[$data getNet] ne "NULL" && [tie_net [$data getNet]] ne ""}]
+  if {[$data getNet] eq "NULL" || $tied} {
+    if {[string match spare_* [$inst getName]] && $tied} {
+      incr spare_flops
+    } else {
+      incr loose
+    }
   }
 }
 report scan_chains [expr {$expected > 0 && $chains == $expected && $loose == 0}] \
-  "$chains of $expected chains from scan_in to scan_out in one clock domain, $loose scan flops off chain [join $chain_faults {, }]"
+  "$chains of $expected chains from scan_in to scan_out in one clock domain, $loose scan flops off chain, $spare_flops spare flops off chain [join $chain_faults {, }]"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Cluster count from the settings of common/spares.tcl
+set clusters 0
+foreach {unit count} [setting BDM_SPARE_UNITS] {
+  incr clusters $count
+}
+if {$level eq "bdm_part"} {
+  lassign [setting BDM_SPARE_GRID] columns rows
+  incr clusters [expr {$columns * $rows}]
+} else {
+  incr clusters [setting BDM_SPARE_LINE]
+}
+set expected_spares [dict create]
+foreach {type count} [setting BDM_SPARE_MIX] {
+  dict set expected_spares $type [expr {$clusters * $count}]
+}
+
+# Every input on a tie net that a tie of the right kind drives alone, at
+# most the fanout limit on each, and every output open
+set found [dict create]
+set spare_faults {}
+set spare_area 0.0
+set tie_area 0.0
+set logic_cells {}
+set spare_places [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set type [$master getName]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {![string match spare_* [$inst getName]]} {
+    lappend logic_cells [list $x $y]
+    continue
+  }
+  if {[string match spare_tie_* [$inst getName]]} {
+    set tie_area [expr {$tie_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set net [[lindex [lmap iterm [$inst getITerms] {if {![$iterm isOutputSignal]} continue; set iterm}] 0] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 > [setting BDM_SPARE_TIE_FANOUT]} {
+      lappend spare_faults "[$inst getName] fanout"
+    }
+    continue
+  }
+  dict incr found $type
+  dict lappend spare_places $type [list $x $y]
+  set spare_area [expr {$spare_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || ([$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "CLOCK")} {
+      set want [expr {[[$iterm getMTerm] getName] eq "RESET_B" ? "hi" : "lo"}]
+      if {[$iterm getNet] eq "NULL" || [tie_net [$iterm getNet]] ne $want} {
+        lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] not on a $want tie"
+      }
+    } elseif {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend spare_faults "[$inst getName]/[[$iterm getMTerm] getName] connected"
+    }
+  }
+}
+set count_faults {}
+dict for {type count} $expected_spares {
+  set have [expr {[dict exists $found $type] ? [dict get $found $type] : 0}]
+  if {$have != $count} {
+    lappend count_faults "$type $have of $count"
+  }
+}
+dict for {type count} $found {
+  if {![dict exists $expected_spares $type]} {
+    lappend count_faults "$type $count unplanned"
+  }
+}
+set total [tcl::mathop::+ 0 {*}[dict values $found]]
+report spare_cells [expr {$clusters > 0 && [llength $count_faults] == 0 && [llength $spare_faults] == 0}] \
+  "$total spares in $clusters clusters, [format %.0f $spare_area] um2 and ties [format %.0f $tie_area] um2 [join [concat $count_faults [lrange $spare_faults 0 9]] {, }]"
+puts [format "INFO %-20s %.2f%% with spares, %.2f%% without" utilization $utilization \
+  [expr {100.0 * ($cell_area - $spare_area - $tie_area + $macro_area) / $core_area}]]
+
+# Largest distance from a logic cell to the nearest spare of each type
+set reach [setting BDM_SPARE_REACH]
+set farthest_all 0.0
+foreach type [dict keys $found] {
+  set farthest 0.0
+  set places [dict get $spare_places $type]
+  foreach cell $logic_cells {
+    lassign $cell x y
+    set nearest 1e18
+    foreach place $places {
+      set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+      if {$distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    set farthest [expr {max($farthest, $nearest)}]
+  }
+  puts [format "INFO %-20s %-18s %7.1f um" spare_distance $type [um $farthest]]
+  set farthest_all [expr {max($farthest_all, [um $farthest])}]
+}
+report spare_reach [expr {$reach ne "" && [dict size $found] > 0 && $farthest_all <= $reach}] \
+  [format "largest distance to the nearest spare of a type %.1f um against %s um (Manhattan)" $farthest_all $reach]
 
 # ----------------------------------------------------------------------------
 # Pin sides

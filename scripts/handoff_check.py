@@ -105,7 +105,7 @@ UNMATCHED = re.compile(r"Warning \d+: .*\b(not found|matches nothing|no (ports|p
 
 def classify(session, returncode, log):
     label = " ".join(session)
-    result = {"diodes": 0, "unannotated": None, "slack": {}, "bare": []}
+    result = {"diodes": 0, "unannotated": None, "slack": {}, "bare": [], "spare_flops": None}
     if returncode != 0:
         fail(f"{label}: sta ended with {returncode}")
     lines = log.read_text(errors="replace").splitlines()
@@ -125,6 +125,8 @@ def classify(session, returncode, log):
             setup_lines = int(line.split()[2])
         elif line.startswith("HANDOFF check_setup "):
             fail(f"{label}: check_setup: {line[len('HANDOFF check_setup '):].strip()}")
+        elif line.startswith("HANDOFF spare_flops "):
+            result["spare_flops"] = int(line.split()[2])
         elif line.startswith("HANDOFF bare_input "):
             result["bare"].append(line.split()[2])
         elif line == "HANDOFF end":
@@ -197,12 +199,27 @@ for session in sessions:
         difference = f"{ours - theirs:+8.4f}" if ours is not None and theirs is not None else f"{'-':>8}"
         print(f"{level:<9} {mode:<6} {corner:<7} {check:<6} {text[0]} {text[1]} {difference}  {verdict}")
 
+# Spare flops, the only unclocked registers, against the level's spare table
+for session in sessions:
+    level = session[0]
+    table = args.handoff / level / f"{level}_spares.csv"
+    try:
+        rows = table.read_text().splitlines()[1:]
+    except OSError as error:
+        fail(f"{level}: cannot read the spare table ({error})")
+        continue
+    flops = sum(1 for row in rows if row.split(",")[1].startswith("sg13g2_sdf"))
+    found = results[session]["spare_flops"]
+    if found != flops:
+        fail(f"{' '.join(session)}: {found} spare flops unclocked, {flops} in {table.name}")
+
 print()
 for session in sessions:
     result = results[session]
     print(f"{' '.join(session)}: {result['diodes']} SPEF lines name an antenna diode that the netlist lacks, "
           f"{result['unannotated']} drivers unannotated and partly annotated, "
-          f"inputs timed by a maximum delay alone: {' '.join(result['bare']) or 'none'}")
+          f"inputs timed by a maximum delay alone: {' '.join(result['bare']) or 'none'}, "
+          f"spare flops {result['spare_flops']}")
 print(f"{len(sessions)} sessions on CPUs {args.cpus} in {elapsed:.0f} s, bound {TOLERANCE_NS} ns, logs in {args.work}")
 
 for message in failures:

@@ -80,7 +80,7 @@ puts "HANDOFF unannotated $unannotated $partial"
 
 # Every line check_setup writes names a problem.
 sta::redirect_string_begin
-check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 set problems [string trim [sta::redirect_string_end]]
 set count 0
 foreach line [split $problems \n] {
@@ -89,6 +89,42 @@ foreach line [split $problems \n] {
     incr count
   }
 }
+
+# Spare flops are the only unclocked registers: their clock pins sit on a
+# low tie until a metal fix takes them into use.
+set spare_clocks {}
+foreach pin [get_pins -quiet spare_*/CLK] {
+  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $drivers] == 1
+      && [get_property [get_cells -of_objects $drivers] ref_name] eq "sg13g2_tielo"} {
+    lappend spare_clocks [get_full_name $pin]
+  }
+}
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked [string trim [sta::redirect_string_end]]
+set spare_count 0
+set header_count 0
+foreach line [split $unclocked \n] {
+  set text [string trim $line]
+  if {$text eq ""} {
+    continue
+  }
+  if {[regexp {There (?:are|is) (\d+) unclocked register} $text -> header_count]} {
+    continue
+  }
+  if {$text in $spare_clocks} {
+    incr spare_count
+  } else {
+    puts "HANDOFF check_setup unclocked $text"
+    incr count
+  }
+}
+if {$header_count != $spare_count || $spare_count != [llength $spare_clocks]} {
+  puts "HANDOFF check_setup unclocked pins: $header_count reported, $spare_count spare flops of [llength $spare_clocks] on a low tie"
+  incr count
+}
+puts "HANDOFF spare_flops $spare_count"
 
 # Both asynchronous resets of the top carry a maximum delay from the pin
 # and no input delay. An input without an input delay passes only if some

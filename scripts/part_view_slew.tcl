@@ -3,27 +3,43 @@
 # ============================================================================
 
 # One view serves all four partitions, so each port gets the smallest slew
-# of the four pins as -min and the largest as -max. Without a top layout,
-# clk takes the figures of flow/bdm_part/view_clock.tcl. Data inputs are
-# written with VIEW_DATA_SLEW=1 only.
+# of the four pins as -min and the largest as -max. Without a top layout the
+# figures come from the committed flow/bdm_part/view_slew_CORNER.tcl, which
+# VIEW_SLEW_FIGURES=FILE writes from a named top layout. VIEW_DATA_SLEW=0
+# gives only clk its slew and leaves the data inputs an ideal edge.
 
 set corner $::env(VIEW_CORNER)
 set output $::env(VIEW_SLEW_SDC)
 set top_results $::env(VIEW_TOP_RESULTS)
 set part_results $::env(VIEW_PART_RESULTS)
-set data_slew [expr {[info exists ::env(VIEW_DATA_SLEW)] ? $::env(VIEW_DATA_SLEW) : 0}]
+set data_slew [expr {[info exists ::env(VIEW_DATA_SLEW)] ? $::env(VIEW_DATA_SLEW) : 1}]
+set figures_out [expr {[info exists ::env(VIEW_SLEW_FIGURES)] ? $::env(VIEW_SLEW_FIGURES) : ""}]
 
 set check_name VIEW_SLEW
 source [file join [file dirname [info script]] boundary_load.tcl]
 
+proc fail {message} {
+  puts "VIEW_SLEW FAIL: $message"
+  exit 1
+}
+
 set spef_name [expr {$corner eq "typ" ? "6_final.spef" : "6_final_$corner.spef"}]
-set inputs [list $top_results/6_final.v $top_results/$spef_name \
-  $part_results/bdm_part_$corner.lib]
+set top_netlist [expr {[info exists ::env(VIEW_TOP_NETLIST)] ? $::env(VIEW_TOP_NETLIST) : "$top_results/6_final.v"}]
+set inputs [list $top_netlist $top_results/$spef_name $part_results/bdm_part_$corner.lib]
 
 set measured 1
 foreach path $inputs {
   if {![file exists $path]} {
     set measured 0
+  }
+}
+if {$figures_out ne "" && !$measured} {
+  fail "figures are written from a top layout only, and $top_results has none for $corner"
+}
+if {$figures_out ne ""} {
+  set data_slew 1
+  if {![info exists ::env(VIEW_SLEW_LAYOUT)] || $::env(VIEW_SLEW_LAYOUT) eq ""} {
+    fail "VIEW_SLEW_LAYOUT must name the top layout that the figures come from"
   }
 }
 
@@ -55,8 +71,7 @@ if {$measured} {
   foreach port $names {
     set pins [get_pins -quiet [lmap partition $partitions {string cat $partition / $port}]]
     if {[llength $pins] != [llength $partitions]} {
-      puts "VIEW_SLEW FAIL: $port is on [llength $pins] of the [llength $partitions] partitions"
-      exit 1
+      fail "$port is on [llength $pins] of the [llength $partitions] partitions"
     }
     set values {}
     foreach edge {rise fall} {
@@ -68,14 +83,82 @@ if {$measured} {
   }
   set source "measured in $top_results"
 } else {
-  set figures_file $::env(BDM_ROOT)/flow/bdm_part/view_clock.tcl
+  set figures_file $::env(BDM_ROOT)/flow/bdm_part/view_slew_$corner.tcl
   source [require $figures_file]
-  if {![dict exists $view_clock_slew $corner]} {
-    puts "VIEW_SLEW FAIL: no top layout in $top_results and no $corner figures in $figures_file"
-    exit 1
+  if {![dict exists $view_slew clk]} {
+    fail "no clk figures in $figures_file"
   }
-  dict set figures clk [dict get $view_clock_slew $corner]
-  set source "clk from $figures_file, no top layout in $top_results"
+
+  # Every data input of the partition must have its figures. A placement
+  # has no final netlist yet, and synthesis gives the same ports.
+  set netlist_file $part_results/6_final.v
+  if {![file exists $netlist_file]} {
+    set netlist_file $part_results/1_2_yosys.v
+  }
+  set handle [open [require $netlist_file]]
+  set netlist [read $handle]
+  close $handle
+  if {![regexp -indices {module\s+bdm_part\s*\(} $netlist start]} {
+    fail "no module bdm_part in $netlist_file"
+  }
+  set module [string range $netlist [lindex $start 0] end]
+  set module [string range $module 0 [string first endmodule $module]]
+  set expected {}
+  foreach {-> range name} [regexp -all -inline -line {^\s*input\s+(\[\d+:\d+\])?\s*(\w+)\s*;} $module] {
+    if {$range eq ""} {
+      lappend expected $name
+    } else {
+      regexp {\[(\d+):(\d+)\]} $range -> high low
+      for {set bit [expr {min($high, $low)}]} {$bit <= max($high, $low)} {incr bit} {
+        lappend expected "$name\[$bit\]"
+      }
+    }
+  }
+  if {[llength $expected] < 2} {
+    fail "no inputs of bdm_part found in $netlist_file"
+  }
+  set missing [lmap port $expected {expr {[dict exists $view_slew $port] ? [continue] : $port}}]
+  if {[llength $missing]} {
+    fail "[llength $missing] inputs without figures in $figures_file: [lrange $missing 0 9]"
+  }
+  set unknown [lmap port [dict keys $view_slew] {expr {$port in $expected ? [continue] : $port}}]
+  if {[llength $unknown]} {
+    fail "figures of ports that bdm_part does not have: [lrange $unknown 0 9]"
+  }
+
+  dict set figures clk [dict get $view_slew clk]
+  if {$data_slew} {
+    dict for {port values} $view_slew {
+      if {$port ne "clk"} {
+        dict set figures $port $values
+      }
+    }
+  }
+  set source "from $figures_file"
+}
+
+# ----------------------------------------------------------------------------
+# Figures for the committed file
+# ----------------------------------------------------------------------------
+
+if {$figures_out ne ""} {
+  set handle [open $figures_out w]
+  set rule [string repeat = 76]
+  puts $handle "# $rule"
+  puts $handle "# [file tail $figures_out]    Partition pin slews at the $corner corner"
+  puts $handle "# $rule"
+  puts $handle ""
+  puts $handle "# Generated by scripts/part_view_slew.tcl (make part-view-slew) from"
+  puts $handle "# $::env(VIEW_SLEW_LAYOUT)."
+  puts $handle "# Each port lists the smallest and largest rise slew of the four partition"
+  puts $handle "# pins in ns, then the same for fall."
+  puts $handle "set view_slew {"
+  dict for {port values} $figures {
+    puts $handle [format "  %-20s {%s}" [list $port] $values]
+  }
+  puts $handle "}"
+  close $handle
+  puts "VIEW_SLEW $corner: figures of [dict size $figures] ports written to $figures_out"
 }
 
 # ----------------------------------------------------------------------------

@@ -260,9 +260,28 @@ class Level:
         source = self.trace(bit, through_gates=True)
         return source[1] if source[0] == "port" else None
 
+    def tie(self, bit):
+        """Kind of tie cell that drives a net, or None."""
+        source = self.trace(bit, through_gates=False)
+        if source[0] != "pin":
+            return None
+        cell = self.module.instances[self.drivers[self.resolve(bit)][0]][0]
+        return {"sg13g2_tielo": "lo", "sg13g2_tiehi": "hi"}.get(cell)
+
+    def spare(self, name, pins):
+        """Problems of a spare flop, which stays off the chains with every
+        input tied: clock, data, scan data and enable low, reset high."""
+        problems = []
+        for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+            want = "hi" if pin == "RESET_B" else "lo"
+            if pin not in pins or self.tie(pins[pin][0]) != want:
+                problems.append("spare flop %s has %s off a %s tie" % (name, pin, want))
+        return problems
+
     def flops(self):
         counts = {}
         problems = []
+        self.spares = 0
         for cell, name, pins in self.module.instances:
             if re.match(r"sg13g2_dl[hl]", cell):
                 problems.append("latch %s (%s)" % (name, cell))
@@ -270,6 +289,10 @@ class Level:
                 continue
             if "SCD" not in pins:
                 problems.append("flop %s (%s) is not a scan flop" % (name, cell))
+            if name.lstrip("\\").startswith("spare_"):
+                self.spares += 1
+                problems += self.spare(name, pins)
+                continue
             clock = self.clock_port(pins["CLK"][0])
             if clock is None:
                 problems.append("flop %s is not clocked from a port" % name)
@@ -305,12 +328,14 @@ def flop_groups(level, netlists, library):
     library = dict(library, **modules)
     own = Level(modules[level], library)
     own_counts, problems = own.flops()
+    print("%s: %d spare flops off the chains, every input tied" % (level, own.spares))
 
     # Partition flops take the clock of their instance pin.
     part_counts = {}
     if level != "bdm_part":
         partition = Level(modules["bdm_part"], library)
         counts, found = partition.flops()
+        print("bdm_part: %d spare flops off the chains, every input tied" % partition.spares)
         problems += ["bdm_part " + text for text in found]
         instances = [(name, pins) for cell, name, pins in own.module.instances if cell == "bdm_part"]
         for name, pins in instances:

@@ -20,6 +20,7 @@ top_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
 part_signoff() {
   step power_sources     make --no-print-directory part-power-sources-check
   step bdm_part          taskset -c 8-15 signoff run signoff/bdm_part.toml --release --out build/signoff/bdm_part
+  step part_drc_full     taskset -c 8-15 signoff run signoff/bdm_part.toml --only drc --out build/signoff/drc_full/bdm_part
 }
 
 part_checks() {
@@ -48,11 +49,19 @@ gate_checks() {
   step rst_check         make --no-print-directory rst-check
 }
 
+# The release bars leave out the kit's extra DRC rules at this size, so the
+# deck runs again with them beside the sign-off run, whose DRC takes few
+# CPUs.
+top_drc_full() {
+  step top_drc_full      taskset -c 10-15 signoff run signoff/bdm_top.toml --only drc --out build/signoff/drc_full/bdm_top
+}
+
 # The top's sign-off run reads the partition's report for its power and its
 # levels, LVS and DRC checks, so it starts only once that report is written.
 join_groups
 group part_checks part_checks
 group gate_checks gate_checks
+group top_drc_full top_drc_full
 step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
 join_groups

@@ -271,6 +271,24 @@ if {$step eq "view"} {
   }
   set_propagated_clock [all_clocks]
 
+  # The view's checks carry the block's derates. Its clock-to-output arcs
+  # do not, and the chip derates them as cell delays, early and late, with
+  # the block's own factors.
+  if {![info exists ::env(TOP_VIEW_OCV)] || $::env(TOP_VIEW_OCV)} {
+    set derates 0
+    set handle [open [require $root/constraints/bdm_top.flow.sdc]]
+    foreach line [split [read $handle] \n] {
+      if {[regexp {^set_timing_derate .*-cell_delay} $line]} {
+        eval $line
+        incr derates
+      }
+    }
+    close $handle
+    if {$derates != 2} {
+      fail "$derates cell-delay derates in the top's constraints, 2 expected"
+    }
+  }
+
   # The view and the netlist must have the same signal ports
   set sources [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
   set view_ports [lsort [lmap port [get_ports *] {
@@ -316,12 +334,12 @@ if {$step ne "compare"} {
 # corner, check and port group. A port whose view is more optimistic than
 # its margin fails the check.
 set margins {
-  slow {setup {func 0.27 scan 0.45} hold {func 0.19 scan 0.24}
-        max   {func 0.17 scan 0.32} min  {func 0.17 scan 0.32}}
-  typ  {setup {func 0.17 scan 0.28} hold {func 0.12 scan 0.15}
-        max   {func 0.11 scan 0.20} min  {func 0.11 scan 0.20}}
-  fast {setup {func 0.12 scan 0.20} hold {func 0.09 scan 0.11}
-        max   {func 0.08 scan 0.13} min  {func 0.08 scan 0.14}}
+  slow {setup {func 0.01 scan 0.04} hold {func 0.01 scan 0.01}
+        max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.03}}
+  typ  {setup {func 0.01 scan 0.03} hold {func 0.01 scan 0.01}
+        max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.03}}
+  fast {setup {func 0.01 scan 0.02} hold {func 0.01 scan 0.01}
+        max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.02}}
 }
 
 proc port_class {port} {

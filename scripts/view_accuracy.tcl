@@ -13,6 +13,9 @@ set mode  [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 set check_name VIEW_ACCURACY
 source [file join [file dirname [info script]] boundary_load.tcl]
 
+# The typical corner is compared as well, on joined parasitics of its own
+set corners [dict merge $corners $typical]
+
 proc fail {message} {
   puts "VIEW_ACCURACY FAIL: $message"
   exit 1
@@ -62,10 +65,9 @@ proc time_corner {corner} {
   set ::clock_tree_built 1
   source [require $root/constraints/bdm_top.$mode.sdc]
 
-  # VIEW_OCV=0 drops the on-chip variation derates in both sessions. The
-  # views carry none of the partition's own, since write_timing_model sets
-  # derates aside while it times the partition, so this separates their
-  # share of the difference from that of the model.
+  # VIEW_OCV=0 drops the on-chip variation derates in both sessions, which
+  # compares a view written without them (the writer's own output, before
+  # part-abstract adds the derates to its checks) on equal terms.
   if {[info exists ::env(VIEW_OCV)] && !$::env(VIEW_OCV)} {
     unset_timing_derate
   }

@@ -72,7 +72,23 @@ export BDM_SCAN_PLAN = clk 0 8
 
 export PRE_IO_PLACEMENT_TCL          = $(BDM_FLOW)/bdm_part/pins.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
+# The cells fill 34% of the band on average. At 0.60 they pack toward the
+# pins and leave the east of the band to the macro-pin registers, which
+# global route takes with no overflow. Spread at 0.45, they took 7% more
+# wire and lost 24 ps of setup and 30 ps of hold.
 export PLACE_DENSITY                 = 0.60
+
+# Spare cells (common/spares.tcl), 494 in 38 clusters of 13 with their ties,
+# about 1.5% of the 32,000 logic cells: 32 on an 8 x 4 grid over the band,
+# which keeps every logic cell within 260 um of a spare of each type, and
+# three each beside the read scheduler and the demapper, where late fixes
+# are likeliest. A tie drives at most the kit's fanout limit of 8 inputs.
+export POST_GLOBAL_PLACE_TCL = $(BDM_FLOW)/common/spares.tcl
+export BDM_SPARE_GRID        = 8 4
+export BDM_SPARE_UNITS       = ^u_rd_sched\\. 3 ^u_demap\\. 3
+export BDM_SPARE_UNIT_REACH  = 30
+export BDM_SPARE_TIE_FANOUT  = 8
+export BDM_SPARE_REACH       = 260
 
 # ----------------------------------------------------------------------------
 # Clock tree

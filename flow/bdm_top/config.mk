@@ -112,6 +112,22 @@ export IO_PLACER_V                   = Metal2 Metal4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 export PLACE_DENSITY                 = 0.60
 
+# Spare cells (common/spares.tcl), 286 in 22 clusters of 13 with their ties,
+# about 1.9% of the 15,300 logic cells: 16 at equal steps along the middle of
+# the strip and down the spine, which keeps every logic cell within 350 um
+# of a spare of each type, and two each beside the partition pick's
+# registers, the decoder link's output registers at the east edge and the
+# ring node. Registers are picked by name, because the channel receiver's
+# and the decoder link's other registers lie far from the logic in question.
+export POST_GLOBAL_PLACE_TCL  = $(BDM_FLOW)/common/spares.tcl
+export BDM_SPARE_LINE         = 16
+export BDM_SPARE_STRIP_OFFSET = 140
+export BDM_SPARE_UNITS        = ^u_ch_rx\\.(avail|busy|drained|released|fill_bank|free_bank|last_part) 2 \
+  ^u_dec_tx\\.(dec_|skid) 2 ^u_ring\\. 2
+export BDM_SPARE_UNIT_REACH   = 30
+export BDM_SPARE_TIE_FANOUT   = 8
+export BDM_SPARE_REACH        = 350
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -1,8 +1,19 @@
 # ============================================================================
-# back_end.mk    Settings shared by both levels, tree to final report
+# back_end.mk    Settings shared by both levels, placement to final report
 # ============================================================================
 
 export MAKE_TRACKS = $(BDM_FLOW)/common/tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# One cluster: type and count. Every flop of the kit has a reset pin, so a
+# flop used without reset keeps its RESET_B on the high tie. Scan flops let
+# a fix put a spare on a chain by metal.
+export BDM_SPARE_MIX = sg13g2_inv_2 2 sg13g2_nand2_1 2 sg13g2_nor2_1 2 \
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_mux2_1 1 sg13g2_buf_2 1 \
+  sg13g2_buf_8 1 sg13g2_sdfrbp_1 1 sg13g2_sdfrbpq_1 1
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -27,6 +27,14 @@ def edit(text, old, new):
     return text.replace(old, new, 1)
 
 
+def drop_row(text, field):
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines):
+        if field in line:
+            return "".join(lines[:index] + lines[index + 1:])
+    raise SystemExit(f"run.py: no row with '{field}' in the spare table")
+
+
 # Case: level, file, edit of the file, session, words the failure must print
 CASES = {
     "good": ("bdm_part", None, None, "func slow", "HANDOFF_CHECK PASS"),
@@ -49,6 +57,9 @@ CASES = {
                                          "[get_pins [dict get $core_reference $::bdm_corner]]]",
                                          "set core [list -clock clk]"),
                        "func slow", "from sign-off"),
+    "spare_table": ("bdm_part", "bdm_part_spares.csv",
+                    lambda text: drop_row(text, ",sg13g2_sdfrbp_1,"),
+                    "func slow", "spare flops unclocked"),
 }
 
 failures = []
