@@ -179,6 +179,43 @@ flat-timing:
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Coupling capacitance, counted twice for setup and not at all for hold
+# ----------------------------------------------------------------------------
+
+# Each level and mode at nominal coupling (against the sign-off figures),
+# setup at the slow corner with coupling doubled and hold at the fast corner
+# without it. COUPLING_BUILD names the build to read, which is only read.
+COUPLING_BUILD ?= $(BUILD_DIR)
+COUPLING_WORK  ?= $(BUILD_DIR)/coupling
+COUPLING_CPUS  ?= $(FLOW_CPUS)
+COUPLING_TEST_WORK ?= $(BUILD_DIR)/coupling_check_test
+coupling_runs  := slow:1 fast:1 slow:2 fast:0
+
+coupling_session = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) COUPLING_BUILD=$(COUPLING_BUILD) \
+  COUPLING_LEVEL=$(1) COUPLING_MODE=$(2) COUPLING_CORNER=$(3) COUPLING_FACTOR=$(4) \
+  COUPLING_WORK=$(COUPLING_WORK)/sessions \
+  taskset -c $(COUPLING_CPUS) openroad -exit -no_init -no_splash -threads 1 $(BDM_ROOT)/scripts/coupling_check.tcl
+
+.PHONY: coupling-check coupling-check-test
+coupling-check:
+	rm -rf $(COUPLING_WORK) && mkdir -p $(COUPLING_WORK)/sessions
+	status=0; for level in $(LEVELS); do for mode in func shift; do for run in $(coupling_runs); do \
+	  corner=$${run%:*}; factor=$${run#*:}; log=$(COUPLING_WORK)/sessions/$$level.$$mode.$$corner.x$$factor.log; \
+	  $(call coupling_session,$$level,$$mode,$$corner,$$factor) > $$log 2>&1 || status=1; \
+	  grep -q "^COUPLING_CHECK PASS $$level.$$mode.$$corner.x$$factor$$" $$log || status=1; \
+	  grep -h "^COUPLING_CHECK\|^COUPLING_RESULT\|^COUPLING signoff" $$log | tee -a $(COUPLING_WORK)/summary.txt; \
+	  cat $(COUPLING_WORK)/sessions/$$level.$$mode.$$corner.x$$factor.rpt >> $(COUPLING_WORK)/$$level.rpt 2>/dev/null || status=1; \
+	done; done; done; \
+	if [ $$status -eq 0 ]; then echo "COUPLING_CHECK PASS" | tee -a $(COUPLING_WORK)/summary.txt; \
+	else echo "COUPLING_CHECK FAIL" | tee -a $(COUPLING_WORK)/summary.txt; fi; exit $$status
+
+# The check on bad copies of its inputs, each of which must fail, and on
+# one good case
+coupling-check-test:
+	$(PYTHON) tests/coupling_check/run.py --build $(COUPLING_BUILD) --work $(COUPLING_TEST_WORK) \
+	  --cpus $(COUPLING_CPUS)
+
+# ----------------------------------------------------------------------------
 # Partition views against flat timing
 # ----------------------------------------------------------------------------
 

@@ -79,9 +79,17 @@ top_view_checks() {
   step top_view_accuracy make --no-print-directory top-view-accuracy FLOW_CPUS=8-11
 }
 
+# Setup with the coupling counted twice and hold without it, on both
+# levels' sign-off parasitics
+coupling_checks() {
+  step coupling          make --no-print-directory coupling-check COUPLING_CPUS=12
+  step coupling_test     make --no-print-directory coupling-check-test COUPLING_CPUS=12
+}
+
 group flat flat_checks
 group views view_checks
 group top_views top_view_checks
+group coupling coupling_checks
 
 # Hand-off views, and their constraints read as an integrator reads them
 step handoff             make --no-print-directory handoff
