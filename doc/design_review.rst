@@ -6,8 +6,12 @@ The plan was reviewed before design work by reading it against the
 requirements and working concrete cases through it. A second reading of the
 plan added four cases (R16 to R19), and R20 records a change made during the
 design. The top's designed clock trunk and its eight ``clk`` scan chains were
-reviewed in the same way after RTL freeze (R21 to R26). Each finding below gives the failing case, its severity, the fix taken
-into the design or the reason for none, and the test or run that covers it.
+reviewed in the same way after RTL freeze (R21 to R26), and the written
+change of release 1.2 (spare cells, views with slews and derate, the clock
+balance on global routes and the coupling check) before its runs (R27 to
+R42). Each finding below gives the failing case, its severity, the fix
+taken into the design or the reason for none, and the test or run that
+covers it.
 Bench runs are named by their ``+test`` argument.
 
 1. Findings
@@ -105,6 +109,74 @@ R25    The lead and the advance compare the registers'     Minor     Not adopted
 R26    The top's ``clk`` chains were given as 367 or 368   Minor     The specification gives 364 to 368 flops, as stitched.    Floorplan check and scan
        flops, but the stitcher cuts bands of 368, so the                                                                       flush of run 18
        last chain has 364.
+R27    Coupling counted twice by read_spef                 Serious   The coupling check writes a SPEF copy with the coupling   Run 31, make coupling-check-
+       -coupling_reduction_factor 2 left the partition's             values scaled and confirms on the most coupled net that   test
+       slow setup at +0.659 ns, as at factor 1: this                 the timer's load equals grounded plus factor times
+       timer applies the factor only as 0 or 1, so the               coupling (438.17 fF = 46.59 + 2 x 195.79 fF).
+       check would have passed without testing anything.
+R28    One factor on every net also slows the capture      Serious   Not adopted for the clock: the specification asks for     Runs 31 and 32, make
+       clock at x2 and speeds it at x0, which credits                every coupling capacitance counted twice, and the credit  coupling-check in run 33
+       setup (0.094 ns on the top's worst path) and hold,            is a tenth of the top's margin after its fix. The
+       and the partition had no ECO stage in which to fix            partition gains a setup repair at doubled coupling in
+       what the check finds.                                         its fill step, and the top's closure ECO the same
+                                                                     repair, both sizing up the weak drivers.
+R29    With spare flip-flops clocked by a tie,             Serious   The hand-off check accepts exactly the spare table's      Run 27, make handoff-check-
+       check_setup lists their clock pins as unclocked,              flip-flops whose clock is on a low tie, and fails on any  test (spare_table)
+       and the hand-off check, which fails on every                  other unclocked pin or on a count that differs from the
+       check_setup line, would fail on 76 partition and              table.
+       44 top flops while sign-off passes.
+R30    The scan documents said every flip-flop is on a     Minor     Both documents count the spare flops apart, the scan      Run 27 (scan flush and
+       chain, the scan flush failed on a spare flop's                flush accepts a spare flop only with every input tied,    floorplan check),
+       tied clock, and a fix that clocks a spare flop                and a fix splits the nearest leaf with the cluster's      specification section 5.4
+       would overload a leaf already at the fanout limit             buf_8.
+       of 8.
+R31    A dont_touch spare flop stops the tree builder      Minor     Flops are never kept by dont_touch; ties and              Run 27 (tree step with 76
+       (ODB-0370), so keeping flops could cost a tree                combinational spares are.                                 spare flops)
+       run.
+R32    The written change gave the partition's spares      Minor     The specification states the measured areas, tie counts   Run 27, specification
+       about 4,000 um2, while the cells' Liberty areas               and utilization with and without spares, and the shares   section 5.4
+       give 7,784 um2 for 30 clusters, and its shares of             against the logic cells of the release 1.1 layouts.
+       1.2% and 1.4% rested on a different cell count
+       from the specification's.
+R33    A distance bound still to be measured could never   Minor     Bounds of 260 um (partition) and 350 um (top), seen to    Run 27 (floorplan check,
+       fail, and the channel receiver's register centroid            fail with a cluster removed; the units' registers are     305.5 um against 260 um with
+       lies among its fenced west-edge input registers,              picked by name.                                           a cluster removed)
+       far from the partition pick.
+R34    A partition pair tuned at the slow corner alone to  Serious   Not adopted in the balance, which works at the slow       Run 30, sign-off hold in run
+       1.00 ns, inside its window, comes to 0.42 to 0.46             corner: hold at the partition inputs is repaired by the   33
+       ns at the fast corner, below the 0.48 ns fast                 flow and signed off at both corners, and the fast lead
+       floor, since the fast-to-slow ratio of the lead is            is reported with the routed figures (0.448 ns on the
+       0.42 to 0.46 and not 0.5.                                     south pair in the trial).
+R35    The register mean comes from mean_clock_arrival,    Minor     Leads and advances are taken from the registers' mean     Run 30 (clock report)
+       which is not derated, while the pins'                         clock arrival of the flow's constraints at every stage,
+       arrival_max_rise is late-derated, so each lead and            and the records state that basis; the 0.13 ns between it
+       advance was understated by 0.075 to 0.08 ns.                  and the late-only mean of run 18 is given.
+R36    The global-route hook runs after the step's setup,  Serious   The balance repairs setup and hold again after its        Run 30, run 33
+       hold and antenna repair, so a leg moved there                 changes, routes the changed nets incrementally and
+       leaves hold unrepaired until the top ECO and its              writes the guides again; the routed figures are read on
+       new nets without antenna repair at global route;              the routed layouts.
+       the closure ECO's leaf and twin buffers then move
+       sinks again.
+R37    Shifting the views' delay tables by the derate      Serious   Only the views' setup and hold checks take the derate;    Run 29
+       counts it twice, since the top's constraints                  clock-to-output stays as written, and the top view check
+       derate every cell delay, the views' clock-to-                 applies the top's derates in its session.
+       output included.
+R38    Giving the largest slew of the four partitions as   Minor     Minimum from the smallest slew, maximum from the          Run 29, make view-accuracy
+       the minimum too would make hold optimistic for the            largest. The remaining input hold error (up to 0.107 ns   in run 33
+       faster partitions, and a 0.05 ns aim cannot be met            on wr_data bits 77 to 100) is stated with its cause in
+       on input hold, whose error comes from the lumped              the integration notes.
+       pin wire.
+R39    The committed slews come from the release 1.1 top,  Minor     The view comparison of the release run is made on the     make view-accuracy in run 33
+       while the 1.2 top differs (spares, trunk, repair),            1.2 layouts, so any effect of stale slews shows in its
+       so the views may rest on stale slews.                         figures.
+R40    signoff run --only drc without its own --out        Minor     Each extra DRC run has its own --out and runs beside the  Run 33
+       empties the release report's folder, and the kit's            sign-off runs in make signoff.
+       extra rules on the 9.9 mm2 top take about an hour.
+R41    The hand-off stops on a missing spare table unless  Minor     The spare table of each level is in the hand-off's file   Run 33 (make handoff)
+       the table is in its file list and sums.                       list, SHA256SUMS and the integration notes' file table.
+R42    A probe of the logic checks alone cannot show that  Minor     The probe covered structure, equivalence, crossings,      Runs 27 and 33
+       the spares pass placement, routing, antennas, DRC             RTL, constraints and clocks; the layout checks come from
+       and LVS.                                                      the full build.
 =====  ==================================================  ========  ========================================================  ============================
 
 2. Checked and found sound

@@ -474,6 +474,46 @@ Port skew on ``clk``               0.106 ns    0.061 ns    0.040 ns    0.5 ns
 Register clock-pin slew (worst)    \-          112.5 ps    \-          150 ps
 =================================  ==========  ==========  ==========  ==========
 
+The tree step tunes the regions, the partition pairs and the memory
+branches on placement estimates. Once the design is globally routed, every
+one of these figures is measured again on the global routes and brought
+back to its target by the same means: delay buffers in front of a region
+driver or a pair's spine buffer, sized one at a time and the last two
+together, are added or taken out, and a memory branch outside its tolerance
+is moved to another tap. A tap already driving eight loads is never taken.
+Each change is routed before it is measured, the new cells are then
+legalized, the changed nets are routed again, and setup and hold are
+repaired on the balanced clock. The balance estimates each routing layer
+with the resistance of the kit's nominal extraction rules and the
+capacitance of the corner, scaled as the corner parasitics are. The
+platform's own layer table gives Metal2 and Metal3 three to six times that
+resistance, and with it a long clock wire of release 1.1 read 0.18 ns slower
+at global route than after routing. The targets and tolerances are those of
+the tree step, given in the following table at the slow corner, where the
+balance is made. Every figure is a late arrival, and leads and advances are
+taken from the registers' mean clock arrival.
+
+============================  ==========  ==========
+Figure                        Target      Tolerance
+============================  ==========  ==========
+Spread of the region means    0           30 ps
+Partition clock-pin lead      1.10 ns     0.10 ns
+Top memory advance            0.90 ns     0.06 ns
+Bank macro advance            0.90 ns     0.06 ns
+============================  ==========  ==========
+
+The tree builder can leave a subtree root with more than eight loads. The
+tree step gives such a buffer twins of its own size at its place and on its
+input, and deals out the loads between them, so that no clock driver
+exceeds the kit's fanout limit.
+
+After detailed routing the pairs and memories stay within these
+tolerances, and the region spread is held to 60 ps. The estimate's
+remaining error on a region, about 0.023 ns, is finer than the step of one
+delay buffer, so the 30 ps of global route cannot be carried through
+routing. The designed and routed figures at both corners are given in the
+release record.
+
 The two top macros are taken off the tree as
 in the partition and driven from branches tapped within 400 um of their
 pins. They have the same address hold tables as the bank macros and take

@@ -49,13 +49,23 @@ if {$factor > 1} {
 # ----------------------------------------------------------------------------
 
 if {$level eq "bdm_part"} {
-  set odb $build/bdm_part/results/6_final.odb
+  set results $build/bdm_part/results
 } elseif {$level eq "bdm_top"} {
-  set odb $build/bdm_top_eco/results/6_final.odb
+  set results $build/bdm_top_eco/results
 } else {
   fail "unknown level $level"
 }
-set spef     [setting COUPLING_SPEF $build/signoff/$level/parasitics/$corner_name.spef]
+set odb $results/6_final.odb
+
+# COUPLING_PARASITICS=flow times the flow's own corner files, for a layout
+# that has no sign-off run yet.
+if {[setting COUPLING_PARASITICS signoff] eq "flow"} {
+  set spef_default $results/6_final_$corner.spef
+} else {
+  set spef_default $build/signoff/$level/parasitics/$corner_name.spef
+}
+set spef     [setting COUPLING_SPEF $spef_default]
+set compare  [setting COUPLING_COMPARE 1]
 set sdc      [setting COUPLING_SDC $root/constraints/$level.$mode.sdc]
 set signoff  [setting COUPLING_SIGNOFF $build/signoff/$level/report.json]
 set net_rows [setting COUPLING_NETS 10]
@@ -105,16 +115,8 @@ if {[llength $bare]} {
 # ----------------------------------------------------------------------------
 
 # One pass over the file sums each net's grounded and coupling capacitance,
-# keeps each net's coupling partners and the net of each pin node, and
-# writes the copy with scaled coupling that is timed. Names are kept
-# without the SPEF's escapes. The copy is needed because the installed OpenSTA
-# applies -coupling_reduction_factor only as zero or one: factors 0.5, 2
-# and 3 all gave the nominal load on release 1.1.
-set scaled $spef
-if {$factor != 1} {
-  set scaled $work/$tag.spef
-  set output [open $scaled w]
-}
+# and keeps each net's coupling partners and the net of each pin node.
+# Names are kept without the SPEF's escapes.
 set input [open $spef]
 set unit 1.0
 set index ""
@@ -160,18 +162,9 @@ while {[gets $input line] >= 0} {
         }
       }
     }
-    if {$factor != 1} {
-      set line "$first $second $third [expr {$fourth * $factor}]"
-    }
-  }
-  if {$factor != 1} {
-    puts $output $line
   }
 }
 close $input
-if {$factor != 1} {
-  close $output
-}
 if {![info exists divider]} {
   fail "$spef has no *DIVIDER line"
 }
@@ -179,6 +172,18 @@ if {$coupled == 0} {
   fail "$spef has no coupling capacitors (two-node *CAP entries)"
 }
 puts "COUPLING spef $spef: [array size ground] nets, $coupled coupling entries"
+
+# The timed copy has its coupling scaled, because the installed OpenSTA
+# applies -coupling_reduction_factor only as zero or one: factors 0.5, 2
+# and 3 all gave the nominal load on release 1.1.
+set scaled $spef
+if {$factor != 1} {
+  set scaled $work/$tag.spef
+  set scaler [file join [file dirname [info script]] spef_coupling.py]
+  if {[catch {exec python3 $scaler $spef $scaled --coupling $factor} message]} {
+    fail "scaled copy not written: $message"
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Constraints and parasitics
@@ -457,7 +462,11 @@ close $handle
 
 # At the nominal factor the figures must be sign-off's own, or this session
 # does not time what sign-off timed.
-if {$factor == 1} {
+# COUPLING_COMPARE=0 skips only this comparison, for a layout that sign-off
+# has not timed.
+if {$factor == 1 && !$compare} {
+  puts "COUPLING signoff comparison skipped (COUPLING_COMPARE=0)"
+} elseif {$factor == 1} {
   set handle [open [require $signoff]]
   set text [read $handle]
   close $handle

@@ -10,17 +10,18 @@ source scripts/steps.sh
 echo "make signoff: start $(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $(git rev-parse --short HEAD)"
 
 # Results repeat only at the same thread count: the partition is built on
-# 8 threads, and so is the top.
-part_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
-top_flow=(make --no-print-directory FLOW_CPUS=0-7 FLOW_THREADS=8)
+# 14 threads, alone on the machine, and the top on 10, beside the
+# partition's sign-off runs.
+part_flow=(make --no-print-directory FLOW_CPUS=0-13 FLOW_THREADS=14)
+top_flow=(make --no-print-directory FLOW_CPUS=0-9 FLOW_THREADS=10)
 
 # Partition, then the top around it. The partition's feed points come from
 # the top floorplan. Its sign-off run goes on beside the top's closure ECO,
 # on the CPUs that this leaves free.
 part_signoff() {
   step power_sources     make --no-print-directory part-power-sources-check
-  step bdm_part          taskset -c 8-15 signoff run signoff/bdm_part.toml --release --out build/signoff/bdm_part
-  step part_drc_full     taskset -c 8-15 signoff run signoff/bdm_part.toml --only drc --out build/signoff/drc_full/bdm_part
+  step bdm_part          taskset -c 10-14 signoff run signoff/bdm_part.toml --release --out build/signoff/bdm_part
+  step part_drc_full     taskset -c 10-14 signoff run signoff/bdm_part.toml --only drc --out build/signoff/drc_full/bdm_part
 }
 
 part_checks() {

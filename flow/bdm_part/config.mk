@@ -114,6 +114,24 @@ export POST_CTS_TCL = $(BDM_FLOW)/bdm_part/cts_post.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_part/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/common/grt_balance.tcl
+# The kit's fanout limit, under a name that the route step keeps
+export BDM_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
+# Resistance in kohm/um of the kit's nominal extraction rules, with which
+# grt_balance.tcl estimates in place of the platform's layer table
+export BDM_CLOCK_LAYER_RES = Metal2 0.00044 Metal3 0.00044 Metal4 0.00044 Metal5 0.00044
+
+# Setup repair on the routed partition with the coupling counted twice
+# (coupling_eco.tcl, in the fill step ahead of the final report). The
+# repair times the wires from before its own rerouting, which gave back
+# 0.095 ns of a 0.05 ns margin on release 1.1, hence the wider margin. The
+# fill step erases the flow's fill and antenna settings, which are copied.
+export POST_DENSITY_FILL_TCL      = $(BDM_FLOW)/bdm_part/coupling_eco.tcl
+export BDM_COUPLING_FACTOR        = 2
+export BDM_COUPLING_MARGIN        = 0.10
+export BDM_COUPLING_SDC           = $(BDM_CONSTRAINTS)/bdm_part.func.sdc
+export BDM_COUPLING_FILL_CELLS    = $(FILL_CELLS)
+export BDM_COUPLING_ANTENNA_ITER  = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
 
 include $(BDM_FLOW)/common/back_end.mk
 

@@ -14,6 +14,13 @@ set dbu [$block getDbUnitsPerMicron]
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
 source $::env(BDM_SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+::bdm_split_clock_fanout $block $::env(BDM_CLOCK_FANOUT)
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -60,6 +67,7 @@ foreach branch $branches {
   }
 }
 
+::bdm_split_clock_fanout $block $::env(BDM_CLOCK_FANOUT)
 detailed_placement
 estimate_parasitics -placement
 ::bdm_report_branches [lmap branch $branches {list [lindex $branch 0] [lindex $branch 1] $advance $tolerance}]

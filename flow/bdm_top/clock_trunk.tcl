@@ -248,11 +248,69 @@ proc ::bdm_region_means {block} {
   return $means
 }
 
+# Delay buffers in front of a driver, nearest first
+proc ::bdm_delay_chain {driver} {
+  set chain {}
+  set inst $driver
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set delay ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq "" || ![string match clkbuf_*_delay_* [$delay getName]] || [::bdm_net_loads $net] != 1} {
+      return $chain
+    }
+    lappend chain $delay
+    set inst $delay
+  }
+}
+
 # Buffers in front of a driver until the figure that measure returns comes
-# within tolerance of the target, each of the size that brings it closest
+# within tolerance of the target, each of the size that brings it closest.
+# Where the figure is late, delay buffers of an earlier pass that stand
+# right in front of the driver come out first. The caller brings the
+# parasitics up to date before the first measure.
 proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
   set db [ord::get_db]
   set value [{*}$measure]
+  while {$value - $target > $tolerance && [llength [::bdm_delay_chain $driver]]} {
+    set delay [lindex [::bdm_delay_chain $driver] 0]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set upstream [[$delay findITerm A] getNet]
+    set name [$delay getName]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    ::bdm_estimate
+    set value [{*}$measure]
+    puts [format "Clock %-22s delay buffer %s removed, %.3f ns, target %.3f ns" $prefix $name $value $target]
+  }
+  # A delay buffer of an earlier pass is first sized again, which gives
+  # steps finer than a buffer of its own.
+  set chain [::bdm_delay_chain $driver]
+  if {$target - $value > $tolerance && [llength $chain]} {
+    set delay [lindex $chain 0]
+    set best [list [expr {$target - $value}] [[$delay getMaster] getName] $value]
+    foreach size $::env(BDM_CLOCK_DELAY_BUFFERS) {
+      $delay swapMaster [$db findMaster $size]
+      ::bdm_estimate
+      set trial [{*}$measure]
+      set error [expr {abs($trial - $target)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $size $trial]
+      }
+    }
+    lassign $best error size value
+    $delay swapMaster [$db findMaster $size]
+    ::bdm_estimate
+    puts [format "Clock %-22s delay buffer %s sized %-14s %.3f ns, target %.3f ns" $prefix [$delay getName] $size $value $target]
+  }
+
   set index 1
   for {set stage 1} {$stage <= $::env(BDM_CLOCK_DELAY_STAGES) && $target - $value > $tolerance} {incr stage} {
     while {[$block findNet "${prefix}_delay_$index"] ne "NULL"} {
@@ -270,7 +328,7 @@ proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
     set best {}
     foreach size $::env(BDM_CLOCK_DELAY_BUFFERS) {
       $delay swapMaster [$db findMaster $size]
-      estimate_parasitics -placement
+      ::bdm_estimate
       set trial [{*}$measure]
       set error [expr {abs($trial - $target)}]
       if {![llength $best] || $error < [lindex $best 0]} {
@@ -281,7 +339,33 @@ proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
     $delay swapMaster [$db findMaster $size]
     puts [format "Clock %-22s delay buffer %d %-14s %.3f ns, target %.3f ns" $prefix $index $size $value $target]
   }
-  estimate_parasitics -placement
+
+  # One buffer is a step of about 0.1 ns, so the last one can step over the
+  # tolerance. The two delay buffers next to the driver, of this pass or an
+  # earlier one, are then sized together.
+  set chain [::bdm_delay_chain $driver]
+  if {abs($value - $target) > $tolerance && [llength $chain] >= 2} {
+    lassign $chain second first
+    set best {}
+    foreach size_first $::env(BDM_CLOCK_DELAY_BUFFERS) {
+      foreach size_second $::env(BDM_CLOCK_DELAY_BUFFERS) {
+        $first swapMaster [$db findMaster $size_first]
+        $second swapMaster [$db findMaster $size_second]
+        ::bdm_estimate
+        set trial [{*}$measure]
+        set error [expr {abs($trial - $target)}]
+        if {![llength $best] || $error < [lindex $best 0]} {
+          set best [list $error $size_first $size_second $trial]
+        }
+      }
+    }
+    lassign $best error size_first size_second value
+    $first swapMaster [$db findMaster $size_first]
+    $second swapMaster [$db findMaster $size_second]
+    puts [format "Clock %-22s last two delay buffers %s and %s, %.3f ns, target %.3f ns" \
+      $prefix $size_first $size_second $value $target]
+  }
+  ::bdm_estimate
   return [{*}$measure]
 }
 
@@ -292,7 +376,7 @@ proc ::bdm_region_mean {block region} {
 # A region that comes out early gets buffers in front of its driver, up to
 # the latest region's mean.
 proc ::bdm_balance_regions {block tolerance} {
-  estimate_parasitics -placement
+  ::bdm_estimate
   set means [::bdm_region_means $block]
   set target [tcl::mathfunc::max {*}[dict values $means]]
   dict for {region mean} $means {
@@ -300,7 +384,7 @@ proc ::bdm_balance_regions {block tolerance} {
       [list ::bdm_region_mean $block $region] $target $tolerance
   }
   dict for {region mean} [::bdm_region_means $block] {
-    puts [format "Clock region %-12s mean arrival %.3f ns (slow)" $region $mean]
+    puts [format "Clock region %-12s mean arrival %.3f ns (slow, %s)" $region $mean $::bdm_parasitics]
   }
 }
 
@@ -406,7 +490,7 @@ proc ::bdm_tune_pair {block pair target tolerance span} {
   set input [[[$block findInst "clkbuf_region_$region"] findITerm X] getNet]
   while 1 {
     lassign [::bdm_build_pair_leg $block $name $members $pin_y $input $span] driver pins instances nets length stages
-    estimate_parasitics -placement
+    ::bdm_estimate
     set latency [::bdm_pair_latency $pins]
     set upstream ""
     foreach iterm [$input getITerms] {

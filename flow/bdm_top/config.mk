@@ -169,6 +169,12 @@ export POST_CTS_TCL = $(BDM_FLOW)/bdm_top/cts_post.tcl
 # ----------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/bdm_top/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(BDM_FLOW)/common/grt_balance.tcl
+# The kit's fanout limit, under a name that the route step keeps
+export BDM_CLOCK_FANOUT = $(CTS_CLUSTER_SIZE)
+# Resistance in kohm/um of the kit's nominal extraction rules, with which
+# grt_balance.tcl estimates in place of the platform's layer table
+export BDM_CLOCK_LAYER_RES = Metal2 0.00044 Metal3 0.00044 Metal4 0.00044 Metal5 0.00044
 # Layer and distance of the kit's wide-metal spacing rules that the LEF
 # lacks (TM2.bR: 5 um beside lines wider than 2.5 um), kept by obstructions
 # from global route on

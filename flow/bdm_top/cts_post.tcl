@@ -13,6 +13,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 set ::clock_tree_built 1
 source $::env(BDM_SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+::bdm_split_clock_fanout $block $::env(BDM_CLOCK_FANOUT)
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -74,6 +81,8 @@ foreach pair $pairs {
 }
 ::bdm_tap_branches $branches $taps 0
 
+# The legs and branches load nets of the tree, so the limit is checked again.
+::bdm_split_clock_fanout $block $::env(BDM_CLOCK_FANOUT)
 detailed_placement
 estimate_parasitics -placement
 ::bdm_report_branches [lmap branch $branches {lreplace $branch 2 3}]

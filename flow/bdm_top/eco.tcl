@@ -234,10 +234,12 @@ foreach net [get_nets *] {
 # Clock fanout
 # ----------------------------------------------------------------------------
 
-# The tree builder left two subtree roots (ring_clk and one gated word
-# clock) with 16 loads against the kit's fanout limit of 8 in run 18. Such a
-# buffer gets a twin of the same size beside it, on the same input, which
-# takes the eastern half of its loads, so that both halves keep its delay.
+# The tree step splits every clock driver above the kit's fanout limit of
+# 8 (bdm_split_clock_fanout), so this section should find none. It stays to
+# catch a driver that a later step took over the limit. Such a buffer gets a
+# twin of the same size beside it, on the same input, which takes the
+# eastern half of its loads, so that both halves keep its delay. A driver
+# with more than twice the limit still fails sign-off after the split.
 set split_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -277,6 +279,9 @@ foreach net [$block getNets] {
   ::bdm_eco_log [format "clock net %s: %d loads, half moved to twin %s" [$net getName] [llength $loads] [$twin getName]]
 }
 ::bdm_eco_log "clock drivers split for fanout: [llength $split_nets]"
+if {[llength $split_nets]} {
+  utl::warn FLW 950 "ECO split [llength $split_nets] clock drivers over the fanout limit that the tree step left"
+}
 
 # ----------------------------------------------------------------------------
 # Slew, capacitance and hold on the extracted parasitics
@@ -438,6 +443,131 @@ if {[info exists ::env(BDM_ECO_FLAT_HOLD)] && $::env(BDM_ECO_FLAT_HOLD) ne ""} {
 repair_timing -hold -hold_margin $::env(BDM_ECO_HOLD_MARGIN) -verbose
 
 # ----------------------------------------------------------------------------
+# Setup with the coupling counted twice
+# ----------------------------------------------------------------------------
+
+# A neighbour that switches the other way doubles the coupling that the
+# extraction grounds at its nominal value, which hurts most where a size-1
+# cell drives a long coupled wire. Setup is repaired on a copy of the slow
+# SPEF with every coupling capacitor scaled by BDM_ECO_COUPLING_FACTOR,
+# since the timer applies -coupling_reduction_factor only as zero or one.
+# Hold is then checked at the fast corner without coupling and at nominal.
+# A failed repair is logged and the ECO goes on with what it has.
+set coupling_factor 2
+if {[info exists ::env(BDM_ECO_COUPLING_FACTOR)] && $::env(BDM_ECO_COUPLING_FACTOR) ne ""} {
+  set coupling_factor $::env(BDM_ECO_COUPLING_FACTOR)
+}
+set coupling_margin 0.05
+if {[info exists ::env(BDM_ECO_COUPLING_MARGIN)] && $::env(BDM_ECO_COUPLING_MARGIN) ne ""} {
+  set coupling_margin $::env(BDM_ECO_COUPLING_MARGIN)
+}
+set coupling_nets {}
+
+proc ::bdm_eco_coupling_slack {label corner side} {
+  set slack [expr {[sta::worst_slack_scene $corner $side] * 1e9}]
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  ::bdm_eco_log [format "coupling %-16s %-5s %-5s %7.3f ns" $label $corner $check $slack]
+  return $slack
+}
+
+# Net of every pin of every cell, to find the cells rewired in place
+proc ::bdm_eco_pin_nets {block} {
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set pins [$inst getName] $nets
+  }
+  return $pins
+}
+set pins_before [::bdm_eco_pin_nets $block]
+
+set coupling_dir $::env(RESULTS_DIR)/coupling
+set spef_tool [file normalize $::env(BDM_FLOW)/../scripts/spef_coupling.py]
+if {[catch {
+  file mkdir $coupling_dir
+  exec python3 $spef_tool $::env(BDM_ECO_BASE)/6_final_slow.spef \
+    $coupling_dir/slow_x$coupling_factor.spef --coupling $coupling_factor
+  exec python3 $spef_tool $::env(BDM_ECO_BASE)/6_final_fast.spef \
+    $coupling_dir/fast_x0.spef --coupling 0
+
+  read_spef -corner slow $coupling_dir/slow_x$coupling_factor.spef
+  set coupled_setup [::bdm_eco_coupling_slack "x$coupling_factor before" slow max]
+  if {$coupled_setup < $coupling_margin} {
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+      -digits 3 > $::env(REPORTS_DIR)/eco_coupling_before.rpt
+    repair_timing -setup -setup_margin $coupling_margin -skip_buffer_removal -skip_size_down \
+      -verbose
+    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+      -digits 3 > $::env(REPORTS_DIR)/eco_coupling_after.rpt
+  }
+  ::bdm_eco_coupling_slack "x$coupling_factor after" slow max
+
+  # Double spacing on named victim nets where sizing cannot help
+  if {[info exists ::env(BDM_ECO_SPACED_NETS)] && [llength $::env(BDM_ECO_SPACED_NETS)]} {
+    create_ndr -name coupling_spaced -spacing {Metal2:0.42 Metal3:0.42 Metal4:0.42 Metal5:0.42}
+    foreach name $::env(BDM_ECO_SPACED_NETS) {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "no net $name to space"
+      }
+      assign_ndr -ndr coupling_spaced -net $name
+      lappend coupling_nets $net
+    }
+    ::bdm_eco_log "coupling nets spaced: [llength $coupling_nets]"
+  }
+} message]} {
+  ::bdm_eco_log "coupling repair failed: $message"
+}
+
+if {[catch {
+  read_spef -corner slow $::env(BDM_ECO_BASE)/6_final_slow.spef
+  ::bdm_eco_coupling_slack nominal slow max
+  read_spef -corner fast $coupling_dir/fast_x0.spef
+  if {[::bdm_eco_coupling_slack "x0 before" fast min] < 0} {
+    repair_timing -hold -hold_margin 0 -verbose
+    ::bdm_eco_coupling_slack "x0 after" fast min
+  }
+  read_spef -corner fast $::env(BDM_ECO_BASE)/6_final_fast.spef
+  ::bdm_eco_coupling_slack nominal fast min
+} message]} {
+  ::bdm_eco_log "coupling hold check failed, nominal parasitics restored: $message"
+  read_spef -corner slow $::env(BDM_ECO_BASE)/6_final_slow.spef
+  read_spef -corner fast $::env(BDM_ECO_BASE)/6_final_fast.spef
+}
+
+# Pin swapping rewires a cell that keeps its master and place, so the nets
+# of such a cell are routed again as well.
+set pins_after [::bdm_eco_pin_nets $block]
+dict for {name nets} $pins_before {
+  if {[dict exists $pins_after $name] && [dict get $pins_after $name] ne $nets} {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend coupling_nets $net
+      }
+    }
+    ::bdm_eco_log "rewired in place: $name"
+  }
+}
+
+# Cells resized since the start of the ECO
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  set old [lindex [dict get $before $name] 0]
+  if {$old ne $master} {
+    ::bdm_eco_log "resized $name: $old to $master"
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Legalize the new and resized cells only
 # ----------------------------------------------------------------------------
 
@@ -486,7 +616,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
-foreach net [concat $keepout_nets $split_nets] {
+foreach net [concat $keepout_nets $split_nets $coupling_nets] {
   dict set touched [$net getName] $net
 }
 foreach inst $changed {

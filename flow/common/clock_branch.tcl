@@ -69,19 +69,77 @@ proc ::bdm_clock_buffer {block master name x y input output} {
   return $inst
 }
 
+# Parasitics that the balance procs measure on: placement estimates in the
+# tree step, global routes after global route (grt_balance.tcl). On global
+# routes every trial change is routed before it is measured, because nets
+# changed since the last route would otherwise have no parasitics.
+if {![info exists ::bdm_parasitics]} {
+  set ::bdm_parasitics placement
+}
+
+proc ::bdm_estimate {} {
+  if {$::bdm_parasitics eq "global_route"} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
+# Layer RC for the balance on global routes. The platform's table gives
+# Metal2 and Metal3 three to six times the resistance of the kit's
+# extraction rules, and the same capacitance at every corner, so a long
+# clock wire came out up to 0.17 ns slow at global route against the routed
+# layout of release 1.1. The balance takes each layer's resistance from the
+# extraction rules (BDM_CLOCK_LAYER_RES) and scales the table's capacitance
+# for each corner as the corner parasitics are scaled (BDM_RC_SCALE). Each
+# entry of corners is a corner and its scale, with an empty corner name in
+# a session of one corner.
+proc ::bdm_clock_layer_rc {corners} {
+  set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set text [read $channel]
+  close $channel
+  set capacitance [dict create]
+  foreach {line layer value} [regexp -all -inline -line \
+    {^set_layer_rc -layer (\S+) -resistance \S+ -capacitance (\S+)} $text] {
+    dict set capacitance $layer $value
+  }
+  foreach {layer resistance} $::env(BDM_CLOCK_LAYER_RES) {
+    if {![dict exists $capacitance $layer]} {
+      utl::error FLW 923 "No capacitance for $layer in the platform's layer table"
+    }
+    foreach {corner scale} $corners {
+      set args [list -layer $layer -resistance $resistance \
+        -capacitance [expr {[dict get $capacitance $layer] * $scale}]]
+      if {$corner ne ""} {
+        lappend args -corner $corner
+      }
+      set_layer_rc {*}$args
+    }
+  }
+}
+
 proc ::bdm_pin_latency {pin} {
-  estimate_parasitics -placement
+  ::bdm_estimate
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
 # Taps are ranked by a rough branch delay of 0.25 ns plus the wire, then
 # tried in that order with placement parasitics until one comes within the
 # tolerance. The trunk buffer moves with its tap. Where BDM_BRANCH_REACH is
-# set, only taps within that distance of the leaf are taken, if any are.
+# set, only taps within that distance of the leaf are taken, if any are. A
+# tap that already drives BDM_CLOCK_FANOUT loads is passed over, so that a
+# branch never takes a tree net past the kit's fanout limit.
 proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ranked {}
   set reach [expr {[info exists ::env(BDM_BRANCH_REACH)] ? $::env(BDM_BRANCH_REACH) : 1e9}]
+  set current [[$trunk findITerm A] getNet]
+  set taps [lmap tap $taps {
+    set net [lindex $tap 0]
+    expr {$net eq $current || [::bdm_net_loads $net] < $::env(BDM_CLOCK_FANOUT) ? $tap : [continue]}
+  }]
   set near [lmap tap $taps {
     lassign $tap net arrival tap_x tap_y
     expr {(abs($tap_x - $x) + abs($tap_y - $y)) <= $reach * $dbu ? $tap : [continue]}
@@ -114,6 +172,79 @@ proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
   [$trunk findITerm A] disconnect
   [$trunk findITerm A] connect $net
   $trunk setLocation $tap_x $tap_y
+}
+
+proc ::bdm_net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
+# ----------------------------------------------------------------------------
+# Fanout
+# ----------------------------------------------------------------------------
+
+# The tree builder can leave a subtree root with more loads than its
+# cluster size (16 against 8 on ring_clk and a gated word clock in run 18).
+# Such a buffer gets twins of its own size at its own place and on its own
+# input, and its loads are dealt out in runs along their longer extent, so
+# that each buffer drives at most limit loads and keeps the delay of the
+# original.
+proc ::bdm_split_clock_fanout {block limit} {
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [list $iterm {*}[$iterm getAvgXY]]
+      }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} {
+      continue
+    }
+    set inst [$driver getInst]
+    set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set input [lindex $inputs 0]
+    if {[llength $inputs] != 1 || [$input getNet] eq "NULL"} {
+      utl::error FLW 922 "Clock driver [$inst getName] has [llength $loads] loads and is no buffer or inverter"
+    }
+    set xs [lmap load $loads {lindex $load 2}]
+    set ys [lmap load $loads {lindex $load 3}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 2 : 3}]
+    set ordered [lsort -integer -index $axis $loads]
+    set groups [expr {int(ceil(double([llength $loads]) / $limit))}]
+    set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+    lassign [$inst getLocation] x y
+    for {set group 1} {$group < $groups} {incr group} {
+      set name "[$inst getName]_twin_$group"
+      set twin_net [odb::dbNet_create $block "[$net getName]_twin_$group"]
+      $twin_net setSigType CLOCK
+      set twin [odb::dbInst_create $block [$inst getMaster] $name]
+      $twin setLocation $x $y
+      $twin setPlacementStatus PLACED
+      [$twin findITerm [[$input getMTerm] getName]] connect [$input getNet]
+      [$twin findITerm [[$driver getMTerm] getName]] connect $twin_net
+      foreach load [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $twin_net
+      }
+    }
+    puts [format "Clock net %-40s %3d loads split over %d buffers" [$net getName] [llength $loads] $groups]
+    incr split
+  }
+  puts "Clock drivers split for fanout: $split"
+  return $split
 }
 
 # Clock pins of a macro or partition that take a branch

@@ -97,7 +97,7 @@ foreach {unit count} $::env(BDM_SPARE_UNITS) {
     }
   }
   if {$members == 0} {
-    utl::error FLW 940 "No registers of unit $unit for its spare cells"
+    utl::error FLW 960 "No registers of unit $unit for its spare cells"
   }
   set centre_x [expr {$sum_x / $members}]
   set centre_y [expr {$sum_y / $members}]
@@ -222,4 +222,4 @@ global_connect
 foreach object [concat $::bdm_spare_kept $::bdm_spare_tie_nets] {
   $object setDoNotTouch 1
 }
-utl::info FLW 941 "Spare cells: $spares in $cluster clusters, with $::bdm_spare_ties tie cells"
+utl::info FLW 961 "Spare cells: $spares in $cluster clusters, with $::bdm_spare_ties tie cells"

@@ -1,0 +1,244 @@
+# ============================================================================
+# coupling_eco.tcl    Setup repair with doubled coupling on the routed partition
+# ============================================================================
+
+# This hook runs in the fill step on the routed partition, whose
+# 6_1_fill.odb the step has already copied from 5_route.odb. Only a
+# negative setup slack at the slow corner with the coupling counted
+# BDM_COUPLING_FACTOR times changes the layout. A repair that fails is
+# logged, and the cells that it changed are placed and routed as usual.
+
+set block [ord::get_db_block]
+
+proc ::bdm_coupling_log {text} {
+  puts "COUPLING_ECO: $text"
+}
+
+# Net of every pin of every cell, to find the cells rewired in place
+proc ::bdm_coupling_pin_nets {block} {
+  set pins [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    dict set pins [$inst getName] $nets
+  }
+  return $pins
+}
+
+proc ::bdm_coupling_slack {label corner side} {
+  set slack [expr {[sta::worst_slack_scene $corner $side] * 1e9}]
+  set check [expr {$side eq "max" ? "setup" : "hold"}]
+  ::bdm_coupling_log [format "%-16s %-5s %-5s %7.3f ns" $label $corner $check $slack]
+  return $slack
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Extracted as the final report does, with the kit's nominal rules, and
+# scaled to each corner by BDM_RC_SCALE. The extraction runs in a session
+# of its own, because OpenRCX rewrites the wires of the database that it
+# reads, which the detailed router then rejects (DRT-1010).
+set factor $::env(BDM_COUPLING_FACTOR)
+set margin $::env(BDM_COUPLING_MARGIN)
+set coupling_dir $::env(RESULTS_DIR)/coupling
+set spef_tool [file normalize $::env(BDM_FLOW)/../scripts/spef_coupling.py]
+set slow_scale [dict get $::env(BDM_RC_SCALE) slow]
+set fast_scale [dict get $::env(BDM_RC_SCALE) fast]
+
+if {[catch {
+  file mkdir $coupling_dir
+  set handle [open $coupling_dir/extract.tcl w]
+  puts $handle "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+  puts $handle "define_process_corner -ext_model_index 0 X"
+  puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $handle "write_spef $coupling_dir/nominal.spef"
+  close $handle
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $coupling_dir/extract.tcl > $::env(LOG_DIR)/6_coupling_extract.log 2>@1
+
+  exec python3 $spef_tool $coupling_dir/nominal.spef $coupling_dir/slow.spef --scale $slow_scale
+  exec python3 $spef_tool $coupling_dir/nominal.spef $coupling_dir/fast.spef --scale $fast_scale
+  exec python3 $spef_tool $coupling_dir/nominal.spef $coupling_dir/slow_x$factor.spef \
+    --scale $slow_scale --coupling $factor
+  exec python3 $spef_tool $coupling_dir/nominal.spef $coupling_dir/fast_x0.spef \
+    --scale $fast_scale --coupling 0
+} message]} {
+  ::bdm_coupling_log "no parasitics, layout left as it is: $message"
+  return
+}
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# Functional mode, where the doubled coupling fails. The port budgets follow
+# the mean register arrival on the nominal parasitics, as sign-off takes it.
+foreach corner {slow fast} {
+  read_spef -corner $corner $coupling_dir/$corner.spef
+}
+set ::clock_tree_built 1
+source $::env(BDM_COUPLING_SDC)
+set_propagated_clock [all_clocks]
+set sta_recovery_removal_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
+if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+::bdm_coupling_slack nominal slow max
+::bdm_coupling_slack nominal fast min
+read_spef -corner slow $coupling_dir/slow_x$factor.spef
+set coupled_setup [::bdm_coupling_slack "x$factor before" slow max]
+if {$coupled_setup >= 0} {
+  ::bdm_coupling_log "setup met with coupling x$factor, layout left as it is"
+  return
+}
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+  -digits 3 > $::env(REPORTS_DIR)/coupling_eco_before.rpt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before [::bdm_coupling_pin_nets $block]
+
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
+# Upsizing the weak drivers of coupled wires is what the repair finds
+# first. Buffer removal and downsizing are left out, since either would
+# undo wires whose extracted parasitics are still in use.
+if {[catch {
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_size_down -verbose
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $::env(REPORTS_DIR)/coupling_eco_after.rpt
+  ::bdm_coupling_slack "x$factor after" slow max
+} message]} {
+  ::bdm_coupling_log "setup repair failed, going on with the cells changed so far: $message"
+}
+
+if {[catch {
+  read_spef -corner slow $coupling_dir/slow.spef
+  ::bdm_coupling_slack nominal slow max
+  read_spef -corner fast $coupling_dir/fast_x0.spef
+  if {[::bdm_coupling_slack "x0" fast min] < 0} {
+    repair_timing -hold -hold_margin 0 -verbose
+    ::bdm_coupling_slack "x0 after" fast min
+  }
+  read_spef -corner fast $coupling_dir/fast.spef
+  ::bdm_coupling_slack nominal fast min
+} message]} {
+  ::bdm_coupling_log "hold check failed: $message"
+}
+
+# Pin swapping rewires a cell that keeps its master and place.
+set rewired {}
+set pins_after [::bdm_coupling_pin_nets $block]
+dict for {name nets} $pins_before {
+  if {[dict exists $pins_after $name] && [dict get $pins_after $name] ne $nets} {
+    lappend rewired [$block findInst $name]
+  }
+}
+::bdm_coupling_log "cells rewired in place: [llength $rewired]"
+
+# ----------------------------------------------------------------------------
+# Legalize the new and resized cells only
+# ----------------------------------------------------------------------------
+
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend changed $inst
+    ::bdm_coupling_log "added $name ([[$inst getMaster] getName])"
+    continue
+  }
+  set old [lindex [dict get $before $name] 0]
+  if {$old ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    ::bdm_coupling_log "resized $name: $old to [[$inst getMaster] getName]"
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+::bdm_coupling_log "new or resized cells: [llength $changed]"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lsearch -exact $changed $inst] < 0} {
+    lassign [dict get $before $name] master x y
+    if {[list $x $y] ne [$inst getLocation]} {
+      lappend changed $inst
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route the touched nets again
+# ----------------------------------------------------------------------------
+
+set touched [dict create]
+foreach inst [concat $changed $rewired] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+::bdm_coupling_log "nets routed again: [dict size $touched]"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_coupling_eco.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/coupling_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+set iteration 0
+while {[check_antennas] && $iteration < $::env(BDM_COUPLING_ANTENNA_ITER)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr iteration
+}
+check_antennas -report_file $::env(REPORTS_DIR)/coupling_eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $::env(BDM_COUPLING_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "COUPLING_ECO: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
