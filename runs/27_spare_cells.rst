@@ -76,8 +76,23 @@ it with its own ``--out``:
    PASS  clocks       10 of 10 items passed, 542 s
    SIGNOFF PARTIAL probe (not signed off): 6 passed
 
-Layout checks (placement, routing, antennas, DRC and LVS) need the spares
-legalized and routed, and were left to the full build.
+The partition of this run was then routed to GDS on 8 threads (without the
+global-route clock balance, with the fill step's coupling repair of run 32),
+and the sign-off command ran its layout, logic and timing checks on it
+without ``--release``, so that DRC read the kit's extra rules too:
+
+.. code-block:: text
+
+   PASS  placement, structure, antenna, equiv, parasitics, electrical,
+         slack, corners, grid, macros, constrained, clocks, sdc, routing
+   PASS  lvs          10 of 10 items passed, 738 s
+   PASS  drc          ran 862 KLayout rules, 0 markers (2,070 s)
+   setup_slack_ns=0.72243 hold_slack_ns=0.038575
+   SIGNOFF PARTIAL bdm_part (not signed off): 16 passed
+
+Detailed routing took 52 minutes against 32 in release 1.1, because antenna
+repair needed four rounds (8, 2, 1 and 1 violations, none left) against one
+round of 17.
 
 Own checks
 ==========

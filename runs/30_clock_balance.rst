@@ -28,18 +28,18 @@ the slash, at the tree step (placement estimates), at global route
 (platform layer table), and after routing (the main build's extracted and
 scaled parasitics). Regions are given against the latest region.
 
-=============================  ==============  ==============  ==============
-Top figure                     Tree step       Global route    Routed
-=============================  ==============  ==============  ==============
-Register latency (mean)        2.672 / 1.286   2.656 / 1.221   2.587 / 1.131
-Region spread                  0.021 / 0.165   0.160 / 0.058   0.207 / 0.086
-Strip east against latest      -0.021 / -0.046 -0.075 / 0.000  -0.163 / -0.061
-Spine south against latest     0.000 / 0.000   -0.160 / -0.058 -0.207 / -0.086
-Lead ``u_part0``, ``u_part1``  1.080 / 0.516   1.075 / 0.493   1.057 / 0.485
-Lead ``u_part2``, ``u_part3``  1.097 / 0.395   1.122 / 0.397   1.303 / 0.549
-Descriptor table advance       0.903 / 0.405   0.943 / 0.425   0.928 / 0.415
-Soft-output buffer advance     0.958 / 0.499   0.901 / 0.421   0.887 / 0.398
-=============================  ==============  ==============  ==============
+=============================  ===============  ===============  ===============
+Top figure                     Tree step        Global route     Routed
+=============================  ===============  ===============  ===============
+Register latency (mean)        2.672 / 1.286    2.656 / 1.221    2.587 / 1.131
+Region spread                  0.021 / 0.165    0.160 / 0.058    0.207 / 0.086
+Strip east against latest      -0.021 / -0.046  -0.075 / 0.000   -0.163 / -0.061
+Spine south against latest     0.000 / 0.000    -0.160 / -0.058  -0.207 / -0.086
+Lead ``u_part0``, ``u_part1``  1.080 / 0.516    1.075 / 0.493    1.057 / 0.485
+Lead ``u_part2``, ``u_part3``  1.097 / 0.395    1.122 / 0.397    1.303 / 0.549
+Descriptor table advance       0.903 / 0.405    0.943 / 0.425    0.928 / 0.415
+Soft-output buffer advance     0.958 / 0.499    0.901 / 0.421    0.887 / 0.398
+=============================  ===============  ===============  ===============
 
 =============================  ==============  ==============  ==============
 Partition figure               Tree step       Global route    Routed
