@@ -1,28 +1,28 @@
 name,figure,value
 bdm_part,bench_sustained_mchip_s,384
-bdm_part,cell_area_um2,469654
+bdm_part,cell_area_um2,481092
 bdm_part,core_area_um2,1.93349e+06
 bdm_part,die_area_um2,1.9966e+06
 bdm_part,excepted_endpoints,0
 bdm_part,exceptions,4
-bdm_part,hold_slack_ns,0.037412
+bdm_part,hold_slack_ns,0.038019
 bdm_part,period_ns,8.333
-bdm_part,power_mw,40.6355
-bdm_part,setup_slack_ns,0.659385
+bdm_part,power_mw,40.9304
+bdm_part,setup_slack_ns,0.666734
 bdm_part,synth_cells,32770
 bdm_part,timed_endpoints,14738
-bdm_part,wire_length_um,1.53418e+06
+bdm_part,wire_length_um,1.54143e+06
 bdm_top,bench_sustained_mchip_s,384
-bdm_top,cell_area_um2,337836
+bdm_top,cell_area_um2,344045
 bdm_top,core_area_um2,9.90817e+06
 bdm_top,die_area_um2,9.91133e+06
 bdm_top,excepted_endpoints,184
 bdm_top,exceptions,17
-bdm_top,hold_slack_ns,0.077859
+bdm_top,hold_slack_ns,0.062799
 bdm_top,max_delays_ns,37
 bdm_top,period_ns,8.333
 bdm_top,power_mw,198.836
-bdm_top,setup_slack_ns,0.634573
+bdm_top,setup_slack_ns,0.568104
 bdm_top,synth_cells,9372
 bdm_top,timed_endpoints,15430
-bdm_top,wire_length_um,1.87479e+06
+bdm_top,wire_length_um,1.87564e+06
