@@ -21,7 +21,7 @@ bdm_top,exceptions,17
 bdm_top,hold_slack_ns,0.062799
 bdm_top,max_delays_ns,37
 bdm_top,period_ns,8.333
-bdm_top,power_mw,198.836
+bdm_top,power_mw,199.587
 bdm_top,setup_slack_ns,0.568104
 bdm_top,synth_cells,9372
 bdm_top,timed_endpoints,15430
