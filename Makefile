@@ -306,6 +306,26 @@ bist-rtl:
 	$(PYTHON) tests/bist_rtl/run.py --work $(BUILD_DIR)/bist_rtl
 
 # ----------------------------------------------------------------------------
+# Designed clock latencies against the final layouts
+# ----------------------------------------------------------------------------
+
+# Regions, partition pairs and memory branches of each level on its final
+# database and extracted parasitics, at the slow and fast corners
+CLOCK_REPORT_DIR ?= $(BUILD_DIR)/clock_report
+clock_report = BDM_REPORT_ODB=$(2)/6_final.odb BDM_REPORT_PARASITICS='$(2)/6_final_{corner}.spef' \
+  BDM_PART_RESULTS=$(BUILD_DIR)/bdm_part/results taskset -c $(FLOW_CPUS) \
+  $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(BDM_ROOT)/flow/$(1)/config.mk WORK_HOME=$(CLOCK_REPORT_DIR)/$(1) \
+  RESULTS_DIR=$(2) LOG_DIR=$(CLOCK_REPORT_DIR)/$(1) REPORTS_DIR=$(CLOCK_REPORT_DIR)/$(1) \
+  OBJECTS_DIR=$(CLOCK_REPORT_DIR)/$(1) RUN_SCRIPT=$(BDM_ROOT)/flow/common/clock_report.tcl \
+  RUN_LOG_NAME_STEM=clock_report run
+
+.PHONY: clock-report
+clock-report:
+	$(call clock_report,bdm_part,$(BUILD_DIR)/bdm_part/results)
+	$(call clock_report,bdm_top,$(BUILD_DIR)/bdm_top_eco/results)
+
+# ----------------------------------------------------------------------------
 # Pin orders and supply grids of both levels
 # ----------------------------------------------------------------------------
 

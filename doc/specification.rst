@@ -391,7 +391,8 @@ that are 280 um wide, so it needs more clusters for a given reach than the
 partition's band. The floorplan check fails when any logic cell lies
 farther than the bound of the following table from the nearest spare of a
 type. The figures of each level are given in that table, from the placed
-layouts of run 27.
+layouts of run 33, the release run of version 1.2. Utilization without
+spares leaves out their tie cells too.
 
 ================================  ================  ================
 Item                              ``bdm_part``      ``bdm_top``
@@ -402,8 +403,8 @@ Share of the logic cells          1.5% of 31,995    1.9% of 15,291
 Spare cell area                   9,308 um2         5,389 um2
 Tie cells                         190               110
 Utilization with spares           54.09%            85.25%
-Utilization without spares        53.61%            85.19%
-Farthest logic cell from a spare  219 um            328 um
+Utilization without spares        53.54%            85.19%
+Farthest logic cell from a spare  219 um            322 um
 of each type (Manhattan)
 Bound of the floorplan check      260 um            350 um
 ================================  ================  ================
@@ -507,12 +508,15 @@ tree step gives such a buffer twins of its own size at its place and on its
 input, and deals out the loads between them, so that no clock driver
 exceeds the kit's fanout limit.
 
-After detailed routing the pairs and memories stay within these
-tolerances, and the region spread is held to 60 ps. The estimate's
-remaining error on a region, about 0.023 ns, is finer than the step of one
-delay buffer, so the 30 ps of global route cannot be carried through
-routing. The designed and routed figures at both corners are given in the
-release record.
+After detailed routing and the closure ECO the pairs and memories of both
+levels stay within these tolerances (run 33). The regions do not: they
+spread 0.103 ns at the slow corner (0.207 ns in release 1.1), against a
+routed aim of 60 ps, which is the 30 ps of global route plus the estimate's
+remaining error of about 0.023 ns on a region. The rest comes from the
+routing itself and from the ECO's buffers, and is not balanced again. The
+port skew, which sign-off bounds at 0.5 ns, is where the spread shows. The
+designed and routed figures at both corners are given in the release
+record.
 
 The two top macros are taken off the tree as
 in the partition and driven from branches tapped within 400 um of their

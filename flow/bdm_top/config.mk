@@ -196,7 +196,10 @@ export BDM_ECO_CLOCK_FANOUT = 8
 # parasitics. New wires are estimated only until the final report extracts
 # them. The hold margin is 30 ps above the main flow's, because sign-off read
 # fast hold at +0.023 ns after an ECO that repaired to 0.05 ns (run 14).
-export BDM_ECO_SLEW_MARGIN = 5
+# The slew margin is 10%, since the ECO's rerouting raised the slew at the
+# soft-output buffer's A_BIST_REN from 0.548 to 0.599 ns, past its limit of
+# 0.595 ns, in run 33.
+export BDM_ECO_SLEW_MARGIN = 10
 export BDM_ECO_CAP_MARGIN  = 10
 export BDM_ECO_LIMIT_BUFFER = sg13g2_buf_8
 export BDM_ECO_HOLD_MARGIN = 0.08
