@@ -49,4 +49,13 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 25    both      tests         1a0757c   \-        \-        \-         \-         \-    \-
 26    bdm_part  release       04a0d07   +0.659    0         +0.037     0         0     1.997
 26    bdm_top   release       04a0d07   +0.635    0         +0.078     0         0     9.911
+27    bdm_part  GDS trial     2f2610c   +0.722    0         +0.039     0         0     1.997
+27    bdm_top   placement     2f2610c   \-        \-        \-         \-        \-    9.911
+28    bdm_part  global route  2f2610c   +0.123    0         +0.017     0         \-    1.997
+29    both      views         2f2610c   \-        \-        \-         \-        \-    \-
+30    bdm_top   global route  e67a5c4   +0.127    0         +0.050     0         \-    9.911
+31    bdm_part  coupling x2   ceca101   -0.410    \-        +0.035     \-        \-    1.997
+31    bdm_top   coupling x2   ceca101   -1.962    \-        +0.029     \-        \-    9.911
+32    bdm_top   ECO trial     e67a5c4   +0.389    \-        +0.029     0         0     9.911
+33    bdm_part  release       695e19b   +0.667    0         +0.038     0         0     1.997
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

@@ -59,6 +59,15 @@ estimates rest on placement parasitics or the planned power.
 
 ## Status
 
+Release 1.2 (spare cells at both levels, views with the top's slews and the
+derate, the clock balanced on global routes, the coupling check and its
+repair; runs 27 to 32) is being signed off in run 33 on the build of a
+fresh clone. At the time of this note its partition has passed its release
+run (SIGNOFF PASS, 30 checks, at commit 695e19b, record renewed), and the
+top's release run is under way after a rerun of its closure ECO at commit
+c30c825. Until run 33's record lands, the figures below are those of
+release 1.1.
+
 Release 1.1 is commit 04a0d07. Run 26 built it from a fresh clone with
 `make signoff` in 2 h 48 min: both levels to GDS, the top's closure ECO, both
 sign-off runs with `--release` (SIGNOFF PASS, with nothing on the pending
