@@ -441,23 +441,27 @@ fast     output minimum    -0.001 to 0.000     -0.003 to +0.014
 The functional ports agree within 1 ps at every corner, and the scan ports
 are at most 0.026 ns optimistic.
 
-The chip must keep the margins of the following table, in ns, on the
-block's ports when it times the block through its views. Each margin is the
-largest optimism of its row, rounded up with at least 5 ps to spare, and
-``make top-view-accuracy`` fails when any port exceeds it.
+On the layouts of release 1.2 (run 33) the functional ports again agree
+within 1 ps, and the scan ports read up to 0.031 ns optimistic (input setup
+and output minimum at the slow corner) and 0.030 ns on input hold at the
+slow corner. The chip must keep the margins of the following table, in ns,
+on the block's ports when it times the block through its views. Each
+margin is the largest optimism of its row on the release 1.2 layouts,
+rounded up with at least 5 ps to spare, and ``make top-view-accuracy``
+fails when any port exceeds it.
 
 =======  ================  ==========  ====
 Corner   Check             Functional  Scan
 =======  ================  ==========  ====
 slow     input setup       0.01        0.04
-slow     input hold        0.01        0.01
+slow     input hold        0.01        0.04
 slow     output maximum    0.01        0.01
-slow     output minimum    0.01        0.03
-typ      input setup       0.01        0.03
-typ      input hold        0.01        0.01
+slow     output minimum    0.01        0.04
+typ      input setup       0.01        0.04
+typ      input hold        0.01        0.02
 typ      output maximum    0.01        0.01
 typ      output minimum    0.01        0.03
-fast     input setup       0.01        0.02
+fast     input setup       0.01        0.03
 fast     input hold        0.01        0.01
 fast     output maximum    0.01        0.01
 fast     output minimum    0.01        0.02

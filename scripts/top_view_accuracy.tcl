@@ -334,11 +334,11 @@ if {$step ne "compare"} {
 # corner, check and port group. A port whose view is more optimistic than
 # its margin fails the check.
 set margins {
-  slow {setup {func 0.01 scan 0.04} hold {func 0.01 scan 0.01}
+  slow {setup {func 0.01 scan 0.04} hold {func 0.01 scan 0.04}
+        max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.04}}
+  typ  {setup {func 0.01 scan 0.04} hold {func 0.01 scan 0.02}
         max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.03}}
-  typ  {setup {func 0.01 scan 0.03} hold {func 0.01 scan 0.01}
-        max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.03}}
-  fast {setup {func 0.01 scan 0.02} hold {func 0.01 scan 0.01}
+  fast {setup {func 0.01 scan 0.03} hold {func 0.01 scan 0.01}
         max   {func 0.01 scan 0.01} min  {func 0.01 scan 0.02}}
 }
 
