@@ -283,10 +283,13 @@ proc wire_ff {net} {
   sta::redirect_string_begin
   report_net -digits 5 [get_full_name $net]
   set text [sta::redirect_string_end]
-  if {![regexp {Wire capacitance: ([0-9.eE+-]+)} $text -> value]} {
+  # With a minimum and a maximum the report gives a range, such as
+  # 366.17-366.17.
+  set number {[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?}
+  if {![regexp "Wire capacitance: ($number)(?:-($number))?" $text -> low high]} {
     fail "cannot read report_net of [get_full_name $net]"
   }
-  return $value
+  return [expr {$high eq "" ? $low : max($low, $high)}]
 }
 set expected [expr {$ground($probe) + $factor * $coupling($probe)}]
 if {![info exists net_objects($probe)]} {
