@@ -57,5 +57,6 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 31    bdm_part  coupling x2   ceca101   -0.410    \-        +0.035     \-        \-    1.997
 31    bdm_top   coupling x2   ceca101   -1.962    \-        +0.029     \-        \-    9.911
 32    bdm_top   ECO trial     e67a5c4   +0.389    \-        +0.029     0         0     9.911
-33    bdm_part  release       695e19b   +0.667    0         +0.038     0         0     1.997
+33    bdm_part  release       19b7b8e   +0.667    0         +0.038     0         0     1.997
+33    bdm_top   release       c30c825   +0.567    0         +0.063     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
