@@ -204,4 +204,5 @@ The script as a whole did not end in one piece: its sign-off steps, the
 top's ECO and views and every later step were run by hand on the same
 build, at the commits named above, after the script was stopped. The
 hand-off was written from this build. CI ran on commit 4926d90 (17 of 17,
-19 min 48 s, beside this run).
+19 min 48 s, beside this run) and on commit 405ee03 (17 of 17, 17 min
+21 s).

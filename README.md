@@ -110,8 +110,9 @@ netlists, memory BIST on the final netlists started and read over the ring
 with six faulty macros flagged, the carrier-loop latency test, the
 four-state reset test, the hand-off of both levels with constraints that
 read on their own and spare tables, the top views against the gates within
-0.031 ns, and CI (17 passed from a fresh clone with an empty HOME on commit
-4926d90, in 19 min 48 s beside the release run).
+0.031 ns, and CI (17 passed from a fresh clone with an empty HOME: on
+commit 4926d90 in 19 min 48 s beside the release run, and on commit
+405ee03, which carries this record, in 17 min 21 s).
 
 Open:
 
