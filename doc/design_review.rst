@@ -9,7 +9,8 @@ design. The top's designed clock trunk and its eight ``clk`` scan chains were
 reviewed in the same way after RTL freeze (R21 to R26), and the written
 change of release 1.2 (spare cells, views with slews and derate, the clock
 balance on global routes and the coupling check) before its runs (R27 to
-R42). Each finding below gives the failing case, its severity, the fix
+R42). R43 and R44 come from the coupling check on the release 1.2 layouts.
+Each finding below gives the failing case, its severity, the fix
 taken into the design or the reason for none, and the test or run that
 covers it.
 Bench runs are named by their ``+test`` argument.
@@ -177,6 +178,17 @@ R41    The hand-off stops on a missing spare table unless  Minor     The spare t
 R42    A probe of the logic checks alone cannot show that  Minor     The probe covered structure, equivalence, crossings,      Runs 27 and 33
        the spares pass placement, routing, antennas, DRC             RTL, constraints and clocks; the layout checks come from
        and LVS.                                                      the full build.
+R43    With the coupling doubled, a 1x NAND3 in the soft-  Serious   The closure ECO gives each driver on a path still under   Run 34 (coupling check)
+       output collector drives a 650 um wire to a single             the coupling margin whose output slew exceeds 1.0 ns a
+       buffer: 2.6 ns at a slew of 3.4 ns, and the top               buffer beside it, which drives the whole wire (two
+       reads -0.295 ns (func, slow). repair_timing leaves            buffers on this path).
+       a one-load net whose driver has no larger size as
+       it is.
+R44    In shift mode the tester drives rst_n from the      Serious   The closure ECO adds that check for its repair only,      Run 34 (coupling check,
+       shift clock, but the flow SDC gives the reset pins            puts a delay cell ahead of each load under 0.08 ns, and   sign-off shift mode)
+       no hold relation, so no step repaired the reset               restores the flow SDC's reset budgets.
+       synchronizers' removal in shift mode: -0.020 ns
+       without coupling (fast).
 =====  ==================================================  ========  ========================================================  ============================
 
 2. Checked and found sound

@@ -27,25 +27,23 @@ echo "make signoff: start $(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $(git rev-
 part_flow=(make --no-print-directory FLOW_CPUS=0-13 FLOW_THREADS=14)
 top_flow=(make --no-print-directory FLOW_CPUS=0-9 FLOW_THREADS=10)
 
-# Partition, then the top around it. The partition's feed points come from
-# the top floorplan. Its sign-off run goes on beside the top's closure ECO,
-# on the CPUs that this leaves free.
+# Partition, then the top around it. The partition's sign-off runs, with
+# its committed feed points, go on beside the top's build on the CPUs that
+# this leaves free; the check that those feed points are the top
+# floorplan's follows the top's build.
 part_signoff() {
-  step power_sources     make --no-print-directory part-power-sources-check
   step record_part       taskset -c 10-14 bash -c "$(declare -f record_figures); record_checks=$record_checks; record_figures bdm_part"
   step bdm_part          taskset -c 10-14 signoff run signoff/bdm_part.toml --release --out build/signoff/bdm_part
+  step part_current      taskset -c 10-14 make --no-print-directory part-current-density
+  step scan_flush_part   taskset -c 10-14 make --no-print-directory scan-flush-part
   step part_drc_full     taskset -c 10-14 signoff run signoff/bdm_part.toml --only drc --out build/signoff/drc_full/bdm_part
-}
-
-part_checks() {
-  step part_current      make --no-print-directory part-current-density
-  step scan_flush_part   make --no-print-directory scan-flush-part
 }
 
 step part_gds            "${part_flow[@]}" part-gds
 step part_views          "${part_flow[@]}" part-abstract
-step top_gds             "${top_flow[@]}" top-gds
 group part part_signoff
+step top_gds             "${top_flow[@]}" top-gds
+step power_sources       make --no-print-directory part-power-sources-check
 step top_eco             "${top_flow[@]}" top-eco
 step top_views           "${top_flow[@]}" top-abstract
 
@@ -67,17 +65,16 @@ gate_checks() {
 # deck runs again with them beside the sign-off run, whose DRC takes few
 # CPUs.
 top_drc_full() {
-  step top_drc_full      taskset -c 10-15 signoff run signoff/bdm_top.toml --only drc --out build/signoff/drc_full/bdm_top
+  step top_drc_full      taskset -c 10-14 signoff run signoff/bdm_top.toml --only drc --out build/signoff/drc_full/bdm_top
 }
 
 # The top's sign-off run reads the partition's report for its power and its
 # levels, LVS and DRC checks, so it starts only once that report is written.
 join_groups
-group part_checks part_checks
 group gate_checks gate_checks
 group top_drc_full top_drc_full
-step record_top          taskset -c 4-15 bash -c "$(declare -f record_figures); record_checks=$record_checks; record_figures bdm_top"
-step bdm_top             taskset -c 4-15 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
+step record_top          taskset -c 4-9 bash -c "$(declare -f record_figures); record_checks=$record_checks; record_figures bdm_top"
+step bdm_top             taskset -c 4-9 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
 join_groups
 

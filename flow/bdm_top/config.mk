@@ -203,6 +203,14 @@ export BDM_ECO_SLEW_MARGIN = 10
 export BDM_ECO_CAP_MARGIN  = 10
 export BDM_ECO_LIMIT_BUFFER = sg13g2_buf_8
 export BDM_ECO_HOLD_MARGIN = 0.08
+# Drivers on paths still short with the coupling doubled are buffered when
+# their output slew there exceeds this (ns); the two drivers of long wires on
+# the failing path of run 33 read 1.3 and 3.4 ns.
+export BDM_ECO_COUPLING_SLEW = 1.0
+# A reset synchronizer pin whose shift-mode removal slack without coupling
+# is under this (ns) gets a delay cell (0.07 ns at the fast corner, run 34).
+export BDM_ECO_RESET_HOLD = 0.08
+export BDM_ECO_RESET_DELAY = sg13g2_dlygate4sd1_1
 
 include $(BDM_FLOW)/common/back_end.mk
 

@@ -501,10 +501,48 @@ if {[catch {
       -digits 3 > $::env(REPORTS_DIR)/eco_coupling_before.rpt
     repair_timing -setup -setup_margin $coupling_margin -skip_buffer_removal -skip_size_down \
       -verbose
-    report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
-      -digits 3 > $::env(REPORTS_DIR)/eco_coupling_after.rpt
   }
   ::bdm_eco_coupling_slack "x$coupling_factor after" slow max
+
+  # repair_timing sizes and buffers, but leaves a net with one load as it
+  # is when its driver has no larger size: in run 33 a 1x NAND3 drove a
+  # 650 um wire to a single buffer in the soft-output collector, 2.6 ns at
+  # a slew of 3.4 ns with the coupling doubled, and the path stayed 0.19 ns
+  # short. Each driver on a path still under the margin whose output slew
+  # exceeds BDM_ECO_COUPLING_SLEW gets a BDM_ECO_LIMIT_BUFFER beside it,
+  # which then drives the whole wire.
+  set weak [dict create]
+  foreach end [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+                 -slack_max $coupling_margin -group_path_count 200 -endpoint_path_count 1] {
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= $::env(BDM_ECO_COUPLING_SLEW)} {
+        continue
+      }
+      set net [get_nets -of_objects $pin]
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+        continue
+      }
+      dict set weak [get_full_name $net] [list $pin $net [get_property $pin slew_max]]
+    }
+  }
+  set weak_eco 0
+  dict for {name entry} $weak {
+    lassign $entry pin net slew
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    ::bdm_eco_log [format "coupled slew %s (%s): %.3f ns, buffer eco_cplbuf_%d beside it" \
+      [get_full_name $pin] $master $slew $weak_eco]
+    insert_buffer -buffer_cell $::env(BDM_ECO_LIMIT_BUFFER) -net $net \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_cplbuf_$weak_eco -net_name eco_cplnet_$weak_eco
+    incr weak_eco
+  }
+  # No slack is read after these buffers: the timer keeps the extracted
+  # wire on the driver's side of a new buffer and gives the buffer's own
+  # net no wire, until the final report extracts the routed layout.
+  ::bdm_eco_log "coupled slew buffers: $weak_eco"
+  report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
+    -digits 3 > $::env(REPORTS_DIR)/eco_coupling_after.rpt
 
   # Double spacing on named victim nets where sizing cannot help
   if {[info exists ::env(BDM_ECO_SPACED_NETS)] && [llength $::env(BDM_ECO_SPACED_NETS)]} {
@@ -531,6 +569,55 @@ if {[catch {
     repair_timing -hold -hold_margin 0 -verbose
     ::bdm_eco_coupling_slack "x0 after" fast min
   }
+
+  # In shift mode the tester drives the reset pins from the shift clock,
+  # with the port budget of the other inputs (input delay 0 at the minimum),
+  # while the flow SDC gives them no hold relation, as in functional mode.
+  # So no step of the flow repaired the reset synchronizers' removal in
+  # shift mode, which read -0.020 ns without coupling in run 33. That check
+  # is added here for this repair only: each net with a load whose removal
+  # or hold slack from a reset pin falls under BDM_ECO_RESET_HOLD gets a
+  # delay cell ahead of those loads. The flow SDC's own reset budgets stand
+  # again afterwards, since a minimum-only input delay hides the
+  # set_max_delay from those pins.
+  set resets {rst_n ring_rst_n}
+  unset_path_exceptions -hold -from [get_ports $resets]
+  set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+  set reset_loads [dict create]
+  foreach end [find_timing_paths -path_delay min -scenes fast -from [get_ports $resets] \
+                 -sort_by_slack -slack_max $::env(BDM_ECO_RESET_HOLD) \
+                 -group_path_count 50 -endpoint_path_count 1] {
+    set pin [$end pin]
+    set net [get_nets -of_objects $pin]
+    dict lappend reset_loads [get_full_name $net] $pin
+    ::bdm_eco_log [format "reset hold %s: %.3f ns without coupling" \
+      [get_full_name $pin] [expr {[$end slack] * 1e9}]]
+  }
+  set reset_eco 0
+  dict for {name loads} $reset_loads {
+    set net [get_nets -of_objects [lindex $loads 0]]
+    set sx 0
+    set sy 0
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+    }
+    set n [llength $loads]
+    insert_buffer -buffer_cell $::env(BDM_ECO_RESET_DELAY) -net $net -load_pins $loads \
+      -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+      -buffer_name eco_rstdly_$reset_eco -net_name eco_rstdly_net_$reset_eco
+    ::bdm_eco_log "reset hold: delay cell eco_rstdly_$reset_eco ahead of $n loads of $name"
+    incr reset_eco
+  }
+  foreach end [find_timing_paths -path_delay min -scenes fast -from [get_ports $resets] \
+                 -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
+    ::bdm_eco_log [format "reset hold after: %s %.3f ns without coupling" \
+      [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+  }
+  unset_input_delay -min [get_ports $resets]
+  set_false_path -hold -from [get_ports $resets]
   read_spef -corner fast $::env(BDM_ECO_BASE)/6_final_fast.spef
   ::bdm_eco_coupling_slack nominal fast min
 } message]} {
