@@ -350,11 +350,20 @@ arrives later than through the gates. The release views read the same
 pins up to 0.116 ns optimistic.
 
 The scan pins are timed by the views as ordinary data inputs and outputs.
-In functional mode their input setup reads up to 0.342 ns optimistic and
-their output hold up to 0.311 ns at the slow corner (0.178 and 0.163 ns at
-the fast corner), and the cause has not been traced. The top views, whose
-scan ports pass through these pins, agree with the gates within 0.026 ns
-(section 10).
+In functional mode their input setup reads up to 0.385 ns optimistic and
+their output hold up to 0.351 ns at the slow corner on the release 1.2
+layouts, with input hold and output setup pessimistic by about as much.
+The difference lies in the port budgets, not in the views. The worst path
+through each scan pin runs to a top scan port, whose budget the top's SDC
+takes from the register nearest the mean clock arrival. With the
+partitions as views, that register is ``u_so_collect.slot_tag[6][5]``
+(2.587 ns early and 2.860 ns late at the slow corner). With the partitions
+as gates, their own registers move the mean, and
+``u_part1/u_corr_array.acc_i[10]`` (2.907 and 3.213 ns) is taken, so the
+port budgets move by 0.32 to 0.35 ns between the two sessions. Sign-off
+times the top with the views and so with the first register. The top
+views, whose scan ports pass through these pins, agree with the gates
+within 0.031 ns (section 10).
 
 An integrator who times the top with these views must keep the margins of
 the following table, in ns, on the partition pins, or time those paths

@@ -882,8 +882,13 @@ top 108   ``rd_sched`` line 183,       Proved to change no output (``rd_switch_a
 top 16    ``ch_rx`` line 114, bit 0    Partitions are taken in round-robin order and
           of a later candidate in      credits return in arrival order, so the next
           the partition pick           partition always has a free bank when any has one,
-                                       and the later candidates are never used. Not
-                                       proved.
+                                       and the later candidates are never used. After a
+                                       reset or a BIST run the credits come back in slot
+                                       order within 8 cycles, while starts are at least
+                                       192 cycles apart. Not proved. Port traces of all
+                                       12 bench runs with the mutant equal those without
+                                       it, and a mutant in the third or fourth candidate
+                                       would survive in the same way.
 top 94,   ``freq_seed`` line 85,       Proved to change no output
 110       capture enable inverted      (``freq_seed_capture``): every reader of ``sf``
                                        and ``nominal`` sees the same values in both
@@ -893,7 +898,13 @@ part 28   ``rd_sched`` line 398, read  Proved to change no output (``rd_read_hi`
           held outside a clear         registers only in cycles without a valid chip.
 part 93   ``wr_ctrl`` line 98,         The top closes the sample port before a partition's
           ``bist_busy`` left out of    BIST starts and takes no word after it, so no
-          the write hold               write reaches a bank during BIST. Not proved.
+          the write hold               write reaches a bank during BIST. The last word
+                                       forwarded before the hold reaches the write
+                                       register 4 cycles later, and ``bist_clear``
+                                       comes 4 cycles after the hold at the earliest, so
+                                       the margin is zero cycles. The ``bist`` run drives
+                                       that case, and its port traces with the mutant
+                                       equal those without it. Not proved.
 part 9,   ``mbist`` line 139, the      Need a faulty memory cell. The BIST check on RTL
 92        march's last access          catches both with a stuck cell (``make
                                        bist-rtl``).

@@ -59,4 +59,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 32    bdm_top   ECO trial     e67a5c4   +0.389    \-        +0.029     0         0     9.911
 33    bdm_part  release       19b7b8e   +0.667    0         +0.038     0         0     1.997
 33    bdm_top   release       c30c825   +0.567    0         +0.063     0         0     9.911
+34    bdm_top   ECO trial     e746be7   +0.567    0         +0.078     0         0     9.911
+34    bdm_part  release       e746be7   +0.667    0         +0.038     0         0     1.997
+34    bdm_top   release       e746be7   +0.567    0         +0.078     0         0     9.911
+34    bdm_top   coupling x2   e746be7   +0.232    \-        +0.023     \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

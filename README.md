@@ -12,74 +12,71 @@ BIST, and returns the bursts to the decoder in arrival order. The design has
 
 ![Routed top](runs/bdm_top_route.png)
 
-The routed top of release 1.2 after its closure ECO (run 33): the four
+The routed top of release 1.2 after its closure ECO (run 34): the four
 partitions around the spine, the north strip with the two top memories, and
 the TopMetal2 supply mesh over the whole die.
 
 ## Targets and results
 
-The figures come from run 33, the release run of version 1.2, on the
-build of a fresh clone with an empty `build/`: the partition's sign-off
-run at commit 19b7b8e, the top's at commit c30c825, and the last checks at
-release commit 23fb0e4 (see the status below). Figures marked as estimates
-rest on placement parasitics or the planned power.
+The figures come from run 34, the release run of version 1.2: one
+`SIGNOFF_RECORD=1 make signoff` at commit e746be7 on a fresh clone with an
+empty `build/`. Figures marked as estimates rest on placement parasitics or
+the planned power.
 
 | Target                          | Specification                 | Measured                                    | Source                    |
 |---------------------------------|-------------------------------|---------------------------------------------|---------------------------|
 | Sustained throughput            | at least 384 Mchip/s          | 384.0 Mchip/s                               | bench `workload`          |
-| Carrier-loop latency            | at most 9 cycles              | 9 cycles at all 8 word positions, SF 16 and SF 256 | `make loop-latency`, run 33 |
-| Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off run 33 |
-| Coverage, lines and branches    | 90%                           | 99.62% and 99.26% (partition); 99.54% and 99.25% (top), every unreached branch with its reason | run 33 |
-| Mutants caught                  | 85% of 30, 70% of 20          | 93.3% and 85% (partition); 86.7% and 80% (top); of the 13 survivors, 8 proved to change no output and 2 caught by the stuck-cell BIST on RTL | run 33, runs 25 and 24 |
-| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS at the release bars, 30 checks, die-area goal met, record 15 of 15 within 2% | run 33 |
-| Partition setup / hold          | met at both corners           | +0.667 ns / +0.038 ns (fast corner)         | run 33                    |
-| Partition IR drop, workload     | at most 0.4% (4.8 mV)         | 0.58 mV                                     | run 33                    |
-| Partition current density       | under 70% of the LEF limit at 1.25 times | at most 29.1% of the 70% (Metal1 rail) | run 33, `make part-current-density` |
-| Partition DRC and LVS           | clean                         | 0 markers on 590 rules at the release bars and on all 862 rules; LVS matched | run 33 |
-| Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 54.1% placed with spares (53.5% without), 55.9% routed, 1.28 | run 33 |
-| Spare cells                     | 1% to 2% of the logic, every logic cell near a spare of each type | 494 in the partition (1.5%), farthest cell 219 um from a spare of a type (bound 260 um); 286 at the top (1.9%), 322 um (bound 350 um) | run 33, floorplan check |
-| Power, workload                 | grid budget on the measured power (180 mW planned) | 199.6 mW in all, 40.93 mW a partition, typical | run 33 |
-| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS at the release bars, 31 checks, die-area goal met, record 16 of 16 within 2% | run 33 |
-| Top setup / hold                | met at both corners           | +0.567 ns / +0.063 ns (fast corner) | run 33                    |
-| Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 85.6 ps; 0.122 ns (slow), 0.081 ns (typical), 0.060 ns (fast) | run 33                    |
-| Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.21 mV (0.517%), fed at its ten taps only | run 33                    |
-| Top current density             | under 70% of the LEF limit at 1.25 times | at most 57.5% of the 70% (Metal1 rail) | run 33, `make top-current-density` |
-| Top DRC and LVS                 | clean                         | 0 markers on 590 rules at the release bars and on all 862 rules; LVS matched | run 33 |
-| Clock after routing             | regions within 30 ps, pair leads 1.10 +-0.10 ns, memory advances 0.90 +-0.06 ns (slow corner) | pairs 1.086 to 1.180 ns, top memories 0.906 and 0.855 ns, bank macros 0.856 to 0.910 ns; regions spread 0.104 ns (0.207 ns in release 1.1), not met | `make clock-report`, run 33 |
-| Coupling, doubled for setup and zero for hold | no negative slack | partition: +0.070 ns setup at x2, +0.020 ns hold at x0; top: -0.295 ns setup at x2 (func) and -0.020 ns hold at x0 (shift), not met | `make coupling-check`, run 33 |
+| Carrier-loop latency            | at most 9 cycles              | 9 cycles at all 8 word positions, SF 16 and SF 256 | `make loop-latency`, run 34 |
+| Testbench                       | every run passes              | 12 of 12 at both levels, on RTL and on both netlists | sign-off run 34 |
+| Coverage, lines and branches    | 90%                           | 99.62% and 99.26% (partition); 99.54% and 99.25% (top), every unreached branch with its reason | run 34 |
+| Mutants caught                  | 85% of 30, 70% of 20          | 93.3% and 85% (partition); 86.7% and 80% (top); of the 13 survivors, 8 proved to change no output and 2 caught by the stuck-cell BIST on RTL; a port trace of all 12 runs shows none of the 13 | run 34, runs 25 and 24 |
+| Partition sign-off              | SIGNOFF PASS                  | SIGNOFF PASS at the release bars, 30 checks, die-area goal met, record 15 of 15 within 2% | run 34 |
+| Partition setup / hold          | met at both corners           | +0.667 ns / +0.038 ns (fast corner)         | run 34                    |
+| Partition IR drop, workload     | at most 0.4% (4.8 mV)         | 0.58 mV                                     | run 34                    |
+| Partition current density       | under 70% of the LEF limit at 1.25 times | at most 29.1% of the 70% (Metal1 rail) | run 34, `make part-current-density` |
+| Partition DRC and LVS           | clean                         | 0 markers on 590 rules at the release bars and on all 862 rules; LVS matched | run 34 |
+| Partition utilization, aspect   | 53% placed, aspect at most 1.5 | 54.1% placed with spares (53.5% without), 55.9% routed, 1.28 | run 34 |
+| Spare cells                     | 1% to 2% of the logic, every logic cell near a spare of each type | 494 in the partition (1.5%), farthest cell 219 um from a spare of a type (bound 260 um); 286 at the top (1.9%), 322 um (bound 350 um) | run 33, floorplan check (layout unchanged in run 34) |
+| Power, workload                 | grid budget on the measured power (180 mW planned) | 199.6 mW in all, 40.93 mW a partition, typical | run 34 |
+| Top sign-off                    | SIGNOFF PASS                  | SIGNOFF PASS at the release bars, 31 checks, die-area goal met, record 16 of 16 within 2% | run 34 |
+| Top setup / hold                | met at both corners           | +0.567 ns / +0.078 ns (fast corner) | run 34                    |
+| Top clock slew, port skew       | 150 ps typical; 0.5 ns        | 85.7 ps; 0.122 ns (slow), 0.082 ns (typical), 0.060 ns (fast) | run 34                    |
+| Top IR drop, workload           | at most 1.2% (14.4 mV)        | 6.21 mV (0.517%), fed at its ten taps only | run 34                    |
+| Top current density             | under 70% of the LEF limit at 1.25 times | at most 57.5% of the 70% (Metal1 rail) | run 34, `make top-current-density` |
+| Top DRC and LVS                 | clean                         | 0 markers on 590 rules at the release bars and on all 862 rules; LVS matched | run 34 |
+| Clock after routing             | regions within 30 ps, pair leads 1.10 +-0.10 ns, memory advances 0.90 +-0.06 ns (slow corner) | pairs 1.086 to 1.180 ns, top memories 0.906 and 0.855 ns, bank macros 0.856 to 0.910 ns; regions spread 0.104 ns (0.207 ns in release 1.1), not met | `make clock-report`, run 34 |
+| Coupling, doubled for setup and zero for hold | no negative slack | partition: +0.070 ns setup at x2, +0.020 ns hold at x0; top: +0.232 ns setup at x2, +0.023 ns hold at x0 (run 33: -0.295 and -0.020 ns) | `make coupling-check`, run 34 |
 | Channels between partitions     | at most 30 um                 | 19.66 um                                    | run 08                    |
-| Partition size                  | 25,293 logic cells (estimate of 18,000 corrected) | 25,293 logic cells at `N_LAGS` = 6 | run 33        |
-| Top size                        | 8,796 logic cells (estimate of 12,000 corrected) | 8,796 logic cells         | run 33               |
-| Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus) | `make reset-x`, run 33    |
-| Scan                            | every functional flop on a chain, top chains within 10% of a partition chain | all 41 chains of the final netlists flushed: 11,808 partition flops on 32 chains of 369, 2,940 clk flops on 8 chains of 364 to 368, 103 ring_clk flops; 76 spare flops in each partition and 44 at the top off the chains, every input tied | `make scan-flush-top`, run 33 |
-| Memory BIST on the final netlists | started and read over the ring, pass and fail for each macro | all 18 pass over the ring and in the mid-traffic and aborted runs; stuck cells in macros 0, 5, 10, 15, 16 and 17 read fail over the ring at exactly those six | `make bist-gate`, run 33 |
-| Flat timing across the boundary | met in both modes and corners | PASS: hold +0.110 ns fast, +0.570 ns slow; setup +2.130 ns (func slow) | `make flat-timing`, run 33 |
-| Hand-off constraints            | read with the kit and the hand-off alone | every level, mode and corner read without error, unmatched constraint or unconstrained endpoint; all 16 worst slacks equal sign-off's; spare flops the only unclocked registers | `make handoff-check`, run 33 |
-| Partition views against gates   | no pin more than 0.05 ns optimistic | input setup within 0.026 ns on functional pins of release 1.1 (run 29); on release 1.2 up to 0.287 ns optimistic on input hold (`wr_data`) and 0.385 ns on scan pins in functional mode, not met | `make view-accuracy`, runs 29 and 33 |
-| Top views against gates         | no port more than 0.05 ns optimistic | functional ports within 0.001 ns, scan ports up to 0.031 ns optimistic at the slow corner (release 1.1: 0.257 and 0.443 ns) | `make top-view-accuracy`, runs 29 and 33 |
+| Partition size                  | 25,293 logic cells (estimate of 18,000 corrected) | 25,293 logic cells at `N_LAGS` = 6 | run 34        |
+| Top size                        | 8,796 logic cells (estimate of 12,000 corrected) | 8,796 logic cells         | run 34               |
+| Reset behaviour                 | no unknown control output     | passes, three reset cases (Icarus) | `make reset-x`, run 34    |
+| Scan                            | every functional flop on a chain, top chains within 10% of a partition chain | all 41 chains of the final netlists flushed: 11,808 partition flops on 32 chains of 369, 2,940 clk flops on 8 chains of 364 to 368, 103 ring_clk flops; 76 spare flops in each partition and 44 at the top off the chains, every input tied | `make scan-flush-top`, run 34 |
+| Memory BIST on the final netlists | started and read over the ring, pass and fail for each macro | all 18 pass over the ring and in the mid-traffic and aborted runs; stuck cells in macros 0, 5, 10, 15, 16 and 17 read fail over the ring at exactly those six | `make bist-gate`, run 34 |
+| Flat timing across the boundary | met in both modes and corners | PASS: hold +0.110 ns fast, +0.560 ns slow; setup +2.130 ns (func slow) | `make flat-timing`, run 34 |
+| Hand-off constraints            | read with the kit and the hand-off alone | every level, mode and corner read without error, unmatched constraint or unconstrained endpoint; all 16 worst slacks equal sign-off's; spare flops the only unclocked registers | `make handoff-check`, run 34 |
+| Partition views against gates   | no pin more than 0.05 ns optimistic | input setup within 0.026 ns on functional pins of release 1.1 (run 29); on release 1.2 up to 0.287 ns optimistic on input hold (`wr_data`), not met; scan pins 0.384 ns apart, from the port budgets' reference register and not from the views | `make view-accuracy`, runs 29 and 34 |
+| Top views against gates         | no port more than 0.05 ns optimistic | functional ports within 0.001 ns, scan ports up to 0.031 ns optimistic at the slow corner (release 1.1: 0.257 and 0.443 ns) | `make top-view-accuracy`, runs 29 and 34 |
 
 ## Status
 
-Release 1.2 is commit 23fb0e4, signed off in run 33: SIGNOFF PASS at both
-levels with `--release` on the build of a fresh clone with an empty
-`build/`, the kit's full DRC deck clean at both levels, and every own check
-passing but where the open list below says otherwise. RTL and testbench are
-those of release 1.1 (`git diff 04a0d07 -- rtl tb` is empty), and release
-1.1 stays buildable at commit 04a0d07.
+Release 1.2 is commit e746be7, built and signed off in run 34 by one
+`SIGNOFF_RECORD=1 make signoff` on a fresh clone with an empty `build/`
+(03:39 to 06:54 UTC, 32 steps passed, none failed and none listed as a
+miss): SIGNOFF PASS at both levels with `--release` and the record renewed
+by the script's own record runs, the kit's full DRC deck clean at both
+levels, and every own check passing, the coupling check included. RTL and
+testbench are those of release 1.1 (`git diff 04a0d07 -- rtl tb` is
+empty), and release 1.1 stays buildable at commit 04a0d07. The README and
+the run record are in the commit that follows e746be7.
 
-Run 33 did not end as one `make signoff`. It started
-`SIGNOFF_RECORD=1 make signoff` at commit cbc9841 and built both levels to
-GDS and the views of both; its sign-off steps then stopped at once, since
-the sign-off command refuses `--record` together with `--release`. The
-record was renewed in runs of its own (commits 19b7b8e and 695e19b), and
-the partition's release run passed on the same build. The top's first
-release run failed on one slew that the ECO's own rerouting had raised
-(0.599 ns against 0.595 ns); with the ECO's slew margin widened (commit
-c30c825) the top's ECO, views, release run and every later step were run
-again by hand on the same build, the last two checks after fixes to the
-top view margins (commit 8e1bccd) and to the coupling check's reading of a
-capacitance range (commit 23fb0e4). No partition input changed after
-cbc9841. The record of run 33 lists each step with its commit.
+Run 33 (commit 23fb0e4) was the first candidate. It did not end as one
+`make signoff` (the sign-off command refuses `--record` together with
+`--release`, and one slew raised by the ECO's rerouting was fixed on the
+same build), and the top failed the coupling check. Run 34 adds to it a
+buffer beside each small driver of a long wire on a path short at doubled
+coupling and the shift-mode reset removal check in the top's closure ECO
+(design review R43 and R44), and runs the partition's sign-off beside the
+top's build. Both layouts ahead of the ECO equal run 33's.
 
 Release 1.2 adds, against release 1.1:
 
@@ -93,16 +90,17 @@ Release 1.2 adds, against release 1.1:
   again on global routes with the kit's extraction resistance, and the
   tree step splitting clock drivers over the fanout limit (run 30);
 - a coupling check (setup with the coupling counted twice, hold without
-  it) and a setup repair at doubled coupling in the partition's fill step
-  and the top's closure ECO (runs 31 and 32);
+  it) and its repair in the partition's fill step and the top's closure
+  ECO (runs 31, 32 and 34);
 - the partition's placement density derived and kept at 0.60 (run 28), and
   the kit's extra DRC rules read on both released layouts in `make signoff`;
 - the findings of a reading of the written change before its runs (design
-  review R27 to R42).
+  review R27 to R42) and of the coupling check (R43 and R44).
 
 Closed: the full-size RTL of both levels, the bit-exact model, the
 testbench with its twelve runs, both levels from RTL to GDS with spare
-cells and through sign-off at the release bars (run 33), the kit's full DRC
+cells and through sign-off at the release bars in one `make signoff`
+(run 34), the coupling check at both levels, the kit's full DRC
 deck on both layouts, the flow's final report in agreement with sign-off,
 the current density of both grids, flat timing through the partition pins
 in both modes at both corners, the scan flush of all 41 chains of the final
@@ -110,45 +108,46 @@ netlists, memory BIST on the final netlists started and read over the ring
 with six faulty macros flagged, the carrier-loop latency test, the
 four-state reset test, the hand-off of both levels with constraints that
 read on their own and spare tables, the top views against the gates within
-0.031 ns, and CI (17 passed from a fresh clone with an empty HOME: on
-commit 4926d90 in 19 min 48 s beside the release run, and on commit
-405ee03, which carries this record, in 17 min 21 s).
+0.031 ns, and CI (17 passed from a fresh clone with an empty HOME on
+commits 4926d90 and 405ee03 of run 33, in 19 min 48 s and 17 min 21 s; the
+commits of run 34 had not been through CI when this was written).
 
 Open:
 
 - The partition views do not meet the aim of 0.05 ns on the release 1.2
-  layouts (run 33): input hold reads up to 0.287 ns optimistic at the slow
-  corner on `wr_data` bits, where a view lumps the partition's inner wire
-  on the pin while the gates see its resistance (run 29), and the scan pins'
-  functional-mode checks up to 0.385 ns, for a cause not traced. Their data
-  slews are committed figures of the release 1.1 top and were not measured
-  again on the 1.2 top. Sign-off holds because flat timing through the
+  layouts (runs 33 and 34): input hold reads up to 0.287 ns optimistic at
+  the slow corner on `wr_data` bits, where a view lumps the partition's
+  inner wire on the pin while the gates see its resistance (run 29). The
+  scan pins read up to 0.384 ns apart in functional mode because the top's
+  port budgets take their reference register from the mean clock arrival,
+  which the partitions' own registers move when they are timed as gates
+  (integration notes, section 9); that part is not an error of the views,
+  but the comparison does not yet separate it. Their data slews are
+  committed figures of the release 1.1 top and were not measured again on
+  the 1.2 top. Sign-off holds because flat timing through the
   partition pins passes (hold +0.110 ns fast) and the closure ECO raises
   the partition input hold checks to the flat figures.
 - The clock trunk's regions are balanced to 16 ps on global routes but
-  spread 0.104 ns after routing and the ECO, against the aim of 60 ps; the
-  strip's regions come out earlier than the spine's. At the fast corner the
+  spread 0.104 ns after routing and the ECO (runs 33 and 34), against the
+  aim of 60 ps; the strip's regions come out earlier than the spine's. At the fast corner the
   south pair's lead (0.47 ns) is below the 0.48 ns that the partition
   inputs need without delay cells, so hold there rests on the flow's
   repair, which sign-off checks.
-- With the coupling doubled, the top's setup reads -0.295 ns (func, at
-  `u_so_collect.occupied[3]`), and without coupling its hold reads
-  -0.020 ns (shift, the removal check at the reset synchronizer's first
-  stage, where `test_mode` passes the reset through). The closure ECO's
-  repair brought the top from -2.183 ns to -0.186 ns on its own estimate
-  before its rerouting, and does not time shift mode at x0; the partition
-  passes (+0.070 ns and +0.020 ns). The item stands in `signoff/pending`.
-  The check doubles every coupling capacitance, clock nets included, and
-  models neither timing windows nor aggressors that switch the same way.
-- `SIGNOFF_RECORD=1 make signoff` now records each level in a run of its
-  own ahead of its release run (`scripts/signoff.sh`); that form has not
-  been run in one piece.
+- The coupling check doubles every coupling capacitance, clock nets
+  included, and models neither timing windows nor aggressors that switch
+  the same way. The top's margin with the coupling doubled is +0.232 ns,
+  and without it +0.023 ns for hold, at the partition's write-data pins.
 - Two mutants survive with reasons that are not proved (run 25 and the
   specification's verification section): top 16 (a later candidate of the
   partition pick, never used because banks free in arrival order) and
   partition 93 (a write hold during BIST, which the top's port closing
-  makes unreachable). Partition mutant 106 cannot be shown by any cell
-  fault in the kit's macro model. Ten others are proved to change no
+  makes unreachable). With either in, every port of the top and of the
+  four partitions in all twelve bench runs matched the run without it, in
+  a trace made outside the sign-off command (run 34 record). Partition 93
+  rests on a margin of zero cycles: the last word forwarded before the
+  write hold reaches the write register in the same cycle as the hold's
+  clear. Partition mutant 106 cannot be shown by any cell fault in the
+  kit's macro model. Ten others are proved to change no
   output or caught by the stuck-cell BIST on RTL, but the sign-off command
   still counts them, so the caught figures stay at 93.3% and 85%
   (partition) and 86.7% and 80% (top), within the bars.
