@@ -146,6 +146,9 @@ the specification's table of survivors.
 What was not run
 ================
 
+CI (``.ci/run``) passed 17 of 17 on commit 0154b57 from a fresh clone with
+an empty HOME, in 16 min 56 s after this run.
+
 Every step of the script ran in it. The clock report (``make
 clock-report``) is not part of the script and was run on this build after
 it ended (see below). The partition views were compared with the gates

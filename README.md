@@ -108,9 +108,9 @@ netlists, memory BIST on the final netlists started and read over the ring
 with six faulty macros flagged, the carrier-loop latency test, the
 four-state reset test, the hand-off of both levels with constraints that
 read on their own and spare tables, the top views against the gates within
-0.031 ns, and CI (17 passed from a fresh clone with an empty HOME on
-commits 4926d90 and 405ee03 of run 33, in 19 min 48 s and 17 min 21 s; the
-commits of run 34 had not been through CI when this was written).
+0.031 ns, and CI (`.ci/run` from a fresh clone with an empty HOME: 17 of
+17 on commit 0154b57, which carries the record of run 34, in 16 min 56 s,
+and on commits 4926d90 and 405ee03 of run 33).
 
 Open:
 
