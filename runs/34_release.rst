@@ -143,6 +143,33 @@ sweep scripts were scratch work and are not in the repository. The two
 reasons that are not proved (top 16 and partition 93) are written out in
 the specification's table of survivors.
 
+Partition view slews
+====================
+
+The partition views take each data input's slew from committed figures,
+which were measured on the release 1.1 top. After this run,
+``scripts/part_view_slew.tcl`` measured them again on the top of run 34
+into a scratch folder (not committed). The figures are given in the
+following table, over the 840 figures of each corner (210 pins, smallest
+and largest slew of the four partitions, rise and fall).
+
+======  ===========  ==========  ================  ================
+Corner  Median (ns)  Most (ns)   Over 0.05 ns      Over 0.2 ns
+======  ===========  ==========  ================  ================
+slow    0.067        1.179       506               202
+typ     0.041        0.689       360               111
+fast    0.025        0.397       248               41
+======  ===========  ==========  ================  ================
+
+The clock pin's slew moved by 2 ps at most. The largest changes are on
+``wr_data``, ``bd_freq`` and ``bd_len`` bits, both up (``wr_data[80]``,
+smallest slew 0.168 ns to 1.188 ns at the slow corner) and down
+(``bd_freq[12]``, largest 1.647 ns to 0.469 ns). Their drivers in the
+two tops were not compared. The views of release 1.2 therefore rest
+on stale slews for these pins, and the view comparison of this run reads
+them with that error included. Renewing the figures changes the views and
+with them the top's build, which is left to the next build of both levels.
+
 What was not run
 ================
 

@@ -123,8 +123,10 @@ Open:
   which the partitions' own registers move when they are timed as gates
   (integration notes, section 9); that part is not an error of the views,
   but the comparison does not yet separate it. Their data slews are
-  committed figures of the release 1.1 top and were not measured again on
-  the 1.2 top. Sign-off holds because flat timing through the
+  committed figures of the release 1.1 top; measured again on the top of
+  run 34, 506 of the 840 slow-corner figures differ by more than 0.05 ns
+  and the largest by 1.18 ns (run 34 record), so the views rest on stale
+  slews until both levels are built again with new figures. Sign-off holds because flat timing through the
   partition pins passes (hold +0.110 ns fast) and the closure ECO raises
   the partition input hold checks to the flat figures.
 - The clock trunk's regions are balanced to 16 ps on global routes but
