@@ -167,9 +167,10 @@ R38    Giving the largest slew of the four partitions as   Minor     Minimum fro
        faster partitions, and a 0.05 ns aim cannot be met            on wr_data bits 77 to 100) is stated with its cause in
        on input hold, whose error comes from the lumped              the integration notes.
        pin wire.
-R39    The committed slews come from the release 1.1 top,  Minor     The view comparison of the release run is made on the     make view-accuracy in run 33
-       while the 1.2 top differs (spares, trunk, repair),            1.2 layouts, so any effect of stale slews shows in its
-       so the views may rest on stale slews.                         figures.
+R39    The committed slews come from the release 1.1 top,  Minor     The view comparison of the release run is made on the     make view-accuracy in runs
+       while the 1.2 top differs (spares, trunk, repair),            1.2 layouts, so any effect of stale slews shows in its    33 and 35
+       so the views may rest on stale slews.                         figures. The slews were measured again on the 1.2 top
+                                                                     and committed after the release (run 35).
 R40    signoff run --only drc without its own --out        Minor     Each extra DRC run has its own --out and runs beside the  Run 33
        empties the release report's folder, and the kit's            sign-off runs in make signoff.
        extra rules on the 9.9 mm2 top take about an hour.

@@ -54,7 +54,7 @@ the planned power.
 | Memory BIST on the final netlists | started and read over the ring, pass and fail for each macro | all 18 pass over the ring and in the mid-traffic and aborted runs; stuck cells in macros 0, 5, 10, 15, 16 and 17 read fail over the ring at exactly those six | `make bist-gate`, run 34 |
 | Flat timing across the boundary | met in both modes and corners | PASS: hold +0.110 ns fast, +0.560 ns slow; setup +2.130 ns (func slow) | `make flat-timing`, run 34 |
 | Hand-off constraints            | read with the kit and the hand-off alone | every level, mode and corner read without error, unmatched constraint or unconstrained endpoint; all 16 worst slacks equal sign-off's; spare flops the only unclocked registers | `make handoff-check`, run 34 |
-| Partition views against gates   | no pin more than 0.05 ns optimistic | input setup within 0.026 ns on functional pins of release 1.1 (run 29); on release 1.2 up to 0.287 ns optimistic on input hold (`wr_data`), not met; scan pins 0.384 ns apart, from the port budgets' reference register and not from the views | `make view-accuracy`, runs 29 and 34 |
+| Partition views against gates   | no pin more than 0.05 ns optimistic | input setup within 0.026 ns on functional pins of release 1.1 (run 29); on release 1.2 up to 0.287 ns optimistic on input hold (`wr_data`), 0.076 ns with the slews committed after it (run 35), not met; scan pins 0.384 ns apart, from the port budgets' reference register and not from the views | `make view-accuracy`, runs 29, 34 and 35 |
 | Top views against gates         | no port more than 0.05 ns optimistic | functional ports within 0.001 ns, scan ports up to 0.031 ns optimistic at the slow corner (release 1.1: 0.257 and 0.443 ns) | `make top-view-accuracy`, runs 29 and 34 |
 
 ## Status
@@ -67,7 +67,11 @@ by the script's own record runs, the kit's full DRC deck clean at both
 levels, and every own check passing, the coupling check included. RTL and
 testbench are those of release 1.1 (`git diff 04a0d07 -- rtl tb` is
 empty), and release 1.1 stays buildable at commit 04a0d07. The README and
-the run record are in the commit that follows e746be7.
+the run record are in the commits that follow e746be7. After the release,
+the partition views' data slews were measured again on the 1.2 top and
+committed (run 35), so a build from the newest commit gives new partition
+views and a top that has not yet been built or signed off; release 1.2 is
+built from commit e746be7.
 
 Run 33 (commit 23fb0e4) was the first candidate. It did not end as one
 `make signoff` (the sign-off command refuses `--record` together with
@@ -117,16 +121,17 @@ Open:
 - The partition views do not meet the aim of 0.05 ns on the release 1.2
   layouts (runs 33 and 34): input hold reads up to 0.287 ns optimistic at
   the slow corner on `wr_data` bits, where a view lumps the partition's
-  inner wire on the pin while the gates see its resistance (run 29). The
-  scan pins read up to 0.384 ns apart in functional mode because the top's
+  inner wire on the pin while the gates see its resistance (run 29); with
+  the slews of the 1.2 top (run 35, after the release) that figure falls
+  to 0.076 ns. The scan pins read up to 0.384 ns apart in functional mode because the top's
   port budgets take their reference register from the mean clock arrival,
   which the partitions' own registers move when they are timed as gates
   (integration notes, section 9); that part is not an error of the views,
-  but the comparison does not yet separate it. Their data slews are
-  committed figures of the release 1.1 top; measured again on the top of
-  run 34, 506 of the 840 slow-corner figures differ by more than 0.05 ns
-  and the largest by 1.18 ns (run 34 record), so the views rest on stale
-  slews until both levels are built again with new figures. Sign-off holds because flat timing through the
+  but the comparison does not yet separate it. The views of release
+  1.2 take their data slews from the release 1.1 top; measured again on
+  the top of run 34, 506 of the 840 slow-corner figures differ by more
+  than 0.05 ns and the largest by 1.18 ns. The new figures are committed
+  and wait for a build of both levels. Sign-off holds because flat timing through the
   partition pins passes (hold +0.110 ns fast) and the closure ECO raises
   the partition input hold checks to the flat figures.
 - The clock trunk's regions are balanced to 16 ps on global routes but
