@@ -64,4 +64,7 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 34    bdm_top   release       e746be7   +0.567    0         +0.078     0         0     9.911
 34    bdm_top   coupling x2   e746be7   +0.232    \-        +0.023     \-        \-    9.911
 35    bdm_part  views         731166b   \-        \-        \-         \-        \-    \-
+36    bdm_part  sign-off      45ff027   +0.667    0         +0.038     0         0     1.997
+36    bdm_top   sign-off      45ff027   +0.506    0         +0.085     0         0     9.911
+36    bdm_top   coupling x2   45ff027   +0.041    \-        +0.038     \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========

@@ -54,8 +54,8 @@ the planned power.
 | Memory BIST on the final netlists | started and read over the ring, pass and fail for each macro | all 18 pass over the ring and in the mid-traffic and aborted runs; stuck cells in macros 0, 5, 10, 15, 16 and 17 read fail over the ring at exactly those six | `make bist-gate`, run 34 |
 | Flat timing across the boundary | met in both modes and corners | PASS: hold +0.110 ns fast, +0.560 ns slow; setup +2.130 ns (func slow) | `make flat-timing`, run 34 |
 | Hand-off constraints            | read with the kit and the hand-off alone | every level, mode and corner read without error, unmatched constraint or unconstrained endpoint; all 16 worst slacks equal sign-off's; spare flops the only unclocked registers | `make handoff-check`, run 34 |
-| Partition views against gates   | no pin more than 0.05 ns optimistic | input setup within 0.026 ns on functional pins of release 1.1 (run 29); on release 1.2 up to 0.287 ns optimistic on input hold (`wr_data`), 0.076 ns with the slews committed after it (run 35), not met; scan pins 0.384 ns apart, from the port budgets' reference register and not from the views | `make view-accuracy`, runs 29, 34 and 35 |
-| Top views against gates         | no port more than 0.05 ns optimistic | functional ports within 0.001 ns, scan ports up to 0.031 ns optimistic at the slow corner (release 1.1: 0.257 and 0.443 ns) | `make top-view-accuracy`, runs 29 and 34 |
+| Partition views against gates   | no pin more than 0.05 ns optimistic | input setup within 0.026 ns on functional pins of release 1.1 (run 29); on release 1.2 up to 0.287 ns optimistic on input hold (`wr_data`), 0.077 ns on the build of commit 45ff027 with the slews committed after it (run 36), not met; scan pins 0.384 to 0.417 ns apart, from the port budgets' reference register and not from the views | `make view-accuracy`, runs 29, 34 and 36 |
+| Top views against gates         | no port more than 0.05 ns optimistic | functional ports within 0.001 ns, scan ports up to 0.031 ns optimistic at the slow corner (release 1.1: 0.257 and 0.443 ns); on the build of commit 45ff027 scan inputs up to 0.053 ns, beyond the check's 0.040 ns margin (failed) | `make top-view-accuracy`, runs 29, 34 and 36 |
 
 ## Status
 
@@ -69,9 +69,18 @@ testbench are those of release 1.1 (`git diff 04a0d07 -- rtl tb` is
 empty), and release 1.1 stays buildable at commit 04a0d07. The README and
 the run record are in the commits that follow e746be7. After the release,
 the partition views' data slews were measured again on the 1.2 top and
-committed (run 35), so a build from the newest commit gives new partition
-views and a top that has not yet been built or signed off; release 1.2 is
-built from commit e746be7.
+committed (run 35). Commit 45ff027, which carries them, was built in run
+36 by one `SIGNOFF_RECORD=1 make signoff` on a fresh clone (11:32 to 13:08
+UTC): SIGNOFF PASS at both levels with `--release` (top setup +0.506 ns,
+hold +0.085 ns), the full DRC deck clean at both levels, and 31 of 32
+steps passed; the top view comparison failed, with five scan inputs up to
+0.053 ns optimistic for setup at the slow corner against its 0.040 ns
+margin. That commit is therefore not a release, and release 1.2 is built
+from commit e746be7. `runs/signoff.csv` on the newest commit holds the
+figures of run 36, so that `make signoff` there compares against its own
+build; the release 1.2 record is the one committed with run 34. CI
+(`.ci/run` from a fresh clone with no HOME) passed 17 of 17 on commit
+45ff027.
 
 Run 33 (commit 23fb0e4) was the first candidate. It did not end as one
 `make signoff` (the sign-off command refuses `--record` together with
@@ -123,7 +132,7 @@ Open:
   the slow corner on `wr_data` bits, where a view lumps the partition's
   inner wire on the pin while the gates see its resistance (run 29); with
   the slews of the 1.2 top (run 35, after the release) that figure falls
-  to 0.076 ns. The scan pins read up to 0.384 ns apart in functional mode because the top's
+  to 0.077 ns on the build of run 36. The scan pins read up to 0.384 ns apart in functional mode because the top's
   port budgets take their reference register from the mean clock arrival,
   which the partitions' own registers move when they are timed as gates
   (integration notes, section 9); that part is not an error of the views,
@@ -131,7 +140,7 @@ Open:
   1.2 take their data slews from the release 1.1 top; measured again on
   the top of run 34, 506 of the 840 slow-corner figures differ by more
   than 0.05 ns and the largest by 1.18 ns. The new figures are committed
-  and wait for a build of both levels. Sign-off holds because flat timing through the
+  and were built in run 36. Sign-off holds because flat timing through the
   partition pins passes (hold +0.110 ns fast) and the closure ECO raises
   the partition input hold checks to the flat figures.
 - The clock trunk's regions are balanced to 16 ps on global routes but
@@ -139,11 +148,21 @@ Open:
   aim of 60 ps; the strip's regions come out earlier than the spine's. At the fast corner the
   south pair's lead (0.47 ns) is below the 0.48 ns that the partition
   inputs need without delay cells, so hold there rests on the flow's
-  repair, which sign-off checks.
+  repair, which sign-off checks. On the build of commit 45ff027 (run 36)
+  the regions spread 0.096 ns, still not met, and the south pair's fast
+  lead is 0.485 ns.
+- The top view comparison fails on the build of commit 45ff027 (run 36):
+  scan inputs read setup up to 0.053 ns optimistic at the slow corner
+  against the check's margin of 0.040 ns for scan ports there (release
+  1.2: 0.031 ns). The 41 scan inputs spread from 0.080 ns pessimistic to
+  0.053 ns optimistic around a mean of -0.008 ns; the cause is not yet
+  traced. Shift-mode setup slack at the top is +6.68 ns there.
 - The coupling check doubles every coupling capacitance, clock nets
   included, and models neither timing windows nor aggressors that switch
   the same way. The top's margin with the coupling doubled is +0.232 ns,
   and without it +0.023 ns for hold, at the partition's write-data pins.
+  On the build of run 36 the doubled-coupling setup margin is only
+  +0.041 ns, on the decoder link's skid register.
 - Two mutants survive with reasons that are not proved (run 25 and the
   specification's verification section): top 16 (a later candidate of the
   partition pick, never used because banks free in arrival order) and
