@@ -78,9 +78,17 @@ up to 0.053 ns optimistic at the slow corner (``scan_in[11]``; 0.052 ns
 ``scan_in[3]``, 0.051 ns ``scan_in[0]``, 0.043 ns ``scan_in[6]``, 0.042 ns
 ``scan_in[10]``), 0.038 ns at typical and 0.024 ns at fast; run 34 read
 0.031 ns at most. The 41 scan inputs spread from 0.080 ns pessimistic to
-0.053 ns optimistic, with a mean of -0.008 ns, which points at the same
-reference-register shift as the partition's scan pins, but the cause was
-not traced in this run. In shift mode the top's setup slack is +6.68 ns at
+0.053 ns optimistic, with a mean of -0.008 ns. Read from the routed
+netlist, ``scan_in[11]`` runs through a hold delay cell and a repeater
+straight into ``u_part1/scan_in[3]``, the pin that the partition view
+comparison names as its most optimistic setup figure; the other four are
+the neighbouring chain inputs of partitions. The view of the top is
+written with the partitions as views and has no port-budget reference
+register in it, so on these pins at least 0.053 ns of the partition
+view's scan-pin error is the view's own, and not only the reference
+register's shift that the integration notes give as its cause. Which part
+of the partition view (the data slew of a pin driven over a long wire, or
+the lumped pin wire) gives it was not traced. In shift mode the top's setup slack is +6.68 ns at
 the slow corner, so the error does not threaten sign-off; the check fails
 by its own margin and is listed as a miss.
 
@@ -115,4 +123,4 @@ CI ran separately on a second fresh clone of the same commit, beside this
 run (``.ci/run`` with no HOME set, 11:33 to 11:44 UTC): 17 of 17 passed.
 
 Not run: no layout picture was made of this build, and the scan inputs'
-error in the top view comparison was not traced to its cause.
+error was traced only to the partition pins it reaches (above).

@@ -155,8 +155,12 @@ Open:
   scan inputs read setup up to 0.053 ns optimistic at the slow corner
   against the check's margin of 0.040 ns for scan ports there (release
   1.2: 0.031 ns). The 41 scan inputs spread from 0.080 ns pessimistic to
-  0.053 ns optimistic around a mean of -0.008 ns; the cause is not yet
-  traced. Shift-mode setup slack at the top is +6.68 ns there.
+  0.053 ns optimistic around a mean of -0.008 ns. `scan_in[11]` feeds
+  `u_part1/scan_in[3]` through a delay cell and a repeater only, so at
+  least that much of the partition views' scan-pin error is the views'
+  own, and not only the port budgets' reference register named below;
+  which part of the view gives it is not yet traced. Shift-mode setup
+  slack at the top is +6.68 ns there.
 - The coupling check doubles every coupling capacitance, clock nets
   included, and models neither timing windows nor aggressors that switch
   the same way. The top's margin with the coupling doubled is +0.232 ns,
