@@ -10,12 +10,10 @@ reviewed in the same way after RTL freeze (R21 to R26), and the written
 change of release 1.2 (spare cells, views with slews and derate, the clock
 balance on global routes and the coupling check) before its runs (R27 to
 R42). R43 and R44 come from the coupling check on the release 1.2 layouts, and
-R45    Built against views with the 1.2 top's slews, the   Minor     Open. The top view comparison fails on this build and     Run 36
-       top's own view reads five scan inputs 0.042 to                the commit is not released; the shift-mode setup slack    (make top-view-accuracy)
-       0.053 ns optimistic for setup (slow), beyond the              is +6.68 ns, so sign-off is not at risk. scan_in[11]
-       check's 0.040 ns margin.                                      feeds u_part1/scan_in[3] through two cells, so the
-                                                                     error is the partition view's own on that pin; its
-                                                                     cause within the view is not yet traced.
+R45 from the build of both levels with the partition views' new slews.
+Each finding below gives the failing case, its severity, the fix
+taken into the design or the reason for none, and the test or run that
+covers it.
 Bench runs are named by their ``+test`` argument.
 
 1. Findings
@@ -195,8 +193,10 @@ R44    In shift mode the tester drives rst_n from the      Serious   The closure
        without coupling (fast).
 R45    Built against views with the 1.2 top's slews, the   Minor     Open. The top view comparison fails on this build and     Run 36
        top's own view reads five scan inputs 0.042 to                the commit is not released; the shift-mode setup slack    (make top-view-accuracy)
-       0.053 ns optimistic for setup (slow), beyond the              is +6.68 ns, so sign-off is not at risk. The cause is
-       check's 0.040 ns margin.                                      not yet traced.
+       0.053 ns optimistic for setup (slow), beyond the              is +6.68 ns, so sign-off is not at risk. scan_in[11]
+       check's 0.040 ns margin.                                      feeds u_part1/scan_in[3] through two cells, so the
+                                                                     error is the partition view's own on that pin; its
+                                                                     cause within the view is not yet traced.
 =====  ==================================================  ========  ========================================================  ============================
 
 2. Checked and found sound
