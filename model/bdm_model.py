@@ -33,6 +33,9 @@ CORDIC_BITS    = 14
 ACQ   = 0
 DEMOD = 1
 
+ACQ_THRESHOLD = 64                # pilot amplitude below which the acquisition is lost
+ACQ_LOST_LAG  = 0xF               # lag code reported for a lost acquisition
+
 MASK24 = (1 << 24) - 1
 MASK16 = (1 << 16) - 1
 
@@ -535,8 +538,16 @@ def demodulate(desc, words, settings=Settings(), n_lags=8, trace_stream=None):
     samples = unpack_words(words)
     acq = acquire(desc, samples, n_lags, trace)
     llrs = demodulate_pass(desc, samples, settings, n_lags, acq, trace)
-    status = ((acq["amplitude"] & 0xFF) << 4) | (acq["lag"] & 0xF)
-    return status, llrs
+    return status_word(acq), llrs
+
+
+def status_word(acq):
+    # The demodulation keeps the chosen lag; only the reported lag field
+    # carries the marker of a lost acquisition.
+    lag = acq["lag"]
+    if acq["amplitude"] < ACQ_THRESHOLD:
+        lag = ACQ_LOST_LAG
+    return ((acq["amplitude"] & 0xFF) << 4) | (lag & 0xF)
 
 
 def acquisition(desc, words, n_lags=8):

@@ -103,6 +103,37 @@ class Case:
                               check_signs=check_signs))
         return len(self.sets) - 1
 
+    def threshold_set(self, desc_id, target, offset=None):
+        """Burst whose acquisition finds the pilot amplitude target at its own lag.
+
+        The signal amplitude is found by bisection for the burst's offset,
+        phase and noise. The pilot amplitude can step past the target between
+        two signal amplitudes, so a miss draws another noise seed.
+        """
+        desc = self.descs[desc_id]
+        if offset is None:
+            offset = self.rng.randrange(N_LAGS)
+        phase = self.rng.uniform(0.0, 2.0 * math.pi)
+        residual = self.rng.randrange(-300, 301)
+        for _ in range(8):
+            noise_seed = self.rng.randrange(1 << 30)
+            low, high = 4.0, 64.0
+            for _ in range(16):
+                amplitude = (low + high) / 2
+                words, bits = bdm_model.make_burst(desc, offset, phase, residual, amplitude,
+                                                   3.0, noise_seed, N_LAGS)
+                acq = bdm_model.acquisition(desc, words, N_LAGS)
+                if acq['amplitude'] == target and acq['lag'] == offset:
+                    self.sets.append(dict(desc=desc_id, words=words, bits=bits,
+                                          check_signs=True))
+                    return len(self.sets) - 1
+                if acq['amplitude'] < target:
+                    low = amplitude
+                else:
+                    high = amplitude
+        raise ValueError('%s: no pilot amplitude of %d for descriptor %d'
+                         % (self.name, target, desc_id))
+
     def seed_edge_set(self, sf_code, length, offset, low_bits):
         """Burst whose phase seed has bits 5:0 equal to low_bits.
 
@@ -193,6 +224,17 @@ def case_sf():
         desc = case.descriptor(0, 768)
         sets.append(case.sample_set(desc, phase=0.0, check_signs=True, amplitude=150))
         case.write(0x10 + index, desc)
+
+    # Pilot amplitude just below, at and just above the acquisition
+    # threshold, at the smallest and the largest spreading factor. The
+    # bursts below it sit at lag 0, so every bit of the lag field turns.
+    for sf_code in (0, 4):
+        for margin in (-1, 0, 1):
+            index = len(sets)
+            desc = case.descriptor(sf_code, 768)
+            offset = 0 if margin < 0 else None
+            sets.append(case.threshold_set(desc, bdm_model.ACQ_THRESHOLD + margin, offset))
+            case.write(0x10 + index, desc)
     case.load()
     for index, set_id in enumerate(sets):
         case.burst(set_id, 0x10 + index)

@@ -79,6 +79,23 @@ def test_cordic():
 # Bursts
 # ----------------------------------------------------------------------------
 
+# A burst below the acquisition threshold reports the lost-lag code
+def reported_lag(status, offset):
+    return bm.ACQ_LOST_LAG if status >> 4 < bm.ACQ_THRESHOLD else offset
+
+
+def test_marker():
+    desc = bm.Descriptor(77, 0, 768, 0x010000)
+    words, _ = bm.make_burst(desc, 2, 0.5, 0, 0, 1000.0, 5)
+    status, _ = bm.demodulate(desc, words)
+    check(status >> 4 < bm.ACQ_THRESHOLD, "noise-only burst amplitude %d" % (status >> 4))
+    check(status & 0xF == bm.ACQ_LOST_LAG, "noise-only burst lag %d" % (status & 0xF))
+    words, _ = bm.make_burst(desc, 2, 0.5, 0, 48, 3.0, 5)
+    status, _ = bm.demodulate(desc, words)
+    check(status & 0xF == 2, "test-level burst lag %d" % (status & 0xF))
+    print("acquisition marker: amplitude threshold %d" % bm.ACQ_THRESHOLD)
+
+
 def test_phases_and_lags():
     rng = np.random.default_rng(11)
     count = 0
@@ -98,7 +115,7 @@ def test_phases_and_lags():
                     check(len(llrs) == 2 * desc.n_symbols, tag + " LLR count")
                     check(not errors, tag + " sign errors at %s" % errors[:4])
                     check(zero_head, tag + " LLRs before the switch symbol are not zero")
-                    check(status & 0xF == offset, tag + " status lag %d" % (status & 0xF))
+                    check(status & 0xF == reported_lag(status, offset), tag + " status lag %d" % (status & 0xF))
                     check(status >> 4 > 0, tag + " amplitude zero")
                     count += 1
     print("phase and lag sweep: %d bursts" % count)
@@ -118,7 +135,7 @@ def test_other_sizes():
         status, llrs = bm.demodulate(desc, words, n_lags=n_lags)
         errors, _ = sign_errors(desc, bits, llrs)
         tag = "SF %d lags %d offset %d" % (desc.sf, n_lags, offset)
-        check(status & 0xF == offset, tag + " status lag %d" % (status & 0xF))
+        check(status & 0xF == reported_lag(status, offset), tag + " status lag %d" % (status & 0xF))
         check(not errors, tag + " sign errors %d" % len(errors))
 
 
@@ -128,7 +145,7 @@ def test_noise():
     status, llrs = bm.demodulate(desc, words)
     errors, _ = sign_errors(desc, bits, llrs)
     rate = len(errors) / float(len(bits))
-    check(status & 0xF == 5, "noisy burst lag %d" % (status & 0xF))
+    check(status & 0xF == reported_lag(status, 5), "noisy burst lag %d" % (status & 0xF))
     check(rate < 0.02, "noisy burst bit error rate %.3f" % rate)
 
 
@@ -196,7 +213,7 @@ def test_packing():
 
 
 def main():
-    for test in (test_gold, test_tables, test_cordic, test_phases_and_lags, test_other_sizes,
+    for test in (test_gold, test_tables, test_cordic, test_marker, test_phases_and_lags, test_other_sizes,
                  test_noise, test_dll_slip, test_loop_timing, test_settings, test_packing):
         test()
     if failures:

@@ -28,10 +28,19 @@ package bdm_pkg;
   localparam logic [6:0] RING_BIST_FAIL0  = 7'h03;
   localparam logic [6:0] RING_BIST_FAIL1  = 7'h04;
   localparam logic [6:0] RING_BIST_FAIL2  = 7'h05;
+  localparam logic [6:0] RING_REVISION    = 7'h06;
   localparam logic [6:0] RING_LOOP_GAIN   = 7'h08;
   localparam logic [6:0] RING_TRACK_GAIN  = 7'h09;
 
   localparam logic [7:0] RING_ID_VALUE = 8'hBD;
+
+  localparam logic [7:0] RING_REVISION_VALUE = 8'h01;
+
+  // Acquisition marker: a burst whose pilot amplitude lies below
+  // ACQ_THRESHOLD reports the lag code ACQ_LOST_LAG in its status. The
+  // threshold is a power of two, so the compare reduces to bits 7:6.
+  localparam logic [7:0] ACQ_THRESHOLD = 8'd64;
+  localparam logic [3:0] ACQ_LOST_LAG  = 4'hF;
 
   // Loop settings after a ring reset
   localparam logic [3:0] COSTAS_KP_DEFAULT = 4'd2;

@@ -358,6 +358,7 @@ module ring_node
       RING_BIST_FAIL0:  read_value = status_fail[7:0];
       RING_BIST_FAIL1:  read_value = status_fail[15:8];
       RING_BIST_FAIL2:  read_value = {6'b000000, status_fail[17:16]};
+      RING_REVISION:    read_value = RING_REVISION_VALUE;
       RING_LOOP_GAIN:   read_value = loop_gain;
       RING_TRACK_GAIN:  read_value = track_gain;
       default:          read_value = 8'h00;

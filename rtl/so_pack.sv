@@ -2,7 +2,9 @@
 // so_pack.sv    Packs status and LLRs into soft-output words
 // ============================================================================
 
-module so_pack (
+module so_pack
+  import bdm_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        clear,
@@ -41,6 +43,7 @@ module so_pack (
   logic        push;
   logic [29:0] push_data;
   logic        push_last;
+  logic        lost;
 
   // The carry field takes the Q value when I fills field 4.
   always_comb begin
@@ -57,6 +60,9 @@ module so_pack (
 
   assign word_full = field_q >= 3'd3;
 
+  // Acquisition marker of the status word
+  assign lost = status[11:4] < ACQ_THRESHOLD;
+
   always_comb begin
     push      = 1'b0;
     push_data = filled;
@@ -67,7 +73,7 @@ module so_pack (
       push_last = 1'b1;
     end else if (status_valid) begin
       push      = 1'b1;
-      push_data = {18'd0, status};
+      push_data = {18'd0, status[11:4], lost ? ACQ_LOST_LAG : status[3:0]};
     end else if (llr_valid) begin
       push      = word_full | llr_last;
       push_last = llr_last & (field_q != 3'd4);
