@@ -78,7 +78,12 @@ def model_run(desc, words, dll_gain):
         fields = line.split()
         if fields[0] == "D" and fields[8] != "0":
             slips.append((int(fields[9]), int(fields[8])))
-    return status & 0xF, slips
+
+    # A spliced burst can fall below the acquisition threshold, whose status
+    # then carries the lost-lag code. Take the lag from the acquisition.
+    chosen = bm.acquisition(desc, words, N_LAGS)["lag"]
+    require(status & 0xF in (chosen, bm.ACQ_LOST_LAG), "status lag %d" % (status & 0xF))
+    return chosen, slips
 
 
 def require(condition, message):
