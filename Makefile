@@ -448,12 +448,8 @@ handoff-check-test:
 # Complete build and sign-off of both levels, from a clean checkout
 # ----------------------------------------------------------------------------
 
-# Release 1.3: release 1.2's databases rebuilt, the metal change of both
-# levels, their sign-off and the own checks on the changed layouts
-# (eco/signoff.sh). signoff-1.2 runs release 1.2's own sign-off.
-.PHONY: signoff signoff-1.2
+# Both levels from RTL to GDS, the closure ECO, both sign-off runs and the
+# own checks (scripts/signoff.sh)
+.PHONY: signoff
 signoff:
-	bash eco/signoff.sh
-
-signoff-1.2:
 	bash scripts/signoff.sh

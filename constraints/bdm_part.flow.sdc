@@ -38,24 +38,31 @@ set_load 0.010 [all_outputs]
 # the 8.08 ns left after uncertainty, each side therefore gets 4.0 ns, which
 # leaves about 3 ns of margin per side when the two are timed flat.
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
+# Reference latency of clk at each corner and its window, in ns
+set ::bdm_reference {clk {slow 1.86 typ 1.19 fast 0.82}}
+set ::bdm_reference_window 0.10
+# The flow reads a copy of this file from its results folder.
+set bdm_constraints [file dirname [info script]]
+if {[info exists ::env(BDM_CONSTRAINTS)]} {
+  set bdm_constraints $::env(BDM_CONSTRAINTS)
+}
+source [file join $bdm_constraints port_budget.tcl]
 
 set burst_in [get_ports {wr_valid wr_start wr_data* bd_* cfg_* so_ready bist_start}]
 set burst_out [get_ports {so_valid so_data* so_last bank_free bist_busy bist_done bist_fail*}]
 
-set_input_delay  {*}$core -max 4.0 $burst_in
-set_input_delay  {*}$core -min 0.0 $burst_in
-set_output_delay {*}$core -max 4.0 $burst_out
-set_output_delay {*}$core -min 0.0 $burst_out
+set_input_delay  {*}[port_budget clk input max 4.0] $burst_in
+set_input_delay  {*}[port_budget clk input min 0.0] $burst_in
+set_output_delay {*}[port_budget clk output max 4.0] $burst_out
+set_output_delay {*}[port_budget clk output min 0.0] $burst_out
 
 # The partition reset is the top's synchronized core reset, so its release
 # is timed as a synchronous input (recovery and removal) with the same split.
-set_input_delay  {*}$core -max 4.0 [get_ports rst_n]
-set_input_delay  {*}$core -min 0.0 [get_ports rst_n]
+set_input_delay  {*}[port_budget clk input max 4.0] [get_ports rst_n]
+set_input_delay  {*}[port_budget clk input min 0.0] [get_ports rst_n]
 
 # Scan
-set_input_delay  {*}$core -max 4.0 [get_ports {scan_en test_mode scan_in*}]
-set_input_delay  {*}$core -min 0.0 [get_ports {scan_en test_mode scan_in*}]
-set_output_delay {*}$core -max 4.0 [get_ports scan_out*]
-set_output_delay {*}$core -min 0.0 [get_ports scan_out*]
+set_input_delay  {*}[port_budget clk input max 4.0] [get_ports {scan_en test_mode scan_in*}]
+set_input_delay  {*}[port_budget clk input min 0.0] [get_ports {scan_en test_mode scan_in*}]
+set_output_delay {*}[port_budget clk output max 4.0] [get_ports scan_out*]
+set_output_delay {*}[port_budget clk output min 0.0] [get_ports scan_out*]

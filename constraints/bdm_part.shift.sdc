@@ -43,13 +43,19 @@ set_load 0.010 [all_outputs]
 # The tester clock is slow enough that half the period on each side of the
 # boundary covers the longest chain link between the top and a partition.
 
-source /opt/signoff/sdc.tcl
-set shift [at_mean_arrival clk]
+set ::bdm_reference {clk {slow 1.86 typ 1.19 fast 0.82}}
+set ::bdm_reference_window 0.10
+# The flow reads a copy of this file from its results folder.
+set bdm_constraints [file dirname [info script]]
+if {[info exists ::env(BDM_CONSTRAINTS)]} {
+  set bdm_constraints $::env(BDM_CONSTRAINTS)
+}
+source [file join $bdm_constraints port_budget.tcl]
 
 set inputs [get_ports {rst_n scan_en test_mode scan_in* wr_* bd_* cfg_* so_ready bist_start}]
 set outputs [all_outputs]
 
-set_input_delay  {*}$shift -max 20.0 $inputs
-set_input_delay  {*}$shift -min 0.0  $inputs
-set_output_delay {*}$shift -max 20.0 $outputs
-set_output_delay {*}$shift -min 0.0  $outputs
+set_input_delay  {*}[port_budget clk input max 20.0] $inputs
+set_input_delay  {*}[port_budget clk input min 0.0]  $inputs
+set_output_delay {*}[port_budget clk output max 20.0] $outputs
+set_output_delay {*}[port_budget clk output min 0.0]  $outputs

@@ -50,9 +50,18 @@ set_case_analysis 0 [get_pins {u_part*/so_data[30] u_part*/so_data[31]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# Reference latencies of both clocks at each corner and their window, in ns
+set ::bdm_reference {
+  clk      {slow 2.73 typ 1.74 fast 1.20}
+  ring_clk {slow 0.39 typ 0.25 fast 0.17}
+}
+set ::bdm_reference_window 0.10
+# The flow reads a copy of this file from its results folder.
+set bdm_constraints [file dirname [info script]]
+if {[info exists ::env(BDM_CONSTRAINTS)]} {
+  set bdm_constraints $::env(BDM_CONSTRAINTS)
+}
+source [file join $bdm_constraints port_budget.tcl]
 
 # ----------------------------------------------------------------------------
 # Resets
@@ -72,10 +81,10 @@ set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
 
 set channel_in [get_ports {ch_data* ch_valid ch_start ch_tag*}]
 
-set_input_delay  {*}$core -max 5.4 $channel_in
-set_input_delay  {*}$core -min 0.0 $channel_in
-set_output_delay {*}$core -max 5.4 [get_ports ch_credit]
-set_output_delay {*}$core -min 0.0 [get_ports ch_credit]
+set_input_delay  {*}[port_budget clk input max 5.4] $channel_in
+set_input_delay  {*}[port_budget clk input min 0.0] $channel_in
+set_output_delay {*}[port_budget clk output max 5.4] [get_ports ch_credit]
+set_output_delay {*}[port_budget clk output min 0.0] [get_ports ch_credit]
 
 # ----------------------------------------------------------------------------
 # Decoder link
@@ -83,10 +92,10 @@ set_output_delay {*}$core -min 0.0 [get_ports ch_credit]
 
 set decoder_out [get_ports {dec_data* dec_valid dec_last}]
 
-set_input_delay  {*}$core -max 3.7 [get_ports dec_ready]
-set_input_delay  {*}$core -min 0.0 [get_ports dec_ready]
-set_output_delay {*}$core -max 3.7 $decoder_out
-set_output_delay {*}$core -min 0.0 $decoder_out
+set_input_delay  {*}[port_budget clk input max 3.7] [get_ports dec_ready]
+set_input_delay  {*}[port_budget clk input min 0.0] [get_ports dec_ready]
+set_output_delay {*}[port_budget clk output max 3.7] $decoder_out
+set_output_delay {*}[port_budget clk output min 0.0] $decoder_out
 
 # ----------------------------------------------------------------------------
 # Descriptor port
@@ -94,10 +103,10 @@ set_output_delay {*}$core -min 0.0 $decoder_out
 
 set descriptor_in [get_ports {desc_valid desc_addr* desc_data*}]
 
-set_input_delay  {*}$core -max 3.3 $descriptor_in
-set_input_delay  {*}$core -min 0.0 $descriptor_in
-set_output_delay {*}$core -max 3.3 [get_ports desc_ready]
-set_output_delay {*}$core -min 0.0 [get_ports desc_ready]
+set_input_delay  {*}[port_budget clk input max 3.3] $descriptor_in
+set_input_delay  {*}[port_budget clk input min 0.0] $descriptor_in
+set_output_delay {*}[port_budget clk output max 3.3] [get_ports desc_ready]
+set_output_delay {*}[port_budget clk output min 0.0] [get_ports desc_ready]
 
 # ----------------------------------------------------------------------------
 # Register ring
@@ -106,10 +115,10 @@ set_output_delay {*}$core -min 0.0 [get_ports desc_ready]
 set ring_in [get_ports {ring_rx_data* ring_rx_valid}]
 set ring_out [get_ports {ring_tx_data* ring_tx_valid}]
 
-set_input_delay  {*}$ring -max 25.0 $ring_in
-set_input_delay  {*}$ring -min 0.0  $ring_in
-set_output_delay {*}$ring -max 25.0 $ring_out
-set_output_delay {*}$ring -min 0.0  $ring_out
+set_input_delay  {*}[port_budget ring_clk input max 25.0] $ring_in
+set_input_delay  {*}[port_budget ring_clk input min 0.0]  $ring_in
+set_output_delay {*}[port_budget ring_clk output max 25.0] $ring_out
+set_output_delay {*}[port_budget ring_clk output min 0.0]  $ring_out
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -127,11 +136,11 @@ for {set chain 0} {$chain < 40} {incr chain} {
 set scan_ring_in [get_ports {scan_in[40]}]
 set scan_ring_out [get_ports {scan_out[40]}]
 
-set_input_delay  {*}$core -max 2.0 $scan_core_in
-set_input_delay  {*}$core -min 0.0 $scan_core_in
-set_output_delay {*}$core -max 2.0 $scan_core_out
-set_output_delay {*}$core -min 0.0 $scan_core_out
-set_input_delay  {*}$ring -max 12.5 $scan_ring_in
-set_input_delay  {*}$ring -min 0.0  $scan_ring_in
-set_output_delay {*}$ring -max 12.5 $scan_ring_out
-set_output_delay {*}$ring -min 0.0  $scan_ring_out
+set_input_delay  {*}[port_budget clk input max 2.0] $scan_core_in
+set_input_delay  {*}[port_budget clk input min 0.0] $scan_core_in
+set_output_delay {*}[port_budget clk output max 2.0] $scan_core_out
+set_output_delay {*}[port_budget clk output min 0.0] $scan_core_out
+set_input_delay  {*}[port_budget ring_clk input max 12.5] $scan_ring_in
+set_input_delay  {*}[port_budget ring_clk input min 0.0]  $scan_ring_in
+set_output_delay {*}[port_budget ring_clk output max 12.5] $scan_ring_out
+set_output_delay {*}[port_budget ring_clk output min 0.0]  $scan_ring_out

@@ -58,9 +58,18 @@ set_case_analysis 0 [get_pins {u_part*/so_data[30] u_part*/so_data[31]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+# Reference latencies of both clocks at each corner and their window, in ns
+set ::bdm_reference {
+  clk      {slow 2.73 typ 1.74 fast 1.20}
+  ring_clk {slow 0.39 typ 0.25 fast 0.17}
+}
+set ::bdm_reference_window 0.10
+# The flow reads a copy of this file from its results folder.
+set bdm_constraints [file dirname [info script]]
+if {[info exists ::env(BDM_CONSTRAINTS)]} {
+  set bdm_constraints $::env(BDM_CONSTRAINTS)
+}
+source [file join $bdm_constraints port_budget.tcl]
 
 # ----------------------------------------------------------------------------
 # Port budgets
@@ -77,11 +86,11 @@ for {set chain 0} {$chain < 40} {incr chain} {
   lappend core_out [get_ports "scan_out\[$chain\]"]
 }
 
-set_input_delay  {*}$core -max 20.0 $core_in
-set_input_delay  {*}$core -min 0.0  $core_in
-set_output_delay {*}$core -max 20.0 $core_out
-set_output_delay {*}$core -min 0.0  $core_out
-set_input_delay  {*}$ring -max 20.0 $ring_in
-set_input_delay  {*}$ring -min 0.0  $ring_in
-set_output_delay {*}$ring -max 20.0 $ring_out
-set_output_delay {*}$ring -min 0.0  $ring_out
+set_input_delay  {*}[port_budget clk input max 20.0] $core_in
+set_input_delay  {*}[port_budget clk input min 0.0]  $core_in
+set_output_delay {*}[port_budget clk output max 20.0] $core_out
+set_output_delay {*}[port_budget clk output min 0.0]  $core_out
+set_input_delay  {*}[port_budget ring_clk input max 20.0] $ring_in
+set_input_delay  {*}[port_budget ring_clk input min 0.0]  $ring_in
+set_output_delay {*}[port_budget ring_clk output max 20.0] $ring_out
+set_output_delay {*}[port_budget ring_clk output min 0.0]  $ring_out

@@ -13,7 +13,12 @@ R42). R43 and R44 come from the coupling check on the release 1.2 layouts, and
 R45 from the build of both levels with the partition views' new slews.
 The written change of release 1.3 (the acquisition marker and the revision
 register, made with spare cells in metal) was reviewed before its runs, and
-its tests were written from the specification (R46 to R57).
+its tests were written from the specification (R46 to R57). The written
+change of release 1.4 (the fold-in of release 1.3, the partition's boundary
+cells and slew tables in its views, the antenna diodes, the fixed port
+budget reference and the clock balance on extracted parasitics) was
+reviewed against the requirements and the specification before its runs
+(R58 to R71).
 Each finding below gives the failing case, its severity, the fix
 taken into the design or the reason for none, and the test or run that
 covers it.
@@ -132,14 +137,14 @@ R29    With spare flip-flops clocked by a tie,             Serious   The hand-of
        44 top flops while sign-off passes.
 R30    The scan documents said every flip-flop is on a     Minor     Both documents count the spare flops apart, the scan      Run 27 (scan flush and
        chain, the scan flush failed on a spare flop's                flush accepts a spare flop only with every input tied,    floorplan check),
-       tied clock, and a fix that clocks a spare flop                and a fix splits the nearest leaf with the cluster's      specification section 5.4
+       tied clock, and a fix that clocks a spare flop                and a fix splits the nearest leaf with the cluster's      specification section 5.6
        would overload a leaf already at the fanout limit             buf_8.
        of 8.
 R31    A dont_touch spare flop stops the tree builder      Minor     Flops are never kept by dont_touch; ties and              Run 27 (tree step with 76
        (ODB-0370), so keeping flops could cost a tree                combinational spares are.                                 spare flops)
        run.
 R32    The written change gave the partition's spares      Minor     The specification states the measured areas, tie counts   Run 27, specification
-       about 4,000 um2, while the cells' Liberty areas               and utilization with and without spares, and the shares   section 5.4
+       about 4,000 um2, while the cells' Liberty areas               and utilization with and without spares, and the shares   section 5.6
        give 7,784 um2 for 30 clusters, and its shares of             against the logic cells of the release 1.1 layouts.
        1.2% and 1.4% rested on a different cell count
        from the specification's.
@@ -245,6 +250,59 @@ R57    The push-idle gate hung 107 um of wire on the       Serious   The change 
        BIST busy flop's own net, which lies on three                 that net (``net10701``, a ``sg13g2_buf_4`` with room for  +0.070 ns at x2)
        paths short of margin with the coupling doubled:              one more load), so the flop's net is loaded as released.
        -0.289 ns at the slow corner (run 37).
+R58    The partition clock-pin lead is tuned at the slow   Serious   None in the tree. The fast-corner leads are reported      Release 1.4 run (clock
+       corner only. At the slow-to-fast ratio of the                 beside the slow ones, and flat timing times hold through  report, flat timing)
+       trees it comes to 0.485 ns fast against the 0.48              every partition pin at the fast corner with both levels'
+       ns that input hold needs, and 0.44 ns at the foot             parasitics.
+       of its tolerance.
+R59    The flow's multi-corner session counts the budgets  Serious   The flow's form is kept, as one session holds one delay   Release 1.4 run (hand-off
+       from the register nearest the mean, while sign-off            a port, and it is at least as tight as the fixed form     check against sign-off)
+       and the hand-off take the fixed reference, so the             while the mean lies within the window. Sign-off, the
+       three could differ.                                           views, flat timing and the hand-off constraints all take
+                                                                     the fixed form.
+R60    The references are release 1.3's means. The region  Moderate  The clock report fails when a level's mean leaves the     Clock report
+       balance raises the top's mean, and nothing says               window at any corner. The reference is then derived
+       what happens when a mean leaves its window.                   again from the new layout, and the budgets that the
+                                                                     integrator receives change with it. Shift mode uses the
+                                                                     same references.
+R61    A view error of 0.05 ns is allowed either way, so   Serious   None in the target. The comparison reports the worst      View accuracy, flat timing
+       an optimistic view could pass a top that flat                 optimistic and pessimistic error apart, and flat timing,
+       timing fails.                                                 which is judged on its own, is the final word at the
+                                                                     boundary.
+R62    Outputs depend on the top's load, the views had no  Moderate  The views keep clock-to-output tables over load. Each     View accuracy
+       output capacitance limit, and the clock pin is                output's ``max_capacitance`` in the view is the output
+       timed at a fixed slew that no rule holds the top              driver's own limit. A clock-pin slew that differs from
+       to.                                                           the view's shows in the view comparison.
+R63    Listing a gate between 200 and 220 under the        Moderate  None. The kit's own deck and the sign-off antenna check   Stricter antenna check
+       stricter antenna deck acts as a waiver, and the               allow no gate above the rule. The stricter deck is an
+       ratio's definition is not stated.                             own check, which fails above 220 and lists every gate
+                                                                     between 200 and 220 by net.
+R64    Spare clusters hold no diode, so a metal fix with   Moderate  None in release 1.4. The metal change checks antennas on  Open
+       a long wire can break the antenna rule with no                its changed nets and stops on a violation.
+       metal-only remedy.
+R65    Diodes on a net already at the fanout limit of 8    Minor     None needed. The kit's fanout limit does not count        Release 1.4 run (sign-off
+       could take it over the limit.                                 antenna diodes, and sign-off's fanout check leaves them   electrical)
+                                                                     out as well.
+R66    The routed aim of 60 ps is no limit, the new        Moderate  The clock report judges the spread against 60 ps and      Clock report
+       buffers are timed with estimates until routed, and            every lead and advance against its tolerance on the
+       the partition's memory advances are not rebalanced            final parasitics, and fails on a miss that is not
+       after routing.                                                listed.
+R67    The fold-in changes the RTL text, which redraws     Moderate  Mutants and coverage run on the new draw. Every survivor  CI (mutants, coverage,
+       the mutants and moves the coverage exclusions and             gets a test or a decided proof, and the release 1.3       proofs)
+       the survivors' proofs.                                        patches and configurations are retired.
+R68    REVISION reads 0x01 in release 1.3 and 1.4, so      Minor     None. REVISION identifies the function, which the two     ``ring``
+       software cannot tell them apart.                              releases share. The respin is told apart by its mask
+                                                                     set.
+R69    The threshold of 64 was chosen to save spare        Minor     None. The respin keeps release 1.3's function, so the     ``sf`` (threshold cases)
+       gates, and a burst 6% weaker than the testbench's             acquisition marker and its test vectors carry over
+       weakest is marked lost.                                       unchanged.
+R70    The view comparison covers functional setup and     Minor     None in release 1.4. Shift-mode hold across the boundary  Flat timing
+       hold only, not recovery and removal at the reset              is judged by flat timing in both modes.
+       pin or shift mode.
+R71    The boundary-cell rule has no distance, and the     Minor     The floorplan check finds exactly one boundary cell on    Floorplan check (CI)
+       cells and diodes were not in the outline's cell               every switching pin's net, within 50 um of the pin.
+       count.                                                        Utilization is measured on the placed layout, boundary
+                                                                     cells included.
 =====  ==================================================  ========  ========================================================  ============================
 
 2. Checked and found sound

@@ -543,7 +543,7 @@ more than 25 ps from the sign-off run's.
 ===============
 
 Both levels carry clusters of spare cells for metal-only fixes
-(*Bowral-BDM specification*, section 5.4). ``LEVEL_spares.csv`` lists each
+(*Bowral-BDM specification*, section 5.6). ``LEVEL_spares.csv`` lists each
 spare with its type, location and state, and the tie cells are named
 ``spare_tie_*``. Every input of a free spare sits on a tie net, ``RESET_B``
 on a high tie and every other input on a low tie, and every output of a

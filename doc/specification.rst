@@ -328,7 +328,44 @@ a routing track apart. The scan pins are on the south edge, in the same
 gaps. The sample pipeline runs from the west-edge registers along the strip
 and down the spine, with its last stage beside each pair of partitions.
 
-5.3 Outlines at RTL freeze
+5.3 Partition boundary
+----------------------
+
+Every switching pin of the partition meets exactly one cell, placed against
+the core edge at the pin's height after global placement. An input pin
+drives an input buffer (``sg13g2_buf_2``) with an antenna diode
+(``sg13g2_antennanp``) beside it, and an output pin is driven by an output
+buffer (``sg13g2_buf_4``). The nets between these cells and the pins are
+kept out of repair, so hold-delay cells and repair buffers stand behind the
+cells, which repair may size. The top therefore sees at an input the
+capacitance of one buffer and one diode, and at an output the drive of one
+buffer, with no inner wire. The clock pin drives the root of the
+partition's tree, and the two tied bits of ``so_data`` have no cell.
+
+5.4 Antenna protection
+----------------------
+
+The router's antenna check reads the gate areas of the LEF views. The kit's
+rule deck, made stricter as the sign-off command's closing notes for IHP
+SG13G2 describe, counts a gate's wire on each layer up to the layer that
+joins its driver, so a long wire into a memory or a partition input can
+break the rule while the router's check passes. Diodes are therefore placed
+before global routing at both levels as follows.
+
+=================================  ============================================
+Gate                               Diode
+=================================  ============================================
+Switching memory input             Beside the pin, outside the halo
+Partition input buffer             Beside the buffer (section 5.3)
+Partition input, at the top        Beside the pin, outside the partition
+Top gate driven by a partition     Beside the gate
+=================================  ============================================
+
+Inputs tied to a constant get no diode. On the final GDS of both levels no
+gate may exceed an antenna ratio of 200 under the stricter deck. A gate
+between 200 and 220 is listed by net with its cause, and 220 fails.
+
+5.5 Outlines at RTL freeze
 --------------------------
 
 The outlines that the utilization of 53% gives on the frozen RTL are the
@@ -341,7 +378,7 @@ Level                          Die area
 ``bdm_top``                    9,911,333 um2 (3,518.40 x 2,817.00 um)
 =============================  ==============================================
 
-5.4 Spare cells
+5.6 Spare cells
 ---------------
 
 Both levels carry spare cells, so that a functional fix after tape-out can
@@ -508,15 +545,13 @@ tree step gives such a buffer twins of its own size at its place and on its
 input, and deals out the loads between them, so that no clock driver
 exceeds the kit's fanout limit.
 
-After detailed routing and the closure ECO the pairs and memories of both
-levels stay within these tolerances (run 33). The regions do not: they
-spread 0.103 ns at the slow corner (0.207 ns in release 1.1), against a
-routed aim of 60 ps, which is the 30 ps of global route plus the estimate's
-remaining error of about 0.023 ns on a region. The rest comes from the
-routing itself and from the ECO's buffers, and is not balanced again. The
-port skew, which sign-off bounds at 0.5 ns, is where the spread shows. The
-designed and routed figures at both corners are given in the release
-record.
+Routing moves every figure again. Before its own repair, the closure ECO of
+the top therefore measures the region means, the pair leads and the memory
+advances on the extracted parasitics of the routed top and brings them back
+to the targets of the table above by the same means. The new buffers are
+timed with their pins alone until the ECO routes them. The routed aim for
+the spread of the region means is 60 ps at the slow corner, after the ECO.
+The pairs and memories of both levels must stay within their tolerances.
 
 The two top macros are taken off the tree as
 in the partition and driven from branches tapped within 400 um of their
@@ -546,6 +581,53 @@ with the corner.
 The register-ring clock drives only the ring node's registers. It is
 asynchronous to the core clock, and the two domains meet only in the
 settings and status handshakes of section 2.
+
+6.1 Port budget reference
+-------------------------
+
+Every port budget of both levels counts from a fixed reference latency of
+its clock, which stands for the mean clock arrival at the level's registers
+on the routed layout. The references are given in the following table, in
+ns. They come from the routed layouts of release 1.3 (run 38), whose means
+were 1.861, 1.189 and 0.820 ns in the partition, 2.726, 1.739 and 1.203 ns
+on ``clk`` at the top and 0.393, 0.253 and 0.173 ns on ``ring_clk``.
+
+==========  ============  ======  ========  ======  ======
+Level       Clock         Slow    Typical   Fast    Window
+==========  ============  ======  ========  ======  ======
+bdm_part    ``clk``       1.86    1.19      0.82    0.10
+bdm_top     ``clk``       2.73    1.74      1.20    0.10
+bdm_top     ``ring_clk``  0.39    0.25      0.17    0.10
+==========  ============  ======  ========  ======  ======
+
+The routed mean must lie within the window of the reference at every
+corner. Each budget gives up the window on its own side: a maximum input
+delay is the budget plus the reference plus the window, a minimum one the
+budget plus the reference less the window, and an output delay the budget
+less the reference, widened by the window alike. A budget therefore holds
+against the mean wherever the mean lies in the window. Equal trees give
+equal budgets, and a session that times the partitions as views takes the
+same budgets as one that times them as gates. The flow times both corners
+in one session, which holds one delay a port, so it counts from the
+register nearest the mean at every corner, with the same window.
+
+6.2 Partition timing views
+--------------------------
+
+The partition's views are written from its final layout, one corner a
+session. A view gives each input check as one figure, timed at one input
+slew, so each corner's view is written four times, with every data input
+at 0.03, 0.15, 0.40 and 1.00 ns, and the checks are joined into tables
+over the input slew. The last slew is each input's ``max_transition``, so
+the top's repair keeps every partition input within the table. The clock
+pin is timed at the slew that the top's leaf buffer beside it delivers,
+0.150 ns at the slow corner, 0.094 ns typical and 0.059 ns fast. With the
+boundary cells of section 5.3 no inner wire hangs on a pin, so no view
+depends on a measured top.
+
+Against flat timing with both levels' netlists and parasitics, every
+functional pin must lie within 0.05 ns, view less flat, for input setup
+and hold and output setup and hold at all three corners.
 
 7. Power grid
 =============
@@ -658,7 +740,7 @@ South      2            Either side of the spine's foot
 =======
 
 Every functional flip-flop is on a scan chain, and every chain stays within
-one clock domain. The spare flip-flops of section 5.4 are off the chains. Each partition has eight chains, which the top brings out to its own
+one clock domain. The spare flip-flops of section 5.6 are off the chains. Each partition has eight chains, which the top brings out to its own
 scan ports (chains 0 to 31). The top adds eight chains for its ``clk`` domain
 (chains 32 to 39) and one for its ``ring_clk`` domain (chain 40). A pattern's
 shift time is set by the longest chain, so the top's ``clk`` chains are kept
@@ -918,7 +1000,7 @@ part      ``mbist`` line 139, read     A read enable on a write returns the word
 
 Release 1.3 is a metal-only change of release 1.2. It adds two functions,
 which the interface document marks as changes from release 1.2, and is
-built from the spare cells of section 5.4 on release 1.2's routed layouts.
+built from the spare cells of section 5.6 on release 1.2's routed layouts.
 No cell is added, removed, moved or resized, so every base layer and the
 partition's pins and outline keep release 1.2's masks. The RTL of release
 1.2 stays as released, and the change is kept as patches of the RTL, the

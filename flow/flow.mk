@@ -79,26 +79,19 @@ PART_ABSTRACT_SIZE   ?= 1599.2 1248.5
 part_results  = $(BUILD_DIR)/bdm_part/results
 part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
 
-# Each view session gives the partition's inputs the slews that the top
-# delivers to the partition pins at that corner, as the inner clock latency
-# and the inner data delays, and with them every check and clock-to-output
-# of the view, depend on them. Many data pins drive a hold-repair delay cell
-# whose delay grows steeply with its input slew. The slews are the committed
-# figures of flow/bdm_part/view_slew_CORNER.tcl, measured on a named top
-# layout, so that a view does not depend on what else is built. Each port
-# takes the largest slew of the four partitions as its maximum and the
-# smallest as its minimum, so both checks err on the safe side.
-# VIEW_TOP_RESULTS names a top layout to measure instead
-# (scripts/part_view_slew.tcl), and part-view-slew renews the figures from
-# it. PART_VIEW_DATA_SLEW=0 leaves the data inputs an ideal edge.
-VIEW_TOP_RESULTS    ?=
-VIEW_TOP_NETLIST    ?= $(VIEW_TOP_RESULTS)/6_final.v
-PART_VIEW_DATA_SLEW ?= 1
-view_slew = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \
-  VIEW_SLEW_SDC=$(part_results)/view_slew_$(1).sdc VIEW_TOP_RESULTS=$(VIEW_TOP_RESULTS) \
-  VIEW_TOP_NETLIST=$(VIEW_TOP_NETLIST) VIEW_PART_RESULTS=$(part_results) \
-  VIEW_DATA_SLEW=$(PART_VIEW_DATA_SLEW) $(2) \
-  taskset -c $(FLOW_CPUS) sta -no_init -no_splash -exit $(BDM_ROOT)/scripts/part_view_slew.tcl
+# write_timing_model gives each input check as one figure, timed at one
+# input slew. Each corner's view is therefore written once for each data
+# slew of PART_VIEW_DATA_SLEWS, and the checks are joined into tables over
+# the input slew (scripts/view_tables.py), whose last slew becomes each
+# input's max_transition. The clock pin takes the slew that the top's leaf
+# buffer delivers at that corner (specification, section 6), so no view
+# depends on a measured top.
+PART_VIEW_DATA_SLEWS  ?= 0.03 0.15 0.40 1.00
+# Each output takes its driver's capacitance limit in pF, the kit's default.
+PART_VIEW_OUTPUT_CAPACITANCE ?= 0.3
+PART_VIEW_CLOCK_SLEW_slow ?= 0.150
+PART_VIEW_CLOCK_SLEW_typ  ?= 0.094
+PART_VIEW_CLOCK_SLEW_fast ?= 0.059
 
 # write_timing_model moves every derate aside while it times the block, so
 # each view's setup and hold checks are timed again with the SDC's derates
@@ -113,25 +106,24 @@ view_derate = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$(1) \
   { tail -n 5 $(2)/view_derate_$(1).log; exit 1; }; grep "^VIEW_DERATE" $(2)/view_derate_$(1).log; \
   python3 $(BDM_ROOT)/scripts/view_derate.py $(2)/$(4)_$(1).lib $(2)/view_derate_$(1).tsv
 
-define part_view
-	$(call view_slew,$(1))
-	cat $(part_results)/view_$(part_abstract).sdc $(part_results)/view_slew_$(1).sdc \
-	  > $(part_results)/$(part_abstract).sdc
-	ln -sf $(2) $(part_results)/$(part_abstract).spef
+# One view of CORNER with the data inputs at SLEW: part_view_slew,CORNER,SLEW
+define part_view_slew
+	cp $(part_results)/view_$(part_abstract).sdc $(part_results)/$(part_abstract).sdc
+	echo "set_input_transition $(2) [all_inputs]" >> $(part_results)/$(part_abstract).sdc
+	echo "set_input_transition $(PART_VIEW_CLOCK_SLEW_$(1)) [get_ports clk]" >> $(part_results)/$(part_abstract).sdc
 	$(call orfs,bdm_part) do-generate_abstract ABSTRACT_SOURCE=$(part_abstract) CORNERS=$(1)
 	$(call view_derate,$(1),$(part_results),$(part_abstract),bdm_part)
+	mv $(part_results)/bdm_part_$(1).lib $(part_results)/bdm_part_$(1)_slew_$(2).lib
+
 endef
 
-# Committed slew figures, measured on the top layout of VIEW_TOP_RESULTS,
-# which VIEW_SLEW_LAYOUT describes in the files
-VIEW_SLEW_LAYOUT ?=
-
-.PHONY: part-view-slew
-part-view-slew:
-	test -n "$(VIEW_TOP_RESULTS)"
-	for corner in slow fast typ; do \
-	  $(call view_slew,$$corner,VIEW_SLEW_FIGURES=$(BDM_ROOT)/flow/bdm_part/view_slew_$$corner.tcl \
-	    VIEW_SLEW_LAYOUT="$(VIEW_SLEW_LAYOUT)") || exit 1; done
+define part_view
+	ln -sf $(2) $(part_results)/$(part_abstract).spef
+	$(foreach slew,$(PART_VIEW_DATA_SLEWS),$(call part_view_slew,$(1),$(slew)))
+	python3 $(BDM_ROOT)/scripts/view_tables.py $(part_results)/bdm_part_$(1).lib \
+	  --output-capacitance $(PART_VIEW_OUTPUT_CAPACITANCE) \
+	  $(foreach slew,$(PART_VIEW_DATA_SLEWS),$(slew)=$(part_results)/bdm_part_$(1)_slew_$(slew).lib)
+endef
 
 # The SDC copy is named outside the flow's stage pattern (6_*.sdc), which
 # the abstract session searches for its own file.

@@ -419,6 +419,60 @@ proc check_sides {rules} {
 }
 
 # ----------------------------------------------------------------------------
+# Boundary cells
+# ----------------------------------------------------------------------------
+
+# Every switching pin of the partition meets exactly one buffer within
+# reach of the pin, on a net kept from repair, and an input's net holds its
+# diode as well.
+if {[setting BDM_PORT_INPUT_CELL] ne ""} {
+  set reach [setting BDM_PORT_CELL_REACH]
+  set faults {}
+  set farthest 0.0
+  set cells 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $name in [setting BDM_PORT_CELL_SKIP]
+        || ![llength [$net getITerms]]} {
+      continue
+    }
+    set others {}
+    set buffers {}
+    set diodes 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master eq "sg13g2_antennanp"} {
+        incr diodes
+      } elseif {[string match sg13g2_buf_* $master]} {
+        lappend buffers $iterm
+      } else {
+        lappend others $master
+      }
+    }
+    if {[llength $others] == 1 && [string match sg13g2_tie* [lindex $others 0]] && ![llength $buffers]} {
+      continue
+    }
+    if {[llength $buffers] != 1 || [llength $others] || ([$bterm getIoType] eq "INPUT" && $diodes != 1)
+        || ![$net getDoNotTouch]} {
+      lappend faults $name
+      continue
+    }
+    set pin [$bterm getBBox]
+    lassign [[lindex $buffers 0] getAvgXY] ok x y
+    set distance [um [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2) + abs($y - ([$pin yMin] + [$pin yMax]) / 2)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$reach eq "" || $distance > $reach} {
+      lappend faults $name
+    }
+    incr cells
+  }
+  report boundary_cells [expr {[llength $faults] == 0}] \
+    [format "%d pins with one cell, farthest %.1f um (at most %s), %d faults %s" \
+      $cells $farthest $reach [llength $faults] [lrange $faults 0 4]]
+}
+
+# ----------------------------------------------------------------------------
 # Level rules
 # ----------------------------------------------------------------------------
 

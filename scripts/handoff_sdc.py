@@ -27,17 +27,22 @@ CORNERS = ("slow", "typ", "fast")
 RULE = "# " + "=" * 76
 SECTION = "# " + "-" * 76
 BANNER = re.compile(r"^# (\S+\.sdc)\s{2,}(.+?)\s*$")
-HELPER_SOURCE = re.compile(r"^source /opt/signoff/sdc\.tcl\s*$")
-ARRIVAL = re.compile(r"^set (\w+) \[at_mean_arrival (\w+)\]\s*$")
 SIBLING = re.compile(r"^source \[file join \[file dirname \[info script\]\] (\S+\.sdc)\]\s*$")
 SOURCE = re.compile(r"(^|[;\[{])\s*source\s")
-REFERENCE = re.compile(r"-clock \[get_clocks \{(\S+)\}\].* -reference_pin \[get_pins \{([^}]+)\}\]")
+# The port-budget helper, the folder it is found in, and its settings
+HELPER = ("set bdm_constraints [file dirname [info script]]",
+          "if {[info exists ::env(BDM_CONSTRAINTS)]} {",
+          "  set bdm_constraints $::env(BDM_CONSTRAINTS)",
+          "}",
+          "source [file join $bdm_constraints port_budget.tcl]")
+WINDOW = re.compile(r"^set (?:::)?bdm_reference_window ([\d.]+)\s*$")
+BUDGET = re.compile(r"\{\*\}\[port_budget (\w+) (input|output) (max|min) ([-\d.]+)\]")
 PROPAGATED = ["if {[info exists ::clock_tree_built] && $::clock_tree_built} {",
               "  set_propagated_clock [all_clocks]",
               "}"]
 # Words that tie a file to the sign-off tool, the flow or another file
-LEFT_OVER = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "clock_tree_built", "bdm_corner",
-             "info script", "$::")
+LEFT_OVER = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival", "clock_tree_built", "bdm_",
+             "port_budget", "info script", "$::")
 
 
 def stop(message):
@@ -97,42 +102,6 @@ for mode in MODES:
 
 
 # ----------------------------------------------------------------------------
-# References as the sign-off runs applied them
-# ----------------------------------------------------------------------------
-
-# The sign-off times each corner in a session of its own, so the register
-# nearest the mean arrival is chosen afresh at each corner and mode.
-def references(mode):
-    """{corner: (timing folder, {clock: reference pin})} of one mode."""
-    found = {}
-    timing = args.signoff / "timing" / mode
-    if not timing.is_dir():
-        stop(f"no sign-off timing of mode {mode} in {timing}")
-    for folder in sorted(path for path in timing.iterdir() if path.is_dir()):
-        corner = folder.name.split("_")[0]
-        if corner not in CORNERS:
-            stop(f"corner {folder.name} in {timing} is not one of {', '.join(CORNERS)}")
-        if corner in found:
-            stop(f"two sign-off timings of corner {corner} in {timing}")
-        effective = folder / "effective.sdc"
-        if not effective.is_file():
-            stop(f"missing {effective}")
-        pins = {}
-        for line in effective.read_text().splitlines():
-            match = REFERENCE.search(line)
-            if match:
-                pins.setdefault(match.group(1), set()).add(match.group(2))
-        for clock, names in pins.items():
-            if len(names) != 1:
-                stop(f"{effective}: clock {clock} has {len(names)} reference pins")
-        found[corner] = (folder.name, {clock: names.pop() for clock, names in pins.items()})
-    missing = [corner for corner in CORNERS if corner not in found]
-    if missing:
-        stop(f"no sign-off timing of mode {mode} at {', '.join(missing)} in {timing}")
-    return found
-
-
-# ----------------------------------------------------------------------------
 # Inlined and resolved text of one mode and corner
 # ----------------------------------------------------------------------------
 
@@ -148,7 +117,8 @@ def banner(name):
     return match.group(2), body
 
 
-def expand(name, corner, pins):
+def expand(name, corner, settings):
+    """Lines of one file with its siblings inlined and its port budgets as numbers."""
     _, text = banner(name)
     lines = []
     at = 0
@@ -159,29 +129,57 @@ def expand(name, corner, pins):
                       "set_propagated_clock [all_clocks]"]
             at += len(PROPAGATED)
             continue
+        if tuple(text[at:at + len(HELPER)]) == HELPER:
+            if lines and lines[-1].startswith("# The flow reads a copy"):
+                lines.pop()
+            lines += [f"# Port budgets count from the reference latency of their clock at the {corner}",
+                      f"# corner, widened by the window of {settings['window']:g} ns."]
+            at += len(HELPER)
+            continue
+        if re.match(r"set (::)?bdm_reference \{", line):
+            rows = [line]
+            while " ".join(rows).count("{") > " ".join(rows).count("}"):
+                at += 1
+                if at >= len(text):
+                    stop(f"{name}: unterminated bdm_reference")
+                rows.append(text[at])
+            at += 1
+            body = " ".join(rows)
+            for clock, slow, typ, fast in re.findall(r"(\w+)\s+\{slow ([-\d.]+) typ ([-\d.]+) fast ([-\d.]+)\}", body):
+                settings["reference"][clock] = {"slow": float(slow), "typ": float(typ), "fast": float(fast)}
+            if not settings["reference"]:
+                stop(f"{name}: no reference latencies in bdm_reference")
+            if lines and lines[-1].startswith("# Reference latenc"):
+                lines.pop()
+            continue
+        window = WINDOW.match(line)
+        if window:
+            settings["window"] = float(window.group(1))
+            at += 1
+            continue
         at += 1
         sibling = SIBLING.match(line)
-        arrival = ARRIVAL.match(line)
         if sibling:
             lines += [f"# From {sibling.group(1)}", ""]
-            lines += expand(sibling.group(1), corner, pins)
+            lines += expand(sibling.group(1), corner, settings)
             lines += ["", f"# End of {sibling.group(1)}"]
-        elif HELPER_SOURCE.match(line):
-            lines += ["# Port budgets count from the clock pin of the register that the sign-off",
-                      f"# run found nearest the mean clock arrival at the {corner} corner."]
-        elif arrival:
-            variable, clock = arrival.groups()
-            if clock not in pins:
-                stop(f"{name}: the sign-off run has no reference pin of clock {clock} at {corner}")
-            lines.append(f"set {variable} [list -clock {clock} -reference_pin [get_pins {{{pins[clock]}}}]]")
-        elif not line.lstrip().startswith("#") and SOURCE.search(line):
+            continue
+        if not line.lstrip().startswith("#") and SOURCE.search(line):
             stop(f"{name}: cannot inline '{line.strip()}'")
-        else:
-            lines.append(line)
+
+        def budget(match):
+            clock, direction, side, value = match.groups()
+            if clock not in settings["reference"] or settings["window"] is None:
+                stop(f"{name}: no reference latency of clock {clock} ahead of its port budget")
+            latency = settings["reference"][clock][corner]
+            sign = 1 if direction == "input" else -1
+            guard = settings["window"] if side == "max" else -settings["window"]
+            return f"-clock {clock} -{side} {float(value) + sign * latency + guard:.3f}"
+        lines.append(BUDGET.sub(budget, line))
     return lines
 
 
-def generated(mode, corner, folder, pins):
+def generated(mode, corner):
     top = f"{args.level}.{mode}.sdc"
     description, _ = banner(top)
     description = f"{description}, {corner} corner"
@@ -192,13 +190,12 @@ def generated(mode, corner, folder, pins):
     origin = f"constraints/{top}"
     if siblings:
         origin += f", with {' and '.join(siblings)} inlined where it is sourced,"
-    note = (f"Generated by scripts/handoff_sdc.py from {origin} and the reference registers that the "
-            f"sign-off run of this layout chose at {folder}. Edit the constraints and run make "
-            f"handoff-sdc rather than editing this file. Read it with the {corner} Liberty and SPEF "
-            f"views; it sources nothing and needs no variable set.")
+    note = (f"Generated by scripts/handoff_sdc.py from {origin} at the {corner} corner. Edit the "
+            f"constraints and run make handoff-sdc rather than editing this file. Read it with the "
+            f"{corner} Liberty and SPEF views; it sources nothing and needs no variable set.")
     lines = [RULE, f"# {name}    {description}", RULE, ""]
     lines += ["# " + line for line in textwrap.wrap(note, 76)]
-    lines += [""] + expand(top, corner, pins)
+    lines += [""] + expand(top, corner, {"reference": {}, "window": None})
     output = "\n".join(lines) + "\n"
     for number, line in enumerate(lines, 1):
         if line.lstrip().startswith("#"):
@@ -213,7 +210,7 @@ def generated(mode, corner, folder, pins):
 
 args.out.mkdir(parents=True, exist_ok=True)
 for mode in MODES:
-    for corner, (folder, pins) in references(mode).items():
-        name, text = generated(mode, corner, folder, pins)
+    for corner in CORNERS:
+        name, text = generated(mode, corner)
         (args.out / name).write_text(text)
         print(f"handoff_sdc.py: wrote {args.out / name}")

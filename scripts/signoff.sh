@@ -70,9 +70,15 @@ top_drc_full() {
 
 # The top's sign-off run reads the partition's report for its power and its
 # levels, LVS and DRC checks, so it starts only once that report is written.
+# The stricter antenna deck on both levels' final GDS, one CPU a level
+antenna_checks() {
+  step antenna_strict    make --no-print-directory antenna-strict ANTENNA_CPUS=2,3
+}
+
 join_groups
 group gate_checks gate_checks
 group top_drc_full top_drc_full
+group antenna antenna_checks
 step record_top          taskset -c 4-9 bash -c "$(declare -f record_figures); record_checks=$record_checks; record_figures bdm_top"
 step bdm_top             taskset -c 4-9 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
@@ -81,6 +87,7 @@ join_groups
 # Own checks with both sign-off runs' parasitics, side by side
 flat_checks() {
   step flat_timing       taskset -c 0-3 make --no-print-directory flat-timing
+  step clock_report      make --no-print-directory clock-report FLOW_CPUS=0-3
 }
 
 view_checks() {

@@ -78,12 +78,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(BDM_FLOW)/common/scan_stitch.tcl
 # wire and lost 24 ps of setup and 30 ps of hold.
 export PLACE_DENSITY                 = 0.60
 
+# Each switching pin gets one boundary cell against the core edge
+# (port_cells.tcl, which then places the spares): an input buffer with a
+# diode, or the output driver. The output driver takes the top's wire.
+export BDM_PORT_INPUT_CELL  = sg13g2_buf_2
+export BDM_PORT_OUTPUT_CELL = sg13g2_buf_4
+export BDM_PORT_CELL_SKIP   = clk
+export BDM_PORT_CELL_REACH  = 50
+
 # Spare cells (common/spares.tcl), 494 in 38 clusters of 13 with their ties,
 # about 1.5% of the 32,000 logic cells: 32 on an 8 x 4 grid over the band,
 # which keeps every logic cell within 260 um of a spare of each type, and
 # three each beside the read scheduler and the demapper, where late fixes
 # are likeliest. A tie drives at most the kit's fanout limit of 8 inputs.
-export POST_GLOBAL_PLACE_TCL = $(BDM_FLOW)/common/spares.tcl
+export POST_GLOBAL_PLACE_TCL = $(BDM_FLOW)/bdm_part/port_cells.tcl
 export BDM_SPARE_GRID        = 8 4
 export BDM_SPARE_UNITS       = ^u_rd_sched\\. 3 ^u_demap\\. 3
 export BDM_SPARE_UNIT_REACH  = 30

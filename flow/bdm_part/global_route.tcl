@@ -16,3 +16,12 @@ set_global_routing_layer_adjustment Metal5 0.15
 # keeps 35% of every capacitance limit in reserve. It is set here to leave
 # placement as it was.
 set ::env(CAP_MARGIN) 35
+
+# ----------------------------------------------------------------------------
+# Antenna diodes at the macro inputs
+# ----------------------------------------------------------------------------
+
+source $::env(BDM_FLOW)/common/macro_diodes.tcl
+global_connect
+detailed_placement
+check_placement -verbose

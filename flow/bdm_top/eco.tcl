@@ -284,6 +284,111 @@ if {[llength $split_nets]} {
 }
 
 # ----------------------------------------------------------------------------
+# Clock regions and partition pairs
+# ----------------------------------------------------------------------------
+
+# Routing moves the region means apart (0.104 ns at the slow corner in run
+# 38, against 0.03 ns at global route), since the global-route estimate of
+# each leg errs by an amount of its own. Each region's distance from the
+# latest is read on the extracted parasitics, and the tree step's delay
+# buffers close it on global routes, where a changed net has parasitics.
+# The target is the region's estimate plus its extracted distance, so the
+# estimate's own error cancels. The pairs then follow the new register
+# mean in the same way.
+source $::env(BDM_FLOW)/common/clock_balance.tcl
+
+proc ::bdm_eco_clock_nets {block} {
+  set nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      dict set nets [$net getName] [lsort [lmap iterm [$net getITerms] \
+        {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]]
+    }
+  }
+  return $nets
+}
+
+proc ::bdm_eco_pair_latencies {block} {
+  set latencies [dict create]
+  foreach pair [::bdm_grt_pairs $block] {
+    dict set latencies [lindex $pair 0] [::bdm_pair_latency [lindex $pair 2]]
+  }
+  return $latencies
+}
+
+# Extracted figure now, from its extracted and estimated values before the
+# balance and its estimate now
+proc ::bdm_eco_now {extracted estimated_before estimated_now} {
+  return [expr {$extracted + $estimated_now - $estimated_before}]
+}
+
+set clock_nets_before [::bdm_eco_clock_nets $block]
+set extracted_means [::bdm_region_means $block]
+set extracted_pairs [::bdm_eco_pair_latencies $block]
+set extracted_mean [mean_clock_arrival clk slow]
+::bdm_grt_report $block "extracted, before the balance"
+
+set corner_scales {}
+foreach {corner scale} $::env(BDM_RC_SCALE) {
+  if {$corner in $::env(CORNERS)} {
+    lappend corner_scales $corner $scale
+  }
+}
+::bdm_clock_layer_rc $corner_scales
+::bdm_estimate
+set estimated_means [::bdm_region_means $block]
+set estimated_pairs [::bdm_eco_pair_latencies $block]
+set estimated_mean [mean_clock_arrival clk slow]
+
+foreach pass {1 2} {
+  set means_now [::bdm_region_means $block]
+  set latest [tcl::mathfunc::max {*}[lmap region [dict keys $extracted_means] {
+    ::bdm_eco_now [dict get $extracted_means $region] [dict get $estimated_means $region] [dict get $means_now $region]}]]
+  dict for {region extracted} $extracted_means {
+    set now [::bdm_eco_now $extracted [dict get $estimated_means $region] [dict get $means_now $region]]
+    ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
+      [list ::bdm_region_mean $block $region] [expr {[dict get $means_now $region] + $latest - $now}] \
+      $::env(BDM_CLOCK_REGION_TOLERANCE)
+  }
+}
+
+set mean_now [::bdm_eco_now $extracted_mean $estimated_mean [mean_clock_arrival clk slow]]
+foreach pair [::bdm_grt_pairs $block] {
+  lassign $pair name driver pins
+  set estimate [::bdm_pair_latency $pins]
+  set now [::bdm_eco_now [dict get $extracted_pairs $name] [dict get $estimated_pairs $name] $estimate]
+  ::bdm_delay_to_target $block $driver "clk_$name" [list ::bdm_pair_latency $pins] \
+    [expr {$estimate + $mean_now - $::env(BDM_PART_CLOCK_ADVANCE) - $now}] $::env(BDM_PART_CLOCK_TOLERANCE)
+}
+
+set means_now [::bdm_region_means $block]
+dict for {region extracted} $extracted_means {
+  ::bdm_eco_log [format "clock region %-12s %.3f ns extracted, %.3f ns after the balance (slow)" $region \
+    $extracted [::bdm_eco_now $extracted [dict get $estimated_means $region] [dict get $means_now $region]]]
+}
+set mean_now [::bdm_eco_now $extracted_mean $estimated_mean [mean_clock_arrival clk slow]]
+foreach pair [::bdm_grt_pairs $block] {
+  lassign $pair name driver pins
+  set now [::bdm_eco_now [dict get $extracted_pairs $name] [dict get $estimated_pairs $name] [::bdm_pair_latency $pins]]
+  ::bdm_eco_log [format "clock pair %-28s lead %.3f ns after the balance (slow)" $name [expr {$mean_now - $now}]]
+}
+
+set balance_nets {}
+dict for {name pins} [::bdm_eco_clock_nets $block] {
+  if {![dict exists $clock_nets_before $name] || [dict get $clock_nets_before $name] ne $pins} {
+    lappend balance_nets [$block findNet $name]
+  }
+}
+::bdm_eco_log "clock nets changed by the balance: [llength $balance_nets]"
+
+# Back to the extracted parasitics and the platform's layer table. The
+# new nets keep their global-route estimates.
+source $::env(PLATFORM_DIR)/setRC.tcl
+foreach {corner scale} $::env(BDM_RC_SCALE) {
+  read_spef -corner $corner $::env(BDM_ECO_BASE)/6_final_$corner.spef
+}
+
+# ----------------------------------------------------------------------------
 # Slew, capacitance and hold on the extracted parasitics
 # ----------------------------------------------------------------------------
 
@@ -703,7 +808,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
-foreach net [concat $keepout_nets $split_nets $coupling_nets] {
+foreach net [concat $keepout_nets $split_nets $coupling_nets $balance_nets] {
   dict set touched [$net getName] $net
 }
 foreach inst $changed {

@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
 }
 puts "Antenna diodes at the partition edges: $::bdm_diode_count"
 
+source $::env(BDM_FLOW)/common/macro_diodes.tcl
 global_connect
 detailed_placement
 check_placement -verbose

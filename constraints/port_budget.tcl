@@ -1,0 +1,51 @@
+# ============================================================================
+# port_budget.tcl    Port delays from a fixed reference latency
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set ::bdm_reference_pins {}
+
+# A budget counts from its clock's reference latency at the session's
+# corner (::bdm_reference, set by each level's SDC), not from a register of
+# the built tree, so two equal trees give equal budgets. The registers'
+# mean arrival must lie within ::bdm_reference_window of the reference, and
+# each budget gives up the window on its own side. A session with several
+# corners (the flow's) cannot hold one delay a corner, so it counts from
+# the register nearest the mean at every corner, with the same window. A
+# session before the tree counts from the ideal edge.
+proc bdm_session_role {} {
+  if {[info exists ::env(SIGNOFF_ROLE)]} {
+    return $::env(SIGNOFF_ROLE)
+  }
+  if {[sta::multi_scene]} {
+    return ""
+  }
+  set name [lindex [sta::scenes] 0]
+  foreach role {slow typ fast} {
+    if {[string match $role* $name]} {
+      return $role
+    }
+  }
+  error "port_budget: no reference latency for the corner $name"
+}
+
+# Words for set_input_delay or set_output_delay: DIRECTION is input or
+# output, SIDE max or min, BUDGET the delay outside the level against the
+# registers' mean clock arrival.
+proc port_budget {clock direction side budget} {
+  set window $::bdm_reference_window
+  set guard [expr {$side eq "max" ? $window : -$window}]
+  if {![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return [list -clock $clock -$side $budget]
+  }
+  set role [bdm_session_role]
+  if {$role eq ""} {
+    if {![dict exists $::bdm_reference_pins $clock]} {
+      dict set ::bdm_reference_pins $clock [at_mean_arrival $clock]
+    }
+    return [list {*}[dict get $::bdm_reference_pins $clock] -$side [expr {$budget + $guard}]]
+  }
+  set latency [dict get $::bdm_reference $clock $role]
+  set sign [expr {$direction eq "input" ? 1 : -1}]
+  return [list -clock $clock -$side [expr {$budget + $sign * $latency + $guard}]]
+}
