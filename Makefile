@@ -238,7 +238,8 @@ view_session = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) VIEW_STEP=$(1) VIEW_C
 
 .PHONY: view-accuracy
 view-accuracy:
-	rm -rf $(VIEW_WORK)/sessions && mkdir -p $(VIEW_WORK)/sessions
+	rm -rf $(VIEW_WORK)/sessions $(VIEW_WORK)/summary.txt $(VIEW_WORK)/accuracy.tsv
+	mkdir -p $(VIEW_WORK)/sessions
 	if [ -z "$(VIEW_SPEF_DIR)" ]; then mkdir -p $(VIEW_WORK)/spef; \
 	  for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    $(PYTHON) scripts/flat_spef.py $(VIEW_TOP_DIR)/parasitics/$$corner.spef \
@@ -248,9 +249,12 @@ view-accuracy:
 	  $(call view_session,$$step,$$corner) > $(VIEW_WORK)/sessions/$$step.$$corner.log 2>&1 & \
 	  pids="$$pids $$!"; done; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "^VIEW_ACCURACY" $(VIEW_WORK)/sessions/*.log; exit $$status
-	$(call view_session,compare,) | tee $(VIEW_WORK)/summary.txt
-	cp $(VIEW_WORK)/sessions/accuracy.tsv $(VIEW_WORK)/accuracy.tsv
+	grep -h "^VIEW_ACCURACY" $(VIEW_WORK)/sessions/*.log; \
+	[ $$status -eq 0 ] || { echo "VIEW_ACCURACY FAIL"; exit 1; }
+	status=0; $(call view_session,compare,) | tee $(VIEW_WORK)/summary.txt || status=1; \
+	[ ! -f $(VIEW_WORK)/sessions/accuracy.tsv ] || cp $(VIEW_WORK)/sessions/accuracy.tsv $(VIEW_WORK)/accuracy.tsv; \
+	grep -q "^VIEW_ACCURACY PASS" $(VIEW_WORK)/summary.txt || status=1; \
+	if [ $$status -eq 0 ]; then echo "VIEW_ACCURACY PASS"; else echo "VIEW_ACCURACY FAIL"; fi; exit $$status
 
 # ----------------------------------------------------------------------------
 # Top views against gate-level timing
@@ -275,7 +279,8 @@ top_view_session = BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) TOP_VIEW_STEP=$(1
 
 .PHONY: top-view-accuracy
 top-view-accuracy:
-	rm -rf $(TOP_VIEW_WORK)/sessions && mkdir -p $(TOP_VIEW_WORK)/sessions
+	rm -rf $(TOP_VIEW_WORK)/sessions $(TOP_VIEW_WORK)/summary.txt $(TOP_VIEW_WORK)/accuracy.tsv
+	mkdir -p $(TOP_VIEW_WORK)/sessions
 	if [ -z "$(TOP_VIEW_SPEF_DIR)" ]; then mkdir -p $(TOP_VIEW_WORK)/spef; \
 	  pids=""; for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	    taskset -c $(FLOW_CPUS) $(PYTHON) scripts/flat_spef.py $(VIEW_TOP_DIR)/parasitics/$$corner.spef \
@@ -287,9 +292,12 @@ top-view-accuracy:
 	    $(call top_view_session,view,$$corner) > $(TOP_VIEW_WORK)/sessions/view.$$corner.log 2>&1 ) & \
 	  pids="$$pids $$!"; done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "^TOP_VIEW_ACCURACY" $(TOP_VIEW_WORK)/sessions/*.log; exit $$status
-	$(call top_view_session,compare,) | tee $(TOP_VIEW_WORK)/summary.txt
-	cp $(TOP_VIEW_WORK)/sessions/accuracy.tsv $(TOP_VIEW_WORK)/accuracy.tsv
+	grep -h "^TOP_VIEW_ACCURACY" $(TOP_VIEW_WORK)/sessions/*.log; \
+	[ $$status -eq 0 ] || { echo "TOP_VIEW_ACCURACY FAIL"; exit 1; }
+	status=0; $(call top_view_session,compare,) | tee $(TOP_VIEW_WORK)/summary.txt || status=1; \
+	[ ! -f $(TOP_VIEW_WORK)/sessions/accuracy.tsv ] || cp $(TOP_VIEW_WORK)/sessions/accuracy.tsv $(TOP_VIEW_WORK)/accuracy.tsv; \
+	grep -q "^TOP_VIEW_ACCURACY PASS" $(TOP_VIEW_WORK)/summary.txt || status=1; \
+	if [ $$status -eq 0 ]; then echo "TOP_VIEW_ACCURACY PASS"; else echo "TOP_VIEW_ACCURACY FAIL"; fi; exit $$status
 
 # ----------------------------------------------------------------------------
 # Memory BIST runs on the flat gate-level design, started and read over the
@@ -311,7 +319,8 @@ bist-rtl:
 # ----------------------------------------------------------------------------
 
 # Regions, partition pairs and memory branches of each level on its final
-# database and extracted parasitics, at the slow and fast corners
+# database and extracted parasitics, at the slow and fast corners, judged
+# at the slow corner
 CLOCK_REPORT_DIR ?= $(BUILD_DIR)/clock_report
 clock_report = BDM_REPORT_ODB=$(2)/6_final.odb BDM_REPORT_PARASITICS='$(2)/6_final_{corner}.spef' \
   BDM_PART_RESULTS=$(BUILD_DIR)/bdm_part/results taskset -c $(FLOW_CPUS) \
@@ -323,8 +332,14 @@ clock_report = BDM_REPORT_ODB=$(2)/6_final.odb BDM_REPORT_PARASITICS='$(2)/6_fin
 
 .PHONY: clock-report
 clock-report:
-	$(call clock_report,bdm_part,$(BUILD_DIR)/bdm_part/results)
-	$(call clock_report,bdm_top,$(BUILD_DIR)/bdm_top_eco/results)
+	rm -rf $(CLOCK_REPORT_DIR)
+	status=0; \
+	$(call clock_report,bdm_part,$(BUILD_DIR)/bdm_part/results) || status=1; \
+	$(call clock_report,bdm_top,$(BUILD_DIR)/bdm_top_eco/results) || status=1; \
+	for level in $(LEVELS); do \
+	  grep -q "^CLOCK_REPORT PASS $$level:" $(CLOCK_REPORT_DIR)/$$level/clock_report.log 2>/dev/null || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "CLOCK_REPORT PASS"; else echo "CLOCK_REPORT FAIL"; fi; exit $$status
 
 # ----------------------------------------------------------------------------
 # Pin orders and supply grids of both levels

@@ -340,7 +340,8 @@ by more than 0.05 ns on 80 pins at the slow corner, 36 at the typical and
 them are ``wr_data``, ``bd_seed``, ``bd_freq`` and ``bd_len`` bits. Input
 hold is optimistic by more than 0.05 ns on 25 ``wr_data`` pins at the slow
 corner, 19 at the typical and 8 at the fast corner, up to 0.287 ns on
-``u_part3/wr_data[126]``.
+``u_part3/wr_data[126]``. The check judges the functional pins against
+0.05 ns of optimism at every corner, so it fails on these layouts.
 
 Most of the hold error lies in the data slews of the views, which were
 measured on the release 1.1 top. On the top of release 1.2, whose layout

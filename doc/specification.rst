@@ -751,10 +751,18 @@ Proofs                     Decided k-induction proofs of the bounds and of the
 Hand-off constraints       Each level, mode and corner of the hand-off timed
                            from its own files and the kit's Liberty, against
                            the sign-off figures (``scripts/handoff_check.py``)
-Timing views               The partition views and the top views against
-                           gate-level timing, pin by pin
+Timing views               The partition views against flat timing, pin by
+                           pin, with no functional pin more than 0.05 ns
+                           optimistic at any corner, and the top views against
+                           gate-level timing within the margins of the
+                           integration notes, section 10
                            (``scripts/view_accuracy.tcl``,
                            ``scripts/top_view_accuracy.tcl``)
+Routed clock figures       Region spread against the routed aim, partition
+                           clock-pin leads and memory advances against their
+                           tolerances (section 6), at the slow corner on both
+                           levels' routed layouts
+                           (``flow/common/clock_report.tcl``)
 Flat timing                Setup and hold through the partition pins with both
                            levels' netlists and parasitics
                            (``scripts/flat_timing.tcl``)

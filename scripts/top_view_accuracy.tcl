@@ -460,12 +460,13 @@ foreach key [concat {*}[lmap corner $corner_names {
 }
 
 puts ""
-puts [format "%-6s %-6s %-5s %10s %10s" Corner Check Group "Worst/ns" "Margin/ns"]
+puts [format "%-6s %-6s %-5s %10s %10s  %s" Corner Check Group "Worst/ns" "Margin/ns" Verdict]
 dict for {corner checks} $worst {
   dict for {check groups} $checks {
     dict for {group value} $groups {
-      puts [format "%-6s %-6s %-5s %+10.3f %10.3f" $corner $check $group $value \
-        [dict get $margins $corner $check $group]]
+      set limit [dict get $margins $corner $check $group]
+      puts [format "%-6s %-6s %-5s %+10.3f %10.3f  %s" $corner $check $group $value $limit \
+        [expr {$value > $limit ? "FAIL" : "PASS"}]]
     }
   }
 }

@@ -21,9 +21,6 @@ proc fail {message} {
   exit 1
 }
 
-# Optimism of a view beyond this many ns at hold is counted
-set hold_limit 0.020
-
 # ============================================================================
 # Timing of one corner
 # ============================================================================
@@ -228,27 +225,86 @@ if {$compared != $expected} {
 # ----------------------------------------------------------------------------
 
 # Difference is view slack less flat slack, so a positive figure is a view
-# that is optimistic against the gates.
-puts [format "%-6s %-6s %-6s %5s  %9s %9s  %8s %8s %8s  %s" Corner Side Check Count \
-  "View/ns" "Flat/ns" "Min/ns" "Max/ns" "Mean/ns" "Most optimistic pin"]
-set optimistic 0
-dict for {key entries} $summary {
-  lassign $key corner direction kind
-  set differences [lmap entry $entries {lindex $entry 0}]
-  set worst [lindex [lsort -real -decreasing -index 0 $entries] 0]
-  puts [format "%-6s %-6s %-6s %5d  %9.3f %9.3f  %8.3f %8.3f %8.3f  %s" $corner $direction $kind \
-    [llength $entries] \
-    [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 1}]] \
-    [tcl::mathfunc::min {*}[lmap entry $entries {lindex $entry 2}]] \
-    [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
-    [mean $differences] [lindex $worst 3]]
-  if {$kind eq "hold"} {
-    foreach difference $differences {
-      if {$difference > $hold_limit} {
-        incr optimistic
+# that is optimistic against the gates. A functional pin's view may be at
+# most view_limit optimistic, at every corner and check. The scan pins are
+# shown but not judged, because their difference comes from the top's port
+# budgets, whose reference register moves between the two sessions.
+set view_limit 0.050
+
+proc pin_class {pin} {
+  return [expr {[string match scan_* [lindex [split $pin /] end]] ? "scan" : "func"}]
+}
+
+puts [format "%-6s %-6s %-6s %-5s %5s  %9s %9s  %8s %8s %8s %5s  %-7s %s" Corner Side Check Pins \
+  Count "View/ns" "Flat/ns" "Min/ns" "Max/ns" "Mean/ns" Over Verdict "Most optimistic pin"]
+set beyond {}
+set verdicts {}
+foreach corner {slow typ fast} {
+  if {![dict exists $corners $corner]} {
+    fail "no $corner corner compared"
+  }
+  set worst ""
+  foreach direction {input output} {
+    foreach kind {setup hold} {
+      if {![dict exists $summary [list $corner $direction $kind]]} {
+        fail "no $direction $kind checks at $corner"
+      }
+      set entries [dict get $summary [list $corner $direction $kind]]
+      foreach class {func scan} {
+        set group [lmap entry $entries {
+          if {[pin_class [lindex $entry 3]] ne $class} continue
+          set entry
+        }]
+        if {![llength $group]} {
+          if {$class eq "func"} {
+            fail "no functional $direction $kind checks at $corner"
+          }
+          continue
+        }
+        set differences [lmap entry $group {lindex $entry 0}]
+        set most [lindex [lsort -real -decreasing -index 0 $group] 0]
+        set over 0
+        foreach entry $group {
+          if {[lindex $entry 0] > $view_limit} {
+            incr over
+            if {$class eq "func"} {
+              lappend beyond [list [lindex $entry 0] "$corner $direction $kind [lindex $entry 3]"]
+            }
+          }
+        }
+        if {$class eq "func"} {
+          set verdict [expr {$over ? "FAIL" : "PASS"}]
+          if {$worst eq "" || [lindex $most 0] > [lindex $worst 0]} {
+            set worst [list [lindex $most 0] "$direction $kind" [lindex $most 3]]
+          }
+        } else {
+          set verdict "-"
+        }
+        puts [format "%-6s %-6s %-6s %-5s %5d  %9.3f %9.3f  %8.3f %8.3f %8.3f %5d  %-7s %s" \
+          $corner $direction $kind $class [llength $group] \
+          [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 1}]] \
+          [tcl::mathfunc::min {*}[lmap entry $group {lindex $entry 2}]] \
+          [tcl::mathfunc::min {*}$differences] [tcl::mathfunc::max {*}$differences] \
+          [mean $differences] $over $verdict [lindex $most 3]]
       }
     }
   }
+  lassign $worst value check pin
+  lappend verdicts [format "VIEW_ACCURACY %s: worst functional view minus flat %+.3f ns (%s, %s),\
+    at most %.3f ns  %s" $corner $value $check $pin $view_limit \
+    [expr {$value > $view_limit ? "FAIL" : "PASS"}]]
 }
-puts "VIEW_ACCURACY $mode: $compared pin checks compared, $optimistic hold checks\
-  optimistic by more than [expr {round($hold_limit * 1000)}] ps"
+
+puts ""
+foreach line $verdicts {
+  puts $line
+}
+if {[llength $beyond]} {
+  foreach item [lrange [lsort -real -decreasing -index 0 $beyond] 0 19] {
+    puts [format "  beyond the limit: %s %+.3f ns" [lindex $item 1] [lindex $item 0]]
+  }
+  fail "$mode, $compared pin checks compared, [llength $beyond] functional checks more than\
+    [format %.3f $view_limit] ns optimistic"
+}
+puts "VIEW_ACCURACY PASS: $mode, $compared pin checks compared, no functional check more than\
+  [format %.3f $view_limit] ns optimistic"

@@ -22,7 +22,7 @@ set corners     {slow fast}
 set region_names {strip_west strip_centre strip_east spine_north spine_south}
 
 proc ::bdm_report_fail {message} {
-  puts "CLOCK_REPORT FAIL: $message"
+  puts "CLOCK_REPORT FAIL $::env(DESIGN_NAME): $message"
   exit 1
 }
 
@@ -135,12 +135,21 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 
 # {kind target tolerance}: regions against their own latest mean, the
-# others as a lead on the register latency
+# others as a lead on the register latency. Regions are balanced to
+# BDM_CLOCK_REGION_TOLERANCE on estimates. A routed layout, which is not
+# balanced again, is held to an aim of 60 ps, that balance plus the
+# estimate's remaining error on a region.
+set region_aim 0.060
+if {$parasitics ni {placement global_route}} {
+  set region_tolerance $region_aim
+} else {
+  set region_tolerance $::env(BDM_CLOCK_REGION_TOLERANCE)
+}
 set designs [dict create memory [list $::env(BDM_MACRO_CLOCK_ADVANCE) $::env(BDM_MACRO_CLOCK_TOLERANCE)]]
 set expected [dict create registers 2 memory 4]
 if {$::env(DESIGN_NAME) eq "bdm_top"} {
   dict set designs partition [list $::env(BDM_PART_CLOCK_ADVANCE) $::env(BDM_PART_CLOCK_TOLERANCE)]
-  dict set designs region [list 0.0 $::env(BDM_CLOCK_REGION_TOLERANCE)]
+  dict set designs region [list 0.0 $region_tolerance]
   set expected [dict create registers 2 region 5 partition 4 memory 2]
 }
 
@@ -170,8 +179,8 @@ if {[llength $missing]} {
 # ----------------------------------------------------------------------------
 
 # Regions are shown against the latest region, which is what the balance
-# evens them to. The tolerance is judged at the slow corner, where the
-# design is made.
+# evens them to. Every figure is judged at the slow corner, where the
+# design is made, and the fast corner is shown only.
 set latest [dict create]
 if {[dict exists $figures region]} {
   foreach corner $corners {
@@ -181,8 +190,9 @@ if {[dict exists $figures region]} {
 }
 
 puts [format "Clock figures of %s, parasitics %s" $odb $parasitics]
-puts [format "%-10s %-34s %8s %6s %8s %8s  %s" Kind Name Design Tol Slow Fast "Slow corner"]
-set outside 0
+puts [format "%-10s %-34s %8s %6s %8s %8s  %s" Kind Name Design Tol Slow Fast Verdict]
+set judged 0
+set failures {}
 foreach kind {registers region partition memory} {
   if {![dict exists $figures $kind]} {
     continue
@@ -199,18 +209,36 @@ foreach kind {registers region partition memory} {
       set slow [expr {$slow - [dict get $latest slow]}]
       set fast [expr {$fast - [dict get $latest fast]}]
     }
-    set verdict [expr {abs($slow - $target) <= $tolerance + 1e-9 ? "within" : "OUTSIDE"}]
-    if {$verdict ne "within"} {
-      incr outside
+    set verdict [expr {abs($slow - $target) <= $tolerance + 1e-9 ? "PASS" : "FAIL"}]
+    incr judged
+    if {$verdict eq "FAIL"} {
+      lappend failures [format "%s %+.3f ns" $name [expr {$slow - $target}]]
     }
     puts [format "%-10s %-34s %8.3f %6.3f %8.3f %8.3f  %s" $kind $name $target $tolerance $slow $fast $verdict]
   }
 }
+
+# Region spread
 if {[dict exists $figures region]} {
   foreach corner $corners {
     set values [lmap {name values} [dict get $figures region] {dict get $values $corner}]
-    puts [format "Region spread at %-4s %.3f ns" $corner \
-      [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
+    set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+    if {$corner eq "slow"} {
+      set verdict [expr {$spread <= $region_tolerance + 1e-9 ? "PASS" : "FAIL"}]
+      incr judged
+      if {$verdict eq "FAIL"} {
+        lappend failures [format "region spread %.3f ns" $spread]
+      }
+      puts [format "Region spread at %-4s %.3f ns, at most %.3f ns  %s" $corner $spread $region_tolerance $verdict]
+    } else {
+      puts [format "Region spread at %-4s %.3f ns" $corner $spread]
+    }
   }
 }
-puts "CLOCK_REPORT DONE, $outside figures outside their tolerance at the slow corner"
+
+if {[llength $failures]} {
+  puts "CLOCK_REPORT FAIL $::env(DESIGN_NAME): [llength $failures] of $judged figures outside\
+    their targets at the slow corner ([join $failures {, }])"
+  exit 1
+}
+puts "CLOCK_REPORT PASS $::env(DESIGN_NAME): $judged figures within their targets at the slow corner"
