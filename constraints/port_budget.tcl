@@ -12,10 +12,14 @@ set ::bdm_reference_pins {}
 # each budget gives up the window on its own side. A session with several
 # corners (the flow's) cannot hold one delay a corner, so it counts from
 # the register nearest the mean at every corner, with the same window. A
-# session before the tree counts from the ideal edge.
+# session before the tree counts from the ideal edge. A session of one
+# unnamed corner names it in ::bdm_corner (slow, typ or fast).
 proc bdm_session_role {} {
   if {[info exists ::env(SIGNOFF_ROLE)]} {
     return $::env(SIGNOFF_ROLE)
+  }
+  if {[info exists ::bdm_corner]} {
+    return $::bdm_corner
   }
   if {[sta::multi_scene]} {
     return ""

@@ -16,10 +16,10 @@ import time
 
 # The hand-off holds the SPEF and Liberty that sign-off reads, its netlist
 # keeps the antenna diodes that the SPEF names, and its constraints carry the
-# same derates and reference registers, so the slacks should equal sign-off's.
+# same derates and reference latencies, so the slacks should equal sign-off's.
 # Without the diodes the top read 12.8 ps optimistic on release 1.0. The
 # bound is half the hold uncertainty. A budget that lost its reference
-# register moves by the whole clock latency (1.1 to 2.6 ns), far beyond it.
+# latency moves by the whole clock latency (0.8 to 2.7 ns), far beyond it.
 TOLERANCE_NS = 0.025
 SESSION_TIMEOUT_S = 900
 HANDOFF_MODES = ("func", "shift")

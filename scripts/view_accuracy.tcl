@@ -225,10 +225,10 @@ if {$compared != $expected} {
 # ----------------------------------------------------------------------------
 
 # Difference is view slack less flat slack, so a positive figure is a view
-# that is optimistic against the gates. A functional pin's view may be at
-# most view_limit optimistic, at every corner and check. The scan pins are
-# shown but not judged, because their difference comes from the top's port
-# budgets, whose reference register moves between the two sessions.
+# that is optimistic against the gates. Every pin's view must lie within
+# view_limit of the gates either way, at every corner and check. The scan
+# pins are judged apart, since their budgets once moved between the two
+# sessions with the reference register.
 set view_limit 0.050
 
 proc pin_class {pin} {
@@ -236,14 +236,14 @@ proc pin_class {pin} {
 }
 
 puts [format "%-6s %-6s %-6s %-5s %5s  %9s %9s  %8s %8s %8s %5s  %-7s %s" Corner Side Check Pins \
-  Count "View/ns" "Flat/ns" "Min/ns" "Max/ns" "Mean/ns" Over Verdict "Most optimistic pin"]
+  Count "View/ns" "Flat/ns" "Min/ns" "Max/ns" "Mean/ns" Over Verdict "Farthest pin"]
 set beyond {}
 set verdicts {}
 foreach corner {slow typ fast} {
   if {![dict exists $corners $corner]} {
     fail "no $corner corner compared"
   }
-  set worst ""
+  set worst [dict create]
   foreach direction {input output} {
     foreach kind {setup hold} {
       if {![dict exists $summary [list $corner $direction $kind]]} {
@@ -262,23 +262,22 @@ foreach corner {slow typ fast} {
           continue
         }
         set differences [lmap entry $group {lindex $entry 0}]
-        set most [lindex [lsort -real -decreasing -index 0 $group] 0]
-        set over 0
+        set most ""
         foreach entry $group {
-          if {[lindex $entry 0] > $view_limit} {
-            incr over
-            if {$class eq "func"} {
-              lappend beyond [list [lindex $entry 0] "$corner $direction $kind [lindex $entry 3]"]
-            }
+          if {$most eq "" || abs([lindex $entry 0]) > abs([lindex $most 0])} {
+            set most $entry
           }
         }
-        if {$class eq "func"} {
-          set verdict [expr {$over ? "FAIL" : "PASS"}]
-          if {$worst eq "" || [lindex $most 0] > [lindex $worst 0]} {
-            set worst [list [lindex $most 0] "$direction $kind" [lindex $most 3]]
+        set over 0
+        foreach entry $group {
+          if {abs([lindex $entry 0]) > $view_limit} {
+            incr over
+            lappend beyond [list [lindex $entry 0] "$corner $direction $kind [lindex $entry 3]"]
           }
-        } else {
-          set verdict "-"
+        }
+        set verdict [expr {$over ? "FAIL" : "PASS"}]
+        if {![dict exists $worst $class] || abs([lindex $most 0]) > abs([lindex [dict get $worst $class] 0])} {
+          dict set worst $class [list [lindex $most 0] "$direction $kind" [lindex $most 3]]
         }
         puts [format "%-6s %-6s %-6s %-5s %5d  %9.3f %9.3f  %8.3f %8.3f %8.3f %5d  %-7s %s" \
           $corner $direction $kind $class [llength $group] \
@@ -289,10 +288,12 @@ foreach corner {slow typ fast} {
       }
     }
   }
-  lassign $worst value check pin
-  lappend verdicts [format "VIEW_ACCURACY %s: worst functional view minus flat %+.3f ns (%s, %s),\
-    at most %.3f ns  %s" $corner $value $check $pin $view_limit \
-    [expr {$value > $view_limit ? "FAIL" : "PASS"}]]
+  dict for {class item} $worst {
+    lassign $item value check pin
+    lappend verdicts [format "VIEW_ACCURACY %s: worst %s view minus flat %+.3f ns (%s, %s),\
+      within %.3f ns either way  %s" $corner $class $value $check $pin $view_limit \
+      [expr {abs($value) > $view_limit ? "FAIL" : "PASS"}]]
+  }
 }
 
 puts ""
@@ -300,11 +301,12 @@ foreach line $verdicts {
   puts $line
 }
 if {[llength $beyond]} {
-  foreach item [lrange [lsort -real -decreasing -index 0 $beyond] 0 19] {
-    puts [format "  beyond the limit: %s %+.3f ns" [lindex $item 1] [lindex $item 0]]
+  set ranked [lsort -real -decreasing -index 0 [lmap item $beyond {lreplace $item 0 0 [expr {abs([lindex $item 0])}]}]]
+  foreach item [lrange $ranked 0 19] {
+    puts [format "  beyond the limit: %s %.3f ns from the gates" [lindex $item 1] [lindex $item 0]]
   }
-  fail "$mode, $compared pin checks compared, [llength $beyond] functional checks more than\
-    [format %.3f $view_limit] ns optimistic"
+  fail "$mode, $compared pin checks compared, [llength $beyond] checks more than\
+    [format %.3f $view_limit] ns from the gates"
 }
-puts "VIEW_ACCURACY PASS: $mode, $compared pin checks compared, no functional check more than\
-  [format %.3f $view_limit] ns optimistic"
+puts "VIEW_ACCURACY PASS: $mode, $compared pin checks compared, none more than\
+  [format %.3f $view_limit] ns from the gates"

@@ -59,6 +59,7 @@ if {[info exists ::env(BDM_REPORT_CORNER)]} {
   }
   ::bdm_report_parasitics $parasitics $corner
   set ::clock_tree_built 1
+  set ::bdm_corner $corner
   source $::env(BDM_SDC_FILE)
   set_propagated_clock [all_clocks]
   ::bdm_report_parasitics $parasitics $corner
@@ -72,6 +73,13 @@ if {[info exists ::env(BDM_REPORT_CORNER)]} {
 
   set register_latency [mean_clock_arrival clk]
   ::bdm_report_figure $corner registers clk $register_latency
+
+  # Mean arrival of each clock against its port-budget reference
+  foreach {clock latencies} $::bdm_reference {
+    ::bdm_report_figure $corner reference $clock \
+      [expr {[mean_clock_arrival $clock] - [dict get $latencies $corner]}]
+  }
+  ::bdm_report_figure $corner window reference $::bdm_reference_window
 
   # Late mean as well, against which run records before release 1.2 gave
   # the leads
@@ -146,11 +154,11 @@ if {$parasitics ni {placement global_route}} {
   set region_tolerance $::env(BDM_CLOCK_REGION_TOLERANCE)
 }
 set designs [dict create memory [list $::env(BDM_MACRO_CLOCK_ADVANCE) $::env(BDM_MACRO_CLOCK_TOLERANCE)]]
-set expected [dict create registers 2 memory 4]
+set expected [dict create registers 2 memory 4 reference 1 window 1]
 if {$::env(DESIGN_NAME) eq "bdm_top"} {
   dict set designs partition [list $::env(BDM_PART_CLOCK_ADVANCE) $::env(BDM_PART_CLOCK_TOLERANCE)]
   dict set designs region [list 0.0 $region_tolerance]
-  set expected [dict create registers 2 region 5 partition 4 memory 2]
+  set expected [dict create registers 2 region 5 partition 4 memory 2 reference 2 window 1]
 }
 
 set missing {}
@@ -173,6 +181,7 @@ dict for {kind count} $expected {
 if {[llength $missing]} {
   ::bdm_report_fail "missing [join $missing {, }]"
 }
+dict set designs reference [list 0.0 [dict get $figures window reference slow]]
 
 # ----------------------------------------------------------------------------
 # Table
@@ -180,7 +189,9 @@ if {[llength $missing]} {
 
 # Regions are shown against the latest region, which is what the balance
 # evens them to. Every figure is judged at the slow corner, where the
-# design is made, and the fast corner is shown only.
+# design is made, and the fast corner is shown only, except the mean
+# arrival against the port-budget reference, judged at both. The typical
+# corner is not measured.
 set latest [dict create]
 if {[dict exists $figures region]} {
   foreach corner $corners {
@@ -193,7 +204,7 @@ puts [format "Clock figures of %s, parasitics %s" $odb $parasitics]
 puts [format "%-10s %-34s %8s %6s %8s %8s  %s" Kind Name Design Tol Slow Fast Verdict]
 set judged 0
 set failures {}
-foreach kind {registers region partition memory} {
+foreach kind {registers reference region partition memory} {
   if {![dict exists $figures $kind]} {
     continue
   }
@@ -210,9 +221,14 @@ foreach kind {registers region partition memory} {
       set fast [expr {$fast - [dict get $latest fast]}]
     }
     set verdict [expr {abs($slow - $target) <= $tolerance + 1e-9 ? "PASS" : "FAIL"}]
+    # The port budgets hold only while the mean lies within the window at
+    # every corner.
+    if {$kind eq "reference" && abs($fast - $target) > $tolerance + 1e-9} {
+      set verdict FAIL
+    }
     incr judged
     if {$verdict eq "FAIL"} {
-      lappend failures [format "%s %+.3f ns" $name [expr {$slow - $target}]]
+      lappend failures [format "%s %s %+.3f ns" $kind $name [expr {$slow - $target}]]
     }
     puts [format "%-10s %-34s %8.3f %6.3f %8.3f %8.3f  %s" $kind $name $target $tolerance $slow $fast $verdict]
   }

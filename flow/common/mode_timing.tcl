@@ -16,10 +16,11 @@ read_spef $spef
 # Mode constraints
 # ----------------------------------------------------------------------------
 
-# The port budgets are taken from the mean clock arrival on the built tree,
-# so the tree is marked built and the parasitics are in place before the
-# SDC is read.
+# The port budgets count from the reference latency of this corner on the
+# built tree, so the tree is marked built and the parasitics are in place
+# before the SDC is read.
 set clock_tree_built 1
+set ::bdm_corner $corner
 source $::env(BDM_TIMING_SDC)
 set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation

@@ -59,7 +59,7 @@ def drop_net(source, target, net):
 
 # The shift clock at 2 ns instead of the tester's 40 ns
 def tight_clock(folder):
-    for name in ("bdm_part.flow.sdc", "bdm_part.shift.sdc"):
+    for name in ("bdm_part.flow.sdc", "bdm_part.shift.sdc", "port_budget.tcl"):
         shutil.copy(ROOT / "constraints" / name, folder / name)
     shift = folder / "bdm_part.shift.sdc"
     shift.write_text(edit(shift.read_text(), "-period 40.0", "-period 2.0"))

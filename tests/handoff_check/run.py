@@ -53,7 +53,16 @@ def split_file(text, marker, name):
             name: marker + rest}
 
 
-CORE = r"^set core \[list -clock clk -reference_pin \[get_pins \{([^}]+)\}\]\]$"
+BURST_IN = r"^(set_input_delay  -clock clk -max )([-\d.]+)( \$burst_in)$"
+
+
+def lost_reference(text):
+    """The burst inputs' budget without the slow corner's reference latency."""
+    match = re.search(BURST_IN, text, flags=re.MULTILINE)
+    if not match:
+        raise SystemExit(f"run.py: no match of '{BURST_IN}' in the hand-off constraints")
+    return edit_pattern(text, BURST_IN, f"\\g<1>{float(match.group(2)) - 1.86:.3f}\\g<3>")
+
 
 # Case: level, file, edit of the file, session, words the failure must print.
 # An edit gives the new text, or the new files by name with None for the
@@ -61,29 +70,23 @@ CORE = r"^set core \[list -clock clk -reference_pin \[get_pins \{([^}]+)\}\]\]$"
 CASES = {
     "good": ("bdm_part", None, None, "func slow", "HANDOFF_CHECK PASS"),
     "helper": ("bdm_part", "bdm_part.func.slow.sdc",
-               lambda text: edit_pattern(text, CORE, "source /opt/signoff/sdc.tcl\n\\g<0>"),
+               lambda text: edit_pattern(text, BURST_IN, "source /opt/signoff/sdc.tcl\n\\g<0>"),
                "func slow", "the constraints source /opt/signoff/sdc.tcl"),
     "renamed_port": ("bdm_top", "bdm_top.func.fast.sdc",
                      lambda text: edit(text, "{dec_data* dec_valid dec_last}", "{dec_bus* dec_valid dec_last}"),
                      "func fast", "constraint matches nothing"),
     "unconstrained": ("bdm_top", "bdm_top.func.fast.sdc",
-                      lambda text: edit(edit(text, "set_output_delay {*}$core -max 3.7 $decoder_out\n", ""),
-                                        "set_output_delay {*}$core -min 0.0 $decoder_out\n", ""),
+                      lambda text: edit_pattern(edit_pattern(text, r"^set_output_delay -clock clk -max \S+ \$decoder_out\n", ""),
+                                                r"^set_output_delay -clock clk -min \S+ \$decoder_out\n", ""),
                       "func fast", "unconstrained endpoints"),
     "untimed_input": ("bdm_top", "bdm_top.func.fast.sdc",
-                      lambda text: edit(edit(text, "set_input_delay  {*}$core -max 3.7 [get_ports dec_ready]\n", ""),
-                                        "set_input_delay  {*}$core -min 0.0 [get_ports dec_ready]\n", ""),
+                      lambda text: edit_pattern(edit_pattern(text, r"^set_input_delay  -clock clk -max \S+ \[get_ports dec_ready\]\n", ""),
+                                                r"^set_input_delay  -clock clk -min \S+ \[get_ports dec_ready\]\n", ""),
                       "func fast", "dec_ready has neither an input delay nor a timed path"),
-    "lost_reference": ("bdm_part", "bdm_part.func.slow.sdc",
-                       lambda text: edit_pattern(text, CORE, "set core [list -clock clk]"),
-                       "func slow", "from sign-off"),
+    "lost_reference": ("bdm_part", "bdm_part.func.slow.sdc", lost_reference, "func slow", "from sign-off"),
     "corner_variable": ("bdm_part", "bdm_part.shift.slow.sdc",
-                        lambda text: edit_pattern(text, r"^set shift \[list -clock clk -reference_pin "
-                                                  r"\[get_pins \{([^}]+)\}\]\]$",
-                                                  "if {![info exists ::bdm_corner]} {\n  set ::bdm_corner slow\n}\n"
-                                                  "set shift_reference [dict create slow {\\1}]\n"
-                                                  "set shift [list -clock clk -reference_pin "
-                                                  "[get_pins [dict get $shift_reference $::bdm_corner]]]"),
+                        lambda text: edit_pattern(text, r"^set_input_delay  -clock clk -max \S+ +\$inputs$",
+                                                  "if {![info exists ::bdm_corner]} {\n  set ::bdm_corner slow\n}\n\\g<0>"),
                         "shift slow", "the constraints set bdm_corner"),
     "sibling": ("bdm_part", "bdm_part.func.slow.sdc",
                 lambda text: split_file(text, "# Port budgets count from", "bdm_part.budgets.sdc"),
