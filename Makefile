@@ -172,12 +172,12 @@ flat-timing:
 	  $(PYTHON) scripts/flat_spef.py $(FLAT_TOP_DIR)/parasitics/$$corner.spef \
 	    $(FLAT_PART_DIR)/parasitics/$$corner.spef $(FLAT_WORK)/spef/$$corner.spef \
 	    u_part0 u_part1 u_part2 u_part3 || exit 1; done
-	status=0; for mode in func shift; do \
-	  BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_PART_DIR=$(FLAT_PART_DIR) \
-	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SPEF_DIR=$(FLAT_WORK)/spef FLAT_REPORT=$(FLAT_WORK)/$$mode.rpt \
-	    sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(FLAT_WORK)/$$mode.log; \
-	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.log || status=1; \
-	done; exit $$status
+	status=0; for mode in func shift; do for corner in slow fast; do \
+	  BDM_ROOT=$(BDM_ROOT) FLOW_HOME=$(FLOW_HOME) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_PART_DIR=$(FLAT_PART_DIR) \
+	    FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_SPEF_DIR=$(FLAT_WORK)/spef FLAT_REPORT=$(FLAT_WORK)/$$mode.$$corner.rpt \
+	    sta -no_init -no_splash -exit scripts/flat_timing.tcl | tee $(FLAT_WORK)/$$mode.$$corner.log; \
+	  grep -q "^FLAT_TIMING PASS $$mode$$" $(FLAT_WORK)/$$mode.$$corner.log || status=1; \
+	done; done; exit $$status
 
 # ----------------------------------------------------------------------------
 # Coupling capacitance, counted twice for setup and not at all for hold

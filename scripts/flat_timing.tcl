@@ -6,9 +6,9 @@
 # and their parasitics joined into one file a corner, links the top with the
 # four partitions as gates, and
 # times each mode at each corner through every partition pin. Port paths are
-# included. Their delays refer to the register nearest the mean clock
-# arrival, which flat takes in the partitions' registers and so lies later
-# than in the top's own sign-off.
+# included. FLAT_CORNER names one corner, whose port budgets then count from
+# its reference latency as in sign-off. With both corners loaded they count
+# from the register nearest the mean arrival, as in the flow.
 
 set part_dir $::env(FLAT_PART_DIR)
 set top_dir  $::env(FLAT_TOP_DIR)
@@ -24,6 +24,9 @@ source [file join [file dirname [info script]] boundary_load.tcl]
 
 # Netlists as the sign-off runs wrote them, unless named (the top's ECO
 # stage reads the flow's own)
+if {[info exists ::env(FLAT_CORNER)]} {
+  set corners [dict filter $corners key $::env(FLAT_CORNER)]
+}
 read_libraries [dict keys $corners]
 read_flat_design $part_dir $top_dir $::env(FLAT_SPEF_DIR) [dict keys $corners]
 
