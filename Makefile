@@ -24,12 +24,13 @@ include eco/eco.mk
 cases:
 	$(PYTHON) model/gen_cases.py --out tests/cases
 
-# The committed vectors must equal a fresh run of their generator; the
-# SPEF join's small case (tests/cases/flat_spef) is written by hand.
+# The committed vectors must equal a fresh run of their generator. The
+# SPEF join's small case (tests/cases/flat_spef) is written by hand, and the
+# antenna case (tests/cases/antenna_strict) has a generator of its own.
 cases-check:
 	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
 	$(PYTHON) model/gen_cases.py --out $(BUILD_DIR)/cases
-	diff -r -q -x flat_spef tests/cases $(BUILD_DIR)/cases
+	diff -r -q -x flat_spef -x antenna_strict tests/cases $(BUILD_DIR)/cases
 
 .PHONY: model-test
 model-test:
@@ -443,6 +444,44 @@ handoff-check:
 handoff-check-test:
 	$(PYTHON) tests/handoff_check/run.py $(HANDOFF_DIR) --signoff $(SIGNOFF_OUT) \
 	  --work $(BUILD_DIR)/handoff_check_test --cpus $(HANDOFF_CPUS)
+
+# ----------------------------------------------------------------------------
+# Antenna ratios under a stricter copy of the kit's deck
+# ----------------------------------------------------------------------------
+
+# Both levels side by side, the partition on the first CPU of ANTENNA_CPUS
+# and the top on the second. The top's markers inside the partition are
+# mapped with the partition's database.
+ANTENNA_PART_GDS ?= $(BUILD_DIR)/bdm_part/results/6_final.gds
+ANTENNA_TOP_GDS  ?= $(BUILD_DIR)/bdm_top_eco/results/6_final.gds
+ANTENNA_PART_ODB ?= $(dir $(ANTENNA_PART_GDS))6_final.odb
+ANTENNA_TOP_ODB  ?= $(dir $(ANTENNA_TOP_GDS))6_final.odb
+ANTENNA_CPUS     ?= $(FLOW_CPUS)
+ANTENNA_TIMEOUT  ?= 3600
+ANTENNA_WORK     ?= $(BUILD_DIR)/antenna_strict
+ANTENNA_FLAGS    ?=
+
+antenna_level = taskset -c $(2) $(PYTHON) $(BDM_ROOT)/scripts/antenna_strict.py $(1) \
+  --work $(ANTENNA_WORK) --timeout $(ANTENNA_TIMEOUT) $(ANTENNA_FLAGS)
+
+.PHONY: antenna-strict antenna-strict-test
+antenna-strict:
+	mkdir -p $(ANTENNA_WORK)
+	cpus="$(ANTENNA_CPUS)"; part_cpu=$${cpus%%,*}; top_cpu=$${cpus#*,}; top_cpu=$${top_cpu%%,*}; \
+	$(call antenna_level,bdm_part,$$part_cpu) --gds $(ANTENNA_PART_GDS) --odb $(ANTENNA_PART_ODB) \
+	  > $(ANTENNA_WORK)/bdm_part.log 2>&1 & part=$$!; \
+	$(call antenna_level,bdm_top,$$top_cpu) --gds $(ANTENNA_TOP_GDS) --odb $(ANTENNA_TOP_ODB) \
+	  --sub bdm_part=$(ANTENNA_PART_ODB) > $(ANTENNA_WORK)/bdm_top.log 2>&1 & top=$$!; \
+	status=0; wait $$part || status=1; wait $$top || status=1; \
+	cat $(ANTENNA_WORK)/bdm_part.log $(ANTENNA_WORK)/bdm_top.log; \
+	for level in bdm_part bdm_top; do \
+	  grep -q "^ANTENNA_STRICT PASS $$level " $(ANTENNA_WORK)/$$level.log || status=1; done; \
+	exit $$status
+
+# A small layout with one gate above the allowance and one inside the
+# listed band must fail, and so must a missing GDS
+antenna-strict-test:
+	$(PYTHON) tests/antenna_strict/run.py --work $(BUILD_DIR)/antenna_strict_test
 
 # ----------------------------------------------------------------------------
 # Complete build and sign-off of both levels, from a clean checkout
