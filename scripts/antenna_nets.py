@@ -82,25 +82,40 @@ def wire_lengths(net, dbu):
     return {name: round(value, 2) for name, value in lengths.items()}
 
 
-def net_summary(net, at, dbu, outward):
-    drivers, diodes = [], []
+def net_summary(net, at, dbu, outward, blocks, depth=0):
+    drivers, diodes, loads = [], [], 0
     for iterm in net.getITerms():
-        master = iterm.getInst().getMaster().getName()
+        inst = iterm.getInst()
+        master = inst.getMaster().getName()
         x, y = outward(*center(iterm.getBBox()))
-        entry = {"name": f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}", "master": master,
+        entry = {"name": f"{inst.getName()}/{iterm.getMTerm().getName()}", "master": master,
                  "x": x / dbu, "y": y / dbu,
                  "distance": (abs(x - at[0]) + abs(y - at[1])) / dbu}
         if DIODE_MASTER in master.lower():
             diodes.append(entry)
         elif iterm.getIoType() in ("OUTPUT", "INOUT"):
             drivers.append(entry)
+        else:
+            loads += 1
+            continue
+
+        # Block outputs followed to their own driver inside
+        inner = blocks.get(master)
+        if inner is not None and depth < 4 and inner.findBTerm(iterm.getMTerm().getName()) is not None:
+            inner_net = inner.findBTerm(iterm.getMTerm().getName()).getNet()
+            if inner_net is not None:
+                forward, _ = placement(inst)
+
+                def deeper(a, b, forward=forward):
+                    return outward(*forward(a, b))
+
+                entry["inside"] = net_summary(inner_net, at, dbu, deeper, blocks, depth + 1)
     for bterm in net.getBTerms():
         if bterm.getIoType() in ("INPUT", "INOUT"):
             x, y = outward(*center(bterm.getBBox()))
             drivers.append({"name": bterm.getName(), "master": "port", "x": x / dbu, "y": y / dbu,
                             "distance": (abs(x - at[0]) + abs(y - at[1])) / dbu})
-    return {"net": net.getName(), "drivers": drivers, "diodes": diodes,
-            "loads": net.getITermCount() - len(drivers) - len(diodes),
+    return {"net": net.getName(), "drivers": drivers, "diodes": diodes, "loads": loads,
             "wire": wire_lengths(net, dbu)}
 
 
@@ -137,7 +152,7 @@ def describe(block, x, y, outward, blocks, depth=0):
                     xs = [c[0] / dbu for c in corners]
                     ys = [c[1] / dbu for c in corners]
                     shapes.append([layer.getName(), min(xs), min(ys), max(xs), max(ys)])
-            summary = net_summary(net, outward(x, y), dbu, outward)
+            summary = net_summary(net, outward(x, y), dbu, outward, blocks)
             pins.append({"pin": iterm.getMTerm().getName(), "shapes": shapes, **summary})
         entry = {"instance": inst.getName(), "master": inst.getMaster().getName(), "pins": pins}
         inner = blocks.get(inst.getMaster().getName())

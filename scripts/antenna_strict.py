@@ -306,8 +306,12 @@ def describe_net(pin, label):
     diodes = sorted(pin["diodes"], key=lambda d: d["distance"])
     diode = f"{diodes[0]['name']} {diodes[0]['distance']:.1f} um" if diodes else "none"
     wire = ", ".join(f"{layer} {length:.1f}" for layer, length in sorted(pin["wire"].items())) or "none"
-    return [f"      {label} {pin['net']}: driver {drivers}",
-            f"      {label} {pin['net']}: nearest diode {diode}, loads {pin['loads']}, routed um {wire}"]
+    lines = [f"      {label} {pin['net']}: driver {drivers}",
+             f"      {label} {pin['net']}: nearest diode {diode}, loads {pin['loads']}, routed um {wire}"]
+    for driver in pin["drivers"]:
+        if "inside" in driver:
+            lines.extend(describe_net(driver["inside"], f"driven in {driver['name'].split('/')[0]}"))
+    return lines
 
 
 def per_layer(ratios):
