@@ -222,7 +222,6 @@ def trace_pins(gds, gates, chains, window):
     layout.read(gds)
     dbu = layout.dbu
     indexes = {name: layout.find_layer(number, 0) for name, number in TRACE_LAYERS}
-    active = layout.find_layer(1, 0)
     for gate, chain in zip(gates, chains):
         if not chain:
             continue
@@ -242,7 +241,7 @@ def trace_pins(gds, gates, chains, window):
         seed = kdb.Region(kdb.DBox(x0, y0, x1, y1).to_itype(dbu))
         net = {name: kdb.Region() for name in shapes}
         net["GatPoly"] = shapes["GatPoly"].interacting(seed)
-        if active is not None and net["GatPoly"].is_empty():
+        if net["GatPoly"].is_empty():
             raise CheckError(f"no gate poly at marker {gate['x']}, {gate['y']} of {gate['cell']}")
         order = [name for name, _ in TRACE_LAYERS]
         grown = True
@@ -330,9 +329,8 @@ def check(args):
     report = os.path.join(args.work, f"{level}.lyrdb")
     lines = [f"Antenna check of {level}: {args.gds} (cell {args.top_cell})"]
 
-    for path in (args.gds,):
-        if not os.path.isfile(path):
-            raise CheckError(f"GDS missing: {path}")
+    if not os.path.isfile(args.gds):
+        raise CheckError(f"GDS missing: {args.gds}")
     databases = {}
     if args.odb:
         databases[args.top_cell] = args.odb

@@ -80,6 +80,10 @@ def main():
     status, output = check(near, os.path.join(args.work, "deck_check"), "--deck", deck)
     expect("changed kit deck fails", status == 1 and "kit deck changed" in output, output)
 
+    # Run that stops on an error
+    status, output = check(near, os.path.join(args.work, "crash_check"), "--top-cell", "no_such_cell")
+    expect("crashed run fails", status == 1 and "klayout ended with status" in output, output)
+
     # Time-out
     status, output = check(near, os.path.join(args.work, "timeout_check"), "--timeout", "1")
     expect("time-out fails", status == 1 and "timed out" in output, output)
