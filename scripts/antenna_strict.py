@@ -249,9 +249,9 @@ def trace_pins(gds, gates, chains, window):
             grown = False
             for lower, upper in zip(order, order[1:]):
                 for source, target in ((lower, upper), (upper, lower)):
-                    reached = shapes[target].interacting(net[source])
-                    if reached.count() > net[target].count():
-                        net[target] = reached
+                    joined = net[target] | shapes[target].interacting(net[source])
+                    if joined.count() > net[target].count():
+                        net[target] = joined
                         grown = True
 
         def touches(pin):
