@@ -427,8 +427,11 @@ def main():
     parser.add_argument("--report-only", action="store_true", help="read the kept report again")
     args = parser.parse_args()
     args.top_cell = args.top_cell or args.level
-    if args.odb is None:
-        args.odb = os.path.join(os.path.dirname(os.path.abspath(args.gds)), "6_final.odb")
+
+    # KLayout reads a relative report path from the GDS's folder
+    args.gds, args.work, args.deck = (os.path.abspath(path) for path in (args.gds, args.work, args.deck))
+    args.odb = os.path.abspath(args.odb or os.path.join(os.path.dirname(args.gds), "6_final.odb"))
+    args.sub = [f"{cell}={os.path.abspath(path)}" for cell, _, path in (pair.partition("=") for pair in args.sub)]
 
     os.makedirs(args.work, exist_ok=True)
     listing = os.path.join(args.work, f"{args.level}.rpt")

@@ -18,10 +18,11 @@ KIT_DECK = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "l
                         "tech", "drc", "rule_decks", "antenna.drc")
 
 
-def check(case, work, *options, env=None):
+def check(case, work, *options, env=None, cwd=None):
     command = [sys.executable, SCRIPT, "antenna_case", "--gds", os.path.join(case, "antenna_case.gds"),
                "--odb", os.path.join(case, "antenna_case.odb"), "--work", work, *options]
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=env)
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=env,
+                            cwd=cwd)
     return result.returncode, result.stdout
 
 
@@ -52,8 +53,8 @@ def main():
            and "far_net  u_far/A (sg13g2_inv_1, traced)" in output
            and "near_net  u_near/A (sg13g2_inv_1, traced)" in output, output)
 
-    # Band alone passes and is listed
-    status, output = check(near, os.path.join(args.work, "near_check"))
+    # Band alone passes and is listed, with paths given from the work folder
+    status, output = check("near", "near_check", cwd=args.work)
     expect("case in the band passes with its gate listed",
            status == 0 and "ANTENNA_STRICT PASS antenna_case largest 209." in output
            and "0 gates above 220 on 0 nets, 1 from 200 to 220 on 1 nets" in output
