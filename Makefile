@@ -451,7 +451,9 @@ handoff-check-test:
 
 # Both levels side by side, the partition on the first CPU of ANTENNA_CPUS
 # and the top on the second. The top's markers inside the partition are
-# mapped with the partition's database.
+# mapped with the partition's database. Release 1.3's layouts are those of
+# $(eco_part)/results and $(eco_top)/results. ANTENNA_FLAGS=--report-only
+# reads the kept reports again without running the deck.
 ANTENNA_PART_GDS ?= $(BUILD_DIR)/bdm_part/results/6_final.gds
 ANTENNA_TOP_GDS  ?= $(BUILD_DIR)/bdm_top_eco/results/6_final.gds
 ANTENNA_PART_ODB ?= $(dir $(ANTENNA_PART_GDS))6_final.odb
@@ -479,7 +481,8 @@ antenna-strict:
 	exit $$status
 
 # A small layout with one gate above the allowance and one inside the
-# listed band must fail, and so must a missing GDS
+# listed band must fail, and so must missing inputs, a stopped or timed-out
+# run and a broken report
 antenna-strict-test:
 	$(PYTHON) tests/antenna_strict/run.py --work $(BUILD_DIR)/antenna_strict_test
 
