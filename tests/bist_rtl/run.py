@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# run.py    Stuck-cell BIST runs on mutated partition RTL
+# run.py    Stuck-cell BIST and March order on mutated RTL
 # ============================================================================
 
 import argparse
@@ -30,6 +30,7 @@ FAULTS = [("none",       []),
 
 # Two BIST runs, each read as BIST_STATUS, BIST_FAIL0, BIST_FAIL1, BIST_FAIL2
 RUNS = 2
+MACROS = 18
 EXPECTED = {"none":       ["01 00 00 00"] * RUNS,
             "stuck at 0": ["09 01 00 00"] * RUNS,
             "stuck at 1": ["09 01 00 00"] * RUNS}
@@ -96,7 +97,7 @@ def build(work, variant):
     command = ["verilator", "--binary", "--timing", "-DFUNCTIONAL", "--timescale", "1ns/1ps",
                "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "-Wno-SPECIFYIGN", "-CFLAGS", "-O1", "-j", "2", "--top-module", "bist_rtl_tb",
-               "-Mdir", objects, os.path.join(HERE, "ring_tb.sv"),
+               "-Mdir", objects, os.path.join(HERE, "ring_tb.sv"), os.path.join(HERE, "march_check.sv"),
                os.path.join(GATE, "ring_host.sv"), os.path.join(GATE, "cell_fault.sv")]
     command += sources + macros + CELL_MODELS + [SRAM_CORE]
     log = os.path.join(folder, "build.log")
@@ -133,7 +134,11 @@ def simulate(work, variant, binary, fault):
     stuck = len(re.findall(r"^CELL FAULT ", text, re.M))
     if stuck != (1 if plusargs else 0):
         problems.append("%d stuck cells" % stuck)
-    return readouts, problems
+
+    # March order at the macros' BIST ports
+    march = {"wrong": len(re.findall(r"^MARCH FAIL ", text, re.M)),
+             "complete": len(re.findall(r"^MARCH DONE \S+ \d+ accesses$", text, re.M))}
+    return readouts, problems, march
 
 
 def main():
@@ -161,24 +166,33 @@ def main():
         print("%-9s %-11s %-12s %-12s %s" % ("variant", "fault", "run 1", "run 2", "result"))
         for variant in variants:
             for label, _ in FAULTS:
-                readouts, problems = results[(variant, label)]
+                readouts, problems, march = results[(variant, label)]
                 if variant == "original":
                     if readouts != EXPECTED[label]:
                         problems.append("expected %s" % ", ".join(EXPECTED[label]))
+                    if march["wrong"] or march["complete"] != MACROS * RUNS:
+                        problems.append("March order: %d wrong, %d of %d runs complete"
+                                        % (march["wrong"], march["complete"], MACROS * RUNS))
                     result = "FAIL  " + "; ".join(problems) if problems else "PASS"
                 else:
                     reference = results[("original", label)][0]
                     result = ("FAIL  " + "; ".join(problems) if problems
                               else "differs" if readouts != reference else "same")
+                    if march["wrong"]:
+                        result += ", March order wrong in %d macro runs" % march["wrong"]
                 failures += bool(problems)
                 print(("%-9s %-11s %-12s %-12s %s" % ((variant, label)
                        + tuple((readouts + ["--"] * RUNS)[:RUNS]) + (result,))).rstrip())
 
-        # A mutant is caught when some stuck cell changes what the ring reads
+        # A mutant is caught when some stuck cell changes what the ring
+        # reads, or when the March order is wrong. Each must be caught.
         print()
         for number, (change, _) in MUTANTS.items():
             caught = [label for label, _ in FAULTS
                       if results[(str(number), label)][0] != results[("original", label)][0]]
+            if any(results[(str(number), label)][2]["wrong"] for label, _ in FAULTS):
+                caught.append("March order")
+            failures += not caught
             print("mutant %-4d %-11s %s" % (number, "caught" if caught else "not caught",
                                              "(%s) %s" % (", ".join(caught), change) if caught
                                              else change))
