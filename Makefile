@@ -300,11 +300,19 @@ top-view-accuracy:
 bist-gate:
 	$(PYTHON) tests/bist_gate/run.py --work $(BUILD_DIR)/bist_gate
 
-# Stuck-cell BIST over the ring on copies of the RTL with the three mbist
-# mutants that only a faulty cell can show
+# Stuck-cell BIST over the ring, with the March order checked at every
+# macro's BIST port, on the RTL and on copies with the three mbist mutants
+# that the bench cannot see, each of which must be caught
 .PHONY: bist-rtl
 bist-rtl:
 	$(PYTHON) tests/bist_rtl/run.py --work $(BUILD_DIR)/bist_rtl
+
+# Sample words sent to a partition during its BIST run must be ignored, on
+# the RTL and, to show that the bench sees it, not on a copy without the
+# busy hold
+.PHONY: bist-hold
+bist-hold:
+	bash tests/bist_hold/run.sh $(BUILD_DIR)/bist_hold
 
 # ----------------------------------------------------------------------------
 # Designed clock latencies against the final layouts
