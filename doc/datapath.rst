@@ -88,9 +88,14 @@ The status of a burst is laid out as in the following table.
 =======  ==========  ==========================================================
 Bits     Field       Meaning
 =======  ==========  ==========================================================
-3:0      lag         Chosen lag, the code offset in half-chips (0 to 11)
+3:0      lag         Chosen lag, the code offset in half-chips (0 to 11), or
+                     0xF when *A* is below the acquisition threshold of 64
 11:4     amplitude   Pilot amplitude *A*, mean \|Ŝ\ :sub:`I`\| + \|Ŝ\ :sub:`Q`\|
 =======  ==========  ==========================================================
+
+Lag code 0xF is set only in the status word that ``so_pack`` sends. The
+alignment change at the switch and the loops use the chosen lag of every
+burst.
 
 4. Demodulation and the switch
 ==============================

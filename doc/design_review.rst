@@ -233,7 +233,7 @@ R53    Release 1.2's synthesized partition has one         Minor     None needed
        patched synthesis removed.
 R54    The noise figure is a sample maximum: 4,000         Minor     None. The threshold of 64 still clears it; the margin of  ``make eco-threshold``
        noise-only bursts at SF 16 gave 50 at an rms of               4 on the signal side rests on the bench's signal level,
-       4,000, against 48 in the specification.                       as section 10.1 of the specification states.
+       4,000, against 48 in the specification.                       as section 3.3 of the specification states.
 R55    ``eco-top`` did not require the changed             Minor     ``eco-top`` stops unless the partition's LEF, Liberty     ``make eco-top``
        partition's views, and an antenna violation on a              views and GDS are newer than its changed database. An
        changed net has no repair without a diode.                    antenna violation stops the change; a spare ``buf_2``

@@ -185,7 +185,7 @@ Bits     Field       Meaning
 =======  ==========  ==========================================================
 3:0      lag         Chosen lag, the code offset in half-chips (0 to 5), or
                      0xF when the amplitude is below the acquisition
-                     threshold of 64 (release 1.3)
+                     threshold of 64
 11:4     amplitude   Pilot amplitude, the mean of \|I\| + \|Q\| of the
                      normalized pilot sums at the chosen lag
 =======  ==========  ==========================================================
@@ -193,7 +193,7 @@ Bits     Field       Meaning
 Lag code 0xF marks a burst whose preamble was not found. Its amplitude field
 and LLRs are sent as for any other burst, and the demodulation pass still
 runs at the chosen lag, so a decoder may drop the burst or try it at its
-own risk. Release 1.2 reports the chosen lag for every burst.
+own risk.
 
 7. Resets
 =========
@@ -273,8 +273,7 @@ Addr     Name         Access  Reset   Fields
 0x03     BIST_FAIL0   RO      0x00    fail flags of macros 7 to 0
 0x04     BIST_FAIL1   RO      0x00    fail flags of macros 15 to 8
 0x05     BIST_FAIL2   RO      0x00    bits 1:0: fail flags of macros 17 and 16
-0x06     REVISION     RO      0x01    Metal revision: 0x01 from release 1.3,
-                                      0x00 in release 1.2 (unused address)
+0x06     REVISION     RO      0x01    Design revision
 0x08     LOOP_GAIN    RW      0x62    bits 3:0 Costas proportional shift,
                                       bits 7:4 Costas integral shift
 0x09     TRACK_GAIN   RW      0x03    bits 3:0 DLL gain shift,

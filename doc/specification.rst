@@ -107,19 +107,67 @@ A full bank is read twice. The acquisition pass reads its 512-chip preamble
 and the demodulation pass reads the whole burst, with no idle cycle between
 passes or between bursts. The bank is released after its last read, and
 ``bank_free`` pulses once. The partition then sends the burst's status word
-and LLR words on ``so_*``.
+and LLR words on ``so_*``. The status word holds the chosen lag and the
+pilot amplitude (*Bowral-BDM partition datapath*, section 3), with the lag
+replaced by the acquisition marker of section 3.3 for a burst that was not
+found.
 
-3.3 Memory BIST
+3.3 Acquisition marker
+----------------------
+
+A burst whose pilot amplitude *A* (status bits 11:4) is below the
+acquisition threshold of 64 reports lag code 0xF in its status (bits 3:0),
+so that the decoder can tell a burst whose preamble was not found from a
+weak one. The lag field otherwise runs from 0 to ``N_LAGS`` - 1, so the code
+is free. The amplitude field and the LLRs are sent as for any other burst,
+and the demodulation pass still runs at the chosen lag. The marker is
+applied in ``so_pack`` where the status word is pushed, so the alignment
+and the loops still use the chosen lag.
+
+The threshold lies above the amplitude of noise alone at every spreading
+factor and below that of the weakest burst that the acquisition runs of the
+testbench accept. Both are measured on the bit-exact model
+(``eco/acq_threshold.py``, ``make eco-threshold``), with 100 noise-only
+bursts at each point and the 460 signal bursts of the runs ``workload``,
+``sf``, ``backpressure``, ``mixed``, ``lags``, ``phase``, ``core_reset`` and
+``ring``. The largest noise-only amplitude by noise rms, in LSB of the 8-bit
+samples, is given in the following table. At an rms of 1000 nearly every
+sample sits on a rail, which gives the largest amplitude that noise can
+reach.
+
+=======  =====  =====  =====  =====  =====  =====  =====
+SF       3      8      16     32     64     128    1000
+=======  =====  =====  =====  =====  =====  =====  =====
+16       1      3      6      11     22     32     48
+32       1      2      4      8      16     24     33
+64       1      2      3      7      13     21     28
+128      2      2      3      7      11     18     24
+256      2      2      4      5      12     15     20
+=======  =====  =====  =====  =====  =====  =====  =====
+
+The smallest amplitude of the signal bursts is 68 (SF 16, 32 and 64; 89 at
+SF 128 and 79 at SF 256), all at a signal amplitude of 48 LSB. The
+threshold must therefore lie in 49 to 68. It is set to 64, a power of two,
+so that the compare reads only amplitude bits 7 and 6. The choice costs
+margin on the signal side: 64 lies 16 above the largest noise amplitude but
+only 4 (6%) below the weakest test burst, and a burst some 6% weaker than
+the testbench's signal level is marked as lost although it would decode.
+
+3.4 Memory BIST
 ---------------
 
 ``bist_start`` clears every burst in flight and the output queue, holds the
 macros' functional ports disabled, and runs March C- on the four macros in
-parallel (5,120 accesses). ``A_BIST_EN`` rises one cycle after the functional
+parallel (5,120 accesses). The elements are w0, then r0 and w1 upwards, r1
+and w0 upwards, r0 and w1 downwards, r1 and w0 downwards, and a final r0,
+where the first and the last element may run in either direction. Every
+access is either a read or a write, and w1 writes the complement of the w0
+word. Sample words that arrive during the run are ignored. ``A_BIST_EN`` rises one cycle after the functional
 ports are disabled and falls one cycle after the last BIST access, so it
 never changes in a cycle in which a port of the macro is enabled. Read data is
 registered at the macro's pins and compared one cycle later.
 
-3.4 Size
+3.5 Size
 --------
 
 The requirements estimate the partition at about 18,000 cells. The
@@ -186,6 +234,11 @@ Unit             Function
 ``ring_node``    Ring endpoint, ring registers, settings and status crossing
 ``mbist_top``    BIST of the two top macros, collection of all 18 results
 ===============  ===============================================================
+
+The ring node holds the registers of *Bowral-BDM interface*, section 8.2.
+Besides the loop settings and the BIST results it returns two read-only
+constants, ID and REVISION, which identify the design and its revision
+over the ring.
 
 4.2 Burst path
 --------------
@@ -700,7 +753,8 @@ Run                  Content
 ``workload``         Peak workload, four partitions at SF 16, full-length
                      bursts, input at one word a cycle; prints the figure
                      ``sustained_mchip_s``
-``sf``               Every spreading factor, several lengths
+``sf``               Every spreading factor, several lengths, and pilot
+                     amplitudes of 63, 64 and 65 at SF 16 and SF 256
 ``backpressure``     Decoder stalls of over 3,000 cycles and random toggling
 ``mixed``            A short burst finishing before an earlier long one
 ``lags``             Code phases at every lag, window edges included
@@ -711,12 +765,24 @@ Run                  Content
 ``core_reset``       Core reset in mid-burst on both links, access in the first
                      cycle after release, descriptor writes just before reset
 ``ring``             Ring registers, ring writes and a ring reset in mid-burst,
-                     each reset alone after two writes
+                     each reset alone after two writes, REVISION in every
+                     phase of the run
 ``desc_race``        Descriptor writes in each cycle around a ``ch_start``
 ``bist``             BIST from idle, all 18 results read over the ring
-``bist_abort``       BIST aborted by a core reset
+``bist_abort``       BIST aborted by a core reset, REVISION after the abort
 ``bist_traffic``     BIST started in mid-traffic with a frame in progress
 ===================  ==========================================================
+
+The acquisition marker is tested by six bursts of the ``sf`` run whose pilot
+amplitude is exactly 63, 64 and 65, at SF 16 and at SF 256, found by
+bisection on the signal amplitude. The two below the threshold sit at lag 0,
+so every bit of the lag field turns. REVISION is read in the ``ring`` run
+after both resets are released, after a write of 0xFE to it, in a read frame
+started in the first ring cycle after an idle ring reset ends (edge *Q* +
+1), in mid-traffic, after a ring reset in mid-traffic and after a core
+reset, and in the ``bist_abort`` run after the abort. On RTL without the
+marker and the register, the ``sf``, ``ring``, ``desc_race`` and
+``bist_abort`` runs fail, each at its first changed word or read.
 
 The project's own checks cover what the sign-off command does not measure.
 They are listed in the following table.
@@ -742,9 +808,17 @@ Memory BIST on gates       The three BIST runs of the testbench on the final
                            fault and one with stuck cells in macros 0, 5, 10,
                            15, 16 and 17, of which exactly those six must read
                            fail (Verilator, ``tests/bist_gate/run.py``)
-BIST mutants on RTL        Stuck-cell BIST over the ring on copies of the RTL
-                           with partition mutants 9, 92 and 106 applied
+BIST mutants on RTL        Stuck-cell BIST over the ring with the March C-
+                           order checked at every macro's BIST port, on the
+                           RTL and on copies with partition mutants 9, 92 and
+                           106 applied, each of which must be caught
                            (``tests/bist_rtl/run.py``)
+BIST write hold            Twenty bursts sent to a partition during its BIST
+                           run give no soft output and no ``bank_free``, and
+                           a burst after the run is demodulated, on the RTL
+                           and, as a failing case, on a copy without
+                           ``bist_busy`` in the write hold
+                           (``tests/bist_hold``)
 Proofs                     Decided k-induction proofs of the bounds and of the
                            mutants that no legal input exposes, each ending in
                            ``PROOF PASS`` (``tests/formal``)
@@ -859,7 +933,8 @@ line 322               the pair            stays at 2 or more for every burst le
 
 Surviving mutants are answered by a test, a proof or a reason, as given in
 the following table. The sign-off command draws the same mutants as long as
-the RTL text is unchanged.
+the RTL text is unchanged, and its draw on the present RTL equals that on
+the patched copy of release 1.3.
 
 ========  ===========================  ===================================================
 Mutant    Change                       Answer
@@ -897,138 +972,28 @@ part 28   ``rd_sched`` line 398, read  Proved to change no output (``rd_read_hi`
           enable of the upper macro    extra reads of bank 1's upper macro reach the chip
           held outside a clear         registers only in cycles without a valid chip.
 part 93   ``wr_ctrl`` line 98,         The top closes the sample port before a partition's
-          ``bist_busy`` left out of    BIST starts and takes no word after it, so no
-          the write hold               write reaches a bank during BIST. The last word
-                                       forwarded before the hold reaches the write
-                                       register 4 cycles later, and ``bist_clear``
-                                       comes 4 cycles after the hold at the earliest, so
-                                       the margin is zero cycles. The ``bist`` run drives
-                                       that case, and its port traces with the mutant
-                                       equal those without it. Not proved.
-part 9,   ``mbist`` line 139, the      Need a faulty memory cell. The BIST check on RTL
-92        march's last access          catches both with a stuck cell (``make
-                                       bist-rtl``).
+          ``bist_busy`` left out of    BIST starts, so the bench cannot send a word
+          the write hold               during BIST. The partition alone must ignore such
+                                       words, and the BIST write hold test fails with
+                                       the mutant (``make bist-hold``).
+part 9,   ``mbist`` line 139, the      Seen only at the macros' BIST ports. The BIST
+92        march's last access          check on RTL catches both with a stuck cell and by
+                                       the March C- order (``make bist-rtl``).
 part      ``mbist`` line 139, read     A read enable on a write returns the word being
 106       enable on write accesses     written in the kit's macro model, which compares
-                                       equal, so no cell fault can show it.
+                                       equal, so no cell fault shows it. The March C-
+                                       order check of the BIST check on RTL catches it
+                                       (``make bist-rtl``).
 ========  ===========================  ===================================================
 
-10. Release 1.3 engineering change
-==================================
+10. Release history
+===================
 
-Release 1.3 is a metal-only change of release 1.2. It adds two functions,
-which the interface document marks as changes from release 1.2, and is
-built from the spare cells of section 5.4 on release 1.2's routed layouts.
-No cell is added, removed, moved or resized, so every base layer and the
-partition's pins and outline keep release 1.2's masks. The RTL of release
-1.2 stays as released, and the change is kept as patches of the RTL, the
-model and the testbench.
-
-10.1 Acquisition marker
------------------------
-
-In release 1.2 a burst whose preamble was not found still reports the lag
-of highest energy, so the decoder cannot tell a lost burst from a weak one.
-From release 1.3, a burst whose pilot amplitude *A* (status bits 11:4) is
-below the acquisition threshold of 64 reports lag code 0xF in its status
-(bits 3:0). The lag field otherwise runs from 0 to 5, so the code is free.
-The amplitude field and the LLRs are sent as before, and the demodulation
-pass still runs at the chosen lag.
-
-The threshold lies above the amplitude of noise alone at every spreading
-factor and below that of the weakest burst that the acquisition runs of the
-testbench accept. Both are measured on the bit-exact model by
-``eco/acq_threshold.py`` (``make eco-threshold``), with 100 noise-only
-bursts at each point and the 460 signal bursts of the runs ``workload``,
-``sf``, ``backpressure``, ``mixed``, ``lags``, ``phase``, ``core_reset`` and
-``ring``. The largest noise-only amplitude by noise rms, in LSB of the 8-bit
-samples, is given in the following table. At an rms of 1000 nearly every
-sample sits on a rail, which gives the largest amplitude that noise can
-reach.
-
-=======  =====  =====  =====  =====  =====  =====  =====
-SF       3      8      16     32     64     128    1000
-=======  =====  =====  =====  =====  =====  =====  =====
-16       1      3      6      11     22     32     48
-32       1      2      4      8      16     24     33
-64       1      2      3      7      13     21     28
-128      2      2      3      7      11     18     24
-256      2      2      4      5      12     15     20
-=======  =====  =====  =====  =====  =====  =====  =====
-
-The smallest amplitude of the signal bursts is 68 (SF 16, 32 and 64; 89 at
-SF 128 and 79 at SF 256), all at a signal amplitude of 48 LSB. The
-threshold must therefore lie in 49 to 68. It is set to 64, a power of two,
-so that the test reads only amplitude bits 7 and 6. The choice costs
-margin on the signal side: 64 lies 16 above the largest noise amplitude but
-only 4 (6%) below the weakest test burst, and a burst some 6% weaker than
-the testbench's signal level is marked as lost although it would decode. A
-threshold of 56 would center the gap, at the price of a three-input term of
-bits 5 to 3 and two more gates.
-
-The marker is applied where ``so_pack`` pushes the status word, since
-release 1.2 holds no register for status bit 3 (its lag bit is always zero
-at six lags) and shares the register of status bit 0 with the alignment
-step. Bits 3:0 of the pushed word become
-
-    push_data[b] | (status_valid & ~bist_busy & ~flush_q & ~A[7] & ~A[6])
-
-for b = 0 to 3. The term is zero for a flush and for every LLR word, so only
-the status word changes. It takes twelve spare gates: two ``sg13g2_nor2_1``,
-one ``sg13g2_nand2_1`` and one ``sg13g2_inv_2`` for the shared term, and an
-``sg13g2_a21oi_1`` with an ``sg13g2_inv_2`` for each bit. Each bit's
-inverter takes over the four loads of the pushed bit (the data inputs of the
-four word-FIFO entries). Each bit's inverter is the spare nearest those
-loads, and its AND-OR gate the nearest one to the inverter. The added delay
-of two gates and their wires falls on paths from registers of the same
-partition to the FIFO entries, which end well inside the cycle.
-
-10.2 Revision register
-----------------------
-
-Ring address 0x06, which reads zero in release 1.2 as an unused address,
-becomes the read-only register REVISION, which reads 0x01. A write to it is
-ignored. Only bit 0 of the value byte changes, so the data input of
-``ring_tx_data[0]`` becomes
-
-    d | (~response_first & response_second & response_command[6:0] == 0x06)
-
-where the command byte, sent while ``response_first`` is high, keeps its
-priority. This takes ten spare gates of the ring node's clusters and the
-nearest grid clusters: four ``sg13g2_nor2_1``, three ``sg13g2_nand2_1``, two
-``sg13g2_inv_2`` and one ``sg13g2_a21oi_1``. The paths lie in the
-``ring_clk`` domain at 50 ns.
-
-10.3 Layout of the change
--------------------------
-
-Each gate takes the nearest free spare of its type to the pins that it
-joins. A used spare's inputs leave their tie nets, and a tie keeps its
-place when it loses loads. Only the nets that gain or lose a pin are routed
-again, in Metal1 to Metal5 at both levels, so the partition LEF keeps release
-1.2's pins and the top's TopMetal layers keep their masks. A change that
-needs an added cell or a base-layer edit is not made, and an antenna
-violation on a changed net stops the change, since a repair diode would be
-an added cell. A register whose net lies on paths short of the coupling
-margin is not loaded by the change. ``bist_busy`` is such a register, so the
-shared term reads it from the strongest buffer on its net, which has room
-for one more load. The spares used, their places and distances, the nets
-routed again and the layers that differ from release 1.2 are given in the
-run record of release 1.3.
-
-10.4 Tests of the change
-------------------------
-
-The testbench, its vectors and the model's own tests are patched with the
-model. The ``sf`` run gains six bursts whose amplitude is exactly 63, 64 and
-65, at SF 16 and at SF 256, found by bisection on the signal amplitude. The
-two below the threshold sit at lag 0, so every bit of the lag field turns.
-REVISION is read in the ``ring`` run after both resets are released, after
-a write of 0xFE to it, in a read frame started in the first ring cycle after
-an idle ring reset ends (edge *Q* + 1), in mid-traffic, during a ring reset
-in mid-traffic and after a core reset, and in the ``bist_abort`` run after
-the abort. All twelve runs pass on the patched RTL. Against release 1.2's
-RTL the ``sf``, ``ring``, ``desc_race`` and ``bist_abort`` runs fail, each
-at its first changed word or read. The sign-off runs the bench on the
-synthesized and the final netlists of both levels, and measures mutants and
-coverage on the patched design at the bars of section 9.
+Release 1.3 added the acquisition marker of section 3.3 and the REVISION
+register to release 1.2 as a metal-only change. Its gates were built from
+the spare cells of section 5.4 on release 1.2's routed layouts, with no cell
+added, removed, moved or resized, so every base layer kept release 1.2's
+masks. In release 1.2 every burst reports its chosen lag, and ring address
+0x06 is unused and reads zero. The gates, spares and nets of the change are
+given in the run record of release 1.3. Release 1.4 is built from RTL that
+holds both functions.
