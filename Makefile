@@ -36,6 +36,13 @@ cases-check:
 model-test:
 	$(PYTHON) model/test_model.py
 
+# Pilot amplitudes of noise-only bursts and of the bench's bursts, from
+# which the acquisition threshold is chosen
+.PHONY: threshold
+threshold:
+	mkdir -p $(BUILD_DIR)
+	$(PYTHON) model/acq_threshold.py --seeds 100 --jobs 4 | tee $(BUILD_DIR)/threshold.txt
+
 # Every tracked reStructuredText file must parse without a warning
 .PHONY: rst-check
 rst-check:

@@ -236,16 +236,16 @@ R52    CI never ran the change scripts.                    Minor     CI runs the
 R53    Release 1.2's synthesized partition has one         Minor     None needed if the proof closes: the register feeds one   Run 37 (equiv)
        register (``u_corr_array.prompt_q[4]``) that the              gate inside a combinational cut.
        patched synthesis removed.
-R54    The noise figure is a sample maximum: 4,000         Minor     None. The threshold of 64 still clears it; the margin of  ``make eco-threshold``
+R54    The noise figure is a sample maximum: 4,000         Minor     None. The threshold of 64 still clears it; the margin of  ``make threshold``
        noise-only bursts at SF 16 gave 50 at an rms of               4 on the signal side rests on the bench's signal level,
        4,000, against 48 in the specification.                       as section 3.3 of the specification states.
 R55    ``eco-top`` did not require the changed             Minor     ``eco-top`` stops unless the partition's LEF, Liberty     ``make eco-top``
        partition's views, and an antenna violation on a              views and GDS are newer than its changed database. An
        changed net has no repair without a diode.                    antenna violation stops the change; a spare ``buf_2``
                                                                      splitting the net would mend it in metal.
-R56    With the marker in the model, the model's own       Minor     The patched tests expect 0xF below the threshold and      CI (``eco_model_test``)
+R56    With the marker in the model, the model's own       Minor     The patched tests expect 0xF below the threshold and      CI (``model_test``)
        tests failed 14 lag checks on weak bursts.                    check the marker on a noise-only burst and a test-level
-                                                                     burst (``make eco-model-test``).
+                                                                     burst (``make model-test``).
 R57    The push-idle gate hung 107 um of wire on the       Serious   The change reads BIST busy from the strongest buffer on   Run 38 (coupling check,
        BIST busy flop's own net, which lies on three                 that net (``net10701``, a ``sg13g2_buf_4`` with room for  +0.070 ns at x2)
        paths short of margin with the coupling doubled:              one more load), so the flop's net is loaded as released.

@@ -127,7 +127,7 @@ and the loops still use the chosen lag.
 The threshold lies above the amplitude of noise alone at every spreading
 factor and below that of the weakest burst that the acquisition runs of the
 testbench accept. Both are measured on the bit-exact model
-(``eco/acq_threshold.py``, ``make eco-threshold``), with 100 noise-only
+(``model/acq_threshold.py``, ``make threshold``), with 100 noise-only
 bursts at each point and the 460 signal bursts of the runs ``workload``,
 ``sf``, ``backpressure``, ``mixed``, ``lags``, ``phase``, ``core_reset`` and
 ``ring``. The largest noise-only amplitude by noise rms, in LSB of the 8-bit

@@ -1,32 +1,15 @@
 # ============================================================================
-# eco.mk    Engineering change of release 1.3 on release 1.2
+# eco.mk    Metal-only change of a released layout
 # ============================================================================
 
-# The frozen sources stay as released. The change is a set of patches that
-# make applies to a copy under build/eco/src, with the test vectors and the
-# design descriptions rewritten for that copy.
-ECO_SRC := $(BUILD_DIR)/eco/src
-ECO_PATCHES := eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
-
-.PHONY: eco-src
-eco-src:
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/designs
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	  patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --quiet < $$patch; \
-	done
-	$(PYTHON) $(ECO_SRC)/model/gen_cases.py --out $(ECO_SRC)/tests/cases
-	$(PYTHON) eco/eco_design.py designs/bdm_part.json build/eco/src $(ECO_SRC)/designs/bdm_part.json
-	$(PYTHON) eco/eco_design.py designs/bdm_top.json build/eco/src $(ECO_SRC)/designs/bdm_top.json
-
 # ----------------------------------------------------------------------------
-# Base: release 1.2's databases
+# Base: the released databases
 # ----------------------------------------------------------------------------
 
-# The change starts from release 1.2's final layouts as make builds them at
-# this commit, and their checksums must equal those recorded from a build
-# of the release commit (eco/base.sha256), so that a change in any input of
-# the base stops the change.
+# A change starts from the release's final layouts as make builds them at
+# the change's commit. Their checksums, recorded from a build of the
+# release commit (eco-base-record, into eco/base.sha256), must be equal, so
+# that a change in any input of the base stops the change.
 ECO_BASE_FILES := bdm_part/results/6_final.def bdm_part/results/6_final.v \
   bdm_top_eco/results/6_final.def bdm_top_eco/results/6_final.v
 
@@ -46,17 +29,19 @@ eco-base-record:
 
 # Each level's change is the fill-step hook of a variant of its own under
 # build/eco, whose 5_route.odb is the release's final layout. The stock
-# final report and GDS steps follow.
+# final report and GDS steps follow. ECO_CHANGE_bdm_part and
+# ECO_CHANGE_bdm_top name the change scripts.
 ECO_DIR  ?= eco
 eco_part  = $(BUILD_DIR)/$(ECO_DIR)/bdm_part
 eco_top   = $(BUILD_DIR)/$(ECO_DIR)/bdm_top
 eco_variant = $(call orfs_in,$(1),$(ECO_DIR)/$(1)) KEEP_VARS=1 \
   POST_DENSITY_FILL_TCL=$(BDM_ROOT)/eco/metal_eco.tcl \
-  BDM_ECO_CHANGE=$(BDM_ROOT)/eco/$(1)_change.tcl BDM_ECO_TOP_LAYER=Metal5
+  BDM_ECO_CHANGE=$(abspath $(ECO_CHANGE_$(1))) BDM_ECO_TOP_LAYER=Metal5
 
 .PHONY: eco-part eco-top
 eco-part: ECO_BASE_LEVEL = bdm_part/
 eco-part: eco-base-check
+	test -f "$(ECO_CHANGE_bdm_part)"
 	rm -rf $(eco_part) && mkdir -p $(eco_part)/results
 	cp $(BUILD_DIR)/bdm_part/results/6_final.odb $(eco_part)/results/5_route.odb
 	cp $(BUILD_DIR)/bdm_part/results/6_final.sdc $(eco_part)/results/5_route.sdc
@@ -65,6 +50,7 @@ eco-part: eco-base-check
 
 eco-top: ECO_BASE_LEVEL = bdm_top_eco/
 eco-top: eco-base-check
+	test -f "$(ECO_CHANGE_bdm_top)"
 	for file in bdm_part.lef bdm_part_slow.lib bdm_part_typ.lib bdm_part_fast.lib 6_final.gds; do \
 	  test $(eco_part)/results/$$file -nt $(eco_part)/results/6_final.odb \
 	    || { echo "eco-top: run eco-part-views first ($$file)"; exit 1; }; done
@@ -75,36 +61,12 @@ eco-top: eco-base-check
 	$(call eco_variant,bdm_top) BDM_PART_RESULTS=$(eco_part)/results do-gds
 
 # ----------------------------------------------------------------------------
-# Synthesis of the patched RTL
-# ----------------------------------------------------------------------------
-
-# The changed layouts are proved against the patched RTL's netlist, made by
-# each level's own synthesis settings from the copy under build/eco/src.
-eco_part_files = $(addprefix $(ECO_SRC)/,$(shell python3 -c "import json; \
-  print(' '.join(json.load(open('designs/bdm_part.json'))['files']))"))
-eco_top_files = $(ECO_SRC)/rtl/bdm_pkg.sv \
-  $(filter-out $(ECO_SRC)/rtl/bdm_pkg.sv,$(wildcard $(ECO_SRC)/rtl/*.sv))
-
-.PHONY: eco-synth
-eco-synth: eco-src
-	rm -rf $(BUILD_DIR)/eco/bdm_part_synth $(BUILD_DIR)/eco/bdm_top_synth
-	$(call orfs_in,bdm_part,eco/bdm_part_synth) VERILOG_FILES="$(eco_part_files)" synth
-	$(call orfs_in,bdm_top,eco/bdm_top_synth) VERILOG_FILES="$(eco_top_files)" synth
-
-# Pilot amplitudes of noise-only bursts and of the bench's bursts, from
-# which the acquisition threshold is chosen
-.PHONY: eco-threshold
-eco-threshold:
-	$(PYTHON) eco/acq_threshold.py --seeds 100 --jobs 4 | tee $(BUILD_DIR)/eco/threshold.txt
-
-# ----------------------------------------------------------------------------
 # Views of the changed layouts
 # ----------------------------------------------------------------------------
 
-# The partition's views are written as part-abstract writes release 1.2's,
-# one corner a session, with the same committed slews, from the changed
-# layout. Its LEF must keep release 1.2's pins, which the top's layout
-# joins.
+# The partition's views are written as part-abstract writes the release's,
+# from the changed layout. Its LEF must keep the release's pins, which the
+# top's layout joins.
 eco-part-views: part_results = $(eco_part)/results
 eco-part-views: orfs = $(call orfs_in,$(1),$(ECO_DIR)/$(1))
 .PHONY: eco-part-views eco-top-views eco-lef-check
@@ -120,7 +82,7 @@ eco_lef_pins = sed -n '/^  PIN /,/^  END /p' $(1) | grep -v '^\s*$$'
 eco-lef-check:
 	diff <($(call eco_lef_pins,$(BUILD_DIR)/bdm_part/results/bdm_part.lef)) \
 	  <($(call eco_lef_pins,$(eco_part)/results/bdm_part.lef)) > $(BUILD_DIR)/eco/lef_pins.diff \
-	  && echo "ECO_LEF PASS pins of bdm_part.lef equal release 1.2's" \
+	  && echo "ECO_LEF PASS pins of bdm_part.lef equal the release's" \
 	  || { echo "ECO_LEF FAIL pins differ, see $(BUILD_DIR)/eco/lef_pins.diff"; exit 1; }
 
 # The top's views come from its changed layout, with the changed
@@ -146,7 +108,7 @@ eco-view:
 	ln -s ../../../signoff/bdm_part_eco $(ECO_VIEW)/signoff/bdm_part
 	ln -s ../../../signoff/bdm_top_eco $(ECO_VIEW)/signoff/bdm_top
 
-# Base layers of each level's GDS equal release 1.2's: only the routing
+# Base layers of each level's GDS equal the release's: only the routing
 # layers of the change may differ
 ECO_LAYERS := Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 
@@ -158,7 +120,7 @@ eco-layers:
 	  $(eco_top)/results/6_final.gds --may-change $(ECO_LAYERS) | tee $(BUILD_DIR)/eco/layers_bdm_top.txt
 
 # ----------------------------------------------------------------------------
-# Hand-off of release 1.3
+# Hand-off of the changed layouts
 # ----------------------------------------------------------------------------
 
 # make's hand-off of the changed layouts, with each level's spare table
@@ -178,23 +140,19 @@ eco-handoff:
 	cd $(ECO_HANDOFF) && sha256sum --check --quiet SHA256SUMS
 
 # ----------------------------------------------------------------------------
-# Front-end checks of the change
+# Trial of the metal-change scripts
 # ----------------------------------------------------------------------------
 
-# The patched model's own tests
-.PHONY: eco-model-test eco-dry-part
-eco-model-test: eco-src
-	$(PYTHON) $(ECO_SRC)/model/test_model.py
-
-# The partition's change script on its placed database, which CI builds:
-# every register, pushed bit and spare must be found
+# A change with no function (eco/exercise_change.tcl) on the placed
+# partition, which CI builds: the register and two spares must be found.
+.PHONY: eco-dry-part
 eco-dry-part:
 	mkdir -p $(BUILD_DIR)/eco/dry_part
-	BDM_ECO_ODB=$(BUILD_DIR)/bdm_part/results/3_place.odb BDM_ECO_CHANGE=$(BDM_ROOT)/eco/bdm_part_change.tcl \
+	BDM_ECO_ODB=$(BUILD_DIR)/bdm_part/results/3_place.odb BDM_ECO_CHANGE=$(BDM_ROOT)/eco/exercise_change.tcl \
 	  REPORTS_DIR=$(BUILD_DIR)/eco/dry_part RESULTS_DIR=$(BUILD_DIR)/eco/dry_part \
 	  openroad -exit -no_init -no_splash $(BDM_ROOT)/eco/dry_run.tcl | tee $(BUILD_DIR)/eco/dry_part/dry.log
 	grep -q "^METAL_ECO: dry run: stopped ahead of routing" $(BUILD_DIR)/eco/dry_part/dry.log
-	test $$(grep -c "^part_" $(BUILD_DIR)/eco/dry_part/eco_spares.tsv) -eq 12
+	test $$(grep -c "^part_exercise" $(BUILD_DIR)/eco/dry_part/eco_spares.tsv) -eq 2
 
 # Setup and hold slack through every net of each level's change, in both
 # modes at both corners on its final layout and parasitics

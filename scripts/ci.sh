@@ -21,17 +21,9 @@ front_end() {
   step reset_x          make --no-print-directory reset-x
   step flat_spef        make --no-print-directory flat-spef-test
   step proofs           make --no-print-directory proofs
+  step antenna_test     make --no-print-directory antenna-strict-test
 }
 group front_end front_end
-
-# Front end of release 1.3's change, on the patched copy of the sources
-eco_front_end() {
-  step eco_src          make --no-print-directory eco-src
-  step eco_model_test   make --no-print-directory eco-model-test
-  step signoff_part_eco signoff run signoff/bdm_part_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_part_eco.ci
-  step signoff_top_eco  signoff run signoff/bdm_top_eco.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_top_eco.ci
-}
-group eco_front_end eco_front_end
 
 # Flow through global placement of the partition, and the top's synthesis
 step part_place       make --no-print-directory part-place

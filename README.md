@@ -96,32 +96,27 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command on the front end of both levels and of both
-ECO configurations (lock, design, bench, mutants, coverage), the project's
-own tests and proofs, the patched model's tests, a parse of every
-reStructuredText file, the partition flow through placement with its
-floorplan check, scan flush and a dry run of the partition's change, the
-top's synthesis, and the early sign-off check of both levels.
+It runs the sign-off command on the front end of both levels (lock,
+design, bench, mutants, coverage), the project's own tests and proofs with
+the stricter antenna check's own test, a parse of every reStructuredText
+file, the partition flow through placement with its floorplan check, scan
+flush and a dry run of the metal-change scripts, the top's synthesis, and
+the early sign-off check of both levels.
 
-`make signoff` rebuilds release 1.2 from a clean checkout to GDS with the
-top's closure ECO, checks the final layouts against `eco/base.sha256`,
-applies the metal change at both levels, runs the sign-off of both ECO
-configurations with `--release`, and runs the project's own checks on the
-changed layouts (through `build/eco/view`, a build folder of links) and the
-hand-off with its check. `SIGNOFF_RECORD=1 make signoff` records the
-figures first. `make signoff-1.2` runs release 1.2's own sequence.
+`make signoff` builds both levels from a clean checkout to GDS with the
+top's closure ECO, runs the sign-off of both levels with `--release`, the
+project's own checks, and the hand-off with its check.
+`SIGNOFF_RECORD=1 make signoff` records the figures first. Release 1.3 is
+built by `make signoff` at its own commit, 225102b.
 
 | Target                    | What it does                                                  |
 |---------------------------|---------------------------------------------------------------|
-| `make eco-src`            | Copies RTL, testbench and model to `build/eco/src` and applies the patches of `eco/`, with fresh vectors |
-| `make eco-synth`          | Synthesis of the patched RTL at both levels                    |
-| `make eco-part`, `make eco-top` | The metal change on release 1.2's final layout of each level (`eco/metal_eco.tcl`) |
-| `make eco-part-views`, `make eco-top-views` | Views of the changed layouts; the partition LEF's pins must equal 1.2's |
-| `make eco-layers`         | GDS of each level against release 1.2's, layer by layer       |
-| `make eco-paths`          | Slack through every net of the change, both modes and corners |
-| `make eco-handoff`        | Hand-off of release 1.3, spare tables with the used spares marked |
-| `make eco-threshold`      | Pilot amplitudes behind the acquisition threshold, from the model |
-| `make part-gds`, `make top-gds`, `make top-eco` | Release 1.2's flow of each level           |
+| `make part-gds`, `make top-gds`, `make top-eco` | Flow of each level, and the top's closure ECO |
+| `make part-abstract`, `make top-abstract` | Timing views and LEF of each level |
+| `make eco-part`, `make eco-top` | A metal change (`ECO_CHANGE_bdm_part`, `ECO_CHANGE_bdm_top`) on the released layout of each level (`eco/metal_eco.tcl`) |
+| `make eco-dry-part`       | The metal-change scripts on the placed partition, with a change that has no function |
+| `make threshold`          | Pilot amplitudes behind the acquisition threshold, from the model |
+| `make antenna-strict`     | The kit's antenna deck made stricter, on both levels' GDS (`antenna-strict-test`: bad inputs that must fail) |
 | `make handoff-check`      | Times each level, mode and corner from the hand-off files alone (`handoff-check-test`: bad copies that must fail) |
 | `make flat-timing`, `make coupling-check`, `make view-accuracy`, `make top-view-accuracy`, `make clock-report` | Own timing checks across the levels |
 | `make scan-flush-part`, `make scan-flush-top`, `make bist-gate`, `make reset-x`, `make loop-latency` | Own functional checks on netlists and RTL |
