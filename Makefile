@@ -482,8 +482,9 @@ handoff-check-test:
 # Both levels side by side, the partition on the first CPU of ANTENNA_CPUS
 # and the top on the second. The top's markers inside the partition are
 # mapped with the partition's database. Release 1.3's layouts are those of
-# $(eco_part)/results and $(eco_top)/results. ANTENNA_FLAGS=--report-only
-# reads the kept reports again without running the deck.
+# build/eco/bdm_part/results and build/eco/bdm_top/results at its commit.
+# ANTENNA_FLAGS=--report-only reads the kept reports again without running
+# the deck.
 ANTENNA_PART_GDS ?= $(BUILD_DIR)/bdm_part/results/6_final.gds
 ANTENNA_TOP_GDS  ?= $(BUILD_DIR)/bdm_top_eco/results/6_final.gds
 ANTENNA_PART_ODB ?= $(dir $(ANTENNA_PART_GDS))6_final.odb

@@ -16,15 +16,14 @@ set ::bdm_reference_pins {}
 # unnamed corner names it in ::bdm_corner (slow, typ or fast).
 proc bdm_session_role {} {
   if {[info exists ::env(SIGNOFF_ROLE)]} {
-    return $::env(SIGNOFF_ROLE)
-  }
-  if {[info exists ::bdm_corner]} {
-    return $::bdm_corner
-  }
-  if {[sta::multi_scene]} {
+    set name $::env(SIGNOFF_ROLE)
+  } elseif {[info exists ::bdm_corner]} {
+    set name $::bdm_corner
+  } elseif {[sta::multi_scene]} {
     return ""
+  } else {
+    set name [lindex [sta::scenes] 0]
   }
-  set name [lindex [sta::scenes] 0]
   foreach role {slow typ fast} {
     if {[string match $role* $name]} {
       return $role

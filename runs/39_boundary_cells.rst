@@ -1,0 +1,81 @@
+================================================================
+Run 39: partition with boundary cells and memory diodes
+================================================================
+
+The partition was built from the folded RTL of release 1.4 (commit
+75aa77f and its parent flow commits) on 8 threads, with one boundary cell
+at each pin, a diode beside each switching memory input, the fixed port
+budget reference and views written at four data slews (*Bowral-BDM
+specification*, sections 5.3, 5.4, 6.1 and 6.2). It was judged at global
+route and then taken to GDS and views.
+
+Trials that stopped
+===================
+
+Four starts stopped before global route, each at its cause:
+
+- The flow's copy of the SDC in its results folder could not find the
+  port-budget helper beside it. The SDC now takes the constraints folder
+  from ``BDM_CONSTRAINTS`` where the flow sets it.
+- The flow sources the tree step's hook inside a procedure, so the SDC's
+  reference table was set in the procedure's scope and the helper read no
+  window. The table and window are now global variables.
+- Timing-driven placement had left seven pins with more than one cell or
+  with a repair buffer of its own name, and the boundary script stopped on
+  them (FLW-0962). It now gives any such pin a buffer of its own. In the
+  next start every pin had exactly one buffer.
+- With the boundary cells themselves kept from repair, ``repair_design``
+  stopped where it buffered an output cell's inner net::
+
+     [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'wire8987/A' is dont_touch.
+     [ERROR RSZ-3006] Failed to insert buffer before loads for net net2882
+
+  Only the nets between the cells and the pins are kept now, and repair
+  may size the cells.
+
+Result
+======
+
+.. code-block:: text
+
+   [INFO FLW-0963] Port cells: 208 input buffers with diodes, 47 output drivers, 0 of them added here
+   [INFO FLW-0964] Antenna diodes at the macro inputs: 612
+   Total   885713   216210   24.41%   0 / 0 / 0
+   COUPLING_ECO: x2 before        slow  setup  -0.650 ns
+   COUPLING_ECO: x2 after         slow  setup   0.104 ns
+
+The floorplan check found one buffer on every switching pin's net, the
+farthest 43.5 um from its pin, since the legalizer spreads the cells of
+the densest pin groups along their rows. The check's reach is 50 um. The
+figures are given in the following table against the partition of
+release 1.3 (run 38, 14 threads).
+
+==============================  ================  ================
+Figure                          Run 38            Run 39
+==============================  ================  ================
+Setup, global route (slow)      \-                +0.20 ns
+Hold, global route              \-                +0.05 ns
+Global route overflow           0                 0
+Router DRC after its passes     0                 0
+Setup, final (slow)             +0.667 ns         +0.602 ns
+Hold, final                     +0.038 ns         +0.047 ns
+Doubled coupling, before repair -0.289 ns         -0.650 ns
+Doubled coupling, after repair  +0.070 ns         +0.104 ns
+Utilization, final              55.3%             56.3%
+Antenna cells                   \-                889
+==============================  ================  ================
+
+Setup at the slow corner is 0.065 ns lower than in release 1.3. The worst
+path is a memory read into its register, as before, and the boundary
+cells add no cell to it. The doubled-coupling repair in the fill step
+mends 41 endpoints and leaves +0.104 ns.
+
+Views
+=====
+
+Each corner's view was written at data slews of 0.03, 0.15, 0.40 and
+1.00 ns and joined into tables. At the slow corner an input's hold check
+falls with its slew (``wr_data[5]``: 0.834, 0.774, 0.693 and 0.577 ns),
+as the input buffer's delay grows. A data pin's capacitance is now that of
+its buffer, its diode and up to 50 um of wire (``wr_data[5]``: 15.4 fF at
+the slow corner).
