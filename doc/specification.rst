@@ -894,6 +894,11 @@ Proof                               Content
                                     ``nominal`` are read only in cycles where
                                     the inverted capture enable holds the same
                                     values, for the interface's burst lengths
+``tests/formal/rd_room``            Scheduler, burst lengths of the
+                                    interface: the sample room of a pass is 2
+                                    or more while the pass runs and never
+                                    below -64, so the pass limit below the
+                                    pair is unreachable
 ==================================  ==========================================
 
 Branches that no run reaches are given in the following table with their
@@ -923,7 +928,7 @@ line 228               while waiting for   edges of the last pilot sums, and the
 ``rd_sched``,          Pass limit below    ``room`` is the pass limit less twice the pair and
 line 322               the pair            stays at 2 or more for every burst length of the
                                            interface. It falls below -64 only for a length
-                                           of zero.
+                                           of zero. Proved by ``rd_room``.
 ``mbist``, line 206;   Compare mismatch    Only a faulty memory cell makes the BIST compare
 ``mbist_top``, lines                       fail, and the testbench's memories hold none. The
 346 and 349                                stuck-cell run of the BIST check on gates reaches
