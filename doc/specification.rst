@@ -162,10 +162,11 @@ parallel (5,120 accesses). The elements are w0, then r0 and w1 upwards, r1
 and w0 upwards, r0 and w1 downwards, r1 and w0 downwards, and a final r0,
 where the first and the last element may run in either direction. Every
 access is either a read or a write, and w1 writes the complement of the w0
-word. Sample words that arrive during the run are ignored. ``A_BIST_EN`` rises one cycle after the functional
-ports are disabled and falls one cycle after the last BIST access, so it
-never changes in a cycle in which a port of the macro is enabled. Read data is
-registered at the macro's pins and compared one cycle later.
+word. Sample words that arrive during the run are ignored. ``A_BIST_EN``
+rises one cycle after the functional ports are disabled and falls one cycle
+after the last BIST access, so it never changes in a cycle in which a port
+of the macro is enabled. Read data is registered at the macro's pins and
+compared one cycle later.
 
 3.5 Size
 --------
