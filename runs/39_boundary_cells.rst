@@ -47,28 +47,23 @@ Result
 The floorplan check found one buffer on every switching pin's net, the
 farthest 43.5 um from its pin, since the legalizer spreads the cells of
 the densest pin groups along their rows. The check's reach is 50 um. The
-figures are given in the following table against the partition of
-release 1.3 (run 38, 14 threads).
+flow's own figures are given in the following table against release 1.3's
+partition (run 38, 14 threads), whose base layers are release 1.2's.
 
-==============================  ================  ================
-Figure                          Run 38            Run 39
-==============================  ================  ================
-Setup, global route (slow)      \-                +0.20 ns
-Hold, global route              \-                +0.05 ns
-Global route overflow           0                 0
-Router DRC after its passes     0                 0
-Setup, final (slow)             +0.667 ns         +0.602 ns
-Hold, final                     +0.038 ns         +0.047 ns
-Doubled coupling, before repair -0.289 ns         -0.650 ns
-Doubled coupling, after repair  +0.070 ns         +0.104 ns
-Utilization, final              55.3%             56.3%
-Antenna cells                   \-                889
-==============================  ================  ================
-
-Setup at the slow corner is 0.065 ns lower than in release 1.3. The worst
-path is a memory read into its register, as before, and the boundary
-cells add no cell to it. The doubled-coupling repair in the fill step
-mends 41 endpoints and leaves +0.104 ns.
+=================================  ================  ================
+Figure (flow's final report)       Run 38            Run 39
+=================================  ================  ================
+Setup, global route (slow)         \-                +0.20 ns
+Hold, global route                 \-                +0.05 ns
+Global route overflow              0                 0
+Router DRC after its passes        0                 0
+Setup, final                       +0.798 ns         +0.602 ns
+Hold, final                        +0.041 ns         +0.047 ns
+Doubled coupling, before repair    -0.648 ns         -0.650 ns
+Doubled coupling, after repair     +0.113 ns         +0.104 ns
+Utilization, final                 55.9%             56.3%
+Antenna cells                      136               889
+=================================  ================  ================
 
 Views
 =====

@@ -22,6 +22,8 @@ front_end() {
   step flat_spef        make --no-print-directory flat-spef-test
   step proofs           make --no-print-directory proofs
   step antenna_test     make --no-print-directory antenna-strict-test
+  step bist_rtl         make --no-print-directory bist-rtl
+  step bist_hold        make --no-print-directory bist-hold
 }
 group front_end front_end
 

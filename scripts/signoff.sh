@@ -53,6 +53,7 @@ gate_checks() {
   step scan_flush_top    taskset -c 0-3 make --no-print-directory scan-flush-top
   step bist_gate         taskset -c 0-3 make --no-print-directory bist-gate
   step bist_rtl          taskset -c 0-3 make --no-print-directory bist-rtl
+  step bist_hold         taskset -c 0-3 make --no-print-directory bist-hold
   step proofs            taskset -c 0-3 make --no-print-directory proofs
   step reset_x           taskset -c 0-3 make --no-print-directory reset-x
   step loop_latency      taskset -c 0-3 make --no-print-directory loop-latency
