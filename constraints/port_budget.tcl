@@ -43,6 +43,10 @@ proc port_budget {clock direction side budget} {
   }
   set role [bdm_session_role]
   if {$role eq ""} {
+    # The flow's parasitics differ from the extraction's, and a partition
+    # output missed hold by 1 ps at sign-off with the window alone (run 39),
+    # so the flow keeps 0.03 ns more on each side.
+    set guard [expr {$guard + ($side eq "max" ? 0.03 : -0.03)}]
     if {![dict exists $::bdm_reference_pins $clock]} {
       dict set ::bdm_reference_pins $clock [at_mean_arrival $clock]
     }

@@ -663,7 +663,9 @@ against the mean wherever the mean lies in the window. Equal trees give
 equal budgets, and a session that times the partitions as views takes the
 same budgets as one that times them as gates. The flow times both corners
 in one session, which holds one delay a port, so it counts from the
-register nearest the mean at every corner, with the same window.
+register nearest the mean at every corner, with the window and 0.03 ns
+more, which covers the difference between its parasitics and the
+extraction's.
 
 6.2 Partition timing views
 --------------------------

@@ -92,9 +92,12 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 
 ::bdm_coupling_slack nominal slow max
 ::bdm_coupling_slack nominal fast min
+source $::env(BDM_FLOW)/common/partial_nets.tcl
+set partial_nets [::bdm_partial_nets $block]
+::bdm_coupling_log "nets with partial parasitics: [llength $partial_nets] [lmap net $partial_nets {$net getName}]"
 read_spef -corner slow $coupling_dir/slow_x$factor.spef
 set coupled_setup [::bdm_coupling_slack "x$factor before" slow max]
-if {$coupled_setup >= 0} {
+if {$coupled_setup >= 0 && ![llength $partial_nets]} {
   ::bdm_coupling_log "setup met with coupling x$factor, layout left as it is"
   return
 }
@@ -122,7 +125,7 @@ global_route -start_incremental
 # Upsizing the weak drivers of coupled wires is what the repair finds
 # first. Buffer removal and downsizing are left out, since either would
 # undo wires whose extracted parasitics are still in use.
-if {[catch {
+if {$coupled_setup < 0 && [catch {
   repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_size_down -verbose
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $::env(REPORTS_DIR)/coupling_eco_after.rpt
@@ -200,6 +203,9 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
+foreach net $partial_nets {
+  dict set touched [$net getName] $net
+}
 foreach inst [concat $changed $rewired] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]

@@ -17,6 +17,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 # placement as it was.
 set ::env(CAP_MARGIN) 35
 
+# Routed BIST data nets into the macros came out 9% above the macros' slew
+# limit at the slow corner (run 39), so slew keeps a reserve as well.
+set ::env(SLEW_MARGIN) 20
+
 # ----------------------------------------------------------------------------
 # Antenna diodes at the macro inputs
 # ----------------------------------------------------------------------------

@@ -57,6 +57,9 @@ proc ::bdm_eco_report {label} {
 }
 
 ::bdm_eco_report before
+source $::env(BDM_FLOW)/common/partial_nets.tcl
+set partial_nets [::bdm_partial_nets $block]
+::bdm_eco_log "nets with partial parasitics: [llength $partial_nets] [lmap net $partial_nets {$net getName}]"
 
 # Cells and their masters and places before the ECO
 set before [dict create]
@@ -340,11 +343,18 @@ set estimated_means [::bdm_region_means $block]
 set estimated_pairs [::bdm_eco_pair_latencies $block]
 set estimated_mean [mean_clock_arrival clk slow]
 
+# Every region is brought to the region that came out latest, which gets
+# no buffer. A region that steps past it loses or resizes its buffers in
+# the second pass.
+set latest_region [lindex [lsort -real -stride 2 -index 1 -decreasing $extracted_means] 0]
 foreach pass {1 2} {
   set means_now [::bdm_region_means $block]
-  set latest [tcl::mathfunc::max {*}[lmap region [dict keys $extracted_means] {
-    ::bdm_eco_now [dict get $extracted_means $region] [dict get $estimated_means $region] [dict get $means_now $region]}]]
+  set latest [::bdm_eco_now [dict get $extracted_means $latest_region] \
+    [dict get $estimated_means $latest_region] [dict get $means_now $latest_region]]
   dict for {region extracted} $extracted_means {
+    if {$region eq $latest_region} {
+      continue
+    }
     set now [::bdm_eco_now $extracted [dict get $estimated_means $region] [dict get $means_now $region]]
     ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
       [list ::bdm_region_mean $block $region] [expr {[dict get $means_now $region] + $latest - $now}] \
@@ -382,8 +392,11 @@ dict for {name pins} [::bdm_eco_clock_nets $block] {
 ::bdm_eco_log "clock nets changed by the balance: [llength $balance_nets]"
 
 # Back to the extracted parasitics and the platform's layer table. The
-# new nets keep their global-route estimates.
+# balance's edits leave nets marked for update, which only a placement
+# estimate clears (EST-0104 in the repair below otherwise). The new nets
+# keep that estimate.
 source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 foreach {corner scale} $::env(BDM_RC_SCALE) {
   read_spef -corner $corner $::env(BDM_ECO_BASE)/6_final_$corner.spef
 }
@@ -808,7 +821,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set touched [dict create]
-foreach net [concat $keepout_nets $split_nets $coupling_nets $balance_nets] {
+foreach net [concat $keepout_nets $split_nets $coupling_nets $balance_nets $partial_nets] {
   dict set touched [$net getName] $net
 }
 foreach inst $changed {

@@ -28,6 +28,11 @@ export BDM_BRANCH_LEAF  = sg13g2_buf_8
 
 export SKIP_CTS_REPAIR_TIMING = 1
 
+# Routing moved a memory branch by up to 0.044 ns from its global-route
+# estimate (run 39), so the balance on global routes retaps a branch
+# outside half the tolerance that the routed layout is held to.
+export BDM_MACRO_CLOCK_BALANCE = 0.03
+
 # ORFS unsets SDC_FILE before the tree step, and the port budgets must be
 # read again against the built tree.
 export BDM_SDC_FILE := $(SDC_FILE)

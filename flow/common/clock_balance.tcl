@@ -76,7 +76,7 @@ proc ::bdm_grt_memories {block} {
   ::bdm_estimate
   set register_latency [mean_clock_arrival clk slow]
   set target [expr {$register_latency - $::env(BDM_MACRO_CLOCK_ADVANCE)}]
-  set tolerance $::env(BDM_MACRO_CLOCK_TOLERANCE)
+  set tolerance $::env(BDM_MACRO_CLOCK_BALANCE)
   set taps [::bdm_clock_taps $block clk]
   foreach branch [::bdm_grt_branches $block] {
     lassign $branch pin trunk x y
