@@ -700,8 +700,8 @@ if {[catch {
   # set_max_delay from those pins.
   set resets {rst_n ring_rst_n}
   unset_path_exceptions -hold -from [get_ports $resets]
-  set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-  set_input_delay {*}$ring -min 0.0 [get_ports ring_rst_n]
+  set_input_delay {*}[port_budget clk input min 0.0] [get_ports rst_n]
+  set_input_delay {*}[port_budget ring_clk input min 0.0] [get_ports ring_rst_n]
   set reset_loads [dict create]
   foreach end [find_timing_paths -path_delay min -scenes fast -from [get_ports $resets] \
                  -sort_by_slack -slack_max $::env(BDM_ECO_RESET_HOLD) \
