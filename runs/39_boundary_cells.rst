@@ -74,3 +74,45 @@ falls with its slew (``wr_data[5]``: 0.834, 0.774, 0.693 and 0.577 ns),
 as the input buffer's delay grows. A data pin's capacitance is now that of
 its buffer, its diode and up to 50 um of wire (``wr_data[5]``: 15.4 fF at
 the slow corner).
+
+Sign-off of the layout
+======================
+
+The sign-off command read this layout in one full run and, after a fix of
+the port-budget helper, which did not know the command's name of the
+typical corner, once more for its timing, power and drop checks. Lock,
+design, bench, gate-level simulation, coverage, mutants, equivalence,
+placement, routing, antenna, grid, DRC, LVS, power and drop passed. Setup
+reads +0.734 ns at the slow corner, on a clock gate's enable from
+``rst_n``, against +0.667 ns in release 1.3. Three checks failed:
+
+.. code-block:: text
+
+   output_hold/func/fast_1p32V_m40C -0.000913 ns, u_so_pack.data_q[18]$_DFFE_PP_/Q to so_data[18]
+   slew/func/slow_1p08V_125C 4 pins over; worst u_bank0_lo.u_macro/A_BIST_DIN[23] 0.6465 ns (at most 0.5952)
+   parasitics: 1 of 32614 loaded nets have no or partial parasitics (unrouted or open?): spare_8_lo_41
+
+- The output misses hold by 1 ps. The flow had met the same budget with
+  its own parasitics, so the flow's budgets now keep 0.03 ns more than
+  sign-off's on each side.
+- The memory BIST data nets picked up the diodes and were repaired at
+  global route to the macros' limit, and the routed wire took them 9%
+  over it. Repair at global route now keeps 20% of every slew limit.
+- The spare tie net's wire is whole, as LVS shows, but one of its
+  segments meets another in mid-segment, and extraction stops there, so
+  two pins of a spare NAND had no parasitics. The fill step now asks the
+  timer for drivers with partial parasitics and routes their nets again,
+  and so does the top's ECO.
+
+The stricter antenna check passes on this GDS with no marker at all:
+
+.. code-block:: text
+
+   ANTENNA_STRICT PASS bdm_part largest 0.00: 0 gates above 220 on 0 nets, 0 from 200 to 220 on 0 nets, 0 without ratio (0 markers, 0 gate shapes)
+
+The clock report puts the register mean 0.004 ns from its reference at
+the slow corner and three bank macros within their advance, but
+``u_bank1_hi`` at 0.822 ns, 0.018 ns below the tolerance. Routing moved
+that branch by 0.044 ns from its global-route estimate, so the balance at
+global route now retaps a branch outside half the tolerance. None of
+these fixes has been built in this run.

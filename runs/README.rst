@@ -74,6 +74,11 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 38    bdm_top   ECO sign-off  225102b   +0.567    0         +0.078     0         0     9.911
 38    bdm_part  coupling x2   225102b   +0.070    \-        +0.025     \-        \-    1.997
 38    bdm_top   coupling x2   225102b   +0.068    \-        +0.024     \-        \-    9.911
+39    bdm_part  global route  75aa77f   +0.20     0         +0.05      0         \-    1.997
+39    bdm_part  GDS           75aa77f   +0.602    0         +0.047     0         0     1.997
+39    bdm_part  sign-off      75aa77f   +0.734    0         -0.001     \-        \-    1.997
+40    bdm_top   global route  b162d8a   +0.11     0         +0.05      0         \-    9.911
+40    bdm_top   ECO, GDS      15aac38   +0.417    0         +0.073     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -93,6 +98,12 @@ Release  Commit    Run    Content
 1.3      225102b   38     The acquisition marker and the REVISION register in
                           metal on release 1.2, with spare cells alone
 =======  ========  =====  ====================================================
+
+A release is built again from its own commit: clone the project, check
+out the commit (``git checkout 225102b`` for release 1.3) and run
+``make signoff`` with an empty ``build/``. Release 1.3's patches, change
+scripts and ECO configurations are kept in that commit's ``eco/`` and
+``signoff/`` folders.
 
 Release 1.2
 -----------

@@ -1,0 +1,71 @@
+=====================================================
+Run 40: top around run 39, regions balanced in the ECO
+=====================================================
+
+The top was built on 8 threads around the partition of run 39, with its
+new memory diodes and port budgets, and its closure ECO now measures the
+clock regions and the partition pairs on the extracted parasitics of the
+routed top and brings them back to their targets before its own repair
+(*Bowral-BDM specification*, section 6).
+
+First ECO
+=========
+
+The first ECO stopped in its slew repair::
+
+   [ERROR EST-0104] inconsistent parasitics state
+   Error: density_fill.tcl, 18 EST-0104
+
+The balance measures on global routes, and its edits leave nets marked
+for update that only a placement estimate clears, as in the route step.
+The ECO now makes that estimate before it reads the extracted parasitics
+again. Its balance had also chased its own overshoot: each pass took the
+latest region of the moment as the target, and a region that one delay
+buffer took 0.06 ns past it became the target of the second pass. The
+predicted spread after the balance was 0.089 ns. The target is now the
+region that came out latest on the extracted parasitics, which gets no
+buffer, so a region that steps past it loses or resizes its buffers in
+the second pass.
+
+Second ECO
+==========
+
+.. code-block:: text
+
+   ECO: clock region spine_north  2.882 ns extracted, 2.882 ns after the balance (slow)
+   ECO: clock region strip_west   2.856 ns extracted, 2.856 ns after the balance (slow)
+   ECO: clock region strip_east   2.786 ns extracted, 2.891 ns after the balance (slow)
+   ECO: clock region strip_centre 2.853 ns extracted, 2.853 ns after the balance (slow)
+   ECO: clock region spine_south  2.820 ns extracted, 2.898 ns after the balance (slow)
+   ECO: clock pair pair_u_part0_u_part1         lead 1.147 ns after the balance (slow)
+   ECO: clock pair pair_u_part2_u_part3         lead 1.184 ns after the balance (slow)
+
+Two regions took delay buffers and four clock nets changed. The clock
+report on the final layout and parasitics of the ECO gives the figures of
+the following table at the slow corner.
+
+=========================  ==============  ==============  ==============
+Figure                     Target          Run 38          Run 40
+=========================  ==============  ==============  ==============
+Region spread              60 ps           0.104 ns        0.033 ns
+Pair leads                 1.10 +-0.10 ns  1.086 to 1.179  1.143 to 1.183
+Top memory advances        0.90 +-0.06 ns  0.850 to 0.906  0.889, 0.915
+Mean against reference     +-0.10 ns       \-              +0.009 ns
+=========================  ==============  ==============  ==============
+
+The routed spread of 33 ps meets the specification's aim of 60 ps, where
+the three releases before had 0.103 to 0.207 ns. The flow's own final
+report of the ECO reads setup +0.417 ns and hold +0.073 ns, against
++0.415 ns and +0.070 ns in release 1.3.
+
+Faults found in the ECO's log
+=============================
+
+The ECO's reset hold repair in shift mode still named the budget
+variables that the SDC no longer sets, so it logged a failure and went on
+without that repair::
+
+   ECO: coupling hold check failed, nominal parasitics restored: can't read "core": no such variable
+
+It now takes the minimum input delays from the port-budget helper
+(commit 2c7b657). The layout of this run therefore lacks that repair.
