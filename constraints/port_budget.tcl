@@ -4,6 +4,7 @@
 
 source /opt/signoff/sdc.tcl
 set ::bdm_reference_pins {}
+set ::bdm_reference_means {}
 
 # A budget counts from its clock's reference latency at the session's
 # corner (::bdm_reference, set by each level's SDC), not from a register of
@@ -51,6 +52,14 @@ proc port_budget {clock direction side budget} {
       dict set ::bdm_reference_pins $clock [at_mean_arrival $clock]
     }
     return [list {*}[dict get $::bdm_reference_pins $clock] -$side [expr {$budget + $guard}]]
+  }
+  # A session of ideal clocks (the sign-off command's early run) reads a
+  # mean arrival of 0 and counts from the ideal edge.
+  if {![dict exists $::bdm_reference_means $clock]} {
+    dict set ::bdm_reference_means $clock [mean_clock_arrival $clock]
+  }
+  if {[dict get $::bdm_reference_means $clock] < 0.01} {
+    return [list -clock $clock -$side $budget]
   }
   set latency [dict get $::bdm_reference $clock $role]
   set sign [expr {$direction eq "input" ? 1 : -1}]

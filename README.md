@@ -20,22 +20,20 @@ mesh over the whole die.
 
 Release 1.3 is commit 225102b, signed off in run 38, one
 `SIGNOFF_RECORD=1 make signoff` on a fresh clone (44 of 44 steps passed).
-It is a metal-only engineering change of release 1.2 (commit e746be7, run
-34), made with the spare cells that 1.2 placed (*Bowral-BDM
-specification*, section 10). A burst whose pilot amplitude is below 64
-reports lag code 0xF in its status, and ring address 0x06 reads the
-REVISION register, 0x01. The run rebuilt release 1.2's databases, equal to
-their recorded checksums, and gave SIGNOFF PASS with `--release` for both
-ECO configurations, with no cell added, removed, moved or resized. Each
-level's GDS differs from release 1.2's on Metal1 to Metal5 and Via1 to
-Via4 alone, so those nine masks are made again.
+It is a metal-only engineering change of release 1.2 that added the
+acquisition marker and the REVISION register with spare cells. It is
+rebuilt by `make signoff` at its own commit.
 
-The RTL, testbench, model and vectors of release 1.2 stay as released
-(`git diff e746be7 -- rtl tb model tests/cases` is empty), and the change is
-kept as patches in `eco/`. `make` at the newest commit rebuilds release
-1.2's databases, which the change checks against their recorded checksums.
-The release history and the detail of open items are in
-[runs/README.rst](runs/README.rst).
+HEAD is a candidate for release 1.4, a base-layer respin of both levels
+from RTL that holds release 1.3's function in its sources. It puts one
+buffer at each partition pin, a diode beside every switching memory
+input, port budgets on a fixed reference latency, partition views with
+input-slew tables, and a balance of the top's clock regions on the
+extracted parasitics in the top's closure ECO (*Bowral-BDM
+specification*, sections 5.3, 5.4, 6.1 and 6.2). Its trial builds are
+runs 39 and 40; release 1.4 is declared only when one `make signoff` of a
+fresh clone passes. The release history and the detail of open items are
+in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
