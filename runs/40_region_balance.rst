@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run 40: top around run 39, regions balanced in the ECO
-=====================================================
+======================================================
 
 The top was built on 8 threads around the partition of run 39, with its
 new memory diodes and port budgets, and its closure ECO now measures the
@@ -69,3 +69,36 @@ without that repair::
 
 It now takes the minimum input delays from the port-budget helper
 (commit 2c7b657). The layout of this run therefore lacks that repair.
+
+Sign-off of the layout
+======================
+
+The sign-off command's full run on this layout passed every check of the
+layout and its timing (29 checks, DRC with the release bars included) and
+failed two that read other runs: ``levels``, since the partition's own
+report of run 39 failed, and ``record``, whose power counts each
+partition at that report's figure, which the failed run did not give.
+Setup reads +0.558 ns at the slow corner and hold +0.0018 ns, on the
+reset synchronizer's removal in shift mode at the fast corner
+(``ring_rst_n`` to ``u_ring.u_ring_rst_sync.stage2``), which the skipped
+repair above would have covered. Release 1.3 read +0.567 ns and +0.078 ns.
+
+The stricter antenna check passes on the top's GDS, with the partitions
+inside. No gate of a partition or a memory is marked. Five top gates lie
+between 200 and 220, the largest at 203.86:
+
+=============  ==========================  ======  ====================================
+Net            Gate                        Ratio   Cause
+=============  ==========================  ======  ====================================
+desc_addr[7]   hold9574/A (delay cell)     203.86  Chip input, 108 um of wire to a hold
+                                                   delay cell, no driver on the die
+desc_data[43]  hold9584/A (delay cell)     202.51  The same, 109 um
+data_s3[48]    slot_len[0][7] scan input   201.60  371 um of Metal2 on a scan path,
+                                                   driver joined only above Metal2
+ch_data[23]    hold9454/A (delay cell)     201.23  Chip input, 125 um, mostly Metal5
+net8743        data_s1[113] data input     200.91  Repeater 490 um away, Metal3 run
+=============  ==========================  ======  ====================================
+
+The flow's own check, which reads the LEF's antenna areas, passes each of
+these. A diode beside each top input's first gate would take the first,
+second and fourth below 200.
