@@ -102,3 +102,26 @@ net8743        data_s1[113] data input     200.91  Repeater 490 um away, Metal3 
 The flow's own check, which reads the LEF's antenna areas, passes each of
 these. A diode beside each top input's first gate would take the first,
 second and fourth below 200.
+
+Partition views against the gates
+=================================
+
+``make view-accuracy`` timed this top once with the partitions of run 39
+as their slew-table views and once flat. Every pin lies within 0.05 ns of
+the gates at every corner, and the check passes. The worst differences,
+view minus flat, are given in the following table, in ns.
+
+=======  =================  ==================  ================
+Corner   Functional pins    Scan pins           Release 1.3
+=======  =================  ==================  ================
+slow     -0.042 (input      -0.036 (input       +0.287 (input
+         hold)              hold)               hold)
+typ      +0.030 (input      -0.028 (input       +0.151
+         setup)             hold)
+fast     +0.023 (input      -0.020 (input       +0.084
+         setup)             hold)
+=======  =================  ==================  ================
+
+The scan pins, whose budgets moved by 0.32 to 0.35 ns between the view
+and flat sessions in release 1.3, now agree within 0.036 ns, since both
+sessions take the same fixed reference latency.
