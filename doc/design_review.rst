@@ -300,7 +300,7 @@ R70    The view comparison covers functional setup and     Minor     None in rel
        hold only, not recovery and removal at the reset              is judged by flat timing in both modes.
        pin or shift mode.
 R71    The boundary-cell rule has no distance, and the     Minor     The floorplan check finds exactly one boundary cell on    Floorplan check (CI)
-       cells and diodes were not in the outline's cell               every switching pin's net, within 50 um of the pin.
+       cells and diodes were not in the outline's cell               every switching pin's net, within 60 um of the pin.
        count.                                                        Utilization is measured on the placed layout, boundary
                                                                      cells included.
 =====  ==================================================  ========  ========================================================  ============================

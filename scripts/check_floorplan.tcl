@@ -454,7 +454,7 @@ if {[setting BDM_PORT_INPUT_CELL] ne ""} {
       continue
     }
     if {[llength $buffers] != 1 || [llength $others] || ([$bterm getIoType] eq "INPUT" && $diodes != 1)
-        || ![$net getDoNotTouch]} {
+        || ![$net isDoNotTouch]} {
       lappend faults $name
       continue
     }

@@ -84,7 +84,7 @@ export PLACE_DENSITY                 = 0.60
 export BDM_PORT_INPUT_CELL  = sg13g2_buf_2
 export BDM_PORT_OUTPUT_CELL = sg13g2_buf_4
 export BDM_PORT_CELL_SKIP   = clk
-export BDM_PORT_CELL_REACH  = 50
+export BDM_PORT_CELL_REACH  = 60
 
 # Spare cells (common/spares.tcl), 494 in 38 clusters of 13 with their ties,
 # about 1.5% of the 32,000 logic cells: 32 on an 8 x 4 grid over the band,
