@@ -122,6 +122,14 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 global_route -start_incremental
 
+# The repair estimates the nets that it changes. From global routes it
+# stopped on a net whose guides missed three of its pins (RSZ-0074, run
+# 41), so it estimates them from placement, and the extracted parasitics
+# are read again over that estimate.
+estimate_parasitics -placement
+read_spef -corner slow $coupling_dir/slow_x$factor.spef
+read_spef -corner fast $coupling_dir/fast.spef
+
 # Upsizing the weak drivers of coupled wires is what the repair finds
 # first. Buffer removal and downsizing are left out, since either would
 # undo wires whose extracted parasitics are still in use.
