@@ -125,3 +125,22 @@ fast     +0.023 (input      -0.020 (input       +0.084
 The scan pins, whose budgets moved by 0.32 to 0.35 ns between the view
 and flat sessions in release 1.3, now agree within 0.036 ns, since both
 sessions take the same fixed reference latency.
+
+``make top-view-accuracy`` passes on this layout (2,094 port checks, none
+optimistic beyond the margins of the integration notes). Flat timing
+passes in both modes, one corner a session, with the budgets of the fixed
+reference. Its figures are given in the following table against release
+1.3 (run 38).
+
+=====================  ===========  ===========
+Figure (func mode)     Run 38       Run 40
+=====================  ===========  ===========
+Setup, slow            +2.090 ns    +1.480 ns
+Hold, fast             +0.110 ns    +0.190 ns
+=====================  ===========  ===========
+
+The setup figure is 0.61 ns lower. Its path runs from a partition's BIST
+busy flop through the new output buffer (0.38 ns) into the top's BIST
+gather logic, where a ``sg13g2_nor4_2`` and a ``sg13g2_nor2b_1`` on long
+wires take 1.40 and 1.58 ns. The top's repair leaves them, since the path
+has 1.48 ns to spare.
