@@ -1,0 +1,60 @@
+=====================================================
+Run 41: first ``make signoff`` of the 1.4 candidate
+=====================================================
+
+A fresh clone of commit d8069f2, with an empty ``build/``, ran
+``SIGNOFF_RECORD=1 make signoff`` from 03:22 UTC on 23 December 2026: both
+levels from RTL with the partition on 14 threads and the top on 10, as
+release 1.2 was built. Two earlier starts of the same run (commits
+7ab9db0 and 2c7b657) were stopped within minutes, the first for the
+top ECO's reset repair fault of run 40 and the second to take in the fill
+step's coupling repair of commit d8069f2.
+
+The run does not give a release. The partition's own sign-off run fails
+on slew and parasitics, its doubled-coupling repair stops on a tool error,
+and the top's ``levels`` check then fails on the partition's report. The
+figures and the open faults are recorded here for the next run.
+
+Partition
+=========
+
+.. code-block:: text
+
+   [INFO FLW-0963] Port cells: 208 input buffers with diodes, 47 output drivers, 0 of them added here
+   [INFO FLW-0964] Antenna diodes at the macro inputs: 612
+   COUPLING_ECO: nets with partial parasitics: 1 spare_8_lo_41
+   COUPLING_ECO: x2 before        slow  setup  -0.538 ns
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_35672_/Y' and net '_06217_' at grid (918000, 702000): found route to 1 pins, expected 4
+   COUPLING_ECO: setup repair failed, going on with the cells changed so far: RSZ-0074
+
+Global route had no overflow and +0.13 ns of setup (+0.05 ns hold), and
+balanced the bank macros to 0.863 to 0.894 ns of advance, within half
+their tolerance. The sign-off command's record run of the partition gives
+setup +0.748 ns and hold +0.035 ns, and 15 of its 17 checks of the layout
+pass. Two fail:
+
+.. code-block:: text
+
+   slew/func/slow_1p08V_125C: 4 pins over; worst u_bank0_lo.u_macro/A_BIST_DIN[23] 0.8 ns (at most 0.5952)
+   slow_1p08V_125C: 1 of 32626 loaded nets have no or partial parasitics (unrouted or open?): spare_8_lo_41
+
+- One ``sg13g2_buf_1`` (``fanout12074``) drives the BIST data bit of four
+  macro pins spread over 394 um, two buffers and two diodes. Repair at
+  global route kept its reserve of 20% on the estimate, and the routed
+  wire took the slew to 0.8 ns. A slew repair on the extracted parasitics,
+  as the top's closure ECO has, is the fix that the partition lacks.
+- The spare tie net of run 39 came out of detailed routing with the same
+  mid-segment junction. The fill step found it and routed it again, and
+  the router laid the same wire, so routing it again is no fix.
+- The doubled-coupling repair stopped on RSZ-0074 at its first change, so
+  the partition keeps -0.538 ns at twice the coupling, and the coupling
+  check fails. The repair had passed on run 39's layout with the same
+  script. Three changes were tried on this run's routed partition in a
+  copy of the fill step, each ending the same way or worse: estimating
+  the changed nets from placement (the commit of this run) still built
+  them from global routes; starting the router's incremental mode only
+  after the repair crashed the repair (signal 11 in
+  ``rsz::BaseMove::replaceCell``); marking every net with a diode changed
+  (683 nets), and routing the partition globally afresh before the
+  repair, both stopped on the same net. The net has four pins and
+  complete guides.
