@@ -79,6 +79,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 39    bdm_part  sign-off      75aa77f   +0.734    0         -0.001     \-        \-    1.997
 40    bdm_top   global route  b162d8a   +0.11     0         +0.05      0         \-    9.911
 40    bdm_top   ECO, GDS      15aac38   +0.417    0         +0.073     0         0     9.911
+41    bdm_part  global route  d8069f2   +0.13     0         +0.05      0         \-    1.997
+41    bdm_part  sign-off      d8069f2   +0.748    0         +0.035     \-        \-    1.997
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -153,37 +155,41 @@ ns in the partition, because the push-idle gate loaded the BIST busy
 flop's own net. The change now reads a buffered copy of that signal
 (design review R57), and run 38 reads +0.070 ns, as release 1.2.
 
+Release 1.4 candidate
+---------------------
+
+Release 1.4 is a base-layer respin of both levels from RTL, with release
+1.3's function in the sources, one buffer at each partition pin, diodes
+beside every switching memory input, port budgets on a fixed reference
+latency, partition views with input-slew tables and the top's clock
+regions balanced on extracted parasitics (design review R58 to R71). Runs
+39 and 40 built it on 8 threads and met the targets that release 1.3
+missed: the views within 0.042 ns of the gates at every pin, the regions
+within 0.033 ns, and no antenna ratio above 220 under the stricter deck.
+Run 41, its first ``make signoff``, did not pass (its record gives the
+three faults of the partition), so HEAD remains a candidate.
+
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- Partition views: input hold reads up to 0.287 ns optimistic at the slow
-  corner on ``wr_data`` bits (runs 34 and 38), where a view lumps the
-  partition's inner wire on the pin while the gates see its resistance. The
-  views take their data slews from the release 1.1 top. Slews measured on
-  the 1.2 top cut the figure to 0.077 ns (run 36), but with them the top
-  view comparison fails on five scan inputs (design review R45), so they are
-  not used. The scan pins read up to 0.384 ns apart in functional mode,
-  because the top's port budgets take their reference register from the
-  mean clock arrival. Sign-off holds because flat timing through the
-  partition pins passes (hold +0.110 ns fast, run 38).
-- Clock regions spread 0.104 ns after routing (runs 34 and 38), against
-  the specification's routed aim of 60 ps; the strip's regions come out
-  earlier than the spine's. The pairs and memories are within their
-  tolerances.
-- Two mutants survive with reasons that are not proved (top 16 and
-  partition 93), partition mutant 106 cannot be shown by any cell fault in
-  the kit's macro model, and three unreached branches keep reasons that are
-  not constants.
-- The top's doubled-coupling setup figure reads +0.068 ns in release 1.3
-  against +0.232 ns in release 1.2 on the same path with equal delays
-  (run 38), because the input budget's reference register, the one nearest
-  the mean clock arrival, changed between the two layouts.
-- A stricter copy of the kit's antenna deck reports ratios up to 260.3 against the rule's 200 on a memory
-  input of each partition, 227.5 on a partition pin and up to 206.8 on
-  buffers of the top's closure ECO, equal in releases 1.2 and 1.3 (run
-  38). The sign-off antenna check and the kit's own deck pass.
+- Run 41: one memory BIST data net reaches 0.8 ns of slew against the
+  macros' 0.595 ns, since the partition has no slew repair on extracted
+  parasitics; the spare tie net ``spare_8_lo_41`` is laid with a
+  mid-segment junction that extraction reads open, and routing it again
+  lays the same wire; the partition's doubled-coupling repair stops on
+  RSZ-0074 at its first change and leaves -0.538 ns, after three tried
+  workarounds.
+- Bank macro ``u_bank1_hi`` came out 0.822 ns of advance after routing in
+  run 39, against 0.90 +-0.06 ns. The balance at global route now aims at
+  half the tolerance (0.863 to 0.894 ns in run 41); the routed figure of
+  that change is not yet measured.
+- Five top gates read 200.9 to 203.9 under the stricter antenna deck (run
+  40), three of them hold-delay cells on chip inputs with no driver on the
+  die. A diode beside each top input's first gate would clear three.
+- Top mutant 16 survives with a reason that no proof decides, and three
+  branches are reached only on gates or keep unproved reasons.
 - Neither DRC run checks density.
 - The partition exceeds the plan's first estimate of 18,000 cells by 41%;
   the specification's estimate is corrected to the measured count.

@@ -69,24 +69,40 @@ marked as estimates rest on placement parasitics or the planned power.
 | Channels between partitions | at most 30 um | 19.66 um | run 08 |
 
 
+## Candidate 1.4
+
+Figures of the candidate's trial builds (runs 39 and 40, the partition
+and the top on 8 threads) and of its first `make signoff` (run 41), against
+release 1.3. Run 41 did not pass (see the open items).
+
+| Target | Specification | Release 1.3 (run 38) | Candidate | Source |
+|---|---|---|---|---|
+| Partition views against gates | every pin within 0.05 ns, all checks and corners | input hold up to 0.287 ns optimistic | within 0.042 ns, scan pins within 0.036 ns | `make view-accuracy`, run 40 |
+| Clock regions after routing | spread at most 60 ps (slow) | 0.104 ns | 0.033 ns, pairs and memories within | `make clock-report`, run 40 |
+| Stricter antenna deck | no gate above 200; 200 to 220 listed | 260.3 (memory input), 227.5 (partition pin) | partition: no marker; top: 203.86, five top gates listed | `make antenna-strict`, runs 39 and 40 |
+| Port budgets | fixed reference, mean within 0.10 ns | register nearest the mean | mean +0.004 ns (partition), +0.009 ns (top) | `make clock-report`, runs 39 and 40 |
+| Top sign-off timing | met at both corners | +0.567 ns / +0.078 ns | +0.558 ns / +0.002 ns (reset repair then skipped, since fixed) | sign-off, run 40 |
+| Partition sign-off timing | met at both corners | +0.667 ns / +0.038 ns | +0.748 ns / +0.035 ns | sign-off, run 41 |
+| Flat timing | met in both modes | +2.090 ns / +0.110 ns | +1.480 ns / +0.190 ns | `make flat-timing`, run 40 |
+
 ## Closed and open
 
-Closed: the full-size RTL, model and testbench; release 1.2 (run 34);
-release 1.3 (run 38), with its specification, tests, review (design review
-R46 to R57), sign-off at the release bars, GDS comparison, hand-off with
-marked spare tables and one constraint file a mode and corner, and every own
-check passing on the changed layouts. CI passes on fresh clones of
-225102b and 3e50004 with an empty HOME (22 of 22 steps, 11 to 13 minutes).
+Closed: the full-size RTL, model and testbench with release 1.3's function
+folded in; releases 1.2 (run 34) and 1.3 (run 38); for the candidate, the
+written change and its review (design review R58 to R71), the boundary
+cells, slew-table views, fixed port budgets and the top's region balance,
+each met on the trial layouts (runs 39 and 40).
 
-Open (detail in [runs/README.rst](runs/README.rst)):
+Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Partition views: input hold up to 0.287 ns optimistic against the 0.05 ns
-  aim; the newer slews that cut it to 0.077 ns fail the top view check
-  (design review R45).
-- Clock region spread 0.104 ns against the aim of 60 ps.
-- Antenna ratios up to 260.3 under a stricter copy of the kit's deck,
-  equal in releases 1.2 and 1.3 (the sign-off check passes).
-- Two unproved mutant reasons, three unreached branches, no density check.
+- Run 41: a memory BIST data net 0.8 ns against the macros' 0.595 ns slew
+  limit, a spare tie net that extraction reads open, and the partition's
+  doubled-coupling repair stopping on a tool error (RSZ-0074) at -0.538 ns.
+- A bank macro's advance 0.822 ns against 0.90 +-0.06 ns after routing in
+  run 39; the balance now aims at half the tolerance (0.863 to 0.894 ns at
+  global route in run 41).
+- Top mutant 16's reason unproved; three branches reached only on gates or
+  with unproved reasons; no density check.
 
 ## Building and testing
 
