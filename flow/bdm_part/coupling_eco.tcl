@@ -93,7 +93,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 ::bdm_coupling_slack nominal slow max
 ::bdm_coupling_slack nominal fast min
 source $::env(BDM_FLOW)/common/partial_nets.tcl
-set partial_nets [::bdm_partial_nets $block]
+lassign [::bdm_partial_parasitics $block] partial_nets partial_cells
 ::bdm_coupling_log "nets with partial parasitics: [llength $partial_nets] [lmap net $partial_nets {$net getName}]"
 read_spef -corner slow $coupling_dir/slow_x$factor.spef
 set coupled_setup [::bdm_coupling_slack "x$factor before" slow max]
@@ -170,7 +170,19 @@ dict for {name nets} $pins_before {
 # Legalize the new and resized cells only
 # ----------------------------------------------------------------------------
 
-set changed {}
+# Routed again in place, such a net came out the same (run 41), so each
+# cell whose pins its parasitics miss moves by one site first.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $partial_cells {
+  lassign [$inst getLocation] x y
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setDoNotTouch $kept
+  ::bdm_coupling_log "moved [$inst getName] by one site, its net's parasitics missed it"
+}
+
+set changed $partial_cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -183,7 +195,7 @@ foreach inst [$block getInsts] {
   if {$old ne [[$inst getMaster] getName]} {
     lappend changed $inst
     ::bdm_coupling_log "resized $name: $old to [[$inst getMaster] getName]"
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $partial_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

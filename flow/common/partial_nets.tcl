@@ -5,13 +5,24 @@
 # A route can join a pin with a wire that meets another in mid-segment,
 # which the layout holds but the extraction does not follow, so the pins
 # beyond it are left without parasitics (a spare tie net in run 39). The
-# timer lists such drivers as partially unannotated. Their nets are routed
-# again by the hook that asks for them.
+# timer lists such drivers as partially unannotated, each with the pins
+# that its parasitics miss.
 proc ::bdm_partial_nets {block} {
+  return [lindex [::bdm_partial_parasitics $block] 0]
+}
+
+# Cells whose pins those parasitics miss
+proc ::bdm_partial_cells {block} {
+  return [lindex [::bdm_partial_parasitics $block] 1]
+}
+
+# {nets cells}
+proc ::bdm_partial_parasitics {block} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set text [sta::redirect_string_end]
   set nets {}
+  set cells {}
   set listed 0
   foreach line [split $text \n] {
     if {[string match "Found * partially unannotated drivers." $line]} {
@@ -28,7 +39,15 @@ proc ::bdm_partial_nets {block} {
       }
       set net [get_nets -quiet -of_objects $pin]
       lappend nets [$block findNet [get_full_name $net]]
+    } elseif {$listed && [regexp {^  (\S+)/[^/\s]+$} $line -> name]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "partial parasitics: no cell $name"
+      }
+      if {$inst ni $cells} {
+        lappend cells $inst
+      }
     }
   }
-  return $nets
+  return [list $nets $cells]
 }
