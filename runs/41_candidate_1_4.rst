@@ -45,7 +45,10 @@ pass. Two fail:
   as the top's closure ECO has, is the fix that the partition lacks.
 - The spare tie net of run 39 came out of detailed routing with the same
   mid-segment junction. The fill step found it and routed it again, and
-  the router laid the same wire, so routing it again is no fix.
+  the router laid the same wire. The fill step now first moves the cell
+  whose pins the parasitics miss by one site (commit 607e03d). On this
+  run's routed partition, in a copy of the fill step, the net then
+  extracts whole: the timer finds no partially annotated driver.
 - The doubled-coupling repair stopped on RSZ-0074 at its first change, so
   the partition keeps -0.538 ns at twice the coupling, and the coupling
   check fails. The repair had passed on run 39's layout with the same
@@ -58,3 +61,13 @@ pass. Two fail:
   (683 nets), and routing the partition globally afresh before the
   repair, both stopped on the same net. The net has four pins and
   complete guides.
+
+Top
+===
+
+The top's closure ECO found no net with partial parasitics, balanced the
+regions to a predicted spread of 0.050 ns (3.078 to 3.128 ns at the slow
+corner, from 0.121 ns as extracted), brought the pair leads to 1.090 and
+1.102 ns, and repaired the reset synchronizers' removal in shift mode,
+which read down to -0.110 ns without coupling. Its doubled-coupling repair
+went from -1.987 to +0.050 ns.

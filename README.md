@@ -91,7 +91,8 @@ Closed: the full-size RTL, model and testbench with release 1.3's function
 folded in; releases 1.2 (run 34) and 1.3 (run 38); for the candidate, the
 written change and its review (design review R58 to R71), the boundary
 cells, slew-table views, fixed port budgets and the top's region balance,
-each met on the trial layouts (runs 39 and 40).
+each met on the trial layouts (runs 39 and 40). CI passes on a fresh
+clone of 814be20 with an empty HOME (21 of 21 steps).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
