@@ -911,8 +911,8 @@ Hand-off constraints       Each level, mode and corner of the hand-off timed
                            from its own files and the kit's Liberty, against
                            the sign-off figures (``scripts/handoff_check.py``)
 Timing views               The partition views against flat timing, pin by
-                           pin, with no functional pin more than 0.05 ns
-                           optimistic at any corner, and the top views against
+                           pin, every pin within 0.05 ns either way at every
+                           corner, and the top views against
                            gate-level timing within the margins of the
                            integration notes, section 10
                            (``scripts/view_accuracy.tcl``,
@@ -920,8 +920,17 @@ Timing views               The partition views against flat timing, pin by
 Routed clock figures       Region spread against the routed aim, partition
                            clock-pin leads and memory advances against their
                            tolerances (section 6), at the slow corner on both
-                           levels' routed layouts
+                           levels' routed layouts, and each level's mean
+                           arrival within the window of its port-budget
+                           reference at both corners
                            (``flow/common/clock_report.tcl``)
+Stricter antenna deck      The kit's antenna deck made stricter at run time,
+                           on both levels' final GDS, each gate above 200
+                           listed by net and none above 220 (section 5.4,
+                           ``scripts/antenna_strict.py``)
+Boundary cells             One buffer within 60 um of each switching
+                           partition pin, on a net kept from repair, with its
+                           diode at an input (``scripts/check_floorplan.tcl``)
 Flat timing                Setup and hold through the partition pins with both
                            levels' netlists and parasitics
                            (``scripts/flat_timing.tcl``)
