@@ -12,7 +12,8 @@ step's coupling repair of commit d8069f2.
 
 The run does not give a release. The partition's own sign-off run fails
 on slew and parasitics, its doubled-coupling repair stops on a tool error,
-and the top's ``levels`` check then fails on the partition's report. The
+the top's port budgets miss because its clock latency came out above its
+reference, and the top's ``levels`` check fails on the partition's report. The
 figures and the open faults are recorded here for the next run.
 
 Partition
@@ -71,3 +72,31 @@ corner, from 0.121 ns as extracted), brought the pair leads to 1.090 and
 1.102 ns, and repaired the reset synchronizers' removal in shift mode,
 which read down to -0.110 ns without coupling. Its doubled-coupling repair
 went from -1.987 to +0.050 ns.
+
+The top's sign-off run with ``--release`` passed 29 checks and failed
+``levels`` and ``sdc``:
+
+.. code-block:: text
+
+   fail input_delay/func: ch_data[0], ch_data[100], ch_data[101] and 135 more: [-0.3213, 5.279] ns against the mean clock arrival at slow_1p08V_125C (min at most 0, max at least 5.4)
+
+The register mean of this top is 2.951 ns at the slow corner, 0.221 ns
+above the reference of 2.73 ns that release 1.3's layout gave and 0.212 ns
+above run 40's top (2.739 ns), whose tree was built on 8 threads around
+another partition. The window of 0.10 ns therefore does not hold a tree
+that is not tuned to it. The reference must become a designed latency that
+the tree step reaches, by delay at the root of the trunk, or be derived
+again with a wider window (design review R60).
+
+The stricter antenna check fails on the partition of this run:
+
+.. code-block:: text
+
+   227.07  Ant.b_Metal4  bdm_part  407.84  161.70  net9186  u_bank1_lo.u_macro/A_ADDR[4]
+      net net9186: nearest diode macro_diode_595/A 59.6 um, loads 1, routed um Metal2 4.1, Metal3 23.8, Metal4 415.9, Metal5 5.3
+
+The memory input's diode was legalized 59.6 um from the pin among the
+diodes of its neighbours, and the router joined it above Metal4, so the
+Metal4 run counts unprotected. Diodes at the memory pins must be kept
+within a few microns of their pin, or given a place of their own outside
+the halo before legalization.

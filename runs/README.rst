@@ -180,7 +180,10 @@ The open items of the design are listed below with their latest figures.
   mid-segment junction that extraction reads open, and routing it again
   lays the same wire; the partition's doubled-coupling repair stops on
   RSZ-0074 at its first change and leaves -0.538 ns, after three tried
-  workarounds.
+  workarounds; the top's register mean came out 2.951 ns at the slow
+  corner against its reference of 2.73 +-0.10 ns, so its port budgets fail
+  the sign-off's ``sdc`` check; a memory input reads 227.07 under the
+  stricter antenna deck, with its diode legalized 60 um away.
 - Bank macro ``u_bank1_hi`` came out 0.822 ns of advance after routing in
   run 39, against 0.90 +-0.06 ns. The balance at global route now aims at
   half the tolerance (0.863 to 0.894 ns in run 41); the routed figure of

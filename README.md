@@ -79,8 +79,8 @@ release 1.3. Run 41 did not pass (see the open items).
 |---|---|---|---|---|
 | Partition views against gates | every pin within 0.05 ns, all checks and corners | input hold up to 0.287 ns optimistic | within 0.042 ns, scan pins within 0.036 ns | `make view-accuracy`, run 40 |
 | Clock regions after routing | spread at most 60 ps (slow) | 0.104 ns | 0.033 ns, pairs and memories within | `make clock-report`, run 40 |
-| Stricter antenna deck | no gate above 200; 200 to 220 listed | 260.3 (memory input), 227.5 (partition pin) | partition: no marker; top: 203.86, five top gates listed | `make antenna-strict`, runs 39 and 40 |
-| Port budgets | fixed reference, mean within 0.10 ns | register nearest the mean | mean +0.004 ns (partition), +0.009 ns (top) | `make clock-report`, runs 39 and 40 |
+| Stricter antenna deck | no gate above 200; 200 to 220 listed | 260.3 (memory input), 227.5 (partition pin) | partition: no marker (run 39), 227.07 on a memory input (run 41); top: 203.86, five top gates listed (run 40) | `make antenna-strict` |
+| Port budgets | fixed reference, mean within 0.10 ns | register nearest the mean | partition +0.004 ns (run 39); top +0.009 ns (run 40), +0.221 ns in run 41, not met | `make clock-report`, sign-off `sdc` |
 | Top sign-off timing | met at both corners | +0.567 ns / +0.078 ns | +0.558 ns / +0.002 ns (reset repair then skipped, since fixed) | sign-off, run 40 |
 | Partition sign-off timing | met at both corners | +0.667 ns / +0.038 ns | +0.748 ns / +0.035 ns | sign-off, run 41 |
 | Flat timing | met in both modes | +2.090 ns / +0.110 ns | +1.480 ns / +0.190 ns | `make flat-timing`, run 40 |
@@ -97,8 +97,11 @@ clone of 814be20 with an empty HOME (21 of 21 steps).
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
 - Run 41: a memory BIST data net 0.8 ns against the macros' 0.595 ns slew
-  limit, a spare tie net that extraction reads open, and the partition's
-  doubled-coupling repair stopping on a tool error (RSZ-0074) at -0.538 ns.
+  limit, a spare tie net that extraction reads open, the partition's
+  doubled-coupling repair stopping on a tool error (RSZ-0074) at -0.538 ns,
+  the top's clock latency 0.221 ns above its port-budget reference (the
+  tree is not yet tuned to it), and a memory input at 227.07 under the
+  stricter antenna deck.
 - A bank macro's advance 0.822 ns against 0.90 +-0.06 ns after routing in
   run 39; the balance now aims at half the tolerance (0.863 to 0.894 ns at
   global route in run 41).
