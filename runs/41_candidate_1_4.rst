@@ -3,7 +3,8 @@ Run 41: first ``make signoff`` of the 1.4 candidate
 =====================================================
 
 A fresh clone of commit d8069f2, with an empty ``build/``, ran
-``SIGNOFF_RECORD=1 make signoff`` from 03:22 UTC on 23 December 2026: both
+``SIGNOFF_RECORD=1 make signoff`` from 03:22 to 05:15 UTC on 23 December
+2026: both
 levels from RTL with the partition on 14 threads and the top on 10, as
 release 1.2 was built. Two earlier starts of the same run (commits
 7ab9db0 and 2c7b657) were stopped within minutes, the first for the
@@ -100,3 +101,32 @@ diodes of its neighbours, and the router joined it above Metal4, so the
 Metal4 run counts unprotected. Diodes at the memory pins must be kept
 within a few microns of their pin, or given a place of their own outside
 the halo before legalization.
+
+Tally
+=====
+
+.. code-block:: text
+
+   make signoff: end 2026-12-23 05:15:05 UTC
+   signoff: 28 passed, 6 failed, 1 listed misses
+
+The six failures are the two sign-off runs (``bdm_part`` on slew and
+parasitics, ``bdm_top`` on ``sdc`` and ``levels``), the stricter antenna
+check (the memory input above), the coupling check and its test, which
+stop on the spare tie net's partial parasitics before they judge slack,
+and the hand-off check's test. The listed miss is the clock report, which
+puts the top's mean 0.221 ns above its reference and, with it, the
+descriptor table's advance at 1.081 ns against 0.90 +-0.06 ns. The
+hand-off test's case of a budget without its reference latency left the
+burst inputs 1.86 ns less pessimistic, where their paths have more than
+3 ns of slack, so the hand-off's worst slacks still equalled sign-off's
+and the case did not fail as it must. It needs a budget whose paths set
+a worst slack.
+
+These passed: the GDS and views of both levels, the closure ECO with
+the regions at 0.040 ns of routed spread, both full DRC decks, scan flush
+of both levels, BIST on the final netlists, reset, loop latency, proofs,
+flat timing in both modes, the hand-off and its check, and both view
+comparisons. The partition's slew-table views lie within 0.05 ns of the
+gates at every pin and corner on this release build too (typical +0.030
+ns, fast +0.023 ns on ``rst_n``; scan pins within 0.030 ns).

@@ -81,6 +81,7 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 40    bdm_top   ECO, GDS      15aac38   +0.417    0         +0.073     0         0     9.911
 41    bdm_part  global route  d8069f2   +0.13     0         +0.05      0         \-    1.997
 41    bdm_part  sign-off      d8069f2   +0.748    0         +0.035     \-        \-    1.997
+41    bdm_top   sign-off      d8069f2   +0.618    0         +0.028     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -183,7 +184,9 @@ The open items of the design are listed below with their latest figures.
   workarounds; the top's register mean came out 2.951 ns at the slow
   corner against its reference of 2.73 +-0.10 ns, so its port budgets fail
   the sign-off's ``sdc`` check; a memory input reads 227.07 under the
-  stricter antenna deck, with its diode legalized 60 um away.
+  stricter antenna deck, with its diode legalized 60 um away; the
+  hand-off check's test case of a lost reference moves no worst path.
+  Run 41 passed 28 of its 34 steps.
 - Bank macro ``u_bank1_hi`` came out 0.822 ns of advance after routing in
   run 39, against 0.90 +-0.06 ns. The balance at global route now aims at
   half the tolerance (0.863 to 0.894 ns in run 41); the routed figure of

@@ -77,8 +77,8 @@ release 1.3. Run 41 did not pass (see the open items).
 
 | Target | Specification | Release 1.3 (run 38) | Candidate | Source |
 |---|---|---|---|---|
-| Partition views against gates | every pin within 0.05 ns, all checks and corners | input hold up to 0.287 ns optimistic | within 0.042 ns, scan pins within 0.036 ns | `make view-accuracy`, run 40 |
-| Clock regions after routing | spread at most 60 ps (slow) | 0.104 ns | 0.033 ns, pairs and memories within | `make clock-report`, run 40 |
+| Partition views against gates | every pin within 0.05 ns, all checks and corners | input hold up to 0.287 ns optimistic | within 0.042 ns, scan pins within 0.036 ns (run 40); passes in run 41 | `make view-accuracy` |
+| Clock regions after routing | spread at most 60 ps (slow) | 0.104 ns | 0.033 ns, pairs and memories within (run 40); 0.040 ns in run 41 | `make clock-report` |
 | Stricter antenna deck | no gate above 200; 200 to 220 listed | 260.3 (memory input), 227.5 (partition pin) | partition: no marker (run 39), 227.07 on a memory input (run 41); top: 203.86, five top gates listed (run 40) | `make antenna-strict` |
 | Port budgets | fixed reference, mean within 0.10 ns | register nearest the mean | partition +0.004 ns (run 39); top +0.009 ns (run 40), +0.221 ns in run 41, not met | `make clock-report`, sign-off `sdc` |
 | Top sign-off timing | met at both corners | +0.567 ns / +0.078 ns | +0.558 ns / +0.002 ns (reset repair then skipped, since fixed) | sign-off, run 40 |
@@ -100,8 +100,9 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
   limit, a spare tie net that extraction reads open, the partition's
   doubled-coupling repair stopping on a tool error (RSZ-0074) at -0.538 ns,
   the top's clock latency 0.221 ns above its port-budget reference (the
-  tree is not yet tuned to it), and a memory input at 227.07 under the
-  stricter antenna deck.
+  tree is not yet tuned to it), a memory input at 227.07 under the
+  stricter antenna deck, and the hand-off check's test, whose case of a
+  lost reference moves no worst path (28 of 34 steps passed).
 - A bank macro's advance 0.822 ns against 0.90 +-0.06 ns after routing in
   run 39; the balance now aims at half the tolerance (0.863 to 0.894 ns at
   global route in run 41).
