@@ -130,3 +130,9 @@ flat timing in both modes, the hand-off and its check, and both view
 comparisons. The partition's slew-table views lie within 0.05 ns of the
 gates at every pin and corner on this release build too (typical +0.030
 ns, fast +0.023 ns on ``rst_n``; scan pins within 0.030 ns).
+
+Pictures
+========
+
+The routed layouts of this run, as the flow's final report draws them,
+are ``41_bdm_part_route.png`` and ``41_bdm_top_route.png`` in this folder.
