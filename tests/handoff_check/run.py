@@ -54,14 +54,22 @@ def split_file(text, marker, name):
 
 
 BURST_IN = r"^(set_input_delay  -clock clk -max )([-\d.]+)( \$burst_in)$"
+BURST_IN_MIN = r"^(set_input_delay  -clock clk -min )([-\d.]+)( \$burst_in)$"
 
 
 def lost_reference(text):
-    """The burst inputs' budget without the slow corner's reference latency."""
-    match = re.search(BURST_IN, text, flags=re.MULTILINE)
-    if not match:
-        raise SystemExit(f"run.py: no match of '{BURST_IN}' in the hand-off constraints")
-    return edit_pattern(text, BURST_IN, f"\\g<1>{float(match.group(2)) - 1.86:.3f}\\g<3>")
+    """The burst inputs' budgets without the slow corner's reference latency.
+
+    The maximum delay alone moves paths with more than 3 ns of slack, which
+    the worst slack does not show (run 41). Without the reference the
+    minimum delay comes 1.86 ns early, and the inputs' hold sets the worst
+    hold slack."""
+    for pattern in (BURST_IN, BURST_IN_MIN):
+        match = re.search(pattern, text, flags=re.MULTILINE)
+        if not match:
+            raise SystemExit(f"run.py: no match of '{pattern}' in the hand-off constraints")
+        text = edit_pattern(text, pattern, f"\\g<1>{float(match.group(2)) - 1.86:.3f}\\g<3>")
+    return text
 
 
 # Case: level, file, edit of the file, session, words the failure must print.
