@@ -137,6 +137,16 @@ export BDM_CLOCK_LAYER_RES = Metal2 0.00044 Metal3 0.00044 Metal4 0.00044 Metal5
 export POST_DENSITY_FILL_TCL      = $(BDM_FLOW)/bdm_part/coupling_eco.tcl
 export BDM_COUPLING_FACTOR        = 2
 export BDM_COUPLING_MARGIN        = 0.10
+# Repair at global route keeps a reserve on estimates only, so the fill step
+# sizes up each cell that drives a pin within 10% of its slew or
+# capacitance limit on the extracted wires.
+export BDM_COUPLING_LIMIT_RESERVE = 10
+# Hold without coupling at the fast corner is repaired to a margin. The
+# repair's session counts the port budgets from one register, which at the
+# fast corner is clocked 0.06 ns ahead of the mean that the check takes as
+# reference, and an output at +0.031 ns in the repair read -0.003 ns in the
+# check (a trial on run 41's partition).
+export BDM_COUPLING_HOLD_MARGIN   = 0.06
 export BDM_COUPLING_SDC           = $(BDM_CONSTRAINTS)/bdm_part.func.sdc
 export BDM_COUPLING_FILL_CELLS    = $(FILL_CELLS)
 export BDM_COUPLING_ANTENNA_ITER  = $(MAX_REPAIR_ANTENNAS_ITER_DRT)

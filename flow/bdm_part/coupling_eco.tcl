@@ -35,6 +35,87 @@ proc ::bdm_coupling_slack {label corner side} {
   return $slack
 }
 
+# Pins within BDM_COUPLING_LIMIT_RESERVE percent of their slew or
+# capacitance limit at the slow corner, as {kind pin value limit}
+proc ::bdm_coupling_limit_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 200 -digits 3 -scenes slow
+  set text [sta::redirect_string_end]
+  set pins {}
+  set kind ""
+  foreach line [split $text \n] {
+    if {[regexp {^max (slew|capacitance)} $line -> kind]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) \((MET|VIOLATED)\)} \
+      $line -> name limit value slack]} {
+      continue
+    }
+    if {$limit > 0 && $slack / $limit <= $::env(BDM_COUPLING_LIMIT_RESERVE) / 100.0} {
+      lappend pins [list $kind $name $value $limit]
+    }
+  }
+  return $pins
+}
+
+# Cells that drive those pins, each once
+proc ::bdm_coupling_limit_drivers {{log 1}} {
+  set drivers {}
+  foreach entry [::bdm_coupling_limit_pins] {
+    lassign $entry kind name value limit
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] != 1} {
+      if {$log} {
+        ::bdm_coupling_log "$kind $name: no single driving cell, left as it is"
+      }
+      continue
+    }
+    set inst [[sta::sta_to_db_pin $driver] getInst]
+    if {![[$inst getMaster] isBlock] && $inst ni $drivers} {
+      lappend drivers $inst
+    }
+    if {$log} {
+      ::bdm_coupling_log [format "%s %s: %s against %s, driven by %s (%s)" $kind $name $value $limit \
+        [$inst getName] [[$inst getMaster] getName]]
+    }
+  }
+  return $drivers
+}
+
+# The next larger drive of a cell's family that keeps every limit with its
+# reserve, else the largest
+proc ::bdm_coupling_upsize {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*)_([0-9]+)$} $master -> family drive]} {
+    return ""
+  }
+  set sizes {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp "^${family}_(\[0-9\]+)\$" [$candidate getName] -> size] && $size > $drive} {
+        lappend sizes [list $size [$candidate getName]]
+      }
+    }
+  }
+  set name ""
+  foreach entry [lsort -integer -index 0 $sizes] {
+    set name [lindex $entry 1]
+    replace_cell [$inst getName] $name
+    if {$inst ni [::bdm_coupling_limit_drivers 0]} {
+      break
+    }
+  }
+  return $name
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -95,9 +176,14 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 source $::env(BDM_FLOW)/common/partial_nets.tcl
 lassign [::bdm_partial_parasitics $block] partial_nets partial_cells
 ::bdm_coupling_log "nets with partial parasitics: [llength $partial_nets] [lmap net $partial_nets {$net getName}]"
+# The macros' slew limit is checked on the extracted wires here, since
+# repair at global route sees only estimates (a BIST data net of run 41
+# came out at 0.8 ns against 0.595 ns).
+set limit_drivers [::bdm_coupling_limit_drivers]
+::bdm_coupling_log "cells driving pins within $::env(BDM_COUPLING_LIMIT_RESERVE)% of a limit: [llength $limit_drivers]"
 read_spef -corner slow $coupling_dir/slow_x$factor.spef
 set coupled_setup [::bdm_coupling_slack "x$factor before" slow max]
-if {$coupled_setup >= 0 && ![llength $partial_nets]} {
+if {$coupled_setup >= 0 && ![llength $partial_nets] && ![llength $limit_drivers]} {
   ::bdm_coupling_log "setup met with coupling x$factor, layout left as it is"
   return
 }
@@ -113,6 +199,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 set pins_before [::bdm_coupling_pin_nets $block]
+
+# Each cell that drives a pin near its limit is sized up on the nominal
+# extracted wires.
+if {[llength $limit_drivers]} {
+  read_spef -corner slow $coupling_dir/slow.spef
+  foreach inst $limit_drivers {
+    set old [[$inst getMaster] getName]
+    set new [::bdm_coupling_upsize $inst]
+    ::bdm_coupling_log "limit repair [$inst getName]: $old to [expr {$new eq "" ? "no larger size" : $new}]"
+  }
+  set left [::bdm_coupling_limit_pins]
+  ::bdm_coupling_log "pins within the reserve of a limit after the repair: [llength $left]"
+  read_spef -corner slow $coupling_dir/slow_x$factor.spef
+  set coupled_setup [::bdm_coupling_slack "x$factor sized" slow max]
+}
 
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -132,9 +233,11 @@ read_spef -corner fast $coupling_dir/fast.spef
 
 # Upsizing the weak drivers of coupled wires is what the repair finds
 # first. Buffer removal and downsizing are left out, since either would
-# undo wires whose extracted parasitics are still in use.
+# undo wires whose extracted parasitics are still in use, and so is
+# rebuffering, which builds each net's tree from global routes and stopped
+# on one whose guides it could not follow (RSZ-0074, run 41).
 if {$coupled_setup < 0 && [catch {
-  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_size_down -verbose
+  repair_timing -setup -setup_margin $margin -skip_buffer_removal -skip_size_down -skip_buffering -verbose
   report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap fanout} \
     -digits 3 > $::env(REPORTS_DIR)/coupling_eco_after.rpt
   ::bdm_coupling_slack "x$factor after" slow max
@@ -142,14 +245,21 @@ if {$coupled_setup < 0 && [catch {
   ::bdm_coupling_log "setup repair failed, going on with the cells changed so far: $message"
 }
 
+# Hold without coupling is repaired with the slow corner at doubled
+# coupling, so that a delay cell never takes the setup that the repair
+# above has just won (a hold cell of a trial left -0.147 ns at twice the
+# coupling).
 if {[catch {
   read_spef -corner slow $coupling_dir/slow.spef
   ::bdm_coupling_slack nominal slow max
+  read_spef -corner slow $coupling_dir/slow_x$factor.spef
   read_spef -corner fast $coupling_dir/fast_x0.spef
-  if {[::bdm_coupling_slack "x0" fast min] < 0} {
-    repair_timing -hold -hold_margin 0 -verbose
+  if {[::bdm_coupling_slack "x0" fast min] < $::env(BDM_COUPLING_HOLD_MARGIN)} {
+    repair_timing -hold -hold_margin $::env(BDM_COUPLING_HOLD_MARGIN) -verbose
     ::bdm_coupling_slack "x0 after" fast min
+    ::bdm_coupling_slack "x$factor after hold" slow max
   }
+  read_spef -corner slow $coupling_dir/slow.spef
   read_spef -corner fast $coupling_dir/fast.spef
   ::bdm_coupling_slack nominal fast min
 } message]} {
