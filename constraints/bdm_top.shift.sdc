@@ -60,7 +60,7 @@ set_load 0.010 [all_outputs]
 
 # Reference latencies of both clocks at each corner and their window, in ns
 set ::bdm_reference {
-  clk      {slow 2.73 typ 1.74 fast 1.20}
+  clk      {slow 3.10 typ 1.98 fast 1.37}
   ring_clk {slow 0.39 typ 0.25 fast 0.17}
 }
 set ::bdm_reference_window 0.10

@@ -260,10 +260,13 @@ R59    The flow's multi-corner session counts the budgets  Serious   The flow's 
        and the hand-off take the fixed reference, so the             while the mean lies within the window. Sign-off, the
        three could differ.                                           views, flat timing and the hand-off constraints all take
                                                                      the fixed form.
-R60    The references are release 1.3's means. The region  Moderate  The clock report fails when a level's mean leaves the     Clock report
-       balance raises the top's mean, and nothing says               window at any corner. The reference is then derived
-       what happens when a mean leaves its window.                   again from the new layout, and the budgets that the
-                                                                     integrator receives change with it. Shift mode uses the
+R60    The references are release 1.3's means. The region  Moderate  The clock report fails when a level's mean leaves the     Clock report, run 41, the
+       balance raises the top's mean, and nothing says               window at any corner. The top's mean left it in run 41    next release run
+       what happens when a mean leaves its window.                   (2.951 ns against 2.73 ns), so its reference became a
+                                                                     designed latency of 3.10 ns that the tree step, the
+                                                                     balance at global route and the closure ECO reach by
+                                                                     delay buffers in front of every region driver
+                                                                     (specification, sections 6 and 6.1). Shift mode uses the
                                                                      same references.
 R61    A view error of 0.05 ns is allowed either way, so   Serious   None in the target. The comparison reports the worst      View accuracy, flat timing
        an optimistic view could pass a top that flat                 optimistic and pessimistic error apart, and flat timing,

@@ -542,7 +542,13 @@ that their size-1 output drives a short root wire and the long wire is
 their enable. Once the subtrees are built, each region whose mean arrival
 is more than 30 ps ahead of the latest region gets buffers in front of its
 driver, sized one at a time, so that the regions, and with them the port
-registers at the west, north and east edges, meet the mean. The regions
+registers at the west, north and east edges, meet the mean. All regions
+then move together, by buffers added in front of every region driver or
+taken out again, until the registers' mean arrival reaches the designed
+latency of 3.10 ns at the slow corner, the port-budget reference of
+section 6.1. The tree came out between 2.74 and 2.95 ns when its regions
+were only evened out to the latest (runs 40 and 41), so every region
+carries delay buffers that a later balance can take out. The regions
 are found from the partitions' outlines, so the scripts need no
 coordinates.
 
@@ -572,7 +578,11 @@ one of these figures is measured again on the global routes and brought
 back to its target by the same means: delay buffers in front of a region
 driver or a pair's spine buffer, sized one at a time and the last two
 together, are added or taken out, and a memory branch outside its tolerance
-is moved to another tap. A tap already driving eight loads is never taken.
+first has the delay buffers in front of its trunk buffer added or taken
+out, and where those cannot bring it back is moved to another tap no later
+than its target, with delay buffers of its own. A tap already driving
+eight loads is never taken, and neither is the net of a delay buffer, which
+stays with its chain so that a later balance can take it out.
 Each change is routed before it is measured, the new cells are then
 legalized, the changed nets are routed again, and setup and hold are
 repaired on the balanced clock. The balance estimates each routing layer
@@ -602,7 +612,10 @@ exceeds the kit's fanout limit.
 Routing moves every figure again. Before its own repair, the closure ECO of
 the top therefore measures the region means, the pair leads and the memory
 advances on the extracted parasitics of the routed top and brings them back
-to the targets of the table above by the same means. The new buffers are
+to the targets of the table above by the same means: the regions first
+to the latest of them and then together to the designed latency, the
+pairs by their spine buffers' delay buffers, and each memory by delay
+buffers in front of its branch's trunk buffer. The new buffers are
 timed with their pins alone until the ECO routes them. The routed aim for
 the spread of the region means is 60 ps at the slow corner, after the ECO.
 The pairs and memories of both levels must stay within their tolerances.
@@ -642,15 +655,21 @@ settings and status handshakes of section 2.
 Every port budget of both levels counts from a fixed reference latency of
 its clock, which stands for the mean clock arrival at the level's registers
 on the routed layout. The references are given in the following table, in
-ns. They come from the routed layouts of release 1.3 (run 38), whose means
-were 1.861, 1.189 and 0.820 ns in the partition, 2.726, 1.739 and 1.203 ns
-on ``clk`` at the top and 0.393, 0.253 and 0.173 ns on ``ring_clk``.
+ns. The partition's and ``ring_clk``'s come from the routed layouts of
+release 1.3 (run 38), whose means were 1.861, 1.189 and 0.820 ns in the
+partition and 0.393, 0.253 and 0.173 ns on ``ring_clk``. The top's ``clk``
+reference is a designed latency, which the tree step, the balance at
+global route and the closure ECO reach at the slow corner (section 6): 3.10
+ns, with the typical and fast figures at the ratios of release 1.3's routed
+means (1.739 and 1.203 ns against 2.726 ns). Its first reference, release
+1.3's mean of 2.73 ns, was not held by a tree evened out only to its
+latest region, which came out at 2.951 ns in run 41.
 
 ==========  ============  ======  ========  ======  ======
 Level       Clock         Slow    Typical   Fast    Window
 ==========  ============  ======  ========  ======  ======
 bdm_part    ``clk``       1.86    1.19      0.82    0.10
-bdm_top     ``clk``       2.73    1.74      1.20    0.10
+bdm_top     ``clk``       3.10    1.98      1.37    0.10
 bdm_top     ``ring_clk``  0.39    0.25      0.17    0.10
 ==========  ============  ======  ========  ======  ======
 

@@ -268,6 +268,45 @@ proc ::bdm_delay_chain {driver} {
   }
 }
 
+# Takes out every delay buffer in front of a driver.
+proc ::bdm_clear_delays {driver} {
+  while {[llength [::bdm_delay_chain $driver]]} {
+    set delay [lindex [::bdm_delay_chain $driver] 0]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set upstream [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $upstream
+  }
+}
+
+# A memory branch whose tap leaves it early gets delay buffers in front of
+# its trunk buffer, named after the branch.
+proc ::bdm_branch_to_target {block pin trunk target tolerance} {
+  set prefix "clk_branch_[string range [$trunk getName] [string length clkbuf_branch_trunk_] end]"
+  ::bdm_delay_to_target $block $trunk $prefix [list ::bdm_pin_latency $pin] $target $tolerance
+}
+
+# A memory branch brought to its target: first by the delay buffers of its
+# present tap, and where those cannot reach it, on a new tap no later than
+# the target with delay buffers of its own. measure brings the parasitics
+# up to date.
+proc ::bdm_branch_retarget {block pin trunk x y target tolerance estimate} {
+  ::bdm_branch_to_target $block $pin $trunk $target $tolerance
+  if {abs([::bdm_pin_latency $pin] - $target) <= $tolerance} {
+    return
+  }
+  ::bdm_clear_delays $trunk
+  {*}$estimate
+  ::bdm_choose_tap $pin $trunk $x $y [::bdm_clock_taps $block clk] $target $tolerance 1
+  {*}$estimate
+  puts [format "Clock branch %-36s tapped on %s, %.3f ns, target %.3f ns" $pin \
+    [[[$trunk findITerm A] getNet] getName] [::bdm_pin_latency $pin] $target]
+  ::bdm_branch_to_target $block $pin $trunk $target $tolerance
+}
+
 # Buffers in front of a driver until the figure that measure returns comes
 # within tolerance of the target, each of the size that brings it closest.
 # Where the figure is late, delay buffers of an earlier pass that stand
@@ -373,15 +412,37 @@ proc ::bdm_region_mean {block region} {
   return [dict get [::bdm_region_means $block] $region]
 }
 
+proc ::bdm_regions_to_target {block target tolerance} {
+  dict for {region mean} [::bdm_region_means $block] {
+    ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
+      [list ::bdm_region_mean $block $region] $target $tolerance
+  }
+}
+
 # A region that comes out early gets buffers in front of its driver, up to
-# the latest region's mean.
+# the latest region's mean. All regions then move together until the
+# register mean reaches its designed latency at the slow corner
+# (BDM_CLOCK_REGISTER_LATENCY, the port-budget reference of the
+# specification), by delay buffers added in front of every region driver
+# or taken out again. A tree whose latest region already lies above the
+# designed latency keeps it, and the clock report shows the miss.
 proc ::bdm_balance_regions {block tolerance} {
   ::bdm_estimate
   set means [::bdm_region_means $block]
   set target [tcl::mathfunc::max {*}[dict values $means]]
-  dict for {region mean} $means {
-    ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
-      [list ::bdm_region_mean $block $region] $target $tolerance
+  ::bdm_regions_to_target $block $target $tolerance
+  if {[info exists ::env(BDM_CLOCK_REGISTER_LATENCY)]} {
+    foreach step {1 2} {
+      set latency [mean_clock_arrival clk slow]
+      set shift [expr {$::env(BDM_CLOCK_REGISTER_LATENCY) - $latency}]
+      puts [format "Clock register mean %.3f ns, designed %.2f ns (slow, %s)" $latency \
+        $::env(BDM_CLOCK_REGISTER_LATENCY) $::bdm_parasitics]
+      if {abs($shift) <= $tolerance} {
+        break
+      }
+      set target [expr {$target + $shift}]
+      ::bdm_regions_to_target $block $target $tolerance
+    }
   }
   dict for {region mean} [::bdm_region_means $block] {
     puts [format "Clock region %-12s mean arrival %.3f ns (slow, %s)" $region $mean $::bdm_parasitics]

@@ -154,6 +154,13 @@ export BDM_PART_CLOCK_TOLERANCE  = 0.10
 # corner. Regions are evened out to 30 ps by buffers in front of their
 # drivers, the smallest step that the buffer sizes give.
 export BDM_CLOCK_TRUNK_SPAN       = 900
+# The register mean is held to a designed latency at the slow corner, the
+# port-budget reference of the specification (section 6.1), by delay
+# buffers in front of every region driver: 3.10 ns, above the 2.74 to
+# 2.95 ns that the tree gave when its regions were only evened out to the
+# latest (runs 40 and 41), so that every region carries delay that a
+# later balance can take out again.
+export BDM_CLOCK_REGISTER_LATENCY = 3.10
 export BDM_CLOCK_REGION_TOLERANCE = 0.03
 export BDM_CLOCK_DELAY_BUFFERS    = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 export BDM_CLOCK_DELAY_STAGES     = 12

@@ -60,8 +60,13 @@ proc ::bdm_tap_branches {branches taps first} {
   foreach branch $branches {
     lassign $branch pin trunk x y advance tolerance
     set target [expr {$register_latency - $advance}]
-    if {$first || abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
-      ::bdm_choose_tap $pin $trunk $x $y $taps $target $tolerance
+    if {$first} {
+      ::bdm_choose_tap $pin $trunk $x $y $taps $target $tolerance 1
+      estimate_parasitics -placement
+      ::bdm_branch_to_target [ord::get_db_block] $pin $trunk $target $tolerance
+    } elseif {abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
+      ::bdm_branch_retarget [ord::get_db_block] $pin $trunk $x $y $target $tolerance \
+        {estimate_parasitics -placement}
     }
   }
 }

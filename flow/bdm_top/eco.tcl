@@ -329,6 +329,10 @@ set clock_nets_before [::bdm_eco_clock_nets $block]
 set extracted_means [::bdm_region_means $block]
 set extracted_pairs [::bdm_eco_pair_latencies $block]
 set extracted_mean [mean_clock_arrival clk slow]
+set extracted_memories [dict create]
+foreach branch [::bdm_grt_branches $block] {
+  dict set extracted_memories [lindex $branch 0] [::bdm_pin_latency [lindex $branch 0]]
+}
 ::bdm_grt_report $block "extracted, before the balance"
 
 set corner_scales {}
@@ -342,24 +346,36 @@ foreach {corner scale} $::env(BDM_RC_SCALE) {
 set estimated_means [::bdm_region_means $block]
 set estimated_pairs [::bdm_eco_pair_latencies $block]
 set estimated_mean [mean_clock_arrival clk slow]
+set estimated_memories [dict create]
+foreach branch [::bdm_grt_branches $block] {
+  dict set estimated_memories [lindex $branch 0] [::bdm_pin_latency [lindex $branch 0]]
+}
 
-# Every region is brought to the region that came out latest, which gets
-# no buffer. A region that steps past it loses or resizes its buffers in
-# the second pass.
+# Every region is first brought to the region that came out latest. All
+# regions then move together until the register mean reaches its designed
+# latency (BDM_CLOCK_REGISTER_LATENCY, the port-budget reference), by
+# delay buffers added in front of the region drivers or taken out of the
+# chains that the tree step and global route left there. A region that
+# steps past its target loses or resizes its buffers in the next pass.
 set latest_region [lindex [lsort -real -stride 2 -index 1 -decreasing $extracted_means] 0]
-foreach pass {1 2} {
+set target [dict get $extracted_means $latest_region]
+set tolerance $::env(BDM_CLOCK_REGION_TOLERANCE)
+foreach pass {1 2 3 4} {
   set means_now [::bdm_region_means $block]
-  set latest [::bdm_eco_now [dict get $extracted_means $latest_region] \
-    [dict get $estimated_means $latest_region] [dict get $means_now $latest_region]]
   dict for {region extracted} $extracted_means {
-    if {$region eq $latest_region} {
-      continue
-    }
     set now [::bdm_eco_now $extracted [dict get $estimated_means $region] [dict get $means_now $region]]
     ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
-      [list ::bdm_region_mean $block $region] [expr {[dict get $means_now $region] + $latest - $now}] \
-      $::env(BDM_CLOCK_REGION_TOLERANCE)
+      [list ::bdm_region_mean $block $region] [expr {[dict get $means_now $region] + $target - $now}] \
+      $tolerance
   }
+  set mean_now [::bdm_eco_now $extracted_mean $estimated_mean [mean_clock_arrival clk slow]]
+  set shift [expr {$::env(BDM_CLOCK_REGISTER_LATENCY) - $mean_now}]
+  ::bdm_eco_log [format "clock regions pass %d: target %.3f ns, register mean %.3f ns, designed %.2f ns (slow)" \
+    $pass $target $mean_now $::env(BDM_CLOCK_REGISTER_LATENCY)]
+  if {abs($shift) <= $tolerance} {
+    break
+  }
+  set target [expr {$target + $shift}]
 }
 
 set mean_now [::bdm_eco_now $extracted_mean $estimated_mean [mean_clock_arrival clk slow]]
@@ -369,6 +385,20 @@ foreach pair [::bdm_grt_pairs $block] {
   set now [::bdm_eco_now [dict get $extracted_pairs $name] [dict get $estimated_pairs $name] $estimate]
   ::bdm_delay_to_target $block $driver "clk_$name" [list ::bdm_pair_latency $pins] \
     [expr {$estimate + $mean_now - $::env(BDM_PART_CLOCK_ADVANCE) - $now}] $::env(BDM_PART_CLOCK_TOLERANCE)
+}
+
+# The memories follow the new mean by delay buffers in front of their
+# branch's trunk buffer, added where a memory is early and taken out where
+# it is late. Branches are not tapped again here.
+set mean_now [::bdm_eco_now $extracted_mean $estimated_mean [mean_clock_arrival clk slow]]
+foreach branch [::bdm_grt_branches $block] {
+  lassign $branch pin trunk
+  set estimate [::bdm_pin_latency $pin]
+  set now [::bdm_eco_now [dict get $extracted_memories $pin] [dict get $estimated_memories $pin] $estimate]
+  ::bdm_branch_to_target $block $pin $trunk \
+    [expr {$estimate + $mean_now - $::env(BDM_MACRO_CLOCK_ADVANCE) - $now}] $::env(BDM_MACRO_CLOCK_BALANCE)
+  set now [::bdm_eco_now [dict get $extracted_memories $pin] [dict get $estimated_memories $pin] [::bdm_pin_latency $pin]]
+  ::bdm_eco_log [format "clock memory %-36s advance %.3f ns after the balance (slow)" $pin [expr {$mean_now - $now}]]
 }
 
 set means_now [::bdm_region_means $block]

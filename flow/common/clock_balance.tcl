@@ -77,12 +77,17 @@ proc ::bdm_grt_memories {block} {
   set register_latency [mean_clock_arrival clk slow]
   set target [expr {$register_latency - $::env(BDM_MACRO_CLOCK_ADVANCE)}]
   set tolerance $::env(BDM_MACRO_CLOCK_BALANCE)
-  set taps [::bdm_clock_taps $block clk]
   foreach branch [::bdm_grt_branches $block] {
     lassign $branch pin trunk x y
     if {abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
-      ::bdm_choose_tap $pin $trunk $x $y $taps $target $tolerance
-      puts [format "Clock branch %-36s retapped on %s, %.3f ns, target %.3f ns" $pin \
+      # At the top a branch carries delay buffers of its own, which are
+      # tried first.
+      if {[info commands ::bdm_branch_retarget] ne ""} {
+        ::bdm_branch_retarget $block $pin $trunk $x $y $target $tolerance ::bdm_estimate
+      } else {
+        ::bdm_choose_tap $pin $trunk $x $y [::bdm_clock_taps $block clk] $target $tolerance
+      }
+      puts [format "Clock branch %-36s on %s, %.3f ns, target %.3f ns" $pin \
         [[[$trunk findITerm A] getNet] getName] [::bdm_pin_latency $pin] $target]
     }
   }

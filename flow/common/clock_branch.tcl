@@ -44,6 +44,11 @@ proc ::bdm_clock_taps {block port} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
+        # A delay buffer's net is left to its chain, which a later balance
+        # may take out.
+        if {[string match clkbuf_*_delay_* [$driver getName]]} {
+          continue
+        }
         set arrival [get_property [get_pins [$driver getName]/X] arrival_max_rise]
         lassign [$driver getLocation] x y
         lappend taps [list $net $arrival $x $y]
@@ -131,7 +136,10 @@ proc ::bdm_pin_latency {pin} {
 # set, only taps within that distance of the leaf are taken, if any are. A
 # tap that already drives BDM_CLOCK_FANOUT loads is passed over, so that a
 # branch never takes a tree net past the kit's fanout limit.
-proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
+#
+# With early set, as where delay buffers may follow the branch, a tap that
+# leaves the pin no later than the target is taken before any later one.
+proc ::bdm_choose_tap {pin trunk x y taps target tolerance {early 0}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set ranked {}
   set reach [expr {[info exists ::env(BDM_BRANCH_REACH)] ? $::env(BDM_BRANCH_REACH) : 1e9}]
@@ -151,7 +159,11 @@ proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
     lassign $tap net arrival tap_x tap_y
     set length [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     set estimate [expr {$arrival + 0.25 + 3e-7 * $length * $length}]
-    lappend ranked [list [expr {abs($estimate - $target)}] $net $tap_x $tap_y]
+    set rank [expr {abs($estimate - $target)}]
+    if {$early && $estimate > $target + $tolerance} {
+      set rank [expr {$rank + 1000.0}]
+    }
+    lappend ranked [list $rank $net $tap_x $tap_y]
   }
   set best ""
   foreach candidate [lrange [lsort -real -index 0 $ranked] 0 7] {
@@ -159,7 +171,11 @@ proc ::bdm_choose_tap {pin trunk x y taps target tolerance} {
     [$trunk findITerm A] disconnect
     [$trunk findITerm A] connect $net
     $trunk setLocation $tap_x $tap_y
-    set error [expr {abs([::bdm_pin_latency $pin] - $target)}]
+    set latency [::bdm_pin_latency $pin]
+    set error [expr {abs($latency - $target)}]
+    if {$early && $latency > $target + $tolerance} {
+      set error [expr {$error + 1000.0}]
+    }
     if {$best eq "" || $error < [lindex $best 0]} {
       set best $candidate
       lset best 0 $error
