@@ -20,6 +20,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# Slew limit
+# A register with a size-1 output drove 0.25 pF at 1.57 ns of slew at the
+# slow corner and lost 1.2 ns with the coupling doubled (run 41), and 65
+# drivers were above 1.0 ns. The flow's repair therefore keeps every net
+# within 1.0 ns, an eighth of the period.
+set_max_transition 1.0 [current_design]
+
 # ----------------------------------------------------------------------------
 # Port drivers and loads
 # ----------------------------------------------------------------------------
