@@ -82,6 +82,9 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 41    bdm_part  global route  d8069f2   +0.13     0         +0.05      0         \-    1.997
 41    bdm_part  sign-off      d8069f2   +0.748    0         +0.035     \-        \-    1.997
 41    bdm_top   sign-off      d8069f2   +0.618    0         +0.028     0         0     9.911
+42    bdm_part  fill trial    cb68feb   +0.565    0         +0.080     \-        \-    1.997
+42    bdm_part  route trial   49870d2   +0.570    0         +0.075     0         0     1.997
+42    bdm_top   ECO trial     5d01d12   +0.235    0         +0.058     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases

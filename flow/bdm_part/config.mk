@@ -147,6 +147,9 @@ export BDM_COUPLING_LIMIT_RESERVE = 10
 # reference, and an output at +0.031 ns in the repair read -0.003 ns in the
 # check (a trial on run 41's partition).
 export BDM_COUPLING_HOLD_MARGIN   = 0.06
+# Rerouting gave back up to 0.14 ns, so the step extracts and checks again
+# after each round of repair, for at most two rounds.
+export BDM_COUPLING_ROUNDS        = 2
 export BDM_COUPLING_SDC           = $(BDM_CONSTRAINTS)/bdm_part.func.sdc
 export BDM_COUPLING_FILL_CELLS    = $(FILL_CELLS)
 export BDM_COUPLING_ANTENNA_ITER  = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
