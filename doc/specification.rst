@@ -1020,6 +1020,11 @@ Proof                               Content
                                     or more while the pass runs and never
                                     below -64, so the pass limit below the
                                     pair is unreachable
+``tests/formal/ch_rx_pick``         Top mutant 16: the second candidate of
+                                    the partition pick changes no output of
+                                    ``ch_rx``, under the assumptions on its
+                                    bank, drain and BIST inputs given with
+                                    the mutant below
 ==================================  ==========================================
 
 Branches that no run reaches are given in the following table with their
@@ -1080,16 +1085,21 @@ top 106   ``rd_sched`` line 398,       Proved to change no output (``rd_issue_sw
 top 108   ``rd_sched`` line 183,       Proved to change no output (``rd_switch_ahead``).
           switch point reloaded in
           every cycle
-top 16    ``ch_rx`` line 114, bit 0    Partitions are taken in round-robin order and
-          of a later candidate in      credits return in arrival order, so the next
-          the partition pick           partition always has a free bank when any has one,
-                                       and the later candidates are never used. After a
-                                       reset or a BIST run the credits come back in slot
-                                       order within 8 cycles, while starts are at least
-                                       192 cycles apart. Not proved. Port traces of all
-                                       12 bench runs with the mutant equal those without
-                                       it, and a mutant in the third or fourth candidate
-                                       would survive in the same way.
+top 16    ``ch_rx`` line 114, bit 0    The mutation sits in the second candidate only.
+          of the second candidate in   Proved to change no output of ``ch_rx``
+          the partition pick           (``ch_rx_pick``). Credits come back one at a time
+                                       in the order the bursts started, and those owed
+                                       after a reset or a BIST run come back in slot
+                                       order while the first burst still holds the
+                                       port, so the next partition has a free bank
+                                       whenever any has one. The proof assumes the BIST
+                                       sequence of ``mbist_top``, banks freed in fill
+                                       order by ``wr_ctrl`` and drained in arrival order
+                                       by ``dec_tx``, as their RTL gives them, and that a
+                                       partition frees a bank before the last soft
+                                       output of its burst leaves, which is not proved.
+                                       The same proof passes with the mutation in the
+                                       third or fourth candidate.
 top 94,   ``freq_seed`` line 85,       Proved to change no output
 110       capture enable inverted      (``freq_seed_capture``): every reader of ``sf``
                                        and ``nominal`` sees the same values in both
