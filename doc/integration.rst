@@ -52,11 +52,16 @@ handshakes of the settings and status buses, which are synchronized inside
 the block. In mode ``shift`` the two clocks may be pulsed apart, because no
 scan chain crosses from one tree to the other.
 
-The clock reaches the block's registers some time after its pin. In the
-signed-off layout of release 1.3 (run 38) the mean register arrival of
-``clk`` is 2.73 ns after the pin at the slow corner, 1.74 ns at the typical
-and 1.20 ns at the fast corner. The top's Liberty views include these
-arrivals in their arcs.
+The clock reaches the block's registers some time after its pin. The
+block's tree holds the mean register arrival of ``clk`` to a designed
+latency of 3.10 ns after the pin at the slow corner, 1.98 ns at the typical
+and 1.37 ns at the fast corner, within 0.10 ns, and that of ``ring_clk`` to
+0.39, 0.25 and 0.17 ns (*Bowral-BDM specification*, section 6.1). In the
+signed-off layout of release 1.4 (run 43) the mean arrival of ``clk`` is
+3.100 ns at the slow corner and 1.368 ns at the fast corner. The
+port budgets of section 4 count from these latencies, and the top's
+Liberty views include the arrivals in their arcs. Release 1.3's ``clk``
+latency was 2.73 ns at the slow corner.
 
 3. Resets
 =========
@@ -114,12 +119,13 @@ the channelizer and descriptor ports are captured by registers at their
 pins. ``dec_ready`` enters the decoder link's handshake logic ahead of its
 registers. The port registers are placed at their pins by fences in the
 top's placement, and their clock arrivals are held within 0.5 ns of their
-mean (0.119 ns on ``clk`` at the slow corner in the sign-off of run 38).
-The time that the chip may use outside the block for each interface is
-given in the following table. Each budget applies to inputs and outputs
+mean, which the sign-off run checks (run 43). The time that the chip may use outside the block for each interface
+is given in the following table. Each budget applies to inputs and outputs
 alike and is counted from the clock edge at the block's port registers,
-taken as their mean clock arrival. For hold, the block assumes that an input changes no
-earlier than that edge (a minimum input delay of 0 ns).
+taken as the reference latency of section 2. Each budget also gives up the
+0.10 ns within which the registers' mean meets that latency. For hold, the
+block assumes that an input changes no earlier than that edge (a minimum
+input delay of 0 ns).
 
 ===================  =========  ========================================  ==============  ===================
 Interface            Edge       Ports                                     Clock           Budget outside
@@ -287,118 +293,52 @@ only that corner loaded, because with both corners loaded the fast view had
 taken the slow clock-to-output. The views are written from the final SDC
 without its driving cell, which would otherwise be counted into every arc.
 
-A view holds one figure a corner for each partition pin and kind of check
-(the setup and hold of each input, the delay of each output), measured from
-the partition's clock pin through the partition's own tree. Every input,
-the clock included, is given the slew with which the top delivers it to the
-four partition pins: the largest of the four as the maximum, for setup and
-clock-to-output, and the smallest as the minimum, for hold. The slew
-matters most at the data pins that drive a delay cell of the partition's
-hold repair, whose delay grows steeply with its input slew. The figures are
-committed, one file a corner, and were measured on the top's sign-off
-layout of release 1.1 (run 26), where the slowest partition sees 0.32 to
-1.65 ns at a data pin at the slow corner (0.64 ns in the median).
+Every switching pin of the partition meets one buffer at the pin
+(*Bowral-BDM specification*, section 5.3), so a pin's capacitance is that
+of its buffer, its diode and a short wire, and no inner wire or hold-delay
+cell hangs on it. Each input check of a view is a table over the input
+slew at 0.03, 0.15, 0.40 and 1.00 ns, written as four views and joined,
+and each input carries a ``max_transition`` of 1.00 ns, so the top's
+repair keeps the partition inputs within the table. Each output carries
+the output buffer's ``max_capacitance`` of 0.3 pF, and its clock-to-output
+is a table over the load. The clock pin is timed at the slew that the
+top's leaf buffer beside it delivers: 0.150 ns at the slow corner, 0.094
+ns typical and 0.059 ns fast. No figure of a view rests on a measured top.
 
 The timing-model writer sets every derate aside while it times the block,
-so a view written from the SDC with its 5% derates and one written with
-none are identical. Each view is therefore timed again after it is written,
-in the same session conditions, with the derates and without them, and the
-difference is added to each setup and hold figure of each input edge. The
-timing without derates reproduces every check figure that the writer
-wrote, and the correction stops on any figure that differs by more than
-2 ps from it. The clock-to-output figures are left as written, because
-the top derates them as cell delays of the view, early and late, which
-gives the partition's own derated delay on both sides.
+so each view is timed again after it is written, in the same session
+conditions, with the derates and without them, and the difference is
+added to each setup and hold figure of each input edge. The clock-to-output
+figures are left as written, because the top derates them as cell delays
+of the view, early and late.
 
 ``make view-accuracy`` times the top once with the partitions as their
 views and once flat, both netlists on one joined parasitics file a corner,
-and compares the worst slack through every partition pin. The difference,
-view minus flat, on the layouts of release 1.3 (run 38) is given in the
-following table, in ns, for the functional pins, which are all but the scan
-pins (a positive figure means that the view is optimistic).
+and compares the worst slack through every partition pin, the scan pins
+included. Both sessions take the port budgets from the same fixed reference
+latency (section 2). The largest difference, view minus flat, on the
+layouts of run 43 is given in the following table for each corner, in ns,
+over 6,096 pin checks (a positive figure means that the view is
+optimistic).
 
-=======  ======  =====  ===================
-Corner   Side    Check  Least to most
-=======  ======  =====  ===================
-slow     input   setup  -0.342 to +0.268
-slow     input   hold   -0.383 to +0.287
-slow     output  setup  -0.036 to +0.021
-slow     output  hold   -0.019 to +0.032
-typ      input   setup  -0.190 to +0.148
-typ      input   hold   -0.203 to +0.151
-typ      output  setup  -0.027 to +0.029
-typ      output  hold   -0.036 to +0.024
-fast     input   setup  -0.107 to +0.080
-fast     input   hold   -0.104 to +0.084
-fast     output  setup  -0.017 to +0.046
-fast     output  hold   -0.048 to +0.015
-=======  ======  =====  ===================
+=======  ===========================  ===========================
+Corner   Functional pins, worst       Scan pins, worst
+=======  ===========================  ===========================
+slow     -0.049 (input hold)          -0.046 (input hold)
+typ      -0.032 (input hold)          -0.032 (input hold)
+fast     +0.023 (input setup)         -0.021 (input hold)
+=======  ===========================  ===========================
 
-The outputs agree within 0.05 ns at every corner. Input setup is optimistic
-by more than 0.05 ns on 80 pins at the slow corner, 36 at the typical and
-19 at the fast corner, up to 0.268 ns on ``u_part3/bd_len[11]``. Most of
-them are ``wr_data``, ``bd_seed``, ``bd_freq`` and ``bd_len`` bits. Input
-hold is optimistic by more than 0.05 ns on 25 ``wr_data`` pins at the slow
-corner, 19 at the typical and 8 at the fast corner, up to 0.287 ns on
-``u_part3/wr_data[126]``. The check judges the functional pins against
-0.05 ns of optimism at every corner, so it fails on these layouts.
-
-Most of the hold error lies in the data slews of the views, which were
-measured on the release 1.1 top. On the top of release 1.2, whose layout
-release 1.3 keeps apart from the metal change, the slews of ``wr_data``,
-``bd_freq`` and ``bd_len`` bits differ from the committed figures by up to
-1.18 ns at the slow corner (run 34). Views written with slews measured on
-that top were at most 0.076 ns optimistic on input hold at the slow corner
-against its gates (run 35). The rest of the error lies in the top's delays.
-A view gives each pin the whole load of the partition's inner wire as a pin
-capacitance, where flat timing sees the wire's resistance shield part of
-it. The top's drivers of these nets, which reach two partitions each, are
-therefore slower in the view session, and the data arrive later than
-through the gates.
-
-The scan pins are timed by the views as ordinary data inputs and outputs.
-In functional mode their input setup reads up to 0.384 ns optimistic and
-their output hold up to 0.351 ns at the slow corner in run 38, with input
-hold and output setup pessimistic by about as much. The difference lies in
-the port budgets, not in the views. The worst path through each scan pin
-runs to a top scan port, whose budget the top's SDC takes from the register
-nearest the mean clock arrival. With the partitions as views, that register
-is ``u_desc_table.pin_data[49]`` (2.588 ns early and 2.860 ns late at the
-slow corner on the layouts of run 38). With the partitions as gates, their
-own registers move the mean, and ``u_part1/u_corr_array.acc_i[10]`` (2.907
-and 3.213 ns) is taken, so the port budgets move by 0.32 to 0.35 ns between
-the two sessions. Sign-off times the top with the views and so with a
-register of the top's own tree. The top views, whose scan ports pass
-through these pins, agree with the gates within 0.031 ns (section 10).
-
-An integrator who times the top with these views must keep the margins of
-the following table, in ns, on the partition pins, or time those paths
-flat. Each margin is the largest optimism of its row in run 38, rounded up
-with at least 5 ps to spare, or 0.01 ns where the row has no optimism.
-
-=======  ======  =====  ==========  ====
-Corner   Side    Check  Functional  Scan
-=======  ======  =====  ==========  ====
-slow     input   setup  0.28        0.39
-slow     input   hold   0.30        0.01
-slow     output  setup  0.03        0.01
-slow     output  hold   0.04        0.36
-typ      input   setup  0.16        0.28
-typ      input   hold   0.16        0.01
-typ      output  setup  0.04        0.01
-typ      output  hold   0.03        0.26
-fast     input   setup  0.09        0.21
-fast     input   hold   0.09        0.01
-fast     output  setup  0.06        0.01
-fast     output  hold   0.03        0.19
-=======  ======  =====  ==========  ====
+Every pin lies within 0.05 ns of the gates either way at every corner, and
+the check passes. The margin table of release 1.3, which asked the
+integrator for up to 0.30 ns on functional input hold and 0.39 ns on scan
+input setup, is withdrawn: a chip that times the top with these views
+needs no margin on the partition pins beyond the 0.05 ns of this table.
 
 Flat timing (``make flat-timing``) remains the reference for paths across
 the partition pins, and the top's closure ECO raises each partition input's
 hold check to the figure that flat timing reads through the gates of both
-levels. In run 38 flat timing passes in both modes, with 2.090 ns of setup
-slack at the slow corner and 0.110 ns of hold slack at the fast corner in
-functional mode.
+levels. In run 43 flat timing passes in both modes and at both corners.
 
 10. Accuracy of the top views
 =============================
@@ -511,8 +451,6 @@ File                           Content
                                the partitions
 ``LEVEL_spares.csv``           Spare cells with type, location in um, orientation,
                                state (free or used) and the net a used one drives
-``LEVEL_eco_gates.tsv``        Gates of the release 1.3 change with their spares
-``LEVEL_eco_nets.txt``         Nets routed again by the release 1.3 change
 ``ir/NET.log``                 Static drop of the rail in the sign-off run
 ``ir/NET.voltage.csv``         Node voltages of the rail
 ``ir/NET.current.csv``         Node currents of the rail
@@ -528,13 +466,11 @@ The top's views and grid come from the closure ECO's layout
 
 The constraints read with the kit's and the macros' Liberty and the
 hand-off files alone. There is one file for each mode and corner, generated
-by ``scripts/handoff_sdc.py`` from the project's constraints and the
-sign-off runs, with every file that a mode's constraints source inlined.
-Their port budgets count from the clock pin of one register of the block,
-the one that the sign-off run found nearest the mean clock arrival of its
-clock, and that register differs by corner, so each file names its
-corner's register. A file must be read in a session that loads its
-corner's Liberty and parasitics. The sign-off figures also need recovery,
+by ``scripts/handoff_sdc.py`` from the project's constraints, with every
+file that a mode's constraints source inlined. Each port budget is written
+as a number: the budget plus or less the reference latency of its clock at
+the file's corner (section 2), widened by the 0.10 ns window. A file must
+be read in a session that loads its corner's Liberty and parasitics. The sign-off figures also need recovery,
 removal and clock-gating checks switched on in the timer. ``make
 handoff-check`` reads each level, mode and corner so, and fails on any
 error, unmatched constraint, unconstrained endpoint, sourced file or slack
@@ -552,16 +488,14 @@ free spare is open. A fix lifts the inputs it needs from their tie nets and
 routes the outputs. The netlist and parasitics of the hand-off already hold
 the tie nets, so the block times as delivered.
 
-The change of release 1.3 uses 12 of the 494 spares of each partition and
-10 of the top's 286 (section 13). The hand-off of run 38 marks them used in
-``LEVEL_spares.csv``, with the net that each drives. Each used spare has
-every input lifted from its tie net and its output routed into the
-block's logic.
+Release 1.4 is built from RTL that holds release 1.3's function, so
+every spare of its layouts is free: 494 in each partition and
+286 at the top in run 43. A spare that a later fix uses is marked
+used in ``LEVEL_spares.csv``, with the net that it drives.
 
 The spare flip-flops are the only registers without a clock. A timer lists
 their clock pins as unclocked, and ``make handoff-check`` accepts exactly the
-flip-flops of the spare table there. Release 1.3 uses no spare flip-flop,
-so all of them are unclocked. A fix that clocks a spare flip-flop splits
+flip-flops of the spare table there, all of which are unclocked. A fix that clocks a spare flip-flop splits
 the nearest clock leaf with the cluster's ``sg13g2_buf_8``, because every
 leaf already drives the kit's fanout limit of eight sinks. The spare
 flip-flops are scan flip-flops off the chains, with ``SCD`` and ``SCE``
@@ -640,3 +574,35 @@ the spares' inputs left. The hand-off lists them by level
 (``LEVEL_eco_nets.txt``), with the gates (``LEVEL_eco_gates.tsv``) and the
 used spares marked in ``LEVEL_spares.csv``.
 
+
+14. Changes in release 1.4
+==========================
+
+Release 1.4 rebuilds both levels from RTL that holds release 1.3's
+function (section 13), so the acquisition marker and the REVISION register
+no longer rest on spare cells. The outline, pin order, pin sides, supply
+taps and grid of both levels are those of release 1.3. Every mask of both
+levels is made again. The changes that the chip sees are given in the
+following table.
+
+==========================  ==================================  ==================================
+Item                        Release 1.3 (run 38)                Release 1.4 (run 43)
+==========================  ==================================  ==================================
+Masks                       Metal1 to Metal5 and Via1 to Via4   Every layer
+                            on release 1.2's base
+Partition pins              Inner wire and hold-delay cells     One ``sg13g2_buf_2`` with a diode
+                            on the pin                          at each input, one ``sg13g2_buf_4``
+                                                                at each output
+Partition input             7.4 fF median, up to                           13.3 fF median, up to
+capacitance (slow)
+Partition views             One figure a check, margins of up   Tables over input slew, within
+                            to 0.39 ns (section 9)              0.05 ns of the gates, no margin
+``clk`` latency (slow)      2.73 ns, the registers' mean        3.10 ns designed, 3.100 ns
+                                                                measured
+Port budgets                From the register nearest the       From the fixed reference latency
+                            mean                                (section 2)
+Stricter antenna deck       260.3 on a memory input, 227.5 on   None above 200 in the partition,
+                            a partition pin                     200.75 on one top register input
+Spare cells                 12 of 494 a partition and 10 of     All free
+                            286 at the top used
+==========================  ==================================  ==================================

@@ -85,6 +85,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 42    bdm_part  fill trial    cb68feb   +0.565    0         +0.080     \-        \-    1.997
 42    bdm_part  route trial   49870d2   +0.570    0         +0.075     0         0     1.997
 42    bdm_top   ECO trial     5d01d12   +0.235    0         +0.058     0         0     9.911
+43    bdm_part  sign-off      497cfce   +0.623    0         +0.067     0         0     1.997
+43    bdm_top   sign-off      497cfce   +0.272    0         +0.056     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -163,42 +165,39 @@ Release 1.4 candidate
 ---------------------
 
 Release 1.4 is a base-layer respin of both levels from RTL, with release
-1.3's function in the sources, one buffer at each partition pin, diodes
-beside every switching memory input, port budgets on a fixed reference
-latency, partition views with input-slew tables and the top's clock
-regions balanced on extracted parasitics (design review R58 to R71). Runs
-39 and 40 built it on 8 threads and met the targets that release 1.3
-missed: the views within 0.042 ns of the gates at every pin, the regions
-within 0.033 ns, and no antenna ratio above 220 under the stricter deck.
-Run 41, its first ``make signoff``, did not pass (its record gives the
-three faults of the partition), so HEAD remains a candidate.
+1.3's function in the sources, one buffer at each partition pin, memory
+diodes fixed beside their pins, port budgets on fixed reference latencies
+with the top's tree held to a designed 3.10 ns, partition views with
+input-slew tables and the top's clock regions balanced on extracted
+parasitics (design review R58 to R71). Runs 39 and 40 were its trial
+builds, run 41 its first ``make signoff``, and run 42 tried run 41's fixes
+on run 41's layouts. Run 43 (commit 497cfce) gave SIGNOFF PASS with
+``--release`` at both levels, the stricter antenna deck, view accuracy and
+flat timing passing, but the top failed the coupling check and the top
+view comparison, and two bank advances missed, so HEAD remains a
+candidate.
 
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- Run 41: one memory BIST data net reaches 0.8 ns of slew against the
-  macros' 0.595 ns, since the partition has no slew repair on extracted
-  parasitics; the spare tie net ``spare_8_lo_41`` is laid with a
-  mid-segment junction that extraction reads open, and routing it again
-  lays the same wire; the partition's doubled-coupling repair stops on
-  RSZ-0074 at its first change and leaves -0.538 ns, after three tried
-  workarounds; the top's register mean came out 2.951 ns at the slow
-  corner against its reference of 2.73 +-0.10 ns, so its port budgets fail
-  the sign-off's ``sdc`` check; a memory input reads 227.07 under the
-  stricter antenna deck, with its diode legalized 60 um away; the
-  hand-off check's test case of a lost reference moves no worst path.
-  Run 41 passed 28 of its 34 steps.
-- Bank macro ``u_bank1_hi`` came out 0.822 ns of advance after routing in
-  run 39, against 0.90 +-0.06 ns. The balance at global route now aims at
-  half the tolerance (0.863 to 0.894 ns in run 41); the routed figure of
-  that change is not yet measured.
-- Five top gates read 200.9 to 203.9 under the stricter antenna deck (run
-  40), three of them hold-delay cells on chip inputs with no driver on the
-  die. A diode beside each top input's first gate would clear three.
-- Top mutant 16 survives with a reason that no proof decides, and three
-  branches are reached only on gates or keep unproved reasons.
+- Run 43: the top's setup at twice the coupling is -1.904 ns on
+  ``u_dec_tx.read_end[1]`` and its output hold without coupling -0.015 ns
+  on ``dec_data[2]``. The closure ECO's own session read -0.433 ns of
+  nominal setup where sign-off reads +0.272 ns, and its repair ended at
+  -1.117 ns; the cause is not confirmed.
+- Run 43: three top scan ports are 0.042 ns optimistic on input setup at
+  the slow corner against the view margin of 0.040 ns.
+- Run 43: bank advances of 0.831 and 0.976 ns against 0.90 +-0.06 ns after
+  routing, with no clock balance in the partition after global route.
+- The top's setup at sign-off fell from +0.567 ns (run 38) to +0.272 ns
+  and its wire grew by 21%; not yet traced.
+- One top register input reads 200.75 under the stricter antenna deck
+  (run 43), within the allowance of 220 and listed in its record.
+- Top mutant 16 is proved to change no output of ``ch_rx`` under an
+  assumption on the partition's bank release that is not proved, and
+  three branches are reached only on gates or keep unproved reasons.
 - Neither DRC run checks density.
 - The partition exceeds the plan's first estimate of 18,000 cells by 41%;
   the specification's estimate is corrected to the measured count.

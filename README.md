@@ -25,15 +25,16 @@ acquisition marker and the REVISION register with spare cells. It is
 rebuilt by `make signoff` at its own commit.
 
 HEAD is a candidate for release 1.4, a base-layer respin of both levels
-from RTL that holds release 1.3's function in its sources. It puts one
-buffer at each partition pin, a diode beside every switching memory
-input, port budgets on a fixed reference latency, partition views with
-input-slew tables, and a balance of the top's clock regions on the
-extracted parasitics in the top's closure ECO (*Bowral-BDM
-specification*, sections 5.3, 5.4, 6.1 and 6.2). Its trial builds are
-runs 39 and 40; release 1.4 is declared only when one `make signoff` of a
-fresh clone passes. The release history and the detail of open items are
-in [runs/README.rst](runs/README.rst).
+from RTL that holds release 1.3's function in its sources: one buffer at
+each partition pin, memory antenna diodes fixed beside their pins, port
+budgets on fixed reference latencies with the top's clock tree held to a
+designed 3.10 ns, partition views with input-slew tables, and the top's
+clock regions balanced on extracted parasitics (*Bowral-BDM
+specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). Its latest
+`make signoff`, run 43 at commit 497cfce, gave SIGNOFF PASS at both levels
+with `--release`, but three own checks missed (below), so 1.4 is not
+declared. The release history and the detail of open items are in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -71,43 +72,43 @@ marked as estimates rest on placement parasitics or the planned power.
 
 ## Candidate 1.4
 
-Figures of the candidate's trial builds (runs 39 and 40, the partition
-and the top on 8 threads) and of its first `make signoff` (run 41), against
-release 1.3. Run 41 did not pass (see the open items).
+Figures of run 43 (commit 497cfce, partition on 14 threads, top on 10)
+against release 1.3 (run 38); the full comparison is in
+[runs/43_release_1_4.rst](runs/43_release_1_4.rst).
 
-| Target | Specification | Release 1.3 (run 38) | Candidate | Source |
+| Target | Specification | Release 1.3 (run 38) | Run 43 | Source |
 |---|---|---|---|---|
-| Partition views against gates | every pin within 0.05 ns, all checks and corners | input hold up to 0.287 ns optimistic | within 0.042 ns, scan pins within 0.036 ns (run 40); passes in run 41 | `make view-accuracy` |
-| Clock regions after routing | spread at most 60 ps (slow) | 0.104 ns | 0.033 ns, pairs and memories within (run 40); 0.040 ns in run 41 | `make clock-report` |
-| Stricter antenna deck | no gate above 200; 200 to 220 listed | 260.3 (memory input), 227.5 (partition pin) | partition: no marker (run 39), 227.07 on a memory input (run 41); top: 203.86, five top gates listed (run 40) | `make antenna-strict` |
-| Port budgets | fixed reference, mean within 0.10 ns | register nearest the mean | partition +0.004 ns (run 39); top +0.009 ns (run 40), +0.221 ns in run 41, not met | `make clock-report`, sign-off `sdc` |
-| Top sign-off timing | met at both corners | +0.567 ns / +0.078 ns | +0.558 ns / +0.002 ns (reset repair then skipped, since fixed) | sign-off, run 40 |
-| Partition sign-off timing | met at both corners | +0.667 ns / +0.038 ns | +0.748 ns / +0.035 ns | sign-off, run 41 |
-| Flat timing | met in both modes | +2.090 ns / +0.110 ns | +1.480 ns / +0.190 ns | `make flat-timing`, run 40 |
+| Sign-off, both levels | SIGNOFF PASS | PASS | PASS at the release bars | sign-off |
+| Partition setup / hold | met at both corners | +0.667 / +0.038 ns | +0.623 / +0.067 ns | sign-off |
+| Top setup / hold | met at both corners | +0.567 / +0.078 ns | +0.272 / +0.056 ns | sign-off |
+| Partition views against gates | every pin within 0.05 ns | up to 0.287 ns optimistic | within 0.049 ns | `make view-accuracy` |
+| Top views against gates | within the stated margins | met | 3 scan ports 0.042 ns against 0.040 ns, not met | `make top-view-accuracy` |
+| Stricter antenna deck | none above 220; 200 to 220 listed | 260.3 | 200.75 (one top register input, listed) | `make antenna-strict` |
+| Top register mean against reference | within 0.10 ns | register nearest the mean | +0.000 ns (3.100 ns) | `make clock-report` |
+| Clock regions after routing | spread at most 60 ps | 0.104 ns | 0.051 ns | `make clock-report` |
+| Bank macro advances | 0.90 +-0.06 ns | within | 0.831 and 0.976 ns on two banks, not met | `make clock-report` |
+| Coupling, doubled / zero | no negative slack | met | partition +0.102 / +0.044 ns; top -1.904 / -0.015 ns, not met | `make coupling-check` |
+| Flat timing, hand-off check | met | met | met | run 43 |
 
 ## Closed and open
 
 Closed: the full-size RTL, model and testbench with release 1.3's function
 folded in; releases 1.2 (run 34) and 1.3 (run 38); for the candidate, the
-written change and its review (design review R58 to R71), the boundary
-cells, slew-table views, fixed port budgets and the top's region balance,
-each met on the trial layouts (runs 39 and 40). CI passes on a fresh
-clone of 814be20 with an empty HOME (21 of 21 steps).
+written change and its review (design review R58 to R71), both sign-off
+runs, the partition views, the fixed port budgets and the top's designed
+latency, the memory diodes and the stricter antenna deck, the partition's
+slew and doubled-coupling repair, and the hand-off with its check (run
+43). CI passes on a fresh clone of 497cfce with an empty HOME (21 of 21
+steps).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Run 41: a memory BIST data net 0.8 ns against the macros' 0.595 ns slew
-  limit, a spare tie net that extraction reads open, the partition's
-  doubled-coupling repair stopping on a tool error (RSZ-0074) at -0.538 ns,
-  the top's clock latency 0.221 ns above its port-budget reference (the
-  tree is not yet tuned to it), a memory input at 227.07 under the
-  stricter antenna deck, and the hand-off check's test, whose case of a
-  lost reference moves no worst path (28 of 34 steps passed).
-- A bank macro's advance 0.822 ns against 0.90 +-0.06 ns after routing in
-  run 39; the balance now aims at half the tolerance (0.863 to 0.894 ns at
-  global route in run 41).
-- Top mutant 16's reason unproved; three branches reached only on gates or
-  with unproved reasons; no density check.
+- The top's doubled-coupling setup (-1.904 ns) and zero-coupling output
+  hold (-0.015 ns), whose cause in the closure ECO is not confirmed.
+- Three top scan ports 2 ps beyond the top views' margin.
+- Two bank macro advances outside 0.90 +-0.06 ns after routing.
+- Top mutant 16's proof rests on an unproved assumption; three branches
+  are reached only on gates or keep unproved reasons; no density check.
 
 ## Building and testing
 
