@@ -57,7 +57,7 @@ block's tree holds the mean register arrival of ``clk`` to a designed
 latency of 3.10 ns after the pin at the slow corner, 1.98 ns at the typical
 and 1.37 ns at the fast corner, within 0.10 ns, and that of ``ring_clk`` to
 0.39, 0.25 and 0.17 ns (*Bowral-BDM specification*, section 6.1). In the
-signed-off layout of release 1.4 (run 43) the mean arrival of ``clk`` is
+layout of the release 1.4 candidate (run 43) the mean arrival of ``clk`` is
 3.100 ns at the slow corner and 1.368 ns at the fast corner. The
 port budgets of section 4 count from these latencies, and the top's
 Liberty views include the arrivals in their arcs. Release 1.3's ``clk``
@@ -488,8 +488,8 @@ free spare is open. A fix lifts the inputs it needs from their tie nets and
 routes the outputs. The netlist and parasitics of the hand-off already hold
 the tie nets, so the block times as delivered.
 
-Release 1.4 is built from RTL that holds release 1.3's function, so
-every spare of its layouts is free: 494 in each partition and
+The release 1.4 candidate is built from RTL that holds release 1.3's
+function, so every spare of its layouts is free: 494 in each partition and
 286 at the top in run 43. A spare that a later fix uses is marked
 used in ``LEVEL_spares.csv``, with the net that it drives.
 
@@ -578,7 +578,7 @@ used spares marked in ``LEVEL_spares.csv``.
 14. Changes in release 1.4
 ==========================
 
-Release 1.4 rebuilds both levels from RTL that holds release 1.3's
+The release 1.4 candidate rebuilds both levels from RTL that holds release 1.3's
 function (section 13), so the acquisition marker and the REVISION register
 no longer rest on spare cells. The outline, pin order, pin sides, supply
 taps and grid of both levels are those of release 1.3. Every mask of both
