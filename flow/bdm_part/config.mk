@@ -156,4 +156,14 @@ export BDM_COUPLING_ANTENNA_ITER  = $(MAX_REPAIR_ANTENNAS_ITER_DRT)
 
 include $(BDM_FLOW)/common/back_end.mk
 
+# Memory branches: delay buffers of the sizes below in front of each
+# branch's trunk, and the sizes of its leaf and trunk, bring its advance
+# within 0.02 ns on global routes, and again on the extracted wires in the
+# fill step (coupling_clock.tcl), since routing moved the banks by 0.014 to
+# 0.028 ns from their global-route figures (run 43) against the routed
+# tolerance of 0.06 ns.
+export BDM_MACRO_CLOCK_BALANCE = 0.02
+export BDM_CLOCK_DELAY_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export BDM_CLOCK_DELAY_STAGES  = 4
+
 export NUM_CORES = 4

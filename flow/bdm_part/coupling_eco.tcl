@@ -178,6 +178,7 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
 }
 
 source $::env(BDM_FLOW)/common/partial_nets.tcl
+source $::env(BDM_FLOW)/bdm_part/coupling_clock.tcl
 
 # ----------------------------------------------------------------------------
 # Rounds of repair
@@ -206,13 +207,15 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   # came out at 0.8 ns against 0.595 ns).
   set limit_drivers [::bdm_coupling_limit_drivers]
   ::bdm_coupling_log "cells driving pins within $::env(BDM_COUPLING_LIMIT_RESERVE)% of a limit: [llength $limit_drivers]"
+  set clock_off [::bdm_fill_clock_off $block]
+  ::bdm_coupling_log "memory branches more than $::env(BDM_MACRO_CLOCK_BALANCE) ns off their advance: [llength $clock_off]"
   read_spef -corner slow $coupling_dir/slow_x$factor.spef
   read_spef -corner fast $coupling_dir/fast_x0.spef
   set coupled_setup [::bdm_coupling_slack "x$factor before" slow max]
   set coupled_hold [::bdm_coupling_slack "x0 before" fast min]
   read_spef -corner fast $coupling_dir/fast.spef
   if {$coupled_setup >= 0 && $coupled_hold >= $::env(BDM_COUPLING_HOLD_MARGIN) / 2.0 && \
-    ![llength $partial_nets] && ![llength $limit_drivers]} {
+    ![llength $partial_nets] && ![llength $limit_drivers] && ![llength $clock_off]} {
     ::bdm_coupling_log "met with coupling x$factor and x0 in round $round, layout left as it is"
     break
   }

@@ -15,6 +15,16 @@ foreach inst [$block getInsts] {
 }
 set pins_before [::bdm_coupling_pin_nets $block]
 
+# Memory branches off their advance on the extracted wires
+# (coupling_clock.tcl). A failed balance is logged and the round goes on.
+if {[llength $clock_off]} {
+  if {[catch {::bdm_fill_clock_balance $block $clock_off} message]} {
+    ::bdm_coupling_log "clock balance failed, going on with the cells changed so far: $message"
+  }
+  read_spef -corner slow $coupling_dir/slow.spef
+  read_spef -corner fast $coupling_dir/fast.spef
+}
+
 # Each cell that drives a pin near its limit is sized up on the nominal
 # extracted wires.
 if {[llength $limit_drivers]} {
@@ -123,10 +133,13 @@ foreach inst [$block getInsts] {
     ::bdm_coupling_log "added $name ([[$inst getMaster] getName])"
     continue
   }
-  set old [lindex [dict get $before $name] 0]
+  lassign [dict get $before $name] old x y
   if {$old ne [[$inst getMaster] getName]} {
     lappend changed $inst
     ::bdm_coupling_log "resized $name: $old to [[$inst getMaster] getName]"
+  } elseif {[list $x $y] ne [$inst getLocation] && $inst ni $partial_cells} {
+    lappend changed $inst
+    ::bdm_coupling_log "moved $name"
   } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $partial_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst

@@ -25,6 +25,10 @@ export CTS_BUF_DISTANCE = 100
 
 export BDM_BRANCH_TRUNK = sg13g2_buf_16
 export BDM_BRANCH_LEAF  = sg13g2_buf_8
+# Sizes that a branch's balance may give its leaf and its trunk, for steps
+# finer than a delay buffer
+export BDM_BRANCH_LEAF_SIZES  = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4
+export BDM_BRANCH_TRUNK_SIZES = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
 
 export SKIP_CTS_REPAIR_TIMING = 1
 

@@ -80,13 +80,11 @@ proc ::bdm_grt_memories {block} {
   foreach branch [::bdm_grt_branches $block] {
     lassign $branch pin trunk x y
     if {abs([::bdm_pin_latency $pin] - $target) > $tolerance} {
-      # At the top a branch carries delay buffers of its own, which are
-      # tried first.
-      if {[info commands ::bdm_branch_retarget] ne ""} {
-        ::bdm_branch_retarget $block $pin $trunk $x $y $target $tolerance ::bdm_estimate
-      } else {
-        ::bdm_choose_tap $pin $trunk $x $y [::bdm_clock_taps $block clk] $target $tolerance
-      }
+      # A branch carries delay buffers of its own, which are tried first;
+      # a new tap no later than the target follows where they cannot reach
+      # it. Taps alone left two partition banks 0.04 and 0.06 ns off their
+      # advance at global route (run 43).
+      ::bdm_branch_retarget $block $pin $trunk $x $y $target $tolerance ::bdm_estimate
       puts [format "Clock branch %-36s on %s, %.3f ns, target %.3f ns" $pin \
         [[[$trunk findITerm A] getNet] getName] [::bdm_pin_latency $pin] $target]
     }

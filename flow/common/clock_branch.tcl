@@ -340,3 +340,253 @@ proc ::bdm_outside_pin {inst pin clearance} {
     [list [expr {[$outline yMax] - $y}] $x [expr {[$outline yMax] + $clearance}]]]
   return [lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2]
 }
+
+# ----------------------------------------------------------------------------
+# Delay buffers
+# ----------------------------------------------------------------------------
+
+# Both levels bring memory branches to their targets with these procs: the
+# top's regions and partition legs too. BDM_CLOCK_DELAY_BUFFERS and
+# BDM_CLOCK_DELAY_STAGES give the sizes and the longest chain.
+
+# Delay buffers in front of a driver, nearest first
+proc ::bdm_delay_chain {driver} {
+  set chain {}
+  set inst $driver
+  while 1 {
+    set net [[$inst findITerm A] getNet]
+    set delay ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set delay [$iterm getInst]
+      }
+    }
+    if {$delay eq "" || ![string match clkbuf_*_delay_* [$delay getName]] || [::bdm_net_loads $net] != 1} {
+      return $chain
+    }
+    lappend chain $delay
+    set inst $delay
+  }
+}
+
+# Takes out every delay buffer in front of a driver.
+proc ::bdm_clear_delays {driver} {
+  while {[llength [::bdm_delay_chain $driver]]} {
+    set delay [lindex [::bdm_delay_chain $driver] 0]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set upstream [[$delay findITerm A] getNet]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $upstream
+  }
+}
+
+# A memory branch whose tap leaves it early gets delay buffers in front of
+# its trunk buffer, named after the branch (clkbuf_branch_NAME_delay_N at
+# the top, clkbuf_macro_NAME_delay_N in the partition).
+proc ::bdm_branch_to_target {block pin trunk target tolerance} {
+  if {![regexp {^clkbuf_([a-z]+)_trunk_(.+)$} [$trunk getName] -> kind name]} {
+    utl::error FLW 924 "[$trunk getName] is not the trunk buffer of a clock branch"
+  }
+  set prefix "clk_${kind}_$name"
+  set value [::bdm_delay_to_target $block $trunk $prefix [list ::bdm_pin_latency $pin] $target $tolerance]
+  if {abs($value - $target) <= $tolerance} {
+    return $value
+  }
+  # A delay buffer is a step of about 0.1 ns, which left a partition bank
+  # 0.05 ns off its target on either side (run 43's layouts). The branch's
+  # own leaf and trunk are then sized, in finer steps: the leaf among
+  # BDM_BRANCH_LEAF_SIZES, and the trunk, whose long wire gives a smaller
+  # drive more delay, among BDM_BRANCH_TRUNK_SIZES. Each pair of sizes is
+  # tried with the delay buffers as they stand and, where there are any,
+  # with the one next to the trunk taken out; the closest is kept.
+  set db [ord::get_db]
+  set leaf [$block findInst "clkbuf_${kind}_leaf_$name"]
+  set best [::bdm_branch_sizes $pin $leaf $trunk $target {}]
+  set chain [::bdm_delay_chain $trunk]
+  if {[llength $chain]} {
+    set delay [lindex $chain 0]
+    set delay_size [[$delay getMaster] getName]
+    set delay_name [$delay getName]
+    ::bdm_remove_delay $trunk $delay
+    set fewer [::bdm_branch_sizes $pin $leaf $trunk $target $best]
+    if {[lindex $fewer 0] < [lindex $best 0]} {
+      set best $fewer
+      puts [format "Clock %-22s delay buffer %s taken out for the sizes" $prefix $delay_name]
+    } else {
+      ::bdm_add_delay $block $trunk $prefix $delay_size
+    }
+  }
+  lassign $best error leaf_size trunk_size value
+  $leaf swapMaster [$db findMaster $leaf_size]
+  $trunk swapMaster [$db findMaster $trunk_size]
+  set value [::bdm_pin_latency $pin]
+  puts [format "Clock %-22s leaf %s, trunk %s, %.3f ns, target %.3f ns" $prefix $leaf_size $trunk_size $value $target]
+  return $value
+}
+
+# Best leaf and trunk sizes of a branch for a target, as {error leaf trunk
+# latency}, against an earlier best (or none)
+proc ::bdm_branch_sizes {pin leaf trunk target best} {
+  set db [ord::get_db]
+  foreach leaf_size $::env(BDM_BRANCH_LEAF_SIZES) {
+    foreach trunk_size $::env(BDM_BRANCH_TRUNK_SIZES) {
+      $leaf swapMaster [$db findMaster $leaf_size]
+      $trunk swapMaster [$db findMaster $trunk_size]
+      set trial [::bdm_pin_latency $pin]
+      set error [expr {abs($trial - $target)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $leaf_size $trunk_size $trial]
+      }
+    }
+  }
+  return $best
+}
+
+# A delay buffer of the given size right in front of a driver, and its
+# removal
+proc ::bdm_add_delay {block driver prefix size} {
+  set index 1
+  while {[$block findNet "${prefix}_delay_$index"] ne "NULL"} {
+    incr index
+  }
+  set input [[$driver findITerm A] getNet]
+  set net [odb::dbNet_create $block "${prefix}_delay_$index"]
+  $net setSigType CLOCK
+  lassign [$driver getLocation] x y
+  [$driver findITerm A] disconnect
+  [$driver findITerm A] connect $net
+  return [::bdm_clock_buffer $block [[ord::get_db] findMaster $size] \
+    "clkbuf_[string range $prefix 4 end]_delay_$index" $x $y $input $net]
+}
+
+proc ::bdm_remove_delay {driver delay} {
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  set upstream [[$delay findITerm A] getNet]
+  $input disconnect
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $net
+  $input connect $upstream
+}
+
+# A memory branch brought to its target: first by the delay buffers of its
+# present tap, and where those cannot reach it, on a new tap no later than
+# the target with delay buffers of its own. measure brings the parasitics
+# up to date.
+proc ::bdm_branch_retarget {block pin trunk x y target tolerance estimate} {
+  ::bdm_branch_to_target $block $pin $trunk $target $tolerance
+  if {abs([::bdm_pin_latency $pin] - $target) <= $tolerance} {
+    return
+  }
+  ::bdm_clear_delays $trunk
+  {*}$estimate
+  ::bdm_choose_tap $pin $trunk $x $y [::bdm_clock_taps $block clk] $target $tolerance 1
+  {*}$estimate
+  puts [format "Clock branch %-36s tapped on %s, %.3f ns, target %.3f ns" $pin \
+    [[[$trunk findITerm A] getNet] getName] [::bdm_pin_latency $pin] $target]
+  ::bdm_branch_to_target $block $pin $trunk $target $tolerance
+}
+
+# Buffers in front of a driver until the figure that measure returns comes
+# within tolerance of the target, each of the size that brings it closest.
+# Where the figure is late, delay buffers of an earlier pass that stand
+# right in front of the driver come out first. The caller brings the
+# parasitics up to date before the first measure.
+proc ::bdm_delay_to_target {block driver prefix measure target tolerance} {
+  set db [ord::get_db]
+  set value [{*}$measure]
+  while {$value - $target > $tolerance && [llength [::bdm_delay_chain $driver]]} {
+    set delay [lindex [::bdm_delay_chain $driver] 0]
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set upstream [[$delay findITerm A] getNet]
+    set name [$delay getName]
+    $input disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $upstream
+    ::bdm_estimate
+    set value [{*}$measure]
+    puts [format "Clock %-22s delay buffer %s removed, %.3f ns, target %.3f ns" $prefix $name $value $target]
+  }
+  # A delay buffer of an earlier pass is first sized again, which gives
+  # steps finer than a buffer of its own.
+  set chain [::bdm_delay_chain $driver]
+  if {$target - $value > $tolerance && [llength $chain]} {
+    set delay [lindex $chain 0]
+    set best [list [expr {$target - $value}] [[$delay getMaster] getName] $value]
+    foreach size $::env(BDM_CLOCK_DELAY_BUFFERS) {
+      $delay swapMaster [$db findMaster $size]
+      ::bdm_estimate
+      set trial [{*}$measure]
+      set error [expr {abs($trial - $target)}]
+      if {$error < [lindex $best 0]} {
+        set best [list $error $size $trial]
+      }
+    }
+    lassign $best error size value
+    $delay swapMaster [$db findMaster $size]
+    ::bdm_estimate
+    puts [format "Clock %-22s delay buffer %s sized %-14s %.3f ns, target %.3f ns" $prefix [$delay getName] $size $value $target]
+  }
+
+  set index 1
+  for {set stage 1} {$stage <= $::env(BDM_CLOCK_DELAY_STAGES) && $target - $value > $tolerance} {incr stage} {
+    while {[$block findNet "${prefix}_delay_$index"] ne "NULL"} {
+      incr index
+    }
+    set input [[$driver findITerm A] getNet]
+    set net [odb::dbNet_create $block "${prefix}_delay_$index"]
+    $net setSigType CLOCK
+    lassign [$driver getLocation] x y
+    [$driver findITerm A] disconnect
+    [$driver findITerm A] connect $net
+    set delay [::bdm_clock_buffer $block [$db findMaster $::env(BDM_BRANCH_TRUNK)] \
+      "clkbuf_[string range $prefix 4 end]_delay_$index" $x $y $input $net]
+
+    set best {}
+    foreach size $::env(BDM_CLOCK_DELAY_BUFFERS) {
+      $delay swapMaster [$db findMaster $size]
+      ::bdm_estimate
+      set trial [{*}$measure]
+      set error [expr {abs($trial - $target)}]
+      if {![llength $best] || $error < [lindex $best 0]} {
+        set best [list $error $size $trial]
+      }
+    }
+    lassign $best error size value
+    $delay swapMaster [$db findMaster $size]
+    puts [format "Clock %-22s delay buffer %d %-14s %.3f ns, target %.3f ns" $prefix $index $size $value $target]
+  }
+
+  # One buffer is a step of about 0.1 ns, so the last one can step over the
+  # tolerance. The two delay buffers next to the driver, of this pass or an
+  # earlier one, are then sized together.
+  set chain [::bdm_delay_chain $driver]
+  if {abs($value - $target) > $tolerance && [llength $chain] >= 2} {
+    lassign $chain second first
+    set best {}
+    foreach size_first $::env(BDM_CLOCK_DELAY_BUFFERS) {
+      foreach size_second $::env(BDM_CLOCK_DELAY_BUFFERS) {
+        $first swapMaster [$db findMaster $size_first]
+        $second swapMaster [$db findMaster $size_second]
+        ::bdm_estimate
+        set trial [{*}$measure]
+        set error [expr {abs($trial - $target)}]
+        if {![llength $best] || $error < [lindex $best 0]} {
+          set best [list $error $size_first $size_second $trial]
+        }
+      }
+    }
+    lassign $best error size_first size_second value
+    $first swapMaster [$db findMaster $size_first]
+    $second swapMaster [$db findMaster $size_second]
+    puts [format "Clock %-22s last two delay buffers %s and %s, %.3f ns, target %.3f ns" \
+      $prefix $size_first $size_second $value $target]
+  }
+  ::bdm_estimate
+  return [{*}$measure]
+}
