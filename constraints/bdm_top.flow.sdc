@@ -21,6 +21,15 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
+# Slew limit
+# With the coupling doubled, setup fell from +0.272 ns to -1.904 ns on a
+# path that crosses the top through three weak drivers of long wires, at
+# 1.11, 1.37 and 0.83 ns of slew at nominal coupling (run 43); 613 drivers
+# were above 0.8 ns. The flow's repair therefore keeps every net of the top
+# within 0.8 ns, under a tenth of the period, a little tighter than in the
+# partition, since the top's paths run several long wires in series.
+set_max_transition 0.8 [current_design]
+
 # ----------------------------------------------------------------------------
 # Clock crossings
 # ----------------------------------------------------------------------------

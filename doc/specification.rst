@@ -615,7 +615,14 @@ advances on the extracted parasitics of the routed top and brings them back
 to the targets of the table above by the same means: the regions first
 to the latest of them and then together to the designed latency, the
 pairs by their spine buffers' delay buffers, and each memory by delay
-buffers in front of its branch's trunk buffer. The new buffers are
+buffers in front of its branch's trunk buffer; a late memory without
+delay buffers to take out is tapped again, no later than its target, and
+given delay buffers of its own. The partition's fill step does the same
+for each bank that is more than 0.02 ns off its advance on the extracted
+wires, by the delay buffers and the leaf and trunk sizes of its branch,
+and routes the changed nets with its coupling repair. Where a delay
+buffer is too coarse a step, both levels size a branch's leaf buffer and
+its trunk buffer. The new buffers are
 timed with their pins alone until the ECO routes them. The routed aim for
 the spread of the region means is 60 ps at the slow corner, after the ECO.
 The pairs and memories of both levels must stay within their tolerances.

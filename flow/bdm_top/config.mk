@@ -214,6 +214,10 @@ export BDM_ECO_HOLD_MARGIN = 0.08
 # their output slew there exceeds this (ns); the two drivers of long wires on
 # the failing path of run 33 read 1.3 and 3.4 ns.
 export BDM_ECO_COUPLING_SLEW = 1.0
+# Hold without coupling at the fast corner is repaired to this (ns): an
+# output at +0.005 ns in the ECO read -0.015 ns after rerouting (run 43),
+# and one repaired to 0.04 ns read -0.045 ns (trial on run 43's partition).
+export BDM_ECO_COUPLING_HOLD_MARGIN = 0.10
 # A reset synchronizer pin whose shift-mode removal slack without coupling
 # is under this (ns) gets a delay cell (0.07 ns at the fast corner, run 34).
 export BDM_ECO_RESET_HOLD = 0.08

@@ -389,14 +389,18 @@ foreach pair [::bdm_grt_pairs $block] {
 
 # The memories follow the new mean by delay buffers in front of their
 # branch's trunk buffer, added where a memory is early and taken out where
-# it is late. Branches are not tapped again here.
+# it is late. A late memory without delay buffers to take out is tapped
+# again, no later than its target, with delay buffers of its own: routing
+# left the descriptor table 0.11 ns later than global route had, with none
+# (advance 0.789 ns, trial on run 43's partition).
 set mean_now [::bdm_eco_now $extracted_mean $estimated_mean [mean_clock_arrival clk slow]]
 foreach branch [::bdm_grt_branches $block] {
-  lassign $branch pin trunk
+  lassign $branch pin trunk x y
   set estimate [::bdm_pin_latency $pin]
   set now [::bdm_eco_now [dict get $extracted_memories $pin] [dict get $estimated_memories $pin] $estimate]
-  ::bdm_branch_to_target $block $pin $trunk \
-    [expr {$estimate + $mean_now - $::env(BDM_MACRO_CLOCK_ADVANCE) - $now}] $::env(BDM_MACRO_CLOCK_BALANCE)
+  ::bdm_branch_retarget $block $pin $trunk $x $y \
+    [expr {$estimate + $mean_now - $::env(BDM_MACRO_CLOCK_ADVANCE) - $now}] $::env(BDM_MACRO_CLOCK_BALANCE) \
+    ::bdm_estimate
   set now [::bdm_eco_now [dict get $extracted_memories $pin] [dict get $estimated_memories $pin] [::bdm_pin_latency $pin]]
   ::bdm_eco_log [format "clock memory %-36s advance %.3f ns after the balance (slow)" $pin [expr {$mean_now - $now}]]
 }
@@ -713,9 +717,16 @@ if {[catch {
   read_spef -corner slow $::env(BDM_ECO_BASE)/6_final_slow.spef
   ::bdm_eco_coupling_slack nominal slow max
   read_spef -corner fast $coupling_dir/fast_x0.spef
-  if {[::bdm_eco_coupling_slack "x0 before" fast min] < 0} {
-    repair_timing -hold -hold_margin 0 -verbose
+  # Hold without coupling is repaired to BDM_ECO_COUPLING_HOLD_MARGIN, since
+  # an output read +0.005 ns here and -0.015 ns after rerouting (dec_data[2],
+  # run 43). The slow corner carries the doubled coupling meanwhile, so that
+  # a delay cell does not take the setup that the repair above has won.
+  if {[::bdm_eco_coupling_slack "x0 before" fast min] < $::env(BDM_ECO_COUPLING_HOLD_MARGIN)} {
+    read_spef -corner slow $coupling_dir/slow_x$coupling_factor.spef
+    repair_timing -hold -hold_margin $::env(BDM_ECO_COUPLING_HOLD_MARGIN) -verbose
     ::bdm_eco_coupling_slack "x0 after" fast min
+    ::bdm_eco_coupling_slack "x$coupling_factor after hold" slow max
+    read_spef -corner slow $::env(BDM_ECO_BASE)/6_final_slow.spef
   }
 
   # In shift mode the tester drives the reset pins from the shift clock,
@@ -814,8 +825,10 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     continue
   }
-  lassign [dict get $before $name] master
-  if {$master ne [[$inst getMaster] getName]} {
+  # A cell that a balance moved, such as a branch's trunk buffer on a new
+  # tap, is legalized with the new ones.
+  lassign [dict get $before $name] master x y
+  if {$master ne [[$inst getMaster] getName] || [list $x $y] ne [$inst getLocation]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
