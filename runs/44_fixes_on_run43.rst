@@ -114,5 +114,24 @@ The partition's final report then read setup +0.638 ns and hold
 Not tried
 =========
 
+The third ECO trial, with both changes, routed clean, and its final
+report read setup +0.339 ns and hold +0.087 ns at the fast corner. The
+coupling check on the flow's parasitics:
+
+.. code-block:: text
+
+   ECO: clock memory u_desc_table.u_desc.u_macro/A_CLK    advance 0.908 ns after the balance (slow)
+   ECO: clock memory u_so_buffer.u_sobuf.u_macro/A_CLK    advance 0.878 ns after the balance (slow)
+   COUPLING_RESULT bdm_top  func  slow x1   setup    0.3395  u_ch_rx.word_data[23]$_DFF_P_/D
+   COUPLING_RESULT bdm_top  func  slow x2   setup    0.2753  u_ch_rx.word_data[23]$_DFF_P_/D
+   COUPLING_RESULT bdm_top  func  fast x0   hold     0.0439  scan_out[32]
+
+Nominal setup fell from the first trial's +0.503 ns to +0.339 ns with the
+new tap and the added hold cells; the path was not traced further. The
+top's clock report was not run on the trials.
+
+Not tried
+=========
+
 The top's three scan ports that read 0.042 ns optimistic on input setup
 against the 0.040 ns margin were not worked on; they stay listed.
