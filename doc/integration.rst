@@ -578,6 +578,13 @@ used spares marked in ``LEVEL_spares.csv``.
 14. Changes in release 1.4
 ==========================
 
+The figures of these notes are those of run 43's layouts (commit 497cfce).
+Run 45 (commit 52cffa8) rebuilt both levels with a slew limit in the
+top's flow, the partition's bank advances balanced after routing and the
+memories tapped again in the top's closure ECO; its figures are in its run
+record, and these notes are not yet brought up to them. Neither run's
+layouts are released.
+
 The release 1.4 candidate rebuilds both levels from RTL that holds release 1.3's
 function (section 13), so the acquisition marker and the REVISION register
 no longer rest on spare cells. The outline, pin order, pin sides, supply

@@ -87,6 +87,13 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 42    bdm_top   ECO trial     5d01d12   +0.235    0         +0.058     0         0     9.911
 43    bdm_part  sign-off      497cfce   +0.623    0         +0.067     0         0     1.997
 43    bdm_top   sign-off      497cfce   +0.272    0         +0.056     0         0     9.911
+44    bdm_part  fill trial    0e66074   +0.638    0         +0.059     \-        \-    1.997
+44    bdm_top   ECO trial     52cffa8   +0.339    0         +0.087     \-        \-    9.911
+44    bdm_top   coupling x2   52cffa8   +0.275    \-        +0.044     \-        \-    9.911
+45    bdm_part  sign-off      52cffa8   +0.645    0         +0.071     0         0     1.997
+45    bdm_top   sign-off      52cffa8   +0.434    0         +0.081     0         0     9.911
+45    bdm_part  coupling x2   52cffa8   +0.127    \-        +0.039     \-        \-    1.997
+45    bdm_top   coupling x2   52cffa8   -0.069    \-        +0.064     \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -174,27 +181,29 @@ builds, run 41 its first ``make signoff``, and run 42 tried run 41's fixes
 on run 41's layouts. Run 43 (commit 497cfce) gave SIGNOFF PASS with
 ``--release`` at both levels, the stricter antenna deck, view accuracy and
 flat timing passing, but the top failed the coupling check and the top
-view comparison, and two bank advances missed, so HEAD remains a
-candidate.
+view comparison, and two bank advances missed. Run 44 tried the fixes on
+run 43's layouts. Run 45 (commit 52cffa8) gave SIGNOFF PASS with
+``--release`` at both levels and 34 of 35 steps passing, with the clock
+report and top view comparison now passing; the top's setup at twice the
+coupling, -0.069 ns on one memory BIST data pin, is its one listed miss,
+so HEAD remains a candidate.
 
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- Run 43: the top's setup at twice the coupling is -1.904 ns on
-  ``u_dec_tx.read_end[1]`` and its output hold without coupling -0.015 ns
-  on ``dec_data[2]``. The closure ECO's own session read -0.433 ns of
-  nominal setup where sign-off reads +0.272 ns, and its repair ended at
-  -1.117 ns; the cause is not confirmed.
-- Run 43: three top scan ports are 0.042 ns optimistic on input setup at
-  the slow corner against the view margin of 0.040 ns.
-- Run 43: bank advances of 0.831 and 0.976 ns against 0.90 +-0.06 ns after
-  routing, with no clock balance in the partition after global route.
-- The top's setup at sign-off fell from +0.567 ns (run 38) to +0.272 ns
-  and its wire grew by 21%; not yet traced.
-- One top register input reads 200.75 under the stricter antenna deck
-  (run 43), within the allowance of 220 and listed in its record.
+- Run 45: the top's setup at twice the coupling is -0.069 ns at
+  ``u_desc_table.u_desc.u_macro/A_BIST_DIN[3]`` (run 43: -1.904 ns). The
+  closure ECO's hold repair without coupling took its own doubled-coupling
+  estimate from +0.052 to -0.143 ns, and the ECO routes once without
+  extracting and checking again.
+- The top's setup at sign-off is +0.434 ns (run 45) against +0.567 ns in
+  run 38; the worst path ends at ``u_ch_rx.word_data[107]`` and was not
+  traced.
+- One top hold cell input on ``desc_addr[7]`` reads 202.66 under the
+  stricter antenna deck (run 45), within the allowance of 220 and listed
+  in its record.
 - Top mutant 16 is proved to change no output of ``ch_rx`` under an
   assumption on the partition's bank release that is not proved, and
   three branches are reached only on gates or keep unproved reasons.

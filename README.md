@@ -31,9 +31,9 @@ budgets on fixed reference latencies with the top's clock tree held to a
 designed 3.10 ns, partition views with input-slew tables, and the top's
 clock regions balanced on extracted parasitics (*Bowral-BDM
 specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). Its latest
-`make signoff`, run 43 at commit 497cfce, gave SIGNOFF PASS at both levels
-with `--release`, but three own checks missed (below), so 1.4 is not
-declared. The release history and the detail of open items are in
+`make signoff`, run 45 at commit 52cffa8, gave SIGNOFF PASS at both levels
+with `--release` and 34 of 35 steps passing, but the top's doubled-coupling
+check missed by 0.069 ns (below), so 1.4 is not declared. The release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
@@ -72,41 +72,43 @@ marked as estimates rest on placement parasitics or the planned power.
 
 ## Candidate 1.4
 
-Figures of run 43 (commit 497cfce, partition on 14 threads, top on 10)
-against release 1.3 (run 38); the full comparison is in
-[runs/43_release_1_4.rst](runs/43_release_1_4.rst).
+Figures of run 45 (commit 52cffa8, partition on 14 threads, top on 10)
+against release 1.3 (run 38) and run 43; the full comparison is in
+[runs/45_release_1_4.rst](runs/45_release_1_4.rst).
 
-| Target | Specification | Release 1.3 (run 38) | Run 43 | Source |
-|---|---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS | PASS | PASS at the release bars | sign-off |
-| Partition setup / hold | met at both corners | +0.667 / +0.038 ns | +0.623 / +0.067 ns | sign-off |
-| Top setup / hold | met at both corners | +0.567 / +0.078 ns | +0.272 / +0.056 ns | sign-off |
-| Partition views against gates | every pin within 0.05 ns | up to 0.287 ns optimistic | within 0.049 ns | `make view-accuracy` |
-| Top views against gates | within the stated margins | met | 3 scan ports 0.042 ns against 0.040 ns, not met | `make top-view-accuracy` |
-| Stricter antenna deck | none above 220; 200 to 220 listed | 260.3 | 200.75 (one top register input, listed) | `make antenna-strict` |
-| Top register mean against reference | within 0.10 ns | register nearest the mean | +0.000 ns (3.100 ns) | `make clock-report` |
-| Clock regions after routing | spread at most 60 ps | 0.104 ns | 0.051 ns | `make clock-report` |
-| Bank macro advances | 0.90 +-0.06 ns | within | 0.831 and 0.976 ns on two banks, not met | `make clock-report` |
-| Coupling, doubled / zero | no negative slack | met | partition +0.102 / +0.044 ns; top -1.904 / -0.015 ns, not met | `make coupling-check` |
-| Flat timing, hand-off check | met | met | met | run 43 |
+| Target | Specification | Release 1.3 (run 38) | Run 43 | Run 45 | Source |
+|---|---|---|---|---|---|
+| Sign-off, both levels | SIGNOFF PASS | PASS | PASS at the release bars | PASS at the release bars | sign-off |
+| Partition setup / hold | met at both corners | +0.667 / +0.038 ns | +0.623 / +0.067 ns | +0.645 / +0.071 ns | sign-off |
+| Top setup / hold | met at both corners | +0.567 / +0.078 ns | +0.272 / +0.056 ns | +0.434 / +0.081 ns | sign-off |
+| Partition views against gates | every pin within 0.05 ns | up to 0.287 ns optimistic | within 0.049 ns | within 0.043 ns | `make view-accuracy` |
+| Top views against gates | within the stated margins | met | 3 scan ports 0.042 ns against 0.040 ns | met (scan 0.038 ns) | `make top-view-accuracy` |
+| Stricter antenna deck | none above 220; 200 to 220 listed | 260.3 | 200.75 | 202.66 (one top hold cell, listed) | `make antenna-strict` |
+| Top register mean against reference | within 0.10 ns | register nearest the mean | +0.000 ns | +0.007 ns | `make clock-report` |
+| Clock regions after routing | spread at most 60 ps | 0.104 ns | 0.051 ns | 0.043 ns | `make clock-report` |
+| Bank macro advances | 0.90 +-0.06 ns | within | 0.831 and 0.976 ns, not met | 0.891 to 0.902 ns | `make clock-report` |
+| Coupling, doubled / zero | no negative slack | met | partition +0.102 / +0.044 ns; top -1.904 / -0.015 ns | partition +0.127 / +0.039 ns; top -0.069 / +0.064 ns, not met | `make coupling-check` |
+| Flat timing, hand-off check | met | met | met | met | run 45 |
 
 ## Closed and open
 
 Closed: the full-size RTL, model and testbench with release 1.3's function
 folded in; releases 1.2 (run 34) and 1.3 (run 38); for the candidate, the
 written change and its review (design review R58 to R71), both sign-off
-runs, the partition views, the fixed port budgets and the top's designed
-latency, the memory diodes and the stricter antenna deck, the partition's
-slew and doubled-coupling repair, and the hand-off with its check (run
-43). CI passes on a fresh clone of 497cfce with an empty HOME (21 of 21
-steps).
+runs, the partition views, the top views, the fixed port budgets and the
+top's designed latency, the clock regions, pair leads and memory advances
+of both levels after routing, the memory diodes and the stricter antenna
+deck, the partition's doubled-coupling repair, and the hand-off with its
+check (run 45). CI passed on a fresh clone of 497cfce with an empty HOME
+(21 of 21 steps); the commits since change the flow scripts, documents,
+runs and `signoff/pending`.
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- The top's doubled-coupling setup (-1.904 ns) and zero-coupling output
-  hold (-0.015 ns), whose cause in the closure ECO is not confirmed.
-- Three top scan ports 2 ps beyond the top views' margin.
-- Two bank macro advances outside 0.90 +-0.06 ns after routing.
+- The top's setup at twice the coupling, -0.069 ns on one memory BIST
+  data pin (run 45); the closure ECO routes once and does not check again
+  after routing.
+- The top's setup at sign-off is 0.133 ns below release 1.3's; not traced.
 - Top mutant 16's proof rests on an unproved assumption; three branches
   are reached only on gates or keep unproved reasons; no density check.
 
