@@ -526,3 +526,17 @@ antenna-strict-test:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Main figures of a tree that make signoff has built, renewed in
+# runs/signoff.csv by a run of their own. The top's run reads the
+# partition's sign-off report for its power. The renewed file is committed,
+# and the release runs of the next clean build compare with it.
+RECORD_CHECKS := placement,routing,slack,power,size,constrained,exceptions
+
+.PHONY: signoff-record
+signoff-record:
+	test -f $(SIGNOFF_OUT)/bdm_part/report.json
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --record --only $(RECORD_CHECKS) \
+	    --out $(SIGNOFF_OUT)/record_$$level || exit 1; \
+	done

@@ -99,9 +99,18 @@ Unit            Function
 
 The top sends a burst to a partition only while one of its banks is free. The
 partition writes the burst into its next bank, one 128-bit word a cycle, and
-marks the bank full after ``bd_len``/4 words. The descriptor fields and the
-loop settings that arrive with the first word are stored with the bank, so a
-later ring write never changes a burst already started.
+marks the bank full after ``bd_len``/4 words, or after the first word when
+``bd_len`` is below 8. The descriptor fields and the loop settings that
+arrive with the first word are stored with the bank, so a later ring write
+never changes a burst already started.
+
+A burst whose descriptor the interface does not support is written in full.
+A burst longer than a bank wraps onto its own first words. It is demodulated
+as SF 256 for ``sf`` codes 5 to 7, and with the nearest supported length:
+768 chips below the range, 2,048 chips above it, and otherwise the length
+rounded down to a multiple of 256. Its passes and soft output then take as
+long as those of a supported burst, and the bursts after it are not
+disturbed.
 
 A full bank is read twice. The acquisition pass reads its 512-chip preamble
 and the demodulation pass reads the whole burst, with no idle cycle between
@@ -250,7 +259,9 @@ pair of partitions. A burst's first word reaches the partition five edges
 after the pins, together with the descriptor read from the table and the
 settings held at its start. ``ch_rx`` writes each burst into the next
 partition, in round-robin order, that has a bank whose credit has been
-returned. It mirrors each partition's bank order, so bank *b* of partition *p*
+returned. A burst ends after ``bd_len``/4 words (at least one). The length
+arrives from the table three edges after the start, so a start that comes
+before then is taken as the next burst. It mirrors each partition's bank order, so bank *b* of partition *p*
 always writes its soft output into slot 2\ *p* + *b*.
 
 ``so_collect`` takes every word that a partition sends into a four-word queue
@@ -263,7 +274,8 @@ a 2,048-chip burst at SF 16 holds 53 words (a header and 52 LLR words).
 ----------------------
 
 In the descriptor table the read at a burst's start wins over a write, and a
-write that meets it waits in a holding register. The table's enable, write
+write that meets it waits in one of two holding registers. Two are needed
+when one-word bursts bring reads on consecutive edges. The table's enable, write
 and address pins are driven only from registers without asynchronous reset,
 and new read requests are stopped by a copy of the core reset that is both
 asserted and released on ``clk`` edges. An asynchronous core reset therefore

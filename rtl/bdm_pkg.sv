@@ -21,6 +21,30 @@ package bdm_pkg;
   localparam logic [2:0] SF_128 = 3'd3;
   localparam logic [2:0] SF_256 = 3'd4;
 
+  // Unsupported descriptors
+  // A burst with an unsupported code or length is demodulated as the nearest
+  // supported one, so that its passes, pilots and soft-output count keep the
+  // timing of a supported burst and the bursts after it are not disturbed.
+  localparam logic [11:0] LEN_MIN = 12'd768;
+  localparam logic [11:0] LEN_MAX = 12'd2048;
+
+  function automatic logic [2:0] demod_sf(input logic [2:0] sf);
+    return (sf > SF_256) ? SF_256 : sf;
+  endfunction
+
+  function automatic logic [11:0] demod_len(input logic [11:0] len);
+    if (len < LEN_MIN)
+      return LEN_MIN;
+    if (len > LEN_MAX)
+      return LEN_MAX;
+    return {len[11:8], 8'd0};
+  endfunction
+
+  // Words of a burst as the channelizer sends them, at least the start word
+  function automatic logic [9:0] burst_words(input logic [11:0] len);
+    return (len[11:2] == 10'd0) ? 10'd1 : len[11:2];
+  endfunction
+
   // Ring register map
   localparam logic [6:0] RING_ID          = 7'h00;
   localparam logic [6:0] RING_CONTROL     = 7'h01;

@@ -132,9 +132,12 @@ module ch_rx (
   logic [9:0] count_next;
   logic [2:0] start_slot;
 
-  assign start_take = pin_valid & pin_start & !open & (held != 4'd0) & pick_found & !bist_hold;
+  // A start is taken while a burst is open if that burst has all its words
+  // or its length is not yet known, which a burst of up to four words allows.
   assign more_words = !len_known | (word_count < len_words);
-  assign word_take  = pin_valid & open & more_words & !bist_hold;
+  assign start_take = pin_valid & pin_start & (!open | !len_known | !more_words)
+                    & (held != 4'd0) & pick_found & !bist_hold;
+  assign word_take  = pin_valid & !pin_start & open & more_words & !bist_hold;
   assign count_next = word_count + {9'd0, word_take};
   assign start_slot = {pick, fill_bank[pick]};
 
@@ -160,11 +163,11 @@ module ch_rx (
         end else if (len_known && count_next >= len_words) begin
           open <= 1'b0;
         end
-        // The length is read three edges after the start, long before the
-        // last word of the shortest supported burst.
-        if (start_p3) begin
+        // The length is read three edges after the start. A later start
+        // has already replaced the burst it belongs to.
+        if (start_p3 && !start_p2 && !start_p1) begin
           len_known <= 1'b1;
-          len_words <= desc_len[11:2];
+          len_words <= bdm_pkg::burst_words(desc_len);
         end
       end
     end

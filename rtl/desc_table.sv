@@ -68,27 +68,48 @@ module desc_table (
   logic        write_valid;
   logic [7:0]  write_addr;
   logic [63:0] write_data;
-  logic        hold_valid;
-  logic [7:0]  hold_addr;
-  logic [63:0] hold_data;
 
   // New reads stop on the clock-edge copy of the reset, and an access that
   // was already issued is left to finish.
-  assign read_go     = read_req & rst_retimed_n & !bist_active;
-  assign write_valid = hold_valid | write_new;
-  assign write_addr  = hold_valid ? hold_addr : pin_addr;
-  assign write_data  = hold_valid ? hold_data : pin_data;
+  assign read_go = read_req & rst_retimed_n & !bist_active;
 
-  // holding register
+  // Writes wait here while reads take the macro. Reads on consecutive edges,
+  // as after a one-word burst, can leave two writes waiting, never more,
+  // because desc_ready falls after each read.
+  logic [1:0]       hold_valid;
+  logic [1:0][7:0]  hold_addr;
+  logic [1:0][63:0] hold_data;
+
+  assign write_valid = hold_valid[0] | write_new;
+  assign write_addr  = hold_valid[0] ? hold_addr[0] : pin_addr;
+  assign write_data  = hold_valid[0] ? hold_data[0] : pin_data;
+
   always_ff @(posedge clk) begin
     if (read_go) begin
-      hold_valid <= write_valid;
-      hold_addr  <= write_addr;
-      hold_data  <= write_data;
+      hold_valid[0] <= hold_valid[0] | write_new;
+      hold_valid[1] <= hold_valid[1] | (hold_valid[0] & write_new);
+      if (!hold_valid[0]) begin
+        hold_addr[0] <= pin_addr;
+        hold_data[0] <= pin_data;
+      end
+      if (!hold_valid[1]) begin
+        hold_addr[1] <= pin_addr;
+        hold_data[1] <= pin_data;
+      end
     end else begin
-      hold_valid <= hold_valid & write_new;
-      hold_addr  <= pin_addr;
-      hold_data  <= pin_data;
+      hold_valid[0] <= hold_valid[0] & (hold_valid[1] | write_new);
+      hold_valid[1] <= hold_valid[0] & hold_valid[1] & write_new;
+      hold_addr[0]  <= hold_valid[1] ? hold_addr[1] : pin_addr;
+      hold_data[0]  <= hold_valid[1] ? hold_data[1] : pin_data;
+      hold_addr[1]  <= pin_addr;
+      hold_data[1]  <= pin_data;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && read_go) begin
+      assert (!(hold_valid[1] && write_new))
+        else $error("desc_table: descriptor write lost behind reads");
     end
   end
 
@@ -135,6 +156,6 @@ module desc_table (
 
   assign macro_dout = mem_dout;
 
-  assign idle = !desc_ready & !write_new & !hold_valid & !mem_men;
+  assign idle = !desc_ready & !write_new & !hold_valid[0] & !mem_men;
 
 endmodule

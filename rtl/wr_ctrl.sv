@@ -87,8 +87,8 @@ module wr_ctrl (
 
   logic       filling_q;
   logic       fill_bank_q;
-  logic [8:0] address_q;
-  logic [8:0] last_address_q;
+  logic [9:0] word_q;
+  logic [9:0] last_word_q;
   logic       bist_hold;
   logic       accept_start;
   logic       accept_word;
@@ -99,11 +99,15 @@ module wr_ctrl (
   assign accept_start = valid_q & start_q & ~filling_q & ~bank_full[fill_bank_q] & ~bist_hold;
   assign accept_word  = valid_q & ~start_q & filling_q & ~bist_hold;
   assign write        = accept_start | accept_word;
-  assign burst_end    = accept_word & (address_q == last_address_q);
 
+  // A one-word burst ends on its start word
+  assign burst_end = accept_start ? (bdm_pkg::burst_words(len_q) == 10'd1)
+                                  : (accept_word & (word_q == last_word_q));
+
+  // A burst longer than a bank wraps onto its own first words.
   assign bank_wen[0] = write & ~fill_bank_q;
   assign bank_wen[1] = write & fill_bank_q;
-  assign bank_waddr  = address_q;
+  assign bank_waddr  = word_q[8:0];
   assign bank_wdata  = data_q;
 
   // --------------------------------------------------------------------------
@@ -114,26 +118,24 @@ module wr_ctrl (
     if (!rst_n) begin
       filling_q   <= 1'b0;
       fill_bank_q <= 1'b0;
-      address_q   <= '0;
+      word_q      <= '0;
     end else if (bist_clear) begin
       filling_q   <= 1'b0;
       fill_bank_q <= 1'b0;
-      address_q   <= '0;
+      word_q      <= '0;
     end else if (burst_end) begin
       filling_q   <= 1'b0;
       fill_bank_q <= ~fill_bank_q;
-      address_q   <= '0;
+      word_q      <= '0;
     end else if (write) begin
       filling_q   <= 1'b1;
-      address_q   <= address_q + 9'd1;
+      word_q      <= word_q + 10'd1;
     end
   end
 
-  // Bit 11 of the length is dropped, so 2,048 chips (512 words) wraps to a
-  // last address of 511.
   always_ff @(posedge clk) begin
     if (accept_start) begin
-      last_address_q <= len_q[10:2] - 9'd1;
+      last_word_q <= bdm_pkg::burst_words(len_q) - 10'd1;
     end
   end
 
@@ -145,8 +147,8 @@ module wr_ctrl (
     always_ff @(posedge clk) begin
       if (accept_start && fill_bank_q == b) begin
         bank_seed[b]      <= seed_q;
-        bank_sf[b]        <= sf_q;
-        bank_len[b]       <= len_q;
+        bank_sf[b]        <= bdm_pkg::demod_sf(sf_q);
+        bank_len[b]       <= bdm_pkg::demod_len(len_q);
         bank_freq[b]      <= freq_q;
         bank_costas_kp[b] <= costas_kp_q;
         bank_costas_ki[b] <= costas_ki_q;

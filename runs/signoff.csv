@@ -12,19 +12,6 @@ bdm_part,setup_slack_ns,0.666734
 bdm_part,synth_cells,32770
 bdm_part,timed_endpoints,14738
 bdm_part,wire_length_um,1.54143e+06
-bdm_part_eco,bench_sustained_mchip_s,384
-bdm_part_eco,cell_area_um2,481092
-bdm_part_eco,core_area_um2,1.93349e+06
-bdm_part_eco,die_area_um2,1.9966e+06
-bdm_part_eco,excepted_endpoints,0
-bdm_part_eco,exceptions,4
-bdm_part_eco,hold_slack_ns,0.038055
-bdm_part_eco,period_ns,8.333
-bdm_part_eco,power_mw,40.9322
-bdm_part_eco,setup_slack_ns,0.667103
-bdm_part_eco,synth_cells,32826
-bdm_part_eco,timed_endpoints,14738
-bdm_part_eco,wire_length_um,1.54363e+06
 bdm_top,bench_sustained_mchip_s,384
 bdm_top,cell_area_um2,344206
 bdm_top,core_area_um2,9.90817e+06
@@ -39,17 +26,3 @@ bdm_top,setup_slack_ns,0.56701
 bdm_top,synth_cells,9372
 bdm_top,timed_endpoints,15430
 bdm_top,wire_length_um,1.87568e+06
-bdm_top_eco,bench_sustained_mchip_s,384
-bdm_top_eco,cell_area_um2,344206
-bdm_top_eco,core_area_um2,9.90817e+06
-bdm_top_eco,die_area_um2,9.91133e+06
-bdm_top_eco,excepted_endpoints,184
-bdm_top_eco,exceptions,17
-bdm_top_eco,hold_slack_ns,0.077869
-bdm_top_eco,max_delays_ns,37
-bdm_top_eco,period_ns,8.333
-bdm_top_eco,power_mw,199.596
-bdm_top_eco,setup_slack_ns,0.566912
-bdm_top_eco,synth_cells,9384
-bdm_top_eco,timed_endpoints,15430
-bdm_top_eco,wire_length_um,1.87741e+06

@@ -7,17 +7,6 @@ cd "$(dirname "$0")/.."
 
 step_logs=build/signoff_steps
 
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from this run's figures, after a
-# change that moves them. The sign-off command refuses --record with
-# --release, so each level's figures are recorded in a run of their own
-# ahead of its release run, which then compares them. The top's run comes
-# after the partition's release run, whose report gives the top its
-# partitions' power.
-record_checks=placement,routing,slack,power,size,constrained,exceptions
-record_figures() {
-  [ "${SIGNOFF_RECORD:-0}" = 1 ] || return 0
-  signoff run "signoff/$1.toml" --record --only "$record_checks" --out "build/signoff/record_$1"
-}
 source scripts/steps.sh
 echo "make signoff: start $(date -u '+%Y-%m-%d %H:%M:%S') UTC, commit $(git rev-parse --short HEAD)"
 
@@ -32,7 +21,6 @@ top_flow=(make --no-print-directory FLOW_CPUS=0-9 FLOW_THREADS=10)
 # this leaves free; the check that those feed points are the top
 # floorplan's follows the top's build.
 part_signoff() {
-  step record_part       taskset -c 10-14 bash -c "$(declare -f record_figures); record_checks=$record_checks; record_figures bdm_part"
   step bdm_part          taskset -c 10-14 signoff run signoff/bdm_part.toml --release --out build/signoff/bdm_part
   step part_current      taskset -c 10-14 make --no-print-directory part-current-density
   step scan_flush_part   taskset -c 10-14 make --no-print-directory scan-flush-part
@@ -80,7 +68,6 @@ join_groups
 group gate_checks gate_checks
 group top_drc_full top_drc_full
 group antenna antenna_checks
-step record_top          taskset -c 4-9 bash -c "$(declare -f record_figures); record_checks=$record_checks; record_figures bdm_top"
 step bdm_top             taskset -c 4-9 signoff run signoff/bdm_top.toml --release --out build/signoff/bdm_top
 step top_current         make --no-print-directory top-current-density
 join_groups
