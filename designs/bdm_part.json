@@ -70,7 +70,8 @@
       "+test=desc_race",
       "+test=bist",
       "+test=bist_abort",
-      "+test=bist_traffic"
+      "+test=bist_traffic",
+      "+test=unsupported"
     ]
   },
   "spec": "doc/specification.rst",

@@ -882,7 +882,16 @@ Run                  Content
 ``bist``             BIST from idle, all 18 results read over the ring
 ``bist_abort``       BIST aborted by a core reset, REVISION after the abort
 ``bist_traffic``     BIST started in mid-traffic with a frame in progress
+``unsupported``      Spreading-factor codes 5 to 7 and lengths off the
+                     supported range, from one word up to 4,092 chips, sent
+                     back to back, each followed by supported bursts on the
+                     same partition
 ===================  ==========================================================
+
+In the ``unsupported`` run, a burst whose descriptor is outside the supported
+range may send a frame of up to one slot (64 words) or none, and the bench
+skips a frame that carries its tag. Every later burst must arrive exact and in
+order, and the channelizer must hold all eight credits again at the end.
 
 The acquisition marker is tested by six bursts of the ``sf`` run whose pilot
 amplitude is exactly 63, 64 and 65, at SF 16 and at SF 256, found by

@@ -35,6 +35,20 @@ N_LAGS = lag_count()
 
 
 # ----------------------------------------------------------------------------
+# Descriptor outside the supported range
+# ----------------------------------------------------------------------------
+
+class RawDescriptor:
+    """Fields as written on the descriptor port, with no range check."""
+
+    def __init__(self, seed, sf_code, length, freq):
+        self.seed = seed & 0x7ff
+        self.sf_code = sf_code
+        self.length = length
+        self.freq = freq & 0xffffff
+
+
+# ----------------------------------------------------------------------------
 # One run of the testbench
 # ----------------------------------------------------------------------------
 
@@ -163,6 +177,29 @@ class Case:
         raise ValueError('%s: no phase seed with bits 5:0 at %d for offset %d'
                          % (self.name, low_bits, offset))
 
+    def unsupported_set(self, sf_code, length):
+        """Descriptor and samples of a burst whose soft output is undefined.
+
+        The samples carry a signal at the nearest supported spreading factor,
+        repeated or cut to length/4 words, so the partition sees a preamble.
+        """
+        if length % 4 or not 0 < length < 4096:
+            raise ValueError('%s: %d chips are not whole words of a 12-bit length'
+                             % (self.name, length))
+        seed = self.rng.randrange(1, 2048)
+        freq = self.rng.randrange(-(1 << 16), 1 << 16)
+        self.descs.append(RawDescriptor(seed, sf_code, length, freq))
+        carrier = bdm_model.Descriptor(seed, min(sf_code, 4), 2048, freq)
+        words, _ = bdm_model.make_burst(carrier, self.rng.randrange(N_LAGS),
+                                        self.rng.uniform(0.0, 2.0 * math.pi),
+                                        self.rng.randrange(-300, 301), AMPLITUDE, 3.0,
+                                        self.rng.randrange(1 << 30), N_LAGS)
+        count = length // 4
+        words = (words * (count // len(words) + 1))[:count]
+        self.sets.append(dict(desc=len(self.descs) - 1, words=words, bits=[],
+                              check_signs=False))
+        return len(self.descs) - 1, len(self.sets) - 1
+
     def add_settings(self, loop_gain, track_gain):
         self.settings.append((loop_gain, track_gain))
         return len(self.settings) - 1
@@ -175,11 +212,15 @@ class Case:
         self.initial_writes = len(self.writes)
 
     def burst(self, set_id, tag):
-        self.bursts.append((set_id, tag))
+        self.bursts.append((set_id, tag, False))
         return self.top.start(set_id, tag)
 
     def discarded_burst(self, set_id, tag):
-        self.bursts.append((set_id, tag))
+        self.bursts.append((set_id, tag, False))
+
+    # The model has no frame for it, so the bench takes any frame or none
+    def unsupported_burst(self, set_id, tag):
+        self.bursts.append((set_id, tag, True))
 
 
 # ----------------------------------------------------------------------------
@@ -512,6 +553,44 @@ def case_bist_traffic():
     return case
 
 
+def case_unsupported():
+    case = Case('unsupported', 113)
+
+    # Codes 5 to 7 of sf at a supported length, then lengths off the range
+    shapes = [(5, 1024), (6, 1024), (7, 1024), (4, 4), (0, 8), (0, 16), (4, 24),
+              (0, 160), (0, 1000), (2, 2052), (0, 4092)]
+    places = {}
+    for index, (sf_code, length) in enumerate(shapes):
+        desc, set_id = case.unsupported_set(sf_code, length)
+        case.write(0xE0 + index, desc)
+        places[5 * (index // 2) + 2 * (index % 2)] = (set_id, 0xE0 + index)
+
+    # Bursts go round the four partitions in turn. With the unsupported ones
+    # at places 0 and 2 of every five, each is followed at once by a
+    # supported burst, and so are the next two starts on its partition, four
+    # and eight places on.
+    followers = [(0, 768), (1, 768), (4, 768), (2, 768), (0, 2048), (3, 768)]
+    plan = []
+    tag = 0
+    for position in range(max(places) + 9):
+        if position in places:
+            plan.append(places[position] + (True,))
+        else:
+            desc = case.descriptor(*followers[tag % len(followers)])
+            plan.append((case.sample_set(desc, check_signs=True), tag, False))
+            case.write(tag, desc)
+            tag += 1
+    case.load()
+
+    for set_id, tag, unsupported in plan:
+        if unsupported:
+            case.unsupported_burst(set_id, tag)
+        else:
+            case.burst(set_id, tag)
+    case.top.deliver()
+    return case
+
+
 CASES = {
     'workload':     case_workload,
     'sf':           case_sf,
@@ -525,6 +604,7 @@ CASES = {
     'bist':         case_bist,
     'bist_abort':   case_bist_abort,
     'bist_traffic': case_bist_traffic,
+    'unsupported':  case_unsupported,
 }
 
 
@@ -593,7 +673,8 @@ def sign_words(case, set_id):
 #   sets.hex      first word [31:0], word count [47:32], first sign word [63:48]
 #   descs.hex     64-bit descriptors
 #   settings.hex  LOOP_GAIN [7:0], TRACK_GAIN [15:8]; entry 0 is the default
-#   bursts.hex    tag [7:0], set [15:8], in sending order
+#   bursts.hex    tag [7:0], set [14:8], unsupported descriptor [15], in
+#                 sending order
 #   writes.hex    tag [7:0], descriptor [15:8], in writing order
 #   variants.hex  tag [7:0], settings [15:8], descriptor [23:16], set [31:24],
 #                 frame length [47:32], first expected word [63:48]
@@ -664,8 +745,11 @@ def write_case(case, out_dir):
               [top_model.pack_descriptor(desc) for desc in case.descs])
     write_hex(os.path.join(directory, 'settings.hex'), 4,
               [track << 8 | loop for loop, track in case.settings])
+    if len(case.sets) > 128:
+        raise ValueError('%s: %d sets do not fit bursts.hex' % (case.name, len(case.sets)))
     write_hex(os.path.join(directory, 'bursts.hex'), 4,
-              [set_id << 8 | tag for set_id, tag in case.bursts])
+              [unsupported << 15 | set_id << 8 | tag
+               for set_id, tag, unsupported in case.bursts])
     write_hex(os.path.join(directory, 'writes.hex'), 4,
               [desc_id << 8 | tag for tag, desc_id in case.writes])
     write_hex(os.path.join(directory, 'variants.hex'), 16, variant_rows)

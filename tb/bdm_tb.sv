@@ -39,6 +39,8 @@ module bdm_tb;
 
   localparam int CREDITS          = 8;
   localparam int BURST_PERIOD     = 2560;
+  localparam int SLOT_WORDS       = 64;
+  localparam int CREDIT_PATIENCE  = 4 * BURST_PERIOD;
   localparam int SETTINGS_MARGIN  = 64;
   localparam int RESET_MARGIN     = 100;
   localparam real RING_PERIOD_NS  = 50.0;
@@ -156,6 +158,7 @@ module bdm_tb;
   int drive_burst       = 0;
   int drive_start_edge  = 0;
   int last_start_edge   = -100;
+  int last_start_burst  = 0;
   int next_burst        = 0;
   int bursts_sent       = 0;
   bit sending           = 1'b0;
@@ -179,9 +182,10 @@ module bdm_tb;
   logic [7:0] ring_loop  = LOOP_DEFAULT;
   logic [7:0] ring_track = TRACK_DEFAULT;
 
-  // Decoder monitor
+  // Decoder monitor, variant -1 for an unsupported burst
   int queue_variant [0:QUEUE_DEPTH-1];
   int queue_signs   [0:QUEUE_DEPTH-1];
+  int queue_burst   [0:QUEUE_DEPTH-1];
   int queue_head     = 0;
   int queue_tail     = 0;
   bit in_frame       = 1'b0;
@@ -189,12 +193,17 @@ module bdm_tb;
   int frame_count    = 0;
   int frame_signs    = 0;
   int word_index     = 0;
+  int frame_burst    = 0;
   int frames_done    = 0;
   bit stall_prev     = 1'b0;
   logic [31:0] data_prev = '0;
   logic        last_prev = 1'b0;
   bit cut_pending    = 1'b0;
   bit frames_blocked = 1'b0;
+  bit frame_skipped  = 1'b0;
+  int frames_skipped = 0;
+  int frames_absent  = 0;
+  int loose_credits  = 0;
 
   // Decoder ready pattern
   typedef enum int {READY_ON, READY_OFF, READY_RANDOM, READY_STOP} ready_mode_t;
@@ -246,6 +255,54 @@ module bdm_tb;
   endfunction
 
   // ==========================================================================
+  // Failure context
+  // ==========================================================================
+
+  function automatic logic [7:0] burst_tag(input int burst);
+    return bursts[burst][7:0];
+  endfunction
+
+  function automatic string describe_burst(input int burst);
+    logic [63:0] desc;
+    string text;
+    int desc_id;
+    text = $sformatf("burst %0d on tag %02h", burst, burst_tag(burst));
+    desc_id = table_desc[burst_tag(burst)];
+    if (desc_id >= 0) begin
+      desc = descs[desc_id];
+      text = {text, $sformatf(", sf code %0d, %0d chips", desc[13:11], desc[25:14])};
+    end
+    if (bursts[burst][15])
+      text = {text, ", unsupported"};
+    return text;
+  endfunction
+
+  // Unsupported bursts among the eight starts before. In round-robin order,
+  // those four and eight starts back went to the same partition.
+  function automatic void report_after(input int burst);
+    for (int back = 1; back <= CREDITS && back <= burst; back++) begin
+      if (bursts[burst - back][15])
+        $display("%0d starts after %s", back, describe_burst(burst - back));
+    end
+  endfunction
+
+  function automatic void report_frame(input logic [31:0] wanted);
+    $display("frame %0d is %s", frames_done, describe_burst(frame_burst));
+    if (word_index == 0)
+      $display("header tag %02h length %0d status %03h, expected tag %02h length %0d status %03h",
+               dec_data[7:0], dec_data[19:8], dec_data[31:20],
+               wanted[7:0], wanted[19:8], wanted[31:20]);
+    report_after(frame_burst);
+  endfunction
+
+  function automatic void report_outstanding();
+    $display("channelizer holds %0d credits, %0d frames checked, %0d bursts outstanding",
+             credits, frames_done, queue_tail - queue_head);
+    for (int entry = queue_head; entry < queue_tail && entry < queue_head + CREDITS; entry++)
+      $display("outstanding %s", describe_burst(queue_burst[entry % QUEUE_DEPTH]));
+  endfunction
+
+  // ==========================================================================
   // Expected frames
   // ==========================================================================
 
@@ -277,6 +334,7 @@ module bdm_tb;
     int variant;
 
     last_start_edge = cycle;
+    last_start_burst = drive_burst;
     if (bist_window) begin
       starts_discarded++;
       return;
@@ -289,15 +347,23 @@ module bdm_tb;
       fail($sformatf("burst on tag %02h with no valid descriptor", ch_tag));
     if (core_settings < 0)
       fail("burst started with unknown settings");
-    variant = find_variant(drive_set, desc_id, core_settings, ch_tag);
-    if (variant < 0)
-      fail($sformatf("no expected frame for set %0d desc %0d settings %0d tag %02h",
-                     drive_set, desc_id, core_settings, ch_tag));
     if (queue_tail - queue_head >= QUEUE_DEPTH)
       fail("expected queue overflow");
 
+    // Any frame or none for an unsupported burst, but its credit comes back
+    if (bursts[drive_burst][15]) begin
+      variant = -1;
+      loose_credits++;
+    end else begin
+      variant = find_variant(drive_set, desc_id, core_settings, ch_tag);
+      if (variant < 0)
+        fail($sformatf("no expected frame for set %0d desc %0d settings %0d tag %02h",
+                       drive_set, desc_id, core_settings, ch_tag));
+    end
+
     queue_variant[queue_tail % QUEUE_DEPTH] = variant;
     queue_signs[queue_tail % QUEUE_DEPTH] = int'(sets[drive_set][63:48]);
+    queue_burst[queue_tail % QUEUE_DEPTH] = drive_burst;
     queue_tail++;
 
     if (drive_burst == window_burst) begin
@@ -317,14 +383,50 @@ module bdm_tb;
     if (!in_frame) begin
       if (frames_blocked)
         fail("frame sent after the BIST request");
-      if (queue_head == queue_tail)
-        fail("frame sent with no burst outstanding");
-      frame_offset = int'(variants[queue_variant[queue_head % QUEUE_DEPTH]][63:48]);
-      frame_count = int'(variants[queue_variant[queue_head % QUEUE_DEPTH]][47:32]);
-      frame_signs = queue_signs[queue_head % QUEUE_DEPTH];
+
+      // A header with another tag means the unsupported burst sent no frame
+      while (queue_head != queue_tail && queue_variant[queue_head % QUEUE_DEPTH] < 0
+             && dec_data[7:0] != burst_tag(queue_burst[queue_head % QUEUE_DEPTH])) begin
+        $display("burst %0d, unsupported on tag %02h, sent no frame",
+                 queue_burst[queue_head % QUEUE_DEPTH],
+                 burst_tag(queue_burst[queue_head % QUEUE_DEPTH]));
+        frames_absent++;
+        queue_head++;
+      end
+      if (queue_head == queue_tail) begin
+        report_outstanding();
+        fail($sformatf("frame with header %08h sent with no burst outstanding", dec_data));
+      end
+      frame_burst = queue_burst[queue_head % QUEUE_DEPTH];
+      frame_skipped = (queue_variant[queue_head % QUEUE_DEPTH] < 0);
+      if (!frame_skipped) begin
+        frame_offset = int'(variants[queue_variant[queue_head % QUEUE_DEPTH]][63:48]);
+        frame_count = int'(variants[queue_variant[queue_head % QUEUE_DEPTH]][47:32]);
+        frame_signs = queue_signs[queue_head % QUEUE_DEPTH];
+      end
       queue_head++;
       word_index = 0;
       in_frame = 1'b1;
+    end
+
+    // Frame of an unsupported burst, taken up to the length of a slot
+    if (frame_skipped) begin
+      word_index++;
+      if (!dec_last && word_index >= SLOT_WORDS)
+        fail($sformatf("frame of unsupported burst %0d on tag %02h runs past %0d words",
+                       frame_burst, burst_tag(frame_burst), SLOT_WORDS));
+      if (dec_last) begin
+        $display("burst %0d, unsupported on tag %02h, sent a %0d-word frame, skipped",
+                 frame_burst, burst_tag(frame_burst), word_index);
+        in_frame = 1'b0;
+        frames_skipped++;
+        if (cut_pending) begin
+          cut_pending = 1'b0;
+          frames_blocked = 1'b1;
+          flush_queue();
+        end
+      end
+      return;
     end
 
     // LLR signs against the sent bits
@@ -338,12 +440,16 @@ module bdm_tb;
     end
 
     wanted = expect_words[frame_offset + word_index];
-    if (dec_data != wanted)
+    if (dec_data != wanted) begin
+      report_frame(wanted);
       fail($sformatf("frame %0d word %0d is %08h, expected %08h",
                      frames_done, word_index, dec_data, wanted));
+    end
     last_wanted = (word_index == frame_count - 1);
-    if (dec_last != last_wanted)
+    if (dec_last != last_wanted) begin
+      report_frame(wanted);
       fail($sformatf("frame %0d word %0d has dec_last %0b", frames_done, word_index, dec_last));
+    end
 
     word_index++;
     if (last_wanted) begin
@@ -391,6 +497,7 @@ module bdm_tb;
       credits = 0;
       refill_left = CREDITS;
       frames_unreturned = 0;
+      loose_credits = 0;
     end else begin
       if (ch_valid && ch_start) begin
         if (credits == 0)
@@ -407,14 +514,19 @@ module bdm_tb;
           refill_left--;
         else if (frames_unreturned > 0)
           frames_unreturned--;
+        else if (loose_credits > 0)
+          loose_credits--;
         else if (!bist_window)
           fail("credit returned for a bank whose frame was not sent");
       end
     end
 
     // Descriptor port
-    if (desc_ready && cycle == last_start_edge + 2)
-      fail("desc_ready high two edges after ch_start");
+    if (desc_ready && cycle == last_start_edge + 2) begin
+      report_after(last_start_burst);
+      fail($sformatf("desc_ready high two edges after the ch_start of %s",
+                     describe_burst(last_start_burst)));
+    end
     if (desc_ready && desc_closed)
       fail("desc_ready high during BIST");
     if (bist_watch && !desc_ready) begin
@@ -543,7 +655,7 @@ module bdm_tb;
     if (index >= n_bursts)
       fail("burst plan exhausted");
     next_burst++;
-    set_id = int'(bursts[index][15:8]);
+    set_id = int'(bursts[index][14:8]);
     tag = bursts[index][7:0];
     offset = int'(sets[set_id][31:0]);
     count = int'(sets[set_id][47:32]);
@@ -853,8 +965,10 @@ module bdm_tb;
     while (queue_head != queue_tail || in_frame) begin
       @(negedge clk);
       waited++;
-      if (waited > limit)
+      if (waited > limit) begin
+        report_outstanding();
         fail($sformatf("%0d frames missing", queue_tail - queue_head));
+      end
     end
   endtask
 
@@ -1228,6 +1342,45 @@ module bdm_tb;
     send_bursts(n_bursts - next_burst, 5);
   endtask
 
+  task automatic wait_credits(input int wanted, input string waiting_for);
+    int waited;
+    waited = 0;
+    while (credits < wanted) begin
+      @(negedge clk);
+      waited++;
+      if (waited > CREDIT_PATIENCE) begin
+        report_outstanding();
+        fail($sformatf("%0d credits held after %0d cycles waiting for %s",
+                       credits, CREDIT_PATIENCE, waiting_for));
+      end
+    end
+  endtask
+
+  // Each start on the edge after the previous burst's last word, when a
+  // credit allows
+  task automatic run_unsupported();
+    int unsupported;
+    ready_mode = READY_ON;
+    unsupported = 0;
+    for (int index = 0; index < n_bursts; index++)
+      unsupported += bursts[index][15];
+    if (unsupported == 0)
+      fail("no unsupported burst in the vectors");
+
+    while (next_burst < n_bursts) begin
+      wait_credits(1, $sformatf("burst %0d", next_burst));
+      send_burst(0);
+    end
+
+    drain(CREDIT_PATIENCE);
+    wait_credits(CREDITS, "all credits after the last frame");
+    if (frames_skipped + frames_absent != unsupported)
+      fail($sformatf("%0d of %0d unsupported bursts accounted for",
+                     frames_skipped + frames_absent, unsupported));
+    $display("unsupported bursts %0d, %0d sent a frame and %0d none",
+             unsupported, frames_skipped, frames_absent);
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1290,9 +1443,10 @@ module bdm_tb;
       "bist":         run_number = 9;
       "bist_abort":   run_number = 10;
       "bist_traffic": run_number = 11;
+      "unsupported":  run_number = 12;
       default:        fail({"unknown test ", test_name});
     endcase
-    if (test_name == "workload")
+    if (test_name == "workload" || test_name == "unsupported")
       max_cycles = 40000;
     else if (test_name.substr(0, 3) == "bist")
       max_cycles = 60000;
@@ -1352,7 +1506,8 @@ module bdm_tb;
       8:  run_desc_race();
       9:  run_bist();
       10: run_bist_abort();
-      default: run_bist_traffic();
+      11: run_bist_traffic();
+      default: run_unsupported();
     endcase
     finish_run();
   end
