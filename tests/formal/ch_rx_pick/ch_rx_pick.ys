@@ -2,8 +2,8 @@
 # ch_rx_pick.ys    Second pick candidate of ch_rx, equivalence
 # ============================================================================
 
-read_slang gold.sv gold_pair.sv --top pick_pair_gold
-read_slang mutant.sv mutant_pair.sv --top pick_pair_mutant
+read_slang bdm_pkg.sv gold.sv gold_pair.sv --top pick_pair_gold
+read_slang bdm_pkg.sv mutant.sv mutant_pair.sv --top pick_pair_mutant
 proc
 opt_clean
 

@@ -42,6 +42,8 @@ module PICK_PAIR (
   logic            len_known;
   logic [9:0]      word_count;
   logic [9:0]      len_words;
+  logic            pin_valid;
+  logic            pin_start;
 
   CH_RX u_ch_rx (
     .probe_avail      (avail),
@@ -57,6 +59,8 @@ module PICK_PAIR (
     .probe_len_known  (len_known),
     .probe_word_count (word_count),
     .probe_len_words  (len_words),
+    .probe_pin_valid  (pin_valid),
+    .probe_pin_start  (pin_start),
     .clk              (clk),
     .rst_n            (rst_n),
     .ch_data          (ch_data),
@@ -207,6 +211,10 @@ module PICK_PAIR (
 
       // Descriptor lengths, interface section 3.2
       assume (!info_valid || legal(desc_len));
+
+      // The next burst starts only after the last word of the current one,
+      // interface section 4.2
+      assume (!(pin_valid && pin_start) || !open || (len_known && word_count >= len_words));
 
       // wr_ctrl frees only full banks
       for (int p = 0; p < 4; p++) begin

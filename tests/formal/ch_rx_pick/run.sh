@@ -48,6 +48,8 @@ text = replace_once(text, 'module ch_rx (\n', '''module ch_rx (
   output logic            probe_len_known,
   output logic [9:0]      probe_word_count,
   output logic [9:0]      probe_len_words,
+  output logic            probe_pin_valid,
+  output logic            probe_pin_start,
 ''')
 body, tail = text.rsplit('endmodule', 1)
 text = body + '''  assign probe_avail      = avail;
@@ -63,6 +65,8 @@ text = body + '''  assign probe_avail      = avail;
   assign probe_len_known  = len_known;
   assign probe_word_count = word_count;
   assign probe_len_words  = len_words;
+  assign probe_pin_valid  = pin_valid;
+  assign probe_pin_start  = pin_start;
 
 endmodule''' + tail
 
@@ -75,7 +79,7 @@ for name, unit in (('gold', text), ('mutant', mutant)):
         template.replace('PICK_PAIR', 'pick_pair_' + name).replace('CH_RX', 'ch_rx_' + name))
 PY
 
-cp "$HERE/$TOPIC.ys" "$WORK/"
+cp "$HERE/$TOPIC.ys" "$ROOT/rtl/bdm_pkg.sv" "$WORK/"
 (cd "$WORK" && TMPDIR=${TMPDIR:-/tmp} timeout 600 \
   yosys -q -l "$WORK/yosys.log" -s "$WORK/$TOPIC.ys" > /dev/null 2>&1)
 status=$?
