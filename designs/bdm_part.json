@@ -62,7 +62,6 @@
       "+test=workload",
       "+test=sf",
       "+test=backpressure",
-      "+test=mixed",
       "+test=lags",
       "+test=phase",
       "+test=core_reset",

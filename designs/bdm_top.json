@@ -73,7 +73,6 @@
       "+test=workload",
       "+test=sf",
       "+test=backpressure",
-      "+test=mixed",
       "+test=lags",
       "+test=phase",
       "+test=core_reset",

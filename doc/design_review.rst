@@ -36,7 +36,7 @@ R1     At SF 16 the word holding a symbol's last chip was  Serious   The word ho
        captured up to four cycles before that chip was               second time and captured the cycle before that chip is    at every position of the
        unpacked, so the carrier loop took 10 to 13 cycles            unpacked. The correction enters the lookup address, and   last sample in its word, SF
        against 9.                                                    the count ends at the derotator output register.          16 and SF 256
-R2     With ``dec_ready`` low for about 3,100 cycles, or   Serious   A credit is returned only when the bank is released and   ``backpressure``, ``mixed``
+R2     With ``dec_ready`` low for about 3,100 cycles, or   Serious   A credit is returned only when the bank is released and   ``backpressure``, ``lags``
        a short burst finishing behind a long one, a freed            its slot has left on the decoder link.
        bank's next burst overwrote LLRs still waiting in
        the slot.

@@ -138,8 +138,8 @@ factor and below that of the weakest burst that the acquisition runs of the
 testbench accept. Both are measured on the bit-exact model
 (``model/acq_threshold.py``, ``make threshold``), with 100 noise-only
 bursts at each point and the 460 signal bursts of the runs ``workload``,
-``sf``, ``backpressure``, ``mixed``, ``lags``, ``phase``, ``core_reset`` and
-``ring``. The largest noise-only amplitude by noise rms, in LSB of the 8-bit
+``sf``, ``backpressure``, ``lags``, ``phase``, ``core_reset`` and ``ring``.
+The largest noise-only amplitude by noise rms, in LSB of the 8-bit
 samples, is given in the following table. At an rms of 1000 nearly every
 sample sits on a rail, which gives the largest amplitude that noise can
 reach.
@@ -879,8 +879,9 @@ Run                  Content
 ``sf``               Every spreading factor, several lengths, and pilot
                      amplitudes of 63, 64 and 65 at SF 16 and SF 256
 ``backpressure``     Decoder stalls of over 3,000 cycles and random toggling
-``mixed``            A short burst finishing before an earlier long one
-``lags``             Code phases at every lag, window edges included
+``lags``             Long and short bursts in turn from reset, so that a short
+                     burst finishes before an earlier long one, then code
+                     phases at every lag, window edges included
 ``phase``            Carrier phases of 0, 90, 180 and 270 degrees and random
                      phases, with residual frequency offsets, then phase seeds
                      one or two units from a lookup address step, at every lag

@@ -54,7 +54,7 @@ def main():
 
     jobs = [(sf_code, noise, 7919 * sf_code + 104729 * index + int(noise))
             for sf_code in range(5) for noise in NOISE_RMS for index in range(args.seeds)]
-    cases = ['workload', 'sf', 'backpressure', 'mixed', 'lags', 'phase', 'core_reset', 'ring']
+    cases = ['workload', 'sf', 'backpressure', 'lags', 'phase', 'core_reset', 'ring']
     with multiprocessing.Pool(args.jobs) as pool:
         noise = pool.map(noise_burst, jobs)
         bursts = [burst for found in pool.map(case_bursts, cases) for burst in found]

@@ -298,8 +298,11 @@ def case_backpressure():
     return case
 
 
-def case_mixed():
-    case = Case('mixed', 104)
+def case_lags():
+    case = Case('lags', 104)
+
+    # Long and short bursts in turn from reset, so a short burst finishes
+    # before the long one started ahead of it
     long_sets = []
     short_sets = []
     for index in range(2):
@@ -310,18 +313,14 @@ def case_mixed():
         desc = case.descriptor(4, 768)
         short_sets.append((case.sample_set(desc), 0x32 + index))
         case.write(0x32 + index, desc)
-    case.load()
     order = [long_sets[0], short_sets[0], long_sets[1], short_sets[1],
              long_sets[0], short_sets[1], short_sets[0], long_sets[1],
              short_sets[0], long_sets[0]]
-    for set_id, tag in order:
-        case.burst(set_id, tag)
-    case.top.deliver()
-    return case
 
+    # The lag list draws from a seed of its own, so its samples do not
+    # depend on the list above
+    case.rng = random.Random(105)
 
-def case_lags():
-    case = Case('lags', 105)
     # Four full-length bursts at every lag, each with its own frequency and
     # phase, so the far lags' phase seed is exercised over many nominal
     # frequencies
@@ -343,6 +342,9 @@ def case_lags():
         sets.append(case.stepped_set(desc, offset, step))
         case.write(0x40 + index, desc)
     case.load()
+
+    for set_id, tag in order:
+        case.burst(set_id, tag)
     for index, set_id in enumerate(sets):
         case.burst(set_id, 0x40 + index)
     case.top.deliver()
@@ -595,7 +597,6 @@ CASES = {
     'workload':     case_workload,
     'sf':           case_sf,
     'backpressure': case_backpressure,
-    'mixed':        case_mixed,
     'lags':         case_lags,
     'phase':        case_phase,
     'core_reset':   case_core_reset,

@@ -1038,11 +1038,6 @@ module bdm_tb;
     ready_percent = 70;
   endtask
 
-  task automatic run_mixed();
-    ready_mode = READY_ON;
-    send_bursts(n_bursts, 0);
-  endtask
-
   task automatic run_lags();
     ready_mode = READY_ON;
     send_bursts(n_bursts, 0);
@@ -1430,11 +1425,13 @@ module bdm_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test given");
+
+    // A run's number sets its ring phase, so numbers stay as first given
+    // and 3 is unused
     case (test_name)
       "workload":     run_number = 0;
       "sf":           run_number = 1;
       "backpressure": run_number = 2;
-      "mixed":        run_number = 3;
       "lags":         run_number = 4;
       "phase":        run_number = 5;
       "core_reset":   run_number = 6;
@@ -1446,7 +1443,7 @@ module bdm_tb;
       "unsupported":  run_number = 12;
       default:        fail({"unknown test ", test_name});
     endcase
-    if (test_name == "workload" || test_name == "unsupported")
+    if (test_name == "workload" || test_name == "lags" || test_name == "unsupported")
       max_cycles = 40000;
     else if (test_name.substr(0, 3) == "bist")
       max_cycles = 60000;
@@ -1498,7 +1495,6 @@ module bdm_tb;
       0:  run_workload();
       1:  run_sf();
       2:  run_backpressure();
-      3:  run_mixed();
       4:  run_lags();
       5:  run_phase();
       6:  run_core_reset();
