@@ -898,13 +898,26 @@ Run                  Content
 ``unsupported``      Spreading-factor codes 5 to 7 and lengths off the
                      supported range, from one word up to 4,092 chips, sent
                      back to back, each followed by supported bursts on the
-                     same partition
+                     same partition, then one-word bursts on consecutive
+                     edges while the descriptor port writes a queue
 ===================  ==========================================================
 
 In the ``unsupported`` run, a burst whose descriptor is outside the supported
 range may send a frame of up to one slot (64 words) or none, and the bench
 skips a frame that carries its tag. Every later burst must arrive exact and in
 order, and the channelizer must hold all eight credits again at the end.
+
+The run then starts eight one-word bursts on consecutive edges *S* to *S* +
+7, two on each partition, while ``desc_valid`` stays high over a queue of
+five writes from *S* - 1. The bench checks that the writes are accepted at
+*S* - 1, *S*, *S* + 1, *S* + 10 and *S* + 11, so the writes at *S* and *S* +
+1 meet the table reads of two consecutive starts. Five supported bursts then
+use the written tags and are checked bit-exact. Each of these tags held
+another descriptor of the same shape before the queue, so a lost write shows
+as a wrong frame. With a single holding register in the descriptor table,
+the write accepted at *S* + 1 is lost, and the run fails at the header of the
+later burst on that tag, which carries the status of the tag's previous
+descriptor.
 
 The acquisition marker is tested by six bursts of the ``sf`` run whose pilot
 amplitude is exactly 63, 64 and 65, at SF 16 and at SF 256, found by

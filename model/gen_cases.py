@@ -582,6 +582,22 @@ def case_unsupported():
             plan.append((case.sample_set(desc, check_signs=True), tag, False))
             case.write(tag, desc)
             tag += 1
+
+    # Eight one-word bursts on consecutive edges, two on each partition,
+    # while the descriptor port writes a queue of descriptors
+    train = []
+    for index in range(8):
+        desc, set_id = case.unsupported_set(index, 4)
+        case.write(0xF0 + index, desc)
+        train.append((set_id, 0xF0 + index))
+
+    # Each queued tag first holds a descriptor of the same shape, so a lost
+    # write sends its later burst through the wrong code
+    queued = []
+    for index, shape in enumerate([(0, 768), (1, 768), (2, 768), (3, 768), (4, 768)]):
+        case.write(0xF8 + index, case.descriptor(*shape))
+        desc = case.descriptor(*shape)
+        queued.append((0xF8 + index, desc, case.sample_set(desc, check_signs=True)))
     case.load()
 
     for set_id, tag, unsupported in plan:
@@ -589,6 +605,12 @@ def case_unsupported():
             case.unsupported_burst(set_id, tag)
         else:
             case.burst(set_id, tag)
+    for set_id, tag in train:
+        case.unsupported_burst(set_id, tag)
+    for tag, desc, _ in queued:
+        case.write(tag, desc)
+    for tag, _, set_id in queued:
+        case.burst(set_id, tag)
     case.top.deliver()
     return case
 

@@ -20,6 +20,7 @@ module bdm_tb;
   localparam int MAX_EXPECT   = 8192;
   localparam int MAX_SIGNS    = 2048;
   localparam int QUEUE_DEPTH  = 64;
+  localparam int MAX_QUEUED   = 16;
   localparam int NO_SIGNS     = 'hffff;
 
   localparam logic [6:0] REG_ID          = 7'h00;
@@ -177,6 +178,7 @@ module bdm_tb;
   int desc_accepts     = 0;
   int desc_accept_edge = 0;
   bit desc_closed      = 1'b0;
+  int queued_edge [0:MAX_QUEUED-1];
   int core_settings    = 0;
   bit settings_unsure  = 1'b0;
   logic [7:0] ring_loop  = LOOP_DEFAULT;
@@ -721,7 +723,8 @@ module bdm_tb;
   // Descriptor driver
   // ==========================================================================
 
-  task automatic desc_write(input int index, output int accepted_edge);
+  // Presents a write and waits for its edge, leaving desc_valid high
+  task automatic desc_offer(input int index, output int accepted_edge);
     int accepts_seen;
     int waited;
     if (index >= n_writes)
@@ -739,15 +742,35 @@ module bdm_tb;
         fail("descriptor write never accepted");
     end while (desc_accepts == accepts_seen);
     accepted_edge = desc_accept_edge;
+  endtask
+
+  task automatic desc_release();
     desc_valid = 1'b0;
     desc_addr = ~desc_addr;
     desc_data = ~desc_data;
+  endtask
+
+  task automatic desc_write(input int index, output int accepted_edge);
+    desc_offer(index, accepted_edge);
+    desc_release();
   endtask
 
   task automatic desc_writes(input int first, input int count);
     int accepted_edge;
     for (int index = first; index < first + count; index++)
       desc_write(index, accepted_edge);
+  endtask
+
+  // Writes back to back, desc_valid high from the first to the last
+  task automatic desc_queue(input int first, input int count);
+    int accepted_edge;
+    if (count > MAX_QUEUED)
+      fail("descriptor queue longer than the bench records");
+    for (int index = 0; index < count; index++) begin
+      desc_offer(first + index, accepted_edge);
+      queued_edge[index] = accepted_edge;
+    end
+    desc_release();
   endtask
 
   // ==========================================================================
@@ -1353,19 +1376,105 @@ module bdm_tb;
 
   // Each start on the edge after the previous burst's last word, when a
   // credit allows
+  task automatic send_in_turn(input int last);
+    while (next_burst < last) begin
+      wait_credits(1, $sformatf("burst %0d", next_burst));
+      send_burst(0);
+    end
+  endtask
+
+  // First run of two or more one-word bursts in the plan
+  task automatic find_train(output int first, output int count);
+    first = 0;
+    count = 0;
+    for (int index = 0; index < n_bursts; index++) begin
+      if (sets[bursts[index][14:8]][47:32] == 1) begin
+        if (count == 0)
+          first = index;
+        count++;
+      end else if (count >= 2) begin
+        return;
+      end else begin
+        count = 0;
+      end
+    end
+    if (count < 2)
+      fail("no train of one-word bursts in the vectors");
+  endtask
+
+  // Bursts after the train are supported and use tags of the queued writes
+  function automatic void check_after_train(input int first);
+    bit queued_tag;
+    if (first >= n_bursts)
+      fail("no burst after the one-word bursts");
+    for (int index = first; index < n_bursts; index++) begin
+      queued_tag = 1'b0;
+      for (int write = initial_writes; write < n_writes; write++)
+        queued_tag |= (writes[write][7:0] == burst_tag(index));
+      if (bursts[index][15] || !queued_tag)
+        fail($sformatf("burst %0d after the one-word bursts uses no queued descriptor", index));
+    end
+  endfunction
+
+  // One-word bursts start at S to S + count - 1 while the queued writes are
+  // presented from S - 1. desc_ready is low at S + 2 to S + count + 1, so
+  // the writes accepted at S and S + 1 meet the reads of two consecutive
+  // starts and the rest wait until S + count + 2.
+  task automatic one_word_train(input int count);
+    int start_edge;
+    int queued;
+    int wanted_edge;
+
+    queued = n_writes - initial_writes;
+    if (queued < 3)
+      fail($sformatf("%0d queued descriptor writes, at least 3 needed", queued));
+    wait_credits(count, "the one-word bursts");
+    idle(8);
+    start_edge = cycle + 4;
+    fork
+      begin
+        wait_until_edge(start_edge);
+        send_bursts(count, 0);
+      end
+      begin
+        wait_until_edge(start_edge - 1);
+        desc_queue(initial_writes, queued);
+      end
+    join
+
+    if (drive_start_edge != start_edge + count - 1)
+      fail($sformatf("%0d one-word bursts took edges S to S + %0d",
+                     count, drive_start_edge - start_edge));
+    wanted_edge = start_edge - 1;
+    for (int index = 0; index < queued; index++) begin
+      if (wanted_edge == start_edge + 2)
+        wanted_edge = start_edge + count + 2;
+      if (queued_edge[index] != wanted_edge)
+        fail($sformatf("queued write %0d accepted at S + %0d, expected S + %0d",
+                       index, queued_edge[index] - start_edge, wanted_edge - start_edge));
+      wanted_edge++;
+    end
+    $display("%0d one-word bursts from clk edge %0d, %0d queued writes", count,
+             start_edge, queued);
+  endtask
+
   task automatic run_unsupported();
     int unsupported;
+    int train_first;
+    int train_count;
+
     ready_mode = READY_ON;
     unsupported = 0;
     for (int index = 0; index < n_bursts; index++)
       unsupported += bursts[index][15];
     if (unsupported == 0)
       fail("no unsupported burst in the vectors");
+    find_train(train_first, train_count);
+    check_after_train(train_first + train_count);
 
-    while (next_burst < n_bursts) begin
-      wait_credits(1, $sformatf("burst %0d", next_burst));
-      send_burst(0);
-    end
+    send_in_turn(train_first);
+    one_word_train(train_count);
+    send_in_turn(n_bursts);
 
     drain(CREDIT_PATIENCE);
     wait_credits(CREDITS, "all credits after the last frame");
