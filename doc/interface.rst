@@ -129,7 +129,9 @@ window of one preamble pass (three chips at ``N_LAGS`` = 6).
 A write is accepted at an edge at which ``desc_valid`` and ``desc_ready`` are
 both high. The table is single-port, and the read at a burst's start wins over
 a write. A write that meets that read waits one cycle in a holding register,
-so its table update is one cycle late.
+so its table update is one cycle late. Starts accepted on consecutive edges,
+which follow bursts of one word, read the table on consecutive edges, and up
+to two accepted writes then wait and are written in order once the reads end.
 
 ``desc_ready`` is low at the second edge after each accepted ``ch_start``,
 whether or not a write met the read. It is otherwise high, except in reset and

@@ -1041,16 +1041,16 @@ Proof                               Content
                                     already summed in their symbol, and every
                                     acquisition dump of the even lags, I and
                                     Q, normalized within -180 to 180
-``tests/formal/wr_valid_reset``     Top mutant 12: the write controller's
+``tests/formal/wr_valid_reset``     Top mutant 13: the write controller's
                                     ``valid_q`` needs no reset
-``tests/formal/rd_tag_valid``       Top mutant 31: ``tag_lo_valid`` needs no
+``tests/formal/rd_tag_valid``       Top mutant 32: ``tag_lo_valid`` needs no
                                     reload at the first pair, for burst
                                     lengths of 768 to 2,048 chips
 ``tests/formal/rd_issue_switch``    Top mutant 106: ``issue_switch`` may load
                                     during a clear
 ``tests/formal/rd_switch_ahead``    Top mutant 108: ``switch_ahead`` may load
                                     in every cycle
-``tests/formal/rd_read_hi``         Partition mutant 28: the read enable of
+``tests/formal/rd_read_hi``         Partition mutant 30: the read enable of
                                     bank 1's upper macro may stay on outside
                                     a clear, with the macro read data free
 ``tests/formal/freq_seed_capture``  Top mutants 94 and 110: ``sf`` and
@@ -1062,7 +1062,7 @@ Proof                               Content
                                     or more while the pass runs and never
                                     below -64, so the pass limit below the
                                     pair is unreachable
-``tests/formal/ch_rx_pick``         Top mutant 16: the second candidate of
+``tests/formal/ch_rx_pick``         Top mutant 17: the second candidate of
                                     the partition pick changes no output of
                                     ``ch_rx``, under the assumptions on its
                                     bank, drain and BIST inputs given with
@@ -1106,8 +1106,8 @@ line 322               the pair            stays at 2 or more for every burst le
 
 Surviving mutants are answered by a test, a proof or a reason, as given in
 the following table. The sign-off command draws the same mutants as long as
-the RTL text is unchanged, and its draw on the present RTL equals that on
-the patched copy of release 1.3.
+the RTL text is unchanged. The guards for unsupported descriptors of release
+1.4 changed the text, and the table gives the numbers of the present draw.
 
 ========  ===========================  ===================================================
 Mutant    Change                       Answer
@@ -1116,18 +1116,19 @@ top 2     ``corr_array`` line 77, bit  Differs only for a normalized sum of 256 
           8 of the shifted sum stuck   and the even-lag pilot sums that feed
           at 0 in the saturation       ``hat_even_q`` stay within -180 to 180 (proved by
           compare                      ``corr_range`` on the bound of ``derot_range``).
-top 12    ``wr_ctrl`` line 62,         Proved to change no output (``wr_valid_reset``).
+top 13    ``wr_ctrl`` line 62,         Proved to change no output (``wr_valid_reset``).
           ``valid_q`` never reset
-top 31    ``rd_sched`` line 360,       Proved to change no output for the interface's
-          first-pair reload of         burst lengths (``rd_tag_valid``).
-          ``tag_lo_valid``
+top 32    ``rd_sched`` line 360,       Proved to change no output for the interface's
+          first-pair reload of         burst lengths (``rd_tag_valid``), which
+          ``tag_lo_valid``             ``wr_ctrl`` gives the scheduler for every
+                                       descriptor (section 3.2).
 top 106   ``rd_sched`` line 398,       Proved to change no output (``rd_issue_switch``).
           clear left out of the
           issue switch
 top 108   ``rd_sched`` line 183,       Proved to change no output (``rd_switch_ahead``).
           switch point reloaded in
           every cycle
-top 16    ``ch_rx`` line 114, bit 0    The mutation sits in the second candidate only.
+top 17    ``ch_rx`` line 114, bit 0    The mutation sits in the second candidate only.
           of the second candidate in   Proved to change no output of ``ch_rx``
           the partition pick           (``ch_rx_pick``). Credits come back one at a time
                                        in the order the bursts started, and those owed
@@ -1140,13 +1141,16 @@ top 16    ``ch_rx`` line 114, bit 0    The mutation sits in the second candidate
                                        by ``dec_tx``, as their RTL gives them, and that a
                                        partition frees a bank before the last soft
                                        output of its burst leaves, which is not proved.
-                                       The same proof passes with the mutation in the
-                                       third or fourth candidate.
+                                       It also assumes the supported lengths and the
+                                       channelizer's start rule, so bursts of
+                                       unsupported length are not covered. The same
+                                       proof passes with the mutation in the third or
+                                       fourth candidate.
 top 94,   ``freq_seed`` line 85,       Proved to change no output
 110       capture enable inverted      (``freq_seed_capture``): every reader of ``sf``
                                        and ``nominal`` sees the same values in both
                                        copies.
-part 28   ``rd_sched`` line 398, read  Proved to change no output (``rd_read_hi``): the
+part 30   ``rd_sched`` line 398, read  Proved to change no output (``rd_read_hi``): the
           enable of the upper macro    extra reads of bank 1's upper macro reach the chip
           held outside a clear         registers only in cycles without a valid chip.
 part 93   ``wr_ctrl`` line 98,         The top closes the sample port before a partition's
