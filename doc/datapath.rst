@@ -75,13 +75,19 @@ and every pilot symbol from the second on. Lags away from the code phase add
 little to that sum, because their pilot correlations are small and of random
 sign.
 
-The frequency seed is the angle of the product sum divided by the 2·SF
-samples of a symbol. The phase seed is the angle of the chosen lag's pilot
-symbol *n*\ :sub:`sw` less 45 degrees, moved to the first sample of that
-symbol along the frequency seed, plus the alignment step times the nominal
-frequency. The second term removes the phase that the frequency seed adds
-over the first half symbol, and the third removes the phase step of the
-alignment change, so the switch symbol lands on 1+j.
+The frequency seed *f*\ :sub:`seed` is the angle of the product sum divided
+by the 2·SF samples of a symbol. The phase seed is the angle α of the chosen
+lag's pilot symbol *n*\ :sub:`sw` less 45 degrees, moved back along the
+frequency seed by SF - 1/2 samples, plus the alignment step times the
+nominal frequency *f*\ :sub:`nom`. It is taken modulo 2\ :sup:`24` and
+rounded down to the 16 bits of θ:
+
+θ\ :sub:`seed` = (α·2\ :sup:`8` - 2\ :sup:`21` + (*P* - *lag*)·*f*\ :sub:`nom`
+- *f*\ :sub:`seed`·SF + (*f*\ :sub:`seed` >> 1)) >> 8, modulo 2\ :sup:`16`
+
+The last three terms remove the phase step of the alignment change and the
+phase that the frequency seed adds before the switch symbol, so that symbol
+lands on 1+j.
 
 The status of a burst is laid out as in the following table.
 
@@ -178,7 +184,8 @@ right by ``dll_gain`` and accumulated. When the accumulator exceeds *A* the
 stream slips by -1 sample (a sample is read twice), and when it falls below
 -*A* by +1 sample (a sample is skipped). The accumulator is then cleared. A
 slip decided from symbol *n* applies from pair *j*\ :sub:`n` + 12, and the NCO
-phase steps by one sample's frequency with it. A full half-chip error gives a
+phase steps by the present NCO frequency (nominal, seed and integral) with
+it. A full half-chip error gives a
 slip after about eight symbols at the default gain.
 
 7. Fixed-point formats
@@ -206,6 +213,7 @@ Pilot product sum      s26       over every lag and pilot symbol
 CORDIC input           s17       common shift to 14 significant bits
 CORDIC angle           u16       14 vectoring steps, 2\ :sup:`-16` cycle
 Frequency seed         s24       (angle·2\ :sup:`8`) >> (log2 SF + 1)
+Phase seed             u16       θ\ :sub:`seed` of section 3
 Demapper input *y*     s8        Ŝ >> *sh*, *sh* = max(bit length of *A* - 6, 0)
 Costas error *e*       s9        *y*\ :sub:`Q` - *y*\ :sub:`I` on pilots,
                                  sgn(*y*\ :sub:`I`)\ *y*\ :sub:`Q` -
@@ -217,9 +225,11 @@ LLR                    s6        (*y* >> ``llr_shift``) saturated to ±31
 
 The normalization shift *sh* places the pilot component of the demapper input
 between 16 and 31, so the LLRs of a clean burst lie near the top of their
-range at ``llr_shift`` 0. The CORDIC rotates the vector into the right half
-plane first and then applies 14 steps with the arctangent table
-8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3 and 1.
+range at ``llr_shift`` 0. The CORDIC negates a vector with x < 0 and starts
+its angle at half a cycle (0x8000), else at zero. It then applies 14 steps
+with the arctangent table 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20,
+10, 5, 3 and 1, and a step adds the table angle when y >= 0 and subtracts it
+otherwise.
 
 8. Seed timing
 ==============

@@ -225,15 +225,15 @@ to its own scan pins. The chains are listed in the following table
 ================  =============  ===========  ===================
 Chains            Clock          Flip-flops   Flip-flops a chain
 ================  =============  ===========  ===================
-0 to 31           ``clk``        11,808       369
-32 to 39          ``clk``        2,940        367 or 368
+0 to 31           ``clk``        11,692       361 to 366
+32 to 39          ``clk``        3,013        374 to 377
 40                ``ring_clk``   103          103
 ================  =============  ===========  ===================
 
 The scan pins are ``scan_in`` and ``scan_out`` (41 bits each),
 ``scan_en`` and ``test_mode``. Mode ``shift`` holds ``scan_en`` and
 ``test_mode`` at 1 and runs both clocks at 25 MHz, so a pattern shifts in
-369 cycles of the longest chain. Because ``test_mode`` passes the reset pins
+377 cycles of the longest chain. Because ``test_mode`` passes the reset pins
 straight to the registers, ``rst_n`` and ``ring_rst_n`` must be held high
 while the chains shift. Clock gates take ``scan_en`` on their test enable,
 so every gated register is clocked during shift. In functional operation
@@ -600,7 +600,7 @@ Masks                       Metal1 to Metal5 and Via1 to Via4   Every layer
 Partition pins              Inner wire and hold-delay cells     One ``sg13g2_buf_2`` with a diode
                             on the pin                          at each input, one ``sg13g2_buf_4``
                                                                 at each output
-Partition input             7.4 fF median, up to                           13.3 fF median, up to
+Partition input             7.4 fF median                       13.3 fF median
 capacitance (slow)
 Partition views             One figure a check, margins of up   Tables over input slew, within
                             to 0.39 ns (section 9)              0.05 ns of the gates, no margin

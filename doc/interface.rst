@@ -192,10 +192,11 @@ Bits     Field       Meaning
                      normalized pilot sums at the chosen lag
 =======  ==========  ==========================================================
 
-Lag code 0xF marks a burst whose preamble was not found. Its amplitude field
-and LLRs are sent as for any other burst, and the demodulation pass still
-runs at the chosen lag, so a decoder may drop the burst or try it at its
-own risk.
+Lag code 0xF marks a burst whose pilot amplitude is below 64. A burst that
+was found can be marked too, for example one at a signal amplitude of 48 LSB
+whose timing falls between two lags. Its amplitude field and LLRs are sent as
+for any other burst, and the demodulation pass still runs at the chosen lag,
+so a decoder may drop the burst or try it at its own risk.
 
 7. Resets
 =========
@@ -210,7 +211,9 @@ is high. While the core is in reset, up to and including edge *R*,
 the channelizer, descriptor and decoder ports is ignored.
 
 A core reset drops every burst in flight and every soft output not yet sent.
-It keeps the ring registers and the descriptor table. A descriptor write
+It keeps LOOP_GAIN, TRACK_GAIN and the descriptor table. BIST_STATUS and
+the fail flags read zero after it, or aborted when it met a run. A
+descriptor write
 accepted before ``rst_n`` falls is completed, because the write path into the
 table has no reset. The channelizer's and the decoder's interface logic share
 ``rst_n``, clearing their credit count and framing with it.
@@ -227,6 +230,12 @@ Edge                  Event
 
 A ``ch_start`` sampled before the channelizer holds a credit is discarded and
 spends none.
+
+The core's copy of the settings returns to the defaults with the core. A
+burst that starts after *R* is therefore demodulated with LOOP_GAIN 0x62 and
+TRACK_GAIN 0x03, whatever the ring holds, until the settings transfer that
+the release starts completes (section 8.3), at most 69 ``clk`` edges after
+*R*.
 
 7.2 Ring reset
 --------------
@@ -293,11 +302,15 @@ The settings (LOOP_GAIN, TRACK_GAIN and a pending BIST start) are sent from
 the ring domain to the core as one bus with a request and acknowledge
 handshake. Every write to a settings register, and every release of either
 reset, starts a new transfer of all settings. The core keeps the last bus it
-received in registers that change only when a transfer completes, and each
-partition takes the settings at the first word of each burst. A ring write
-therefore applies from the first burst that starts after its transfer
-completes, which is at most 16 ``clk`` edges after the response's last byte
-when no transfer is already in flight.
+received in registers that change only when a transfer completes, and return
+to the defaults at a core reset (section 7.1). Each partition takes the
+settings at the first word of each burst, so a ring write applies from the
+first burst that starts after its transfer completes. When no transfer is
+in flight, a ring write reaches the core, and a BIST request closes the ports
+(``desc_ready`` sampled low, ``ch_start`` discarded), before the response's
+last byte is sampled. When a transfer is already in flight, the new one
+waits for it, and the write reaches the core, and a BIST request closes the
+ports, at most 26 ``clk`` edges after the response's last byte.
 
 The BIST status returns to the ring domain by the same scheme, and is sent
 again after either reset.
@@ -306,12 +319,18 @@ again after either reset.
 ==============
 
 A write of 1 to CONTROL bit 0 requests a run of March C- over all 18 macros.
-A request made while a run is pending or running is ignored. On a request the
+BIST_STATUS bit 1 reads 1 from the request until the ring has received the
+end of the run, and a request made while it reads 1 is ignored. A request
+that meets a core reset before it reaches the core either runs after the
+release or ends with BIST_STATUS reading aborted. On a request the
 block:
 
 1. stops accepting bursts and descriptor writes (``desc_ready`` low);
 2. completes the decoder frame already begun, through ``dec_last``, and sends
-   no further frame;
+   no further frame. That frame is the one the block has started to read
+   from the buffer. Its header is sampled with ``dec_valid`` high at most
+   four edges after the first edge at which ``desc_ready`` is sampled low
+   for the run;
 3. drops every burst in flight, and all stored soft output;
 4. runs March C- on the 18 macros at the core clock, switching each macro's
    ``A_BIST_EN`` only in a cycle in which neither of its ports is enabled;
@@ -331,8 +350,10 @@ is returned by step 6.
 
 The descriptor table and the soft-output buffer hold the March background
 afterwards, so every descriptor must be written again before it is used.
-While busy, BIST_STATUS bit 1 reads 1. A core reset during a run aborts it,
-and BIST_STATUS then reads aborted (bit 2) with done low.
+A core reset during a run aborts it, and BIST_STATUS then reads aborted
+(bit 2) with done low. A run aborted by a core reset also leaves part of the
+March background, so every descriptor must be written again. A core reset
+that meets the end of a run leaves BIST_STATUS reading aborted or zero.
 
 10. Partition ``bdm_part``
 ==========================
@@ -354,7 +375,7 @@ Port               Dir    Width  Function
 ``scan_in``        in     8      Scan chain inputs
 ``scan_out``       out    8      Scan chain outputs
 ``wr_valid``       in     1      Sample word of the burst being written
-``wr_start``       in     1      First word of a burst (with ``wr_valid``)
+``wr_start``       in     1      First word of a burst, ignored without ``wr_valid``
 ``wr_data``        in     128    Sample word
 ``bd_seed``        in     11     Descriptor seed (with ``wr_start``)
 ``bd_sf``          in     3      Descriptor spreading-factor code (with ``wr_start``)
@@ -394,11 +415,12 @@ word that arrives. Because ``so_ready`` is registered at the partition's pin,
 a word sampled at edge *n* is sent only if ``so_ready`` was high at edge
 *n* - 2. The top therefore lowers ``so_ready`` while it has room for fewer
 than three words from that partition. The partition holds four words, enough
-for ``so_ready`` to stay low for about 110 cycles at SF 16.
+for ``so_ready`` to stay low for at most 110 cycles at SF 16, and SF/16
+times as long at larger spreading factors.
 
 ``bist_start`` drops the bursts in flight and the soft output not yet sent,
 leaves both banks free without a ``bank_free`` pulse, and runs March C- on the
 four macros. If ``bist_start`` is sampled at edge *S*, ``bist_busy`` is
 sampled high from edge *S* + 2 until ``bist_done``, words sampled from edge
-*S* on are ignored, and one more soft-output word can arrive at edge *S* + 1.
-A run takes 5,126 cycles.
+*S* on are ignored, and one more soft-output word and one ``bank_free`` pulse
+can arrive at edge *S* + 1. ``bist_done`` is sampled high at edge *S* + 5,126.

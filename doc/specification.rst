@@ -125,9 +125,11 @@ found.
 ----------------------
 
 A burst whose pilot amplitude *A* (status bits 11:4) is below the
-acquisition threshold of 64 reports lag code 0xF in its status (bits 3:0),
-so that the decoder can tell a burst whose preamble was not found from a
-weak one. The lag field otherwise runs from 0 to ``N_LAGS`` - 1, so the code
+acquisition threshold of 64 reports lag code 0xF in its status (bits 3:0).
+The marker means a pilot amplitude below 64 and nothing more. Noise alone
+reaches 48 (see the table below), and a burst that was found can be marked
+too, for example one at a signal amplitude of 48 LSB whose timing falls
+between two lags, so no threshold separates the two cases. The lag field otherwise runs from 0 to ``N_LAGS`` - 1, so the code
 is free. The amplitude field and the LLRs are sent as for any other burst,
 and the demodulation pass still runs at the chosen lag. The marker is
 applied in ``so_pack`` where the status word is pushed, so the alignment
@@ -137,7 +139,7 @@ The threshold lies above the amplitude of noise alone at every spreading
 factor and below that of the weakest burst that the acquisition runs of the
 testbench accept. Both are measured on the bit-exact model
 (``model/acq_threshold.py``, ``make threshold``), with 100 noise-only
-bursts at each point and the 460 signal bursts of the runs ``workload``,
+bursts at each point and the 490 signal bursts of the runs ``workload``,
 ``sf``, ``backpressure``, ``lags``, ``phase``, ``core_reset`` and ``ring``.
 The largest noise-only amplitude by noise rms, in LSB of the 8-bit
 samples, is given in the following table. At an rms of 1000 nearly every
@@ -154,9 +156,12 @@ SF       3      8      16     32     64     128    1000
 256      2      2      4      5      12     15     20
 =======  =====  =====  =====  =====  =====  =====  =====
 
-The smallest amplitude of the signal bursts is 68 (SF 16, 32 and 64; 89 at
-SF 128 and 79 at SF 256), all at a signal amplitude of 48 LSB. The
-threshold must therefore lie in 49 to 68. It is set to 64, a power of two,
+Of the signal bursts, 452 are sent at a signal amplitude of 48 LSB, and the
+smallest amplitude among them, all of which sit on a lag, is 68 (SF 16, 32
+and 64; 89 at SF 128 and 79 at SF 256). The other 38 are 30 bursts of the
+marker test and of the search that places them near the threshold (34 to
+49 LSB) and eight at 120 and 150 LSB, so the script's overall minimum (49)
+does not bound the threshold. The threshold must therefore lie in 49 to 68. It is set to 64, a power of two,
 so that the compare reads only amplitude bits 7 and 6. The choice costs
 margin on the signal side: 64 lies 16 above the largest noise amplitude but
 only 4 (6%) below the weakest test burst, and a burst some 6% weaker than
@@ -839,13 +844,13 @@ scan ports (chains 0 to 31). The top adds eight chains for its ``clk`` domain
 (chains 32 to 39) and one for its ``ring_clk`` domain (chain 40). A pattern's
 shift time is set by the longest chain, so the top's ``clk`` chains are kept
 within 10% of a partition chain. The chain lengths are given in the following
-table, from the placed design of run 18.
+table, from the placed design of run 46.
 
 ==================  ======  ===========  ======================
 Chains              Clock   Flip-flops   Flip-flops a chain
 ==================  ======  ===========  ======================
-0 to 31             clk     11,808       369
-32 to 39            clk     2,940        364 to 368
+0 to 31             clk     11,692       361 to 366
+32 to 39            clk     3,013        374 to 377
 40                  ring    103          103
 ==================  ======  ===========  ======================
 
