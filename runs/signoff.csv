@@ -1,17 +1,17 @@
 name,figure,value
 bdm_part,bench_sustained_mchip_s,384
-bdm_part,cell_area_um2,481092
-bdm_part,core_area_um2,1.93349e+06
-bdm_part,die_area_um2,1.9966e+06
+bdm_part,cell_area_um2,491730
+bdm_part,core_area_um2,1.92752e+06
+bdm_part,die_area_um2,1.99056e+06
 bdm_part,excepted_endpoints,0
 bdm_part,exceptions,4
-bdm_part,hold_slack_ns,0.038019
+bdm_part,hold_slack_ns,0.063653
 bdm_part,period_ns,8.333
-bdm_part,power_mw,40.9304
-bdm_part,setup_slack_ns,0.666734
-bdm_part,synth_cells,32770
-bdm_part,timed_endpoints,14738
-bdm_part,wire_length_um,1.54143e+06
+bdm_part,power_mw,41.7967
+bdm_part,setup_slack_ns,0.66554
+bdm_part,synth_cells,32596
+bdm_part,timed_endpoints,14592
+bdm_part,wire_length_um,1.55501e+06
 bdm_top,bench_sustained_mchip_s,384
 bdm_top,cell_area_um2,344206
 bdm_top,core_area_um2,9.90817e+06
