@@ -139,8 +139,10 @@ export BDM_COUPLING_FACTOR        = 2
 export BDM_COUPLING_MARGIN        = 0.10
 # Repair at global route keeps a reserve on estimates only, so the fill step
 # sizes up each cell that drives a pin within 10% of its slew or
-# capacitance limit on the extracted wires.
+# capacitance limit on the extracted wires, and buffers a cell of its
+# family's largest drive whose pin is over the limit.
 export BDM_COUPLING_LIMIT_RESERVE = 10
+export BDM_COUPLING_LIMIT_BUFFER  = sg13g2_buf_4
 # Hold without coupling at the fast corner is repaired to a margin. The
 # repair's session counts the port budgets from one register, which at the
 # fast corner is clocked 0.06 ns ahead of the mean that the check takes as

@@ -78,9 +78,11 @@ proc ::bdm_coupling_limit_drivers {{log 1}} {
       }
       continue
     }
-    # A cell of its family's largest drive is left as it is.
+    # A cell of its family's largest drive is taken only for a pin over its
+    # limit, and then buffered (a hold delay cell of run 46 drove 700 um).
     set inst [[sta::sta_to_db_pin $driver] getInst]
-    if {![[$inst getMaster] isBlock] && $inst ni $drivers && [llength [::bdm_coupling_larger $inst]]} {
+    if {![[$inst getMaster] isBlock] && $inst ni $drivers &&
+        ([llength [::bdm_coupling_larger $inst]] || $value > $limit)} {
       lappend drivers $inst
     }
     if {$log} {
@@ -118,6 +120,32 @@ proc ::bdm_coupling_upsize {inst} {
     }
   }
   return $name
+}
+
+set ::bdm_coupling_buffers 0
+
+# A buffer at the output of a cell that has no larger drive, at the cell's
+# place. insert_buffer is given both names, since naming them itself stopped
+# on a segmentation fault.
+proc ::bdm_coupling_buffer {inst round} {
+  incr ::bdm_coupling_buffers
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL"} {
+      lassign [$inst getLocation] x y
+      set name limit_buffer_${round}_$::bdm_coupling_buffers
+      insert_buffer -buffer_cell $::env(BDM_COUPLING_LIMIT_BUFFER) -net [$net getName] \
+        -buffer_name $name -net_name limit_net_${round}_$::bdm_coupling_buffers \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          return [[$load getInst] getName]
+        }
+      }
+      return $name
+    }
+  }
+  return ""
 }
 
 # ----------------------------------------------------------------------------

@@ -31,8 +31,13 @@ if {[llength $limit_drivers]} {
   read_spef -corner slow $coupling_dir/slow.spef
   foreach inst $limit_drivers {
     set old [[$inst getMaster] getName]
-    set new [::bdm_coupling_upsize $inst]
-    ::bdm_coupling_log "limit repair [$inst getName]: $old to [expr {$new eq "" ? "no larger size" : $new}]"
+    if {[llength [::bdm_coupling_larger $inst]]} {
+      set new [::bdm_coupling_upsize $inst]
+      ::bdm_coupling_log "limit repair [$inst getName]: $old to $new"
+    } else {
+      set buffer [::bdm_coupling_buffer $inst $round]
+      ::bdm_coupling_log "limit repair [$inst getName]: $old buffered by $buffer"
+    }
   }
   set left [::bdm_coupling_limit_pins]
   ::bdm_coupling_log "pins within the reserve of a limit after the repair: [llength $left]"
