@@ -279,8 +279,9 @@ Addr     Name         Access  Reset   Fields
 0x00     ID           RO      0xBD    Identification
 0x01     CONTROL      W       0x00    bit 0: write 1 to start memory BIST;
                                       reads zero
-0x02     BIST_STATUS  RO      0x00    bit 0 done, bit 1 busy, bit 2 aborted,
-                                      bit 3 any macro failed
+0x02     BIST_STATUS  RO      0x00    bit 0 done, bit 1 pending or running
+                                      (section 9), bit 2 aborted, bit 3 any
+                                      macro failed
 0x03     BIST_FAIL0   RO      0x00    fail flags of macros 7 to 0
 0x04     BIST_FAIL1   RO      0x00    fail flags of macros 15 to 8
 0x05     BIST_FAIL2   RO      0x00    bits 1:0: fail flags of macros 17 and 16
