@@ -47,10 +47,12 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is derived in floorplan.tcl from the scan-replaced netlist.
+# The core width follows from the bank macros in floorplan.tcl, and the core
+# height is frozen with the outline at RTL freeze (1,599.20 x 1,248.50 um).
 export BDM_UTILIZATION  = 53
 export BDM_MAX_ASPECT   = 1.5
 export BDM_CORE_MARGIN  = 10
+export BDM_CORE_HEIGHT  = 1228.50
 export BDM_MACRO_GAP    = 10
 export BDM_MACRO_HALO   = 10
 export BDM_PLACE_GROWTH = 0.04

@@ -40,8 +40,11 @@ foreach inst [$block getInsts] {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Two bank macros side by side set the core width. The height then follows
-# from the utilization target, counted on the placed design.
+# Two bank macros side by side set the core width. The core height is the
+# one frozen with the outline (BDM_CORE_HEIGHT), so that a later RTL change
+# moves neither the partition's outline nor the top's die. The utilization
+# target, counted on the placed design, may ask for fewer rows but never
+# for more.
 set utilization [expr {$::env(BDM_UTILIZATION) / 100.0}]
 set margin $::env(BDM_CORE_MARGIN)
 set placed_area [expr {$cell_area * (1.0 + $::env(BDM_PLACE_GROWTH)) + $macro_area}]
@@ -49,14 +52,19 @@ set placed_area [expr {$cell_area * (1.0 + $::env(BDM_PLACE_GROWTH)) + $macro_ar
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {ceil((2 * $bank_width + $::env(BDM_MACRO_GAP)) / $site_width) * $site_width}]
-set core_height [expr {round($placed_area / $utilization / $core_width / $row_height) * $row_height}]
+set needed_height [expr {round($placed_area / $utilization / $core_width / $row_height) * $row_height}]
+set core_height $::env(BDM_CORE_HEIGHT)
+if {$needed_height > $core_height + 0.001} {
+  utl::error FLW 903 [format "The utilization target needs a core height of %.2f um, above the frozen %.2f um" \
+    $needed_height $core_height]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set aspect [expr {max($die_width, $die_height) / min($die_width, $die_height)}]
 set band [expr {$core_height - 2 * $bank_height - 2 * $::env(BDM_MACRO_HALO)}]
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, aspect %.3f, logic band %.1f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height $aspect $band]
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.2f um needed), die %.2f x %.2f um, aspect %.3f, logic band %.1f um" \
+  $cell_area $macro_area $core_width $core_height $needed_height $die_width $die_height $aspect $band]
 
 if {$aspect > $::env(BDM_MAX_ASPECT)} {
   utl::error FLW 901 "Aspect $aspect exceeds $::env(BDM_MAX_ASPECT) at $::env(BDM_UTILIZATION)% utilization"
