@@ -94,6 +94,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 45    bdm_top   sign-off      52cffa8   +0.434    0         +0.081     0         0     9.911
 45    bdm_part  coupling x2   52cffa8   +0.127    \-        +0.039     \-        \-    1.997
 45    bdm_top   coupling x2   52cffa8   -0.069    \-        +0.064     \-        \-    9.911
+46    bdm_part  sign-off      d2dcdb0   +0.666    0         +0.064     0         0     1.991
+46    bdm_top   record        d2dcdb0   +0.376    0         +0.079     0         0     9.885
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
