@@ -578,12 +578,14 @@ used spares marked in ``LEVEL_spares.csv``.
 14. Changes in release 1.4
 ==========================
 
-The figures of these notes are those of run 43's layouts (commit 497cfce).
-Run 45 (commit 52cffa8) rebuilt both levels with a slew limit in the
-top's flow, the partition's bank advances balanced after routing and the
-memories tapped again in the top's closure ECO; its figures are in its run
-record, and these notes are not yet brought up to them. Neither run's
-layouts are released.
+The figures of these notes are those of run 43's layouts (commit 497cfce),
+except the scan chains of section 7, which are those of the present RTL
+(run 46). Run 45 (commit 52cffa8) rebuilt both levels with a slew limit in
+the top's flow, the partition's bank advances balanced after routing and
+the memories tapped again in the top's closure ECO. Run 47 rebuilt them
+again with the guards for unsupported descriptors in the RTL. Their figures
+are in their run records, and these notes are not yet brought up to them.
+None of these runs' layouts are released.
 
 The release 1.4 candidate rebuilds both levels from RTL that holds release 1.3's
 function (section 13), so the acquisition marker and the REVISION register

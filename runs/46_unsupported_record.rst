@@ -73,18 +73,18 @@ Recorded figures
 The figures that run 46 recorded are given in the following table against
 those of release 1.3 (run 38) that the file held before.
 
-==========================  ==============  ==============
-Figure                      Run 38          Run 46
-==========================  ==============  ==============
-Partition cell area         481,092 um2     491,730 um2
-Partition power             40.93 mW        41.80 mW
-Partition setup / hold      +0.667 / +0.038 +0.666 / +0.064
-Partition die area          1.9966 mm2      1.9906 mm2
-Top cell area               344,206 um2     374,835 um2
-Top power                   199.6 mW        204.5 mW
-Top setup / hold            +0.567 / +0.078 +0.376 / +0.079
-Top die area                9.9113 mm2      9.8847 mm2
-==========================  ==============  ==============
+==========================  =================  =================
+Figure                      Run 38             Run 46
+==========================  =================  =================
+Partition cell area         481,092 um2        491,730 um2
+Partition power             40.93 mW           41.80 mW
+Partition setup / hold      +0.667 / +0.038    +0.666 / +0.064
+Partition die area          1.9966 mm2         1.9906 mm2
+Top cell area               344,206 um2        374,835 um2
+Top power                   199.6 mW           204.5 mW
+Top setup / hold            +0.567 / +0.078    +0.376 / +0.079
+Top die area                9.9113 mm2         9.8847 mm2
+==========================  =================  =================
 
 The partition and top die areas of run 46 are one row short of the frozen
 outline that the next build restores, 0.3% below it, within the record
