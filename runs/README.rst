@@ -190,6 +190,15 @@ report and top view comparison now passing; the top's setup at twice the
 coupling, -0.069 ns on one memory BIST data pin, is its one listed miss,
 so HEAD remains a candidate.
 
+The guards for descriptors that the interface does not support changed the
+RTL after run 45. Run 46 (commit d2dcdb0) built both levels once and
+recorded their figures in runs of their own, and found two faults of the
+flow that the new netlist brought out: a hold delay cell over the slew
+limit, which the fill step could not size up, and a partition one row
+lower than the frozen outline. Run 47 (commit e916d5d, with the recorded
+figures of e2b7af7) is the clean build of the fixed flow, whose record
+check compares with run 46's figures.
+
 Open items
 ==========
 
@@ -206,8 +215,9 @@ The open items of the design are listed below with their latest figures.
 - One top hold cell input on ``desc_addr[7]`` reads 202.66 under the
   stricter antenna deck (run 45), within the allowance of 220 and listed
   in its record.
-- Top mutant 16 is proved to change no output of ``ch_rx`` under an
-  assumption on the partition's bank release that is not proved, and
+- Top mutant 17 (16 before the guards changed the draw) is proved to
+  change no output of ``ch_rx`` under an assumption on the partition's
+  bank release that is not proved, and for supported burst lengths only;
   three branches are reached only on gates or keep unproved reasons.
 - Neither DRC run checks density.
 - The partition exceeds the plan's first estimate of 18,000 cells by 41%;
