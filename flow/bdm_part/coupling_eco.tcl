@@ -251,5 +251,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     ::bdm_coupling_log "still short after $rounds rounds"
     break
   }
-  source $::env(BDM_FLOW)/bdm_part/coupling_repair.tcl
+  # The flow copied the routed database to 6_1_fill.odb before this step,
+  # so a failed round removes it, and make cannot go on from the copy.
+  if {[catch {source $::env(BDM_FLOW)/bdm_part/coupling_repair.tcl} message options]} {
+    file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
+    return -options $options $message
+  }
 }

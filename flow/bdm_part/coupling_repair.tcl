@@ -214,7 +214,14 @@ global_connect
 check_placement -verbose
 
 if {![design_is_routed]} {
-  error "COUPLING_ECO: the design has unrouted nets"
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" &&
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted [$net getName]
+    }
+  }
+  error "COUPLING_ECO: the design has unrouted nets, among them [lrange $unrouted 0 9]"
 }
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

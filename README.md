@@ -30,11 +30,15 @@ each partition pin, memory antenna diodes fixed beside their pins, port
 budgets on fixed reference latencies with the top's clock tree held to a
 designed 3.10 ns, partition views with input-slew tables, and the top's
 clock regions balanced on extracted parasitics (*Bowral-BDM
-specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). Its latest
-`make signoff`, run 45 at commit 52cffa8, gave SIGNOFF PASS at both levels
-with `--release` and 34 of 35 steps passing, but the top's doubled-coupling
-check missed by 0.069 ns (below), so 1.4 is not declared. The release history and the detail of open items are in
-[runs/README.rst](runs/README.rst).
+specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). It also guards the
+partition and the channelizer port against descriptors that the interface
+does not support (sf codes 5 to 7, lengths off 768 to 2,048 chips), so that
+only such a burst's soft output is undefined (*Bowral-BDM specification*,
+sections 3.2, 4.2 and 4.3). Its latest `make signoff`, run 47 at commit
+e916d5d, is not signed off: the partition's fill step stopped on unrouted
+nets and the flow went on without its repair, so the partition failed its
+slew check (below). 1.4 is not declared. The release history and the
+detail of open items are in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -72,9 +76,13 @@ marked as estimates rest on placement parasitics or the planned power.
 
 ## Candidate 1.4
 
-Figures of run 45 (commit 52cffa8, partition on 14 threads, top on 10)
-against release 1.3 (run 38) and run 43; the full comparison is in
-[runs/45_release_1_4.rst](runs/45_release_1_4.rst).
+Figures of run 45 (commit 52cffa8, partition on 14 threads, top on 10,
+before the descriptor guards) against release 1.3 (run 38) and run 43; the
+full comparison is in [runs/45_release_1_4.rst](runs/45_release_1_4.rst).
+Run 46 built the guarded RTL once and recorded its figures, and run 47 is
+the clean build that compares with them
+([runs/46_unsupported_record.rst](runs/46_unsupported_record.rst),
+[runs/47_unsupported_signoff.rst](runs/47_unsupported_signoff.rst)).
 
 | Target | Specification | Release 1.3 (run 38) | Run 43 | Run 45 | Source |
 |---|---|---|---|---|---|
@@ -93,24 +101,36 @@ against release 1.3 (run 38) and run 43; the full comparison is in
 ## Closed and open
 
 Closed: the full-size RTL, model and testbench with release 1.3's function
-folded in; releases 1.2 (run 34) and 1.3 (run 38); for the candidate, the
-written change and its review (design review R58 to R71), both sign-off
-runs, the partition views, the top views, the fixed port budgets and the
-top's designed latency, the clock regions, pair leads and memory advances
-of both levels after routing, the memory diodes and the stricter antenna
-deck, the partition's doubled-coupling repair, and the hand-off with its
-check (run 45). CI passed on a fresh clone of 497cfce with an empty HOME
-(21 of 21 steps); the commits since change the flow scripts, documents,
-runs and `signoff/pending`.
+folded in; releases 1.2 (run 34) and 1.3 (run 38); the guards for
+descriptors that the interface does not support (sf codes 5 to 7, lengths
+off the range, one-word bursts back to back), with the bench run
+`unsupported` that fails on the RTL before them and passes at both levels;
+the sign-off record renewed in a run of its own (`make signoff-record`)
+and compared by the next clean build; for the candidate, the written
+change and its review (design review R58 to R71), the partition views, the
+top views, the fixed port budgets and the top's designed latency, the clock
+regions, pair leads and memory advances after routing, the memory diodes
+and the stricter antenna deck, and the hand-off with its check (run 45).
+CI passed on a fresh clone of e2b7af7 with an empty HOME (21 of 21 steps,
+15 min); the commits since change documents, runs and the partition's fill
+step.
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
+- Sign-off of the guarded RTL: run 47's partition fill step stopped on
+  unrouted nets after its first round, the flow went on from the routed
+  copy, and the partition failed its slew check (8 pins, worst 1.193 ns
+  against 1.0 ns) and its recorded power (40.54 against 41.80 mW). The
+  fill step now removes that copy on a failure; the cause of the unrouted
+  nets is not known.
 - The top's setup at twice the coupling, -0.069 ns on one memory BIST
   data pin (run 45); the closure ECO routes once and does not check again
   after routing.
-- The top's setup at sign-off is 0.133 ns below release 1.3's; not traced.
-- Top mutant 16's proof rests on an unproved assumption; three branches
-  are reached only on gates or keep unproved reasons; no density check.
+- The top's setup at sign-off is 0.133 ns below release 1.3's (run 45);
+  not traced.
+- Top mutant 17's proof rests on an unproved assumption and covers
+  supported burst lengths only; three branches are reached only on gates
+  or keep unproved reasons; no density check.
 
 ## Building and testing
 
@@ -127,14 +147,18 @@ the early sign-off check of both levels.
 
 `make signoff` builds both levels from a clean checkout to GDS with the
 top's closure ECO, runs the sign-off of both levels with `--release`, the
-project's own checks, and the hand-off with its check.
-`SIGNOFF_RECORD=1 make signoff` records the figures first. Release 1.3 is
-built by `make signoff` at its own commit, 225102b.
+project's own checks, and the hand-off with its check. Its record check
+compares the build with `runs/signoff.csv`. After a change that moves the
+figures, `make signoff-record` records a built tree's figures in a run of
+their own, and the renewed file is committed, so that the next clean build
+compares with figures committed before it. Release 1.3 is built by
+`make signoff` at its own commit, 225102b.
 
 | Target                    | What it does                                                  |
 |---------------------------|---------------------------------------------------------------|
 | `make part-gds`, `make top-gds`, `make top-eco` | Flow of each level, and the top's closure ECO |
 | `make part-abstract`, `make top-abstract` | Timing views and LEF of each level |
+| `make signoff-record`     | Records a built tree's main figures in `runs/signoff.csv`, in a run of its own |
 | `make eco-part`, `make eco-top` | A metal change (`ECO_CHANGE_bdm_part`, `ECO_CHANGE_bdm_top`) on the released layout of each level (`eco/metal_eco.tcl`) |
 | `make eco-dry-part`       | The metal-change scripts on the placed partition, with a change that has no function |
 | `make threshold`          | Pilot amplitudes behind the acquisition threshold, from the model |
