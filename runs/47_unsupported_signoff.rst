@@ -52,9 +52,16 @@ other check passed, and the other recorded figures lie within 2% of
 run 46's.
 
 The fill step now removes the copy when a round fails and names the
-unrouted nets in its error. Why the round left nets unrouted is not yet
-known: the same code on run 46's partition at 4 threads routed its round
-without fault.
+unrouted nets in its error. Run again on run 47's routed partition at 14
+threads, the fill step stopped the same way and named
+``limit_net_1_112348``, the net between a hold delay cell and the buffer
+that the round had put after it. The buffer was inserted before the round
+started its incremental routing, so that routing never took the new net.
+The round now starts incremental routing before it changes any cell. With
+that order the same trial routed its first round completely, and its
+second round found no pin over its limit (worst 0.956 ns), +0.125 ns of
+setup at twice the coupling and +0.067 ns of hold without it; the trial
+was not carried to the end of the fill step.
 
 Figures
 =======

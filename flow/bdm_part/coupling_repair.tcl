@@ -15,6 +15,17 @@ foreach inst [$block getInsts] {
 }
 set pins_before [::bdm_coupling_pin_nets $block]
 
+# Incremental routing starts before any cell is added, so that every net
+# the round makes is routed (a net that a buffer made before the start was
+# left without a route, run 47).
+remove_fillers
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.50
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+
 # Memory branches off their advance on the extracted wires
 # (coupling_clock.tcl). A failed balance is logged and the round goes on.
 if {[llength $clock_off]} {
@@ -45,13 +56,6 @@ if {[llength $limit_drivers]} {
   set coupled_setup [::bdm_coupling_slack "x$factor sized" slow max]
 }
 
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.50
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-global_route -start_incremental
 
 # The repair estimates the nets that it changes. From global routes it
 # stopped on a net whose guides missed three of its pins (RSZ-0074, run
