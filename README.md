@@ -113,7 +113,7 @@ regions, pair leads and memory advances after routing, the memory diodes
 and the stricter antenna deck, and the hand-off with its check (run 45).
 CI passed on a fresh clone of e2b7af7 with an empty HOME (21 of 21 steps,
 15 min); the commits since change documents, runs and the partition's fill
-step.
+step, which CI does not reach.
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
@@ -121,8 +121,10 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
   unrouted nets after its first round, the flow went on from the routed
   copy, and the partition failed its slew check (8 pins, worst 1.193 ns
   against 1.0 ns) and its recorded power (40.54 against 41.80 mW). The
-  fill step now removes that copy on a failure; the cause of the unrouted
-  nets is not known.
+  cause, a buffer inserted before incremental routing started, is fixed
+  in the fill step (7a69422), which also removes that copy on a failure;
+  a trial on run 47's partition routed its rounds, but the guarded RTL
+  needs a new `make signoff`.
 - The top's setup at twice the coupling, -0.069 ns on one memory BIST
   data pin (run 45); the closure ECO routes once and does not check again
   after routing.
