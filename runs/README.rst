@@ -96,6 +96,7 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 45    bdm_top   coupling x2   52cffa8   -0.069    \-        +0.064     \-        \-    9.911
 46    bdm_part  sign-off      d2dcdb0   +0.666    0         +0.064     0         0     1.991
 46    bdm_top   record        d2dcdb0   +0.376    0         +0.079     0         0     9.885
+47    bdm_part  sign-off      e916d5d   +0.624    0         +0.039     0         0     1.997
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -203,6 +204,12 @@ Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
+
+- Run 47: the guarded RTL is not signed off. The partition's fill step
+  stopped on a net that its limit buffer made before incremental routing
+  started, the flow went on from the routed copy, and the partition
+  failed its slew check. The fill step is fixed (7a69422) and a trial
+  routed its rounds; a new ``make signoff`` is needed.
 
 - Run 45: the top's setup at twice the coupling is -0.069 ns at
   ``u_desc_table.u_desc.u_macro/A_BIST_DIN[3]`` (run 43: -1.904 ns). The
