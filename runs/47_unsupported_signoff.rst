@@ -78,8 +78,49 @@ Power                       41.80 mW           40.54 mW
 Die area                    1.9906 mm2         1.9966 mm2
 ==========================  =================  =================
 
+Top
+===
+
+The top was built around that partition. Its closure ECO and its sign-off
+run with ``--release`` went as follows, the sign-off as far as it had come
+at 05:45, when this record was written.
+
+.. code-block:: text
+
+   ECO: nets with partial parasitics: 1 spare_14_lo_71
+   ECO: coupling x2 after         slow  setup   0.090 ns
+   ECO: coupling x0 after         fast  hold    0.100 ns
+   ECO: coupling x2 after hold    slow  setup  -0.243 ns
+   FAIL  parasitics   0 of 3 items passed
+           fail slow_1p08V_125C: 1 of 17975 loaded nets have no or partial parasitics (unrouted or open?): spare_14_lo_71
+   FAIL  electrical   17 of 19 items passed
+           fail slew/func/slow_1p08V_125C: 8 pins over; worst u_sample_pipe.wr_data[22]$_DFF_P_/D 1.02 ns (at most 0.8)
+           fail slew/shift/slow_1p08V_125C: 2 pins over; worst u_so_buffer.u_sobuf.u_macro/A_BIST_ADDR[3] 0.8042 ns (at most 0.5952)
+   PASS  slack        42 of 42 items passed
+   PASS  bench        16 of 16 items passed
+
+Three faults of the top came out, none of them traced yet.
+
+- A spare cell's tie net, ``spare_14_lo_71``, is only partly routed. The
+  closure ECO saw it and did not mend it.
+- Eight pins are over the top's slew limit of 0.8 ns in the functional
+  mode, on sample-pipeline and ``ch_rx`` scan inputs, and two memory BIST
+  address pins over 0.595 ns in shift mode. The pattern is that of the
+  partition's hold delay cells, which the top's closure ECO does not
+  buffer either.
+- The ECO's own estimate at twice the coupling fell to -0.243 ns after its
+  hold repair, as in run 45 (-0.143 ns).
+
 Not run or not judged
 =====================
 
-The top's results are given in the section below as far as the run
-reached before the figures were written up.
+Of the own checks, these had passed by 05:45: the scan flush of both
+levels, the BIST check on the final netlists and on RTL, the BIST write
+hold test, the partition's current density (run by hand after its
+sign-off), the kit's full DRC deck on the partition, and the stricter
+antenna deck (none above 200 in the partition; at the top the largest is
+203.85, with six gates from 200 to 220 and none above 220). The top's DRC,
+LVS, IR, mutant and record checks, the proofs, and the own checks that
+follow the sign-off runs (flat timing, clock report, view comparisons,
+coupling check, hand-off and its check) had not finished, and the run was
+stopped before the session ended. Their results are not known.

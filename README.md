@@ -125,6 +125,10 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
   in the fill step (7a69422), which also removes that copy on a failure;
   a trial on run 47's partition routed its rounds, but the guarded RTL
   needs a new `make signoff`.
+- Run 47's top, built around that partition, has a partly routed spare
+  tie net (`spare_14_lo_71`) and eight functional pins over its 0.8 ns
+  slew limit (worst 1.02 ns), with two memory BIST pins over in shift
+  mode; its closure ECO does not buffer hold delay cells. Not traced.
 - The top's setup at twice the coupling, -0.069 ns on one memory BIST
   data pin (run 45); the closure ECO routes once and does not check again
   after routing.
