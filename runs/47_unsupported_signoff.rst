@@ -111,6 +111,9 @@ Three faults of the top came out, none of them traced yet.
 - The ECO's own estimate at twice the coupling fell to -0.243 ns after its
   hold repair, as in run 45 (-0.143 ns).
 
+The routed layouts of the run are in ``47_bdm_part_route.png`` and
+``47_bdm_top_route.png`` beside this record.
+
 Not run or not judged
 =====================
 

@@ -210,6 +210,11 @@ The open items of the design are listed below with their latest figures.
   started, the flow went on from the routed copy, and the partition
   failed its slew check. The fill step is fixed (7a69422) and a trial
   routed its rounds; a new ``make signoff`` is needed.
+- Run 47's top has a partly routed spare tie net (``spare_14_lo_71``)
+  and eight functional pins over its 0.8 ns slew limit (worst 1.02 ns),
+  with two memory BIST pins over in shift mode. Its closure ECO does not
+  buffer hold delay cells, and its estimate at twice the coupling fell to
+  -0.243 ns after its hold repair. Not traced.
 
 - Run 45: the top's setup at twice the coupling is -0.069 ns at
   ``u_desc_table.u_desc.u_macro/A_BIST_DIN[3]`` (run 43: -1.904 ns). The
