@@ -111,9 +111,8 @@ change and its review (design review R58 to R71), the partition views, the
 top views, the fixed port budgets and the top's designed latency, the clock
 regions, pair leads and memory advances after routing, the memory diodes
 and the stricter antenna deck, and the hand-off with its check (run 45).
-CI passed on a fresh clone of e2b7af7 with an empty HOME (21 of 21 steps,
-15 min); the commits since change documents, runs and the partition's fill
-step, which CI does not reach.
+CI passed on a fresh clone of 2dd4fef with an empty HOME (21 of 21 steps,
+18 min, beside no other run).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
