@@ -2,13 +2,33 @@
 # coupling_eco.tcl    Setup repair with doubled coupling on the routed partition
 # ============================================================================
 
-# This hook runs in the fill step on the routed partition, whose
-# 6_1_fill.odb the step has already copied from 5_route.odb. Only a
-# negative setup slack at the slow corner with the coupling counted
-# BDM_COUPLING_FACTOR times changes the layout. A repair that fails is
-# logged, and the cells that it changed are placed and routed as usual.
+# This hook runs in the fill step on the routed partition (5_route.odb), and
+# again, from round 2 on, in a session of its own on the previous round's
+# layout (BDM_COUPLING_ROUND, 6_1_fill_round.odb): a second detailed_route
+# in one session, after cells had been resized, stopped on a segmentation
+# fault in pin access (trial on run 47's partition). Only a negative setup
+# slack at the slow corner with the coupling counted BDM_COUPLING_FACTOR
+# times, a pin near its slew or capacitance limit, a net with partial
+# parasitics or a memory branch off its advance changes the layout. A repair
+# that fails is logged, and the cells that it changed are placed and routed
+# as usual.
+#
+# The step has already copied 5_route.odb to 6_1_fill.odb, its make target.
+# That copy is removed at once, and 6_1_fill.odb is written only when the
+# last round has ended, so that neither a crash nor an error leaves a
+# layout from which make could go on.
 
 set block [ord::get_db_block]
+set hook_script [file normalize [info script]]
+set round 1
+if {[info exists ::env(BDM_COUPLING_ROUND)]} {
+  set round $::env(BDM_COUPLING_ROUND)
+}
+set round_db $::env(RESULTS_DIR)/6_1_fill_round.odb
+if {$round == 1} {
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $round_db
+}
+set session_db [expr {$round == 1 ? "$::env(RESULTS_DIR)/5_route.odb" : $round_db}]
 
 proc ::bdm_coupling_log {text} {
   puts "COUPLING_ECO: $text"
@@ -157,13 +177,13 @@ proc ::bdm_coupling_buffer {inst round} {
 # of its own on the database as last written, because OpenRCX rewrites the
 # wires of the database that it reads, which the detailed router then
 # rejects (DRT-1010).
-proc ::bdm_coupling_extract {coupling_dir factor round} {
+proc ::bdm_coupling_extract {coupling_dir factor round db} {
   set spef_tool [file normalize $::env(BDM_FLOW)/../scripts/spef_coupling.py]
   set slow_scale [dict get $::env(BDM_RC_SCALE) slow]
   set fast_scale [dict get $::env(BDM_RC_SCALE) fast]
   file mkdir $coupling_dir
   set handle [open $coupling_dir/extract.tcl w]
-  puts $handle "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+  puts $handle "read_db $db"
   puts $handle "define_process_corner -ext_model_index 0 X"
   puts $handle "extract_parasitics -ext_model_file $::env(RCX_RULES)"
   puts $handle "write_spef $coupling_dir/nominal.spef"
@@ -182,10 +202,7 @@ proc ::bdm_coupling_extract {coupling_dir factor round} {
 set factor $::env(BDM_COUPLING_FACTOR)
 set margin $::env(BDM_COUPLING_MARGIN)
 set coupling_dir $::env(RESULTS_DIR)/coupling
-if {[catch {::bdm_coupling_extract $coupling_dir $factor 1} message]} {
-  ::bdm_coupling_log "no parasitics, layout left as it is: $message"
-  return
-}
+::bdm_coupling_extract $coupling_dir $factor $round $session_db
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -209,18 +226,17 @@ source $::env(BDM_FLOW)/common/partial_nets.tcl
 source $::env(BDM_FLOW)/bdm_part/coupling_clock.tcl
 
 # ----------------------------------------------------------------------------
-# Rounds of repair
+# Round of repair
 # ----------------------------------------------------------------------------
 
 # Rerouting the repaired nets gave back up to 0.14 ns of doubled-coupling
 # setup in the trials of run 42, so the routed partition is extracted and
 # checked again after each round, for at most BDM_COUPLING_ROUNDS rounds.
+# This session checks one round, repairs and routes if needed, and hands the
+# next round to a new session. The hook runs inside a procedure of the
+# flow, so this is written inline: coupling_repair.tcl shares its variables.
 set rounds $::env(BDM_COUPLING_ROUNDS)
-for {set round 1} {$round <= $rounds + 1} {incr round} {
-  if {$round > 1 && [catch {::bdm_coupling_extract $coupling_dir $factor $round} message]} {
-    ::bdm_coupling_log "no parasitics in round $round, layout left as it is: $message"
-    break
-  }
+if {[catch {
   foreach corner {slow fast} {
     read_spef -corner $corner $coupling_dir/$corner.spef
   }
@@ -242,19 +258,33 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
   set coupled_setup [::bdm_coupling_slack "x$factor before" slow max]
   set coupled_hold [::bdm_coupling_slack "x0 before" fast min]
   read_spef -corner fast $coupling_dir/fast.spef
+  set outcome repair
   if {$coupled_setup >= 0 && $coupled_hold >= $::env(BDM_COUPLING_HOLD_MARGIN) / 2.0 && \
     ![llength $partial_nets] && ![llength $limit_drivers] && ![llength $clock_off]} {
     ::bdm_coupling_log "met with coupling x$factor and x0 in round $round, layout left as it is"
-    break
-  }
-  if {$round > $rounds} {
+    set outcome done
+  } elseif {$round > $rounds} {
     ::bdm_coupling_log "still short after $rounds rounds"
-    break
+    set outcome done
   }
-  # The flow copied the routed database to 6_1_fill.odb before this step,
-  # so a failed round removes it, and make cannot go on from the copy.
-  if {[catch {source $::env(BDM_FLOW)/bdm_part/coupling_repair.tcl} message options]} {
-    file delete -force $::env(RESULTS_DIR)/6_1_fill.odb
-    return -options $options $message
+
+  if {$outcome eq "done"} {
+    # This session's layout is the step's result.
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    file delete -force $round_db
+  } else {
+    source $::env(BDM_FLOW)/bdm_part/coupling_repair.tcl
+    set next [expr {$round + 1}]
+    ::bdm_coupling_log "round $next in a session of its own (6_1_fill_round_$next.log)"
+    set ::env(BDM_COUPLING_ROUND) $next
+    set ::env(BDM_ROUND_SCRIPT) $hook_script
+    exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+      $::env(BDM_FLOW)/common/next_round.tcl >& $::env(LOG_DIR)/6_1_fill_round_$next.log
+    if {![file exists $::env(RESULTS_DIR)/6_1_fill.odb]} {
+      error "round $next ended without 6_1_fill.odb"
+    }
   }
+} message options]} {
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $round_db
+  return -options $options $message
 }

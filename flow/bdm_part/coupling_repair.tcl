@@ -228,4 +228,4 @@ if {![design_is_routed]} {
   error "COUPLING_ECO: the design has unrouted nets, among them [lrange $unrouted 0 9]"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $round_db
