@@ -222,6 +222,13 @@ export BDM_ECO_COUPLING_HOLD_MARGIN = 0.10
 # is under this (ns) gets a delay cell (0.07 ns at the fast corner, run 34).
 export BDM_ECO_RESET_HOLD = 0.08
 export BDM_ECO_RESET_DELAY = sg13g2_dlygate4sd1_1
+# The routed ECO layout is extracted and checked again (eco_limits.tcl): a
+# cell that drives a pin within this reserve of its limit, in percent, is
+# sized up, and one without a larger drive is buffered when over the limit,
+# for at most BDM_ECO_LIMIT_ROUNDS rounds. The hold delay cells of run 47's
+# ECO drove pins at up to 1.02 ns against 0.8 ns.
+export BDM_ECO_LIMIT_RESERVE = 10
+export BDM_ECO_LIMIT_ROUNDS  = 2
 
 include $(BDM_FLOW)/common/back_end.mk
 

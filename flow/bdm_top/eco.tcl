@@ -19,11 +19,18 @@
 # legalization, so only new and resized cells move. The nets of every new,
 # resized or moved cell lose their wires and are routed again
 # incrementally; antenna repair and fill follow as in the main flow. The
-# result is written as 6_1_fill.odb, from which the stock final report and
-# GDS steps run.
+# routed layout is then extracted and its limits checked again, a round a
+# session (eco_limits.tcl), and the last round writes 6_1_fill.odb, from
+# which the stock final report and GDS steps run.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# The step has already copied 5_route.odb to 6_1_fill.odb, its make target.
+# That copy is removed at once; the last round of eco_limits.tcl writes
+# 6_1_fill.odb, so that neither a crash nor an error leaves a layout from
+# which make could go on.
+file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_round.odb
 
 proc ::bdm_eco_log {text} {
   puts "ECO: $text"
@@ -58,7 +65,7 @@ proc ::bdm_eco_report {label} {
 
 ::bdm_eco_report before
 source $::env(BDM_FLOW)/common/partial_nets.tcl
-set partial_nets [::bdm_partial_nets $block]
+lassign [::bdm_partial_parasitics $block] partial_nets partial_cells
 ::bdm_eco_log "nets with partial parasitics: [llength $partial_nets] [lmap net $partial_nets {$net getName}]"
 
 # Cells and their masters and places before the ECO
@@ -725,7 +732,15 @@ if {[catch {
     read_spef -corner slow $coupling_dir/slow_x$coupling_factor.spef
     repair_timing -hold -hold_margin $::env(BDM_ECO_COUPLING_HOLD_MARGIN) -verbose
     ::bdm_eco_coupling_slack "x0 after" fast min
-    ::bdm_eco_coupling_slack "x$coupling_factor after hold" slow max
+    # The delay cells took doubled-coupling setup from +0.090 to -0.243 ns
+    # in run 47, so setup is repaired again by sizing, which adds no cell
+    # on a hold path.
+    if {[::bdm_eco_coupling_slack "x$coupling_factor after hold" slow max] < $coupling_margin} {
+      repair_timing -setup -setup_margin $coupling_margin -skip_buffer_removal -skip_size_down \
+        -skip_buffering -verbose
+      ::bdm_eco_coupling_slack "x$coupling_factor again" slow max
+      ::bdm_eco_coupling_slack "x0 again" fast min
+    }
     read_spef -corner slow $::env(BDM_ECO_BASE)/6_final_slow.spef
   }
 
@@ -743,32 +758,39 @@ if {[catch {
   unset_path_exceptions -hold -from [get_ports $resets]
   set_input_delay {*}[port_budget clk input min 0.0] [get_ports rst_n]
   set_input_delay {*}[port_budget ring_clk input min 0.0] [get_ports ring_rst_n]
-  set reset_loads [dict create]
-  foreach end [find_timing_paths -path_delay min -scenes fast -from [get_ports $resets] \
-                 -sort_by_slack -slack_max $::env(BDM_ECO_RESET_HOLD) \
-                 -group_path_count 50 -endpoint_path_count 1] {
-    set pin [$end pin]
-    set net [get_nets -of_objects $pin]
-    dict lappend reset_loads [get_full_name $net] $pin
-    ::bdm_eco_log [format "reset hold %s: %.3f ns without coupling" \
-      [get_full_name $pin] [expr {[$end slack] * 1e9}]]
-  }
+  # One delay cell left the core reset synchronizer at -0.022 ns in run 47,
+  # so the check and the delay cells are repeated, up to three passes.
   set reset_eco 0
-  dict for {name loads} $reset_loads {
-    set net [get_nets -of_objects [lindex $loads 0]]
-    set sx 0
-    set sy 0
-    foreach pin $loads {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
-      incr sx $x
-      incr sy $y
+  foreach pass {1 2 3} {
+    set reset_loads [dict create]
+    foreach end [find_timing_paths -path_delay min -scenes fast -from [get_ports $resets] \
+                   -sort_by_slack -slack_max $::env(BDM_ECO_RESET_HOLD) \
+                   -group_path_count 50 -endpoint_path_count 1] {
+      set pin [$end pin]
+      set net [get_nets -of_objects $pin]
+      dict lappend reset_loads [get_full_name $net] $pin
+      ::bdm_eco_log [format "reset hold pass %d %s: %.3f ns without coupling" \
+        $pass [get_full_name $pin] [expr {[$end slack] * 1e9}]]
     }
-    set n [llength $loads]
-    insert_buffer -buffer_cell $::env(BDM_ECO_RESET_DELAY) -net $net -load_pins $loads \
-      -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
-      -buffer_name eco_rstdly_$reset_eco -net_name eco_rstdly_net_$reset_eco
-    ::bdm_eco_log "reset hold: delay cell eco_rstdly_$reset_eco ahead of $n loads of $name"
-    incr reset_eco
+    if {[dict size $reset_loads] == 0} {
+      break
+    }
+    dict for {name loads} $reset_loads {
+      set net [get_nets -of_objects [lindex $loads 0]]
+      set sx 0
+      set sy 0
+      foreach pin $loads {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok x y
+        incr sx $x
+        incr sy $y
+      }
+      set n [llength $loads]
+      insert_buffer -buffer_cell $::env(BDM_ECO_RESET_DELAY) -net $net -load_pins $loads \
+        -location [list [expr {double($sx) / $n / $dbu}] [expr {double($sy) / $n / $dbu}]] \
+        -buffer_name eco_rstdly_$reset_eco -net_name eco_rstdly_net_$reset_eco
+      ::bdm_eco_log "reset hold: delay cell eco_rstdly_$reset_eco ahead of $n loads of $name"
+      incr reset_eco
+    }
   }
   foreach end [find_timing_paths -path_delay min -scenes fast -from [get_ports $resets] \
                  -sort_by_slack -group_path_count 1 -endpoint_path_count 1] {
@@ -817,10 +839,26 @@ foreach inst [$block getInsts] {
 # Legalize the new and resized cells only
 # ----------------------------------------------------------------------------
 
-set changed {}
+# Routed again in place, a net whose parasitics missed some pins came out
+# the same (spare_14_lo_71, run 47), so each cell whose pins they miss moves
+# by one site first.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+foreach inst $partial_cells {
+  lassign [$inst getLocation] x y
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst setLocation [expr {$x + $site_width}] $y
+  $inst setDoNotTouch $kept
+  ::bdm_eco_log "moved [$inst getName] by one site, its net's parasitics missed it"
+}
+
+set changed $partial_cells
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {$inst in $partial_cells} {
+    continue
+  }
   if {![dict exists $before $name]} {
     lappend changed $inst
     continue
@@ -915,4 +953,22 @@ if {![design_is_routed]} {
   error "ECO: the design has unrouted nets"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_db $::env(RESULTS_DIR)/6_1_fill_round.odb
+
+# ----------------------------------------------------------------------------
+# Limits and parasitics on the routed ECO layout (eco_limits.tcl)
+# ----------------------------------------------------------------------------
+
+# Round 1 of the check, in a session of its own like every later round
+set ::env(BDM_ECO_LIMIT_ROUND) 1
+set ::env(BDM_ROUND_SCRIPT) [file normalize $::env(BDM_FLOW)/bdm_top/eco_limits.tcl]
+if {[catch {
+  exec $::env(OPENROAD_EXE) -exit -no_init -no_splash -threads $::env(NUM_CORES) \
+    $::env(BDM_FLOW)/common/next_round.tcl >& $::env(LOG_DIR)/6_1_fill_limits_1.log
+  if {![file exists $::env(RESULTS_DIR)/6_1_fill.odb]} {
+    error "ECO: the limit rounds ended without 6_1_fill.odb"
+  }
+} message options]} {
+  file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill_round.odb
+  return -options $options $message
+}
