@@ -60,8 +60,10 @@ started its incremental routing, so that routing never took the new net.
 The round now starts incremental routing before it changes any cell. With
 that order the same trial routed its first round completely, and its
 second round found no pin over its limit (worst 0.956 ns), +0.125 ns of
-setup at twice the coupling and +0.067 ns of hold without it; the trial
-was not carried to the end of the fill step.
+setup at twice the coupling and +0.067 ns of hold without it. That second
+round then balanced two memory branches and stopped on a segmentation
+fault in detailed routing, and left round 1's layout as ``6_1_fill.odb``;
+this was read only after the run (run 48).
 
 Figures
 =======

@@ -120,8 +120,9 @@ Release  Commit    Run    Content
 A release is built again from its own commit: clone the project, check
 out the commit (``git checkout 225102b`` for release 1.3) and run
 ``make signoff`` with an empty ``build/``. Release 1.3's patches, change
-scripts and ECO configurations are kept in that commit's ``eco/`` and
-``signoff/`` folders.
+scripts and ECO configurations run in that commit's ``eco/`` and
+``signoff/`` folders; copies of them are kept in ``eco/release_1_3/``,
+outside the build and CI.
 
 Release 1.2
 -----------

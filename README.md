@@ -157,7 +157,10 @@ compares the build with `runs/signoff.csv`. After a change that moves the
 figures, `make signoff-record` records a built tree's figures in a run of
 their own, and the renewed file is committed, so that the next clean build
 compares with figures committed before it. Release 1.3 is built by
-`make signoff` at its own commit, 225102b.
+`make signoff` at its own commit, 225102b. Its metal-change scripts,
+patches and ECO configurations, which the respin no longer needs, are kept
+unchanged in `eco/release_1_3/`, outside the build and CI; they run at
+commit 225102b.
 
 | Target                    | What it does                                                  |
 |---------------------------|---------------------------------------------------------------|
