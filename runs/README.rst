@@ -97,6 +97,10 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 46    bdm_part  sign-off      d2dcdb0   +0.666    0         +0.064     0         0     1.991
 46    bdm_top   record        d2dcdb0   +0.376    0         +0.079     0         0     9.885
 47    bdm_part  sign-off      e916d5d   +0.624    0         +0.039     0         0     1.997
+48    bdm_part  sign-off      7a167b1   +0.625    0         +0.065     0         0     1.997
+48    bdm_top   sign-off      7a167b1   +0.451    0         +0.073     0         0     9.911
+48    bdm_part  coupling x2   7a167b1   +0.125    \-        +0.046     \-        \-    1.997
+48    bdm_top   coupling x2   7a167b1   +0.373    \-        +0.036     \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -199,35 +203,35 @@ flow that the new netlist brought out: a hold delay cell over the slew
 limit, which the fill step could not size up, and a partition one row
 lower than the frozen outline. Run 47 (commit e916d5d, with the recorded
 figures of e2b7af7) is the clean build of the fixed flow, whose record
-check compares with run 46's figures.
+check compares with run 46's figures. Its partition's fill step stopped
+and the flow went on from a copy; its top failed parasitics and slew. Run
+48 (commit 7a167b1) runs each fill-step round in a session of its own and
+checks the top's routed ECO layout again: every check of both levels
+passed but the record check against run 46 (partition power 3.0% lower,
+top power 2.4% lower and wire length 7.3% longer), and the clock report
+failed on the top's two memories, which a misread figure in the closure
+ECO had moved late. Its figures are now the committed record, and the top
+ECO's reading is fixed; a further clean build is needed.
 
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- Run 47: the guarded RTL is not signed off. The partition's fill step
-  stopped on a net that its limit buffer made before incremental routing
-  started, the flow went on from the routed copy, and the partition
-  failed its slew check. The fill step is fixed (7a69422) and a trial
-  routed its rounds; a new ``make signoff`` is needed.
-- Run 47's top has a partly routed spare tie net (``spare_14_lo_71``)
-  and eight functional pins over its 0.8 ns slew limit (worst 1.02 ns),
-  with two memory BIST pins over in shift mode. Its closure ECO does not
-  buffer hold delay cells, and its estimate at twice the coupling fell to
-  -0.243 ns after its hold repair. Not traced.
-
-- Run 45: the top's setup at twice the coupling is -0.069 ns at
-  ``u_desc_table.u_desc.u_macro/A_BIST_DIN[3]`` (run 43: -1.904 ns). The
-  closure ECO's hold repair without coupling took its own doubled-coupling
-  estimate from +0.052 to -0.143 ns, and the ECO routes once without
-  extracting and checking again.
-- The top's setup at sign-off is +0.434 ns (run 45) against +0.567 ns in
-  run 38; the worst path ends at ``u_ch_rx.word_data[107]`` and was not
-  traced.
-- One top hold cell input on ``desc_addr[7]`` reads 202.66 under the
-  stricter antenna deck (run 45), within the allowance of 220 and listed
-  in its record.
+- Run 48: the guarded RTL is not signed off. Both levels failed only the
+  record check, against run 46's figures, which the flow fixes since run
+  46 moved by more than 2%; run 48's figures are now recorded, and a clean
+  build must compare with them.
+- Run 48: the top's memories' clock advances are 0.594 and 0.618 ns
+  against 0.90 +-0.06 ns (clock report). The closure ECO read their
+  latency from placement estimates, not from the extracted parasitics,
+  and delayed them by 0.25 to 0.28 ns. Fixed after the run (the extracted
+  advances before the balance read 0.865 and 0.867 ns); not yet built in a
+  clean run.
+- The top's setup at sign-off is +0.451 ns (run 48) against +0.567 ns in
+  run 38; not traced.
+- Two top register inputs read 200 to 220 under the stricter antenna deck
+  (largest 201.09, run 48), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to
   change no output of ``ch_rx`` under an assumption on the partition's
   bank release that is not proved, and for supported burst lengths only;

@@ -336,9 +336,14 @@ set clock_nets_before [::bdm_eco_clock_nets $block]
 set extracted_means [::bdm_region_means $block]
 set extracted_pairs [::bdm_eco_pair_latencies $block]
 set extracted_mean [mean_clock_arrival clk slow]
+# Read straight from the timer: ::bdm_pin_latency estimates the parasitics
+# first, so that the memories' figure, and the report below, were placement
+# estimates in run 48, and the branches were moved 0.28 to 0.31 ns later
+# than their target (advances 0.594 and 0.618 ns after routing).
 set extracted_memories [dict create]
 foreach branch [::bdm_grt_branches $block] {
-  dict set extracted_memories [lindex $branch 0] [::bdm_pin_latency [lindex $branch 0]]
+  set pin [lindex $branch 0]
+  dict set extracted_memories $pin [get_property [get_pins $pin] arrival_max_rise]
 }
 ::bdm_grt_report $block "extracted, before the balance"
 

@@ -34,10 +34,15 @@ specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). It also guards the
 partition and the channelizer port against descriptors that the interface
 does not support (sf codes 5 to 7, lengths off 768 to 2,048 chips), so that
 only such a burst's soft output is undefined (*Bowral-BDM specification*,
-sections 3.2, 4.2 and 4.3). Its latest `make signoff`, run 47 at commit
-e916d5d, is not signed off: the partition's fill step stopped on unrouted
-nets and the flow went on without its repair, so the partition failed its
-slew check (below). 1.4 is not declared. The release history and the
+sections 3.2, 4.2 and 4.3). Its latest `make signoff`, run 48 at commit
+7a167b1, is not signed off: every sign-off check of both levels passed but
+the record check against run 46's figures, which the flow's fixes since
+then moved by more than 2%, and the clock report found the top's two
+memories clocked late, by a misread figure in the closure ECO (below).
+Run 48's figures are now the committed record and the ECO's reading is
+fixed; a further clean build is needed. 1.4 is not declared. The figures
+of this README come from runs 38, 45 and 48 as each row says; this
+README's commit is the newest. The release history and the
 detail of open items are in [runs/README.rst](runs/README.rst).
 
 ## Targets and results
@@ -79,24 +84,25 @@ marked as estimates rest on placement parasitics or the planned power.
 Figures of run 45 (commit 52cffa8, partition on 14 threads, top on 10,
 before the descriptor guards) against release 1.3 (run 38) and run 43; the
 full comparison is in [runs/45_release_1_4.rst](runs/45_release_1_4.rst).
-Run 46 built the guarded RTL once and recorded its figures, and run 47 is
-the clean build that compares with them
+Run 46 built the guarded RTL once and recorded its figures; run 47 and
+run 48 are the clean builds that compared with them
 ([runs/46_unsupported_record.rst](runs/46_unsupported_record.rst),
-[runs/47_unsupported_signoff.rst](runs/47_unsupported_signoff.rst)).
+[runs/47_unsupported_signoff.rst](runs/47_unsupported_signoff.rst),
+[runs/48_unsupported_signoff.rst](runs/48_unsupported_signoff.rst)).
 
-| Target | Specification | Release 1.3 (run 38) | Run 43 | Run 45 | Source |
+| Target | Specification | Release 1.3 (run 38) | Run 45 | Run 48 (guarded RTL) | Source |
 |---|---|---|---|---|---|
-| Sign-off, both levels | SIGNOFF PASS | PASS | PASS at the release bars | PASS at the release bars | sign-off |
-| Partition setup / hold | met at both corners | +0.667 / +0.038 ns | +0.623 / +0.067 ns | +0.645 / +0.071 ns | sign-off |
-| Top setup / hold | met at both corners | +0.567 / +0.078 ns | +0.272 / +0.056 ns | +0.434 / +0.081 ns | sign-off |
-| Partition views against gates | every pin within 0.05 ns | up to 0.287 ns optimistic | within 0.049 ns | within 0.043 ns | `make view-accuracy` |
-| Top views against gates | within the stated margins | met | 3 scan ports 0.042 ns against 0.040 ns | met (scan 0.038 ns) | `make top-view-accuracy` |
-| Stricter antenna deck | none above 220; 200 to 220 listed | 260.3 | 200.75 | 202.66 (one top hold cell, listed) | `make antenna-strict` |
-| Top register mean against reference | within 0.10 ns | register nearest the mean | +0.000 ns | +0.007 ns | `make clock-report` |
-| Clock regions after routing | spread at most 60 ps | 0.104 ns | 0.051 ns | 0.043 ns | `make clock-report` |
-| Bank macro advances | 0.90 +-0.06 ns | within | 0.831 and 0.976 ns, not met | 0.891 to 0.902 ns | `make clock-report` |
-| Coupling, doubled / zero | no negative slack | met | partition +0.102 / +0.044 ns; top -1.904 / -0.015 ns | partition +0.127 / +0.039 ns; top -0.069 / +0.064 ns, not met | `make coupling-check` |
-| Flat timing, hand-off check | met | met | met | met | run 45 |
+| Sign-off, both levels | SIGNOFF PASS | PASS | PASS at the release bars | FAIL: record check only (and levels at the top), against run 46's figures | sign-off |
+| Partition setup / hold | met at both corners | +0.667 / +0.038 ns | +0.645 / +0.071 ns | +0.625 / +0.065 ns | sign-off |
+| Top setup / hold | met at both corners | +0.567 / +0.078 ns | +0.434 / +0.081 ns | +0.451 / +0.073 ns | sign-off |
+| Partition views against gates | every pin within 0.05 ns | up to 0.287 ns optimistic | within 0.043 ns | within 0.025 ns | `make view-accuracy` |
+| Top views against gates | within the stated margins | met | met (scan 0.038 ns) | met | `make top-view-accuracy` |
+| Stricter antenna deck | none above 220; 200 to 220 listed | 260.3 | 202.66 (one top hold cell, listed) | 201.09 (two top register inputs, listed) | `make antenna-strict` |
+| Clock regions after routing | spread at most 60 ps | 0.104 ns | 0.043 ns | 0.034 ns | `make clock-report` |
+| Bank macro advances | 0.90 +-0.06 ns | within | 0.891 to 0.902 ns | 0.866 to 0.922 ns | `make clock-report` |
+| Top memory advances | 0.90 +-0.06 ns | within | 0.943, 0.922 ns | 0.594, 0.618 ns, not met | `make clock-report` |
+| Coupling, doubled / zero | no negative slack | met | partition +0.127 / +0.039 ns; top -0.069 / +0.064 ns, not met | partition +0.125 / +0.046 ns; top +0.373 / +0.036 ns | `make coupling-check` |
+| Flat timing, hand-off check | met | met | met | met (hold +0.150 ns fast) | `make flat-timing`, `make handoff-check` |
 
 ## Closed and open
 
@@ -110,28 +116,25 @@ and compared by the next clean build; for the candidate, the written
 change and its review (design review R58 to R71), the partition views, the
 top views, the fixed port budgets and the top's designed latency, the clock
 regions, pair leads and memory advances after routing, the memory diodes
-and the stricter antenna deck, and the hand-off with its check (run 45).
-CI passed on a fresh clone of 2dd4fef with an empty HOME (21 of 21 steps,
-18 min, beside no other run).
+and the stricter antenna deck, and the hand-off with its check (run 45);
+the partition's fill step and the top's closure ECO extracting and
+checking their routed layouts again, a round a session, and the coupling
+check met at both levels (run 48).
+CI passed on a fresh clone of 5c521ab with an empty HOME (21 of 21 steps,
+13 min, beside a 5-core flow trial).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Sign-off of the guarded RTL: run 47's partition fill step stopped on
-  unrouted nets after its first round, the flow went on from the routed
-  copy, and the partition failed its slew check (8 pins, worst 1.193 ns
-  against 1.0 ns) and its recorded power (40.54 against 41.80 mW). The
-  cause, a buffer inserted before incremental routing started, is fixed
-  in the fill step (7a69422), which also removes that copy on a failure;
-  a trial on run 47's partition routed its rounds, but the guarded RTL
-  needs a new `make signoff`.
-- Run 47's top, built around that partition, has a partly routed spare
-  tie net (`spare_14_lo_71`) and eight functional pins over its 0.8 ns
-  slew limit (worst 1.02 ns), with two memory BIST pins over in shift
-  mode; its closure ECO does not buffer hold delay cells. Not traced.
-- The top's setup at twice the coupling, -0.069 ns on one memory BIST
-  data pin (run 45); the closure ECO routes once and does not check again
-  after routing.
-- The top's setup at sign-off is 0.133 ns below release 1.3's (run 45);
+- Sign-off of the guarded RTL: run 48 (commit 7a167b1) failed only the
+  record check at both levels, against run 46's figures (partition power
+  3.0% lower; top power 2.4% lower, wire length 7.3% longer, two more
+  excepted endpoints), after the flow's fixes since run 46. Run 48's
+  figures are now recorded; a clean build must compare with them.
+- Run 48's top memories are clocked 0.28 to 0.31 ns later than designed
+  (advances 0.594 and 0.618 ns against 0.90 +-0.06 ns): the closure ECO
+  took their latency from placement estimates. Fixed in the ECO after the
+  run; not yet in a clean build.
+- The top's setup at sign-off is 0.116 ns below release 1.3's (run 48);
   not traced.
 - Top mutant 17's proof rests on an unproved assumption and covers
   supported burst lengths only; three branches are reached only on gates
