@@ -135,7 +135,9 @@ The ECO now reads the memories' extracted arrival straight from the timer.
 A trial of the fixed ECO on run 48's main top build (10 threads) expected
 advances of 0.892 and 0.894 ns after its balance, and the clock report of
 its final layout reads 0.886 and 0.886 ns, with every other figure of the
-report within its target (region spread 0.037 ns).
+report within its target (region spread 0.037 ns). Sign-off's
+parasitics, electrical and slack checks alone (``--only``, not a sign-off)
+passed on that layout: setup +0.448 ns, hold +0.079 ns.
 
 Record
 ======
