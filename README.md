@@ -120,8 +120,8 @@ and the stricter antenna deck, and the hand-off with its check (run 45);
 the partition's fill step and the top's closure ECO extracting and
 checking their routed layouts again, a round a session, and the coupling
 check met at both levels (run 48).
-CI passed on a fresh clone of 5c521ab with an empty HOME (21 of 21 steps,
-13 min, beside a 5-core flow trial).
+CI passed on a fresh clone of e676115 with an empty HOME (21 of 21 steps,
+about 13 min, alone).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
