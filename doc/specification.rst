@@ -903,8 +903,10 @@ Run                  Content
 ``unsupported``      Spreading-factor codes 5 to 7 and lengths off the
                      supported range, from one word up to 4,092 chips, sent
                      back to back, each followed by supported bursts on the
-                     same partition, then one-word bursts on consecutive
-                     edges while the descriptor port writes a queue
+                     same partition, then starts on the edge after a burst of
+                     one and of two words, on a tag written at that burst's
+                     edges, and one-word bursts on consecutive edges while
+                     the descriptor port writes a queue
 ===================  ==========================================================
 
 In the ``unsupported`` run, a burst whose descriptor is outside the supported
@@ -912,7 +914,18 @@ range may send a frame of up to one slot (64 words) or none, and the bench
 skips a frame that carries its tag. Every later burst must arrive exact and in
 order, and the channelizer must hold all eight credits again at the end.
 
-The run then starts eight one-word bursts on consecutive edges *S* to *S* +
+The run then starts an unsupported one-word burst on tag c0 at edge *P*, with
+all banks free and a write to tag c1 accepted at *P*, and the burst on c1 at
+*S* = *P* + 1. That burst must use the written descriptor of 768 chips at
+SF 32, not the 2,048 chips at SF 16 that c1 held before. An unsupported
+two-word burst on c8 follows in the same way, with writes to c9 and ca
+accepted at *P* and *P* + 1 and the burst on ca at *S* = *P* + 2, which must
+use 2,048 chips in place of 1,280. The bench checks that each start and each
+write falls on the stated edge. The four supported bursts after each start
+reach every partition once, and the third after the burst on ca uses the
+write to c9.
+
+Last, the run starts eight one-word bursts on consecutive edges *S* to *S* +
 7, two on each partition, while ``desc_valid`` stays high over a queue of
 five writes from *S* - 1. The bench checks that the writes are accepted at
 *S* - 1, *S*, *S* + 1, *S* + 10 and *S* + 11, so the writes at *S* and *S* +

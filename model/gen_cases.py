@@ -598,12 +598,50 @@ def case_unsupported():
         case.write(0xF8 + index, case.descriptor(*shape))
         desc = case.descriptor(*shape)
         queued.append((0xF8 + index, desc, case.sample_set(desc, check_signs=True)))
+
+    # Bursts of one and two words with a descriptor write accepted at each of
+    # their edges. The last write gives the tag that starts on the next edge
+    # a descriptor of another length. All banks are free at the short burst,
+    # so the four bursts after that start reach every partition once.
+    def supported(tag, shape):
+        desc = case.descriptor(*shape)
+        case.write(tag, desc)
+        return case.sample_set(desc, check_signs=True), tag
+
+    late_starts = []
+    short_desc, short_set = case.unsupported_set(0, 4)
+    case.write(0xC0, short_desc)
+    case.write(0xC1, case.descriptor(0, 2048))
+    written = case.descriptor(1, 768)
+    bursts = [(case.sample_set(written, check_signs=True), 0xC1)]
+    bursts += [supported(0xC2 + index, shape)
+               for index, shape in enumerate([(0, 768), (2, 768), (4, 768), (3, 768)])]
+    late_starts.append((short_set, 0xC0, [(0xC1, written)], bursts))
+
+    # The burst on c9 after the two-word burst checks its first write
+    short_desc, short_set = case.unsupported_set(0, 8)
+    case.write(0xC8, short_desc)
+    case.write(0xC9, case.descriptor(2, 768))
+    case.write(0xCA, case.descriptor(1, 1280))
+    first_written = case.descriptor(2, 768)
+    last_written = case.descriptor(1, 2048)
+    bursts = [(case.sample_set(last_written, check_signs=True), 0xCA)]
+    bursts += [supported(0xCB, (0, 768)), supported(0xCC, (4, 768)),
+               (case.sample_set(first_written, check_signs=True), 0xC9),
+               supported(0xCD, (0, 1024))]
+    late_starts.append((short_set, 0xC8, [(0xC9, first_written), (0xCA, last_written)], bursts))
     case.load()
 
     for set_id, tag, unsupported in plan:
         if unsupported:
             case.unsupported_burst(set_id, tag)
         else:
+            case.burst(set_id, tag)
+    for short_set, short_tag, writes, bursts in late_starts:
+        case.unsupported_burst(short_set, short_tag)
+        for tag, desc in writes:
+            case.write(tag, desc)
+        for set_id, tag in bursts:
             case.burst(set_id, tag)
     for set_id, tag in train:
         case.unsupported_burst(set_id, tag)

@@ -12,10 +12,10 @@ module bdm_tb;
 
   localparam int MAX_WORDS    = 32768;
   localparam int MAX_SETS     = 64;
-  localparam int MAX_DESCS    = 64;
+  localparam int MAX_DESCS    = 128;
   localparam int MAX_SETTINGS = 8;
   localparam int MAX_BURSTS   = 64;
-  localparam int MAX_WRITES   = 64;
+  localparam int MAX_WRITES   = 128;
   localparam int MAX_VARIANTS = 128;
   localparam int MAX_EXPECT   = 8192;
   localparam int MAX_SIGNS    = 2048;
@@ -160,6 +160,7 @@ module bdm_tb;
   int drive_start_edge  = 0;
   int last_start_edge   = -100;
   int last_start_burst  = 0;
+  int start_edges [0:MAX_BURSTS-1];
   int next_burst        = 0;
   int bursts_sent       = 0;
   bit sending           = 1'b0;
@@ -337,6 +338,7 @@ module bdm_tb;
 
     last_start_edge = cycle;
     last_start_burst = drive_burst;
+    start_edges[drive_burst] = cycle;
     if (bist_window) begin
       starts_discarded++;
       return;
@@ -1403,13 +1405,13 @@ module bdm_tb;
   endtask
 
   // Bursts after the train are supported and use tags of the queued writes
-  function automatic void check_after_train(input int first);
+  function automatic void check_after_train(input int first, input int first_write);
     bit queued_tag;
     if (first >= n_bursts)
       fail("no burst after the one-word bursts");
     for (int index = first; index < n_bursts; index++) begin
       queued_tag = 1'b0;
-      for (int write = initial_writes; write < n_writes; write++)
+      for (int write = first_write; write < n_writes; write++)
         queued_tag |= (writes[write][7:0] == burst_tag(index));
       if (bursts[index][15] || !queued_tag)
         fail($sformatf("burst %0d after the one-word bursts uses no queued descriptor", index));
@@ -1420,12 +1422,12 @@ module bdm_tb;
   // presented from S - 1. desc_ready is low at S + 2 to S + count + 1, so
   // the writes accepted at S and S + 1 meet the reads of two consecutive
   // starts and the rest wait until S + count + 2.
-  task automatic one_word_train(input int count);
+  task automatic one_word_train(input int count, input int first_write);
     int start_edge;
     int queued;
     int wanted_edge;
 
-    queued = n_writes - initial_writes;
+    queued = n_writes - first_write;
     if (queued < 3)
       fail($sformatf("%0d queued descriptor writes, at least 3 needed", queued));
     wait_credits(count, "the one-word bursts");
@@ -1438,7 +1440,7 @@ module bdm_tb;
       end
       begin
         wait_until_edge(start_edge - 1);
-        desc_queue(initial_writes, queued);
+        desc_queue(first_write, queued);
       end
     join
 
@@ -1458,8 +1460,88 @@ module bdm_tb;
              start_edge, queued);
   endtask
 
+  // Unsupported burst of the given words whose next burst is on the tag of
+  // the last of as many writes from first_write
+  function automatic int find_late_start(input int words, input int first_write);
+    int last_write;
+    last_write = first_write + words - 1;
+    if (last_write >= n_writes)
+      fail($sformatf("no descriptor write for the start after a %0d-word burst", words));
+    for (int index = 0; index + 1 < n_bursts; index++) begin
+      if (bursts[index][15] && sets[bursts[index][14:8]][47:32] == words
+          && !bursts[index + 1][15] && burst_tag(index + 1) == writes[last_write][7:0])
+        return index;
+    end
+    fail($sformatf("no %0d-word burst before a start on tag %02h in the vectors",
+                   words, writes[last_write][7:0]));
+    return -1;
+  endfunction
+
+  // The start after the short burst and the four bursts after it are supported
+  function automatic void check_followers(input int first);
+    for (int index = first + 1; index <= first + 5; index++) begin
+      if (index >= n_bursts || bursts[index][15])
+        fail($sformatf("burst %0d after the short burst %0d is missing or unsupported",
+                       index, first));
+    end
+  endfunction
+
+  // An unsupported burst of one or two words starts at P with all banks
+  // free, a descriptor write is accepted at each of its edges, and the next
+  // burst starts at S, the edge after its last word. That burst must use the
+  // last write, which changes the descriptor of its tag. Round-robin order
+  // then puts the four bursts after it on every partition once.
+  task automatic late_start(input int first, input int words, input int first_write);
+    int start_edge;
+    int last_write;
+    int old_desc;
+    logic [7:0] tag;
+
+    // Stale descriptor told apart
+    last_write = first_write + words - 1;
+    tag = writes[last_write][7:0];
+    old_desc = table_desc[tag];
+    if (old_desc < 0 || descs[old_desc] == descs[writes[last_write][15:8]])
+      fail($sformatf("tag %02h holds no other descriptor before its write at S - 1", tag));
+
+    // Bursts and writes from P
+    wait_credits(CREDITS, $sformatf("all banks free before burst %0d", first));
+    idle(8);
+    start_edge = cycle + 4;
+    fork
+      begin
+        wait_until_edge(start_edge);
+        send_bursts(2, 0);
+      end
+      begin
+        wait_until_edge(start_edge);
+        desc_queue(first_write, words);
+      end
+    join
+
+    // Edges seen by the monitor
+    if (start_edges[first] != start_edge)
+      fail($sformatf("%0d-word burst %0d started at P + %0d", words, first,
+                     start_edges[first] - start_edge));
+    if (start_edges[first + 1] != start_edge + words)
+      fail($sformatf("burst %0d on tag %02h started at P + %0d, expected P + %0d",
+                     first + 1, tag, start_edges[first + 1] - start_edge, words));
+    for (int index = 0; index < words; index++) begin
+      if (queued_edge[index] != start_edge + index)
+        fail($sformatf("write %0d at the %0d-word burst accepted at P + %0d, expected P + %0d",
+                       index, words, queued_edge[index] - start_edge, index));
+    end
+    $display("%0d-word burst from clk edge %0d, burst on tag %02h at P + %0d, %0d writes from P",
+             words, start_edge, tag, words, words);
+  endtask
+
   task automatic run_unsupported();
     int unsupported;
+    int one_word;
+    int two_word;
+    int one_word_write;
+    int two_word_write;
+    int train_write;
     int train_first;
     int train_count;
 
@@ -1469,11 +1551,27 @@ module bdm_tb;
       unsupported += bursts[index][15];
     if (unsupported == 0)
       fail("no unsupported burst in the vectors");
-    find_train(train_first, train_count);
-    check_after_train(train_first + train_count);
 
+    // Writes in the run, in order
+    one_word_write = initial_writes;
+    two_word_write = one_word_write + 1;
+    train_write = two_word_write + 2;
+
+    one_word = find_late_start(1, one_word_write);
+    two_word = find_late_start(2, two_word_write);
+    find_train(train_first, train_count);
+    if (!(one_word < two_word && two_word < train_first))
+      fail("short bursts before a late start are not ahead of the one-word train");
+    check_followers(one_word);
+    check_followers(two_word);
+    check_after_train(train_first + train_count, train_write);
+
+    send_in_turn(one_word);
+    late_start(one_word, 1, one_word_write);
+    send_in_turn(two_word);
+    late_start(two_word, 2, two_word_write);
     send_in_turn(train_first);
-    one_word_train(train_count);
+    one_word_train(train_count, train_write);
     send_in_turn(n_bursts);
 
     drain(CREDIT_PATIENCE);
@@ -1526,6 +1624,8 @@ module bdm_tb;
 
     for (int tag = 0; tag < 256; tag++)
       table_desc[tag] = -1;
+    for (int index = 0; index < MAX_BURSTS; index++)
+      start_edges[index] = -1;
     for (int index = 0; index < QUEUE_DEPTH; index++) begin
       queue_variant[index] = 0;
       queue_signs[index] = NO_SIGNS;
