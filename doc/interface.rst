@@ -306,7 +306,17 @@ reset, starts a new transfer of all settings. The core keeps the last bus it
 received in registers that change only when a transfer completes, and return
 to the defaults at a core reset (section 7.1). Each partition takes the
 settings at the first word of each burst, so a ring write applies from the
-first burst that starts after its transfer completes. When no transfer is
+first burst that starts after its transfer completes.
+
+A write whose data byte is sampled at edge *T* starts a transfer at edge
+*T* + 1 when none is in flight. Its request and acknowledge each cross a
+two-stage synchronizer in both directions, so the transfer is in flight up
+to edge *T* + 5, and a write whose data byte is sampled at *T* + 6 or later
+finds it done. The release of the ring reset starts a transfer at edge
+*Q* + 3, in flight up to edge *Q* + 7. The release of the core reset starts
+one at the fourth ``ring_clk`` edge after the first edge that samples the
+core's status request, which rises at ``clk`` edge *R* + 35, and it is in
+flight up to the eighth edge after that first edge. When no transfer is
 in flight, a ring write reaches the core, and a BIST request closes the ports
 (``desc_ready`` sampled low, ``ch_start`` discarded), before the response's
 last byte is sampled. When a transfer is already in flight, the new one
