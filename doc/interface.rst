@@ -132,6 +132,8 @@ a write. A write that meets that read waits one cycle in a holding register,
 so its table update is one cycle late. Starts accepted on consecutive edges,
 which follow bursts of one word, read the table on consecutive edges, and up
 to two accepted writes then wait and are written in order once the reads end.
+A read returns the latest waiting write to its own address, so every burst
+uses the descriptor that the table below gives, whatever the starts before it.
 
 ``desc_ready`` is low at the second edge after each accepted ``ch_start``,
 whether or not a write met the read. It is otherwise high, except in reset and

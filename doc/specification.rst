@@ -280,7 +280,10 @@ a 2,048-chip burst at SF 16 holds 53 words (a header and 52 LLR words).
 
 In the descriptor table the read at a burst's start wins over a write, and a
 write that meets it waits in one of two holding registers. Two are needed
-when one-word bursts bring reads on consecutive edges. The table's enable, write
+when one-word bursts bring reads on consecutive edges. A read returns the
+latest waiting write to its address, matched against the registers as they
+stand at the read's edge, so the write accepted with the start itself is not
+used. The table's enable, write
 and address pins are driven only from registers without asynchronous reset,
 and new read requests are stopped by a copy of the core reset that is both
 asserted and released on ``clk`` edges. An asynchronous core reset therefore

@@ -106,6 +106,21 @@ module desc_table (
     end
   end
 
+  // A read returns the newest waiting write to its address, since a start
+  // must see every write accepted before it. Slots are matched at the read's
+  // edge, before the write accepted with the start joins them, and keep
+  // their contents through the next edge.
+  logic [1:0]  hold_hit;
+  logic        bypass_valid;
+  logic [63:0] bypass_data;
+
+  always_ff @(posedge clk) begin
+    hold_hit[0]  <= read_go & hold_valid[0] & (hold_addr[0] == read_addr);
+    hold_hit[1]  <= read_go & hold_valid[1] & (hold_addr[1] == read_addr);
+    bypass_valid <= |hold_hit;
+    bypass_data  <= hold_hit[1] ? hold_data[1] : hold_data[0];
+  end
+
   always @(posedge clk) begin
     if (rst_n && read_go) begin
       assert (!(hold_valid[1] && write_new))
@@ -151,7 +166,7 @@ module desc_table (
   );
 
   always_ff @(posedge clk) begin
-    read_data <= mem_dout;
+    read_data <= bypass_valid ? bypass_data : mem_dout;
   end
 
   assign macro_dout = mem_dout;
