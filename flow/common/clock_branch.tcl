@@ -82,9 +82,14 @@ if {![info exists ::bdm_parasitics]} {
   set ::bdm_parasitics placement
 }
 
+# The global route step replaces this proc (grt_balance.tcl)
+proc ::bdm_end_incremental {} {
+  global_route -end_incremental
+}
+
 proc ::bdm_estimate {} {
   if {$::bdm_parasitics eq "global_route"} {
-    global_route -end_incremental
+    ::bdm_end_incremental
     estimate_parasitics -global_routing
     global_route -start_incremental
   } else {

@@ -33,6 +33,30 @@ foreach {corner scale} $::env(BDM_RC_SCALE) {
 }
 ::bdm_clock_layer_rc $corner_scales
 
+# Delay buffers of the balance sit on the trunks, where a gcell can be
+# full, and the incremental router moves only the nets that changed. An
+# overflow that it leaves is cleared by routing every net again, with the
+# step's own arguments, and the step's antenna repair then runs again on the
+# new routes. A full route that still overflows stops the step.
+# The router's congestion file is no sign of overflow, since it can list
+# layers over capacity while the total overflow is zero. have_routes is
+# false for a congested route once congestion is no longer allowed.
+proc ::bdm_end_incremental {} {
+  global_route -end_incremental -allow_congestion
+  grt::set_allow_congestion 0
+  if {[grt::have_routes]} {
+    return
+  }
+  puts "Global route: overflow left by the incremental route, every net routed again"
+  global_route -congestion_report_file $::global_route_congestion_report \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  if {!$::env(SKIP_ANTENNA_REPAIR)
+      && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_GRT]} {
+    repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+    check_placement -verbose
+  }
+}
+
 # Every change is routed before it is measured (bdm_estimate), so the
 # global router stays in its incremental mode until the balance is legal.
 global_route -start_incremental
@@ -40,7 +64,7 @@ global_route -start_incremental
 ::bdm_grt_report $::bdm_block "before the balance"
 
 ::bdm_balance_clock $::bdm_block
-global_route -end_incremental
+::bdm_end_incremental
 estimate_parasitics -global_routing
 ::bdm_grt_report $::bdm_block "after the balance"
 
@@ -61,7 +85,7 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+::bdm_end_incremental
 check_placement -verbose
 
 ::bdm_clock_layer_rc $corner_scales
