@@ -101,6 +101,9 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 48    bdm_top   sign-off      7a167b1   +0.451    0         +0.073     0         0     9.911
 48    bdm_part  coupling x2   7a167b1   +0.125    \-        +0.046     \-        \-    1.997
 48    bdm_top   coupling x2   7a167b1   +0.373    \-        +0.036     \-        \-    9.911
+49    bdm_part  sign-off      2f1a0f9   +0.625    0         +0.065     0         0     1.997
+49    bdm_top   global route  2f1a0f9   \-        \-        \-         1         \-    9.911
+49    bdm_top   GRT trial     0beaadf   +0.11     0         +0.05      0         \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -212,6 +215,18 @@ top power 2.4% lower and wire length 7.3% longer), and the clock report
 failed on the top's two memories, which a misread figure in the closure
 ECO had moved late. Its figures are now the committed record, and the top
 ECO's reading is fixed; a further clean build is needed.
+
+After run 48 the descriptor table was changed so that a read returns the
+latest waiting write to its address (*Bowral-BDM interface*, section 5),
+with two bench cases that fail on the table before the change. Run 49
+(commit 2f1a0f9) built both levels: the partition repeated run 48 and
+passed its sign-off with ``--release``, record included, but the top's
+global route step stopped on one gcell that the clock balance's
+incremental route left over capacity. The step now routes every net again
+when an incremental route leaves overflow (0beaadf). The top's netlist
+grew by 2.6%, beyond the record check's 2%, and a trial of the fixed step
+on run 49's tree showed the strip-centre clock region 0.13 ns later than
+in run 48.
 
 Open items
 ==========
