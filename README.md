@@ -34,16 +34,24 @@ specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). It also guards the
 partition and the channelizer port against descriptors that the interface
 does not support (sf codes 5 to 7, lengths off 768 to 2,048 chips), so that
 only such a burst's soft output is undefined (*Bowral-BDM specification*,
-sections 3.2, 4.2 and 4.3). Its latest `make signoff`, run 48 at commit
-7a167b1, is not signed off: every sign-off check of both levels passed but
-the record check against run 46's figures, which the flow's fixes since
-then moved by more than 2%, and the clock report found the top's two
-memories clocked late, by a misread figure in the closure ECO (below).
-Run 48's figures are now the committed record and the ECO's reading is
-fixed; a further clean build is needed. 1.4 is not declared. The figures
-of this README come from runs 38, 45 and 48 as each row says; this
-README's commit is the newest. The release history and the
-detail of open items are in [runs/README.rst](runs/README.rst).
+sections 3.2, 4.2 and 4.3), and its descriptor table returns the latest
+waiting write to the address of a read, so that a burst that starts on the
+edge after a burst of one or two words uses every write accepted before
+its start (*Bowral-BDM interface*, section 5).
+
+The candidate is not signed off. Run 48 (commit 7a167b1) passed every
+sign-off check of both levels but the record check, and its figures are
+the committed record. Run 49 (commit 2f1a0f9, with the table change)
+repeated run 48's partition, which passed its sign-off with `--release`,
+and stopped in the top's global route, now fixed. Run 50 (commit 0beaadf)
+is the clean build of the fixed flow; its result is in
+[runs/README.rst](runs/README.rst). The table change grew the top's
+netlist by 2.6%, so the top's record check against run 48 cannot pass,
+and the top's figures must be recorded again and compared by a further
+clean build. 1.4 is not declared. The figures of this README come from
+runs 38, 45 and 48 as each row says; this README's commit is the newest.
+The release history and the detail of open items are in
+[runs/README.rst](runs/README.rst).
 
 ## Targets and results
 
@@ -119,23 +127,29 @@ regions, pair leads and memory advances after routing, the memory diodes
 and the stricter antenna deck, and the hand-off with its check (run 45);
 the partition's fill step and the top's closure ECO extracting and
 checking their routed layouts again, a round a session, and the coupling
-check met at both levels (run 48).
-CI passed on a fresh clone of e676115 with an empty HOME (21 of 21 steps,
-about 13 min, alone).
+check met at both levels (run 48); on RTL, the descriptor table's return
+of a waiting write to a read of its address, with two cases of the bench
+run `unsupported` (a supported burst on the edge after a one-word and
+after a two-word burst, writes accepted at those bursts' edges) that fail
+on the table before the change; the time a settings transfer stays in
+flight, stated in *Bowral-BDM interface*, section 8.3.
+CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
+60 min on one CPU beside run 50, about 13 min alone).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Sign-off of the guarded RTL: run 48 (commit 7a167b1) failed only the
-  record check at both levels, against run 46's figures (partition power
-  3.0% lower; top power 2.4% lower, wire length 7.3% longer, two more
-  excepted endpoints), after the flow's fixes since run 46. Run 48's
-  figures are now recorded; a clean build must compare with them.
-- Run 48's top memories are clocked 0.28 to 0.31 ns later than designed
-  (advances 0.594 and 0.618 ns against 0.90 +-0.06 ns): the closure ECO
-  took their latency from placement estimates. Fixed in the ECO after the
-  run; not yet in a clean build.
-- The top's setup at sign-off is 0.116 ns below release 1.3's (run 48);
-  not traced.
+- Sign-off of the candidate: the descriptor table change came after run
+  48, whose figures are the committed record. The top's netlist grew by
+  2.6%, so its record check cannot pass until the top of the changed RTL
+  is recorded in a run of its own and a further clean build compares with
+  it. Run 50 is the first clean build of the changed RTL.
+- The changed top placement delays the strip-centre clock region: 0.13 ns
+  later than run 48 on global routes, a region spread of 0.168 ns after
+  the balance against the routed aim of 60 ps (trial on run 49's tree).
+- The top's setup at sign-off is 0.116 ns below release 1.3's (run 48). Its
+  worst path is a channel input (`ch_data[125]` into its port register),
+  whose slack follows the 5.4 ns input budget on the fixed reference
+  latency; the cause of the difference to release 1.3 is not traced.
 - Top mutant 17's proof rests on an unproved assumption and covers
   supported burst lengths only; three branches are reached only on gates
   or keep unproved reasons; no density check.
