@@ -104,6 +104,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 49    bdm_part  sign-off      2f1a0f9   +0.625    0         +0.065     0         0     1.997
 49    bdm_top   global route  2f1a0f9   \-        \-        \-         1         \-    9.911
 49    bdm_top   GRT trial     0beaadf   +0.11     0         +0.05      0         \-    9.911
+50    bdm_part  sign-off      0beaadf   +0.625    0         +0.065     0         0     1.997
+50    bdm_top   sign-off      0beaadf   +0.246    0         +0.015     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -226,25 +228,31 @@ incremental route left over capacity. The step now routes every net again
 when an incremental route leaves overflow (0beaadf). The top's netlist
 grew by 2.6%, beyond the record check's 2%, and a trial of the fixed step
 on run 49's tree showed the strip-centre clock region 0.13 ns later than
-in run 48.
+in run 48. Run 50 (commit 0beaadf) is the clean build of the fixed step:
+the partition passed again, and the top failed the record check against
+run 48 (netlist, cell area, wire length, timed endpoints and setup slack
+moved by more than 2%) and the clock slew at the typical corner on two
+register clock pins, with every other sign-off check passing.
 
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- Run 48: the guarded RTL is not signed off. Both levels failed only the
-  record check, against run 46's figures, which the flow fixes since run
-  46 moved by more than 2%; run 48's figures are now recorded, and a clean
-  build must compare with them.
-- Run 48: the top's memories' clock advances are 0.594 and 0.618 ns
-  against 0.90 +-0.06 ns (clock report). The closure ECO read their
-  latency from placement estimates, not from the extracted parasitics,
-  and delayed them by 0.25 to 0.28 ns. Fixed after the run (the extracted
-  advances before the balance read 0.865 and 0.867 ns); not yet built in a
-  clean run.
-- The top's setup at sign-off is +0.451 ns (run 48) against +0.567 ns in
-  run 38; not traced.
+- The candidate is not signed off. The descriptor table change came after
+  run 48, whose figures are the committed record, and grew the top's
+  netlist by 2.6%, so the top's record check cannot pass until the changed
+  top is recorded in a run of its own and a further clean build compares
+  with it (run 50).
+- The changed top placement makes the strip-centre clock region the
+  latest by up to 0.176 ns after the closure ECO's balance (run 50),
+  against a spread of 60 ps. Strip centre has no delay buffer to take out,
+  and the balance holds the register mean at the designed 3.10 ns.
+- Run 50: two clock pins of ``u_sample_pipe`` see 272 ps of clock slew at
+  the typical corner (at most 150 ps), while the slow and fast corners
+  pass; not traced.
+- Run 50: the top's setup at sign-off is +0.246 ns on the channel input
+  ``ch_data[26]``, against +0.451 ns in run 48 and +0.567 ns in run 38.
 - Two top register inputs read 200 to 220 under the stricter antenna deck
   (largest 201.09, run 48), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to

@@ -44,8 +44,10 @@ sign-off check of both levels but the record check, and its figures are
 the committed record. Run 49 (commit 2f1a0f9, with the table change)
 repeated run 48's partition, which passed its sign-off with `--release`,
 and stopped in the top's global route, now fixed. Run 50 (commit 0beaadf)
-is the clean build of the fixed flow; its result is in
-[runs/README.rst](runs/README.rst). The table change grew the top's
+is the clean build of the fixed flow: the partition passed its sign-off
+with `--release` again, and the top passed every sign-off check but the
+record check against run 48 and the clock slew at the typical corner on
+two register clock pins (272 ps against 150 ps). The table change grew the top's
 netlist by 2.6%, so the top's record check against run 48 cannot pass,
 and the top's figures must be recorded again and compared by a further
 clean build. 1.4 is not declared. The figures of this README come from
@@ -142,14 +144,18 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
   48, whose figures are the committed record. The top's netlist grew by
   2.6%, so its record check cannot pass until the top of the changed RTL
   is recorded in a run of its own and a further clean build compares with
-  it. Run 50 is the first clean build of the changed RTL.
-- The changed top placement delays the strip-centre clock region: 0.13 ns
-  later than run 48 on global routes, a region spread of 0.168 ns after
-  the balance against the routed aim of 60 ps (trial on run 49's tree).
-- The top's setup at sign-off is 0.116 ns below release 1.3's (run 48). Its
-  worst path is a channel input (`ch_data[125]` into its port register),
-  whose slack follows the 5.4 ns input budget on the fixed reference
-  latency; the cause of the difference to release 1.3 is not traced.
+  it. Run 50 (commit 0beaadf) is the first clean build of the changed RTL;
+  its top also failed the clock slew at the typical corner on two
+  `u_sample_pipe` clock pins (272 ps against 150 ps), not traced.
+- The changed top placement delays the strip-centre clock region: a
+  spread of 0.176 ns after the closure ECO's balance against 60 ps (run
+  50), because strip centre has no delay buffer to take out and the
+  balance holds the register mean at the designed 3.10 ns.
+- The top's setup at sign-off is +0.246 ns (run 50), against +0.451 ns in
+  run 48 and +0.567 ns in release 1.3. Its worst path is a channel input
+  (`ch_data[26]` into its port register), whose slack follows the 5.4 ns
+  input budget on the fixed reference latency; the cause of the
+  difference is not traced.
 - Top mutant 17's proof rests on an unproved assumption and covers
   supported burst lengths only; three branches are reached only on gates
   or keep unproved reasons; no density check.
