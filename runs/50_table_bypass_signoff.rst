@@ -75,5 +75,13 @@ Not run or not read
 The record was written while the run's own checks after the top's
 sign-off (flat timing, clock report, view comparisons, coupling check,
 hand-off and its check) were still running; their results are not part
-of this record. The top's figures were not recorded in a run of their
-own, so ``runs/signoff.csv`` still holds run 48's.
+of this record.
+
+Record
+======
+
+``make signoff-record`` then recorded this tree's figures in runs of
+their own into ``runs/signoff.csv``. The partition's are run 48's
+unchanged; the top's are those of the sign-off above (synthesized cells
+10,101, cell area 390,201 um2, wire 2.014 m, power 201.26 mW, setup
++0.246 ns, hold +0.015 ns). The next clean build compares with them.

@@ -241,9 +241,8 @@ The open items of the design are listed below with their latest figures.
 
 - The candidate is not signed off. The descriptor table change came after
   run 48, whose figures are the committed record, and grew the top's
-  netlist by 2.6%, so the top's record check cannot pass until the changed
-  top is recorded in a run of its own and a further clean build compares
-  with it (run 50).
+  netlist by 2.6%. Run 50's figures are now the committed record, and a
+  further clean build must compare with them.
 - The changed top placement makes the strip-centre clock region the
   latest by up to 0.176 ns after the closure ECO's balance (run 50),
   against a spread of 60 ps. Strip centre has no delay buffer to take out,

@@ -48,9 +48,9 @@ is the clean build of the fixed flow: the partition passed its sign-off
 with `--release` again, and the top passed every sign-off check but the
 record check against run 48 and the clock slew at the typical corner on
 two register clock pins (272 ps against 150 ps). The table change grew the top's
-netlist by 2.6%, so the top's record check against run 48 cannot pass,
-and the top's figures must be recorded again and compared by a further
-clean build. 1.4 is not declared. The figures of this README come from
+netlist by 2.6%, so the top's record check against run 48 could not
+pass. Run 50's figures are now the committed record, and a further clean
+build must compare with them. 1.4 is not declared. The figures of this README come from
 runs 38, 45 and 48 as each row says; this README's commit is the newest.
 The release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
@@ -142,10 +142,10 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
 - Sign-off of the candidate: the descriptor table change came after run
   48, whose figures are the committed record. The top's netlist grew by
-  2.6%, so its record check cannot pass until the top of the changed RTL
-  is recorded in a run of its own and a further clean build compares with
-  it. Run 50 (commit 0beaadf) is the first clean build of the changed RTL;
-  its top also failed the clock slew at the typical corner on two
+  2.6%. Run 50 (commit 0beaadf), the first clean build of the changed
+  RTL, failed the top's record check against run 48; run 50's figures are
+  now recorded, and a further clean build must compare with them. Run
+  50's top also failed the clock slew at the typical corner on two
   `u_sample_pipe` clock pins (272 ps against 150 ps), not traced.
 - The changed top placement delays the strip-centre clock region: a
   spread of 0.176 ns after the closure ECO's balance against 60 ps (run
