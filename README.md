@@ -40,8 +40,7 @@ edge after a burst of one or two words uses every write accepted before
 its start (*Bowral-BDM interface*, section 5).
 
 The candidate is not signed off. Run 48 (commit 7a167b1) passed every
-sign-off check of both levels but the record check, and its figures are
-the committed record. Run 49 (commit 2f1a0f9, with the table change)
+sign-off check of both levels but the record check. Run 49 (commit 2f1a0f9, with the table change)
 repeated run 48's partition, which passed its sign-off with `--release`,
 and stopped in the top's global route, now fixed. Run 50 (commit 0beaadf)
 is the clean build of the fixed flow: the partition passed its sign-off
@@ -141,8 +140,7 @@ CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
 - Sign-off of the candidate: the descriptor table change came after run
-  48, whose figures are the committed record. The top's netlist grew by
-  2.6%. Run 50 (commit 0beaadf), the first clean build of the changed
+  48 and grew the top's netlist by 2.6%. Run 50 (commit 0beaadf), the first clean build of the changed
   RTL, failed the top's record check against run 48; run 50's figures are
   now recorded, and a further clean build must compare with them. Run
   50's top also failed the clock slew at the typical corner on two
