@@ -69,13 +69,24 @@ see a clock slew of 272 ps at the typical corner only, while the slow and
 fast corners pass; the cause was not traced before this record was
 written.
 
-Not run or not read
-===================
+Own checks
+==========
 
-The record was written while the run's own checks after the top's
-sign-off (flat timing, clock report, view comparisons, coupling check,
-hand-off and its check) were still running; their results are not part
-of this record.
+Read from the step logs before the run ended: the scan flush of both
+levels, BIST on the final netlists, proofs, memory drivers, current
+density of both levels, the full DRC deck on both levels, the stricter
+antenna deck (top largest 202.46, three gates from 200 to 220), flat
+timing (hold +0.150 ns fast), both view comparisons and the coupling
+check of both levels passed. The clock report failed on the regions:
+
+.. code-block:: text
+
+   memory     u_desc_table.u_desc.u_macro/A_CLK     0.900  0.060    0.939    0.424  PASS
+   memory     u_so_buffer.u_sobuf.u_macro/A_CLK     0.900  0.060    0.843    0.380  PASS
+   CLOCK_REPORT FAIL bdm_top: 5 of 14 figures outside their targets at the slow corner (region strip_west -0.197 ns, region strip_east -0.242 ns, region spine_north -0.082 ns, region spine_south -0.234 ns, region spread 0.242 ns)
+
+The hand-off check and its test were still running when this record was
+written, and the run's final tally was not read.
 
 Record
 ======

@@ -244,8 +244,8 @@ The open items of the design are listed below with their latest figures.
   netlist by 2.6%. Run 50's figures are now the committed record, and a
   further clean build must compare with them.
 - The changed top placement makes the strip-centre clock region the
-  latest by up to 0.176 ns after the closure ECO's balance (run 50),
-  against a spread of 60 ps. Strip centre has no delay buffer to take out,
+  latest: the clock report of run 50 reads a region spread of 0.242 ns
+  against 60 ps. Strip centre has no delay buffer to take out,
   and the balance holds the register mean at the designed 3.10 ns.
 - Run 50: two clock pins of ``u_sample_pipe`` see 272 ps of clock slew at
   the typical corner (at most 150 ps), while the slow and fast corners

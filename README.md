@@ -145,9 +145,9 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
   now recorded, and a further clean build must compare with them. Run
   50's top also failed the clock slew at the typical corner on two
   `u_sample_pipe` clock pins (272 ps against 150 ps), not traced.
-- The changed top placement delays the strip-centre clock region: a
-  spread of 0.176 ns after the closure ECO's balance against 60 ps (run
-  50), because strip centre has no delay buffer to take out and the
+- The changed top placement delays the strip-centre clock region: the
+  clock report reads a region spread of 0.242 ns against 60 ps (run 50),
+  because strip centre has no delay buffer to take out and the
   balance holds the register mean at the designed 3.10 ns.
 - The top's setup at sign-off is +0.246 ns (run 50), against +0.451 ns in
   run 48 and +0.567 ns in release 1.3. Its worst path is a channel input
