@@ -69,6 +69,11 @@ see a clock slew of 272 ps at the typical corner only, while the slow and
 fast corners pass; the cause was not traced before this record was
 written.
 
+.. image:: 50_bdm_top_route.png
+   :alt: Routed top of run 50 after the closure ECO
+
+The routed top after the closure ECO, from the flow's final report.
+
 Own checks
 ==========
 
