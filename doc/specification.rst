@@ -568,7 +568,12 @@ taken out again, until the registers' mean arrival reaches the designed
 latency of 3.10 ns at the slow corner, the port-budget reference of
 section 6.1. The tree came out between 2.74 and 2.95 ns when its regions
 were only evened out to the latest (runs 40 and 41), so every region
-carries delay buffers that a later balance can take out. The regions
+carries delay buffers that a later balance can take out. The tree
+builder balances latency with delay buffers of its own as it builds the
+tree; a region that its own delay buffers leave late loses those of the
+tree builder above its driver, nearest first, one at a time, and is then
+brought to its target by its own delay buffers again, as is a region
+that shares such a buffer. The regions
 are found from the partitions' outlines, so the scripts need no
 coordinates.
 
@@ -628,6 +633,15 @@ The tree builder can leave a subtree root with more than eight loads. The
 tree step gives such a buffer twins of its own size at its place and on its
 input, and deals out the loads between them, so that no clock driver
 exceeds the kit's fanout limit.
+
+A register clock pin whose slew on the routed top exceeds 0.150 ns at the
+slow corner, which keeps the 150 ps limit at the typical corner with 15%
+in hand, gets a buffer of the leaf size in the closure ECO. The loads of
+its net are taken in groups, each load within 100 um of another of its
+group, and each group with such a pin is driven by a buffer of its own at
+its centre, while the rest of the net stays on its driver: the pins over
+the threshold are registers that placement put 0.2 to 1.1 mm from the
+other loads of their leaf net.
 
 Routing moves every figure again. Before its own repair, the closure ECO of
 the top therefore measures the region means, the pair leads and the memory

@@ -254,9 +254,91 @@ proc ::bdm_region_mean {block region} {
 
 proc ::bdm_regions_to_target {block target tolerance} {
   dict for {region mean} [::bdm_region_means $block] {
-    ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
+    ::bdm_leg_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
       [list ::bdm_region_mean $block $region] $target $tolerance
   }
+}
+
+# The tree builder balances latency as it builds the tree, by delay buffers
+# of its own (delaybuf_*) above the legs that it finds early. This flow
+# balances the regions again on global routes and after routing, where a
+# leg can come out late with none of its own delay buffers to take out:
+# strip centre ended 0.20 ns after the register mean in run 50, with 19 of
+# the tree builder's buffers above it, five of them shared with spine
+# north. Those on the path from the clock port to a region driver are
+# returned here, nearest first. Taking out one that a second leg shares
+# moves that leg too, and the balance brings it back by its own delay
+# buffers; the pairs and the memory branches are balanced after the
+# regions.
+proc ::bdm_leg_delays {driver} {
+  set found {}
+  set inst $driver
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return $found
+    }
+    set upstream ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set upstream [$iterm getInst]
+      }
+    }
+    if {$upstream eq "" || [$upstream findITerm A] eq "NULL" || [$upstream findITerm X] eq "NULL"} {
+      return $found
+    }
+    if {[string match delaybuf_* [$upstream getName]]} {
+      lappend found $upstream
+    }
+    set inst $upstream
+  }
+  return $found
+}
+
+# A buffer taken out: its loads, antenna diodes included, move to its input
+# net.
+proc ::bdm_remove_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  set moved {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend moved $iterm
+    }
+  }
+  foreach iterm $moved {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $moved {
+    $iterm connect $input
+  }
+}
+
+# A region leg brought to its target: by its own delay buffers first
+# (::bdm_delay_to_target), then, while those leave it late, by taking out
+# the tree builder's delay buffers above it one at a time, nearest first,
+# and at last by its own delay buffers again. The caller brings the
+# parasitics up to date before the first measure.
+proc ::bdm_leg_to_target {block driver prefix measure target tolerance} {
+  set value [::bdm_delay_to_target $block $driver $prefix $measure $target $tolerance]
+  if {$value - $target <= $tolerance} {
+    return $value
+  }
+  while {$value - $target > $tolerance} {
+    set delays [::bdm_leg_delays $driver]
+    if {![llength $delays]} {
+      break
+    }
+    set delay [lindex $delays 0]
+    set name [$delay getName]
+    ::bdm_remove_buffer $delay
+    ::bdm_estimate
+    set value [{*}$measure]
+    puts [format "Clock %-22s tree delay buffer %s removed, %.3f ns, target %.3f ns" $prefix $name $value $target]
+  }
+  return [::bdm_delay_to_target $block $driver $prefix $measure $target $tolerance]
 }
 
 # A region that comes out early gets buffers in front of its driver, up to
@@ -264,8 +346,9 @@ proc ::bdm_regions_to_target {block target tolerance} {
 # register mean reaches its designed latency at the slow corner
 # (BDM_CLOCK_REGISTER_LATENCY, the port-budget reference of the
 # specification), by delay buffers added in front of every region driver
-# or taken out again. A tree whose latest region already lies above the
-# designed latency keeps it, and the clock report shows the miss.
+# or taken out again, the tree builder's included (::bdm_leg_to_target).
+# A region whose leg has no delay buffer left to take out keeps its
+# latency, and the clock report shows the miss.
 proc ::bdm_balance_regions {block tolerance} {
   ::bdm_estimate
   set means [::bdm_region_means $block]

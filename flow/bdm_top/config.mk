@@ -197,6 +197,11 @@ export BDM_KEEPOUT = TopMetal2 5.0
 # at the slow corner. The ECO's own rerouting moved a leaf net from 0.167 to
 # 0.184 ns (run 14), so the threshold keeps 15% in hand.
 export BDM_ECO_CLOCK_SLEW  = 0.150
+# A clock buffer that the ECO adds drives the loads within this many um of
+# one another around the sinks over the threshold (eco.tcl): a group whose
+# wire a leaf-size buffer drives well inside the threshold. The far groups
+# of run 50 lay 0.2 to 1.1 mm from the rest of their nets' loads.
+export BDM_ECO_CLOCK_CLUSTER = 100
 # The kit's fanout limit, which the tree builder can exceed at a root
 export BDM_ECO_CLOCK_FANOUT = 8
 # Margins in percent of the kit's limits, and hold in ns, on extracted

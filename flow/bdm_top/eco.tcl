@@ -194,49 +194,96 @@ set register_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
 }
+# A sink over the threshold sits at the far end of a long wire in the nets
+# seen so far: the tree builder hangs a few registers that placement put
+# near the spine on leaves 0.2 to 1.1 mm away (run 50, gated sample-pipe
+# clocks). A net's loads are therefore taken in groups, each load within
+# BDM_ECO_CLOCK_CLUSTER um of another of its group, and each group with a
+# sink over the threshold gets a buffer of its own at its centre, which
+# drives that group alone; the rest of the net stays on its driver. Where
+# one group holds every load, its buffer drives them all. In run 50 one
+# buffer at the centre of all loads of such a net left two registers at
+# 272 and 166 ps (typical), 0.7 mm from the buffer.
+proc ::bdm_eco_load_groups {loads reach} {
+  set groups {}
+  while {[llength $loads]} {
+    set loads [lassign $loads seed]
+    set group [list $seed]
+    set frontier [list $seed]
+    while {[llength $frontier]} {
+      set frontier [lassign $frontier member]
+      lassign $member - mx my
+      set rest {}
+      foreach load $loads {
+        lassign $load - lx ly
+        if {abs($lx - $mx) + abs($ly - $my) <= $reach} {
+          lappend group $load
+          lappend frontier $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+    }
+    lappend groups $group
+  }
+  return $groups
+}
+
 set clock_eco 0
+set cluster_reach [expr {round($::env(BDM_ECO_CLOCK_CLUSTER) * $dbu)}]
 foreach net [get_nets *] {
   set db_net [sta::sta_to_db_net $net]
   if {[$db_net getSigType] ne "CLOCK"} {
     continue
   }
+  # Loads as {pin x y over}, over set for a register sink over the threshold
   set loads {}
-  set sinks 0
-  set worst 0.0
-  set sx 0
-  set sy 0
+  set over 0
   foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
     set iterm [sta::sta_to_db_pin $pin]
     set master [[$iterm getInst] getMaster]
     if {[$master getType] eq "CORE_ANTENNACELL"} {
       continue
     }
-    lappend loads $pin
-    if {[dict exists $register_clock_pins [get_full_name $pin]] && ![$master isBlock]} {
-      incr sinks
-      set slew [get_property $pin slew_max]
-      if {$slew > $worst} {
-        set worst $slew
-      }
-    }
     lassign [$iterm getAvgXY] ok x y
-    incr sx $x
-    incr sy $y
+    set slew 0.0
+    if {[dict exists $register_clock_pins [get_full_name $pin]] && ![$master isBlock]} {
+      set slew [get_property $pin slew_max]
+    }
+    set flag [expr {$slew > $::env(BDM_ECO_CLOCK_SLEW)}]
+    set over [expr {$over || $flag}]
+    lappend loads [list $pin $x $y $flag $slew]
   }
-  if {$sinks == 0 || $worst <= $::env(BDM_ECO_CLOCK_SLEW)} {
+  if {!$over} {
     continue
   }
-  set n [llength $loads]
-  set x [expr {double($sx) / $n / $dbu}]
-  set y [expr {double($sy) / $n / $dbu}]
-  set name eco_clkbuf_$clock_eco
-  ::bdm_eco_log [format "clock net %s: %d loads, sink slew %.3f ns, buffer %s at (%.1f, %.1f)" \
-    [get_full_name $net] $n $worst $name $x $y]
-  insert_buffer -buffer_cell $::env(BDM_BRANCH_LEAF) -net $net -load_pins $loads \
-    -location [list $x $y] -buffer_name $name -net_name eco_clknet_$clock_eco
-  # The new net's name carries a number that insert_buffer appends
-  [[sta::sta_to_db_pin [lindex $loads 0]] getNet] setSigType CLOCK
-  incr clock_eco
+  foreach group [::bdm_eco_load_groups $loads $cluster_reach] {
+    set worst 0.0
+    foreach member $group {
+      set worst [expr {max($worst, [lindex $member 4])}]
+    }
+    if {$worst <= $::env(BDM_ECO_CLOCK_SLEW)} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach member $group {
+      incr sx [lindex $member 1]
+      incr sy [lindex $member 2]
+    }
+    set n [llength $group]
+    set x [expr {double($sx) / $n / $dbu}]
+    set y [expr {double($sy) / $n / $dbu}]
+    set name eco_clkbuf_$clock_eco
+    ::bdm_eco_log [format "clock net %s: %d of %d loads, sink slew %.3f ns, buffer %s at (%.1f, %.1f)" \
+      [get_full_name $net] $n [llength $loads] $worst $name $x $y]
+    insert_buffer -buffer_cell $::env(BDM_BRANCH_LEAF) -net $net -load_pins [lmap member $group {lindex $member 0}] \
+      -location [list $x $y] -buffer_name $name -net_name eco_clknet_$clock_eco
+    # The new net's name carries a number that insert_buffer appends
+    [[sta::sta_to_db_pin [lindex $group 0 0]] getNet] setSigType CLOCK
+    incr clock_eco
+  }
 }
 ::bdm_eco_log "clock buffers: $clock_eco"
 
@@ -367,7 +414,9 @@ foreach branch [::bdm_grt_branches $block] {
 # regions then move together until the register mean reaches its designed
 # latency (BDM_CLOCK_REGISTER_LATENCY, the port-budget reference), by
 # delay buffers added in front of the region drivers or taken out of the
-# chains that the tree step and global route left there. A region that
+# chains that the tree step and global route left there, the tree
+# builder's own delay buffers on a leg included (::bdm_leg_to_target). A
+# region that
 # steps past its target loses or resizes its buffers in the next pass.
 set latest_region [lindex [lsort -real -stride 2 -index 1 -decreasing $extracted_means] 0]
 set target [dict get $extracted_means $latest_region]
@@ -376,7 +425,7 @@ foreach pass {1 2 3 4} {
   set means_now [::bdm_region_means $block]
   dict for {region extracted} $extracted_means {
     set now [::bdm_eco_now $extracted [dict get $estimated_means $region] [dict get $means_now $region]]
-    ::bdm_delay_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
+    ::bdm_leg_to_target $block [$block findInst "clkbuf_region_$region"] "clk_trunk_$region" \
       [list ::bdm_region_mean $block $region] [expr {[dict get $means_now $region] + $target - $now}] \
       $tolerance
   }
