@@ -106,6 +106,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 49    bdm_top   GRT trial     0beaadf   +0.11     0         +0.05      0         \-    9.911
 50    bdm_part  sign-off      0beaadf   +0.625    0         +0.065     0         0     1.997
 50    bdm_top   sign-off      0beaadf   +0.246    0         +0.015     0         0     9.911
+51    bdm_top   GRT trial     15f052b   +0.110    0         +0.043     0         \-    9.911
+51    bdm_top   sign-off      15f052b   +0.304    0         +0.080     0         0     9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -232,26 +234,27 @@ in run 48. Run 50 (commit 0beaadf) is the clean build of the fixed step:
 the partition passed again, and the top failed the record check against
 run 48 (netlist, cell area, wire length, timed endpoints and setup slack
 moved by more than 2%) and the clock slew at the typical corner on two
-register clock pins, with every other sign-off check passing.
+register clock pins, with every other sign-off check passing; its clock
+report failed on a region spread of 0.242 ns.
+
+Run 51 traced both clock faults of run 50: the strip-centre leg carried
+only the tree builder's own delay buffers, which no balance took out, and
+the two slow clock pins were registers far from the rest of their leaf
+net, which the ECO's one buffer at the centre of all loads left at the
+end of a long wire. With the route step's balance and the ECO changed
+(15f052b), the top rebuilt from global route on run 50's tree passed the
+clock report (region spread 0.029 ns) and its sign-off with
+``--release``, record check against run 50 included (clock slew 102.6 ps,
+setup +0.304 ns, hold +0.080 ns).
 
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- The candidate is not signed off. The descriptor table change came after
-  run 48, whose figures are the committed record, and grew the top's
-  netlist by 2.6%. Run 50's figures are now the committed record, and a
-  further clean build must compare with them.
-- The changed top placement makes the strip-centre clock region the
-  latest: the clock report of run 50 reads a region spread of 0.242 ns
-  against 60 ps. Strip centre has no delay buffer to take out,
-  and the balance holds the register mean at the designed 3.10 ns.
-- Run 50: two clock pins of ``u_sample_pipe`` see 272 ps of clock slew at
-  the typical corner (at most 150 ps), while the slow and fast corners
-  pass; not traced.
-- Run 50: the top's setup at sign-off is +0.246 ns on the channel input
-  ``ch_data[26]``, against +0.451 ns in run 48 and +0.567 ns in run 38.
+- The candidate is not signed off. Run 52, the clean build of 15f052b,
+  is the build that must pass both levels' sign-off against run 50's
+  committed figures.
 - Two top register inputs read 200 to 220 under the stricter antenna deck
   (largest 201.09, run 48), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to

@@ -45,11 +45,14 @@ repeated run 48's partition, which passed its sign-off with `--release`,
 and stopped in the top's global route, now fixed. Run 50 (commit 0beaadf)
 is the clean build of the fixed flow: the partition passed its sign-off
 with `--release` again, and the top passed every sign-off check but the
-record check against run 48 and the clock slew at the typical corner on
-two register clock pins (272 ps against 150 ps). The table change grew the top's
-netlist by 2.6%, so the top's record check against run 48 could not
-pass. Run 50's figures are now the committed record, and a further clean
-build must compare with them. 1.4 is not declared. The figures of this README come from
+record check against run 48 (the table change grew the top's netlist by
+2.6%) and the clock slew at the typical corner on two register clock pins
+(272 ps against 150 ps); its clock report failed on a region spread of
+0.242 ns. Run 50's figures are the committed record. Run 51 traced and
+fixed both clock faults (commit 15f052b): rebuilt from global route on
+run 50's tree, the top passed the clock report (region spread 0.029 ns)
+and its sign-off with `--release`, record check against run 50 included.
+Run 52 is the clean build of 15f052b. 1.4 is not declared. The figures of this README come from
 runs 38, 45 and 48 as each row says; this README's commit is the newest.
 The release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
@@ -139,21 +142,11 @@ CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Sign-off of the candidate: the descriptor table change came after run
-  48 and grew the top's netlist by 2.6%. Run 50 (commit 0beaadf), the first clean build of the changed
-  RTL, failed the top's record check against run 48; run 50's figures are
-  now recorded, and a further clean build must compare with them. Run
-  50's top also failed the clock slew at the typical corner on two
-  `u_sample_pipe` clock pins (272 ps against 150 ps), not traced.
-- The changed top placement delays the strip-centre clock region: the
-  clock report reads a region spread of 0.242 ns against 60 ps (run 50),
-  because strip centre has no delay buffer to take out and the
-  balance holds the register mean at the designed 3.10 ns.
-- The top's setup at sign-off is +0.246 ns (run 50), against +0.451 ns in
-  run 48 and +0.567 ns in release 1.3. Its worst path is a channel input
-  (`ch_data[26]` into its port register), whose slack follows the 5.4 ns
-  input budget on the fixed reference latency; the cause of the
-  difference is not traced.
+- Sign-off of the candidate: run 52, the clean build of 15f052b, must
+  pass both levels' sign-off against run 50's committed figures. The
+  top rebuilt in run 51 passed its sign-off (clock slew 102.6 ps, setup
+  +0.304 ns, hold +0.080 ns, clock report region spread 0.029 ns) but is
+  not a clean build.
 - Top mutant 17's proof rests on an unproved assumption and covers
   supported burst lengths only; three branches are reached only on gates
   or keep unproved reasons; no density check.
