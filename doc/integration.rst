@@ -226,14 +226,14 @@ to its own scan pins. The chains are listed in the following table
 Chains            Clock          Flip-flops   Flip-flops a chain
 ================  =============  ===========  ===================
 0 to 31           ``clk``        11,692       361 to 366
-32 to 39          ``clk``        3,013        374 to 377
+32 to 39          ``clk``        3,116        386 to 390
 40                ``ring_clk``   103          103
 ================  =============  ===========  ===================
 
 The scan pins are ``scan_in`` and ``scan_out`` (41 bits each),
 ``scan_en`` and ``test_mode``. Mode ``shift`` holds ``scan_en`` and
 ``test_mode`` at 1 and runs both clocks at 25 MHz, so a pattern shifts in
-377 cycles of the longest chain. Because ``test_mode`` passes the reset pins
+390 cycles of the longest chain. Because ``test_mode`` passes the reset pins
 straight to the registers, ``rst_n`` and ``ring_rst_n`` must be held high
 while the chains shift. Clock gates take ``scan_en`` on their test enable,
 so every gated register is clocked during shift. In functional operation
