@@ -570,10 +570,10 @@ section 6.1. The tree came out between 2.74 and 2.95 ns when its regions
 were only evened out to the latest (runs 40 and 41), so every region
 carries delay buffers that a later balance can take out. The tree
 builder balances latency with delay buffers of its own as it builds the
-tree; a region that its own delay buffers leave late loses those of the
-tree builder above its driver, nearest first, one at a time, and is then
-brought to its target by its own delay buffers again, as is a region
-that shares such a buffer. The regions
+tree; on global routes and after routing, a region that its own delay
+buffers leave late loses those of the tree builder above its driver,
+nearest first, one at a time, and is then brought to its target by its
+own delay buffers again, as is a region that shares such a buffer. The regions
 are found from the partitions' outlines, so the scripts need no
 coordinates.
 
@@ -861,13 +861,13 @@ scan ports (chains 0 to 31). The top adds eight chains for its ``clk`` domain
 (chains 32 to 39) and one for its ``ring_clk`` domain (chain 40). A pattern's
 shift time is set by the longest chain, so the top's ``clk`` chains are kept
 within 10% of a partition chain. The chain lengths are given in the following
-table, from the placed design of run 46.
+table, from the scan flush of the final netlists of run 50.
 
 ==================  ======  ===========  ======================
 Chains              Clock   Flip-flops   Flip-flops a chain
 ==================  ======  ===========  ======================
 0 to 31             clk     11,692       361 to 366
-32 to 39            clk     3,013        374 to 377
+32 to 39            clk     3,116        386 to 390
 40                  ring    103          103
 ==================  ======  ===========  ======================
 

@@ -319,11 +319,16 @@ proc ::bdm_remove_buffer {inst} {
 # A region leg brought to its target: by its own delay buffers first
 # (::bdm_delay_to_target), then, while those leave it late, by taking out
 # the tree builder's delay buffers above it one at a time, nearest first,
-# and at last by its own delay buffers again. The caller brings the
-# parasitics up to date before the first measure.
+# and at last by its own delay buffers again. The tree builder's buffers
+# are taken out only on global routes and after routing, not in the tree
+# step's balance on placement estimates: taking them out there (run 52)
+# left the register that the flow's port budgets count from 0.23 ns after
+# the register mean at global route, which stopped the flow at -0.256 ns
+# of setup on a scan-enable input. The caller brings the parasitics up to
+# date before the first measure.
 proc ::bdm_leg_to_target {block driver prefix measure target tolerance} {
   set value [::bdm_delay_to_target $block $driver $prefix $measure $target $tolerance]
-  if {$value - $target <= $tolerance} {
+  if {$value - $target <= $tolerance || $::bdm_parasitics eq "placement"} {
     return $value
   }
   while {$value - $target > $tolerance} {
