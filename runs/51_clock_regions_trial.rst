@@ -29,9 +29,8 @@ threshold a buffer of its own at the group's centre.
 Run
 ===
 
-Run 51 rebuilt the top from global route on run 50's tree (the partition
-and the top up to the tree step are unchanged), with the flow of 15f052b
-on 10 threads, the thread count of ``make signoff``: ``make top-gds``, then
+Run 51 rebuilt the top from global route on run 50's tree, with the
+flow of 15f052b on 10 threads, the thread count of ``make signoff``: ``make top-gds``, then
 ``make top-eco``, ``make clock-report`` and the top's sign-off with
 ``--release``, from 21:41 to 23:03 UTC on 24 December 2026, beside the
 start of run 52. An earlier start of the same trial, which took the tree
@@ -111,6 +110,13 @@ The worst register clock-pin slew at the typical corner is 102.6 ps
 corner. The worst setup path is again a channel input into its port
 register (+0.304 ns, against +0.246 ns in run 50).
 
+The tree step of 15f052b was not run: it balances the regions with the
+same procedure on placement estimates, and in run 52, the clean build of
+15f052b, it took out three of the tree builder's buffers as well, which
+stopped that build at global route. Commit dca9871 keeps the tree step of
+0beaadf, so that this run's tree step, global route, routing and ECO are
+those of the flow of dca9871.
+
 Not run on this tree: the own checks after sign-off (flat timing,
 coupling, views, stricter antenna deck, full DRC, current density, hand-off);
-run 52 runs them on the clean build.
+run 53 runs them on the clean build of dca9871.

@@ -108,6 +108,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 50    bdm_top   sign-off      0beaadf   +0.246    0         +0.015     0         0     9.911
 51    bdm_top   GRT trial     15f052b   +0.110    0         +0.043     0         \-    9.911
 51    bdm_top   sign-off      15f052b   +0.304    0         +0.080     0         0     9.911
+52    bdm_part  sign-off      15f052b   +0.625    0         +0.065     0         0     1.997
+52    bdm_top   global route  15f052b   -0.256    -12.76    +0.049     0         \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -245,14 +247,21 @@ end of a long wire. With the route step's balance and the ECO changed
 (15f052b), the top rebuilt from global route on run 50's tree passed the
 clock report (region spread 0.029 ns) and its sign-off with
 ``--release``, record check against run 50 included (clock slew 102.6 ps,
-setup +0.304 ns, hold +0.080 ns).
+setup +0.304 ns, hold +0.080 ns). Run 52, the clean build of 15f052b,
+stopped at the top's global route (-0.256 ns against the floor of
+-0.10 ns): the tree step balances the regions with the same procedure
+on placement estimates, took out the tree builder's buffers there too,
+and the register that the flow's port budgets count from ended 0.23 ns
+after the mean. Commit dca9871 takes them out on global routes and after
+routing only, which is the flow that run 51 ran; run 53 is its clean
+build.
 
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- The candidate is not signed off. Run 52, the clean build of 15f052b,
+- The candidate is not signed off. Run 53, the clean build of dca9871,
   is the build that must pass both levels' sign-off against run 50's
   committed figures.
 - Two top register inputs read 200 to 220 under the stricter antenna deck

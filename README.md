@@ -52,7 +52,12 @@ record check against run 48 (the table change grew the top's netlist by
 fixed both clock faults (commit 15f052b): rebuilt from global route on
 run 50's tree, the top passed the clock report (region spread 0.029 ns)
 and its sign-off with `--release`, record check against run 50 included.
-Run 52 is the clean build of 15f052b. 1.4 is not declared. The figures of this README come from
+Run 52, the clean build of 15f052b, passed the partition's sign-off but
+stopped at the top's global route (-0.256 ns against the floor of -0.10
+ns), because the same change also acted in the tree step on placement
+estimates, which run 51 had not rerun; commit dca9871 confines it to
+global routes and routed parasitics, the flow of run 51. Run 53 is the
+clean build of dca9871. 1.4 is not declared. The figures of this README come from
 runs 38, 45 and 48 as each row says; this README's commit is the newest.
 The release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
@@ -142,7 +147,7 @@ CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Sign-off of the candidate: run 52, the clean build of 15f052b, must
+- Sign-off of the candidate: run 53, the clean build of dca9871, must
   pass both levels' sign-off against run 50's committed figures. The
   top rebuilt in run 51 passed its sign-off (clock slew 102.6 ps, setup
   +0.304 ns, hold +0.080 ns, clock report region spread 0.029 ns) but is
