@@ -110,6 +110,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 51    bdm_top   sign-off      15f052b   +0.304    0         +0.080     0         0     9.911
 52    bdm_part  sign-off      15f052b   +0.625    0         +0.065     0         0     1.997
 52    bdm_top   global route  15f052b   -0.256    -12.76    +0.049     0         \-    9.911
+53    bdm_part  sign-off      dca9871   +0.625    0         +0.065     0         0     1.997
+53    bdm_top   global route  dca9871   +0.110    0         +0.043     0         \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -263,7 +265,11 @@ The open items of the design are listed below with their latest figures.
 
 - The candidate is not signed off. Run 53, the clean build of dca9871,
   is the build that must pass both levels' sign-off against run 50's
-  committed figures.
+  committed figures. Its partition passed its sign-off with
+  ``--release``, record included; its top's tree step, global route and
+  closure ECO repeated runs 50 and 51 (the ECO's log line for line), and
+  its top's sign-off and own checks were still running when this was
+  written.
 - Two top register inputs read 200 to 220 under the stricter antenna deck
   (largest 201.09, run 48), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to

@@ -148,7 +148,10 @@ CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
 - Sign-off of the candidate: run 53, the clean build of dca9871, must
-  pass both levels' sign-off against run 50's committed figures. The
+  pass both levels' sign-off against run 50's committed figures. Its
+  partition passed with `--release`, and its top repeated run 51's
+  global route and closure ECO; the top's sign-off and the own checks
+  were still running at this commit. The
   top rebuilt in run 51 passed its sign-off (clock slew 102.6 ps, setup
   +0.304 ns, hold +0.080 ns, clock report region spread 0.029 ns) but is
   not a clean build.
