@@ -112,6 +112,8 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 52    bdm_top   global route  15f052b   -0.256    -12.76    +0.049     0         \-    9.911
 53    bdm_part  sign-off      dca9871   +0.625    0         +0.065     0         0     1.997
 53    bdm_top   global route  dca9871   +0.110    0         +0.043     0         \-    9.911
+53    bdm_top   sign-off      dca9871   +0.304    0         +0.080     0         0     9.911
+53    bdm_top   coupling x2   dca9871   -0.115    \-        +0.088     \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -263,15 +265,15 @@ Open items
 
 The open items of the design are listed below with their latest figures.
 
-- The candidate is not signed off. Run 53, the clean build of dca9871,
-  is the build that must pass both levels' sign-off against run 50's
-  committed figures. Its partition passed its sign-off with
-  ``--release``, record included; its top's tree step, global route and
-  closure ECO repeated runs 50 and 51 (the ECO's log line for line), and
-  its top's sign-off and own checks were still running when this was
-  written.
-- Two top register inputs read 200 to 220 under the stricter antenna deck
-  (largest 201.09, run 48), within the allowance of 220.
+- Run 53, the clean build of dca9871, gave SIGNOFF PASS with
+  ``--release`` at both levels, record check against run 50 included,
+  and 31 of 33 steps. Its top fails the coupling check at twice the
+  coupling (-0.115 ns on ``u_desc_table`` ``A_BIST_DIN[7]``, slow), where
+  the closure ECO's own estimate read +0.061 ns, and the top view
+  comparison on one scan port (``scan_in[22]`` +0.042 ns against 0.040
+  ns, slow setup); neither is traced, so 1.4 is not declared.
+- Five top gates read 200 to 220 under the stricter antenna deck
+  (largest 203.99, run 53), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to
   change no output of ``ch_rx`` under an assumption on the partition's
   bank release that is not proved, and for supported burst lengths only;

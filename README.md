@@ -52,12 +52,15 @@ record check against run 48 (the table change grew the top's netlist by
 fixed both clock faults (commit 15f052b): rebuilt from global route on
 run 50's tree, the top passed the clock report (region spread 0.029 ns)
 and its sign-off with `--release`, record check against run 50 included.
-Run 52, the clean build of 15f052b, passed the partition's sign-off but
-stopped at the top's global route (-0.256 ns against the floor of -0.10
-ns), because the same change also acted in the tree step on placement
-estimates, which run 51 had not rerun; commit dca9871 confines it to
-global routes and routed parasitics, the flow of run 51. Run 53 is the
-clean build of dca9871. 1.4 is not declared. The figures of this README come from
+Run 52, the clean build of 15f052b, stopped at the top's global route;
+commit dca9871 confines the change to global routes and routed
+parasitics. Run 53, the clean build of dca9871, gave SIGNOFF PASS with
+`--release` at both levels, record check against run 50 included
+(partition setup +0.625 ns, hold +0.065 ns; top setup +0.304 ns, hold
++0.080 ns, clock slew 102.6 ps, clock report region spread 0.029 ns), and
+31 of 33 steps: the top's coupling check (-0.115 ns at twice the
+coupling) and top view comparison (one scan port 2 ps beyond its margin)
+failed. 1.4 is not declared. The figures of this README come from
 runs 38, 45 and 48 as each row says; this README's commit is the newest.
 The release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
@@ -147,14 +150,12 @@ CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Sign-off of the candidate: run 53, the clean build of dca9871, must
-  pass both levels' sign-off against run 50's committed figures. Its
-  partition passed with `--release`, and its top repeated run 51's
-  global route and closure ECO; the top's sign-off and the own checks
-  were still running at this commit. The
-  top rebuilt in run 51 passed its sign-off (clock slew 102.6 ps, setup
-  +0.304 ns, hold +0.080 ns, clock report region spread 0.029 ns) but is
-  not a clean build.
+- Run 53 (commit dca9871): both levels SIGNOFF PASS with `--release`;
+  the top's coupling check fails at twice the coupling (-0.115 ns on the
+  descriptor table's `A_BIST_DIN[7]`, slow; the ECO's estimate read
+  +0.061 ns) and the top view comparison on `scan_in[22]` (+0.042 ns
+  against 0.040 ns); not traced. Five top gates read 200 to 220 under the
+  stricter antenna deck (largest 203.99), listed.
 - Top mutant 17's proof rests on an unproved assumption and covers
   supported burst lengths only; three branches are reached only on gates
   or keep unproved reasons; no density check.
