@@ -39,7 +39,7 @@ waiting write to the address of a read, so that a burst that starts on the
 edge after a burst of one or two words uses every write accepted before
 its start (*Bowral-BDM interface*, section 5).
 
-The candidate is not signed off. Run 48 (commit 7a167b1) passed every
+The candidate is not released. Run 48 (commit 7a167b1) passed every
 sign-off check of both levels but the record check. Run 49 (commit 2f1a0f9, with the table change)
 repeated run 48's partition, which passed its sign-off with `--release`,
 and stopped in the top's global route, now fixed. Run 50 (commit 0beaadf)
@@ -60,7 +60,7 @@ parasitics. Run 53, the clean build of dca9871, gave SIGNOFF PASS with
 +0.080 ns, clock slew 102.6 ps, clock report region spread 0.029 ns), and
 31 of 33 steps: the top's coupling check (-0.115 ns at twice the
 coupling) and top view comparison (one scan port 2 ps beyond its margin)
-failed. 1.4 is not declared. The figures of this README come from
+failed. 1.4 is not declared. The table figures of this README come from
 runs 38, 45 and 48 as each row says; this README's commit is the newest.
 The release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
