@@ -233,6 +233,14 @@ export BDM_ECO_RESET_DELAY = sg13g2_dlygate4sd1_1
 # for at most BDM_ECO_LIMIT_ROUNDS rounds. The hold delay cells of run 47's
 # ECO drove pins at up to 1.02 ns against 0.8 ns.
 export BDM_ECO_LIMIT_RESERVE = 10
+# Each round times the extracted layout at the slow corner with the
+# coupling capacitance times BDM_ECO_COUPLING_FACTOR, as the coupling check
+# does, and sizes cells up on the paths under BDM_ECO_COUPLING_ROUTED_MARGIN
+# (ns), at most BDM_ECO_COUPLING_ROUTED_STEPS drive steps a round. eco.tcl's
+# own figure of +0.061 ns read -0.115 ns on the routed layout of run 53.
+export BDM_ECO_COUPLING_FACTOR = 2
+export BDM_ECO_COUPLING_ROUTED_MARGIN = 0.05
+export BDM_ECO_COUPLING_ROUTED_STEPS = 200
 export BDM_ECO_LIMIT_ROUNDS  = 2
 
 include $(BDM_FLOW)/common/back_end.mk

@@ -19,6 +19,17 @@
 # by one site, and routes the nets of the changed cells again. What is left
 # after the last round is warned about and left to sign-off.
 #
+# Each round also times the extracted layout at the slow corner with its
+# coupling capacitance times BDM_ECO_COUPLING_FACTOR, as the coupling check
+# does. eco.tcl repairs that figure before routing, on the main build's
+# parasitics and estimates, and in run 53 its figure of +0.061 ns read
+# -0.115 ns on the routed layout: a chain of 28 buffers from the memory
+# BIST's data register to the descriptor table's A_BIST_DIN pins, of which
+# eco.tcl had sized two. Where the extracted figure is under
+# BDM_ECO_COUPLING_ROUTED_MARGIN, the round sizes cells up on the failing
+# paths, one drive step at a time, timed on the extracted parasitics, which
+# keep each net's wire when its cells change size.
+#
 # Each round runs in an OpenROAD session of its own (next_round.tcl, with
 # BDM_ECO_LIMIT_ROUND), since a second detailed_route in one session, after
 # cells had been resized, stopped on a segmentation fault in pin access
@@ -177,10 +188,95 @@ proc ::bdm_eco_limit_extract {dir round} {
   }
 }
 
+# Setup at the slow corner with the coupling scaled, in ns, after the round's
+# scaled copy of the extracted parasitics is read
+proc ::bdm_eco_coupled_setup {} {
+  return [expr {[sta::worst_slack_scene slow max] * 1e9}]
+}
+
+# Worst hold over the corners, in ns
+proc ::bdm_eco_round_hold {} {
+  return [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e9}]
+}
+
+# Cells on the slow paths under the margin, sized up one drive step at a
+# time: each step takes the cell of the worst such path whose next drive
+# raises that path's end most, if it raises it by at least 1 ps, keeps the
+# design's worst setup and does not take the worst hold under
+# BDM_ECO_COUPLING_HOLD_MARGIN or its figure before the step. An end that
+# no step raises is left to the next end. Returns the cells sized.
+proc ::bdm_eco_coupling_sizing {round margin} {
+  set sized {}
+  set left {}
+  set steps 0
+  while {$steps < $::env(BDM_ECO_COUPLING_ROUTED_STEPS)} {
+    set end ""
+    foreach candidate [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
+                         -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
+      if {[get_full_name [$candidate pin]] ni $left} {
+        set end $candidate
+        break
+      }
+    }
+    if {$end eq ""} {
+      break
+    }
+    set end_pin [$end pin]
+    set end_name [get_full_name $end_pin]
+    set slack [get_property $end_pin slack_max]
+    set worst [::bdm_eco_coupled_setup]
+    set hold_floor [expr {min([::bdm_eco_round_hold], $::env(BDM_ECO_COUPLING_HOLD_MARGIN))}]
+    set best ""
+    set best_slack [expr {$slack + 0.001}]
+    foreach pin [[$end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set larger [::bdm_eco_limit_larger $inst]
+      if {![llength $larger]} {
+        continue
+      }
+      set old [[$inst getMaster] getName]
+      replace_cell [$inst getName] [lindex $larger 0]
+      set now [get_property $end_pin slack_max]
+      if {$now > $best_slack && [::bdm_eco_coupled_setup] >= min($worst, $now) - 1e-4
+          && [::bdm_eco_round_hold] >= $hold_floor} {
+        set best $inst
+        set best_slack $now
+      }
+      replace_cell [$inst getName] $old
+    }
+    if {$best eq ""} {
+      ::bdm_eco_limit_log [format "round %d: coupled setup %s at %.3f ns, no drive step raises it" \
+        $round $end_name $slack]
+      lappend left $end_name
+      continue
+    }
+    set old [[$best getMaster] getName]
+    set new [lindex [::bdm_eco_limit_larger $best] 0]
+    replace_cell [$best getName] $new
+    if {$best ni $sized} {
+      lappend sized $best
+    }
+    incr steps
+    ::bdm_eco_limit_log [format "round %d: coupled setup %s %.3f to %.3f ns, %s sized from %s to %s" \
+      $round $end_name $slack $best_slack [$best getName] $old $new]
+  }
+  if {$steps >= $::env(BDM_ECO_COUPLING_ROUTED_STEPS)} {
+    ::bdm_eco_limit_log "round $round: coupled sizing stopped after $steps steps"
+  }
+  return $sized
+}
+
 # One round of repair on the cells found: incremental routing starts before
 # any cell changes, so that every net that the round makes is routed (a net
 # made before the start was left without a route in the partition, run 47).
-proc ::bdm_eco_limit_repair {block round drivers partial_nets partial_cells} {
+proc ::bdm_eco_limit_repair {block round drivers partial_nets partial_cells coupled_spef} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -208,6 +304,17 @@ proc ::bdm_eco_limit_repair {block round drivers partial_nets partial_cells} {
   }
   set left [::bdm_eco_limit_pins]
   ::bdm_eco_limit_log "round $round: pins within the reserve after the repair: [llength $left]"
+
+  # Setup with the coupling scaled, on the scaled copy, which is then put
+  # back to the nominal extraction
+  if {$coupled_spef ne ""} {
+    set margin $::env(BDM_ECO_COUPLING_ROUTED_MARGIN)
+    read_spef -corner slow $coupled_spef
+    set sized [::bdm_eco_coupling_sizing $round $margin]
+    ::bdm_eco_limit_log [format "round %d: coupled setup %.3f ns after sizing %d cells" $round \
+      [::bdm_eco_coupled_setup] [llength $sized]]
+    read_spef -corner slow [file rootname $coupled_spef].nominal.spef
+  }
 
   # Routed again in place, a net with a mid-segment junction came out the
   # same (run 47), so each cell whose pins its parasitics miss moves by one
@@ -325,16 +432,34 @@ proc ::bdm_eco_limit_round {block round} {
   ::bdm_eco_limit_log "round $round: nets with partial parasitics: [llength $partial_nets] [lmap net $partial_nets {$net getName}]"
   set drivers [::bdm_eco_limit_drivers]
   ::bdm_eco_limit_log "round $round: cells driving pins within $::env(BDM_ECO_LIMIT_RESERVE)% of a limit: [llength $drivers]"
-  if {![llength $drivers] && ![llength $partial_nets]} {
-    ::bdm_eco_limit_log "round $round: every pin within its limit and reserve, layout left as it is"
+
+  # The slow corner with the coupling scaled, then the nominal copy again
+  set factor $::env(BDM_ECO_COUPLING_FACTOR)
+  set coupled_spef $dir/slow_x$factor.spef
+  exec python3 [file normalize $::env(BDM_FLOW)/../scripts/spef_coupling.py] $dir/slow.spef \
+    $coupled_spef --coupling $factor
+  file copy -force $dir/slow.spef [file rootname $coupled_spef].nominal.spef
+  read_spef -corner slow $coupled_spef
+  set coupled [::bdm_eco_coupled_setup]
+  read_spef -corner slow $dir/slow.spef
+  set margin $::env(BDM_ECO_COUPLING_ROUTED_MARGIN)
+  ::bdm_eco_limit_log [format "round %d: slow setup with the coupling times %s %.3f ns, margin %.3f ns" \
+    $round $factor $coupled $margin]
+  if {$coupled >= $margin} {
+    set coupled_spef ""
+  }
+
+  if {![llength $drivers] && ![llength $partial_nets] && $coupled_spef eq ""} {
+    ::bdm_eco_limit_log "round $round: every pin within its limit and reserve, coupled setup within its margin, layout left as it is"
     return done
   }
   if {$round > $rounds} {
     # Sign-off judges what is left.
-    utl::warn FLW 951 "ECO left [llength $drivers] cells driving pins within the limits' reserve and [llength $partial_nets] nets with partial parasitics after $rounds rounds"
+    utl::warn FLW 951 [format "ECO left %d cells driving pins within the limits' reserve, %d nets with partial parasitics and coupled setup at %.3f ns after %d rounds" \
+      [llength $drivers] [llength $partial_nets] $coupled $rounds]
     return done
   }
-  ::bdm_eco_limit_repair $block $round $drivers $partial_nets $partial_cells
+  ::bdm_eco_limit_repair $block $round $drivers $partial_nets $partial_cells $coupled_spef
   return repaired
 }
 
