@@ -297,13 +297,21 @@ Every switching pin of the partition meets one buffer at the pin
 (*Bowral-BDM specification*, section 5.3), so a pin's capacitance is that
 of its buffer, its diode and a short wire, and no inner wire or hold-delay
 cell hangs on it. Each input check of a view is a table over the input
-slew at 0.03, 0.15, 0.40 and 1.00 ns, written as four views and joined,
+slew at 0.03, 0.15, 0.25, 0.40, 0.60 and 1.00 ns, written as six views
+and joined,
 and each input carries a ``max_transition`` of 1.00 ns, so the top's
 repair keeps the partition inputs within the table. Each output carries
 the output buffer's ``max_capacitance`` of 0.3 pF, and its clock-to-output
 is a table over the load. The clock pin is timed at the slew that the
 top's leaf buffer beside it delivers: 0.150 ns at the slow corner, 0.094
 ns typical and 0.059 ns fast. No figure of a view rests on a measured top.
+
+The clock pin has no buffer at the pin. Its net runs about 1 mm inside the
+partition to the first buffer of the partition's tree, and the view gives
+that wire as 0.172 pF on the pin. At the slow corner the top's leaf buffer
+drives the pin 0.036 ns later through the view than through the joined
+parasitics (run 53), and every check of the view carries that difference,
+which is most of the figures in the table below.
 
 The timing-model writer sets every derate aside while it times the block,
 so each view is timed again after it is written, in the same session

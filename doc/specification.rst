@@ -90,7 +90,7 @@ Unit            Function
 ``dll``         Early-late code tracking
 ``costas``      Carrier phase tracking
 ``demap``       Soft demapping to 6-bit LLRs
-``so_pack``     Five LLRs a word, four-word output queue
+``so_pack``     Five LLRs a word, six-word output queue
 ``mbist``       March C- through the four macros' BIST ports
 ==============  ===============================================================
 
@@ -732,10 +732,13 @@ extraction's.
 
 The partition's views are written from its final layout, one corner a
 session. A view gives each input check as one figure, timed at one input
-slew, so each corner's view is written four times, with every data input
-at 0.03, 0.15, 0.40 and 1.00 ns, and the checks are joined into tables
-over the input slew. The last slew is each input's ``max_transition``, so
-the top's repair keeps every partition input within the table. The clock
+slew, so each corner's view is written six times, with every data input
+at 0.03, 0.15, 0.25, 0.40, 0.60 and 1.00 ns, and the checks are joined into
+tables over the input slew. The points lie closest where the top's
+partition inputs are, 817 of 844 of them above 0.15 ns and none above
+0.67 ns at the slow corner in run 53. The last slew is each input's
+``max_transition``, so the top's repair keeps every partition input within
+the table. The clock
 pin is timed at the slew that the top's leaf buffer beside it delivers,
 0.150 ns at the slow corner, 0.094 ns typical and 0.059 ns fast. With the
 boundary cells of section 5.3 no inner wire hangs on a pin, so no view

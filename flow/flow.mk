@@ -85,8 +85,11 @@ part_abstract = $(firstword $(subst _, ,$(PART_ABSTRACT_SOURCE)))_abstract
 # the input slew (scripts/view_tables.py), whose last slew becomes each
 # input's max_transition. The clock pin takes the slew that the top's leaf
 # buffer delivers at that corner (specification, section 6), so no view
-# depends on a measured top.
-PART_VIEW_DATA_SLEWS  ?= 0.03 0.15 0.40 1.00
+# depends on a measured top. With points at 0.40 and 1.00 ns only, a scan
+# input at 0.56 ns read 0.008 ns less setup through the view than flat
+# beyond the clock pin's own difference (run 53), and 174 partition inputs
+# of the top lie above 0.40 ns.
+PART_VIEW_DATA_SLEWS  ?= 0.03 0.15 0.25 0.40 0.60 1.00
 # Each output takes its driver's capacitance limit in pF, the kit's default.
 PART_VIEW_OUTPUT_CAPACITANCE ?= 0.3
 PART_VIEW_CLOCK_SLEW_slow ?= 0.150
