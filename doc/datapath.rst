@@ -279,6 +279,18 @@ A burst of *L* chips costs 512 + *L* despreader cycles, so a full burst takes
 cycles. A bank is written at up to four chips a cycle, so a full bank fills
 in 512 cycles, within the 2,560 that the other bank is read.
 
+The soft output leaves through a queue of six words in ``so_pack``. Within a
+demodulation pass an LLR word comes at most once per 2.5 symbols, and the
+last two words of a burst can come on consecutive edges. The next burst's
+status word follows its acquisition pass, 512 cycles later at every SF. The
+densest case is therefore at SF 256 with a 768-chip burst next: the last two
+words of one burst, the status word 512 cycles later and both LLR words of
+the short burst 768 cycles after that, five words within 1,281 cycles. The
+following status word comes 512 cycles later again. At every SF at most
+five words arrive while ``so_ready`` stays low for the 110 × SF/16 cycles
+that the interface allows (*Bowral-BDM interface*, section 10.2), so the
+sixth entry is a word in hand.
+
 11. Reference model
 ===================
 

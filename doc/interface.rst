@@ -427,7 +427,7 @@ other bits are zero.
 word that arrives. Because ``so_ready`` is registered at the partition's pin,
 a word sampled at edge *n* is sent only if ``so_ready`` was high at edge
 *n* - 2. The top therefore lowers ``so_ready`` while it has room for fewer
-than three words from that partition. The partition holds four words, enough
+than three words from that partition. The partition holds six words, enough
 for ``so_ready`` to stay low for at most 110 cycles at SF 16, and SF/16
 times as long at larger spreading factors.
 

@@ -24,10 +24,11 @@ module so_pack
   input  logic        so_ready
 );
 
-  // Four entries hold four words. At SF 16 five words take at least 120
-  // cycles, so so_ready may stay low for about 110 cycles. The pointers need
-  // a power-of-two depth.
-  localparam int DEPTH = 4;
+  // Five words can arrive within 1,281 cycles at SF 256, since the
+  // acquisition pass of 512 cycles does not scale with SF: the last two
+  // words of a burst, the next burst's status word and both LLR words of a
+  // 768-chip burst. Six entries keep a word in hand at every SF.
+  localparam int DEPTH = 6;
 
   // --------------------------------------------------------------------------
   // Packing
@@ -116,6 +117,8 @@ module so_pack
   logic                       pop;
   logic                       store;
 
+  localparam logic [$clog2(DEPTH)-1:0] PTR_LAST = $clog2(DEPTH)'(DEPTH - 1);
+
   // A word leaves two edges after so_ready was sampled high, so the top
   // takes every word that arrives and lowers so_ready two words early.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -146,10 +149,10 @@ module so_pack
       count_q     <= '0;
     end else begin
       if (store) begin
-        write_ptr_q <= write_ptr_q + 1'b1;
+        write_ptr_q <= (write_ptr_q == PTR_LAST) ? '0 : write_ptr_q + 1'b1;
       end
       if (pop) begin
-        read_ptr_q <= read_ptr_q + 1'b1;
+        read_ptr_q <= (read_ptr_q == PTR_LAST) ? '0 : read_ptr_q + 1'b1;
       end
       count_q <= count_q + store - pop;
     end
