@@ -352,6 +352,12 @@ Logic band between the rows    825.8 um, after 10 um halos
 Utilization                    53.5% placed, 55.3% routed
 =============================  ==============================================
 
+The outline is frozen from RTL freeze on (section 5.5). The six-word output
+queue of ``so_pack`` added 62 flip-flops after freeze, and at 53% the
+counted area then asks for 326 rows against the frozen 325. The flow's
+utilization target is therefore 53.5%, the placed figure of the table, and
+the outline is unchanged.
+
 The north macro row is placed R0, with its pins facing south, and the south
 row MX, with its pins facing north, so both rows face the logic band. The
 low half of each bank sits next to the pin edge. The signal pins are placed

@@ -49,7 +49,10 @@ export REMOVE_ABC_BUFFERS = 1
 
 # The core width follows from the bank macros in floorplan.tcl, and the core
 # height is frozen with the outline at RTL freeze (1,599.20 x 1,248.50 um).
-export BDM_UTILIZATION  = 53
+# The outline was derived at 53%. The six-word output queue asks for 326
+# rows at 53% against the frozen 325, so the target is 53.5%, the placed
+# figure of the frozen outline.
+export BDM_UTILIZATION  = 53.5
 export BDM_MAX_ASPECT   = 1.5
 export BDM_CORE_MARGIN  = 10
 export BDM_CORE_HEIGHT  = 1228.50
