@@ -70,6 +70,11 @@ proofs:
 loop-latency:
 	bash tests/loop_latency/run.sh $(BUILD_DIR)/loop_latency
 
+# Soft output through the longest so_ready stall at each spreading factor
+.PHONY: so-stall
+so-stall:
+	bash tests/so_stall/run.sh $(BUILD_DIR)/so_stall
+
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------

@@ -17,6 +17,7 @@ front_end() {
   step signoff_part     signoff run signoff/bdm_part.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_part.ci
   step signoff_top      signoff run signoff/bdm_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/bdm_top.ci
   step loop_latency     make --no-print-directory loop-latency
+  step so_stall         make --no-print-directory so-stall
   step macro_drivers    make --no-print-directory macro-drivers
   step reset_x          make --no-print-directory reset-x
   step flat_spef        make --no-print-directory flat-spef-test

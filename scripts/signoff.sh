@@ -45,6 +45,7 @@ gate_checks() {
   step proofs            taskset -c 0-3 make --no-print-directory proofs
   step reset_x           taskset -c 0-3 make --no-print-directory reset-x
   step loop_latency      taskset -c 0-3 make --no-print-directory loop-latency
+  step so_stall          taskset -c 0-3 make --no-print-directory so-stall
   step macro_drivers     taskset -c 0-3 make --no-print-directory macro-drivers
   step flat_spef         taskset -c 0-3 make --no-print-directory flat-spef-test
   step rst_check         make --no-print-directory rst-check
