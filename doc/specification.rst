@@ -984,6 +984,11 @@ Carrier-loop latency       Cycles from the read register's capture of a
                            symbol's last sample to the first sample derotated
                            with its correction, at all 8 word positions, SF 16
                            and SF 256 (``tests/loop_latency``)
+Soft-output stall          The partition alone, bursts of 2,048, 768 and 768
+                           chips at each SF, ``so_ready`` low for 110 x SF/16
+                           cycles from the edge after the first
+                           ``bank_free``, every word and ``so_last`` against
+                           the model (``tests/so_stall``)
 Four-state reset           No control output unknown from the first edge in
                            reset, for each reset alone and both (Icarus,
                            ``tests/reset_x``)

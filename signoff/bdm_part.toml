@@ -57,6 +57,11 @@ what   = "unread_input"
 names  = ["test_mode"]
 reason = "The partition has no reset synchronizer of its own to bypass; the port keeps the partition's test interface equal to the top's"
 
+[[allow]]
+what   = "unread_input"
+names  = ["bd_len[0]", "bd_len[1]"]
+reason = "A burst is a whole number of words: the partition counts its words from bd_len[11:2], and its demodulation length, clamped to 768 and 2,048 chips, depends on bd_len[11:8] alone, so the two chip bits below a word change no output and synthesis may drop their register"
+
 # Upper half of the 16-entry lag tree, lags 8 to 15, which N_LAGS = 6 leaves empty
 [[coverage.exclude]]
 module = "corr_array"
