@@ -210,25 +210,28 @@ proc ::bdm_eco_coupling_sizing {round margin} {
   set left {}
   set steps 0
   while {$steps < $::env(BDM_ECO_COUPLING_ROUTED_STEPS)} {
-    set end ""
+    # The path's pins are taken before any other timing query, since a
+    # later search can move the paths that a path end points into (the
+    # session stopped in sta::Path::vertex in run 55).
+    set end_pin ""
     foreach candidate [find_timing_paths -path_delay max -scenes slow -sort_by_slack \
                          -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
       if {[get_full_name [$candidate pin]] ni $left} {
-        set end $candidate
+        set end_pin [$candidate pin]
+        set path_pins [[$candidate path] pins]
         break
       }
     }
-    if {$end eq ""} {
+    if {$end_pin eq ""} {
       break
     }
-    set end_pin [$end pin]
     set end_name [get_full_name $end_pin]
     set slack [get_property $end_pin slack_max]
     set worst [::bdm_eco_coupled_setup]
     set hold_floor [expr {min([::bdm_eco_round_hold], $::env(BDM_ECO_COUPLING_HOLD_MARGIN))}]
     set best ""
     set best_slack [expr {$slack + 0.001}]
-    foreach pin [[$end path] pins] {
+    foreach pin $path_pins {
       if {[get_property $pin direction] ne "output"} {
         continue
       }
