@@ -870,12 +870,13 @@ scan ports (chains 0 to 31). The top adds eight chains for its ``clk`` domain
 (chains 32 to 39) and one for its ``ring_clk`` domain (chain 40). A pattern's
 shift time is set by the longest chain, so the top's ``clk`` chains are kept
 within 10% of a partition chain. The chain lengths are given in the following
-table, from the scan flush of the final netlists of run 50.
+table, from the scan flush of the final netlists of run 55 (partition) and
+run 53 (top).
 
 ==================  ======  ===========  ======================
 Chains              Clock   Flip-flops   Flip-flops a chain
 ==================  ======  ===========  ======================
-0 to 31             clk     11,692       361 to 366
+0 to 31             clk     11,932       372 to 373
 32 to 39            clk     3,116        386 to 390
 40                  ring    103          103
 ==================  ======  ===========  ======================

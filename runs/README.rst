@@ -114,6 +114,14 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 53    bdm_top   global route  dca9871   +0.110    0         +0.043     0         \-    9.911
 53    bdm_top   sign-off      dca9871   +0.304    0         +0.080     0         0     9.911
 53    bdm_top   coupling x2   dca9871   -0.115    \-        +0.088     \-        \-    9.911
+53    bdm_top   ECO trial     ed65887   +0.324    0         +0.080     \-        \-    9.911
+53    bdm_top   coupling x2   ed65887   +0.204    \-        +0.088     \-        \-    9.911
+54    bdm_part  floorplan     4466094   \-        \-        \-         \-        \-    1.997
+54    bdm_part  sign-off      695021f   +0.671    0         +0.057     0         0     1.997
+55    bdm_part  sign-off      7c3f7d4   +0.671    0         +0.057     0         0     1.997
+55    bdm_top   global route  7c3f7d4   -0.01     -0.03     +0.05      0         \-    9.911
+55    bdm_top   ECO           7c3f7d4   \-        \-        \-         \-        \-    9.911
+55    bdm_top   ECO x2 again  5e10da8   -0.202    \-        \-         \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -260,18 +268,37 @@ after the mean. Commit dca9871 takes them out on global routes and after
 routing only, which is the flow that run 51 ran; run 53 is its clean
 build.
 
+Run 53 gave SIGNOFF PASS with ``--release`` at both levels and 31 of 33
+steps: the top's coupling check at twice the coupling and the top view
+comparison failed. Both were traced on run 53's layouts and fixed in the
+flow (ed65887, 3ca25d7), and the partition's soft-output queue grew to six
+words (4466094), with the directed test ``so-stall``. Run 54 was the first
+clean build of the queue. It stopped in the partition's floorplan, which
+needed one row more than the frozen outline at 53% (the target is now
+53.5%, 695021f), and again after the partition's sign-off, which failed
+the record check (power 41.38 against 40.52 mW) and the unread-input check
+on ``bd_len[1:0]``, which synthesis now drops. The two bits were listed
+and the partition's figures recorded in a run of their own (7c3f7d4). Run
+55, the clean build of 7c3f7d4, gave the partition SIGNOFF PASS with
+``--release``, record check included, and stopped in the top's closure
+ECO on a segmentation fault of the new coupled sizing, fixed in 5e10da8
+(run 55's record).
+
 Open items
 ==========
 
 The open items of the design are listed below with their latest figures.
 
-- Run 53, the clean build of dca9871, gave SIGNOFF PASS with
-  ``--release`` at both levels, record check against run 50 included,
-  and 31 of 33 steps. Its top fails the coupling check at twice the
-  coupling (-0.115 ns on ``u_desc_table`` ``A_BIST_DIN[7]``, slow), where
-  the closure ECO's own estimate read +0.061 ns, and the top view
-  comparison on one scan port (``scan_in[22]`` +0.042 ns against 0.040
-  ns, slow setup); neither is traced, so 1.4 is not declared.
+- Release 1.4 needs a clean build of 5e10da8 or later: run 55 stopped in
+  the top's closure ECO. The top's record rows are still run 50's.
+- On run 55's tree, with the six-word partition and six-slew views, the
+  top read 0.26 ns less setup at the start of its ECO than in run 53, and
+  the ECO run again with 5e10da8 left it 0.202 ns short at twice the
+  coupling (reset to the partitions' ``rst_n``, channelizer inputs); the
+  top's slow view failed its derate step (``rst_n`` setup 4.5 ps off), the
+  pair lead of ``u_part2`` read 0.994 ns against 1.10 +-0.10 ns, and the
+  coupling check stopped on ``bd_len[0]``, an input that the partition no
+  longer reads. None is traced yet.
 - Five top gates read 200 to 220 under the stricter antenna deck
   (largest 203.99, run 53), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to
@@ -279,5 +306,10 @@ The open items of the design are listed below with their latest figures.
   bank release that is not proved, and for supported burst lengths only;
   three branches are reached only on gates or keep unproved reasons.
 - Neither DRC run checks density.
+- The partition's clock pin has no buffer at the pin. Its 0.172 pF of
+  inner wire sits lumped on the view's pin, and the top's leaf buffer
+  drives it 0.036 ns later through the view than flat at the slow corner
+  (run 53), most of each view figure of *Bowral-BDM integration notes*,
+  sections 9 and 10.
 - The partition exceeds the plan's first estimate of 18,000 cells by 41%;
   the specification's estimate is corrected to the measured count.

@@ -30,39 +30,43 @@ each partition pin, memory antenna diodes fixed beside their pins, port
 budgets on fixed reference latencies with the top's clock tree held to a
 designed 3.10 ns, partition views with input-slew tables, and the top's
 clock regions balanced on extracted parasitics (*Bowral-BDM
-specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). It also guards the
-partition and the channelizer port against descriptors that the interface
-does not support (sf codes 5 to 7, lengths off 768 to 2,048 chips), so that
-only such a burst's soft output is undefined (*Bowral-BDM specification*,
-sections 3.2, 4.2 and 4.3), and its descriptor table returns the latest
-waiting write to the address of a read, so that a burst that starts on the
-edge after a burst of one or two words uses every write accepted before
-its start (*Bowral-BDM interface*, section 5).
+specification*, sections 5.3, 5.4, 6, 6.1 and 6.2). It also changes the
+function in three places:
 
-The candidate is not released. Run 48 (commit 7a167b1) passed every
-sign-off check of both levels but the record check. Run 49 (commit 2f1a0f9, with the table change)
-repeated run 48's partition, which passed its sign-off with `--release`,
-and stopped in the top's global route, now fixed. Run 50 (commit 0beaadf)
-is the clean build of the fixed flow: the partition passed its sign-off
-with `--release` again, and the top passed every sign-off check but the
-record check against run 48 (the table change grew the top's netlist by
-2.6%) and the clock slew at the typical corner on two register clock pins
-(272 ps against 150 ps); its clock report failed on a region spread of
-0.242 ns. Run 50's figures are the committed record. Run 51 traced and
-fixed both clock faults (commit 15f052b): rebuilt from global route on
-run 50's tree, the top passed the clock report (region spread 0.029 ns)
-and its sign-off with `--release`, record check against run 50 included.
-Run 52, the clean build of 15f052b, stopped at the top's global route;
-commit dca9871 confines the change to global routes and routed
-parasitics. Run 53, the clean build of dca9871, gave SIGNOFF PASS with
-`--release` at both levels, record check against run 50 included
-(partition setup +0.625 ns, hold +0.065 ns; top setup +0.304 ns, hold
-+0.080 ns, clock slew 102.6 ps, clock report region spread 0.029 ns), and
-31 of 33 steps: the top's coupling check (-0.115 ns at twice the
-coupling) and top view comparison (one scan port 2 ps beyond its margin)
-failed. 1.4 is not declared. The table figures of this README come from
-runs 38, 45 and 48 as each row says; this README's commit is the newest.
-The release history and the detail of open items are in
+- The partition and the channelizer port are guarded against descriptors
+  that the interface does not support (sf codes 5 to 7, lengths off 768 to
+  2,048 chips), so that only such a burst's soft output is undefined
+  (*Bowral-BDM specification*, sections 3.2, 4.2 and 4.3).
+- The descriptor table returns the latest waiting write to the address of
+  a read, so that a burst that starts on the edge after a burst of one or
+  two words uses every write accepted before its start (*Bowral-BDM
+  interface*, section 5).
+- The partition's soft-output queue holds six words, so that no word is
+  lost while `so_ready` stays low for 110 x SF/16 cycles at SF 256
+  (*Bowral-BDM interface*, section 10.2; *Bowral-BDM partition datapath*,
+  section 10), with the directed test `make so-stall`, which fails on the
+  four-word queue.
+
+The candidate is not released. Run 53 (commit dca9871) gave SIGNOFF PASS
+with `--release` at both levels, but the top's coupling check (-0.115 ns
+at twice the coupling) and top view comparison (`scan_in[22]` 2 ps beyond
+its 0.040 ns margin) failed. Both were traced and fixed in the flow: each
+routed round of the top's closure ECO now times its own extraction at
+twice the coupling and sizes cells up on the short paths, and the
+partition views table six data slews. On run 53's layouts the top then
+read +0.204 ns at twice the coupling and its worst scan view port 0.036 ns
+(run 55's record). Run 55 (commit 7c3f7d4) is the first clean build with
+the six-word queue: the partition gave SIGNOFF PASS with `--release`,
+record check included against its figures recorded from run 54's build,
+and passed its current density, scan flush and full DRC checks; the top's
+closure ECO stopped on a segmentation fault in its new coupled sizing,
+fixed in 5e10da8. Run again on run 55's tree with the fix, the ECO ends
+but leaves the top 0.202 ns short at twice the coupling, on the top's reset
+to the partitions and on channelizer inputs: the top had lost about 0.26
+ns of slack before its ECO against run 53, which is not yet traced. The
+table figures of this README come from runs
+38, 45 and 48 as each row says; this README's commit is the newest. The
+release history and the detail of open items are in
 [runs/README.rst](runs/README.rst).
 
 ## Targets and results
@@ -144,18 +148,32 @@ of a waiting write to a read of its address, with two cases of the bench
 run `unsupported` (a supported burst on the edge after a one-word and
 after a two-word burst, writes accepted at those bursts' edges) that fail
 on the table before the change; the time a settings transfer stays in
-flight, stated in *Bowral-BDM interface*, section 8.3.
+flight, stated in *Bowral-BDM interface*, section 8.3; on RTL, the
+six-word soft-output queue with the directed test `so-stall`, which fails
+on the four-word queue at SF 256 and passes at all five SFs; for the
+partition of the candidate, SIGNOFF PASS with `--release` and record
+check in run 55.
 CI passed on a fresh clone of 0beaadf with an empty HOME (21 of 21 steps;
 60 min on one CPU beside run 50, about 13 min alone).
 
 Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
 
-- Run 53 (commit dca9871): both levels SIGNOFF PASS with `--release`;
-  the top's coupling check fails at twice the coupling (-0.115 ns on the
-  descriptor table's `A_BIST_DIN[7]`, slow; the ECO's estimate read
-  +0.061 ns) and the top view comparison on `scan_in[22]` (+0.042 ns
-  against 0.040 ns); not traced. Five top gates read 200 to 220 under the
-  stricter antenna deck (largest 203.99), listed.
+- Release 1.4 needs a clean `make signoff` of 5e10da8 or later: run 55
+  stopped in the top's closure ECO, and the top's record rows are still
+  run 50's.
+- With the six-word partition and six-slew views the top reads 0.26 ns
+  less setup at the start of its ECO than in run 53, and 0.202 ns short at
+  twice the coupling after it (run 55's ECO again on its tree). On that
+  layout the top's slow view failed its derate step, the pair lead of
+  `u_part2` read 0.994 ns against 1.10 +-0.10 ns, and the coupling check
+  stopped on `bd_len[0]`, an input that the partition no longer reads.
+  None is traced yet ([runs/55_queue_signoff.rst](runs/55_queue_signoff.rst)).
+- The partition's clock pin has no buffer at the pin: its 0.172 pF of
+  inner wire sits lumped on the view's pin, and every view figure at the
+  slow corner carries about 0.035 ns of it (*Bowral-BDM integration
+  notes*, section 9).
+- Five top gates read 200 to 220 under the stricter antenna deck (largest
+  203.99, run 53), listed.
 - Top mutant 17's proof rests on an unproved assumption and covers
   supported burst lengths only; three branches are reached only on gates
   or keep unproved reasons; no density check.
@@ -196,7 +214,7 @@ commit 225102b.
 | `make antenna-strict`     | The kit's antenna deck made stricter, on both levels' GDS (`antenna-strict-test`: bad inputs that must fail) |
 | `make handoff-check`      | Times each level, mode and corner from the hand-off files alone (`handoff-check-test`: bad copies that must fail) |
 | `make flat-timing`, `make coupling-check`, `make view-accuracy`, `make top-view-accuracy`, `make clock-report` | Own timing checks across the levels |
-| `make scan-flush-part`, `make scan-flush-top`, `make bist-gate`, `make reset-x`, `make loop-latency` | Own functional checks on netlists and RTL |
+| `make scan-flush-part`, `make scan-flush-top`, `make bist-gate`, `make reset-x`, `make loop-latency`, `make so-stall` | Own functional checks on netlists and RTL |
 
 ## Tools
 
