@@ -248,10 +248,15 @@ foreach line [split $annotation \n] {
   }
   set pattern [string map {[ \\[ ] \\]} $name]
   set pin [get_pins -quiet $pattern]
+  # A bus bit of a port is found by its plain name, and an unread one has
+  # no net in the netlist.
+  set port [get_ports -quiet $name]
   if {[llength $pin]} {
     set net [get_nets -quiet -of_objects $pin]
   } elseif {[llength [get_ports -quiet $pattern]]} {
     set net [get_nets -quiet $pattern]
+  } elseif {[llength $port]} {
+    set net [get_nets -quiet $name]
   } else {
     fail "unannotated driver $name not found"
   }
