@@ -83,13 +83,30 @@ Three more own steps were run on that layout and failed:
 - The pair leg of ``u_part2`` and ``u_part3`` leads by 0.994 and 1.000 ns
   against 1.10 +-0.10 ns (the other pair 1.112 and 1.113 ns); the region
   spread is 0.046 ns and the memory advances 0.909 and 0.906 ns.
-- The coupling check stops on the partition at its own list of inputs
-  without parasitics: ``bd_len[0]`` has no net left in the partition's
-  netlist. The check needs to take an unread input as such; its top
-  sessions did not run.
+- The coupling check stopped on the partition at its own list of inputs
+  without parasitics: ``bd_len[0]``, a port bus bit with no net left in
+  the partition's netlist, was looked up by an escaped pattern that finds
+  pins only (fixed in c5d1bb9, whose own test still passes).
 
-The top's sign-off was started on the same layout and had not ended when
-this record was written. None of these steps is a clean build.
+Run again with c5d1bb9 on the same layout, the coupling check passed at
+both levels, the top at +0.126 ns with the coupling doubled where the
+ECO's last round read -0.202 ns:
+
+.. code-block:: text
+
+   COUPLING_RESULT bdm_top  func  slow x2   setup    0.1255  u_ch_rx.word_data[112]$_DFF_P_/D
+   COUPLING_RESULT bdm_top  func  fast x0   hold     0.0406  desc_ready
+   COUPLING_RESULT bdm_part func  slow x2   setup    0.1134  u_corr_array.prompt_i[17]$_DFF_P_/D
+   COUPLING_CHECK PASS
+
+The ECO's rounds source the flow's constraints before they read their
+extraction, while the check reads the extraction first, as sign-off does,
+and the port budgets count from the register that the constraints pick
+from the parasitics then read. The rounds' figure on port paths is
+therefore not the check's; the rounds should read their extraction before
+the constraints. The top's sign-off was started on the same layout and
+had not ended when this record was written. None of these steps is a
+clean build.
 
 Traces on run 53's layouts
 ==========================

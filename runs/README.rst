@@ -122,6 +122,7 @@ Run   Level     Stage         Commit    WNS (ns)  TNS (ns)  Hold (ns)  Overflow 
 55    bdm_top   global route  7c3f7d4   -0.01     -0.03     +0.05      0         \-    9.911
 55    bdm_top   ECO           7c3f7d4   \-        \-        \-         \-        \-    9.911
 55    bdm_top   ECO x2 again  5e10da8   -0.202    \-        \-         \-        \-    9.911
+55    bdm_top   coupling x2   c5d1bb9   +0.126    \-        +0.041     \-        \-    9.911
 ====  ========  ============  ========  ========  ========  =========  ========  ====  =========
 
 Releases
@@ -293,12 +294,13 @@ The open items of the design are listed below with their latest figures.
   the top's closure ECO. The top's record rows are still run 50's.
 - On run 55's tree, with the six-word partition and six-slew views, the
   top read 0.26 ns less setup at the start of its ECO than in run 53, and
-  the ECO run again with 5e10da8 left it 0.202 ns short at twice the
-  coupling (reset to the partitions' ``rst_n``, channelizer inputs); the
+  the ECO run again with 5e10da8 read 0.202 ns short at twice the
+  coupling in its own rounds, which time port paths from constraints read
+  before the extraction; the coupling check passed on that layout (top
+  +0.126 ns at x2, c5d1bb9). The
   top's slow view failed its derate step (``rst_n`` setup 4.5 ps off), the
-  pair lead of ``u_part2`` read 0.994 ns against 1.10 +-0.10 ns, and the
-  coupling check stopped on ``bd_len[0]``, an input that the partition no
-  longer reads. None is traced yet.
+  pair lead of ``u_part2`` read 0.994 ns against 1.10 +-0.10 ns. Neither
+  is traced yet.
 - Five top gates read 200 to 220 under the stricter antenna deck
   (largest 203.99, run 53), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to
