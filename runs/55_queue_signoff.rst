@@ -104,9 +104,20 @@ extraction, while the check reads the extraction first, as sign-off does,
 and the port budgets count from the register that the constraints pick
 from the parasitics then read. The rounds' figure on port paths is
 therefore not the check's; the rounds should read their extraction before
-the constraints. The top's sign-off was started on the same layout and
-had not ended when this record was written. None of these steps is a
-clean build.
+the constraints. The top's sign-off with ``--release`` on the same layout passed every
+check but the record:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 184, recorded as 186 (within 0.02)
+   figures: synth_cells=10101 cell_area_um2=3.8895e+05 wire_length_um=2.006e+06 power_mw=204.39 setup_slack_ns=0.21982 hold_slack_ns=0.054353
+   SIGNOFF FAIL bdm_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+Setup is +0.220 ns, hold +0.054 ns, the worst register clock-pin slew
+115.2 ps and IR drop 6.37 mV. Two fewer endpoints fall under the top's
+timing exceptions than in run 50's record, which is taken as exact; the
+cause is not traced, and the unread ``bd_len[1:0]`` of the partitions is
+the first suspect. None of these steps is a clean build.
 
 Traces on run 53's layouts
 ==========================

@@ -299,8 +299,9 @@ The open items of the design are listed below with their latest figures.
   before the extraction; the coupling check passed on that layout (top
   +0.126 ns at x2, c5d1bb9). The
   top's slow view failed its derate step (``rst_n`` setup 4.5 ps off), and
-  the pair lead of ``u_part2`` read 0.994 ns against 1.10 +-0.10 ns. Neither
-  is traced yet.
+  the pair lead of ``u_part2`` read 0.994 ns against 1.10 +-0.10 ns, and the
+  top's sign-off passed every check but the record (184 excepted
+  endpoints against 186 recorded). None is traced yet.
 - Five top gates read 200 to 220 under the stricter antenna deck
   (largest 203.99, run 53), within the allowance of 220.
 - Top mutant 17 (16 before the guards changed the draw) is proved to

@@ -61,9 +61,10 @@ record check included against its figures recorded from run 54's build,
 and passed its current density, scan flush and full DRC checks; the top's
 closure ECO stopped on a segmentation fault in its new coupled sizing,
 fixed in 5e10da8. Run again on run 55's tree with the fix, the ECO ends,
-and the coupling check passes on its layout (top +0.126 ns at twice the
-coupling), but the top's slow view fails its derate step and one pair lead
-is 0.006 ns outside its tolerance; the top had lost about 0.26 ns of setup
+the coupling check passes on its layout (top +0.126 ns at twice the
+coupling), and the top's sign-off passes all but its record check (184
+excepted endpoints against run 50's 186), but the top's slow view fails its
+derate step and one pair lead is 0.006 ns outside its tolerance; the top had lost about 0.26 ns of setup
 before its ECO against run 53, which is not yet traced. The
 table figures of this README come from runs
 38, 45 and 48 as each row says; this README's commit is the newest. The
@@ -167,8 +168,10 @@ Open (detail in [runs/README.rst](runs/README.rst) and `signoff/pending`):
   its tree read 0.202 ns short at twice the coupling in its own rounds,
   which time port paths from constraints read before the extraction; the
   coupling check passed on that layout (top +0.126 ns at x2). There the
-  top's slow view failed its derate step and the pair lead of `u_part2`
-  read 0.994 ns against 1.10 +-0.10 ns; neither is traced yet ([runs/55_queue_signoff.rst](runs/55_queue_signoff.rst)).
+  top's slow view failed its derate step, the pair lead of `u_part2` read
+  0.994 ns against 1.10 +-0.10 ns, and the top's sign-off passed every
+  check but the record (184 excepted endpoints against 186 recorded;
+  setup +0.220 ns, hold +0.054 ns); none is traced yet ([runs/55_queue_signoff.rst](runs/55_queue_signoff.rst)).
 - The partition's clock pin has no buffer at the pin: its 0.172 pF of
   inner wire sits lumped on the view's pin, and every view figure at the
   slow corner carries about 0.035 ns of it (*Bowral-BDM integration
